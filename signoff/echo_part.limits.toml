@@ -1,0 +1,23 @@
+# echo_part: one of the four hardened partitions of the echo generator
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000                      # twice the planned 16,000 cells
+
+[limits]
+ir_drop_pct = 2.0                  # 2% of the 3% block budget; the top takes 1%
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.6957                 # 115 MHz
+uncertainty_ns = [0.05, 0.261]     # hold 50 ps, setup 3%
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 40.0                   # 25 MHz scan shift
+uncertainty_ns = [0.05, 1.2]
