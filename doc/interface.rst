@@ -1,0 +1,445 @@
+Echo generator interface
+========================
+
+The echo generator (``echo_top``) takes direct-path records and configuration
+packets from the trajectory engine on its west edge and sends replica
+descriptors to the NCO bank on its east edge. Everything that a user of the
+block can see at the ports, and every rule that a testbench needs, is given
+here once. The plan (``doc/plan.rst``) gives the structure behind it.
+
+Ports
+-----
+
+Top level (``echo_top``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =========  ==========  ==============================================
+Port               Dir    Width      Clock       Function
+=================  =====  =========  ==========  ==============================================
+``core_clk``       in     1                      core clock, 115 MHz
+``traj_clk``       in     1                      trajectory clock, 62.5 MHz, asynchronous
+``core_rst_n``     in     1          async       core reset, active low
+``traj_rst_n``     in     1          async       trajectory-side reset, active low
+``rec_valid``      in     1          traj_clk    packet offered
+``rec_data``       in     128        traj_clk    packet
+``rec_ready``      out    1          traj_clk    packet accepted when high with ``rec_valid``
+``epoch_strobe``   in     1          core_clk    1 MHz epoch strobe
+``desc_valid``     out    4          core_clk    one valid per lane, no backpressure
+``desc_data``      out    512        core_clk    lane ``l`` in bits ``128*l+127 .. 128*l``
+``scan_en``        in     1                      scan shift enable
+``test_mode``      in     1                      bypasses the reset synchronizers
+``scan_in``        in     20                     scan chain inputs
+``scan_out``       out    20                     scan chain outputs
+=================  =====  =========  ==========  ==============================================
+
+Scan chains 0 and 1 are the top's ``core_clk`` chains, 2 and 3 its
+``traj_clk`` chains, and chains ``4+4*p`` to ``7+4*p`` are the four chains of
+partition ``u_part<p>``. In the RTL the scan outputs are tied low. They are
+stitched after placement.
+
+Partition (``echo_part``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ==========================================================
+Port               Dir    Width  Function
+=================  =====  =====  ==========================================================
+``core_clk``       in     1      core clock
+``rst_n``          in     1      synchronized core reset from the top, active low
+``in_valid``       in     1      packet offered by the top's router
+``in_kind``        in     2      packet kind (same code as bits 127:126 of the packet)
+``in_data``        in     128    packet, as received on ``rec_data``
+``in_ready``       out    1      registered: high while the partition can take two more packets
+``epoch_start``    in     1      one-cycle epoch start, all partitions in the same cycle
+``lane_valid``     out    1      descriptor valid
+``lane_data``      out    128    descriptor, local channel number in bits 117:114
+``scan_en``        in     1      scan shift enable
+``test_mode``      in     1      test mode
+``scan_in``        in     4      scan chain inputs
+``scan_out``       out    4      scan chain outputs
+=================  =====  =====  ==========================================================
+
+The router sends a packet only while ``in_ready`` is high. Because
+``in_ready`` is registered and falls only when two entries are left, a packet
+that is sent in the cycle in which ``in_ready`` falls still has room.
+
+West interface rules
+--------------------
+
+A packet is transferred on a rising edge of ``traj_clk`` at which
+``rec_valid`` and ``rec_ready`` are both high. ``rec_valid`` and ``rec_data``
+must change only just after rising edges of ``traj_clk``, and this also holds
+while the trajectory engine is being reset. The engine must keep them
+synchronous until it has seen ``rec_ready`` low. An asynchronous change of
+``rec_valid`` would move the FIFO write enable inside the setup window of the
+write pointer flops, which no reset short of a core reset repairs.
+
+The engine should send the records of an epoch in ascending channel order.
+Other orders are served correctly, but a run of records for one partition
+blocks the single router register, and the 96-cycle refresh is then not
+guaranteed.
+
+Packets
+-------
+
+Bits 127:126 of every packet give its kind.
+
+=====  ===================  ===========================================
+Kind   Name                 Destination
+=====  ===================  ===========================================
+0      direct-path record   partition ``channel mod 4``
+1      pattern write        all four partitions in one transfer
+2      profile write        partition ``channel mod 4``
+3      control write        partition ``channel mod 4``
+=====  ===================  ===========================================
+
+Bits that no table below names are ignored.
+
+Direct-path record (kind 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==============  ================================================
+Bits       Field           Meaning
+=========  ==============  ================================================
+125:120    ``channel``     satellite channel, 0 to 47
+119:88     ``code_delay``  code delay, unsigned, LSB 2^-12 chip
+87:72      ``phase``       carrier phase, LSB 2^-16 turn
+71:56      ``amplitude``   signed Q1.15
+55:40      ``azimuth``     arrival azimuth, LSB 2^-16 turn
+39:24      ``elevation``   arrival elevation, unsigned, 0 is -90 degrees, LSB 180/65536 degrees
+=========  ==============  ================================================
+
+Pattern write (kind 1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==============  ================================================
+Bits       Field           Meaning
+=========  ==============  ================================================
+125:120    ``az_index``    azimuth index ``a``, 0 to 63
+119:115    ``el_index``    elevation index ``e``, 0 to 31
+63:0       ``word``        pattern word for ``(a, e)``
+=========  ==============  ================================================
+
+A pattern word holds two elevation neighbours of one azimuth:
+
+=========  ==================================================
+Bits       Contents
+=========  ==================================================
+15:0       gain at ``(a, e)``, signed Q1.15
+31:16      phase at ``(a, e)``, LSB 2^-16 turn
+47:32      gain at ``(a, e+1)``
+63:48      phase at ``(a, e+1)``
+=========  ==================================================
+
+Each grid point is therefore written twice, once as the lower half of word
+``e`` and once as the upper half of word ``e-1``. The upper half of word 31
+is never used (see the elevation clamp below).
+
+Profile write (kind 2)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========  =================  ================================================
+Bits       Field              Meaning
+=========  =================  ================================================
+125:120    ``channel``        0 to 47
+119:117    ``echo``           echo 0 to 7 (echo 0 is normally the direct path)
+11:0       ``excess_delay``   unsigned, LSB 2^-8 chip
+21:12      ``attenuation``    unsigned Q0.10 (1023 is 1023/1024)
+33:22      ``doppler``        signed Doppler offset, LSB 2^-20 turn per epoch (0.954 Hz)
+41:34      ``az_offset``      signed azimuth offset, LSB 2^-8 turn
+47:42      ``el_offset``      signed elevation offset, LSB 2^-6 of the elevation range (2.8125 degrees)
+=========  =================  ================================================
+
+Bits 47:0 are the profile word as stored in the profile SRAM.
+
+Control write (kind 3)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==============  ================================================
+Bits       Field           Meaning
+=========  ==============  ================================================
+125:120    ``channel``     0 to 47
+7:0        ``enable``      echo enables, bit ``k`` for echo ``k``
+=========  ==============  ================================================
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+A record, profile write or control write whose channel is 48 or more is
+malformed. The classifier drops it, and it has no effect at all. A pattern
+write is never malformed.
+
+Descriptors
+-----------
+
+Each lane carries one 128-bit descriptor per cycle with ``desc_valid[l]``
+high. There is no backpressure.
+
+=========  =================  ================================================
+Bits       Field              Meaning
+=========  =================  ================================================
+127        ``retire``         1: the slot is released, all fields below slot and channel and echo are 0
+126:120    ``slot``           synthesizer slot of the lane, 0 to 95
+119:114    ``channel``        global channel, 0 to 47
+113:111    ``echo``           echo, 0 to 7
+110:79     ``code_delay``     code delay, LSB 2^-12 chip
+78:63      ``phase``          carrier phase, LSB 2^-16 turn
+62:47      ``gain``           signed Q1.15
+46:35      ``doppler``        the echo's Doppler offset, as in its profile
+34:0       (zero)
+=========  =================  ================================================
+
+Lane ``l`` carries channels ``c`` with ``c mod 4 = l``. In the partition's
+``lane_data`` bits 119:118 are 0 and bits 117:114 hold the local channel
+``c div 4``. The top's merge register writes the global channel
+``4 * local + l``.
+
+Arithmetic
+----------
+
+Every result below is fixed to the bit. The reference model
+(``model/echo_model.py``) implements exactly these formulas. ``floor`` is
+rounding toward minus infinity, ``s16(x)`` reads the low 16 bits of ``x`` as a
+signed number, and ``sext`` is sign extension.
+
+Arrival direction
+~~~~~~~~~~~~~~~~~
+
+::
+
+    az  = (azimuth + (sext(az_offset) << 8)) mod 2^16
+    el  = clamp(elevation + (sext(el_offset) << 10), 0, 65535)
+
+The elevation sum is formed as a signed number of 18 bits before the clamp.
+
+Grid index and weights
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interpolation weight width ``W`` is a design parameter (8 in this
+release).
+
+::
+
+    a  = az[15:10]                 azimuth index, 0 to 63
+    wa = az[9 : 10-W]              azimuth weight, W bits
+    e  = el[15:11]                 elevation index, 0 to 31
+    we = el[10 : 11-W]             elevation weight, W bits, forced to 0 when e = 31
+
+The forced zero at ``e = 31`` is the elevation clamp. It keeps the unused
+upper half of word 31 out of every result, so an elevation above the last
+grid row takes the values of row 31.
+
+The four corners are ``(a, e)``, ``(a, e+1)``, ``(a+1 mod 64, e)`` and
+``(a+1 mod 64, e+1)``. Azimuth index 63 has index 0 as its upper neighbour.
+
+Pattern memory layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The word of ``(a, e)`` is held in bank ``a[0]`` (0 even, 1 odd), strip
+``a[5]``, at row ``{a[4:1], e}``. The even bank is ``u_even0`` (strip 0) and
+``u_even1`` (strip 1), the odd bank ``u_odd0`` and ``u_odd1``.
+
+For a read at grid index ``a`` the even bank is read at
+``ae = (a + a[0]) mod 64`` and the odd bank at ``ao = a | 1``. When ``a`` is
+even, the lower azimuth column comes from the even bank. When ``a`` is odd it
+comes from the odd bank and the upper column from the even bank.
+
+Interpolation
+~~~~~~~~~~~~~
+
+::
+
+    lerp_gain(p0, p1, w)  = p0 + floor(w * (p1 - p0) / 2^W)
+    lerp_phase(p0, p1, w) = (p0 + floor(w * s16(p1 - p0) / 2^W)) mod 2^16
+
+Gains are signed 16-bit and the difference is taken with 17 bits. Phases are
+unsigned 16-bit, and the difference is taken modulo 2^16 as a signed value,
+so two neighbours across the phase wrap interpolate the short way round.
+Elevation is interpolated first, in both azimuth columns, then azimuth::
+
+    g_lo = lerp_gain(G(a, e),   G(a, e+1),   we)
+    g_hi = lerp_gain(G(a+1, e), G(a+1, e+1), we)
+    gain_pattern = lerp_gain(g_lo, g_hi, wa)
+
+and the same with ``lerp_phase`` for the phase.
+
+Example with ``W = 8``: phases ``0xFF00`` and ``0x0100`` at ``w = 128``
+give ``s16(0x0200) = 512``, ``floor(128 * 512 / 256) = 256`` and
+``(0xFF00 + 256) mod 2^16 = 0x0000``. A plain average would give ``0x8000``,
+half a turn off.
+
+Gain products
+~~~~~~~~~~~~~
+
+Gains are multiplied by a fixed-width radix-4 Booth product with the
+probability-based truncation correction of "A Novel Signed Truncated Booth
+Multiplier based on Probability", Section 3. For signed 16-bit ``X``
+(multiplicand) and ``Y`` (multiplier):
+
+::
+
+    d_i  = y[2i-1] + y[2i] - 2*y[2i+1]        i = 0..7, y[-1] = 0
+    K    = sum over i of floor(d_i * X * 4^i / 2^15)
+    n_x  = number of ones in the 16 bits of X
+    C    = floor(21 * n_x / 64)
+    tb(X, Y) = clamp(K + C, -32768, 32767)
+
+Each Booth row is truncated below column 15 on its own, which is what the
+kept columns of the partial product array give. ``C`` is the carry estimate
+of Section 3, the weight 5.25 of Section 3.2.1 applied to the probability
+``n_x / 16`` of a one in the multiplicand. Note that ``tb(X, 0) = C`` is not
+zero for a nonzero ``X``.
+
+The replica's gain is::
+
+    att16 = {0, attenuation, 00000}      Q1.15 from Q0.10
+    amp_att = tb(amplitude, att16)
+    gain = tb(amp_att, gain_pattern)
+
+Code delay, phase and Doppler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    code_delay = (record code_delay + (excess_delay << 4)) mod 2^32
+    phase = (record phase + phase_pattern + acc[19:4]) mod 2^16
+
+``acc`` is the echo's Doppler phase accumulator, 20 bits with LSB 2^-20
+turn, one for each (local channel, echo) pair of a partition. A normal
+replica uses the accumulator's value before its own update, and then the
+accumulator becomes ``(acc + sext(doppler)) mod 2^20``. A retire descriptor
+clears it. A core reset clears every accumulator. The accumulator advances
+once for each replica issued, so an echo whose channel gets one record per
+epoch turns by its Doppler offset once per microsecond. A channel that misses
+an epoch's record also misses that epoch's advance.
+
+Example: a Doppler offset of 105 (100.1 Hz) turns the accumulator by
+``105 * 5000 mod 2^20 = 525000`` in 5,000 epochs, which is 0.5007 turn
+(``phase`` moves by ``0x802C``).
+
+Echo state
+----------
+
+Each partition keeps, for each of its 96 (local channel, echo) pairs, an
+active and a pending enable, an active profile copy, a slot and the Doppler
+accumulator. The profile and the enable are double-buffered separately:
+
+* A profile write stores the profile in the inactive copy of the pair and
+  marks the profile pending. A control write stores the eight enables of the
+  channel as pending values and marks each of them pending.
+* At ``epoch_start`` every pending profile becomes the active copy and every
+  pending enable becomes active, both at the same edge.
+* A write to one of them never changes the active value of the other. A
+  profile write alone changes the profile of an enabled echo at the next
+  epoch, and a control write alone enables an echo with its active profile.
+* A profile and an enable written in the same epoch become active together.
+* A write handled by the partition in the ``epoch_start`` cycle is ordered
+  after that epoch's flip and waits for the next one.
+* Two profile writes to one pair in one epoch: the later one wins.
+
+A record belongs to the epoch in which its first replica is issued, and all
+its replicas use the active values sampled at that moment.
+
+Replicas and slots
+------------------
+
+For each record the partition visits the echoes 0 to 7 of the channel in
+order and issues one descriptor per cycle:
+
+============  ==========  =====================================================
+Enable        Slot held   Action
+============  ==========  =====================================================
+1             yes         normal descriptor with the echo's slot
+1             no          takes the lowest free slot and issues a normal descriptor;
+                          with no free slot it issues nothing for this record
+0             yes         retire descriptor; the slot returns to the pool at the next ``epoch_start``
+0             no          nothing
+============  ==========  =====================================================
+
+A record with no descriptor to issue takes one cycle. A slot released by a
+retire descriptor is free again from the cycle after the next
+``epoch_start``, so the pool is empty only while returned slots wait. A slot
+is granted in the order of the visits, and the lowest free slot is always
+the one granted.
+
+Configuration writes share the single SRAM ports with the replica reads. Each
+configuration write takes one issue cycle in its partition (a pattern write
+one cycle in every partition). Reads and writes keep the order in which the
+partition receives them: a replica issued before a pattern write reads the
+old word and one issued after reads the new word.
+
+Epochs
+------
+
+``epoch_strobe`` is registered on ``core_clk``. A rising edge of the
+registered strobe raises ``epoch_start`` for one cycle and restarts the
+epoch count at 0. The count runs from 0 to 114, and when it reaches 114
+with no strobe, the timebase raises ``epoch_start`` itself at the next count
+and starts again at 0. A strobe held high gives one epoch start. An early
+strobe restarts the count.
+
+Timing of one replica
+---------------------
+
+The latency is counted in ``core_clk`` cycles from the cycle in which a
+record is in the FIFO output register (cycle 0) to the cycle in which its
+first descriptor is on ``desc_data`` (cycle 16), with no other traffic. At
+the ports: when the FIFO is empty, the record accepted at a ``traj_clk`` edge
+reaches the FIFO output register at the third ``core_clk`` rising edge after
+that edge (two synchronizer stages, then the output register), provided no
+``core_clk`` edge lies within 1 ns of the accepting edge. ``desc_valid``
+rises after the 16th ``core_clk`` edge that follows. The specification's
+bound is 21 cycles.
+
+Each partition issues one descriptor per cycle, so a lane issues its 96
+descriptors in 96 cycles when its records arrive in time. The refresh figure
+counts the cycles from the first to the last descriptor of an epoch on one
+lane, both included.
+
+Resets
+------
+
+``core_rst_n`` and ``traj_rst_n`` may be asserted at any time. Each must be
+held low for at least four cycles of both clocks.
+
+``traj_rst_n`` alone
+    It reaches the write side through a two-flop synchronizer on
+    ``traj_clk`` and clears ``rec_ready`` synchronously, so ``rec_ready`` is
+    low within three ``traj_clk`` cycles of the assertion. Every record
+    accepted before that is delivered once. FIFO pointers and all core state
+    are untouched. ``rec_ready`` rises again within three ``traj_clk`` cycles
+    after the release if the FIFO has room.
+
+``core_rst_n`` alone
+    All core-domain state is cleared at once, the four partitions included,
+    and the FIFO is emptied. The write side takes the core reset through a
+    two-flop synchronizer on ``traj_clk``, for assertion and release alike,
+    so ``rec_ready`` falls synchronously within three ``traj_clk`` cycles and
+    stays low until the write side has left reset. Records accepted between
+    the assertion and the fall of ``rec_ready`` are lost. ``desc_valid`` is
+    low throughout. After a core reset every echo is disabled, every slot is
+    free, every accumulator is 0, every pending flag is clear and the pattern
+    and profile tables are undefined: a write in flight can hit a wrong word.
+    The host must reload both tables before it enables an echo, and the NCO
+    bank must take the same core reset.
+
+Scan entry and exit
+    Both reset ports are held low while ``test_mode`` changes, because the
+    reset synchronizers hold scan data. With ``test_mode`` high the
+    synchronizers are bypassed and the reset ports act directly.
+
+Order of requests that can meet
+-------------------------------
+
+======================================================  ===============================================
+Meeting                                                 Outcome
+======================================================  ===============================================
+pattern write and replica read of the same word         arrival order in the partition
+profile write and replica of the same pair              the replica uses the active copy; the write goes to the other
+profile or control write in the ``epoch_start`` cycle   after that flip, active at the next
+record and ``epoch_start`` in the same cycle            the record belongs to the old epoch if its first replica issues then
+two writes to one pair in one epoch                     the later wins
+echo needs a slot while the pool is empty               no descriptor; asks again at its next record
+retire and grant in one epoch                           the retired slot is not granted before the next ``epoch_start``
+pattern write and a full partition queue                the router holds it until all four partitions are ready
+records of several partitions                           the router serves them in arrival order
+======================================================  ===============================================
