@@ -1,0 +1,23 @@
+// Reset synchronizer, asynchronous assertion and synchronous release
+
+module echo_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Scan must reach the reset pins of every flop, so test mode hands them the port.
+  assign rst_sync_n = test_mode ? rst_n : stage[1];
+
+endmodule
