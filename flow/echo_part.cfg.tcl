@@ -1,0 +1,74 @@
+# echo_part layout settings, by stage
+
+# floorplan
+# The outline follows from the synthesized area. Scan twins are counted at
+# their own size. Timing-driven placement and repair added 8% on this RTL, and
+# the clock tree and hold cells add a few points more, so we take 12%.
+set utilization 0.52
+set utilization_tolerance 0.02
+set aspect 2.0
+set growth 1.12
+set die_margin_x 7.68
+set die_margin_y 7.56
+
+# macros
+set pattern_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set profile_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set column_west 640.0
+set macro_column {
+    *u_even0* R0
+    *u_even1* MX
+    *u_odd0*  R0
+    *u_odd1*  MX
+}
+set other_macros {*u_profile* R0}
+set hardened_blocks {}
+# The halo is two rows. The gap between the back-to-back strips is two
+# halos, so it holds no cell.
+set macro_halo 7.56
+set back_gap 15.12
+
+# Row pieces narrower than this beside a macro are removed.
+set narrow_gap 40.0
+
+# pins
+set pin_layer Metal3
+set west_pins {
+    scan_out* scan_in* test_mode scan_en
+    rst_n core_clk epoch_start
+    in_valid in_kind* in_data* in_ready
+}
+set east_pins {lane_valid lane_data*}
+set east_pin_span 620.0
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 3.2
+set strap_pitch 75.6
+set strap_offset 18.0
+# Each strip has VDD! only in its 38.8 um periphery band, so the stripe
+# pitch is kept under half of that for two hits in either orientation.
+set macro_stripe_layer Metal5
+set macro_stripe_width 2.4
+set macro_stripe_spacing 6.0
+set macro_stripe_pitch 19.2
+set macro_stripe_offset 4.0
+
+# scan
+set scan_chains {core_clk 4}
+
+# placement
+set place_density 0.62
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+
+# reports
+# Each named group is timed on its own after placement: the pattern read
+# through the strip mux into the read register, and the slot grant loop.
+set report_groups {
+    pattern_read {-from [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]}
+    slot_grant {-from [get_cells *u_spawn*next_slot*] -to [get_cells *u_spawn*next_slot*]}
+}

@@ -1,0 +1,80 @@
+# echo_top layout settings, by stage
+
+# floorplan
+# The core is the partition column plus a west strip for the FIFO,
+# classifier, router and timebase, and an east strip for the merge
+# registers. The top's own cells (about 290,000 um2 once scanned and
+# repaired) fill the west strip to about a third of its area, which leaves
+# room for the 128-bit broadcast bus that runs along the column.
+set die_margin_x 7.68
+set die_margin_y 7.56
+set west_strip 200.64
+set east_strip 80.16
+set partition_channel 30.24
+set max_channel 40.0
+
+# macros
+# The partitions are listed north to south, all as drawn.
+set partition_master echo_part
+set macro_column {
+    u_part0 R0
+    u_part1 R0
+    u_part2 R0
+    u_part3 R0
+}
+set other_macros {}
+set hardened_blocks {echo_part}
+set column_west [expr {$die_margin_x + $west_strip}]
+set macro_halo 5.04
+set narrow_gap 40.0
+
+# pins
+# West pins are centred on the west edge. Each lane leaves the east edge
+# level with the partition's own lane pins, so its wires run straight east.
+set pin_layer Metal3
+set west_pins {
+    scan_out* scan_in* test_mode scan_en
+    traj_rst_n traj_clk core_rst_n core_clk epoch_strobe
+    rec_valid rec_data* rec_ready
+}
+set west_pin_pitch 5.04
+set east_pins {desc_valid* desc_data*}
+set lanes {
+    desc_valid lane_valid 1
+    desc_data  lane_data  128
+}
+
+# power grid
+# TopMetal2 straps cross the whole block and join the partitions' TopMetal1
+# pins. TopMetal2 runs along the rails, so the strips get TopMetal1 straps
+# down to the rails as well.
+set rail_width 0.44
+set strip_strap_layer TopMetal1
+set strip_strap_width 3.2
+set strip_strap_pitch 40.32
+set strip_strap_offset 10.0
+set strap_layer TopMetal2
+set strap_width 5.0
+set strap_spacing 5.0
+set strap_pitch 60.0
+set strap_offset 20.0
+
+# scan
+# A chain must not end on the first stage of a synchronizer.
+set scan_chains {core_clk 2 traj_clk 2}
+set chain_end_forbidden {*_sync.meta* *_sync.stage?0?*}
+
+# placement
+set place_density 0.60
+
+# routing
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal3-TopMetal1
+
+# reports
+# The broadcast register's bus to the partitions and the lanes into the
+# merge register each have one cycle of wire.
+set report_groups {
+    broadcast {-through [get_pins u_part*/in_data*]}
+    lanes {-through [get_pins u_part*/lane_data*]}
+}

@@ -1,0 +1,416 @@
+# Holds a placed level and its flow settings to the floorplan and scan targets
+
+set level $::env(CHECK_LEVEL)
+set input $::env(CHECK_INPUT)
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/sg13g2.tcl
+source $root/flow/$level.cfg.tcl
+
+if {[file extension $input] eq ".def"} {
+    foreach lef $::env(CHECK_LEFS) {
+        read_lef $lef
+    }
+    read_def $input
+} else {
+    read_db $input
+}
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+set failures 0
+proc result {status item detail} {
+    global failures
+    puts [format "%-5s %-14s %s" $status $item $detail]
+    if {$status eq "FAIL"} {
+        incr failures
+    }
+}
+
+proc inst_box {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } elseif {![string match {sg13g2_fill_*} [[$inst getMaster] getName]] &&
+              ![string match {sg13g2_decap_*} [[$inst getMaster] getName]]} {
+        lappend cells $inst
+    }
+}
+
+proc find_macros {pattern} {
+    global macros
+    set found {}
+    foreach inst $macros {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# utilization
+set cell_area 0.0
+foreach inst $cells {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set macro_area 0.0
+foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used [expr {($cell_area + $macro_area) / $core_area}]
+set detail [format "%.1f%% of %.0f x %.0f um (cells %.0f um2, macros %.0f um2)" [expr {100 * $used}] \
+    [microns [$core dx]] [microns [$core dy]] $cell_area $macro_area]
+if {![info exists utilization_tolerance]} {
+    result N/A utilization "$detail, no target at this level"
+} elseif {abs($used - $utilization) <= $utilization_tolerance} {
+    result PASS utilization "$detail, target [expr {100 * $utilization}]%"
+} else {
+    result FAIL utilization "$detail, target [expr {100 * $utilization}] +/- [expr {100 * $utilization_tolerance}]%"
+}
+
+# keep-outs
+set halo [ord::microns_to_dbu $macro_halo]
+set intruders {}
+foreach macro $macros {
+    lassign [inst_box $macro] x0 y0 x1 y1
+    foreach inst $cells {
+        lassign [inst_box $inst] a0 b0 a1 b1
+        if {$a1 > $x0 - $halo && $a0 < $x1 + $halo && $b1 > $y0 - $halo && $b0 < $y1 + $halo} {
+            lappend intruders "[$inst getName] by [$macro getName]"
+        }
+    }
+}
+if {[llength $intruders]} {
+    result FAIL keep-outs "[llength $intruders] cells within $macro_halo um of a macro, such as [lindex $intruders 0]"
+} else {
+    result PASS keep-outs "no cell within $macro_halo um of any of [llength $macros] macros"
+}
+
+# pin sides
+set misplaced {}
+set counted 0
+foreach {side patterns edge} [list west $west_pins [$die xMin] east $east_pins [$die xMax]] {
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set listed 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set listed 1
+            }
+        }
+        if {!$listed} {
+            continue
+        }
+        incr counted
+        set on_edge 0
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            if {[$box xMin] == $edge || [$box xMax] == $edge} {
+                set on_edge 1
+            }
+        }
+        if {!$on_edge} {
+            lappend misplaced "$name off the $side edge"
+        }
+    }
+}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {![[$bterm getNet] isSpecial]} {
+        incr signal_ports
+    }
+}
+if {$counted != $signal_ports} {
+    lappend misplaced "[expr {$signal_ports - $counted}] signal ports in no side's list"
+}
+if {[info exists lanes]} {
+    # Each lane's pins lie level with the partition that drives it.
+    foreach {port lane_port width} $lanes {
+        foreach bterm [$block getBTerms] {
+            if {![regexp "^$port\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+                continue
+            }
+            set partition [lindex $macro_column [expr {2 * ($bit / $width)}]]
+            set box [[$block findInst $partition] getBBox]
+            foreach pin [$bterm getBPins] {
+                set y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+                if {$y < [$box yMin] || $y > [$box yMax]} {
+                    lappend misplaced "[$bterm getName] not level with $partition"
+                }
+            }
+        }
+    }
+}
+if {[llength $misplaced]} {
+    result FAIL "pin sides" "[llength $misplaced] faults, such as [lindex $misplaced 0]"
+} else {
+    result PASS "pin sides" "$counted ports on their edges"
+}
+
+# macro orientation and column
+# The column is listed north to south, and the southmost member stands on
+# the core's south edge.
+set wrong {}
+set column {}
+foreach {pattern orientation} $macro_column {
+    set found [find_macros $pattern]
+    if {[llength $found] != 1} {
+        lappend wrong "[llength $found] macros match $pattern"
+        continue
+    }
+    set inst [lindex $found 0]
+    lappend column $inst
+    if {[$inst getOrient] ne $orientation} {
+        lappend wrong "[$inst getName] is [$inst getOrient], not $orientation"
+    }
+}
+foreach {pattern orientation} $other_macros {
+    foreach inst [find_macros $pattern] {
+        if {[$inst getOrient] ne $orientation} {
+            lappend wrong "[$inst getName] is [$inst getOrient], not $orientation"
+        }
+    }
+}
+if {[llength $wrong]} {
+    result FAIL orientation "[join $wrong {; }]"
+} else {
+    result PASS orientation "every macro as planned"
+}
+
+set faults {}
+if {[llength $column]} {
+    set west [[lindex $column 0] getBBox]
+    set west [$west xMin]
+    if {[microns $west] < $column_west} {
+        lappend faults "west edge at [microns $west] um, less than $column_west um"
+    }
+    set previous ""
+    foreach inst $column {
+        set box [$inst getBBox]
+        if {[$box xMin] != $west} {
+            lappend faults "[$inst getName] is out of line"
+        }
+        if {$previous ne ""} {
+            set gap [microns [expr {[[$previous getBBox] yMin] - [$box yMax]}]]
+            if {$gap < 0} {
+                lappend faults "[$inst getName] is not south of [$previous getName]"
+            } elseif {[info exists max_channel] && $gap > $max_channel} {
+                lappend faults "$gap um between [$previous getName] and [$inst getName]"
+            }
+        }
+        set previous $inst
+    }
+    if {[[$previous getBBox] yMin] != [$core yMin]} {
+        lappend faults "[$previous getName] is not on the south edge of the core"
+    }
+}
+if {![llength $column]} {
+    result FAIL column "no column member found"
+} elseif {[llength $faults]} {
+    result FAIL column "[join $faults {; }]"
+} else {
+    result PASS column "[llength $column] macros in line from x [microns $west] um, north to south as listed"
+}
+
+# routing layers
+# The limits name the highest signal and supply layers, and the settings,
+# the pins and any wire must keep to them.
+set channel [open $::env(CHECK_LIMITS)]
+set limits [read $channel]
+close $channel
+regexp {top_layer\s*=\s*"([^"]+)"} $limits -> limit_layer
+regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits -> limit_supply_layer
+set tech [[ord::get_db] getTech]
+proc level_of {name} {
+    global tech
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+        error "no layer $name"
+    }
+    return [$layer getRoutingLevel]
+}
+set faults {}
+set top [level_of $limit_layer]
+if {[level_of [lindex [split $signal_layers -] end]] > $top} {
+    lappend faults "signal layers $signal_layers reach above $limit_layer"
+}
+if {[level_of [lindex [split $clock_layers -] end]] > $top} {
+    lappend faults "clock layers $clock_layers reach above $limit_layer"
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set net [$bterm getNet]
+            if {[$net isSpecial]} {
+                if {$layer ne $limit_supply_layer} {
+                    lappend faults "supply pin [$bterm getName] on $layer"
+                }
+            } elseif {[level_of $layer] > $top} {
+                lappend faults "pin [$bterm getName] on $layer"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    foreach shape [[$net getWire] getShapes] {
+        if {[$shape isVia]} {
+            continue
+        }
+        if {[[$shape getTechLayer] getRoutingLevel] > $top} {
+            lappend faults "net [$net getName] on [[$shape getTechLayer] getName]"
+            break
+        }
+    }
+}
+if {[llength $faults]} {
+    result FAIL layers "[llength $faults] faults, such as [lindex $faults 0]"
+} else {
+    result PASS layers "signals up to $limit_layer, supply pins on $limit_supply_layer"
+}
+
+# scan chains
+# Each chain is followed from its scan_in port through the flops' SCD pins,
+# and through any buffer that repair put on the way, to a scan_out port.
+set scan_masters [dict values $scan_twins]
+set flops 0
+foreach inst $cells {
+    if {[[$inst getMaster] getName] in $scan_masters} {
+        incr flops
+    }
+}
+set expected 0
+foreach {clock count} $scan_chains {
+    incr expected $count
+}
+
+proc scan_successor {net} {
+    set next [list $net]
+    while {[llength $next]} {
+        set net [lindex $next 0]
+        set next [lrange $next 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return $inst
+            }
+            if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]} {
+                lappend next [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+proc scan_out_reached {net} {
+    set next [list $net]
+    while {[llength $next]} {
+        set net [lindex $next 0]
+        set next [lrange $next 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [string match {sg13g2_buf_*} $master]} {
+                lappend next [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+set chains 0
+set visited 0
+set faults {}
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]]} {
+        continue
+    }
+    set inst [scan_successor [$bterm getNet]]
+    if {$inst eq ""} {
+        continue
+    }
+    incr chains
+    set length 0
+    set last ""
+    while {$inst ne "" && $length <= $flops} {
+        incr length
+        set last $inst
+        set inst [scan_successor [[$inst findITerm Q] getNet]]
+    }
+    incr visited $length
+    if {![scan_out_reached [[$last findITerm Q] getNet]]} {
+        lappend faults "the chain from [$bterm getName] ends on no scan_out port"
+    }
+    if {[info exists chain_end_forbidden]} {
+        foreach pattern $chain_end_forbidden {
+            if {[string match $pattern [$last getName]]} {
+                lappend faults "the chain from [$bterm getName] ends on [$last getName]"
+            }
+        }
+    }
+}
+if {!$flops} {
+    result FAIL chains "no scan flop found"
+} elseif {!$chains} {
+    result FAIL chains "not checked: the scan chains are not stitched yet ($flops scan flops, $expected chains planned)"
+} else {
+    if {$chains != $expected} {
+        lappend faults "$chains chains, $expected planned"
+    }
+    if {$visited != $flops} {
+        lappend faults "$visited of $flops scan flops on a chain"
+    }
+    if {[llength $faults]} {
+        result FAIL chains "[join $faults {; }]"
+    } else {
+        result PASS chains "$chains chains hold all $flops scan flops"
+    }
+}
+
+# SRAM shapes
+# Only the release's allowed macros may appear, and never the withdrawn
+# 1024x64 single-port shape.
+set faults {}
+foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    if {[string match {RM_IHPSG13_1P_1024x64_*} $master]} {
+        lappend faults "[$inst getName] is the withdrawn shape"
+    } elseif {$master ni $::env(CHECK_ALLOWED) && $master ni $hardened_blocks} {
+        lappend faults "[$inst getName] is $master, not an allowed macro"
+    }
+}
+if {[llength $faults]} {
+    result FAIL shapes "[join $faults {; }]"
+} else {
+    result PASS shapes "[llength $macros] macros, all of allowed shapes"
+}
+
+if {$failures} {
+    puts "check_floorplan: $level fails $failures items"
+    exit 1
+}
+puts "check_floorplan: $level meets every item"
