@@ -1,0 +1,49 @@
+# Tool commands for synthesis, place and route, simulation and equivalence
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Every run takes this many threads, so run one at a time.
+THREADS ?= 8
+
+# place and route: $(PNR) SCRIPT.tcl runs plain OpenROAD Tcl
+PNR = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+
+# simulation of a testbench: $(SIM) -f FILES.f --top TB --seed N
+SIM = $(POPPY) sim --threads $(THREADS)
+
+# synthesis of one level
+# $(call SYNTH,TOP,OUT,SDC,RTL,RESETS,BLACKBOXES)
+SYNTH = mkdir -p $(2) && \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" SYNTH_RESETS="$(5)" SYNTH_BLACKBOX="$(6)" \
+	SYNTH_LIBS="$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)" SYNTH_LEFS="$(TECH_LEF) $(STD_LEF)" \
+	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_THREADS=$(THREADS) \
+	$(GATESYN) tools/synth.tcl 2>&1 | tee $(2)/synth.log
+
+SYNTH_PART = $(call SYNTH,echo_part,$(@D),constraints/echo_part.sdc,$(RTL_LIB) $(RTL_PART),rst_n,)
+SYNTH_TOP = $(call SYNTH,echo_top,$(@D),constraints/echo_top.sdc,$(RTL_LIB) $(RTL_PART) $(RTL_TOP),core_rst_n,echo_part)
+
+# equivalence of a netlist with the RTL
+# $(call EQUIV,TOP,FOLDER,NETLIST,STAGES,RTL,CLOCKS,BLACKBOXES,SCAN)
+# SCAN is 1 for a netlist with scan flops: scan_en is held at 0 and scan_out leaves both sides.
+EQUIV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/equiv.tcl \
+	-top $(1) -folder $(2) -netlist $(3) -stages "$(4)" -rtl "$(5)" -clocks "$(6)" -blackboxes "$(7)" -scan $(8) \
+	-libs "$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)" -threads $(THREADS)
+
+EQ_PART = $(call EQUIV,echo_part,$(@D),$<,$(<D)/stages,$(RTL_LIB) $(RTL_PART),core_clk,,0)
+EQ_TOP = $(call EQUIV,echo_top,$(@D),$<,$(<D)/stages,$(RTL_LIB) $(RTL_PART) $(RTL_TOP),core_clk traj_clk,echo_part,0)
+
+# A placed netlist keeps the register names of synthesis, so that run's stages still guide the proof.
+EQ_PART_PLACED = $(call EQUIV,echo_part,$(@D),$<,$(BUILD)/echo_part/synth/stages,$(RTL_LIB) $(RTL_PART),core_clk,,1)
+EQ_TOP_PLACED = $(call EQUIV,echo_top,$(@D),$<,$(BUILD)/echo_top/synth/stages,$(RTL_LIB) $(RTL_PART) $(RTL_TOP),core_clk traj_clk,echo_part,1)
+
+# constraint check on a synthesized netlist: $(call CHECK_SDC,SDC,LOG,TOP,NETLISTS,ASYNCHRONOUS_INPUTS)
+# The run fails on any warning while the SDC is read and on any unconstrained endpoint.
+CHECK_SDC = mkdir -p $(dir $(2)) && \
+	{ CHECK_LEFS="$(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)" CHECK_LIBS="$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)" \
+	CHECK_TOP=$(3) CHECK_NETLISTS="$(4)" CHECK_SDC=$(1) CHECK_ASYNC="$(5)" \
+	$(PNR) scripts/check_sdc.tcl > $(2).tmp 2>&1 || { tail -n 20 $(2).tmp; exit 1; }; } && \
+	! grep -E -A3 '^(\[WARNING|\[ERROR|Warning|Error)' $(2).tmp && \
+	mv $(2).tmp $(2) && echo "$(1): $$(tail -n 1 $(2))"
