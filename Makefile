@@ -1,0 +1,174 @@
+# Echo generator build: kit set-up, synthesis, checks and the physical flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+BUILD := build
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+# build/ may be a link to a cache folder; a fresh checkout gets a plain folder
+ifeq ($(wildcard $(BUILD)/.),)
+$(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
+endif
+
+# kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The sign-off checks read layouts with the reference flow's technology LEF, whose via
+# rules differ from the PDK's own copy, so the layout is made with the same one.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TECH_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef
+STD_LEF := $(PLATFORM_LEF)/sg13g2_stdcell.lef
+STD_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+STD_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STD_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# The SDCs source sign-off's procedures for their port budgets from here.
+SIGNOFF_DIR := /opt/signoff
+
+# sources
+RTL_DIR ?= rtl
+RTL_LIB := $(sort $(wildcard $(RTL_DIR)/lib/*.sv))
+RTL_PART := $(sort $(wildcard $(RTL_DIR)/part/*.sv))
+RTL_TOP := $(sort $(wildcard $(RTL_DIR)/top/*.sv))
+RTL := $(RTL_LIB) $(RTL_PART) $(RTL_TOP)
+
+# allowed SRAM macros, written by the set-up step
+KIT_MK := $(BUILD)/kit/macros.mk
+-include $(KIT_MK)
+
+include tools/tools.mk
+-include tb/bench.mk
+-include flow/flow.mk
+
+PART := $(BUILD)/echo_part
+TOP := $(BUILD)/echo_top
+
+.PHONY: all help setup synth-part synth-top sizing check-shape check-shape-fails \
+	eq-part eq-top eq-part-placed eq-top-placed check-sdc early bench ci
+
+# all: kit set-up, synthesis of both levels, the constraint check and the shape check
+all: setup synth-part synth-top check-sdc check-shape
+
+# help: list the targets
+help:
+	@grep -hE '^# [a-z-]+(, [a-z-]+)*: ' $(MAKEFILE_LIST) | sed 's/^# //'
+
+# setup: list the kit's allowed SRAM macros and the ones the RTL uses
+setup: $(KIT_MK)
+
+$(KIT_MK): scripts/kit_setup.tcl $(RTL)
+	tclsh scripts/kit_setup.tcl -rtl $(RTL_DIR) -out $@
+
+# synth-part: synthesize the partition, flat, with its SRAMs as macros
+synth-part: $(PART)/synth/echo_part.v
+
+$(PART)/synth/echo_part.v: $(KIT_MK) $(RTL_LIB) $(RTL_PART) constraints/echo_part.sdc tools/synth.tcl
+	@echo "synthesis: echo_part"
+	@$(SYNTH_PART)
+
+# synth-top: synthesize the top with echo_part as a black box
+synth-top: $(TOP)/synth/echo_top.v
+
+$(TOP)/synth/echo_top.v: $(KIT_MK) $(RTL) constraints/echo_top.sdc tools/synth.tcl
+	@echo "synthesis: echo_top"
+	@$(SYNTH_TOP)
+
+# sizing: synthesize copies of the partition at weight widths 6, 8 and 10 and list their cell counts
+SIZING := $(PART)/sizing
+SIZING_WIDTHS := 6 8 10
+
+sizing: $(SIZING)/cells.txt
+
+$(SIZING)/cells.txt: $(foreach width,$(SIZING_WIDTHS),$(SIZING)/w$(width)/synth/echo_part.v)
+	for width in $(SIZING_WIDTHS); do \
+		echo "W=$$width $$(grep -E '^(logic_cells|registers) ' $(SIZING)/w$$width/synth/cells.txt | tr '\n' ' ')"; \
+	done | tee $@
+
+# The copy differs from rtl/ only in the default of W in echo_part, which sets the submodules' W.
+$(SIZING)/w%/synth/echo_part.v: $(KIT_MK) $(RTL_LIB) $(RTL_PART) constraints/echo_part.sdc tools/synth.tcl
+	rm -rf $(SIZING)/w$*/rtl && mkdir -p $(SIZING)/w$*/rtl
+	cp -r $(RTL_DIR)/lib $(RTL_DIR)/part $(SIZING)/w$*/rtl/
+	sed -i 's/^\(  parameter int W = \)[0-9]\+$$/\1$*/' $(SIZING)/w$*/rtl/part/echo_part.sv
+	grep -qx '  parameter int W = $*' $(SIZING)/w$*/rtl/part/echo_part.sv
+	@echo "synthesis: echo_part at W=$*"
+	@$(call SYNTH,echo_part,$(@D),constraints/echo_part.sdc,$(patsubst $(RTL_DIR)/%,$(SIZING)/w$*/rtl/%,$(RTL_LIB) $(RTL_PART)),rst_n,)
+
+# check-shape: fail on any reference to the withdrawn SRAM shape in sources or built views
+check-shape: $(KIT_MK)
+	tclsh scripts/check_shape.tcl $(wildcard $(RTL_DIR) constraints flow scripts designs signoff tb tools) $(BUILD)/
+
+# check-shape-fails: show that the set-up step and the shape check refuse a wrapper naming the withdrawn shape
+SHAPE_PLANT := $(BUILD)/shape-plant
+check-shape-fails:
+	rm -rf $(SHAPE_PLANT) && mkdir -p $(SHAPE_PLANT)/rtl
+	trap 'rm -rf $(SHAPE_PLANT)' EXIT; \
+	wrapper=$$(grep -l 'RM_IHPSG13_1P_512x64_c2_bm_bist' $(RTL_LIB) | head -n 1); \
+	test -n "$$wrapper"; \
+	sed 's/RM_IHPSG13_1P_512x64_/RM_IHPSG13_1P_1024x64_/' $$wrapper > $(SHAPE_PLANT)/rtl/$$(basename $$wrapper); \
+	if tclsh scripts/kit_setup.tcl -rtl $(SHAPE_PLANT)/rtl -out $(SHAPE_PLANT)/macros.mk; then \
+		echo "check-shape-fails: the set-up step accepted the planted wrapper"; exit 1; \
+	fi; \
+	if tclsh scripts/check_shape.tcl $(SHAPE_PLANT)/rtl; then \
+		echo "check-shape-fails: the shape check accepted the planted wrapper"; exit 1; \
+	fi; \
+	echo "check-shape-fails: both steps refused the planted wrapper"
+
+# eq-part: prove the partition's synthesized netlist equal to its RTL
+eq-part: $(PART)/eq-synth/pass
+
+$(PART)/eq-synth/pass: $(PART)/synth/echo_part.v tools/equiv.tcl
+	@echo "equivalence: $@"
+	@$(EQ_PART)
+
+# eq-top: prove the top's synthesized netlist equal to its RTL, with echo_part as a black box
+eq-top: $(TOP)/eq-synth/pass
+
+$(TOP)/eq-synth/pass: $(TOP)/synth/echo_top.v tools/equiv.tcl
+	@echo "equivalence: $@"
+	@$(EQ_TOP)
+
+# eq-part-placed, eq-top-placed: the same for the placed netlist with its scan flops
+EQ_STAGE ?= gpl
+
+eq-part-placed: $(PART)/eq-$(EQ_STAGE)/pass
+eq-top-placed: $(TOP)/eq-$(EQ_STAGE)/pass
+
+$(PART)/eq-$(EQ_STAGE)/pass: $(PART)/$(EQ_STAGE).v tools/equiv.tcl
+	@echo "equivalence: $@"
+	@$(EQ_PART_PLACED)
+
+$(TOP)/eq-$(EQ_STAGE)/pass: $(TOP)/$(EQ_STAGE).v tools/equiv.tcl
+	@echo "equivalence: $@"
+	@$(EQ_TOP_PLACED)
+
+# check-sdc: read every SDC on the synthesized netlists, with no unmatched name or unconstrained endpoint
+SDC_PART := $(addprefix constraints/,echo_part.sdc echo_part_func.sdc echo_part_shift.sdc)
+SDC_TOP := $(addprefix constraints/,echo_top.sdc echo_top_func.sdc echo_top_shift.sdc)
+
+check-sdc: $(patsubst constraints/%.sdc,$(PART)/sdc/%.log,$(SDC_PART)) $(patsubst constraints/%.sdc,$(TOP)/sdc/%.log,$(SDC_TOP))
+
+$(PART)/sdc/%.log: constraints/%.sdc $(PART)/synth/echo_part.v scripts/check_sdc.tcl
+	@$(call CHECK_SDC,$<,$@,echo_part,$(PART)/synth/echo_part.v,)
+
+$(TOP)/sdc/%.log: constraints/%.sdc $(TOP)/synth/echo_top.v $(PART)/synth/echo_part.v scripts/check_sdc.tcl
+	@$(call CHECK_SDC,$<,$@,echo_top,$(PART)/synth/echo_part.v $(TOP)/synth/echo_top.v,core_rst_n traj_rst_n test_mode)
+
+# early: sign-off's early constraint check of each level on its synthesized netlist
+early: $(PART)/synth/echo_part.v $(TOP)/synth/echo_top.v
+	signoff run signoff/echo_part.toml --early $(PART)/synth/echo_part.v
+	signoff run signoff/echo_top.toml --early $(TOP)/synth/echo_top.v
+
+# bench: build the testbench and run all its runs
+ifeq ($(wildcard tb/bench.mk),)
+bench:
+	tb/run.sh
+endif
+
+# ci: the landing checks
+ci:
+	scripts/ci.sh

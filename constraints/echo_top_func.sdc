@@ -1,0 +1,72 @@
+# echo_top, functional mode
+
+# core_clk, 115 MHz
+create_clock -name core_clk -period 8.6957 [get_ports core_clk]
+set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# traj_clk, 62.5 MHz
+create_clock -name traj_clk -period 16.0 [get_ports traj_clk]
+set_clock_uncertainty -setup 0.48 [get_clocks traj_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks traj_clk]
+
+# crossings
+# The clocks are asynchronous, and every crossing goes through the input FIFO. Its Gray pointer
+# bits must reach their synchronizers within one core_clk period, so crossings are bounded, not cut.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks traj_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks traj_clk] -to [get_clocks core_clk]
+# Hold between asynchronous clocks has no meaning, since their phase drifts.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks traj_clk]
+set_false_path -hold -from [get_clocks traj_clk] -to [get_clocks core_clk]
+
+# mode
+# Scan is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+# The reset synchronizers are in use in functional mode.
+set_case_analysis 0 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# resets
+# Both resets assert asynchronously and are released by synchronizers, so their ports are
+# bounded like a crossing and have no hold check.
+set resets [get_ports {core_rst_n traj_rst_n}]
+set_max_delay 8.0 -ignore_clock_latency -from $resets
+# Hold from an asynchronous reset port has no meaning.
+set_false_path -hold -from $resets
+
+# port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set traj [at_mean_arrival traj_clk]
+
+# west: records on the trajectory clock
+set_input_delay {*}$traj -max 7.2 [get_ports {rec_valid rec_data[*]}]
+set_input_delay {*}$traj -min 0.0 [get_ports {rec_valid rec_data[*]}]
+set_output_delay {*}$traj -max 7.2 [get_ports rec_ready]
+set_output_delay {*}$traj -min 0.0 [get_ports rec_ready]
+
+# west: epoch strobe
+set_input_delay {*}$core -max 4.3 [get_ports epoch_strobe]
+set_input_delay {*}$core -min 0.0 [get_ports epoch_strobe]
+
+# east: descriptor lanes to the NCO bank
+set_output_delay {*}$core -max 3.5 [get_ports {desc_valid[*] desc_data[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {desc_valid[*] desc_data[*]}]
+
+# scan data
+# The ports keep the budget of shift mode, since a port needs a delay to count as constrained.
+set_input_delay {*}$core -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# Scan data is ignored while scan_en is 0, and shift mode times these paths.
+set_false_path -from [get_ports {scan_in[*]}]
+# Scan outputs are read only while shifting, and shift mode times these paths.
+set_false_path -to [get_ports {scan_out[*]}]
