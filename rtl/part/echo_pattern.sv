@@ -1,0 +1,107 @@
+// Antenna pattern strips and read register. Each parity bank reads one of
+// its two strips per cycle, and the registered strip select picks it. The
+// path from a strip to the read register is one 2:1 mux and nothing else,
+// because the strip access alone takes most of the cycle at the slow corner.
+module echo_pattern #(
+  parameter int Side = 1
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            pattern_read,
+  input  logic            pattern_write,
+  input  logic            pattern_bank,
+  input  logic            even_strip,
+  input  logic [8:0]      even_row,
+  input  logic            odd_strip,
+  input  logic [8:0]      odd_row,
+  input  logic [63:0]     pattern_data,
+  input  logic            s7_replica,
+  input  logic            s7_retire,
+  input  logic [Side-1:0] s7_side,
+  output logic            s8_replica,
+  output logic            s8_retire,
+  output logic [Side-1:0] s8_side,
+  output logic [63:0]     even_word,
+  output logic [63:0]     odd_word
+);
+
+  // strip enables
+  logic even_access;
+  logic odd_access;
+
+  assign even_access = pattern_read || (pattern_write && !pattern_bank);
+  assign odd_access = pattern_read || (pattern_write && pattern_bank);
+
+  // strips
+  logic [63:0] even0_data;
+  logic [63:0] even1_data;
+  logic [63:0] odd0_data;
+  logic [63:0] odd1_data;
+
+  echo_sram_512x64 u_even0 (
+    .clk        (clk),
+    .enable     (even_access && !even_strip),
+    .write      (pattern_write),
+    .read       (pattern_read),
+    .address    (even_row),
+    .write_data (pattern_data),
+    .read_data  (even0_data)
+  );
+
+  echo_sram_512x64 u_even1 (
+    .clk        (clk),
+    .enable     (even_access && even_strip),
+    .write      (pattern_write),
+    .read       (pattern_read),
+    .address    (even_row),
+    .write_data (pattern_data),
+    .read_data  (even1_data)
+  );
+
+  echo_sram_512x64 u_odd0 (
+    .clk        (clk),
+    .enable     (odd_access && !odd_strip),
+    .write      (pattern_write),
+    .read       (pattern_read),
+    .address    (odd_row),
+    .write_data (pattern_data),
+    .read_data  (odd0_data)
+  );
+
+  echo_sram_512x64 u_odd1 (
+    .clk        (clk),
+    .enable     (odd_access && odd_strip),
+    .write      (pattern_write),
+    .read       (pattern_read),
+    .address    (odd_row),
+    .write_data (pattern_data),
+    .read_data  (odd1_data)
+  );
+
+  // strip selects, beside the strips' input registers
+  logic even_select;
+  logic odd_select;
+
+  always_ff @(posedge clk) begin
+    even_select <= even_strip;
+    odd_select <= odd_strip;
+  end
+
+  // stage 8 register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s8_replica <= 1'b0;
+      s8_retire <= 1'b0;
+    end else begin
+      s8_replica <= s7_replica;
+      s8_retire <= s7_retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    even_word <= even_select ? even1_data : even0_data;
+    odd_word <= odd_select ? odd1_data : odd0_data;
+    s8_side <= s7_side;
+  end
+
+endmodule
