@@ -281,13 +281,19 @@ Multiplier based on Probability", Section 3. For signed 16-bit ``X``
     K    = sum over i of floor(d_i * X * 4^i / 2^15)
     n_x  = number of ones in the 16 bits of X
     C    = floor(21 * n_x / 64)
-    tb(X, Y) = clamp(K + C, -32768, 32767)
+    tb(X, Y) = K + C
 
 Each Booth row is truncated below column 15 on its own, which is what the
 kept columns of the partial product array give. ``C`` is the carry estimate
 of Section 3, the weight 5.25 of Section 3.2.1 applied to the probability
 ``n_x / 16`` of a one in the multiplicand. Note that ``tb(X, 0) = C`` is not
 zero for a nonzero ``X``.
+
+The result is kept in 16 bits with no saturation, because no operand pair
+of this design can leave that range. ``att16`` is at most 32736, so
+``amp_att`` lies within -32736 and 32741, and the gain within -32747 and
+32747 (both found by trying every operand). A full-scale pair such as
+``tb(0x7FFF, 0x7FFF) = 32770`` would wrap, but it never occurs.
 
 The replica's gain is::
 

@@ -23,11 +23,12 @@ module echo_merge (
     /* verilator lint_on UNUSEDSIGNAL */
     logic [7:0]   upper;
     logic [3:0]   local_channel;
-    logic [113:0] lower;
+    logic [113:35] lower;
 
     assign word = lane_data[128*lane +: 128];
 
-    // Bits 119:118 of a lane word are always zero and are not registered.
+    // Bits 119:118 and 34:0 of a lane word are always zero and are not registered, so the
+    // top has no flop behind a constant partition output.
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
         upper <= '0;
@@ -36,13 +37,13 @@ module echo_merge (
       end else begin
         upper <= word[127:120];
         local_channel <= word[117:114];
-        lower <= word[113:0];
+        lower <= word[113:35];
       end
     end
 
     // global channel 4 * local + lane
     // The two low bits equal the lane number in every descriptor, so they are tied, not registered.
-    assign desc_data[128*lane +: 128] = {upper, local_channel, 2'(lane), lower};
+    assign desc_data[128*lane +: 128] = {upper, local_channel, 2'(lane), lower, 35'd0};
   end
 
 endmodule
