@@ -47,3 +47,17 @@ CHECK_SDC = mkdir -p $(dir $(2)) && \
 	$(PNR) scripts/check_sdc.tcl > $(2).tmp 2>&1 || { tail -n 20 $(2).tmp; exit 1; }; } && \
 	! grep -E -A3 '^(\[WARNING|\[ERROR|Warning|Error)' $(2).tmp && \
 	mv $(2).tmp $(2) && echo "$(1): $$(tail -n 1 $(2))"
+
+# four-state simulation of the bench: every run checks that rec_ready and desc_valid
+# are never unknown once reset has acted, which a two-state simulator can't show
+FOURSTATE_RUNS ?= latency core_reset traj_reset
+.PHONY: fourstate
+fourstate:
+	tb/run.sh --files
+	mkdir -p $(BUILD)/fourstate
+	for run in $(FOURSTATE_RUNS); do \
+		$(POPPY) sim -f $(BUILD)/bench/files.f --top echo_tb --threads 4 +test=$$run +period_ns=8.6957 \
+			> $(BUILD)/fourstate/$$run.log 2>&1 || { tail -n 20 $(BUILD)/fourstate/$$run.log; exit 1; }; \
+		tail -n 1 $(BUILD)/fourstate/$$run.log | grep -qx 'BENCH PASS' || { tail -n 20 $(BUILD)/fourstate/$$run.log; exit 1; }; \
+		echo "fourstate $$run: BENCH PASS"; \
+	done
