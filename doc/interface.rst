@@ -214,8 +214,8 @@ The elevation sum is formed as a signed number of 18 bits before the clamp.
 Grid index and weights
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The interpolation weight width ``W`` is a design parameter (8 in this
-release).
+The interpolation weight width ``W`` is a design parameter (6 in this
+release, chosen for size as ``doc/plan.rst`` explains).
 
 ::
 
@@ -262,8 +262,8 @@ Elevation is interpolated first, in both azimuth columns, then azimuth::
 
 and the same with ``lerp_phase`` for the phase.
 
-Example with ``W = 8``: phases ``0xFF00`` and ``0x0100`` at ``w = 128``
-give ``s16(0x0200) = 512``, ``floor(128 * 512 / 256) = 256`` and
+Example with ``W = 6``: phases ``0xFF00`` and ``0x0100`` at ``w = 32``
+give ``s16(0x0200) = 512``, ``floor(32 * 512 / 64) = 256`` and
 ``(0xFF00 + 256) mod 2^16 = 0x0000``. A plain average would give ``0x8000``,
 half a turn off.
 

@@ -224,10 +224,27 @@ Sizes
 
 The size estimates are 16,000 placed cells per partition and 12,000 cells of
 the top's own. The interpolation weight width ``W`` moves the partition most
-(8 planned, 6 to 10 accepted). The synthesized counts for each ``W`` tried and
-the choice are in ``runs/``.
+(8 planned, 6 to 10 accepted). At the first synthesis every accepted width
+came out above the estimate, so this release uses ``W = 6``, the width
+nearest 16,000 cells:
 
-Per partition the registers are about 4,300 flops: the 4-entry queue and
+=====  ==================================  =========
+``W``  Partition logic cells (no buffers)  Registers
+=====  ==================================  =========
+6      18,180                              6,010
+8      19,070                              6,026
+10     20,010                              6,042
+=====  ==================================  =========
+
+The counts come from ``make sizing`` on the RTL of commit ``d820f7c``. The
+partition stays about 14% over its estimate at ``W = 6``, mostly because of
+the Doppler accumulators and the pipeline side band (about 6,000 flops
+against the 4,300 estimated). The top's own logic came to 9,409 cells
+(3,001 registers), under its estimate of 12,000. A grid step of 5.6
+degrees in azimuth and elevation divided into 64 weights still places the
+interpolation well inside the pattern's own accuracy.
+
+Per partition we estimated about 4,300 flops: the 4-entry queue and
 input register (640), the echo state (96 pairs with enables, profile bank
 and pending flags, a 7-bit slot and its valid bit, about 1,150), the Doppler
 accumulators (1,920) and the pipeline registers from stage 4 to 15. The

@@ -4,7 +4,7 @@
 import argparse
 import sys
 
-WEIGHT_BITS = 8
+WEIGHT_BITS = 6
 CHANNELS = 48
 LANES = 4
 LOCAL_CHANNELS = 12
@@ -301,9 +301,10 @@ def self_test():
             failures.append("%s: got %r, expected %r" % (name, got, want))
 
     # phase wrap from the interpolation example
-    expect("phase wrap", lerp_phase(0xFF00, 0x0100, 128), 0x0000)
-    expect("phase wrap reversed", lerp_phase(0x0100, 0xFF00, 128), 0x0000)
-    expect("gain midpoint", lerp_gain(0x8000, 0x7FFF, 128), -1)
+    half = 1 << (WEIGHT_BITS - 1)
+    expect("phase wrap", lerp_phase(0xFF00, 0x0100, half), 0x0000)
+    expect("phase wrap reversed", lerp_phase(0x0100, 0xFF00, half), 0x0000)
+    expect("gain midpoint", lerp_gain(0x8000, 0x7FFF, half), -1)
     expect("gain floor", lerp_gain(0, 0xFFFF, 1), -1)
 
     # truncated Booth products worked by hand
@@ -320,7 +321,7 @@ def self_test():
     expect("elevation clamp low", direction(0, 0x0400, 0, 0x20), (0, 0))
     expect("azimuth wrap", direction(0xFF00, 0, 0x02, 0), (0x0100, 0))
     expect("row 31 weight", grid(0xFC00, 0xFFFF), (63, 0, 31, 0))
-    expect("grid index 11", grid(11 << 10 | 64 << 2, 20 << 11 | 128 << 3), (11, 64, 20, 128))
+    expect("grid index 11", grid(11 << 10 | 1 << 8, 20 << 11 | 1 << 10), (11, 1 << (WEIGHT_BITS - 2), 20, half))
 
     # Doppler example: offset 105 over 5000 epochs moves the phase by 0x802C
     model = EchoModel()

@@ -3,7 +3,7 @@
 // at (a + a[0]) mod 64 and the odd bank at a | 1. A pattern write takes the
 // same path with its own grid index, which lands it in bank a[0].
 module echo_direction #(
-  parameter int W = 8
+  parameter int W = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

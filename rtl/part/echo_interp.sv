@@ -6,7 +6,7 @@
 // the wrap interpolate the short way round. The attenuated amplitude is
 // formed beside the elevation step.
 module echo_interp #(
-  parameter int W = 8
+  parameter int W = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Echo generator partition: twelve local channels, one replica descriptor per cycle
 module echo_part #(
-  parameter int W = 8
+  parameter int W = 6
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
