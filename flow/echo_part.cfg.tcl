@@ -57,13 +57,35 @@ set macro_stripe_offset 4.0
 
 # scan
 set scan_chains {core_clk 4}
+# Chains are swept in horizontal strips of this height. Flops further apart
+# in x than the gap form separate groups of a band.
+set scan_strip 30.0
+set scan_group_gap 400.0
+set scan_out_buffer sg13g2_buf_2
 
 # placement
 set place_density 0.62
 
+# clock tree
+# Left to itself the tree builder keeps to the smallest buffers and grows
+# 28 levels deep, so the tree is built from the larger ones.
+set cts_cluster_size 8
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_max_skew 0.15
+# Hold repair keeps 0.1 ns in hand, because extraction takes some of it
+# back and the SRAM inputs have the least to spare.
+set setup_margin 0.0
+set hold_margin 0.1
+
 # routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
+# Capacity held back from global routing for pin access and detailed routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # reports
 # Each named group is timed on its own after placement: the pattern read

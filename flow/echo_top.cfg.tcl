@@ -63,13 +63,40 @@ set strap_offset 20.0
 # A chain must not end on the first stage of a synchronizer.
 set scan_chains {core_clk 2 traj_clk 2}
 set chain_end_forbidden {*_sync.meta* *_sync.stage?0?*}
+# Chains are swept in horizontal strips of this height. Flops further apart
+# in x than the gap form separate groups of a band.
+set scan_strip 40.0
+set scan_group_gap 400.0
+set scan_out_buffer sg13g2_buf_2
 
 # placement
 set place_density 0.60
+# inputs bounded by set_max_delay alone, with no input delay
+set asynchronous_inputs {core_rst_n traj_rst_n test_mode}
+
+# clock tree
+# The partitions' views give their own insertion delay, which the tree
+# balances against the top's registers.
+set cts_cluster_size 8
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_max_skew 0.15
+set setup_margin 0.0
+set hold_margin 0.1
 
 # routing
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal3-TopMetal1
+# The broadcast bus runs north and south along the west strip, whose last
+# column before the partitions also carries the via stacks of a TopMetal1
+# strap. The vertical layers are therefore held back far less than in the
+# partition.
+set route_adjustments {Metal2 0.25 Metal3 0.5 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+# diode beside each partition input and each gate a partition drives
+set block_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # reports
 # The broadcast register's bus to the partitions and the lanes into the

@@ -13,9 +13,35 @@ VIEW_LIBS_slow = $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
 VIEW_LIBS_typ = $(STD_LIB_TYP) $(SRAM_LIBS_TYP)
 VIEW_LIBS_fast = $(STD_LIB_FAST) $(SRAM_LIBS_FAST)
 
+# Stages from the clock tree on time the slow and the fast corner together.
+CORNER_LIBS_echo_part_slow = $(VIEW_LIBS_slow)
+CORNER_LIBS_echo_part_fast = $(VIEW_LIBS_fast)
+CORNER_LIBS_echo_top_slow = $(VIEW_LIBS_slow) $(PART_VIEWS)/echo_part_slow.lib
+CORNER_LIBS_echo_top_fast = $(VIEW_LIBS_fast) $(PART_VIEWS)/echo_part_fast.lib
+CORNER_LIBS_echo_part_typ = $(VIEW_LIBS_typ)
+CORNER_LIBS_echo_top_typ = $(VIEW_LIBS_typ) $(PART_VIEWS)/echo_part_typ.lib
+corner_env = FLOW_CORNERS="slow fast" FLOW_LIBS_slow="$(CORNER_LIBS_$(1)_slow)" FLOW_LIBS_fast="$(CORNER_LIBS_$(1)_fast)"
+
+# extraction rules, and the stream layer map for the GDS merge
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_RCX := $(PLATFORM_DIR)/rcx_patterns.rules
+STREAM_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+STREAM_MAP := $(PLATFORM_DIR)/sg13g2.map
+PYTHON_EXE ?= python3
+
+# GDS libraries, first match wins: the partition brings its own SRAMs to the top.
+# The stream reader takes relative LEF paths from the DEF's folder, so the
+# merge is given absolute ones.
+FLOW_GDS_echo_part = $(STD_GDS) $(SRAM_GDS)
+FLOW_GDS_echo_top = $(STD_GDS) $(BUILD)/echo_part/final.gds
+
+# Constraints of the flow, one file a level, which a trial may point elsewhere.
+FLOW_SDC_echo_part ?= constraints/echo_part.sdc
+FLOW_SDC_echo_top ?= constraints/echo_top.sdc
+
 # $(call flow_env,LEVEL,INPUT)
 flow_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_INPUT=$(2) \
-	FLOW_LEFS="$(FLOW_LEFS_$(1))" FLOW_LIBS="$(FLOW_LIBS_$(1))" FLOW_SDC=constraints/$(1).sdc
+	FLOW_LEFS="$(FLOW_LEFS_$(1))" FLOW_LIBS="$(FLOW_LIBS_$(1))" FLOW_SDC=$(FLOW_SDC_$(1))
 
 # $(call flow_run,LEVEL,SCRIPT,INPUT,STAGE,MORE_ENV)
 # The log keeps the whole run, and its last lines are shown when a stage fails.
@@ -35,7 +61,7 @@ FLOW_COMMON = flow/flow.mk flow/open.tcl flow/sg13g2.tcl flow/rc.tcl $(KIT_MK)
 # one level: $(call flow_level,LEVEL,SHORT,EXTRA_INPUTS)
 define flow_level
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth/$(1).v flow/floorplan_$(2).tcl flow/tracks.tcl \
-		flow/check_macros.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $(FLOW_COMMON) $(3)
+		flow/check_macros.tcl flow/$(1).cfg.tcl $(FLOW_SDC_$(1)) $(FLOW_COMMON) $(3)
 	$$(call flow_run,$(1),flow/floorplan_$(2).tcl,$$<,floorplan)
 
 $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/floorplan.odb flow/scan.tcl
@@ -47,18 +73,48 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/scan.odb flow/pdn_$(2).tcl flow/check_suppl
 $(BUILD)/$(1)/gpl.odb $(BUILD)/$(1)/gpl.def $(BUILD)/$(1)/gpl.v &: $(BUILD)/$(1)/pdn.odb flow/gpl.tcl
 	$$(call flow_run,$(1),flow/gpl.tcl,$$<,gpl)
 
-$(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v &: $(BUILD)/$(1)/gpl.odb flow/place.tcl
+$(BUILD)/$(1)/stitch.odb: $(BUILD)/$(1)/gpl.odb flow/stitch.tcl
+	$$(call flow_run,$(1),flow/stitch.tcl,$$<,stitch)
+
+$(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v &: $(BUILD)/$(1)/stitch.odb flow/place.tcl
 	$$(call flow_run,$(1),flow/place.tcl,$$<,place)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/corners.tcl flow/reports.tcl
+	$$(call flow_run,$(1),flow/cts.tcl,$$<,cts,$$(call corner_env,$(1)))
+
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/cts.odb flow/grt.tcl flow/block_diodes.tcl
+	$$(call flow_run,$(1),flow/grt.tcl,$$<,grt,$$(call corner_env,$(1)))
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/grt.odb flow/route.tcl
+	$$(call flow_run,$(1),flow/route.tcl,$$<,route,$$(call corner_env,$(1)))
+
+$(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb flow/final.tcl
+	$$(call flow_run,$(1),flow/final.tcl,$$<,final,$$(call corner_env,$(1)) FLOW_RCX=$(FLOW_RCX))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(filter %.gds,$(FLOW_GDS_$(1)))
+	@echo "$(1): GDS from $$<"
+	@$(PYTHON_EXE) flow/gds.py --def $$< --top $(1) --tech $(STREAM_TECH) --map $(STREAM_MAP) \
+		--lef $(abspath $(FLOW_LEFS_$(1))) --gds $(FLOW_GDS_$(1)) --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || \
+		{ tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
+	$$(call flow_picture,$(1),$$<,$$@)
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.def flow/picture.tcl
 	$$(call flow_picture,$(1),$$<,$$@)
 
-.PHONY: $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gpl $(2)-place $(2)-picture
+.PHONY: $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gpl $(2)-stitch $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-picture
 $(2)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(2)-scan: $(BUILD)/$(1)/scan.odb
 $(2)-pdn: $(BUILD)/$(1)/pdn.odb
 $(2)-gpl: $(BUILD)/$(1)/gpl.odb
+$(2)-stitch: $(BUILD)/$(1)/stitch.odb
 $(2)-place: $(BUILD)/$(1)/place.odb
+$(2)-cts: $(BUILD)/$(1)/cts.odb
+$(2)-grt: $(BUILD)/$(1)/grt.odb
+$(2)-route: $(BUILD)/$(1)/final.odb
+$(2)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds \
+	$(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.png
 $(2)-picture: $(BUILD)/$(1)/place.png
 
 # A stage is repeated from the checkpoint before it, and later ones follow as asked.
@@ -68,25 +124,57 @@ rerun-$(2)-%:
 endef
 
 $(eval $(call flow_level,echo_part,part,))
-$(eval $(call flow_level,echo_top,top,$(PART_VIEWS)/echo_part.lef $(PART_VIEWS)/echo_part_slow.lib))
+$(eval $(call flow_level,echo_top,top,$(PART_VIEWS)/echo_part.lef $(PART_CORNERS:%=$(PART_VIEWS)/echo_part_%.lib)))
 
-# partition views for the top, one corner a session
-# The abstract is written in the slow session.
-$(PART_VIEWS)/echo_part_slow.lib $(PART_VIEWS)/echo_part.lef &: $(BUILD)/echo_part/place.odb flow/views.tcl
-	$(call flow_run,echo_part,flow/views.tcl,$<,views_slow,VIEW_CORNER=slow)
+# views of a routed level, from its extracted parasitics, one corner a session
+# The partition's views serve the top's own flow. The abstract is written in
+# the slow session.
+define level_views
+$(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1).lef &: $(BUILD)/$(1)/final.odb \
+		$(BUILD)/$(1)/final.spef flow/views.tcl
+	$$(call flow_run,$(1),flow/views.tcl,$$<,views_slow,VIEW_CORNER=slow FLOW_LIBS="$(CORNER_LIBS_$(1)_slow)")
 
-$(PART_VIEWS)/echo_part_typ.lib $(PART_VIEWS)/echo_part_fast.lib: $(PART_VIEWS)/echo_part_%.lib: \
-		$(BUILD)/echo_part/place.odb flow/views.tcl
-	$(call flow_run,echo_part,flow/views.tcl,$<,views_$*,VIEW_CORNER=$* FLOW_LIBS="$(VIEW_LIBS_$*)")
+$(BUILD)/$(1)/views/$(1)_typ.lib $(BUILD)/$(1)/views/$(1)_fast.lib: $(BUILD)/$(1)/views/$(1)_%.lib: \
+		$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl
+	$$(call flow_run,$(1),flow/views.tcl,$$<,views_$$*,VIEW_CORNER=$$* FLOW_LIBS="$$(CORNER_LIBS_$(1)_$$*)")
+endef
 
-.PHONY: part-views flow-part flow-top ci-flow-part
+$(eval $(call level_views,echo_part))
+$(eval $(call level_views,echo_top))
+
+# views: hand-off views of both levels in build/handoff, one folder a level
+# The platform's extraction rules hold one model, so each corner's SPEF is
+# the same extraction.
+HANDOFF := $(BUILD)/handoff
+LEVELS := echo_part echo_top
+handoff_inputs = $(addprefix $(BUILD)/$(1)/,final.gds final.v final.spef views/$(1).lef \
+	$(PART_CORNERS:%=views/$(1)_%.lib))
+
+views: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
+	for level in $(LEVELS); do \
+		folder=$(HANDOFF)/$$level; \
+		rm -rf $$folder && mkdir -p $$folder; \
+		cp $(BUILD)/$$level/final.gds $$folder/$$level.gds; \
+		cp $(BUILD)/$$level/final.v $$folder/$$level.v; \
+		cp $(BUILD)/$$level/views/$$level.lef $$folder/; \
+		for corner in $(PART_CORNERS); do \
+			cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$folder/; \
+			cp $(BUILD)/$$level/final.spef $$folder/$${level}_$$corner.spef; \
+		done; \
+		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$folder/; \
+	done
+	@ls -1 $(HANDOFF)/*
+
+.PHONY: part-views views flow-part flow-top ci-flow-part
 part-views: $(PART_CORNERS:%=$(PART_VIEWS)/echo_part_%.lib) $(PART_VIEWS)/echo_part.lef
 
-# flow-part: the partition through placement, with its views and picture
-flow-part: part-place part-views part-picture
+# part-final, top-final: a routed level with its database, DEF, GDS, netlist, parasitics and picture
 
-# flow-top: the top through placement, with its picture
-flow-top: top-place top-picture
+# flow-part: the partition to GDS, with its views for the top
+flow-part: part-final part-views
+
+# flow-top: the top to GDS
+flow-top: top-final
 
 # ci-flow-part: the partition from synthesis through global placement, with its checks
 ci-flow-part: part-gpl

@@ -5,9 +5,15 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # repair
+# Sign-off wants a buffer of its own at every port that switches.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# A buffer that stood at a port before buffer_ports, and so kept it from
+# adding its own, may have been taken out by repair.
+buffer_ports
 
 detailed_placement
 check_placement -verbose

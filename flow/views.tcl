@@ -1,4 +1,4 @@
-# Abstract and timing view of the placed partition, one corner a session
+# Abstract and timing view of the routed partition, one corner a session
 
 set corner $::env(VIEW_CORNER)
 set views $::env(FLOW_OUT)/views
@@ -19,9 +19,10 @@ foreach sdc $::env(FLOW_SDC) {
 }
 set ::env(FLOW_SDC) $sdc_files
 
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 
-estimate_parasitics -placement
+read_spef $out/final.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef

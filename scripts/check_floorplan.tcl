@@ -269,11 +269,11 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {[$shape isVia]} {
-            continue
-        }
-        if {[[$shape getTechLayer] getRoutingLevel] > $top} {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} {
             lappend faults "net [$net getName] on [[$shape getTechLayer] getName]"
             break
         }
@@ -287,108 +287,231 @@ if {[llength $faults]} {
 
 # scan chains
 # Each chain is followed from its scan_in port through the flops' SCD pins,
-# and through any buffer that repair put on the way, to a scan_out port.
+# past any buffers or delay cells that repair put on the way, to the
+# scan_out port of the same number. Chains of a hardened block pass through
+# its own scan pins and are counted in its own check.
 set scan_masters [dict values $scan_twins]
-set flops 0
+set flops {}
 foreach inst $cells {
     if {[[$inst getMaster] getName] in $scan_masters} {
-        incr flops
+        lappend flops $inst
     }
 }
-set expected 0
-foreach {clock count} $scan_chains {
-    incr expected $count
+
+proc passes_scan_data {inst} {
+    regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate\w+|dlyb\w+)$} [[$inst getMaster] getName]
 }
 
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+# The flop or block pin that takes scan data from a net: {flop INST} or
+# {block INST PIN}, or empty.
 proc scan_successor {net} {
     set next [list $net]
+    set found {}
     while {[llength $next]} {
         set net [lindex $next 0]
         set next [lrange $next 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                return $inst
-            }
-            if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]} {
-                lappend next [[$inst findITerm X] getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[[$inst getMaster] isBlock] && [string match {scan_in*} $pin]} {
+                lappend found [list block $inst $pin]
+            } elseif {[passes_scan_data $inst]} {
+                lappend next [output_net $inst]
             }
         }
+    }
+    if {[llength $found] > 1} {
+        return [list fork]
+    }
+    return [lindex $found 0]
+}
+
+# The scan_out ports that a net reaches, past buffers.
+proc scan_ports_reached {net} {
+    set next [list $net]
+    set ports {}
+    while {[llength $next]} {
+        set net [lindex $next 0]
+        set next [lrange $next 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [passes_scan_data [$iterm getInst]]} {
+                lappend next [output_net [$iterm getInst]]
+            }
+        }
+    }
+    return $ports
+}
+
+# The clock port behind a clock pin, through the tree and clock gates.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input "NULL"
+        foreach pin {A CLK} {
+            if {[set input [$driver findITerm $pin]] ne "NULL"} {
+                break
+            }
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
     }
     return ""
 }
 
-proc scan_out_reached {net} {
-    set next [list $net]
-    while {[llength $next]} {
-        set net [lindex $next 0]
-        set next [lrange $next 1 end]
-        foreach bterm [$net getBTerms] {
-            if {[string match {scan_out*} [$bterm getName]]} {
-                return 1
-            }
-        }
-        foreach iterm [$net getITerms] {
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[$iterm isInputSignal] && [string match {sg13g2_buf_*} $master]} {
-                lappend next [[[$iterm getInst] findITerm X] getNet]
+set chain_clock {}
+set number 0
+foreach {clock count} $scan_chains {
+    for {set chain 0} {$chain < $count} {incr chain} {
+        dict set chain_clock $number $clock
+        incr number
+    }
+}
+set block_chains 0
+foreach inst $macros {
+    if {[[$inst getMaster] getName] in $hardened_blocks} {
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[string match {scan_in*} [$mterm getName]]} {
+                incr block_chains
             }
         }
     }
-    return 0
 }
 
-set chains 0
-set visited 0
 set faults {}
+set visited [dict create]
+set lengths {}
+set through_blocks 0
 foreach bterm [$block getBTerms] {
-    if {![string match {scan_in*} [$bterm getName]]} {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
         continue
     }
-    set inst [scan_successor [$bterm getNet]]
-    if {$inst eq ""} {
+    set name "chain $chain"
+    set step [scan_successor [$bterm getNet]]
+    if {[lindex $step 0] eq "block"} {
+        lassign $step kind inst pin
+        set out [string map {scan_in scan_out} $pin]
+        set reached [scan_ports_reached [[$inst findITerm $out] getNet]]
+        if {$reached ne [list "scan_out\[$chain\]"]} {
+            lappend faults "$name leaves [$inst getName]/$out for [expr {[llength $reached] ? [join $reached] : {no port}}]"
+        }
+        incr through_blocks
         continue
     }
-    incr chains
+    if {![dict exists $chain_clock $chain]} {
+        if {$step ne ""} {
+            lappend faults "$name is not planned but has flops"
+        }
+        continue
+    }
+    set clock [dict get $chain_clock $chain]
     set length 0
     set last ""
-    while {$inst ne "" && $length <= $flops} {
+    while {[lindex $step 0] eq "flop"} {
+        set inst [lindex $step 1]
+        if {[dict exists $visited $inst]} {
+            lappend faults "$name meets [$inst getName] again"
+            break
+        }
+        dict set visited $inst $chain
         incr length
+        set domain [clock_port [$inst findITerm CLK]]
+        if {$domain ne $clock} {
+            lappend faults "$name on $clock holds [$inst getName] clocked by [expr {$domain eq {} ? {no port} : $domain}]"
+        }
         set last $inst
-        set inst [scan_successor [[$inst findITerm Q] getNet]]
+        set step [scan_successor [[$inst findITerm Q] getNet]]
     }
-    incr visited $length
-    if {![scan_out_reached [[$last findITerm Q] getNet]]} {
-        lappend faults "the chain from [$bterm getName] ends on no scan_out port"
+    if {[lindex $step 0] eq "fork"} {
+        lappend faults "$name forks after [expr {$last eq {} ? {its port} : [$last getName]}]"
+    } elseif {[lindex $step 0] eq "block"} {
+        lappend faults "$name runs into [[lindex $step 1] getName]"
+    }
+    if {!$length} {
+        lappend faults "$name has no flop"
+        continue
+    }
+    lappend lengths $length
+    set reached [scan_ports_reached [[$last findITerm Q] getNet]]
+    if {$reached ne [list "scan_out\[$chain\]"]} {
+        lappend faults "$name ends at [expr {[llength $reached] ? [join $reached] : {no port}}]"
     }
     if {[info exists chain_end_forbidden]} {
         foreach pattern $chain_end_forbidden {
-            if {[string match $pattern [$last getName]]} {
-                lappend faults "the chain from [$bterm getName] ends on [$last getName]"
+            if {[string match $pattern [string map {\\ {}} [$last getName]]]} {
+                lappend faults "$name ends on the synchronizer stage [$last getName]"
             }
         }
     }
 }
-if {!$flops} {
+
+set own_chains [dict size $chain_clock]
+set traced [llength $lengths]
+if {$traced != $own_chains} {
+    lappend faults "$traced chains with flops, $own_chains planned"
+}
+if {$through_blocks != $block_chains} {
+    lappend faults "$through_blocks chains pass through hardened blocks, $block_chains planned"
+}
+set missed [expr {[llength $flops] - [dict size $visited]}]
+if {$missed} {
+    foreach inst $flops {
+        if {![dict exists $visited $inst]} {
+            lappend faults "$missed scan flops on no chain, such as [$inst getName]"
+            break
+        }
+    }
+}
+if {![llength $flops]} {
     result FAIL chains "no scan flop found"
-} elseif {!$chains} {
-    result FAIL chains "not checked: the scan chains are not stitched yet ($flops scan flops, $expected chains planned)"
+} elseif {[llength $faults]} {
+    result FAIL chains "[llength $faults] faults: [join [lrange $faults 0 4] {; }]"
 } else {
-    if {$chains != $expected} {
-        lappend faults "$chains chains, $expected planned"
+    set detail "$own_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops hold all [llength $flops] scan flops, each chain on one clock"
+    if {$block_chains} {
+        append detail ", and $block_chains chains pass through hardened blocks"
     }
-    if {$visited != $flops} {
-        lappend faults "$visited of $flops scan flops on a chain"
-    }
-    if {[llength $faults]} {
-        result FAIL chains "[join $faults {; }]"
-    } else {
-        result PASS chains "$chains chains hold all $flops scan flops"
-    }
+    result PASS chains $detail
 }
 
 # SRAM shapes
