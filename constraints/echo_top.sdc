@@ -65,7 +65,7 @@ set_output_delay {*}$core -min 0.0 [get_ports {desc_valid[*] desc_data[*]}]
 # scan_en is left free here so that the shift paths and its tree get repaired as well.
 # Each scan port takes the functional budget of its clock's west or east ports, which is
 # tighter than shift needs. Chains 2 and 3 are on traj_clk, the others on core_clk.
-set core_scan_in [get_ports scan_en]
+set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
     if {$chain in {2 3}} continue
@@ -80,7 +80,10 @@ set_output_delay {*}$core -min 0.0 $core_scan_out
 set traj_scan_in [get_ports {scan_in[2] scan_in[3]}]
 set_input_delay {*}$traj -max 7.2 $traj_scan_in
 set_input_delay {*}$traj -min 0.0 $traj_scan_in
-set_input_delay {*}$traj -max 7.2 -add_delay [get_ports scan_en]
-set_input_delay {*}$traj -min 0.0 -add_delay [get_ports scan_en]
 set_output_delay {*}$traj -max 7.2 [get_ports {scan_out[2] scan_out[3]}]
 set_output_delay {*}$traj -min 0.0 [get_ports {scan_out[2] scan_out[3]}]
+
+# scan_en is static in func and has 40 ns in shift, so the flow only needs its tree built and
+# buffered. It gets 2.0 ns on core_clk, and the crossing bound covers its traj_clk loads.
+set_input_delay {*}$core -max 2.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]

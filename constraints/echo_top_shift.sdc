@@ -22,6 +22,8 @@ set_false_path -hold -from [get_clocks traj_clk] -to [get_clocks core_clk]
 set_case_analysis 1 [get_ports scan_en]
 # Scan controls every reset pin directly.
 set_case_analysis 1 [get_ports test_mode]
+# Both resets are held inactive while the chains shift, and only func times them.
+set_case_analysis 1 [get_ports {core_rst_n traj_rst_n}]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -33,13 +35,12 @@ set_load 0.020 [all_outputs]
 
 # port budgets against the mean clock arrival
 # Every port gets 16 ns outside. Chains 2 and 3 and the west records are on traj_clk,
-# the other ports on core_clk. The core reset reaches flops of both clocks while test_mode
-# bypasses the synchronizers.
+# the other ports on core_clk.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set traj [at_mean_arrival traj_clk]
 
-set core_in [get_ports {core_rst_n epoch_strobe}]
+set core_in [get_ports epoch_strobe]
 set core_out [get_ports {desc_valid[*] desc_data[*]}]
 for {set chain 0} {$chain < 20} {incr chain} {
     if {$chain in {2 3}} continue
@@ -51,11 +52,9 @@ set_input_delay {*}$core -min 0.0 $core_in
 set_output_delay {*}$core -max 16.0 $core_out
 set_output_delay {*}$core -min 0.0 $core_out
 
-set traj_in [get_ports {traj_rst_n rec_valid rec_data[*] scan_in[2] scan_in[3]}]
+set traj_in [get_ports {rec_valid rec_data[*] scan_in[2] scan_in[3]}]
 set traj_out [get_ports {rec_ready scan_out[2] scan_out[3]}]
 set_input_delay {*}$traj -max 16.0 $traj_in
 set_input_delay {*}$traj -min 0.0 $traj_in
-set_input_delay {*}$traj -max 16.0 -add_delay [get_ports core_rst_n]
-set_input_delay {*}$traj -min 0.0 -add_delay [get_ports core_rst_n]
 set_output_delay {*}$traj -max 16.0 $traj_out
 set_output_delay {*}$traj -min 0.0 $traj_out
