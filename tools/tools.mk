@@ -61,3 +61,11 @@ fourstate:
 		tail -n 1 $(BUILD)/fourstate/$$run.log | grep -qx 'BENCH PASS' || { tail -n 20 $(BUILD)/fourstate/$$run.log; exit 1; }; \
 		echo "fourstate $$run: BENCH PASS"; \
 	done
+
+# own sign-off checks (scripts/checks.mk)
+# Each session takes four threads, and the checks run one session at a time.
+CHECK_PNR = $(LAYPNR) -threads 4 -no_splash -exit
+
+# gate-level scan shift: $(call SCAN_SIM,FILES.f,PLUSARGS)
+# The cell models' specify blocks hold only zero delays and zero-width checks, so they are left out.
+SCAN_SIM = $(POPPY) sim -nospecify --threads 4 -f $(1) --top scan_shift_tb $(2)
