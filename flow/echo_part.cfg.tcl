@@ -81,8 +81,12 @@ set hold_margin 0.1
 # routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
-# Capacity held back from global routing for pin access and detailed routing
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Capacity held back from global routing for pin access and detailed routing.
+# The vertical gcells at the corners of the strip column, where the channel's
+# read data turns east, overflowed by one track at 0.65 on Metal2. Detailed
+# routing takes seconds here, so the vertical layers keep more of their tracks
+# than the runtime setting would.
+set route_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.1 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

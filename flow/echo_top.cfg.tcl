@@ -4,11 +4,13 @@
 # The core is the partition column plus a west strip for the FIFO,
 # classifier, router and timebase, and an east strip for the merge
 # registers. The top's own cells (about 290,000 um2 once scanned and
-# repaired) fill the west strip to about a third of its area, which leaves
-# room for the 128-bit broadcast bus that runs along the column.
+# repaired) fill the west strip to under a third of its area, which leaves
+# room for the 128-bit broadcast bus that runs along the column. At 200 um
+# the bus shared its last 30 um with a TopMetal1 strap's via stacks, and
+# vertical gcells there overflowed, so the strip is 40 um wider.
 set die_margin_x 7.68
 set die_margin_y 7.56
-set west_strip 200.64
+set west_strip 240.48
 set east_strip 80.16
 set partition_channel 30.24
 set max_channel 40.0
