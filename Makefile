@@ -44,6 +44,7 @@ KIT_MK := $(BUILD)/kit/macros.mk
 include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 PART := $(BUILD)/echo_part
 TOP := $(BUILD)/echo_top
@@ -172,3 +173,22 @@ endif
 # ci: the landing checks
 ci:
 	scripts/ci.sh
+
+# signoff: both levels from the sources to GDS, then the sign-off command and the project's own checks
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff own-checks
+signoff: flow-part part-views flow-top views
+	failed=; \
+	signoff run signoff/echo_part.toml -j $(SIGNOFF_JOBS) || failed="$$failed echo_part"; \
+	signoff run signoff/echo_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed echo_top"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and the own checks ran; the verdicts are above"
+
+# own-checks: the project's checks of what the sign-off command does not measure
+own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks
+
+# own-checks-fails: each own check refuses its bad input
+.PHONY: own-checks-fails
+own-checks-fails: check-shape-fails check-floorplan-fails scan-shift-fails flat-timing-fails port-clocks-fails

@@ -1,0 +1,170 @@
+# Own sign-off checks on the routed levels: scan shift, flat timing, port registers and outline
+
+CHECKS := $(BUILD)/checks
+RUN_CHECK := scripts/run_check.sh
+
+# routed levels
+PART_NETLIST := $(BUILD)/echo_part/final.v
+PART_SPEF := $(BUILD)/echo_part/final.spef
+PART_DEF := $(BUILD)/echo_part/final.def
+TOP_NETLIST := $(BUILD)/echo_top/final.v
+TOP_SPEF := $(BUILD)/echo_top/final.spef
+TOP_DEF := $(BUILD)/echo_top/final.def
+PARTITIONS := u_part0 u_part1 u_part2 u_part3
+CHECK_MODES := func shift
+CHECK_CORNERS := slow fast
+
+.PHONY: scan-shift scan-shift-fails flat-timing flat-timing-fails port-clocks port-clocks-fails
+
+# scan shift
+# The trace writes each chain's clock and length, and the simulation then
+# shifts a stream through every chain. The simulation runs even when the
+# trace fails, so that a broken chain shows in both.
+SCAN_VERILOG := $(KIT)/sg13g2_sram/verilog
+SCAN_MODELS = $(SCAN_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_USED:%=$(SCAN_VERILOG)/%.v) \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# $(call scan_shift,TOP,NETLISTS,FOLDER,DEFINES)
+scan_shift = ( rm -rf $(3) && mkdir -p $(3) && status=0; \
+	echo "== scan trace of $(1)"; \
+	$(RUN_CHECK) $(3)/trace.log '^scan trace: ' env SCAN_TOP=$(1) SCAN_CHAINS=$(3)/chains.txt \
+		SCAN_LEFS="$(FLOW_LEFS_echo_part)" SCAN_NETLISTS="$(2)" \
+		$(CHECK_PNR) scripts/scan_shift.tcl || status=1; \
+	echo "== scan shift of $(1)"; \
+	if [ -s $(3)/chains.txt ]; then \
+		printf '%s\n' -DFUNCTIONAL $(4) $(SCAN_MODELS) $(2) scripts/scan_shift_tb.sv > $(3)/files.f; \
+		$(RUN_CHECK) $(3)/shift.log '^scan shift: ' \
+			$(call SCAN_SIM,$(3)/files.f,+chains=$(3)/chains.txt) || status=1; \
+	else \
+		echo "FAIL  the trace wrote no chain table"; status=1; \
+	fi; \
+	exit $$status )
+
+# scan-shift: shift a pseudo-random stream through every chain of the routed partition and top
+scan-shift: $(PART_NETLIST) $(TOP_NETLIST) scripts/scan_shift.tcl scripts/scan_shift_tb.sv
+	@failed=; \
+	$(call scan_shift,echo_part,$(PART_NETLIST),$(CHECKS)/scan/echo_part,) || failed="$$failed echo_part"; \
+	$(call scan_shift,echo_top,$(PART_NETLIST) $(TOP_NETLIST),$(CHECKS)/scan/echo_top,-DSCAN_TOP) || failed="$$failed echo_top"; \
+	if [ -n "$$failed" ]; then echo "scan-shift: FAIL at$$failed"; exit 1; fi; \
+	echo "scan-shift: PASS at both levels"
+
+# scan-shift-fails: a partition netlist with chain 1 cut halfway must fail the shift
+SCAN_CUT := $(CHECKS)/scan-cut
+scan-shift-fails: $(PART_NETLIST) scripts/scan_shift_cut.tcl scripts/scan_shift.tcl scripts/scan_shift_tb.sv
+	@rm -rf $(SCAN_CUT) && mkdir -p $(SCAN_CUT)
+	@FAULT_LEFS="$(FLOW_LEFS_echo_part)" FAULT_INPUT=$(PART_NETLIST) FAULT_OUTPUT=$(SCAN_CUT)/echo_part.v \
+		$(CHECK_PNR) scripts/scan_shift_cut.tcl > $(SCAN_CUT)/cut.log 2>&1 || { tail -n 20 $(SCAN_CUT)/cut.log; exit 1; }
+	@grep '^cut: ' $(SCAN_CUT)/cut.log
+	@if $(call scan_shift,echo_part,$(SCAN_CUT)/echo_part.v,$(SCAN_CUT)/check,); then \
+		echo "scan-shift-fails: the cut chain passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +chain 1: ' $(SCAN_CUT)/check/shift.log || { echo "scan-shift-fails: the simulation did not fail chain 1"; exit 1; }
+	@echo "scan-shift-fails: the cut chain fails the trace and the shift simulation"
+
+# flat timing
+# The top is linked with its partitions' routed netlists and parasitics,
+# one session for each mode and corner.
+# $(call timing_env,TOP,MODE,CORNER,SDC)
+timing_env = env TIMING_TOP=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_LIBS="$(VIEW_LIBS_$(3))" \
+	TIMING_LEFS="$(FLOW_LEFS_echo_part)" TIMING_SDC=$(4) \
+	$(if $(filter echo_top,$(1)),TIMING_NETLISTS="$(PART_NETLIST) $(TOP_NETLIST)" TIMING_SPEF=$(TOP_SPEF) \
+		TIMING_PARTITIONS="$(PARTITIONS)" TIMING_PARTITION_SPEF=$(PART_SPEF), \
+		TIMING_NETLISTS="$(PART_NETLIST)" TIMING_SPEF=$(PART_SPEF))
+
+# $(call flat_timing,MODE,CORNER,SDC,FOLDER)
+flat_timing = echo "== flat timing, $(1) at $(2)"; \
+	$(RUN_CHECK) $(4)/$(1)_$(2).log '^flat timing ' \
+	$(call timing_env,echo_top,$(1),$(2),$(3)) TIMING_REPORT=$(4)/$(1)_$(2).rpt \
+	$(CHECK_PNR) scripts/flat_timing.tcl
+
+FLAT := $(CHECKS)/flat
+TIMING_INPUTS := $(PART_NETLIST) $(PART_SPEF) $(TOP_NETLIST) $(TOP_SPEF) scripts/open_timing.tcl
+
+# flat-timing: setup and hold of the top with its partitions flat, in both modes at both corners
+flat-timing: $(TIMING_INPUTS) scripts/flat_timing.tcl constraints/echo_top_func.sdc constraints/echo_top_shift.sdc
+	@failed=; \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
+		{ $(call flat_timing,$(mode),$(corner),constraints/echo_top_$(mode).sdc,$(FLAT)) || failed="$$failed $(mode)/$(corner)"; }; )) \
+	if [ -n "$$failed" ]; then echo "flat-timing: FAIL in$$failed"; exit 1; fi; \
+	echo "flat-timing: PASS in both modes at both corners, paths to $(FLAT)/*.rpt"
+
+# flat-timing-fails: the functional constraints with core_clk at 6 ns must fail at the slow corner
+FLAT_SHORT := $(CHECKS)/flat-short
+flat-timing-fails: $(TIMING_INPUTS) scripts/flat_timing.tcl constraints/echo_top_func.sdc
+	@rm -rf $(FLAT_SHORT) && mkdir -p $(FLAT_SHORT)
+	@sed 's/^create_clock -name core_clk -period 8.6957 /create_clock -name core_clk -period 6.0 /' \
+		constraints/echo_top_func.sdc > $(FLAT_SHORT)/echo_top_func.sdc
+	@grep -q -- '-period 6.0 ' $(FLAT_SHORT)/echo_top_func.sdc || { echo "flat-timing-fails: the period was not replaced"; exit 1; }
+	@if $(call flat_timing,func,slow,$(FLAT_SHORT)/echo_top_func.sdc,$(FLAT_SHORT)); then \
+		echo "flat-timing-fails: the short period passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +setup ' $(FLAT_SHORT)/func_slow.log || { echo "flat-timing-fails: setup did not fail"; exit 1; }
+	@echo "flat-timing-fails: the 6 ns clock fails flat setup"
+
+# port registers and outline
+# Each level is timed alone for its own ports, and the top with its
+# partitions flat for its ports and the partitions' pins. The routed DEFs
+# then go through the floorplan check and the outline measures.
+# $(call port_clocks,TOP,MODE,CORNER,FOLDER)
+port_clocks = echo "== port registers of $(1), $(2) at $(3)"; \
+	$(RUN_CHECK) $(4)/$(1)_$(2)_$(3).log '^port clocks ' \
+	$(call timing_env,$(1),$(2),$(3),constraints/$(1)_$(2).sdc) \
+	$(CHECK_PNR) scripts/port_clocks.tcl
+
+# $(call floorplan,LEVEL,DEF,FOLDER)
+floorplan = ( echo "== floorplan of $(1)"; status=0; \
+	$(RUN_CHECK) $(3)/$(1)_floorplan.log '^check_floorplan: ' env $(call check_floorplan,$(1),$(2)) || status=1; \
+	$(RUN_CHECK) $(3)/$(1)_outline.log '^outline: ' env OUTLINE_LEVEL=$(1) OUTLINE_INPUT=$(2) \
+		OUTLINE_LEFS="$(FLOW_LEFS_$(1))" $(CHECK_PNR) scripts/outline.tcl || status=1; \
+	exit $$status )
+
+PORTS := $(CHECKS)/ports
+LEVELS_CHECKED := echo_part echo_top
+
+# port-clocks: clock arrival at port registers at both levels, and the routed floorplans
+port-clocks: $(TIMING_INPUTS) $(PART_DEF) $(TOP_DEF) $(PART_VIEWS)/echo_part.lef \
+		scripts/port_clocks.tcl scripts/outline.tcl scripts/check_floorplan.tcl
+	@failed=; \
+	$(foreach level,$(LEVELS_CHECKED),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
+		{ $(call port_clocks,$(level),$(mode),$(corner),$(PORTS)) || failed="$$failed $(level)/$(mode)/$(corner)"; }; ))) \
+	{ $(call floorplan,echo_part,$(PART_DEF),$(PORTS)) || failed="$$failed echo_part/floorplan"; }; \
+	{ $(call floorplan,echo_top,$(TOP_DEF),$(PORTS)) || failed="$$failed echo_top/floorplan"; }; \
+	if [ -n "$$failed" ]; then echo "port-clocks: FAIL in$$failed"; exit 1; fi; \
+	echo "port-clocks: PASS at both levels"
+
+# port-clocks-fails: a widened channel, a wide die and a late port register must each fail
+# Moving u_part0 30 um north widens its channel past 40 um, a die twice as
+# wide loses the top's aspect, and 3 ns of latency on the in_ready register
+# puts that port register far from the partition's mean arrival.
+MOVED := $(CHECKS)/moved
+WIDE := $(CHECKS)/wide
+LATE := $(CHECKS)/late
+port-clocks-fails: $(TOP_DEF) $(PART_VIEWS)/echo_part.lef $(PART_NETLIST) $(PART_SPEF) constraints/echo_part_func.sdc \
+		scripts/open_timing.tcl scripts/port_clocks.tcl scripts/outline.tcl scripts/check_floorplan.tcl
+	@rm -rf $(MOVED) $(WIDE) $(LATE) && mkdir -p $(MOVED) $(WIDE) $(LATE)
+	@grep -q '^UNITS DISTANCE MICRONS 1000 ;' $(TOP_DEF) || { echo "port-clocks-fails: the DEF is not in nanometres"; exit 1; }
+	@awk '$$1 == "-" && $$2 == "u_part0" && $$3 == "echo_part" { $$8 += 30 * 1000; moved = 1 } { print } \
+		END { exit !moved }' $(TOP_DEF) > $(MOVED)/echo_top.def || { echo "port-clocks-fails: u_part0 not found"; exit 1; }
+	@if $(call floorplan,echo_top,$(MOVED)/echo_top.def,$(MOVED)); then \
+		echo "port-clocks-fails: the moved partition passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +column .* um between u_part0 and u_part1' $(MOVED)/echo_top_floorplan.log || \
+		{ echo "port-clocks-fails: the channel was not refused"; exit 1; }
+	@awk '$$1 == "DIEAREA" { $$7 *= 2; widened = 1 } { print } END { exit !widened }' $(TOP_DEF) > $(WIDE)/echo_top.def || \
+		{ echo "port-clocks-fails: no die area"; exit 1; }
+	@if $(call floorplan,echo_top,$(WIDE)/echo_top.def,$(WIDE)); then \
+		echo "port-clocks-fails: the wide die passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +outline ' $(WIDE)/echo_top_outline.log || { echo "port-clocks-fails: the aspect was not refused"; exit 1; }
+	@cp constraints/echo_part_func.sdc $(LATE)/echo_part_func.sdc
+	@printf '\n%s\n' 'set_clock_latency 3.0 [get_pins {u_inq.in_ready$$_DFF_PN0_/CLK}]' >> $(LATE)/echo_part_func.sdc
+	@if echo "== port registers of echo_part with a late in_ready register"; \
+		$(RUN_CHECK) $(LATE)/echo_part_func_slow.log '^port clocks ' \
+		$(call timing_env,echo_part,func,slow,$(LATE)/echo_part_func.sdc) $(CHECK_PNR) scripts/port_clocks.tcl; then \
+		echo "port-clocks-fails: the late register passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +core_clk ports .*u_inq\.in_ready' $(LATE)/echo_part_func_slow.log || \
+		{ echo "port-clocks-fails: the late register was not refused"; exit 1; }
+	@echo "port-clocks-fails: the widened channel, the wide die and the late port register all fail"

@@ -1,0 +1,74 @@
+# Opens a routed level for timing at one corner in one mode, with its partitions linked in
+
+set top $::env(TIMING_TOP)
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+
+set failures 0
+proc result {status item detail} {
+    global failures
+    puts [format "%-5s %-24s %s" $status $item $detail]
+    if {$status eq "FAIL"} {
+        incr failures
+    }
+}
+
+# libraries and netlists
+foreach lib $::env(TIMING_LIBS) {
+    read_liberty $lib
+}
+foreach lef $::env(TIMING_LEFS) {
+    read_lef $lef
+}
+foreach netlist $::env(TIMING_NETLISTS) {
+    read_verilog $netlist
+}
+# The partitions stay instances of their own module, so that each one's
+# parasitics can be read under its instance path.
+link_design -hier $top
+
+set partitions {}
+if {[info exists ::env(TIMING_PARTITIONS)]} {
+    set partitions $::env(TIMING_PARTITIONS)
+}
+proc read_parasitics {} {
+    global partitions
+    read_spef $::env(TIMING_SPEF)
+    foreach instance $partitions {
+        read_spef -path $instance $::env(TIMING_PARTITION_SPEF)
+    }
+}
+read_parasitics
+
+# constraints
+# The SDCs take port budgets from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+foreach clock [all_clocks] {
+    set_propagated_clock $clock
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# The SDC asked for arrivals before its loads were set, and the timer keeps
+# each net's reduced model from then on, so the parasitics are read again.
+read_parasitics
+
+# Every driver must have its extracted parasitics, or its nets would be
+# timed as ideal wires.
+with_output_to_variable annotation {
+    report_parasitic_annotation
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    result FAIL parasitics "annotation report not understood: [string trim $annotation]"
+} elseif {$unannotated || $partial} {
+    result FAIL parasitics "$unannotated drivers without parasitics, $partial partly without"
+} else {
+    set detail "every driver annotated"
+    if {[llength $partitions]} {
+        append detail ", with [llength $partitions] partition instances"
+    }
+    result PASS parasitics $detail
+}
