@@ -401,6 +401,41 @@ descriptors in 96 cycles when its records arrive in time. The refresh figure
 counts the cycles from the first to the last descriptor of an epoch on one
 lane, both included.
 
+Edges at the ports
+~~~~~~~~~~~~~~~~~~
+
+The rules of the echo state and the slot pool are tied to ``core_clk``
+edges as follows, so that a testbench can place a record across an epoch
+start.
+
+* A record that is alone in the block is in the FIFO output register from
+  edge ``R``. Its replicas are issued at edges ``R+4``, ``R+5`` and on, one
+  for each visited echo, and each leaves on ``desc_data`` 12 edges after its
+  issue.
+* ``epoch_strobe`` first sampled high at edge ``S`` makes ``epoch_start``
+  high between edges ``S+1`` and ``S+2``. The flip of every pending profile
+  and enable, and the return of the waiting slots, happen at edge
+  ``F = S+2``.
+* A replica issued at edge ``X`` sees the echo state and the pool as they
+  stood after edge ``X-1``. A record whose first replica is issued at ``F``
+  or earlier therefore belongs to the old epoch, and all its replicas use the
+  old values. A slot that returns at ``F`` can be granted to a replica
+  issued at edge ``F+1`` or later, and a retire descriptor issued at ``F``
+  itself returns its slot only at the next epoch start.
+* An echo that needs a slot while the pool is empty is skipped for that
+  record. The pool can only be empty while returned slots wait, so this
+  happens to a record that straddles an epoch start, as in this example: all
+  96 echoes of a partition hold slots, one echo is disabled and re-enabled
+  in the next epoch, and its record in that epoch is issued before the
+  retired slot can be granted.
+
+The bound on configuration writes follows from the west port. It carries
+at most 62 packets per epoch, and lane 3 receives the last of them, so at
+full refresh (48 records in ascending order, all echoes active) about three
+configuration writes per epoch still let all 384 descriptors leave within
+the epoch. More writes are served, and push the last records into the next
+epoch.
+
 Resets
 ------
 
@@ -431,7 +466,16 @@ held low for at least four cycles of both clocks.
 Scan entry and exit
     Both reset ports are held low while ``test_mode`` changes, because the
     reset synchronizers hold scan data. With ``test_mode`` high the
-    synchronizers are bypassed and the reset ports act directly.
+    synchronizers are bypassed and the reset ports act directly:
+    ``core_rst_n`` low clears the core and the write side at once, so
+    ``desc_valid`` and ``rec_ready`` fall without a clock edge, and
+    ``traj_rst_n`` low clears ``rec_ready`` at the next ``traj_clk`` edge.
+
+Outputs while idle
+    ``desc_data`` of a lane holds the lane's last descriptor while its
+    ``desc_valid`` is low. From a core reset until the lane's first
+    descriptor it reads zero, except for the channel field, which reads the
+    lane number.
 
 Order of requests that can meet
 -------------------------------
