@@ -49,7 +49,8 @@ step flow-part make ci-flow-part
 step equivalence-part make eq-part-placed
 step floorplan-part make check-floorplan-part
 step floorplan-bad-input make check-floorplan-fails
-step early-part signoff run signoff/echo_part.toml --early build/echo_part/gpl.def --out build/ci/early-part
+step early-part signoff run signoff/echo_part.toml --early build/echo_part/place.def --out build/ci/early-part
+step synth-top make synth-top
 step early-top signoff run signoff/echo_top.toml --early build/echo_top/synth/echo_top.v --out build/ci/early-top
 
 echo
