@@ -24,7 +24,8 @@
       "+test=malformed",
       "+test=pattern",
       "+test=mixed",
-      "+test=doppler"
+      "+test=doppler",
+      "+test=edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -472,10 +472,12 @@ Scan entry and exit
     ``traj_rst_n`` low clears ``rec_ready`` at the next ``traj_clk`` edge.
 
 Outputs while idle
-    ``desc_data`` of a lane holds the lane's last descriptor while its
-    ``desc_valid`` is low. From a core reset until the lane's first
-    descriptor it reads zero, except for the channel field, which reads the
-    lane number.
+    While the core is held in reset, ``desc_data`` of a lane reads zero,
+    except for the channel field, which reads the lane number. Once the lane
+    has sent a descriptor, ``desc_data`` holds it while ``desc_valid`` is
+    low. Between the release of a core reset and the lane's first
+    descriptor ``desc_data`` has no meaning, because the partition's lane
+    register is not reset and the merge register follows it.
 
 Order of requests that can meet
 -------------------------------

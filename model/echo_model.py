@@ -169,6 +169,11 @@ class Partition:
         self.returning = set()
 
     def epoch_start(self):
+        self.flip_state()
+        self.free |= self.returning
+        self.returning = set()
+
+    def flip_state(self):
         for channel in self.echoes:
             for echo in channel:
                 if echo.profile_pending is not None:
@@ -177,8 +182,6 @@ class Partition:
                 if echo.enable_pending is not None:
                     echo.enable = echo.enable_pending
                     echo.enable_pending = None
-        self.free |= self.returning
-        self.returning = set()
 
     def profile_write(self, local, echo, word):
         self.echoes[local][echo].profile_pending = word & ((1 << 48) - 1)
@@ -193,30 +196,50 @@ class Partition:
             raise UndefinedRead("pattern word (%d, %d) read before it was written" % (a, e))
         return word
 
-    def record(self, packet):
+    def record(self, packet, flip_at=None):
+        """Replicas of one record; with flip_at, the epoch starts at the issue
+        edge of that visited echo (0 is the first visited)."""
         local = field(packet, 125, 120) // LANES
         channel = field(packet, 125, 120)
+        echoes = self.echoes[local]
+        enables = [echo.enable for echo in echoes]
+        profiles = [echo.profile for echo in echoes]
+        visited = 0
         out = []
         for k in range(ECHOES):
-            echo = self.echoes[local][k]
-            if echo.enable:
+            echo = echoes[k]
+            if not enables[k] and echo.slot is None:
+                continue
+
+            # the replica at the flip edge sees the old pool, and its retire waits for the next epoch
+            waiting = None
+            if visited == flip_at:
+                self.flip_state()
+                waiting = self.returning
+                self.returning = set()
+            visited += 1
+
+            if enables[k]:
                 if echo.slot is None:
-                    if not self.free:
-                        continue
-                    echo.slot = min(self.free)
-                    self.free.discard(echo.slot)
-                out.append(self.replica(packet, channel, k, echo))
-            elif echo.slot is not None:
+                    if self.free:
+                        echo.slot = min(self.free)
+                        self.free.discard(echo.slot)
+                if echo.slot is not None:
+                    out.append(self.replica(packet, channel, k, echo, profiles[k]))
+            else:
                 out.append(descriptor(echo.slot, channel, k, retire=True))
                 self.returning.add(echo.slot)
                 echo.slot = None
                 echo.acc = 0
+            if waiting is not None:
+                self.free |= waiting
+        if flip_at is not None and visited <= flip_at:
+            raise ValueError("record visits %d echoes, none at the flip edge" % visited)
         return out
 
-    def replica(self, packet, channel, k, echo):
-        if echo.profile is None:
+    def replica(self, packet, channel, k, echo, profile):
+        if profile is None:
             raise UndefinedRead("channel %d echo %d enabled with no profile" % (channel, k))
-        profile = echo.profile
         excess = field(profile, 11, 0)
         attenuation = field(profile, 21, 12)
         doppler = field(profile, 33, 22)
@@ -288,6 +311,21 @@ class EchoModel:
         self.lanes[lane].extend((self.epoch, d) for d in out)
         return lane, out
 
+    def straddle(self, packet, flip_at):
+        """A record alone in the block with the epoch start at the issue edge
+        of its visited echo flip_at; it belongs to the old epoch."""
+        channel = field(packet, 125, 120)
+        if field(packet, 127, 126) != KIND_RECORD or channel >= CHANNELS:
+            raise ValueError("only a well-formed record can straddle an epoch start")
+        lane = channel % LANES
+        out = self.parts[lane].record(packet, flip_at)
+        self.lanes[lane].extend((self.epoch, d) for d in out)
+        for number, part in enumerate(self.parts):
+            if number != lane:
+                part.epoch_start()
+        self.epoch += 1
+        return lane, out
+
 
 # Self-test
 
@@ -339,6 +377,29 @@ def self_test():
     expect("doppler lane", lane, 0)
     expect("doppler phase", (field(out[1], 78, 63) - field(out[0], 78, 63)) & 0xFFFF, 0x802C)
     expect("doppler slots", [field(d, 126, 120) for d in out], [0, 1])
+
+    # a retire issued after the flip waits one more epoch, so a full pool is empty
+    model = EchoModel()
+    for a in range(64):
+        model.packet(pattern_packet(a, 10, pattern_word(0x4000, 0, 0x4000, 0)))
+    for channel in range(0, 48, 4):
+        for echo in range(8):
+            model.packet(profile_packet(channel, echo, profile_word(echo, 512, 0, 0, 0)))
+        model.packet(control_packet(channel, 0xFF))
+    model.epoch_start()
+    record = record_packet(20, 0, 0, 0x4000, 0, 10 << 11)
+    for channel in range(0, 48, 4):
+        model.packet(record_packet(channel, 0, 0, 0x4000, 0, 10 << 11))
+    model.packet(control_packet(20, 0x7F))
+    model.epoch_start()
+    model.packet(control_packet(20, 0xFF))
+    _, out = model.straddle(record, 3)
+    expect("straddle retire", [field(d, 127, 127) for d in out], [0] * 7 + [1])
+    _, out = model.packet(record)
+    expect("empty pool", [field(d, 113, 111) for d in out], list(range(7)))
+    model.epoch_start()
+    _, out = model.packet(record)
+    expect("slot back", field(out[7], 126, 120), 47)
 
     # malformed packets leave no trace
     before = len(model.lanes[0])

@@ -31,6 +31,8 @@ OP_TRAJ_RESET = 6
 OP_CORE_RESET = 7
 OP_LATENCY = 8
 OP_SPAN = 9
+OP_STRADDLE = 10
+OP_TEST_MODE = 11
 OP_HEADER = 15
 PROGRAM_MAGIC = 0x4543484F
 
@@ -165,9 +167,30 @@ class Program:
             self.wait(8)
         self.emit(OP_SYNC, int(strict))
         self.model.epoch_start()
+        self.open_segment(deadline)
+
+    def open_segment(self, deadline=None):
         self.pending_writes = False
         self.items = []
         self.deadline = deadline if deadline is not None else (self.period + 1 if self.period else None)
+
+    def straddle(self, word, flip_at):
+        """A record alone in the block, with the next epoch strobe placed so that
+        the flip falls on the issue edge of its visited echo flip_at (-1: the
+        edge before its first replica). The strobe also restarts the periodic
+        count, and the next segment starts from it."""
+        self.close_segment()
+        if self.junk is not None:
+            word |= self.junk.getrandbits(128) & IGNORED_BITS[KIND_RECORD]
+        self.emit(OP_STRADDLE, flip_at + 2, word)
+        if flip_at < 0:
+            self.model.epoch_start()
+            result = self.model.packet(word)
+        else:
+            result = self.model.straddle(word, flip_at)
+        self.emit(OP_SYNC, 2)
+        self.open_segment()
+        return result
 
     def traj_reset(self, assert_ps, hold, release_ps, quiet=False):
         self.emit(OP_TRAJ_RESET, int(quiet), (release_ps << 64) | (hold << 32) | assert_ps)
@@ -181,6 +204,15 @@ class Program:
     def core_reset(self, assert_ps, hold, release_ps, quiet=False):
         self.close_segment()
         self.emit(OP_CORE_RESET, int(quiet), (release_ps << 64) | (hold << 32) | assert_ps)
+        self.reset_barrier()
+
+    def test_mode(self, value):
+        """Scan entry or exit, which holds both resets low."""
+        self.close_segment()
+        self.emit(OP_TEST_MODE, int(value))
+        self.reset_barrier()
+
+    def reset_barrier(self):
         for lane, entries in enumerate(self.model.lanes):
             if self.optional_from is not None:
                 self.optional[lane].update(range(self.optional_from[lane], len(entries)))
@@ -591,6 +623,27 @@ def run_traj_reset():
             if position == 6:
                 program.traj_reset(assert_ps, 5, release_ps, quiet=index == len(phases))
             program.packet(random_record(rng, channel, rows=(7,)))
+
+    # test mode with scan_en low: both reset ports act directly
+    program.sync()
+    program.test_mode(True)
+    space.load(program, all_cells((7,)))
+    setup_profiles(program, rng, channels, echoes=range(4))
+    for channel in channels:
+        program.packet(control_packet(channel, 0x0F))
+    program.sync(strict=False)
+    for position, channel in enumerate(sorted(channels)):
+        if position == 4:
+            program.traj_reset(9000, 5, 8000)
+        program.packet(random_record(rng, channel, rows=(7,)))
+    program.sync()
+    program.in_flight()
+    for channel in sorted(channels)[:8]:
+        program.packet(random_record(rng, channel, rows=(7,)))
+    program.core_reset(2500, 5, 8000)
+    program.packet(random_record(rng, 0, rows=(7,)))
+    program.wait(20)
+    program.test_mode(False)
     program.end()
     return program
 
@@ -603,10 +656,10 @@ def run_core_reset():
     rows = (3, 4)
     channels = range(0, 48, 5)
 
-    def load_and_enable():
+    def load_and_enable(others=False):
         space.load(program, all_cells(rows))
         setup_profiles(program, rng, channels, el_offsets=(0, 1))
-        for channel in channels:
+        for channel in range(48) if others else channels:
             program.packet(control_packet(channel, rng.randrange(1, 256)))
         program.sync(strict=False)
 
@@ -617,14 +670,17 @@ def run_core_reset():
             for channel in channels:
                 program.packet(random_record(rng, channel, rows=(3,)))
 
-    load_and_enable()
+    # the channels without records are enabled too, so that every channel has enables to lose
+    load_and_enable(others=True)
     traffic(2)
 
-    # reset in the middle of records and a stream of pattern writes
+    # reset in the middle of records and a stream of pattern writes, with new enables pending
     program.sync()
     program.in_flight()
     for channel in channels:
         program.packet(random_record(rng, channel, rows=(3,)))
+    program.packet(control_packet(channels[1], 0xFF))
+    program.packet(control_packet(channels[2], 0x00))
     burst = [pattern_packet(a, 3, rng.randrange(1 << 64)) for a in range(40)]
     for packet in burst[:6]:
         program.packet(packet)
@@ -633,7 +689,20 @@ def run_core_reset():
         program.emit(OP_PKT, 0, packet)
         program.model.forget_pattern(packet)
     program.wait(20)
-    load_and_enable()
+
+    # tables reloaded without a control write: two epoch starts must enable nothing
+    space.load(program, all_cells(rows))
+    setup_profiles(program, rng, channels, el_offsets=(0, 1))
+    program.sync(strict=False)
+    for epoch in range(2):
+        if epoch:
+            program.sync()
+        for channel in range(48):
+            program.packet(random_record(rng, channel, rows=(3,)))
+    program.sync()
+    for channel in channels:
+        program.packet(control_packet(channel, rng.randrange(1, 256)))
+    program.sync()
     traffic(2)
     program.wait(60)
 
@@ -645,6 +714,63 @@ def run_core_reset():
     program.wait(20)
     load_and_enable()
     traffic(2)
+    program.end()
+    return program
+
+
+def run_edges():
+    rng = random.Random(1212)
+    program = Program("edges")
+    space = PatternSpace(rng)
+    program.strobe_periodic(EPOCH)
+    space.load(program, all_cells((14, 15)))
+    lane0 = list(range(0, 48, 4))
+    setup_profiles(program, rng, lane0, el_offsets=(0, 1))
+    for channel in lane0:
+        program.packet(control_packet(channel, 0xFF))
+    program.sync(strict=False)
+    target = 20
+
+    def record(channel):
+        return random_record(rng, channel, rows=(14,))
+
+    def new_profiles(echoes):
+        for echo in echoes:
+            program.packet(profile_packet(target, echo, random_profile(rng, (0, 1))))
+
+    # E1: the pool of lane 0 fills, and echo 7 of the target is disabled for E2
+    for channel in lane0:
+        program.packet(record(channel))
+    program.packet(control_packet(target, 0x7F))
+
+    # E2: echo 7 is enabled again and echoes 4 to 6 get new profiles. The record then
+    # straddles the epoch start at its fourth replica, so every replica keeps the old
+    # values and the retire of echo 7 comes after the flip.
+    program.sync()
+    new_profiles((4, 5, 6))
+    program.packet(control_packet(target, 0xFF))
+    program.wait(10)
+    program.straddle(record(target), 3)
+
+    # E3: the pool is empty while slot 47 waits, so echo 7 of the target issues nothing
+    for channel in lane0:
+        program.packet(record(channel))
+
+    # E4: echo 7 takes the returned slot; a record with its first replica at the flip edge
+    program.sync()
+    program.packet(record(target))
+    new_profiles((0, 1, 2, 3))
+    program.wait(10)
+    program.straddle(record(target), 0)
+
+    # E5: a record with its first replica one edge after the flip takes the new values
+    new_profiles(range(8))
+    program.packet(control_packet(target, 0xFE))
+    program.wait(10)
+    program.straddle(record(target), -1)
+
+    for channel in lane0:
+        program.packet(record(channel))
     program.end()
     return program
 
@@ -870,6 +996,7 @@ RUNS = {
     "pattern": run_pattern,
     "mixed": run_mixed,
     "doppler": run_doppler,
+    "edges": run_edges,
 }
 
 

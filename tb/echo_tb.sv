@@ -19,6 +19,8 @@ module echo_tb;
   localparam logic [3:0] OP_CORE_RESET = 4'd7;
   localparam logic [3:0] OP_LATENCY = 4'd8;
   localparam logic [3:0] OP_SPAN = 4'd9;
+  localparam logic [3:0] OP_STRADDLE = 4'd10;
+  localparam logic [3:0] OP_TEST_MODE = 4'd11;
   localparam logic [3:0] OP_HEADER = 4'd15;
   localparam logic [31:0] PROGRAM_MAGIC = 32'h4543484f;
 
@@ -137,9 +139,15 @@ module echo_tb;
     if (monitors_on && $isunknown(rec_ready)) fail("rec_ready unknown");
   end
 
-  // rec_ready is a traj_clk register output, so it moves only at a rising edge
+  // rec_ready is a traj_clk register output, so it moves only at a rising edge. In test mode
+  // the core reset clears it directly, so a fall at the assertion is allowed.
+  realtime core_reset_time = -1.0e9;
+
+  always @(negedge core_rst_n) core_reset_time = $realtime;
+
   always @(rec_ready) begin
-    if (monitors_on && since_traj_edge($realtime) > 1.0) begin
+    if (monitors_on && since_traj_edge($realtime) > 1.0
+        && !(test_mode && rec_ready === 1'b0 && $realtime - core_reset_time < 0.5)) begin
       fail($sformatf("rec_ready changed %0.3f ns after a traj_clk edge", since_traj_edge($realtime)));
     end
   end
@@ -166,6 +174,7 @@ module echo_tb;
   int oneshot_head = 0;
   int oneshot_tail = 0;
   int oneshot_count = 0;
+  int straddle_at = -1;
 
   task automatic raise(input int width, input bit drive);
     marks++;
@@ -187,6 +196,12 @@ module echo_tb;
         raise(oneshot_width[oneshot_head % 64], oneshot_drive[oneshot_head % 64]);
         oneshot_head++;
         oneshot_count = 0;
+      end
+
+      // a strobe placed against a record's edges also restarts the periodic count
+      if (core_cycle == straddle_at) begin
+        raise(strobe_width, 1'b1);
+        periodic_count = 0;
       end
       #1.0;
       epoch_strobe = high_left > 0;
@@ -219,6 +234,29 @@ module echo_tb;
         end
       end
       if (total < 0) fail($sformatf("lane %0d: expected file missing or without end mark", l));
+    end
+
+    // outside desc_valid the lane holds its last descriptor, and the idle word during a core reset
+    logic [127:0] held = '0;
+    bit held_known = 1'b0;
+
+    always @(negedge core_rst_n) begin
+      held = '0;
+      held[119:114] = 6'(l);
+      held_known = 1'b1;
+    end
+
+    always @(posedge core_rst_n) held_known = 1'b0;
+
+    always @(negedge core_clk) begin
+      if (monitors_on) begin
+        if (desc_valid[l] === 1'b1) begin
+          held = desc_data[128*l+:128];
+          held_known = 1'b1;
+        end else if (held_known && desc_data[128*l+:128] !== held) begin
+          fail($sformatf("lane %0d idle: desc_data %h, expected %h", l, desc_data[128*l+:128], held));
+        end
+      end
     end
 
     function automatic void close_group();
@@ -301,12 +339,13 @@ module echo_tb;
       core_rst_n = 1'b0;
       #0.1;
       if (desc_valid !== 4'b0000) fail("desc_valid not cleared by the core reset");
+      if (test_mode && rec_ready !== 1'b0) fail("rec_ready not cleared at once by the core reset in test mode");
     end else begin
       traj_rst_n = 1'b0;
     end
     for (int edge_count = 1; edge_count <= hold; edge_count++) begin
       @(posedge traj_clk);
-      if (edge_count >= 3 && edge_count < hold) begin
+      if (edge_count >= (test_mode ? 1 : 3) && edge_count < hold) begin
         @(negedge traj_clk);
         if (rec_ready !== 1'b0) begin
           fail($sformatf("rec_ready high %0d traj_clk cycles into a %s reset", edge_count,
@@ -315,6 +354,7 @@ module echo_tb;
       end
     end
     #(release_ps / 1000.0);
+    if (test_mode) clear_of_core_edges();
     if (core) core_rst_n = 1'b1;
     else traj_rst_n = 1'b1;
     resets++;
@@ -362,6 +402,79 @@ module echo_tb;
     end
     $display("FIGURE latency_cycles %0d", cycles);
     if (cycles > 21) fail($sformatf("latency %0d cycles exceeds the bound of 21", cycles));
+  endtask
+
+  // In test mode a reset port releases flops directly, so it must not move next to a clock edge.
+
+  task automatic clear_of_core_edges();
+    real phase;
+    forever begin
+      phase = $realtime - core_edge_time;
+      phase = phase - core_period * $floor(phase / core_period);
+      if (phase > 1.0 && phase < core_period - 1.0) break;
+      #1.0;
+    end
+  endtask
+
+  // Scan entry or exit: both resets are held low while test_mode changes
+
+  task automatic switch_test_mode(input bit value);
+    @(posedge traj_clk);
+    #5.0;
+    core_rst_n = 1'b0;
+    traj_rst_n = 1'b0;
+    #0.1;
+    if (desc_valid !== 4'b0000) fail("desc_valid not cleared by the core reset");
+    repeat (5) @(posedge traj_clk);
+    #4.0;
+    test_mode = value;
+    repeat (5) @(posedge traj_clk);
+    #8.0;
+    clear_of_core_edges();
+    core_rst_n = 1'b1;
+    traj_rst_n = 1'b1;
+    resets++;
+    repeat (4) @(posedge traj_clk);
+    @(negedge traj_clk);
+    if (rec_ready !== 1'b1) fail("rec_ready still low four traj_clk cycles after a test mode change");
+    @(posedge traj_clk);
+  endtask
+
+  // A record alone in the block with an epoch strobe placed against its edges. The record
+  // reaches the FIFO output register at edge R, the strobe is first sampled at R + offset, and
+  // the first descriptor must leave after edge R + 16.
+
+  task automatic straddle_probe(input logic [127:0] packet, input int offset);
+    real phase;
+    int record_edge;
+    int marks_before;
+    int lane_number;
+    drive(1'b0, rec_data);
+
+    forever begin
+      @(posedge traj_clk);
+      phase = $realtime + TRAJ_PERIOD - core_edge_time;
+      phase = phase - core_period * $floor(phase / core_period);
+      if (phase > 1.0 && phase < core_period - 1.0) break;
+    end
+    drive(1'b1, packet);
+    @(posedge traj_clk);
+    if (ready_seen !== 1'b1) fail("straddling record not accepted at once");
+    accepted++;
+    record_edge = core_cycle + 3;
+    marks_before = marks;
+    straddle_at = record_edge + offset - 1;
+    drive(1'b0, packet);
+
+    lane_number = int'(packet[125:120]) % 4;
+    while (core_cycle < record_edge + 15) @(posedge core_clk);
+    @(negedge core_clk);
+    if (desc_valid[lane_number] !== 1'b0) fail("straddling record: a descriptor before edge R+16");
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (desc_valid[lane_number] !== 1'b1) fail("straddling record: no descriptor after edge R+16");
+    if (marks != marks_before + 1) fail("straddling record: another epoch mark came meanwhile");
+    straddle_at = -1;
   endtask
 
   // Program
@@ -426,7 +539,9 @@ module echo_tb;
 
         OP_SYNC: begin
           drive(1'b0, rec_data);
-          if (command[0]) begin
+          if (command[1]) begin
+            target = sync_seen + 1;
+          end else if (command[0]) begin
             if (marks > sync_seen) fail($sformatf("epoch %0d started before the program was ready for it",
                                                   sync_seen + 1));
             target = sync_seen + 1;
@@ -476,6 +591,10 @@ module echo_tb;
         end
 
         OP_LATENCY: latency_probe(data);
+
+        OP_STRADDLE: straddle_probe(data, int'(command[7:0]));
+
+        OP_TEST_MODE: switch_test_mode(command[0]);
 
         OP_SPAN: begin
           span_limit = int'(data[31:0]);
