@@ -50,7 +50,7 @@ CHECK_SDC = mkdir -p $(dir $(2)) && \
 
 # four-state simulation of the bench: every run checks that rec_ready and desc_valid
 # are never unknown once reset has acted, which a two-state simulator can't show
-FOURSTATE_RUNS ?= latency core_reset traj_reset
+FOURSTATE_RUNS ?= workload latency config slots epoch traj_reset core_reset malformed pattern mixed doppler edges
 .PHONY: fourstate
 fourstate:
 	tb/run.sh --files
