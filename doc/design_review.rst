@@ -47,7 +47,7 @@ Serious findings
      - All 96 echoes enabled, one disabled and re-enabled in one epoch: the next-free register had no valid bit and granted slot 0 twice. A strobe held high made every cycle an epoch start, and a missing strobe had no outcome.
      - serious
      - Next-free register with a valid bit, and an echo that finds the pool empty issues nothing until its next record. Epoch start on the rising edge, an early strobe restarts the count, a missing one is replaced at the end of the count.
-     - bench runs ``slots`` and ``epoch``
+     - bench runs ``slots``, ``epoch`` and ``edges`` (empty pool)
    * - R7
      - The partition outline of 1,950 x 975 um left 19.8 um2 per cell. Scan flops, the tree and repair give 406,000 to 424,000 um2 placed, so utilization would be 57%.
      - serious
@@ -62,7 +62,7 @@ Serious findings
      - TopMetal2 runs in the same direction as the Metal1 rails, so a TopMetal2-only top grid could not reach the top's own cells.
      - serious
      - Vertical TopMetal1 straps down to the rails in the top's west and east strips.
-     - flow supply check in CI, sign-off grid check at the top (planned)
+     - flow supply check in CI, sign-off grid check at the top
    * - R10
      - Centred in the old outline, the strip column overlapped the profile strip by 13.7 um once the channels were wider than 45 um.
      - serious
@@ -107,7 +107,7 @@ Minor findings
      - bench run ``workload``
    * - A write in the ``epoch_start`` cycle, a disabled echo that still holds a slot, and the epoch of a record were not defined.
      - Defined in ``doc/interface.rst``: the write is ordered after the flip, the spawner visits the echo to retire it, and a record belongs to the epoch of its first replica.
-     - bench runs ``slots`` and ``config``; the write in the ``epoch_start`` cycle is not placed by the bench
+     - bench runs ``slots``, ``config`` and ``edges`` (a record across the flip); a write in the ``epoch_start`` cycle itself is not placed by the bench
    * - Word 31 of each azimuth has no real upper neighbour.
      - The elevation weight is forced to 0 at index 31.
      - bench run ``pattern``
@@ -116,4 +116,4 @@ Minor findings
      - partition shift-mode constraints
    * - Hold into the SRAMs needs one or two delay cells on about 350 inputs per partition.
      - Room for them in the channels between the strip pairs.
-     - placed hold report (planned, with the clock tree)
+     - routed hold at the fast corner in sign-off and in the flat timing check

@@ -116,15 +116,15 @@ together.
 Pattern memory
 ~~~~~~~~~~~~~~
 
-=============================  ==================================  ==========================================
-Instance                       Macro                               Contents
-=============================  ==================================  ==========================================
-``u_pattern.u_even0``          ``RM_IHPSG13_1P_512x64_c2_bm_bist``  even azimuth indices 0 to 30
-``u_pattern.u_even1``          ``RM_IHPSG13_1P_512x64_c2_bm_bist``  even azimuth indices 32 to 62
-``u_pattern.u_odd0``           ``RM_IHPSG13_1P_512x64_c2_bm_bist``  odd azimuth indices 1 to 31
-``u_pattern.u_odd1``           ``RM_IHPSG13_1P_512x64_c2_bm_bist``  odd azimuth indices 33 to 63
-``u_profile.u_table``          ``RM_IHPSG13_1P_256x48_c2_bm_bist``  2 copies x 12 channels x 8 echoes (192 words)
-=============================  ==================================  ==========================================
+=============================  ===================================  ==============================================
+Instance                       Macro                                Contents
+=============================  ===================================  ==============================================
+``u_pattern.u_even0``          ``RM_IHPSG13_1P_512x64_c2_bm_bist``   even azimuth indices 0 to 30
+``u_pattern.u_even1``          ``RM_IHPSG13_1P_512x64_c2_bm_bist``   even azimuth indices 32 to 62
+``u_pattern.u_odd0``           ``RM_IHPSG13_1P_512x64_c2_bm_bist``   odd azimuth indices 1 to 31
+``u_pattern.u_odd1``           ``RM_IHPSG13_1P_512x64_c2_bm_bist``   odd azimuth indices 33 to 63
+``u_profile.u_table``          ``RM_IHPSG13_1P_256x48_c2_bm_bist``   2 copies x 12 channels x 8 echoes (192 words)
+=============================  ===================================  ==============================================
 
 One cycle yields all four neighbours. The even bank reads azimuth
 ``(a + a[0]) mod 64`` and the odd bank ``a | 1``, each with its own row and
@@ -140,12 +140,12 @@ and ``A_DLY`` high.
 Clocks and modes
 ----------------
 
-=============  ==============  ============  ========  ================================================
+=============  ==============  ============  =========  ================================================
 Clock          Port            ``func``      ``shift``  Registers
-=============  ==============  ============  ========  ================================================
-``core_clk``   ``core_clk``    8.6957 ns     40 ns     everything but the FIFO write side
-``traj_clk``   ``traj_clk``    16.0 ns       40 ns     FIFO write side, ``rec_ready``
-=============  ==============  ============  ========  ================================================
+=============  ==============  ============  =========  ================================================
+``core_clk``   ``core_clk``    8.6957 ns     40 ns      everything but the FIFO write side
+``traj_clk``   ``traj_clk``    16.0 ns       40 ns      FIFO write side, ``rec_ready``
+=============  ==============  ============  =========  ================================================
 
 The clocks are asynchronous. The only crossings are the FIFO's Gray pointers
 through two-flop synchronizers (the data words are qualified by them) and the
@@ -260,10 +260,18 @@ Partition
 The partition outline is computed from the synthesized area at 52%
 utilization, counting cells and macros over the core, with an aspect of
 about 2:1. The macros take 671,260 um2 (four strips of 784.48 x 191.34 um
-and the profile strip of 596.48 x 118.78 um). With about 26 um2 per placed
-cell (a scan flop is 63.5 um2, and the tree, hold cells and repair add 15 to
-20%), 16,000 cells give 416,000 um2, and the core comes to about
-2,040 x 1,020 um. The outline is frozen with the RTL.
+and the profile strip of 596.48 x 118.78 um). The plan assumed about 26 um2
+per placed cell (a scan flop is 63.5 um2, and the tree, hold cells and repair
+add 15 to 20%), so 16,000 cells would give 416,000 um2 and a core of about
+2,040 x 1,020 um.
+
+The floorplan script does the same sum on the synthesized netlist. At the
+RTL freeze it reads 18,658 cells with 417,131 um2, to which the scan twins
+add 87,120 um2. Placement, the tree and repair added about 8% on this
+netlist, and we allow 12%, which gives 564,761 um2 of placed cells. With the
+macros that is a core of 2,180.64 x 1,092.42 um at 51.9%, and a die of
+2,196.00 x 1,107.54 um (2,432,158 um2). The routed partition reads 53%.
+This outline is frozen with the RTL.
 
 The four pattern strips form a column whose west edge lies at least 640 um
 from the partition's west edge, clear of the profile strip and its halo. Two
@@ -288,11 +296,15 @@ Top
 ~~~
 
 The four partitions stand in one column (``u_part0`` north to ``u_part3``
-south, all R0) with plain 30 um channels between them. A west strip holds the
-FIFO, classifier, router and timebase, and a narrow east strip the merge
-registers. The top comes to about 2,350 x 4,230 um (about 1:1.8). The west
-pins are centred on the west edge, and each lane's 129 east pins face the
-partition that drives it. Top signals run up to TopMetal1.
+south, all R0) with plain 30.24 um channels between them. A west strip of
+240.48 um holds the FIFO, classifier, router and timebase, and an east strip
+of 80.16 um the merge registers. The plan's 2,350 x 4,230 um grew with the
+partition to a die of 2,532.00 x 4,536.00 um (11,485,152 um2, 1:1.79). The
+west strip was first 200 um wide, but the broadcast bus then shared its last
+tracks with the via stacks of a TopMetal1 strap and global routing
+overflowed there. The west pins are centred on the west edge, and each
+lane's 129 east pins face the partition that drives it. Top signals run up
+to TopMetal1.
 
 The top's grid joins the partitions' TopMetal1 pins with horizontal
 TopMetal2 straps. In the west and east strips it also has vertical TopMetal1
@@ -337,10 +349,12 @@ malformed      channel 48 or more in each kind that carries a channel
 pattern        azimuth indices 0, 11, 31, 62 and 63, elevation clamp, phase wrap
 mixed          records with configuration writes, all 384 within the epoch
 doppler        one echo with a Doppler offset over many epochs
+edges          records placed across an epoch start, an empty pool
 =============  ==================================================================
 
-The model keeps epochs apart, so every case sends an epoch's records after
-its ``epoch_start`` and lets them finish before the next. A write handled in
-the very cycle of ``epoch_start`` can't be placed from the ports, because the
-FIFO crossing moves a packet by a cycle, so that ordering rule is not checked
-by the bench.
+The model keeps epochs apart, so every case but ``edges`` sends an epoch's
+records after its ``epoch_start`` and lets them finish before the next. The
+``edges`` run starts idle and places single records on exact edges, using
+the port rules of ``doc/interface.rst``. A configuration write handled in
+the very cycle of ``epoch_start`` is not placed by any run, so that ordering
+rule is not checked by the bench.

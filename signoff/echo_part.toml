@@ -92,3 +92,8 @@ reason = "bits 34:0 and 119:118 of a descriptor are reserved and always zero; th
 what = "unread_input"
 names = ["in_data[126]", "in_data[127]", "test_mode"]
 reason = "in_kind carries the packet's kind bits; test_mode stays on the port list so the partition keeps the top's scan interface, and no flop of the partition needs it"
+
+# The main rule deck runs on every sign-off; the extra rules take over half an hour at this
+# size and are left to the release run, as the deck's own release setting does above 10,000 cells.
+[decks]
+extra_rules = false
