@@ -62,6 +62,21 @@ fourstate:
 		echo "fourstate $$run: BENCH PASS"; \
 	done
 
+# fourstate-fails: a copy of the RTL whose east valid register takes no reset must fail the
+# four-state run, which a two-state simulator that starts from zeros would pass
+UNRESET := $(BUILD)/fourstate-unreset
+.PHONY: fourstate-fails
+fourstate-fails:
+	tb/run.sh --files
+	rm -rf $(UNRESET) && mkdir -p $(UNRESET)
+	sed "s/desc_valid <= '0;/desc_valid <= desc_valid;/" rtl/top/echo_merge.sv > $(UNRESET)/echo_merge.sv
+	! cmp -s rtl/top/echo_merge.sv $(UNRESET)/echo_merge.sv
+	sed "s|^rtl/top/echo_merge.sv$$|$(UNRESET)/echo_merge.sv|" $(BUILD)/bench/files.f > $(UNRESET)/files.f
+	grep -qx '$(UNRESET)/echo_merge.sv' $(UNRESET)/files.f
+	! $(POPPY) sim -f $(UNRESET)/files.f --top echo_tb --threads 4 +test=latency +period_ns=8.6957 > $(UNRESET)/latency.log 2>&1
+	grep -m 1 -E 'ERROR|FAIL' $(UNRESET)/latency.log
+	@echo "fourstate-fails: the unreset valid register fails the four-state run"
+
 # own sign-off checks (scripts/checks.mk)
 # Each session takes four threads, and the checks run one session at a time.
 CHECK_PNR = $(LAYPNR) -threads 4 -no_splash -exit
