@@ -191,4 +191,4 @@ own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-t
 
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
-own-checks-fails: check-shape-fails check-floorplan-fails scan-shift-fails flat-timing-fails port-clocks-fails
+own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails

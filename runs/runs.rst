@@ -1,0 +1,32 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is in ns at
+slow_1p08V_125C (setup) and at the worse of slow and fast (hold), as the
+flow's own reports or sign-off gave it. Area is the core area of standard
+cells and macros. A dash means the run did not reach that figure.
+
+==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
+#   Run                           Stage        WNS      TNS     Hold WNS   Overflow  DRC         Area (um2), utilization   Record
+==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
+1   partition sizing, W 6/8/10    synthesis    met      0       -          -         -           18,180 to 20,010 cells    ``01-sizing.rst``
+2   partition, W 8, first place   placement    +1.05    0       -          -         -           51.0%                     ``02-partition-first.rst``
+3   partition, W 8, default tree  clock tree   +0.36    0       +0.10      -         -           -                         ``02-partition-first.rst``
+4   partition, W 8, buf_16 root   clock tree   +0.97    0       +0.10      -         -           -                         ``02-partition-first.rst``
+5   partition, W 8, first route   sign-off     +0.96    0       +0.07      0         0           1,260,669, 53%            ``02-partition-first.rst``
+6   top, committed flow SDC       clock tree   -3.52    -       +0.10      -         -           -                         ``03-top-first.rst``
+7   top, scan_en on core_clk      clock tree   +0.85    0       +0.10      -         -           -                         ``03-top-first.rst``
+8   top, stock adjustments        global rt    -        -       -          2,441     -           -                         ``03-top-first.rst``
+9   top, Metal2 0.25 Metal4 0.05  route        +1.47    0       -0.025     0         0           10,094,032                ``03-top-first.rst``
+10  partition, W 6, Metal2 0.65   global rt    -        -       -          2         -           -                         ``04-weight-six.rst``
+11  partition, W 6, Metal2 0.5    global rt    -        -       -          1         -           -                         ``04-weight-six.rst``
+12  partition, W 6, Metal2 0.4    route        +1.01    0       +0.07      0         0           1,250,846, 53%            ``04-weight-six.rst``
+13  top, W 6, west strip 200 um   global rt    -        -       -          2         -           -                         ``04-weight-six.rst``
+14  top, W 6, west strip 240 um   route        +1.33    0       +0.04      0         0           10,019,422                ``04-weight-six.rst``
+15  partition, sign-off 1         sign-off     +0.99    0       +0.07      0         0           1,250,846, 52.5%          ``05-partition-signoff.rst``
+16  partition, sign-off 3         sign-off     +0.997   0       +0.069     0         0           1,250,846, 52.5%          ``05-partition-signoff.rst``
+==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
+
+Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
+from a scratch build of the flow before it was committed. Runs 10 to 16 are
+on commit ``37348d2`` and later, with ``W = 6``.
