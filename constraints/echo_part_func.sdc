@@ -42,7 +42,9 @@ set_input_delay {*}$outside -max 18.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 18.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
-# Scan data is ignored while scan_en is 0, and shift mode times these paths.
+# Scan data is ignored while scan_en is 0, and shift mode times these paths. Sign-off's
+# equivalence check proves it: with scan_en held at 0 the netlist equals the RTL, which
+# never reads scan_in.
 set_false_path -from [get_ports {scan_in[*]}]
 # Scan outputs are read only while shifting, and shift mode times these paths.
 set_false_path -to [get_ports {scan_out[*]}]

@@ -62,11 +62,25 @@ set_output_delay {*}$core -min 0.0 [get_ports {desc_valid[*] desc_data[*]}]
 
 # scan data
 # The ports keep the budget of shift mode, since a port needs a delay to count as constrained.
-set_input_delay {*}$core -max 16.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
-# Scan data is ignored while scan_en is 0, and shift mode times these paths.
+# Chains 2 and 3 are on traj_clk, the others on core_clk, so no scan port starts a crossing.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    if {$chain in {2 3}} continue
+    lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 16.0 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 16.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$traj -max 16.0 [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay {*}$traj -min 0.0 [get_ports {scan_in[2] scan_in[3]}]
+set_output_delay {*}$traj -max 16.0 [get_ports {scan_out[2] scan_out[3]}]
+set_output_delay {*}$traj -min 0.0 [get_ports {scan_out[2] scan_out[3]}]
+# Scan data is ignored while scan_en is 0, and shift mode times these paths. Sign-off's
+# equivalence check proves it: with scan_en held at 0 the netlist equals the RTL, which
+# never reads scan_in.
 set_false_path -from [get_ports {scan_in[*]}]
 # Scan outputs are read only while shifting, and shift mode times these paths.
 set_false_path -to [get_ports {scan_out[*]}]
