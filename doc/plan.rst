@@ -326,6 +326,15 @@ Clock gates (``sg13g2_slgcp_1`` behind a wrapper) gate the queue entries, the
 slot map entries and the interpolation and combine stages by their enables.
 Their test enable is ``scan_en``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``82f1b73``, after both levels had been routed
+and signed off once on it. The partition outline above is frozen with it.
+A later change to ``rtl/`` needs a reason from a report, a review finding
+or a failing test, and the commit that makes it names that reason. Since
+the freeze, CI also runs sign-off's coverage check at both levels.
+
 Verification
 ------------
 

@@ -43,8 +43,8 @@ step model-self-test python3 model/echo_model.py --self-test
 step cases-current make check-cases
 step shape make check-shape
 step shape-bad-input make check-shape-fails
-step signoff-part-function signoff run signoff/echo_part.toml --only lock,design,bench,mutants --out build/ci/signoff-part-function
-step signoff-top-function signoff run signoff/echo_top.toml --only lock,design,bench,mutants --out build/ci/signoff-top-function
+step signoff-part-function signoff run signoff/echo_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-part-function
+step signoff-top-function signoff run signoff/echo_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-function
 step flow-part make ci-flow-part
 step equivalence-part make eq-part-placed
 step floorplan-part make check-floorplan-part
