@@ -87,12 +87,6 @@ from = ["scan_in"]
 to = ["u_part*.scan_in"]
 reason = "the scan inputs reach the partitions' chains, whose scan muxes scan_en holds in functional mode"
 
-[[crossing]]
-scheme = "static"
-from = ["u_fifo.storage"]
-to = ["scan_out"]
-reason = "the last FIFO word of each trajectory chain drives its scan output, which carries data only in shift mode"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
