@@ -25,8 +25,11 @@ cells and macros. A dash means the run did not reach that figure.
 14  top, W 6, west strip 240 um   route        +1.33    0       +0.04      0         0           10,019,422                ``04-weight-six.rst``
 15  partition, sign-off 1         sign-off     +0.99    0       +0.07      0         0           1,250,846, 52.5%          ``05-partition-signoff.rst``
 16  partition, sign-off 3         sign-off     +0.997   0       +0.069     0         0           1,250,846, 52.5%          ``05-partition-signoff.rst``
+17  top, sign-off 1               sign-off     +1.833   0       +0.091     0         0           88.1%                     ``07-top-signoff.rst``
+18  top, sign-off 2 (stopped)     sign-off     +1.833   0       +0.091     0         -           88.1%                     ``07-top-signoff.rst``
+19  top, sign-off 3               sign-off     +1.833   0       +0.091     0         0           88.1%                     ``07-top-signoff.rst``
 ==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
-from a scratch build of the flow before it was committed. Runs 10 to 16 are
+from a scratch build of the flow before it was committed. Runs 10 to 19 are
 on commit ``37348d2`` and later, with ``W = 6``.

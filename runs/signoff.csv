@@ -18,7 +18,7 @@ echo_top,bench_refresh_cycles,96
 echo_top,cell_area_um2,290790
 echo_top,core_area_um2,1.13774e+07
 echo_top,die_area_um2,1.14852e+07
-echo_top,excepted_endpoints,614
+echo_top,excepted_endpoints,606
 echo_top,exceptions,17
 echo_top,hold_slack_ns,0.091166
 echo_top,max_delays_ns,8
