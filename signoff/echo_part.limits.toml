@@ -21,3 +21,7 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 40.0                   # 25 MHz scan shift
 uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 2,196.00 x 1,107.54 um, 52% utilization, 2:1
+max = 2432200

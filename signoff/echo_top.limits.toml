@@ -79,3 +79,7 @@ max = 96
 [[goal]]
 figure = "bench_latency_cycles"    # FIFO output to first descriptor at the east edge, idle start
 max = 21
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 2,532.00 x 4,536.00 um, four partitions in one column
+max = 11485200
