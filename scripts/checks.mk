@@ -168,3 +168,19 @@ port-clocks-fails: $(TOP_DEF) $(PART_VIEWS)/echo_part.lef $(PART_NETLIST) $(PART
 	@grep -Eq '^FAIL +core_clk ports .*u_inq\.in_ready' $(LATE)/echo_part_func_slow.log || \
 		{ echo "port-clocks-fails: the late register was not refused"; exit 1; }
 	@echo "port-clocks-fails: the widened channel, the wide die and the late port register all fail"
+
+# drc-extra-part: the kit's extra DRC rules on the routed partition, once, in a folder of its own
+# The configuration is the partition's with the extra rules switched on, written at run time,
+# so the committed one keeps the setting that every other run uses. The run time is kept
+# beside the report.
+DRC_EXTRA := $(BUILD)/drc-extra
+.PHONY: drc-extra-part
+drc-extra-part: $(BUILD)/echo_part/final.gds $(BUILD)/echo_part/final.def
+	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/echo_part.toml > $(DRC_EXTRA)/echo_part.toml
+	grep -qx 'extra_rules = true' $(DRC_EXTRA)/echo_part.toml
+	start=$$(date +%s); status=0; \
+	signoff run $(DRC_EXTRA)/echo_part.toml --only drc -j $(SIGNOFF_JOBS) --out $(DRC_EXTRA)/out -v \
+		> $(DRC_EXTRA)/run.log 2>&1 || status=$$?; \
+	echo "drc-extra-part: exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(DRC_EXTRA)/run.log; \
+	tail -n 30 $(DRC_EXTRA)/run.log; exit $$status
