@@ -83,6 +83,16 @@ set cts_cluster_size 8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.15
+
+# clock ECO
+# The tree balances each partition by its earliest register, and its
+# estimates differ from the extracted wires by up to 0.1 ns, so the routed
+# top is measured again. Hold is decided at the fast corner, where one
+# buffer stage moves the registers by about 55 ps.
+set block_clock core_clk
+set block_clock_corner fast
+set block_clock_buffer sg13g2_buf_4
+set block_clock_step 0.055
 set setup_margin 0.0
 set hold_margin 0.1
 

@@ -85,8 +85,15 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/corners.tcl flo
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/cts.odb flow/grt.tcl flow/block_diodes.tcl
 	$$(call flow_run,$(1),flow/grt.tcl,$$<,grt,$$(call corner_env,$(1)))
 
-$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/grt.odb flow/route.tcl
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/grt.odb flow/route.tcl
 	$$(call flow_run,$(1),flow/route.tcl,$$<,route,$$(call corner_env,$(1)))
+
+$(BUILD)/$(1)/clock_plan.tcl: $(BUILD)/$(1)/route.odb flow/clock_plan.tcl flow/block_clock.tcl
+	$$(call flow_run,$(1),flow/clock_plan.tcl,$$<,clock_plan,$$(call corner_env,$(1)) FLOW_RCX=$(FLOW_RCX))
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/route.odb \
+		$(BUILD)/$(1)/clock_plan.tcl flow/clock_eco.tcl flow/block_clock.tcl
+	$$(call flow_run,$(1),flow/clock_eco.tcl,$$<,clock_eco,$$(call corner_env,$(1)))
 
 $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb flow/final.tcl
 	$$(call flow_run,$(1),flow/final.tcl,$$<,final,$$(call corner_env,$(1)) FLOW_RCX=$(FLOW_RCX))
@@ -103,7 +110,7 @@ $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.def flow/picture.tcl
 	$$(call flow_picture,$(1),$$<,$$@)
 
-.PHONY: $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gpl $(2)-stitch $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-picture
+.PHONY: $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gpl $(2)-stitch $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final $(2)-picture
 $(2)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(2)-scan: $(BUILD)/$(1)/scan.odb
 $(2)-pdn: $(BUILD)/$(1)/pdn.odb
@@ -112,7 +119,8 @@ $(2)-stitch: $(BUILD)/$(1)/stitch.odb
 $(2)-place: $(BUILD)/$(1)/place.odb
 $(2)-cts: $(BUILD)/$(1)/cts.odb
 $(2)-grt: $(BUILD)/$(1)/grt.odb
-$(2)-route: $(BUILD)/$(1)/final.odb
+$(2)-route: $(BUILD)/$(1)/route.odb
+$(2)-eco: $(BUILD)/$(1)/final.odb
 $(2)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds \
 	$(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.png
 $(2)-picture: $(BUILD)/$(1)/place.png

@@ -33,4 +33,4 @@ puts "routing: no violation left"
 
 # The database and the DEF are written before any extraction, which would
 # drop the router's patches.
-save_stage final def verilog
+save_stage route def verilog
