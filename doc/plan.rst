@@ -314,8 +314,22 @@ direction as the rails and never crosses them.
 Power, scan and clock gating
 ----------------------------
 
-The static IR-drop limit of 3% is shared as 2% inside the partition and 1%
-at the top, because the drops add.
+The static IR-drop limit of 3% per rail covers the way from the top's own
+supply pins down to every cell, and is shared as 2% inside the partition and
+1% at the top, because the drops add. Each level is analysed with its
+supplies ideal at its own pins. The partition's ``VDD`` and ``VSS`` are held
+at their 29 pin shapes each on TopMetal1, so its 2% covers the Metal5 and
+TopMetal1 grid, the rails and the SRAMs' supply pins. The top's supplies
+are held at its TopMetal2 straps, and its 1% covers those straps, the
+TopMetal1 straps in the west and east strips and the joins to the
+partitions' TopMetal1 pins, with each partition drawing the current of its
+own run. The drop from the chip's bumps to the top's straps belongs to the
+chip's grid and is not part of the 3%, because the bump plan is not known
+here.
+
+The SRAM views carry read and write energy per access (68.9 pJ for a read
+of a 512x64 strip at the typical corner) and their leakage, so the macros'
+power comes from the workload's activity, with no figure added by hand.
 
 Every flop is scanned. Chains stay within one clock domain, so no lockup
 latch is needed. The partition has four chains and the top two per domain.
