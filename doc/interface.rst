@@ -338,9 +338,10 @@ accumulator. The profile and the enable are double-buffered separately:
   profile write alone changes the profile of an enabled echo at the next
   epoch, and a control write alone enables an echo with its active profile.
 * A profile and an enable written in the same epoch become active together.
-* A write handled by the partition in the ``epoch_start`` cycle is ordered
-  after that epoch's flip and waits for the next one.
 * Two profile writes to one pair in one epoch: the later one wins.
+
+The last edge at which a write still takes part in a flip is given under
+Edges at the ports.
 
 A record belongs to the epoch in which its first replica is issued, and all
 its replicas use the active values sampled at that moment.
@@ -405,23 +406,38 @@ Edges at the ports
 ~~~~~~~~~~~~~~~~~~
 
 The rules of the echo state and the slot pool are tied to ``core_clk``
-edges as follows, so that a testbench can place a record across an epoch
-start.
+edges as follows, so that a testbench can place a record or a configuration
+write against an epoch start.
 
 * A record that is alone in the block is in the FIFO output register from
   edge ``R``. Its replicas are issued at edges ``R+4``, ``R+5`` and on, one
   for each visited echo, and each leaves on ``desc_data`` 12 edges after its
   issue.
 * ``epoch_strobe`` first sampled high at edge ``S`` makes ``epoch_start``
-  high between edges ``S+1`` and ``S+2``. The flip of every pending profile
-  and enable, and the return of the waiting slots, happen at edge
-  ``F = S+2``.
+  high between edges ``S+1`` and ``S+2``, at the timebase and at every
+  partition's port alike, because the partitions take it straight from the
+  timebase register. The flip of every pending profile and enable, and the
+  return of the waiting slots, happen at edge ``F = S+2``.
 * A replica issued at edge ``X`` sees the echo state and the pool as they
   stood after edge ``X-1``. A record whose first replica is issued at ``F``
   or earlier therefore belongs to the old epoch, and all its replicas use the
   old values. A slot that returns at ``F`` can be granted to a replica
   issued at edge ``F+1`` or later, and a retire descriptor issued at ``F``
   itself returns its slot only at the next epoch start.
+* A configuration write is issued like a replica and takes one edge of its
+  partition: ``R+4`` when it is alone in the block (``R`` counted as for a
+  record), and the edge after the last replica when it waits behind one. A profile or control write
+  issued at ``F-1`` or earlier becomes active at ``F``. One issued at ``F``,
+  while ``epoch_start`` is high, is ordered after the flip. Its profile goes
+  to the copy that is inactive in the new epoch, or its enables become
+  pending, and they become active at the next epoch start. A record issued
+  at ``F+1`` therefore still uses the values that flipped at ``F``. A write
+  that is on the partition's input port while ``epoch_start`` is high is
+  issued at ``F+1`` or later, so it waits for the next epoch start too.
+* A pattern write has no epoch, because the pattern has a single copy. One
+  issued at ``F`` is read by the replicas issued at ``F+1`` and later. The
+  replicas issued at ``F-1`` and earlier read the old word, although their
+  reads are still in the pipeline at ``F``.
 * An echo that needs a slot while the pool is empty is skipped for that
   record. The pool can only be empty while returned slots wait, so this
   happens to a record that straddles an epoch start, as in this example: all
@@ -487,7 +503,7 @@ Meeting                                                 Outcome
 ======================================================  ===============================================
 pattern write and replica read of the same word         arrival order in the partition
 profile write and replica of the same pair              the replica uses the active copy; the write goes to the other
-profile or control write in the ``epoch_start`` cycle   after that flip, active at the next
+write issued in the ``epoch_start`` cycle               profile or enables active at the next flip, a pattern word at once
 record and ``epoch_start`` in the same cycle            the record belongs to the old epoch if its first replica issues then
 two writes to one pair in one epoch                     the later wins
 echo needs a slot while the pool is empty               no descriptor; asks again at its next record
