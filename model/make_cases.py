@@ -33,6 +33,7 @@ OP_LATENCY = 8
 OP_SPAN = 9
 OP_STRADDLE = 10
 OP_TEST_MODE = 11
+OP_BURST = 12
 OP_HEADER = 15
 PROGRAM_MAGIC = 0x4543484F
 
@@ -191,6 +192,56 @@ class Program:
         self.emit(OP_SYNC, 2)
         self.open_segment()
         return result
+
+    def burst(self, words, at, ahead=0):
+        """Packets at consecutive traj_clk edges into an idle block, all for one
+        partition or pattern writes. The first is issued at edge R+4 and the
+        others queue behind it, one cycle for each write and each visited
+        echo. The epoch flips at the issue edge of words[at], less ahead edges,
+        and a write issued at the flip edge or later waits for the next flip.
+        No record may straddle the flip (straddle() places those)."""
+        lanes = set()
+        costs = []
+        issue = 0
+        flip = None
+        flipped = False
+        for index, word in enumerate(words):
+            kind = field(word, 127, 126)
+            if self.junk is not None:
+                word |= self.junk.getrandbits(128) & IGNORED_BITS[kind]
+                words[index] = word
+            if index == at:
+                flip = issue - ahead
+            if flip is not None and issue >= flip and not flipped:
+                self.model.epoch_start()
+                flipped = True
+
+            result = self.model.packet(word)
+            if kind == KIND_PATTERN:
+                dest, cost = "all", 1
+            else:
+                dest = field(word, 125, 120) % LANES
+                cost = max(1, len(result[1])) if kind == KIND_RECORD else 1
+                lanes.add(dest)
+            if kind == KIND_RECORD and flip is not None and issue <= flip < issue + cost:
+                raise ScheduleError("%s: record %d of a burst straddles its flip" % (self.name, index))
+            costs.append((dest, cost))
+            issue += cost
+        if len(lanes) > 1:
+            raise ScheduleError("%s: a burst goes to partitions %s" % (self.name, sorted(lanes)))
+        if flip is None or flip < -1:
+            raise ScheduleError("%s: the flip of a burst must come after its strobe is placed" % self.name)
+        if not flipped:
+            self.model.epoch_start()
+        if self.items is not None:
+            self.items.extend(("pkt", 0, dest, cost) for dest, cost in costs)
+        self.close_segment()
+
+        self.emit(OP_BURST, (len(words) << 8) | (flip + 2))
+        for word in words:
+            self.emit(OP_PKT, 0, word)
+        self.emit(OP_SYNC, 2)
+        self.open_segment()
 
     def traj_reset(self, assert_ps, hold, release_ps, quiet=False):
         self.emit(OP_TRAJ_RESET, int(quiet), (release_ps << 64) | (hold << 32) | assert_ps)
@@ -771,6 +822,54 @@ def run_edges():
 
     for channel in lane0:
         program.packet(record(channel))
+
+    # Configuration writes against the flip edge F, on channels 1 and 5 of lane 1. A record
+    # alone in the block heads each burst, and the writes queue behind it.
+    near = (1, 5)
+    profiles = {(channel, echo): random_profile(rng, (0, 1)) for channel in near for echo in range(8)}
+    steer = profiles[(1, 0)]
+    profiles[(1, 7)] = profile_word(rng.randrange(4096), rng.randrange(1024), rng.randrange(4096),
+                                    field(steer, 41, 34), field(steer, 47, 42))
+    for (channel, echo), profile in sorted(profiles.items()):
+        program.packet(profile_packet(channel, echo, profile))
+    for channel in near:
+        program.packet(control_packet(channel, 0xFF))
+    program.sync(strict=False)
+    one = record(1)
+    five = record(5)
+
+    # E7: a pattern write at F between two records of channel 1. Echoes 0 and 7 read the
+    # written word, so the last replica before it (F-1) and the first after it (F+1) both do.
+    a, e = min(cells_of(one, steer))
+    program.wait(10)
+    program.burst([one, pattern_packet(a, e, rng.randrange(1 << 64)), one], at=1)
+
+    # E8: echo 2 of channel 5 gets a profile early, which flips at F, and another one at F,
+    # which goes to the other copy and waits for E10. Echo 4 gets one at F-1, active from F.
+    program.packet(five)
+    program.packet(profile_packet(5, 2, random_profile(rng, (0, 1))))
+    program.wait(10)
+    program.burst([five, profile_packet(5, 4, random_profile(rng, (0, 1))),
+                   profile_packet(5, 2, random_profile(rng, (0, 1))), five], at=2)
+
+    # E10: enables of channel 5 written early flip at F, and those written at F wait for
+    # E12. Channel 1 gets its enables at F-1, so its four upper echoes retire in E11.
+    program.sync()
+    program.packet(five)
+    program.packet(control_packet(5, 0x3F))
+    program.wait(10)
+    program.burst([five, control_packet(1, 0x0F), control_packet(5, 0xE7), five, one], at=2)
+
+    # E12: a control write on the partition's input port in the epoch_start cycle is issued
+    # at F+1, so it waits for the next flip too
+    program.sync()
+    program.packet(five)
+    program.packet(one)
+    program.wait(10)
+    program.burst([control_packet(1, 0xFF)], at=0, ahead=1)
+    program.packet(one)
+    program.sync()
+    program.packet(one)
     program.end()
     return program
 

@@ -21,6 +21,7 @@ module echo_tb;
   localparam logic [3:0] OP_SPAN = 4'd9;
   localparam logic [3:0] OP_STRADDLE = 4'd10;
   localparam logic [3:0] OP_TEST_MODE = 4'd11;
+  localparam logic [3:0] OP_BURST = 4'd12;
   localparam logic [3:0] OP_HEADER = 4'd15;
   localparam logic [31:0] PROGRAM_MAGIC = 32'h4543484f;
 
@@ -477,6 +478,58 @@ module echo_tb;
     straddle_at = -1;
   endtask
 
+  // Packets at consecutive traj_clk edges into an idle block, with an epoch strobe placed
+  // against the first. It reaches the FIFO output register at edge R and the strobe is first
+  // sampled at R + offset. The others queue behind it in their partition, so their issue
+  // edges follow from R. A record in front must send its first descriptor after edge R+16.
+
+  task automatic burst_probe(input int first, input int count, input int offset);
+    real phase;
+    int record_edge;
+    int marks_before;
+    int lane_number;
+    logic [127:0] packet;
+    drive(1'b0, rec_data);
+
+    forever begin
+      @(posedge traj_clk);
+      phase = $realtime + TRAJ_PERIOD - core_edge_time;
+      phase = phase - core_period * $floor(phase / core_period);
+      if (phase > 1.0 && phase < core_period - 1.0) break;
+    end
+    marks_before = marks;
+    record_edge = 0;
+    for (int i = 0; i < count; i++) begin
+      if (first + i >= STIM_DEPTH || stim[first + i][159:156] !== OP_PKT) begin
+        fail($sformatf("burst: line %0d is not a packet", first + i));
+        break;
+      end
+      drive(1'b1, stim[first + i][127:0]);
+      @(posedge traj_clk);
+      if (ready_seen !== 1'b1) fail($sformatf("burst: packet %0d not accepted at once", i));
+      accepted++;
+      if (i == 0) begin
+        record_edge = core_cycle + 3;
+        straddle_at = record_edge + offset - 1;
+      end
+    end
+    drive(1'b0, rec_data);
+
+    packet = stim[first][127:0];
+    if (packet[127:126] == 2'd0) begin
+      lane_number = int'(packet[125:120]) % 4;
+      while (core_cycle < record_edge + 15) @(posedge core_clk);
+      @(negedge core_clk);
+      if (desc_valid[lane_number] !== 1'b0) fail("burst: a descriptor before edge R+16");
+      @(posedge core_clk);
+      @(negedge core_clk);
+      if (desc_valid[lane_number] !== 1'b1) fail("burst: no descriptor after edge R+16");
+    end
+    while (core_cycle <= straddle_at) @(posedge core_clk);
+    if (marks != marks_before + 1) fail("burst: another epoch mark came meanwhile");
+    straddle_at = -1;
+  endtask
+
   // Program
 
   int sync_seen = 0;
@@ -595,6 +648,11 @@ module echo_tb;
         OP_STRADDLE: straddle_probe(data, int'(command[7:0]));
 
         OP_TEST_MODE: switch_test_mode(command[0]);
+
+        OP_BURST: begin
+          burst_probe(pc, int'(command[15:8]), int'(command[7:0]));
+          pc += int'(command[15:8]);
+        end
 
         OP_SPAN: begin
           span_limit = int'(data[31:0]);
