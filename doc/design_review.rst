@@ -106,8 +106,8 @@ Minor findings
      - Stated as a rule of the west interface.
      - bench run ``workload``
    * - A write in the ``epoch_start`` cycle, a disabled echo that still holds a slot, and the epoch of a record were not defined.
-     - Defined in ``doc/interface.rst``: the write is ordered after the flip, the spawner visits the echo to retire it, and a record belongs to the epoch of its first replica.
-     - bench runs ``slots``, ``config`` and ``edges`` (a record across the flip); a write in the ``epoch_start`` cycle itself is not placed by the bench
+     - Defined in ``doc/interface.rst``: a profile or control write issued in the ``epoch_start`` cycle is ordered after the flip and a pattern write has no epoch, the spawner visits the echo to retire it, and a record belongs to the epoch of its first replica.
+     - bench runs ``slots``, ``config`` and ``edges`` (a record across the flip, and pattern, profile and control writes issued at the flip edge and one edge before it)
    * - Word 31 of each azimuth has no real upper neighbour.
      - The elevation weight is forced to 0 at index 31.
      - bench run ``pattern``

@@ -358,12 +358,14 @@ malformed      channel 48 or more in each kind that carries a channel
 pattern        azimuth indices 0, 11, 31, 62 and 63, elevation clamp, phase wrap
 mixed          records with configuration writes, all 384 within the epoch
 doppler        one echo with a Doppler offset over many epochs
-edges          records placed across an epoch start, an empty pool
+edges          records placed across an epoch start, an empty pool, writes issued at the flip edge
 =============  ==================================================================
 
 The model keeps epochs apart, so every case but ``edges`` sends an epoch's
 records after its ``epoch_start`` and lets them finish before the next. The
 ``edges`` run starts idle and places single records on exact edges, using
-the port rules of ``doc/interface.rst``. A configuration write handled in
-the very cycle of ``epoch_start`` is not placed by any run, so that ordering
-rule is not checked by the bench.
+the port rules of ``doc/interface.rst``. It also sends short bursts in which
+configuration writes queue behind a record, so that a pattern, a profile and
+a control write are each issued in the ``epoch_start`` cycle, with writes one
+edge earlier beside them. The sign-off command takes at most twelve bench
+runs, so these placements extend ``edges`` and do not get a run of their own.

@@ -80,8 +80,10 @@ Open:
 - The west interface rule that `rec_valid` and `rec_data` change only
   synchronously to `traj_clk`, in reset too, needs the trajectory engine's
   confirmation.
-- A configuration write handled in the very cycle of `epoch_start` is not
-  placed by any bench run, so that ordering rule is checked by review only.
+- The `edges` run gained configuration writes issued on the flip edge after
+  the sign-off runs above. It passes on the RTL (sign-off `bench` at both
+  levels) and in the four-state simulator, and its netlist runs, coverage
+  and mutants wait for the next sign-off run.
 - One mutant of the top survives: inverting bit 0 of the channel in the
   range check `channel >= 48`, which is equivalent, because the comparison
   depends on bits 5 and 4 only.
