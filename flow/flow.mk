@@ -142,28 +142,7 @@ endef
 $(eval $(call level_views,echo_part))
 $(eval $(call level_views,echo_top))
 
-# views: hand-off views of both levels in build/handoff, one folder a level
-# The platform's extraction rules hold one model, so each corner's SPEF is
-# the same extraction.
-HANDOFF := $(BUILD)/handoff
-LEVELS := echo_part echo_top
-handoff_inputs = $(addprefix $(BUILD)/$(1)/,final.gds final.v final.spef views/$(1).lef \
-	$(PART_CORNERS:%=views/$(1)_%.lib))
-
-views: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
-	for level in $(LEVELS); do \
-		folder=$(HANDOFF)/$$level; \
-		rm -rf $$folder && mkdir -p $$folder; \
-		cp $(BUILD)/$$level/final.gds $$folder/$$level.gds; \
-		cp $(BUILD)/$$level/final.v $$folder/$$level.v; \
-		cp $(BUILD)/$$level/views/$$level.lef $$folder/; \
-		for corner in $(PART_CORNERS); do \
-			cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$folder/; \
-			cp $(BUILD)/$$level/final.spef $$folder/$${level}_$$corner.spef; \
-		done; \
-		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$folder/; \
-	done
-	@ls -1 $(HANDOFF)/*
+include flow/handoff.mk
 
 .PHONY: part-views views flow-part flow-top ci-flow-part
 part-views: $(PART_CORNERS:%=$(PART_VIEWS)/echo_part_%.lib) $(PART_VIEWS)/echo_part.lef
