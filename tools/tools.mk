@@ -81,6 +81,9 @@ fourstate-fails:
 # Each session takes four threads, and the checks run one session at a time.
 CHECK_PNR = $(LAYPNR) -threads 4 -no_splash -exit
 
+# Warnings of the layout tool's readers that the hand-off checks may accept
+PNR_MESSAGES := tools/pnr_messages.tcl
+
 # gate-level scan shift: $(call SCAN_SIM,FILES.f,PLUSARGS)
 # The cell models' specify blocks hold only zero delays and zero-width checks, so they are left out.
 SCAN_SIM = $(POPPY) sim -nospecify --threads 4 -f $(1) --top scan_shift_tb $(2)
