@@ -1,4 +1,4 @@
-# Hand-off views of both levels, one folder a level
+# Hand-off views of both levels, one folder a level, and the checks that read them back
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := echo_part echo_top
@@ -58,3 +58,83 @@ views: $(HANDOFF_FILES)
 		done; \
 	done
 	@ls -1 $(HANDOFF)/*
+
+# checks of the views
+VIEW_CHECKS := $(BUILD)/checks/views
+VIEW_KIT_GDS = $(STD_GDS) $(SRAM_GDS)
+
+# A session reads the level's hand-off netlist, abstract, Liberty and
+# parasitics, and the top reads the partition's hand-off LEF and Liberty,
+# or the Liberty given as BLOCK_LIB.
+# $(call view_env,LEVEL,MODE,CORNER,SDC,FIGURES,BLOCK_LIB)
+view_env = env VIEW_TOP=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(4) VIEW_FIGURES=$(5) VIEW_MESSAGES=$(PNR_MESSAGES) \
+	VIEW_NETLIST=$(HANDOFF)/$(1)/$(1).v VIEW_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	VIEW_OWN_LEF=$(HANDOFF)/$(1)/$(1).lef VIEW_OWN_LIB=$(HANDOFF)/$(1)/$(1)_$(3).lib \
+	$(if $(filter echo_top,$(1)), \
+		VIEW_LEFS="$(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) $(HANDOFF)/echo_part/echo_part.lef" \
+		VIEW_LIBS="$(VIEW_LIBS_$(3)) $(or $(strip $(6)),$(HANDOFF)/echo_part/echo_part_$(3).lib)" \
+		VIEW_BLOCK=echo_part VIEW_BLOCK_LEF=$(HANDOFF)/echo_part/echo_part.lef \
+		VIEW_BLOCK_LIB=$(or $(strip $(6)),$(HANDOFF)/echo_part/echo_part_$(3).lib), \
+		VIEW_LEFS="$(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)" VIEW_LIBS="$(VIEW_LIBS_$(3))")
+
+# The source SDC is read as sign-off reads it, and only its failures are
+# shown. The resolved SDC must then read cleanly and give the same figures.
+# $(call view_timing,LEVEL,MODE,CORNER,FOLDER,RESOLVED_SDC,BLOCK_LIB)
+view_source = $(RUN_CHECK) $(4)/$(1)_$(2)_$(3)_source.log '^views ' \
+	$(call view_env,$(1),$(2),$(3),constraints/$(1)_$(2).sdc,$(4)/$(1)_$(2)_$(3)_source.txt,$(5)) \
+	$(CHECK_PNR) scripts/check_views.tcl | grep -Ev '^(PASS|INFO) '
+view_timing = echo "== $(1), $(2) at $(3)"; \
+	$(call view_source,$(1),$(2),$(3),$(4),$(6)) && \
+	$(RUN_CHECK) $(4)/$(1)_$(2)_$(3).log '^views ' \
+	$(call view_env,$(1),$(2),$(3),$(5),$(4)/$(1)_$(2)_$(3).txt,$(6)) VIEW_BASELINE=$(4)/$(1)_$(2)_$(3)_source.txt \
+	$(CHECK_PNR) scripts/check_views.tcl
+
+# $(call view_gds,LEVEL,GDS,FOLDER,NETLISTS,BLOCKS)
+view_gds = echo "== GDS of $(1)"; \
+	$(RUN_CHECK) $(3)/$(1).log '^gds ' $(PYTHON_EXE) scripts/check_gds.py --gds $(2) --top $(1) \
+	--lef $(HANDOFF)/$(1)/$(1).lef --netlists $(4) --kit $(VIEW_KIT_GDS) $(if $(5),--blocks $(5))
+
+.PHONY: check-views check-views-timing check-views-eq check-views-gds
+
+# check-views: read back every hand-off view on its own; fails when any check fails
+check-views:
+	@failed=; \
+	$(MAKE) --no-print-directory check-views-timing || failed="$$failed timing"; \
+	$(MAKE) --no-print-directory check-views-eq || failed="$$failed equivalence"; \
+	$(MAKE) --no-print-directory check-views-gds || failed="$$failed gds"; \
+	if [ -n "$$failed" ]; then echo "check-views: FAIL in$$failed"; exit 1; fi; \
+	echo "check-views: PASS, every view read back and checked"
+
+# check-views-timing: netlist, LEF, Liberty, SPEF and resolved SDC of each level, each mode at each corner
+check-views-timing: $(HANDOFF_FILES) scripts/check_views.tcl scripts/run_check.sh $(PNR_MESSAGES)
+	@failed=; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		{ $(call view_timing,$(level),$(mode),$(corner),$(VIEW_CHECKS)/timing,$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc) \
+			|| failed="$$failed $(level)/$(mode)/$(corner)"; }; ))) \
+	if [ -n "$$failed" ]; then echo "check-views-timing: FAIL in$$failed"; exit 1; fi; \
+	echo "check-views-timing: PASS for both levels in both modes at every corner"
+
+# check-views-eq: prove each level's hand-off netlist equal to the RTL
+check-views-eq: $(VIEW_CHECKS)/eq-echo_part/pass $(VIEW_CHECKS)/eq-echo_top/pass
+	@cat $^
+
+$(VIEW_CHECKS)/eq-echo_part/pass: $(HANDOFF)/echo_part/echo_part.v tools/equiv.tcl
+	@echo "equivalence: $<"
+	@$(EQ_PART_PLACED)
+
+$(VIEW_CHECKS)/eq-echo_top/pass: $(HANDOFF)/echo_top/echo_top.v tools/equiv.tcl
+	@echo "equivalence: $<"
+	@$(EQ_TOP_PLACED)
+
+# check-views-gds: stream each GDS and hold its cells to the netlists, the abstract and the partition's own GDS
+check-views-gds: $(HANDOFF_FILES) scripts/check_gds.py scripts/run_check.sh
+	@failed=; \
+	{ $(call view_gds,echo_part,$(HANDOFF)/echo_part/echo_part.gds,$(VIEW_CHECKS)/gds,$(HANDOFF)/echo_part/echo_part.v,) \
+		|| failed="$$failed echo_part"; }; \
+	{ $(call view_gds,echo_top,$(HANDOFF)/echo_top/echo_top.gds,$(VIEW_CHECKS)/gds,$(HANDOFF)/echo_top/echo_top.v \
+		$(HANDOFF)/echo_part/echo_part.v,$(HANDOFF)/echo_part/echo_part.gds) || failed="$$failed echo_top"; }; \
+	if [ -n "$$failed" ]; then echo "check-views-gds: FAIL at$$failed"; exit 1; fi; \
+	echo "check-views-gds: PASS at both levels"
+
+# The hand-off checks are own checks.
+own-checks: check-views
