@@ -94,7 +94,7 @@ view_gds = echo "== GDS of $(1)"; \
 	$(RUN_CHECK) $(3)/$(1).log '^gds ' $(PYTHON_EXE) scripts/check_gds.py --gds $(2) --top $(1) \
 	--lef $(HANDOFF)/$(1)/$(1).lef --netlists $(4) --kit $(VIEW_KIT_GDS) $(if $(5),--blocks $(5))
 
-.PHONY: check-views check-views-timing check-views-eq check-views-gds
+.PHONY: check-views check-views-timing check-views-eq check-views-gds check-views-fails
 
 # check-views: read back every hand-off view on its own; fails when any check fails
 check-views:
@@ -136,5 +136,51 @@ check-views-gds: $(HANDOFF_FILES) scripts/check_gds.py scripts/run_check.sh
 	if [ -n "$$failed" ]; then echo "check-views-gds: FAIL at$$failed"; exit 1; fi; \
 	echo "check-views-gds: PASS at both levels"
 
-# The hand-off checks are own checks.
+# check-views-fails: each check of the views refuses its bad input
+# A renamed port in a resolved SDC, the slow corner's SDC timed at the fast
+# corner, a partition Liberty with a renamed pin, a partition netlist with
+# one gate changed, and a top GDS whose partition cell is missing.
+VIEW_BAD := $(VIEW_CHECKS)/bad
+VIEW_BAD_LIB := $(VIEW_BAD)/echo_part_slow.lib
+VIEW_BAD_EQUIV = $(call EQUIV,echo_part,$(VIEW_BAD)/eq,$(VIEW_BAD)/echo_part.v,$(BUILD)/echo_part/synth/stages,$(RTL_LIB) $(RTL_PART),core_clk,,1)
+check-views-fails: $(HANDOFF_FILES) scripts/check_views.tcl scripts/check_gds.py scripts/run_check.sh $(PNR_MESSAGES) \
+		tools/equiv.tcl
+	@rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
+	@sed 's/get_ports {in_valid}/get_ports {in_valid_renamed}/' $(HANDOFF)/echo_part/echo_part_func_slow.sdc \
+		> $(VIEW_BAD)/echo_part_func_slow.sdc
+	@! cmp -s $(HANDOFF)/echo_part/echo_part_func_slow.sdc $(VIEW_BAD)/echo_part_func_slow.sdc
+	@if $(call view_timing,echo_part,func,slow,$(VIEW_BAD)/port,$(VIEW_BAD)/echo_part_func_slow.sdc); then \
+		echo "check-views-fails: the renamed port passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +sdc ' $(VIEW_BAD)/port/echo_part_func_slow.log || { echo "check-views-fails: the SDC was not refused"; exit 1; }
+	@if $(call view_timing,echo_part,func,fast,$(VIEW_BAD)/corner,$(HANDOFF)/echo_part/echo_part_func_slow.sdc); then \
+		echo "check-views-fails: the slow SDC passed at the fast corner"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +source ' $(VIEW_BAD)/corner/echo_part_func_fast.log || { echo "check-views-fails: the figures were not compared"; exit 1; }
+	@sed 's/pin("lane_valid")/pin("lane_valid_renamed")/' $(HANDOFF)/echo_part/echo_part_slow.lib > $(VIEW_BAD_LIB)
+	@! cmp -s $(HANDOFF)/echo_part/echo_part_slow.lib $(VIEW_BAD_LIB)
+	@if $(call view_timing,echo_top,func,slow,$(VIEW_BAD)/liberty,$(HANDOFF)/echo_top/echo_top_func_slow.sdc,$(VIEW_BAD_LIB)); then \
+		echo "check-views-fails: the renamed Liberty pin passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +cells .*echo_part: lane_valid' $(VIEW_BAD)/liberty/*.log || \
+		{ echo "check-views-fails: the Liberty was not refused"; exit 1; }
+	@sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(HANDOFF)/echo_part/echo_part.v > $(VIEW_BAD)/echo_part.v
+	@! cmp -s $(HANDOFF)/echo_part/echo_part.v $(VIEW_BAD)/echo_part.v
+	@if $(VIEW_BAD_EQUIV) > $(VIEW_BAD)/eq.log 2>&1; then \
+		echo "check-views-fails: the changed gate was proved equal"; exit 1; \
+	fi
+	@grep -E '^equiv: ' $(VIEW_BAD)/eq.log
+	@grep -q 'not proved equal (exit 1)' $(VIEW_BAD)/eq.log || { echo "check-views-fails: no difference was found"; exit 1; }
+	@printf '%s\n' 'import sys' 'import klayout.db as db' 'layout = db.Layout()' 'layout.read(sys.argv[1])' \
+		'cell = layout.cell("echo_part")' 'cell.clear()' 'cell.ghost_cell = True' 'layout.write(sys.argv[2])' > $(VIEW_BAD)/ghost.py
+	@$(PYTHON_EXE) $(VIEW_BAD)/ghost.py $(HANDOFF)/echo_top/echo_top.gds $(VIEW_BAD)/echo_top.gds
+	@if $(call view_gds,echo_top,$(VIEW_BAD)/echo_top.gds,$(VIEW_BAD)/gds,$(HANDOFF)/echo_top/echo_top.v \
+		$(HANDOFF)/echo_part/echo_part.v,$(HANDOFF)/echo_part/echo_part.gds); then \
+		echo "check-views-fails: the missing partition passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +references .*echo_part' $(VIEW_BAD)/gds/echo_top.log || { echo "check-views-fails: the GDS was not refused"; exit 1; }
+	@echo "check-views-fails: the renamed port, the wrong corner, the renamed pin, the changed gate and the missing partition all fail"
+
+# The hand-off checks are own checks, and so are their bad inputs.
 own-checks: check-views
+own-checks-fails: check-views-fails
