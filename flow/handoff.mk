@@ -59,6 +59,15 @@ views: $(HANDOFF_FILES)
 	done
 	@ls -1 $(HANDOFF)/*
 
+# pin-table: list each level's pins by edge and layer, and its supply stripes, from its hand-off LEF
+.PHONY: pin-table
+pin-table: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).lef) scripts/lef_pins.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	@for level in $(HANDOFF_LEVELS); do \
+		tclsh scripts/lef_pins.tcl $(HANDOFF)/$$level/$$level.lef $$level | tee $(VIEW_CHECKS)/$${level}_pins.txt; \
+		echo; \
+	done
+
 # checks of the views
 VIEW_CHECKS := $(BUILD)/checks/views
 VIEW_KIT_GDS = $(STD_GDS) $(SRAM_GDS)
