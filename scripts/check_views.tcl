@@ -252,27 +252,29 @@ judge_problems spef [read_parasitics] [file tail $::env(VIEW_SPEF)]
 # constraints
 # A source SDC takes its port budgets from the built tree, and a resolved
 # one ignores the flag.
-set ::clock_tree_built 1
-set problems [problems_of sdc [list read_sdc $sdc]]
-set kept {}
+# Case analysis may reach the pins of a block's model, which the timer
+# warns about once it updates. Those warnings are set aside in tied.
 set tied {}
-foreach problem $problems {
-    set pins [tied_model_pins $problem]
-    set outside [lmap pin $pins {
-        if {[lindex [split $pin /] 0] in $block_instances} continue
-        set pin
-    }]
-    if {[llength $pins] && ![llength $outside]} {
-        lappend tied {*}[lmap pin $pins {lindex [split $pin /] end}]
-        continue
+proc untied {problems} {
+    global block_instances tied
+    set kept {}
+    foreach problem $problems {
+        set pins [tied_model_pins $problem]
+        set outside [lmap pin $pins {
+            if {[lindex [split $pin /] 0] in $block_instances} continue
+            set pin
+        }]
+        if {[llength $pins] && ![llength $outside]} {
+            lappend tied {*}[lmap pin $pins {lindex [split $pin /] end}]
+            continue
+        }
+        lappend kept $problem
     }
-    lappend kept $problem
+    return $kept
 }
-set detail [file tail $sdc]
-if {[llength $tied]} {
-    append detail ", case analysis reaches the block pins [join [lsort -unique $tied] {, }]"
-}
-judge_problems sdc $kept $detail
+
+set ::clock_tree_built 1
+judge_problems sdc [untied [problems_of sdc [list read_sdc $sdc]]] [file tail $sdc]
 
 foreach clock [all_clocks] {
     set_propagated_clock $clock
@@ -283,7 +285,13 @@ set sta_gated_clock_checks_enabled 1
 
 # A load set after the arrivals were asked for is timed on the reduced
 # model of that moment, so the parasitics are read once more.
-read_parasitics
+set kept [untied [read_parasitics]]
+if {[llength $kept]} {
+    judge_problems spef $kept "second read"
+}
+if {[llength $tied]} {
+    result INFO model "case analysis holds the pins [join [lsort -unique $tied] {, }] of the $block_name model"
+}
 
 # Every driver has its parasitics, except a block's constant outputs, whose
 # nets carry no wire.
