@@ -370,6 +370,23 @@ if {$late eq "none" || $early eq "none"} {
     result PASS timing "setup $late ns, hold $early ns"
 }
 
+# Port budgets count from the clock pins that a resolved SDC names, and
+# their arrival is the insertion delay that the chip balances against.
+set channel [open $sdc]
+set references [lsort -unique [regexp -all -inline {reference_pin \[get_pins \{[^\}]+\}\]} [read $channel]]]
+close $channel
+foreach reference $references {
+    regexp {\{([^\}]+)\}} $reference -> name
+    with_output_to_variable text {
+        report_arrival -digits 4 [get_pins $name]
+    }
+    if {[regexp {\((\S+) \^\) r ([-\d.]+):([-\d.]+)} $text -> clock early late]} {
+        result INFO arrival [format "%s at %s, %.3f ns (%.3f to %.3f)" $clock $name [expr {($early + $late) / 2}] $early $late]
+    } else {
+        result FAIL arrival "no rising arrival at $name"
+    }
+}
+
 # The resolved SDC must time as its source did, within 1 ps.
 if {[info exists ::env(VIEW_BASELINE)]} {
     set tolerance 0.001
