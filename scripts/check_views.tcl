@@ -344,6 +344,18 @@ dict set figures setup_from_inputs [worst max -from [all_inputs -no_clocks]]
 dict set figures hold_from_inputs [worst min -from [all_inputs -no_clocks]]
 dict set figures setup_to_outputs [worst max -to [all_outputs]]
 dict set figures hold_to_outputs [worst min -to [all_outputs]]
+
+# worst slack of each port, buses taken whole
+set groups [dict create]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    dict lappend groups [regsub {\[\d+\]$} [get_name $port] {}] $port
+}
+foreach group [lsort [dict keys $groups]] {
+    set ports [dict get $groups $group]
+    set side [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
+    dict set figures setup_$group [worst max $side $ports]
+    dict set figures hold_$group [worst min $side $ports]
+}
 with_output_to_variable gaps {
     check_setup -verbose
 }
