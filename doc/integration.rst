@@ -1,65 +1,297 @@
 Integration notes
 =================
 
-The echo generator is delivered as one hard block, ``echo_top``, which
-contains four copies of the hard partition ``echo_part``. This note is for
-the chip team that places it between the trajectory engine (west) and the
-NCO bank (east).
+The echo generator comes to the chip as one hard block, ``echo_top``, with
+an outline of 2,532.00 x 4,536.00 um. It holds four copies of the hard
+partition ``echo_part`` (2,196.00 x 1,107.54 um each) with their 20 SRAMs,
+and sits between the trajectory engine on its west edge and the NCO bank,
+which abuts its east edge. What the ports do is specified in
+``doc/interface.rst``, and the structure, clocking and budgets behind it in
+``doc/plan.rst``.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels into
-``build/handoff/``:
+``make views`` builds the views of both levels from the sources into
+``build/handoff/echo_top/`` and ``build/handoff/echo_part/``. None of them is
+committed. The partition's views are handed over too, so that the chip team
+can time the block flat or look inside it.
 
-==========================  ===================================================
-File                        Contents
-==========================  ===================================================
-``echo_top.gds``            layout, partitions and SRAMs merged
-``echo_top.lef``            abstract with pins and obstructions
-``echo_top_<corner>.lib``   timing model at slow, typical and fast
-``echo_top.v``              routed netlist with the partitions as cells
-``echo_top_<corner>.spef``  parasitics
-``echo_top.sdc``            functional constraints, as signed off
-``echo_part.*``             the same views of the partition
-==========================  ===================================================
+=================================  ====================================================  ==========================================
+File                               Made from                                             Checked by
+=================================  ====================================================  ==========================================
+``<level>.gds``                    the routed DEF, streamed with the PDK's cell and      ``check-views-gds``, sign-off DRC and LVS
+                                   SRAM layouts (the top takes the partition's GDS)
+``<level>.lef``                    the routed database, as an abstract with every        ``check-views-timing``
+                                   layer it uses obstructed over the whole outline
+``<level>_<corner>.lib``           the routed database and its extraction, one session   ``check-views-timing``, sign-off ``levels``
+                                   a corner (``slow``, ``typ``, ``fast``)
+``<level>.v``                      the routed database, with scan flops, chains and      ``check-views-eq``, ``check-views-timing``
+                                   fill cells
+``<level>.spef``                   one extraction of the routed database                 ``check-views-timing``
+``<level>_<mode>_<corner>.sdc``    the mode's SDC (``func``, ``shift``), resolved on     ``check-views-timing``
+                                   the routed level at that corner
+=================================  ====================================================  ==========================================
 
-The views are built from the committed sources by the flow, and none of
-them is committed.
+The Liberty models are written from the layout flow's constraints without
+their driving cells, because the model would otherwise count the port
+driver into every arc. Those constraints leave ``scan_en`` free, so the
+models hold the shift arcs as well. The partition's 37 constant outputs
+(``lane_data[34:0]`` and ``lane_data[119:118]``) have no arcs, and their
+nets at the top carry no wire.
 
-Placement
+There is one SPEF a level, a nominal extraction. The extraction rules of
+the PDK's reference flow hold a single RC model, with no minimum or maximum
+model beside it, so the same extraction serves every corner and we do not
+scale it. Sign-off extracts its own parasitics for the slow
+and fast corners. The PDK also ships min, nominal and max rule files made
+with Magic for another flow, which its own configuration leaves switched
+off. We did not mix them with the flow's rules.
+
+The SDCs of the ``constraints/`` folder take their port budgets from the
+mean clock arrival at the registers, which they compute through the
+sign-off installation. The hand-off SDCs are written out with plain
+commands instead. Each one counts its budgets from the clock pin of the
+register nearest that mean (``-reference_pin``). That register differs
+between corners, so every mode has one file per corner, and each file is
+meant for its own corner only. Read at the fast corner, the slow corner's
+file moves the port slacks of the partition by 16 ps.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads every view back on its own and fails if any
+check fails. ``make check-views-fails`` shows each check failing on a bad
+input. The record of the run is ``runs/08-handoff-views.rst``.
+
+``check-views-timing``
+    A fresh session for each level, mode and corner reads the hand-off
+    netlist, LEF, Liberty and SPEF, the top with the partition's hand-off
+    LEF and Liberty. It fails on any reader warning, on a cell whose LEF
+    and Liberty pins differ, on a level's own LEF or Liberty whose ports
+    differ from its netlist, on a partition instance that is not linked to
+    both hand-off views, on a driver without parasitics and on negative
+    slack. It first times the source SDC as sign-off reads it, then the
+    resolved SDC, which must give the same worst setup and hold slacks,
+    overall and at every port, within 1 ps.
+``check-views-eq``
+    The equivalence check proves each hand-off netlist equal to the RTL,
+    with ``scan_en`` held at 0. The top's netlist is proved with the
+    partition as a black box, which the partition's own proof covers.
+``check-views-gds``
+    Each GDS is streamed with KLayout. It must have one top cell, no
+    reference to a cell that it does not define, no empty cell other than
+    the eight SRAM subcells that are empty in the PDK's own GDS, a layout
+    inside the abstract's outline, and every cell of the netlists placed as
+    often as the netlists place it. The top's copy of ``echo_part`` must
+    match the partition's hand-off GDS.
+
+Results of the last run, at slow for setup and at fast for hold:
+
+=========  =====  ===============  ===============  ==========================================
+Level      Mode   Setup, slow      Hold, fast       Also checked
+=========  =====  ===============  ===============  ==========================================
+echo_part  func   +1.012 ns        +0.074 ns        typical corner, resolved SDCs within 1 ps
+echo_part  shift  +17.407 ns       +0.074 ns        typical corner, resolved SDCs within 1 ps
+echo_top   func   +1.937 ns        +0.073 ns        4 partitions linked to the hand-off views
+echo_top   shift  +5.718 ns        +0.070 ns        4 partitions linked to the hand-off views
+=========  =====  ===============  ===============  ==========================================
+
+Both netlists were proved equal to the RTL. The partition's GDS holds
+112,621 placed cells of 57 types with its 5 SRAMs, and the top's holds
+550,165 of 62 types with its 4 partitions and 20 SRAMs. These slacks come
+from the single nominal extraction, so they differ from sign-off's, which
+extracts each corner on its own. Sign-off gave +0.997 ns (partition) and
++1.833 ns (top) of setup at slow.
+
+Placement and pins
+------------------
+
+``make pin-table`` lists the pins of both hand-off LEFs by edge and layer.
+Every signal pin is on Metal3. The block obstructs every layer from Metal1
+to TopMetal2 over its whole outline, so no wire of the chip crosses it.
+
+=========  =====  ==========  ======  ===============  ===============================================
+Level      Edge   Direction   Pins    Span (um)        Ports
+=========  =====  ==========  ======  ===============  ===============================================
+echo_top   west   input       156     1,925 to 2,707   ``core_clk``, ``traj_clk``, ``core_rst_n``, ``traj_rst_n``,
+                                                       ``rec_valid``, ``rec_data[127:0]``, ``epoch_strobe``,
+                                                       ``scan_en``, ``test_mode``, ``scan_in[19:0]``
+echo_top   west   output      21      1,825 to 2,712   ``rec_ready``, ``scan_out[19:0]``
+echo_top   east   output      516     254 to 4,258     ``desc_valid[3:0]``, ``desc_data[511:0]``
+echo_part  west   input       140     36 to 912        ``core_clk``, ``rst_n``, ``in_valid``, ``in_kind[1:0]``,
+                                                       ``in_data[127:0]``, ``epoch_start``, ``scan_en``,
+                                                       ``test_mode``, ``scan_in[3:0]``
+echo_part  west   output      5       11 to 918        ``in_ready``, ``scan_out[3:0]``
+echo_part  east   output      129     246 to 838       ``lane_valid``, ``lane_data[127:0]``
+=========  =====  ==========  ======  ===============  ===============================================
+
+Spans are measured up from the south edge. The west pins of the top are
+centred on its west edge, where the trajectory engine's wires arrive.
+
+The partitions stand in one column at x = 248.16 um, all R0, ``u_part0``
+north to ``u_part3`` south (``grep 'echo_part + FIXED'
+build/echo_top/final.def`` shows them):
+
+=========  =============  =====  ================================
+Instance   South edge     Lane   East pins of the top (um)
+=========  =============  =====  ================================
+u_part0    3,420.90 um    0      3,667.0 to 4,258.4
+u_part1    2,283.12 um    1      2,529.2 to 3,120.6
+u_part2    1,145.34 um    2      1,391.5 to 1,982.8
+u_part3    7.56 um        3      253.7 to 845.0
+=========  =============  =====  ================================
+
+Each lane's 129 pins (``desc_valid[l]`` and ``desc_data[128*l+127:128*l]``)
+stand level with the partition that drives them, 246 to 838 um above its
+south edge, so the lane runs straight east from the partition's own lane
+pins.
+
+NCO bank abutment
+~~~~~~~~~~~~~~~~~
+
+The NCO bank abuts the east edge, because the east output budget of
+3.5 ns leaves no room for a channel. The budget counts from the block's
+mean ``core_clk`` arrival, so the NCO bank's registers must be clocked at
+that arrival too (see the clock table below).
+
+On the hand-off views the east outputs meet the 3.5 ns budget with
+3.834 ns to spare at slow. Their hold margin at fast is 0.073 ns beyond
+the 50 ps hold uncertainty, with a minimum output delay of 0 ns. A
+capture register in the NCO bank that is clocked later than the block's
+mean arrival eats into that margin together with its own hold time, so the
+chip's tree must balance the bank's registers to the block within it.
+
+Clocks
+------
+
+=============  ===========  ============  ==========  ====================  ======================  ======================
+Clock          ``func``     ``shift``     Hold unc.   Arrival, slow         Arrival, typical        Arrival, fast
+=============  ===========  ============  ==========  ====================  ======================  ======================
+``core_clk``   8.6957 ns    40 ns         50 ps       2.178 ns              1.382 ns                0.910 ns
+``traj_clk``   16.0 ns      40 ns         50 ps       0.886 ns              0.569 ns                0.381 ns
+=============  ===========  ============  ==========  ====================  ======================  ======================
+
+The arrival is the mean clock arrival at the registers, measured from the
+clock port on the hand-off views (``make check-views`` prints it as
+``INFO arrival``). It is the insertion delay that the chip balances the
+trajectory engine and the NCO bank against. Inside a partition,
+``core_clk`` arrives 1.466 ns after the partition's pin at slow.
+
+The two clocks are asynchronous. The only crossings are the input FIFO's
+Gray-coded pointers, each bit through a two-flop synchronizer, the FIFO
+words that those pointers qualify, and the reset synchronizers. Every
+crossing is bounded by a maximum delay of 8.0 ns without clock latency,
+and has no hold check. The chip needs no constraint between the clocks
+beyond the ones in the hand-off SDCs, and must not time the crossing as
+synchronous.
+
+The port budgets are those of ``doc/plan.rst`` (Port budgets), all against
+the mean arrival above, with ``sg13g2_buf_4`` drivers and 20 fF loads.
+Their worst slacks in ``func`` on the hand-off views, as the read-back
+sessions write them into ``build/checks/views/timing/echo_top_func_*.txt``:
+
+==================================  ==========  ================  ================
+Ports                               Clock       Setup, slow       Hold, fast
+==================================  ==========  ================  ================
+``rec_valid``                       traj_clk    +2.452 ns         +0.234 ns
+``rec_data``                        traj_clk    +5.152 ns         +0.114 ns
+``rec_ready``                       traj_clk    +7.261 ns         +0.260 ns
+``epoch_strobe``                    core_clk    +2.941 ns         +0.103 ns
+``desc_valid``                      core_clk    +4.112 ns         +0.091 ns
+``desc_data``                       core_clk    +3.834 ns         +0.073 ns
+==================================  ==========  ================  ================
+
+Resets
+------
+
+``core_rst_n`` and ``traj_rst_n`` are asserted asynchronously and may come
+at any time, each held low for at least four cycles of both clocks.
+``doc/interface.rst`` (Resets) gives what each one alone does. In short:
+
+==============  ====================================================  ================================================
+Reset alone     West port meanwhile                                   East port meanwhile
+==============  ====================================================  ================================================
+``traj_rst_n``  ``rec_ready`` low within three ``traj_clk`` cycles,   descriptors of records already taken go on
+                records taken before are delivered once
+``core_rst_n``  ``rec_ready`` low within three ``traj_clk`` cycles,   ``desc_valid`` low, ``desc_data`` reads zero
+                records taken before it falls are lost                but for the lane number
+==============  ====================================================  ================================================
+
+After a core reset every echo is disabled and every slot is free, and the
+pattern and profile tables are undefined. The host must reload both tables
+before it enables an echo, and the NCO bank must take the same core reset,
+because the block forgets every slot that it has granted.
+
+The trajectory engine must change ``rec_valid`` and ``rec_data`` only just
+after rising edges of ``traj_clk``, also while it is itself in reset, until
+it has seen ``rec_ready`` low. An asynchronous change would put the FIFO's
+write enable inside the setup window of its pointer flops, which only a
+core reset repairs. The trajectory engine's team must confirm this rule,
+and it has not done so yet.
+
+Scan test
 ---------
 
-The block's outline is about 2,350 x 4,230 um. The record port and
-``epoch_strobe`` are centred on the west edge, and the four descriptor lanes
-leave the east edge, each lane level with the partition that drives it. The
-NCO bank is expected to abut the east edge, because the east output budget
-(3.5 ns) leaves little room for wire outside the block.
+Every flop is on one of 20 chains, each within one clock domain. Chain
+``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` high selects
+shift on every chain, and shift runs at 25 MHz (40 ns) on both clock ports.
+``test_mode`` high bypasses the reset synchronizers, so the reset ports then
+act directly on the flops. Both reset ports must be held low while
+``test_mode`` changes, because the synchronizers hold scan data.
 
-Signals of the block use Metal1 to TopMetal1. Supplies are on TopMetal2
-straps that run east to west across the block.
+=========  ==========  ====================  ============================================
+Chains     Domain      Flops in each         Scan cells of
+=========  ==========  ====================  ============================================
+0, 1       core_clk    394, 395              the top
+2, 3       traj_clk    1,036                 the top's FIFO write side
+4 to 19    core_clk    1,500 and 1,501       partition ``u_part<p>``, chains ``4+4p`` to ``7+4p``
+=========  ==========  ====================  ============================================
 
-Clocks and resets
------------------
+The lengths are those of ``make scan-shift``
+(``build/checks/scan/echo_top/chains.txt``), which also shifts a stream
+through every chain of the routed netlists. A load takes 1,501 shift
+cycles, 60 us at 25 MHz. In ``shift`` every scan port has a budget of
+16 ns in and out, against its chain's clock.
 
-``core_clk`` (115 MHz) and ``traj_clk`` (62.5 MHz) are asynchronous to each
-other. Both are balanced inside the block, and the east and west port
-budgets count from the mean clock arrival at the port registers.
+Power
+-----
 
-The NCO bank must take the same ``core_rst_n`` as the block, because the
-block drops every descriptor while the core is held in reset and forgets
-every slot that it has granted. After a core reset the host reloads the
-pattern and profile tables before it enables any echo.
+The top's supply pins are horizontal TopMetal2 straps across the whole
+block at a 60 um pitch: 75 VDD straps 5.0 um wide and one of 2.5 um, and
+79 VSS straps 5.0 um wide. The top's grid joins the partitions' TopMetal1
+pins from these straps, and in the west and east strips it also has
+vertical TopMetal1 straps down to the Metal1 rails. Each partition has its
+grid on Metal5 and TopMetal1, with 29 VDD and 29 VSS vertical TopMetal1
+pins, 3.2 um wide at a 75.6 um pitch. The SRAMs take their supplies on
+Metal4 from Metal5 stripes across them.
 
-The trajectory engine must drive ``rec_valid`` and ``rec_data`` from flops
-on ``traj_clk`` and keep them synchronous while it is in reset. Both reset
-ports must be held low for at least four cycles of both clocks.
+The specification allows a static IR drop of 3% per rail. Because the
+drops of the levels add, the limits give 2% to the partition
+(``signoff/echo_part.limits.toml``) and 1% to the top
+(``signoff/echo_top.limits.toml``). By those limits the block takes the
+whole 3%, and nothing is left for the chip's grid above the top's
+TopMetal2 pins. Sign-off measured 0.044% in the partition and 0.045% at
+the top, each with ideal supplies at the level's own pins, so in fact the
+block uses under 0.1%, and about 2.9% remains for the chip. The chip team
+and the block owner must agree the chip's share before the chip's drop is
+signed off.
 
-Test
-----
+Not run
+-------
 
-In scan test, ``test_mode`` bypasses the reset synchronizers and
-``scan_en`` selects shift. Both reset ports must be held low while
-``test_mode`` changes. The block has 20 chains: 0 and 1 on ``core_clk``, 2
-and 3 on ``traj_clk``, and four per partition on ``core_clk``. Shift runs at
-25 MHz on both clock ports.
+* Sign-off was not run on the hand-off files themselves. Both levels
+  passed sign-off on the layout that the flow builds (``README.md``,
+  Targets and results), and the views are written from that layout, but
+  only ``make check-views`` read them back.
+* The typical corner is timed only by ``check-views-timing``. Sign-off
+  times the slow and fast corners.
+* The views were read back by the layout tool's own timer. No other timer
+  was part of a check.
+* The top's LEF and Liberty were compared with its netlist's ports only,
+  since there is no chip netlist here to place them in.
+* The abstracts carry antenna areas for every signal pin, but whether the
+  chip's wires to those pins pass the antenna rules is for the chip's own
+  check.
+* The extra DRC rules and the density rules of the PDK were not run on the
+  GDS, as ``README.md`` says.

@@ -74,9 +74,10 @@ Open:
 - Static IR drop is judged with the supplies ideal at each level's own
   supply pins, because the chip's bump plan is not known here. The figures
   are far below the limits and say little about the chip's grid.
-- The flow extracts one set of parasitics per level, so the hand-off SPEF
-  files of the three corners are one extraction. Sign-off extracts its own
-  for each corner.
+- The platform's extraction rules hold one RC model, so each level hands
+  over one nominal SPEF. Sign-off extracts its own for each corner. The
+  hand-off views are read back by `make check-views`, and the chip's notes
+  are in `doc/integration.rst`.
 - The west interface rule that `rec_valid` and `rec_data` change only
   synchronously to `traj_clk`, in reset too, needs the trajectory engine's
   confirmation.
