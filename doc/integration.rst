@@ -67,13 +67,15 @@ input. The record of the run is ``runs/08-handoff-views.rst``.
 ``check-views-timing``
     A fresh session for each level, mode and corner reads the hand-off
     netlist, LEF, Liberty and SPEF, the top with the partition's hand-off
-    LEF and Liberty. It fails on any reader warning, on a cell whose LEF
+    LEF and Liberty. It fails on any reader warning but the two that
+    ``tools/README.rst`` lists (Accepted warnings), on a cell whose LEF
     and Liberty pins differ, on a level's own LEF or Liberty whose ports
     differ from its netlist, on a partition instance that is not linked to
-    both hand-off views, on a driver without parasitics and on negative
-    slack. It first times the source SDC as sign-off reads it, then the
-    resolved SDC, which must give the same worst setup and hold slacks,
-    overall and at every port, within 1 ps.
+    both hand-off views, on a driver without parasitics other than the
+    partition's constant outputs, and on negative slack. It first times
+    the source SDC as sign-off reads it, then the resolved SDC, which must
+    give the same worst setup and hold slacks, overall and at every port,
+    within 1 ps.
 ``check-views-eq``
     The equivalence check proves each hand-off netlist equal to the RTL,
     with ``scan_en`` held at 0. The top's netlist is proved with the
