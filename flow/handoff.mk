@@ -1,0 +1,195 @@
+# Hand-off views of both levels, one folder a level, and the checks that read them back
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := echo_part echo_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := $(PART_CORNERS)
+
+# $(call handoff_files,LEVEL)
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(mode)_%.sdc)))
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+handoff_copy = @mkdir -p $(@D) && cp $< $@
+
+# The platform's extraction rules hold a single model, so the level's one
+# extraction is handed over as it is, for every corner.
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.spef
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+	$$(handoff_copy)
+endef
+
+# Resolved constraints, one session for each mode and corner. The port
+# budgets count from the register nearest the mean clock arrival, which is
+# another register at each corner, so every corner gets its own file.
+# $(call handoff_sdc,LEVEL,MODE,CORNER)
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef constraints/$(1)_$(2).sdc \
+		flow/handoff_sdc.tcl $(CORNER_LIBS_$(1)_$(3))
+	$$(call flow_run,$(1),flow/handoff_sdc.tcl,$$<,sdc_$(2)_$(3),FLOW_LIBS="$(CORNER_LIBS_$(1)_$(3))" \
+		HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_MODE_SDC=constraints/$(1)_$(2).sdc HANDOFF_SDC=$$@)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# views: hand-off views of both levels in build/handoff, one folder a level
+# Files that an earlier build left there and that are no longer made are removed.
+views: $(HANDOFF_FILES)
+	@for level in $(HANDOFF_LEVELS); do \
+		for file in $(HANDOFF)/$$level/*; do \
+			case " $(HANDOFF_FILES) " in \
+				*" $$file "*) ;; \
+				*) rm -f $$file; echo "views: removed the stale $$file";; \
+			esac; \
+		done; \
+	done
+	@ls -1 $(HANDOFF)/*
+
+# pin-table: list each level's pins by edge and layer, and its supply stripes, from its hand-off LEF
+.PHONY: pin-table
+pin-table: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).lef) scripts/lef_pins.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	@for level in $(HANDOFF_LEVELS); do \
+		tclsh scripts/lef_pins.tcl $(HANDOFF)/$$level/$$level.lef $$level | tee $(VIEW_CHECKS)/$${level}_pins.txt; \
+		echo; \
+	done
+
+# checks of the views
+VIEW_CHECKS := $(BUILD)/checks/views
+VIEW_KIT_GDS = $(STD_GDS) $(SRAM_GDS)
+
+# A session reads the level's hand-off netlist, abstract, Liberty and
+# parasitics, and the top reads the partition's hand-off LEF and Liberty,
+# or the Liberty given as BLOCK_LIB.
+# $(call view_env,LEVEL,MODE,CORNER,SDC,FIGURES,BLOCK_LIB)
+view_env = env VIEW_TOP=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(4) VIEW_FIGURES=$(5) VIEW_MESSAGES=$(PNR_MESSAGES) \
+	VIEW_NETLIST=$(HANDOFF)/$(1)/$(1).v VIEW_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	VIEW_OWN_LEF=$(HANDOFF)/$(1)/$(1).lef VIEW_OWN_LIB=$(HANDOFF)/$(1)/$(1)_$(3).lib \
+	$(if $(filter echo_top,$(1)), \
+		VIEW_LEFS="$(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) $(HANDOFF)/echo_part/echo_part.lef" \
+		VIEW_LIBS="$(VIEW_LIBS_$(3)) $(or $(strip $(6)),$(HANDOFF)/echo_part/echo_part_$(3).lib)" \
+		VIEW_BLOCK=echo_part VIEW_BLOCK_LEF=$(HANDOFF)/echo_part/echo_part.lef \
+		VIEW_BLOCK_LIB=$(or $(strip $(6)),$(HANDOFF)/echo_part/echo_part_$(3).lib), \
+		VIEW_LEFS="$(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)" VIEW_LIBS="$(VIEW_LIBS_$(3))")
+
+# The source SDC is read as sign-off reads it, and only its failures are
+# shown. The resolved SDC must then read cleanly and give the same figures.
+# $(call view_timing,LEVEL,MODE,CORNER,FOLDER,RESOLVED_SDC,BLOCK_LIB)
+view_source = $(RUN_CHECK) $(4)/$(1)_$(2)_$(3)_source.log '^views ' \
+	$(call view_env,$(1),$(2),$(3),constraints/$(1)_$(2).sdc,$(4)/$(1)_$(2)_$(3)_source.txt,$(5)) \
+	$(CHECK_PNR) scripts/check_views.tcl | grep -Ev '^(PASS|INFO) '
+view_timing = echo "== $(1), $(2) at $(3)"; \
+	$(call view_source,$(1),$(2),$(3),$(4),$(6)) && \
+	$(RUN_CHECK) $(4)/$(1)_$(2)_$(3).log '^views ' \
+	$(call view_env,$(1),$(2),$(3),$(5),$(4)/$(1)_$(2)_$(3).txt,$(6)) VIEW_BASELINE=$(4)/$(1)_$(2)_$(3)_source.txt \
+	$(CHECK_PNR) scripts/check_views.tcl
+
+# $(call view_gds,LEVEL,GDS,FOLDER,NETLISTS,BLOCKS)
+view_gds = echo "== GDS of $(1)"; \
+	$(RUN_CHECK) $(3)/$(1).log '^gds ' $(PYTHON_EXE) scripts/check_gds.py --gds $(2) --top $(1) \
+	--lef $(HANDOFF)/$(1)/$(1).lef --netlists $(4) --kit $(VIEW_KIT_GDS) $(if $(5),--blocks $(5))
+
+.PHONY: check-views check-views-timing check-views-eq check-views-gds check-views-fails
+
+# check-views: read back every hand-off view on its own; fails when any check fails
+check-views:
+	@failed=; \
+	$(MAKE) --no-print-directory check-views-timing || failed="$$failed timing"; \
+	$(MAKE) --no-print-directory check-views-eq || failed="$$failed equivalence"; \
+	$(MAKE) --no-print-directory check-views-gds || failed="$$failed gds"; \
+	if [ -n "$$failed" ]; then echo "check-views: FAIL in$$failed"; exit 1; fi; \
+	echo "check-views: PASS, every view read back and checked"
+
+# check-views-timing: netlist, LEF, Liberty, SPEF and resolved SDC of each level, each mode at each corner
+check-views-timing: $(HANDOFF_FILES) scripts/check_views.tcl scripts/run_check.sh $(PNR_MESSAGES)
+	@failed=; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		{ $(call view_timing,$(level),$(mode),$(corner),$(VIEW_CHECKS)/timing,$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc) \
+			|| failed="$$failed $(level)/$(mode)/$(corner)"; }; ))) \
+	if [ -n "$$failed" ]; then echo "check-views-timing: FAIL in$$failed"; exit 1; fi; \
+	echo "check-views-timing: PASS for both levels in both modes at every corner"
+
+# check-views-eq: prove each level's hand-off netlist equal to the RTL
+check-views-eq: $(VIEW_CHECKS)/eq-echo_part/pass $(VIEW_CHECKS)/eq-echo_top/pass
+	@cat $^
+
+$(VIEW_CHECKS)/eq-echo_part/pass: $(HANDOFF)/echo_part/echo_part.v tools/equiv.tcl
+	@echo "equivalence: $<"
+	@$(EQ_PART_PLACED)
+
+$(VIEW_CHECKS)/eq-echo_top/pass: $(HANDOFF)/echo_top/echo_top.v tools/equiv.tcl
+	@echo "equivalence: $<"
+	@$(EQ_TOP_PLACED)
+
+# check-views-gds: stream each GDS and hold its cells to the netlists, the abstract and the partition's own GDS
+check-views-gds: $(HANDOFF_FILES) scripts/check_gds.py scripts/run_check.sh
+	@failed=; \
+	{ $(call view_gds,echo_part,$(HANDOFF)/echo_part/echo_part.gds,$(VIEW_CHECKS)/gds,$(HANDOFF)/echo_part/echo_part.v,) \
+		|| failed="$$failed echo_part"; }; \
+	{ $(call view_gds,echo_top,$(HANDOFF)/echo_top/echo_top.gds,$(VIEW_CHECKS)/gds,$(HANDOFF)/echo_top/echo_top.v \
+		$(HANDOFF)/echo_part/echo_part.v,$(HANDOFF)/echo_part/echo_part.gds) || failed="$$failed echo_top"; }; \
+	if [ -n "$$failed" ]; then echo "check-views-gds: FAIL at$$failed"; exit 1; fi; \
+	echo "check-views-gds: PASS at both levels"
+
+# check-views-fails: each check of the views refuses its bad input
+# A renamed port in a resolved SDC, the slow corner's SDC timed at the fast
+# corner, a partition Liberty with a renamed pin, a partition netlist with
+# one gate changed, and a top GDS whose partition cell is missing.
+VIEW_BAD := $(VIEW_CHECKS)/bad
+VIEW_BAD_LIB := $(VIEW_BAD)/echo_part_slow.lib
+VIEW_BAD_EQUIV = $(call EQUIV,echo_part,$(VIEW_BAD)/eq,$(VIEW_BAD)/echo_part.v,$(BUILD)/echo_part/synth/stages,$(RTL_LIB) $(RTL_PART),core_clk,,1)
+check-views-fails: $(HANDOFF_FILES) scripts/check_views.tcl scripts/check_gds.py scripts/run_check.sh $(PNR_MESSAGES) \
+		tools/equiv.tcl
+	@rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
+	@sed 's/get_ports {in_valid}/get_ports {in_valid_renamed}/' $(HANDOFF)/echo_part/echo_part_func_slow.sdc \
+		> $(VIEW_BAD)/echo_part_func_slow.sdc
+	@! cmp -s $(HANDOFF)/echo_part/echo_part_func_slow.sdc $(VIEW_BAD)/echo_part_func_slow.sdc
+	@if $(call view_timing,echo_part,func,slow,$(VIEW_BAD)/port,$(VIEW_BAD)/echo_part_func_slow.sdc); then \
+		echo "check-views-fails: the renamed port passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +sdc ' $(VIEW_BAD)/port/echo_part_func_slow.log || { echo "check-views-fails: the SDC was not refused"; exit 1; }
+	@if $(call view_timing,echo_part,func,fast,$(VIEW_BAD)/corner,$(HANDOFF)/echo_part/echo_part_func_slow.sdc); then \
+		echo "check-views-fails: the slow SDC passed at the fast corner"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +source ' $(VIEW_BAD)/corner/echo_part_func_fast.log || { echo "check-views-fails: the figures were not compared"; exit 1; }
+	@sed 's/pin("lane_valid")/pin("lane_valid_renamed")/' $(HANDOFF)/echo_part/echo_part_slow.lib > $(VIEW_BAD_LIB)
+	@! cmp -s $(HANDOFF)/echo_part/echo_part_slow.lib $(VIEW_BAD_LIB)
+	@if $(call view_timing,echo_top,func,slow,$(VIEW_BAD)/liberty,$(HANDOFF)/echo_top/echo_top_func_slow.sdc,$(VIEW_BAD_LIB)); then \
+		echo "check-views-fails: the renamed Liberty pin passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +cells .*echo_part: lane_valid' $(VIEW_BAD)/liberty/*.log || \
+		{ echo "check-views-fails: the Liberty was not refused"; exit 1; }
+	@sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(HANDOFF)/echo_part/echo_part.v > $(VIEW_BAD)/echo_part.v
+	@! cmp -s $(HANDOFF)/echo_part/echo_part.v $(VIEW_BAD)/echo_part.v
+	@if $(VIEW_BAD_EQUIV) > $(VIEW_BAD)/eq.log 2>&1; then \
+		echo "check-views-fails: the changed gate was proved equal"; exit 1; \
+	fi
+	@grep -E '^equiv: ' $(VIEW_BAD)/eq.log
+	@grep -q 'not proved equal (exit 1)' $(VIEW_BAD)/eq.log || { echo "check-views-fails: no difference was found"; exit 1; }
+	@printf '%s\n' 'import sys' 'import klayout.db as db' 'layout = db.Layout()' 'layout.read(sys.argv[1])' \
+		'cell = layout.cell("echo_part")' 'cell.clear()' 'cell.ghost_cell = True' 'layout.write(sys.argv[2])' > $(VIEW_BAD)/ghost.py
+	@$(PYTHON_EXE) $(VIEW_BAD)/ghost.py $(HANDOFF)/echo_top/echo_top.gds $(VIEW_BAD)/echo_top.gds
+	@if $(call view_gds,echo_top,$(VIEW_BAD)/echo_top.gds,$(VIEW_BAD)/gds,$(HANDOFF)/echo_top/echo_top.v \
+		$(HANDOFF)/echo_part/echo_part.v,$(HANDOFF)/echo_part/echo_part.gds); then \
+		echo "check-views-fails: the missing partition passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +references .*echo_part' $(VIEW_BAD)/gds/echo_top.log || { echo "check-views-fails: the GDS was not refused"; exit 1; }
+	@echo "check-views-fails: the renamed port, the wrong corner, the renamed pin, the changed gate and the missing partition all fail"
+
+# The hand-off checks are own checks, and so are their bad inputs.
+own-checks: check-views
+own-checks-fails: check-views-fails
