@@ -62,7 +62,7 @@ Checks of the views
 
 ``make check-views`` reads every view back on its own and fails if any
 check fails. ``make check-views-fails`` shows each check failing on a bad
-input. The record of the run is ``runs/08-handoff-views.rst``.
+input. The record of the run is ``runs/10-handoff-views.rst``.
 
 ``check-views-timing``
     A fresh session for each level, mode and corner reads the hand-off
