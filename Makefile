@@ -52,8 +52,8 @@ TOP := $(BUILD)/echo_top
 .PHONY: all help setup synth-part synth-top sizing check-shape check-shape-fails \
 	eq-part eq-top eq-part-placed eq-top-placed check-sdc early bench ci
 
-# all: kit set-up, synthesis of both levels, the constraint check and the shape check
-all: setup synth-part synth-top check-sdc check-shape
+# all: kit set-up, synthesis of both levels, the constraint and shape checks, and the hand-off views
+all: setup synth-part synth-top check-sdc check-shape views
 
 # help: list the targets
 help:
@@ -176,18 +176,20 @@ ci:
 
 # signoff: both levels from the sources to GDS, then the sign-off command and the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
+# The figures of both runs go to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff own-checks
 signoff: flow-part part-views flow-top views
 	failed=; \
-	signoff run signoff/echo_part.toml -j $(SIGNOFF_JOBS) || failed="$$failed echo_part"; \
-	signoff run signoff/echo_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed echo_top"; \
+	signoff run signoff/echo_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed echo_part"; \
+	signoff run signoff/echo_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed echo_top"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and the own checks ran; the verdicts are above"
 
 # own-checks: the project's checks of what the sign-off command does not measure
-own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks
+own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks check-shape
 
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
