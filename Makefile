@@ -187,8 +187,8 @@ signoff: flow-part part-views flow-top views
 	echo "signoff: both levels and the own checks ran; the verdicts are above"
 
 # own-checks: the project's checks of what the sign-off command does not measure
-own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks
+own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks antenna-strict
 
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
-own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails
+own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails antenna-strict-fails

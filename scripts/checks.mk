@@ -184,3 +184,43 @@ drc-extra-part: $(BUILD)/echo_part/final.gds $(BUILD)/echo_part/final.def
 		> $(DRC_EXTRA)/run.log 2>&1 || status=$$?; \
 	echo "drc-extra-part: exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(DRC_EXTRA)/run.log; \
 	tail -n 30 $(DRC_EXTRA)/run.log; exit $$status
+
+# stricter antenna deck on the top
+# The kit's deck counts a partition's diode wherever the finished net joins
+# it, and the partition's abstract gives the router no gate area, so a net
+# across the partition edge can pass both. The stricter copy of the deck is
+# written from the kit's at run time. A metal ratio up to 220 against the
+# limit of 200 may stand, and every other marker fails.
+ANTENNA := $(CHECKS)/antenna
+ANTENNA_RULE := --limit 200 --allowance 220
+
+.PHONY: antenna-strict antenna-strict-fails
+
+# antenna-strict: the stricter antenna deck on the top's GDS, each marker named by its gate and nets
+antenna-strict: $(BUILD)/echo_top/final.gds $(TOP_DEF) $(PART_DEF) $(PART_VIEWS)/echo_part.lef \
+		scripts/antenna_strict.sh scripts/antenna_report.py
+	@THREADS=$(THREADS) scripts/antenna_strict.sh $< echo_top $(ANTENNA) $(ANTENNA_RULE) \
+		--def $(TOP_DEF) --block-def $(PART_DEF) --block echo_part --lef $(FLOW_LEFS_echo_top) \
+		2>&1 | tee $(ANTENNA).log
+
+# antenna-strict-fails: a gate whose diode joins its Metal2 wire only over Metal3, and a cut GDS, must fail
+ANTENNA_BAD := $(CHECKS)/antenna-bad
+antenna-strict-fails: scripts/antenna_strict.sh scripts/antenna_report.py scripts/antenna_bad_layout.py
+	@rm -rf $(ANTENNA_BAD) && mkdir -p $(ANTENNA_BAD)
+	@$(PYTHON_EXE) scripts/antenna_bad_layout.py --cells $(STD_GDS) --top antenna_bad --out $(ANTENNA_BAD)/antenna_bad.gds
+	@if THREADS=2 scripts/antenna_strict.sh $(ANTENNA_BAD)/antenna_bad.gds antenna_bad $(ANTENNA_BAD)/bridged \
+		$(ANTENNA_RULE) > $(ANTENNA_BAD)/bridged.log 2>&1; then \
+		cat $(ANTENNA_BAD)/bridged.log; echo "antenna-strict-fails: the bridged diode passed"; exit 1; \
+	fi
+	@grep -E '^(FAIL|INFO|antenna strict)' $(ANTENNA_BAD)/bridged.log
+	@grep -Eq '^FAIL +gate at \(0\.[0-9]+, [0-9.]+\), from Metal2, metal ratio' $(ANTENNA_BAD)/bridged.log || \
+		{ echo "antenna-strict-fails: the bridged net's gate was not refused"; exit 1; }
+	@! grep -E 'gate at \([0-9.]+, 4[0-9]\.' $(ANTENNA_BAD)/bridged.log || \
+		{ echo "antenna-strict-fails: the joined net was refused too"; exit 1; }
+	@head -c 4096 $(ANTENNA_BAD)/antenna_bad.gds > $(ANTENNA_BAD)/cut.gds
+	@if THREADS=2 scripts/antenna_strict.sh $(ANTENNA_BAD)/cut.gds antenna_bad $(ANTENNA_BAD)/cut \
+		$(ANTENNA_RULE) > $(ANTENNA_BAD)/cut.log 2>&1; then \
+		cat $(ANTENNA_BAD)/cut.log; echo "antenna-strict-fails: the cut GDS passed"; exit 1; \
+	fi
+	@grep -E '^(ERROR: In |FAIL )' $(ANTENNA_BAD)/cut.log
+	@echo "antenna-strict-fails: the bridged diode and the cut GDS both fail"
