@@ -204,34 +204,49 @@ def main():
     if args.def_file and (gates or others):
         namer = Namer(args.def_file, args.block_def, args.block, args.lef)
 
-    def where(box):
+    def place(box):
         centre = box.center()
-        place = f"({centre.x:.3f}, {centre.y:.3f})"
-        return f"{place} {namer.name(centre.x, centre.y)}" if namer else place
+        return f"({centre.x:.3f}, {centre.y:.3f})"
+
+    def name(box):
+        return namer.name(box.center().x, box.center().y) if namer else ""
+
+    # gates by cell, where the DEFs name them
+    cells = {}
+    order = METALS + VIAS
+    for key in sorted(gates):
+        gate = gates[key]
+        label = name(gate["box"])
+        cell = cells.setdefault(label or key, {"label": label or "gate", "box": gate["box"], "gates": 0,
+                                               "metal": 0.0, "via": 0.0, "first": None})
+        cell["gates"] += 1
+        cell["metal"] = max(cell["metal"], gate["metal"])
+        cell["via"] = max(cell["via"], gate["via"])
+        first = min(gate["steps"], key=order.index)
+        if cell["first"] is None or order.index(first) < order.index(cell["first"]):
+            cell["first"] = first
 
     over = 0
     standing = 0
-    for key in sorted(gates):
-        gate = gates[key]
-        first = min(gate["steps"], key=lambda step: (METALS + VIAS).index(step))
-        text = f"gate at {where(gate['box'])}, from {first}, metal ratio {gate['metal']:.1f}"
-        if gate["via"]:
-            text += f", via ratio {gate['via']:.1f}"
-        if gate["via"] or gate["metal"] > args.allowance:
+    for cell in cells.values():
+        text = f"{cell['label']} at {place(cell['box'])}, from {cell['first']}, metal ratio {cell['metal']:.1f}"
+        if cell["via"]:
+            text += f", via ratio {cell['via']:.1f}"
+        if cell["via"] or cell["metal"] > args.allowance:
             print(f"FAIL  {text}")
             over += 1
         else:
             print(f"INFO  {text}, stands (up to {args.allowance:g})")
             standing += 1
     for rule, box in others:
-        print(f"FAIL  {rule} at {where(box)}")
+        print(f"FAIL  {rule} at {place(box)} {name(box)}")
 
     markers = report.num_items()
     if over or others:
         status = 1
     verdict = "FAIL" if status else "PASS"
-    print(f"antenna strict: {verdict}, {markers} markers on {len(gates)} gates, {over} over {args.allowance:g},"
-          f" {standing} standing, {len(others)} of other rules")
+    print(f"antenna strict: {verdict}, {markers} markers on {len(gates)} gates of {len(cells)} cells,"
+          f" {over} cells over {args.allowance:g}, {standing} standing, {len(others)} markers of other rules")
     return status
 
 

@@ -224,3 +224,21 @@ antenna-strict-fails: scripts/antenna_strict.sh scripts/antenna_report.py script
 	fi
 	@grep -E '^(ERROR: In |FAIL )' $(ANTENNA_BAD)/cut.log
 	@echo "antenna-strict-fails: the bridged diode and the cut GDS both fail"
+
+# antenna-strict-bare: the top's GDS without its boundary diodes must fail (a full run of the deck)
+ANTENNA_BARE := $(CHECKS)/antenna-bare
+.PHONY: antenna-strict-bare
+antenna-strict-bare: $(BUILD)/echo_top/final.gds $(TOP_DEF) $(PART_DEF) $(PART_VIEWS)/echo_part.lef \
+		scripts/antenna_strict.sh scripts/antenna_report.py scripts/remove_cell.py
+	@rm -rf $(ANTENNA_BARE) && mkdir -p $(ANTENNA_BARE)
+	@$(PYTHON_EXE) scripts/remove_cell.py --gds $< --top echo_top --cell sg13g2_antennanp --out $(ANTENNA_BARE)/echo_top.gds
+	@if THREADS=$(THREADS) scripts/antenna_strict.sh $(ANTENNA_BARE)/echo_top.gds echo_top $(ANTENNA_BARE)/check \
+		$(ANTENNA_RULE) --def $(TOP_DEF) --block-def $(PART_DEF) --block echo_part --lef $(FLOW_LEFS_echo_top) \
+		> $(ANTENNA_BARE)/check.log 2>&1; then \
+		tail -n 5 $(ANTENNA_BARE)/check.log; echo "antenna-strict-bare: the top without diodes passed"; exit 1; \
+	fi
+	@grep -m 10 -E '^FAIL ' $(ANTENNA_BARE)/check.log
+	@grep -E '^antenna strict: ' $(ANTENNA_BARE)/check.log
+	@grep -Eq '^antenna strict: FAIL, [0-9]+ markers' $(ANTENNA_BARE)/check.log || \
+		{ echo "antenna-strict-bare: the run failed without a verdict on its markers"; exit 1; }
+	@echo "antenna-strict-bare: the top without its boundary diodes fails, report in $(ANTENNA_BARE)/check.log"
