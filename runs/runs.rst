@@ -28,8 +28,11 @@ cells and macros. A dash means the run did not reach that figure.
 17  top, sign-off 1               sign-off     +1.833   0       +0.091     0         0           88.1%                     ``07-top-signoff.rst``
 18  top, sign-off 2 (stopped)     sign-off     +1.833   0       +0.091     0         -           88.1%                     ``07-top-signoff.rst``
 19  top, sign-off 3               sign-off     +1.833   0       +0.091     0         0           88.1%                     ``07-top-signoff.rst``
+20  top, stricter antenna deck    GDS          -        -       -          -         0           -                         ``09-antenna-strict.rst``
+21  top without boundary diodes   GDS          -        -       -          -         1,724       -                         ``09-antenna-strict.rst``
 ==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
 from a scratch build of the flow before it was committed. Runs 10 to 19 are
-on commit ``37348d2`` and later, with ``W = 6``.
+on commit ``37348d2`` and later, with ``W = 6``. The DRC column of runs 20
+and 21 counts the stricter antenna deck's markers.
