@@ -64,6 +64,9 @@ Closed:
   top with its partitions in both modes at both corners, clock arrival at
   the port registers, outline and floorplan; each is shown failing on a bad
   input by `make own-checks-fails` (`runs/06-own-checks.rst`)
+- the top's GDS passes a stricter copy of the PDK's antenna deck, which
+  counts a diode only from the layer that joins it (`make antenna-strict`,
+  `runs/09-antenna-strict.rst`)
 - every review finding has its test or run (`doc/design_review.rst`)
 
 Open:
