@@ -1,18 +1,9 @@
-"""Write a small layout with two long gate nets, one of them open to the stricter antenna deck.
-
-Each net is an sg13g2_inv_1 whose input runs 1,000 um on Metal2 to an
-sg13g2_antennanp. On the net "joined" the diode's Metal2 stub touches the
-wire, so the diode protects the gate from Metal2 on. On the net "bridged" the
-stub reaches the wire only over a Metal3 bridge, so the gate sees the whole
-Metal2 wire unprotected while Metal2 is etched. The kit's deck passes both,
-because it counts a diode wherever the finished net joins it.
-"""
+"""Write a small layout of two long gate nets, one of them open to the stricter antenna deck."""
 
 import argparse
 
 import klayout.db as db
 
-METAL1 = (8, 0)
 VIA1 = (19, 0)
 METAL2 = (10, 0)
 VIA2 = (29, 0)
@@ -43,6 +34,9 @@ def copy_cell(layout, library, name):
     return target
 
 
+# An inverter's input runs 1,000 um on Metal2 to a diode. A bridged diode
+# reaches the wire only over Metal3, so the gate sees the whole wire while
+# Metal2 is etched. The kit's deck passes both kinds.
 def draw_net(layout, top, inverter, diode, origin_y, bridged):
     top.insert(db.CellInstArray(inverter.cell_index(), db.Trans(0, origin_y)))
     diode_x = WIRE_LENGTH

@@ -1,9 +1,6 @@
 #!/bin/bash
 # Runs the stricter copy of the kit's antenna deck on one GDS and judges its report.
 #   scripts/antenna_strict.sh GDS TOPCELL FOLDER [REPORT_OPTIONS...]
-# The kit's deck counts a diode wherever the finished net joins it. The copy
-# counts a diode on a layer only once the net, as etched up to that layer,
-# reaches it, and it never applies the relaxed limit for protected gates.
 set -uo pipefail
 
 gds=$1
@@ -27,6 +24,9 @@ rm -f "$deck" "$report" "$log"
 [ -s "$gds" ] || fail "no GDS at $gds"
 
 # stricter deck
+# The kit's deck counts a diode wherever the finished net joins it. The copy
+# counts one on a layer only once the net, as etched up to that layer,
+# reaches it, and it never applies the relaxed limit for protected gates.
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
     -e 's/{ var =>/{ "d" => diode, var =>/' \
     -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
