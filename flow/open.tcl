@@ -49,7 +49,7 @@ foreach sdc $::env(FLOW_SDC) {
 }
 source $flow_dir/rc.tcl
 
-# helpers
+# common procedures
 proc microns {dbu} {
     return [ord::dbu_to_microns $dbu]
 }

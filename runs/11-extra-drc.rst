@@ -6,7 +6,7 @@ leaves the extra rules out, as the deck's own release setting does above
 10,000 cells. So that they run at least once, ``make drc-extra-part`` runs
 the ``drc`` check alone on the routed partition with the extra rules
 switched on, in a copy of ``signoff/echo_part.toml`` that it writes into
-``build/drc-extra/`` and with its own output folder.
+``build/drc-extra/echo_part/`` and with its own output folder.
 
 The run was made on the partition's layout of commit ``e322d99``, which the
 clock ECO of commit ``d1ce2ba`` leaves unchanged (the partition's final DEF

@@ -169,21 +169,27 @@ port-clocks-fails: $(TOP_DEF) $(PART_VIEWS)/echo_part.lef $(PART_NETLIST) $(PART
 		{ echo "port-clocks-fails: the late register was not refused"; exit 1; }
 	@echo "port-clocks-fails: the widened channel, the wide die and the late port register all fail"
 
-# drc-extra-part: the kit's extra DRC rules on the routed partition, once, in a folder of its own
-# The configuration is the partition's with the extra rules switched on, written at run time,
+# drc-extra-part, drc-extra-top: the kit's extra DRC rules on a routed level, once, in a folder of its own
+# The configuration is the level's with the extra rules switched on, written at run time,
 # so the committed one keeps the setting that every other run uses. The run time is kept
 # beside the report.
 DRC_EXTRA := $(BUILD)/drc-extra
-.PHONY: drc-extra-part
+.PHONY: drc-extra-part drc-extra-top
 drc-extra-part: $(BUILD)/echo_part/final.gds $(BUILD)/echo_part/final.def
-	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/echo_part.toml > $(DRC_EXTRA)/echo_part.toml
-	grep -qx 'extra_rules = true' $(DRC_EXTRA)/echo_part.toml
+	$(call drc_extra,echo_part)
+
+drc-extra-top: $(BUILD)/echo_top/final.gds $(BUILD)/echo_top/final.def
+	$(call drc_extra,echo_top)
+
+# $(call drc_extra,LEVEL)
+drc_extra = rm -rf $(DRC_EXTRA)/$(1) && mkdir -p $(DRC_EXTRA)/$(1) && \
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).toml > $(DRC_EXTRA)/$(1)/$(1).toml && \
+	grep -qx 'extra_rules = true' $(DRC_EXTRA)/$(1)/$(1).toml && \
 	start=$$(date +%s); status=0; \
-	signoff run $(DRC_EXTRA)/echo_part.toml --only drc -j $(SIGNOFF_JOBS) --out $(DRC_EXTRA)/out -v \
-		> $(DRC_EXTRA)/run.log 2>&1 || status=$$?; \
-	echo "drc-extra-part: exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(DRC_EXTRA)/run.log; \
-	tail -n 30 $(DRC_EXTRA)/run.log; exit $$status
+	signoff run $(DRC_EXTRA)/$(1)/$(1).toml --only drc -j $(SIGNOFF_JOBS) --out $(DRC_EXTRA)/$(1)/out -v \
+		> $(DRC_EXTRA)/$(1)/run.log 2>&1 || status=$$?; \
+	echo "drc-extra $(1): exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(DRC_EXTRA)/$(1)/run.log; \
+	tail -n 30 $(DRC_EXTRA)/$(1)/run.log; exit $$status
 
 # stricter antenna deck on the top
 # The kit's deck counts a partition's diode wherever the finished net joins
