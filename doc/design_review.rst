@@ -117,3 +117,35 @@ Minor findings
    * - Hold into the SRAMs needs one or two delay cells on about 350 inputs per partition.
      - Room for them in the channels between the strip pairs.
      - routed hold at the fast corner in sign-off and in the flat timing check
+
+Findings at closure
+-------------------
+
+These cases came up once both levels had signed off, from the flat timing
+check and from what is known of hardened blocks in this PDK. They were
+handled like the review findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Flat timing gave +0.001 ns of hold at the fast corner on ``u_merge`` to ``desc_data[315]``, against +0.194 ns in the top's own sign-off. The partitions' registers, nearly all of the block's, arrived 62 ps after the top's own, and the port budgets count from the mean of all of them.
+     - serious
+     - Clock ECO on the routed top that brings the top's registers to the partitions' mean arrival at the fast corner (one buffer stage ahead of the top's own branches).
+     - flat timing check, ``runs/12-clock-balance.rst`` and the closure run (``runs/13-closure.rst``)
+   * - A net that crosses a partition's edge can break the antenna rule in the GDS while the router's check passes, because the partition's abstract has no antenna values.
+     - serious
+     - A diode beside each partition input and each gate that a partition drives, placed before global routing.
+     - stricter antenna check of the top's GDS (``make antenna-strict``, ``runs/09-antenna-strict.rst``), 1,724 markers without the diodes and none with them
+   * - The PDK's extra DRC rules are left out of every sign-off run above 10,000 cells, the release run included, so they would never run.
+     - minor
+     - A run of its own with the extra rules on (``make drc-extra-part``, ``make drc-extra-top``).
+     - ``runs/11-extra-drc.rst`` (no marker)
+   * - The 3% IR-drop limit was not shared out where the supplies are held ideal, so the two levels' figures could not be added up.
+     - minor
+     - Each level is held ideal at its own pins, 2% inside the partition and 1% at the top (``doc/plan.rst``, Power, scan and clock gating).
+     - sign-off ``ir`` at both levels in the closure run
