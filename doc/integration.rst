@@ -88,23 +88,24 @@ input. The record of the run is ``runs/10-handoff-views.rst``.
     often as the netlists place it. The top's copy of ``echo_part`` must
     match the partition's hand-off GDS.
 
-Results of the last run, at slow for setup and at fast for hold:
+Results of the closure run on commit ``5ffaa3f`` (``runs/13-closure.rst``), at slow
+for setup and at fast for hold:
 
 =========  =====  ===============  ===============  ==========================================
 Level      Mode   Setup, slow      Hold, fast       Also checked
 =========  =====  ===============  ===============  ==========================================
 echo_part  func   +1.012 ns        +0.074 ns        typical corner, resolved SDCs within 1 ps
 echo_part  shift  +17.407 ns       +0.074 ns        typical corner, resolved SDCs within 1 ps
-echo_top   func   +1.937 ns        +0.073 ns        4 partitions linked to the hand-off views
-echo_top   shift  +5.718 ns        +0.070 ns        4 partitions linked to the hand-off views
+echo_top   func   +1.807 ns        +0.084 ns        4 partitions linked to the hand-off views
+echo_top   shift  +5.718 ns        +0.066 ns        4 partitions linked to the hand-off views
 =========  =====  ===============  ===============  ==========================================
 
 Both netlists were proved equal to the RTL. The partition's GDS holds
 112,621 placed cells of 57 types with its 5 SRAMs, and the top's holds
-550,165 of 62 types with its 4 partitions and 20 SRAMs. These slacks come
+550,168 of 62 types with its 4 partitions and 20 SRAMs. These slacks come
 from the single nominal extraction, so they differ from sign-off's, which
 extracts each corner on its own. Sign-off gave +0.997 ns (partition) and
-+1.833 ns (top) of setup at slow.
++1.702 ns (top) of setup at slow in the same run.
 
 Placement and pins
 ------------------

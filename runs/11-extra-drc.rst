@@ -23,3 +23,16 @@ is the same file). It took 1,028 s on four cores::
 
 No marker was found, so nothing needed a fix. The density rules were not
 run: the blocks carry no metal fill, which is left to the chip.
+
+The top was run the same way, with ``make drc-extra-top``, on the GDS of the
+closure run (commit ``5ffaa3f``, ``runs/13-closure.rst``). It took 553 s on
+four cores and found no marker::
+
+    PASS  drc          3 of 3 items passed, 552 s
+            pass deck: ran 862 KLayout rules; markers in .../drc-extra/echo_top/out/drc
+            note: black boxes, not checked inside: echo_part (passed in build/signoff/echo_part/report.json)
+    figures: drc_violations=0
+
+The partitions are black boxes in the top's run, so their inside is covered
+by the partition's run above, which was made on the same layout (the
+closure run's partition DEF is the same file).

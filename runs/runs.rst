@@ -30,9 +30,18 @@ cells and macros. A dash means the run did not reach that figure.
 19  top, sign-off 3               sign-off     +1.833   0       +0.091     0         0           88.1%                     ``07-top-signoff.rst``
 20  top, stricter antenna deck    GDS          -        -       -          -         0           -                         ``09-antenna-strict.rst``
 21  top without boundary diodes   GDS          -        -       -          -         1,724       -                         ``09-antenna-strict.rst``
+22  top, clock ECO trials         route        +1.702   0       +0.094     0         -           -                         ``12-clock-balance.rst``
+23  partition, extra DRC rules    GDS          -        -       -          -         0           -                         ``11-extra-drc.rst``
+24  partition, closure            sign-off     +0.997   0       +0.069     0         0           1,250,846, 52.5%          ``13-closure.rst``
+25  top, closure                  sign-off     +1.702   0       +0.094     0         0           88.1%                     ``13-closure.rst``
+26  top, extra DRC rules          GDS          -        -       -          -         0           -                         ``11-extra-drc.rst``
+27  partition, release            sign-off     +0.997   0       +0.069     0         0           1,250,846, 52.5%          ``14-release.rst``
+28  top, release                  sign-off     +1.702   0       +0.094     0         0           88.1%                     ``14-release.rst``
 ==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
 from a scratch build of the flow before it was committed. Runs 10 to 19 are
 on commit ``37348d2`` and later, with ``W = 6``. The DRC column of runs 20
-and 21 counts the stricter antenna deck's markers.
+and 21 counts the stricter antenna deck's markers. Runs 22 to 28 are on
+commit ``d1ce2ba`` and later, runs 24 to 28 on commit ``5ffaa3f`` from a
+clean clone.

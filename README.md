@@ -25,72 +25,88 @@ and direction logic, and the east region with interpolation and combine.
 
 ## Targets and results
 
-Figures come from the sign-off runs on commit `92bcdaa` (top) and `490f9dd` (partition, whose SDC changed since in a comment only), on the layout that the flow builds from commit `37348d2` and the RTL frozen at `82f1b73`, with the run
-named in the last column. Sign-off is the `signoff` command; only SIGNOFF
-PASS counts as signed off.
+Release 1.0 is commit `5ffaa3f`, tagged `v1.0`. Every figure below comes
+from the closure run on that commit: one `make signoff` from a clean clone
+with an empty build folder, followed by `signoff run --release` at both
+levels (`runs/13-closure.rst`, `runs/14-release.rst`). Later commits change
+only this README, `runs/` and `doc/`. Sign-off is the installed `signoff`
+command, and only SIGNOFF PASS counts as signed off.
 
 | Target | Specification | Partition (`echo_part`) | Top (`echo_top`) | Source |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS at every level | PASS, 28 checks | PASS, 30 checks | `signoff run`, runs 16 and 19 |
-| Core clock, setup at slow_1p08V_125C with 5% OCV | 8.6957 ns (115 MHz), slack >= 0 | +0.997 ns | +1.833 ns | sign-off `slack` |
-| Hold at slow and fast, both modes | slack >= 0 | +0.069 ns | +0.091 ns | sign-off `slack` |
-| Flat timing, top with four partitions | slack >= 0 | | setup +1.012 ns, hold +0.001 ns | `make flat-timing` |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS, 28 checks; release PASS, 29 | PASS, 29 checks; release PASS, 30 | `make signoff`, `signoff run --release` |
+| Core clock, setup at slow_1p08V_125C with 5% OCV | 8.6957 ns (115 MHz), slack >= 0 | +0.997 ns | +1.702 ns | sign-off `slack` |
+| Hold at slow and fast, both modes | slack >= 0 | +0.069 ns | +0.094 ns | sign-off `slack` |
+| Flat timing, top with four partitions | slack >= 0 | | setup +1.012 ns, hold +0.059 ns | `make flat-timing` |
 | Latency, FIFO output to first descriptor | <= 21 cycles | | 16 cycles | bench run `latency` |
 | Refresh, 96 descriptors of one lane | <= 96 cycles | | 96 cycles | bench run `workload` |
-| Static IR drop | 2% partition, 1% top | 0.044% | 0.045% | sign-off `ir`, supplies ideal at the level's pins |
+| Static IR drop | 3% per rail: 2% partition, 1% top | 0.044% | 0.046% | sign-off `ir`, supplies ideal at the level's pins |
+| Power, workload at typical | | 20.53 mW, SRAMs 2.26 mW | 96.89 mW, of which 82.11 mW in the partitions | sign-off `power` |
 | Size | partition 16,000, top 12,000 cells | 18,193 logic cells (W = 6) | 9,318 own logic cells, 82,090 with partitions | sign-off `size`, `levels` |
 | Utilization | 52% partition | 52.5% | | sign-off `placement` |
-| Outline | about 2:1 partition, 1:2 top | 2,196 x 1,107.5 um | 2,532 x 4,536 um, channels 30.24 um | `make port-clocks` |
+| Outline (goal at RTL freeze) | 2,196.00 x 1,107.54 um; 2,532.00 x 4,536.00 um | 2,196.00 x 1,107.54 um | 2,532.00 x 4,536.00 um, channels 30.24 um | sign-off `goals` |
 | Coverage (lines, branches) | 90% | 99.7%, 99.1% | 99.7%, 99.3% | sign-off `coverage` |
 | Mutants caught (all, control) | 85%, 70% | 100%, 100% | 96.7%, 100% | sign-off `mutants` |
 | Withdrawn 1024x64 shape | none at any level | none | none | `make check-shape` |
-| DRC, LVS | clean | 0, clean | 0, clean | sign-off `drc`, `lvs` (main deck) |
+| DRC, LVS | clean | 0, clean | 0, clean | sign-off `drc`, `lvs` |
+| DRC with the PDK's extra rules | clean | 0 | 0 | `make drc-extra-part`, `drc-extra-top` |
+| Antennas across the partition edge | clean | | 0 markers | `make antenna-strict` |
 
 ## Status
 
-The RTL is frozen at commit `82f1b73` (see `doc/plan.rst`, RTL freeze).
-Both levels are built from the committed sources to GDS by `make flow-part
-part-views flow-top views`, which also writes the hand-off views (GDS, LEF,
-Liberty per corner, netlist, SPEF and SDC of both levels) into
-`build/handoff/`. `make signoff` rebuilds everything and runs sign-off and
-the own checks.
+Both levels are signed off: the closure run gave SIGNOFF PASS at
+`echo_part` and `echo_top` with the outline goals in, the release runs
+passed at both levels, and every own check passed. The RTL is frozen at
+commit `82f1b73` (`doc/plan.rst`, RTL freeze), and nothing under `rtl/`
+changed since.
 
 Closed:
 
-- the partition signs off (SIGNOFF PASS, 28 checks), and so does the top (SIGNOFF PASS, 30 checks, with the partition's run passing under `levels`)
+- sign-off of both levels, in the closure run and with `--release`
 - the bench (12 runs) passes on the RTL, on both netlists from random
-  starts (sign-off `gatesim`), and in the four-state simulator
-- the own checks pass: scan shift through all 20 chains, flat timing of the
-  top with its partitions in both modes at both corners, clock arrival at
-  the port registers, outline and floorplan; each is shown failing on a bad
-  input by `make own-checks-fails` (`runs/06-own-checks.rst`)
-- the top's GDS passes a stricter copy of the PDK's antenna deck, which
-  counts a diode only from the layer that joins it (`make antenna-strict`,
-  `runs/09-antenna-strict.rst`)
+  starts (sign-off `gatesim`) and in the four-state simulator; the `edges`
+  run places a pattern, a profile and a control write in the very cycle of
+  `epoch_start` (`runs/08-epoch-edge.rst`)
+- the own checks: scan shift through all 20 chains, four-state simulation,
+  flat timing of the top with its partitions in both modes at both corners,
+  clock arrival at the port registers, outline and floorplan, the shape
+  check, the stricter antenna check of the top's GDS and the read-back of
+  every hand-off view; `make own-checks-fails` shows each one failing on a
+  bad input (`runs/06-own-checks.rst`, `09-antenna-strict.rst`,
+  `10-handoff-views.rst`)
+- the east-edge hold in flat timing: the partitions' registers were clocked
+  62 ps after the top's own at the fast corner, and a clock ECO on the
+  routed top now balances them (`runs/12-clock-balance.rst`)
+- the PDK's extra DRC rules at both levels, with no marker
+  (`runs/11-extra-drc.rst`)
 - every review finding has its test or run (`doc/design_review.rst`)
 
 Open:
 
-- The PDK's extra DRC rules and its density rules were not run. They take
-  over half an hour per tile at this size and are left to the release run
-  (`[decks] extra_rules = false`, printed by every run).
-- Static IR drop is judged with the supplies ideal at each level's own
-  supply pins, because the chip's bump plan is not known here. The figures
-  are far below the limits and say little about the chip's grid.
+- In flat timing the east outputs keep +0.062 ns of hold at the fast
+  corner, against +0.094 ns as the worst hold of the top's own sign-off.
+  The reference arrival is now balanced. What remains comes from flat
+  timing reading the flow's one nominal extraction at both corners, while
+  sign-off scales it by 0.88 for the fast corner, and from the reference
+  register that each tool picks.
+- The PDK's density rules were not run at either level, because the blocks
+  carry no metal fill, which is left to the chip.
+- Static IR drop is judged with the supplies ideal at each level's own pins,
+  because the chip's bump plan is not known here. The 3% covers the way
+  from the top's pins down, and the chip's grid above them is the chip's
+  (`doc/plan.rst`, Power, scan and clock gating).
 - The platform's extraction rules hold one RC model, so each level hands
-  over one nominal SPEF. Sign-off extracts its own for each corner. The
-  hand-off views are read back by `make check-views`, and the chip's notes
-  are in `doc/integration.rst`.
+  over one nominal SPEF (`doc/integration.rst`).
 - The west interface rule that `rec_valid` and `rec_data` change only
   synchronously to `traj_clk`, in reset too, needs the trajectory engine's
   confirmation.
-- The `edges` run gained configuration writes issued on the flip edge after
-  the sign-off runs above. It passes on the RTL (sign-off `bench` at both
-  levels) and in the four-state simulator, and its netlist runs, coverage
-  and mutants wait for the next sign-off run.
 - One mutant of the top survives: inverting bit 0 of the channel in the
   range check `channel >= 48`, which is equivalent, because the comparison
   depends on bits 5 and 4 only.
+- Sign-off's RTL-to-netlist comparison of the partition rests 82 of its
+  19,490 compare points on 20,000 random cycles instead of a proof (a note
+  of the `equiv` check). The project's own equivalence check proves the
+  hand-off netlists in full (`make check-views`).
 
 Nothing is pending: no sign-off item and no own check is unmet, so there is
 no `signoff/pending`. A later miss is listed there with its figure.
@@ -117,13 +133,24 @@ command (1.6d).
 ## Building
 
 The build needs the tools listed in `tools/README.rst`, the IHP SG13G2 PDK in
-`$PDK_ROOT` (default `/opt/pdk`), OpenROAD, Yosys, KLayout and Verilator, and
-the sign-off command `signoff`. Build outputs go to `build/`.
+`$PDK_ROOT` (default `/opt/pdk`), the PDK's reference flow platform in
+`$FLOW_HOME` (default `/opt/orfs/flow`, for its technology LEF and extraction
+rules), OpenROAD, Yosys, KLayout with its Python module, Verilator, Python 3
+and Tcl, and the sign-off command `signoff`. `.ci/run` installs the Debian
+packages that the checks use. Build outputs go to `build/`, which may be a
+link to a folder elsewhere.
 
 | Command | What it does |
 | --- | --- |
+| `make` | kit set-up, synthesis of both levels, constraint and shape checks, and the hand-off views of both levels in `build/handoff/` (both levels from RTL to GDS, about 3 minutes on eight threads) |
+| `make bench` | all 12 testbench runs on the RTL, `make bench-latency` one of them |
 | `make ci` | the landing checks (the test command): model self-test, cases, shape check, sign-off's function and early checks of both levels, the partition's flow through placement with its checks, equivalence |
-| `make bench` | all testbench runs |
-| `make flow-part part-views flow-top views` | both levels from RTL to GDS, with the hand-off views in `build/handoff/` |
-| `make signoff` | the above, then sign-off of both levels and the project's own checks |
+| `make signoff` | both levels from RTL to GDS with their views, sign-off of both levels with `--record`, and every own check (about 30 minutes) |
+| `make own-checks`, `make own-checks-fails` | the own checks, and each one failing on a bad input |
+| `make check-views` | each hand-off view read back on its own |
+| `make drc-extra-part`, `make drc-extra-top` | the PDK's extra DRC rules on one level, in `build/drc-extra/` |
 | `make help` | every target |
+
+A release is checked from a clean clone with `make signoff`, then
+`signoff run signoff/echo_part.toml --release --out build/release/echo_part`
+and the same for `echo_top`.
