@@ -272,13 +272,13 @@ Metal4 from Metal5 stripes across them.
 The specification allows a static IR drop of 3% per rail. Because the
 drops of the levels add, the limits give 2% to the partition
 (``signoff/echo_part.limits.toml``) and 1% to the top
-(``signoff/echo_top.limits.toml``). By those limits the block takes the
-whole 3%, and nothing is left for the chip's grid above the top's
-TopMetal2 pins. Sign-off measured 0.044% in the partition and 0.045% at
-the top, each with ideal supplies at the level's own pins, so in fact the
-block uses under 0.1%, and about 2.9% remains for the chip. The chip team
-and the block owner must agree the chip's share before the chip's drop is
-signed off.
+(``signoff/echo_top.limits.toml``), so the block's 3% runs from the top's
+TopMetal2 pins down to every cell. The drop of the chip's grid above those
+pins is not part of it and must be budgeted by the chip. Sign-off measured
+0.044% in the partition and 0.046% at the top in the closure run, each with
+ideal supplies at the level's own pins, so the block uses under 0.1% of its
+3%. If the chip needs some of the unused share, the chip team and the block
+owner must agree it before the chip's drop is signed off.
 
 Not run
 -------
@@ -296,5 +296,6 @@ Not run
 * The abstracts carry antenna areas for every signal pin, but whether the
   chip's wires to those pins pass the antenna rules is for the chip's own
   check.
-* The extra DRC rules and the density rules of the PDK were not run on the
-  GDS, as ``README.md`` says.
+* The PDK's extra DRC rules ran once at each level, outside sign-off, with
+  no marker (``runs/11-extra-drc.rst``). Its density rules were not run,
+  because the blocks carry no metal fill.
