@@ -72,10 +72,15 @@ a trial build of the same flow. The top's registers now lie later by about
 
 Still open: flat timing at the fast corner gives the east outputs +0.062 ns
 against +0.203 ns in the top's own sign-off. The rest of the difference is
-not the reference any more. Flat timing reads the flow's one nominal
-extraction at both corners, because the platform's rules hold a single
-model, while sign-off extracts the fast corner with its own minimum rules,
-and the reference register that each tool picks near the mean differs by
-tens of picoseconds. A trial of flat timing in OpenROAD instead of the
-layout tool stopped on 536 drivers without parasitics from the partitions'
-SPEF and was not pursued.
+not the mean arrival any more but the reference register itself. Sign-off,
+timing the top alone with the partitions' views, counts the east budget
+from ``u_merge.g_lane[1].lower[74]`` at 0.893 ns, a merge register on the
+same branch as the launching one. Flat timing counts it from a partition
+register near the mean of all registers. The extraction corner is not the
+cause: sign-off extracts the fast corner as the nominal rules with their
+capacitance times 0.88, and flat timing on the closure layout with both
+SPEFs scaled that way gave +0.065 ns at ``desc_data[315]`` (against +0.062
+with the nominal ones), and +0.052 ns as its worst hold, inside
+``u_part0`` into an SRAM's data input. A trial of flat timing in OpenROAD
+instead of the layout tool stopped on 536 drivers without parasitics from
+the partitions' SPEF and was not pursued.

@@ -71,11 +71,10 @@ shift  slow    +5.718        +0.123      ``scan_in[1]`` to ``u_fifo.read_gray[4]
 shift  fast    +7.091        +0.059      ``scan_in[1]`` to ``u_fifo.read_gray[4]``
 =====  ======  ============  ==========  ==============================================
 
-The east-edge hold in flat timing is +0.062 ns, against +0.094 ns in the
-top's own sign-off. ``runs/12-clock-balance.rst`` gives the cause that was
-fixed and what remains: flat timing reads the flow's nominal extraction at
-both corners, while sign-off scales the capacitance of the same rules by
-0.88 for the fast corner and 1.12 for the slow one.
+The east-edge hold in flat timing is +0.062 ns, against +0.094 ns as the
+worst hold of the top's own sign-off. ``runs/12-clock-balance.rst`` gives
+the cause that was fixed and what remains, which is the reference register
+that each analysis counts the east budget from.
 
 The PDK's extra DRC rules were run on the partition (``runs/11-extra-drc.rst``)
 and on the top's GDS of this run (``make drc-extra-top``), each in a folder

@@ -84,11 +84,14 @@ Closed:
 Open:
 
 - In flat timing the east outputs keep +0.062 ns of hold at the fast
-  corner, against +0.094 ns as the worst hold of the top's own sign-off.
-  The reference arrival is now balanced. What remains comes from flat
-  timing reading the flow's one nominal extraction at both corners, while
-  sign-off scales it by 0.88 for the fast corner, and from the reference
-  register that each tool picks.
+  corner, against +0.094 ns as the worst hold of the top's own sign-off
+  (+0.203 ns on the same port). The mean arrivals of the top's and the
+  partitions' registers are now balanced. The rest comes from the reference
+  register: sign-off of the top alone counts the east budget from a merge
+  register (0.893 ns), flat timing from a partition register near the mean
+  of all registers. The extraction corner is not the cause: with sign-off's
+  capacitance scaling of 0.88 at the fast corner, flat timing gives +0.065
+  ns (`runs/12-clock-balance.rst`).
 - The PDK's density rules were not run at either level, because the blocks
   carry no metal fill, which is left to the chip.
 - Static IR drop is judged with the supplies ideal at each level's own pins,
