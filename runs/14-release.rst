@@ -41,3 +41,16 @@ the withdrawn shape.
 
 The hand-off views of both levels are in ``build/handoff/`` after ``make``
 or ``make views``, and ``doc/integration.rst`` describes them.
+
+A new user's build
+------------------
+
+The repository was cloned into an empty folder and built as the README
+says, with ``make`` and then ``make bench``. ``make`` ran the kit set-up,
+synthesis, both levels to GDS and the hand-off views of both levels into
+``build/handoff/`` (13 files a level), and all 12 bench runs passed, in
+1 minute 46 seconds in all, with nothing missing from the README's
+instructions. Before that run the README's build section was rewritten to
+name the reference flow platform (``$FLOW_HOME``), whose technology LEF and
+extraction rules the build reads, and to say that ``make`` alone builds the
+views.
