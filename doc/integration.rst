@@ -159,7 +159,7 @@ mean ``core_clk`` arrival, so the NCO bank's registers must be clocked at
 that arrival too (see the clock table below).
 
 On the hand-off views the east outputs meet the 3.5 ns budget with
-3.834 ns to spare at slow. Their hold margin at fast is 0.073 ns beyond
+3.779 ns to spare at slow. Their hold margin at fast is 0.084 ns beyond
 the 50 ps hold uncertainty, with a minimum output delay of 0 ns. A
 capture register in the NCO bank that is clocked later than the block's
 mean arrival eats into that margin together with its own hold time, so the
@@ -171,7 +171,7 @@ Clocks
 =============  ===========  ============  ==========  ====================  ======================  ======================
 Clock          ``func``     ``shift``     Hold unc.   Arrival, slow         Arrival, typical        Arrival, fast
 =============  ===========  ============  ==========  ====================  ======================  ======================
-``core_clk``   8.6957 ns    40 ns         50 ps       2.178 ns              1.382 ns                0.910 ns
+``core_clk``   8.6957 ns    40 ns         50 ps       2.296 ns              1.454 ns                0.959 ns
 ``traj_clk``   16.0 ns      40 ns         50 ps       0.886 ns              0.569 ns                0.381 ns
 =============  ===========  ============  ==========  ====================  ======================  ======================
 
@@ -191,8 +191,8 @@ synchronous.
 
 The port budgets are those of ``doc/plan.rst`` (Port budgets), all against
 the mean arrival above, with ``sg13g2_buf_4`` drivers and 20 fF loads.
-Their worst slacks in ``func`` on the hand-off views, as the read-back
-sessions write them into ``build/checks/views/timing/echo_top_func_*.txt``:
+Their worst slacks in ``func`` on the hand-off views of the closure run, as
+the read-back sessions write them into ``build/checks/views/timing/echo_top_func_*.txt``:
 
 ==================================  ==========  ================  ================
 Ports                               Clock       Setup, slow       Hold, fast
@@ -200,9 +200,9 @@ Ports                               Clock       Setup, slow       Hold, fast
 ``rec_valid``                       traj_clk    +2.452 ns         +0.234 ns
 ``rec_data``                        traj_clk    +5.152 ns         +0.114 ns
 ``rec_ready``                       traj_clk    +7.261 ns         +0.260 ns
-``epoch_strobe``                    core_clk    +2.941 ns         +0.103 ns
-``desc_valid``                      core_clk    +4.112 ns         +0.091 ns
-``desc_data``                       core_clk    +3.834 ns         +0.073 ns
+``epoch_strobe``                    core_clk    +2.930 ns         +0.098 ns
+``desc_valid``                      core_clk    +4.057 ns         +0.101 ns
+``desc_data``                       core_clk    +3.779 ns         +0.084 ns
 ==================================  ==========  ================  ================
 
 Resets
