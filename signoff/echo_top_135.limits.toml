@@ -1,0 +1,85 @@
+# echo_top_135: the echo generator with its four partitions at the 135 MHz speed grade
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 24000                      # twice the planned 12,000 cells of the top's own logic
+
+[limits]
+ir_drop_pct = 1.0                  # 1% of the 3% block budget; each partition takes 2%
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[timing]
+max_delay_ns = 6.8                 # FIFO pointer crossings and reset inputs: 8.0 ns at 115 MHz, scaled
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.4074                 # 135 MHz
+uncertainty_ns = [0.05, 0.2222]    # hold 50 ps, setup 3%
+
+[[timing.clock]]
+name = "traj_clk"
+modes = ["func"]
+period_ns = 16.0                   # 62.5 MHz, asynchronous to core_clk
+uncertainty_ns = [0.05, 0.48]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0                   # 25 MHz scan shift on both clock ports
+uncertainty_ns = [0.05, 1.2]
+
+# west records on the trajectory clock
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+input_ns = [0.0, 7.2]
+output_ns = [0.0, 7.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# epoch strobe on the core clock
+[[timing.port]]
+name = "epoch_strobe"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# east lanes to the abutting NCO bank
+[[timing.port]]
+name = "desc_*"
+modes = ["func"]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# clocks, resets and test controls in functional mode (no budget: held or asynchronous)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[goal]]
+figure = "bench_refresh_cycles"    # most cycles a lane takes for one epoch's 96 descriptors
+max = 112                          # 834.8 ns, as 96 cycles at 115 MHz; the west port paces a lane at 8.64 cycles per record
+
+[[goal]]
+figure = "bench_latency_cycles"    # FIFO output to first descriptor at the east edge, idle start
+max = 21
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 2,532.00 x 4,536.00 um, four partitions in one column
+max = 11485200
