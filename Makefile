@@ -30,6 +30,14 @@ STD_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # The SDCs source sign-off's procedures for their port budgets from here.
 SIGNOFF_DIR := /opt/signoff
 
+# speed grades
+# One layout of each level serves both grades, so it is built at the faster one.
+# Checks of the other grade set ECHO_GRADE on their own command line.
+GRADES := 115 135
+LAYOUT_GRADE := 135
+ECHO_GRADE ?= $(LAYOUT_GRADE)
+export ECHO_GRADE
+
 # sources
 RTL_DIR ?= rtl
 RTL_LIB := $(sort $(wildcard $(RTL_DIR)/lib/*.sv))
@@ -65,17 +73,20 @@ setup: $(KIT_MK)
 $(KIT_MK): scripts/kit_setup.tcl $(RTL)
 	tclsh scripts/kit_setup.tcl -rtl $(RTL_DIR) -out $@
 
+# Synthesis and layout take the faster grade's constraints.
+$(PART)/synth/echo_part.v $(TOP)/synth/echo_top.v: ECHO_GRADE = $(LAYOUT_GRADE)
+
 # synth-part: synthesize the partition, flat, with its SRAMs as macros
 synth-part: $(PART)/synth/echo_part.v
 
-$(PART)/synth/echo_part.v: $(KIT_MK) $(RTL_LIB) $(RTL_PART) constraints/echo_part.sdc tools/synth.tcl
+$(PART)/synth/echo_part.v: $(KIT_MK) $(RTL_LIB) $(RTL_PART) constraints/echo_part.sdc constraints/grades.tcl tools/synth.tcl
 	@echo "synthesis: echo_part"
 	@$(SYNTH_PART)
 
 # synth-top: synthesize the top with echo_part as a black box
 synth-top: $(TOP)/synth/echo_top.v
 
-$(TOP)/synth/echo_top.v: $(KIT_MK) $(RTL) constraints/echo_top.sdc tools/synth.tcl
+$(TOP)/synth/echo_top.v: $(KIT_MK) $(RTL) constraints/echo_top.sdc constraints/grades.tcl tools/synth.tcl
 	@echo "synthesis: echo_top"
 	@$(SYNTH_TOP)
 
@@ -151,13 +162,20 @@ $(TOP)/eq-$(EQ_STAGE)/pass: $(TOP)/$(EQ_STAGE).v tools/equiv.tcl
 SDC_PART := $(addprefix constraints/,echo_part.sdc echo_part_func.sdc echo_part_shift.sdc)
 SDC_TOP := $(addprefix constraints/,echo_top.sdc echo_top_func.sdc echo_top_shift.sdc)
 
-check-sdc: $(patsubst constraints/%.sdc,$(PART)/sdc/%.log,$(SDC_PART)) $(patsubst constraints/%.sdc,$(TOP)/sdc/%.log,$(SDC_TOP))
+# Every SDC is read at both speed grades.
+check-sdc: $(foreach grade,$(GRADES),$(patsubst constraints/%.sdc,$(PART)/sdc/$(grade)/%.log,$(SDC_PART)) \
+	$(patsubst constraints/%.sdc,$(TOP)/sdc/$(grade)/%.log,$(SDC_TOP)))
 
-$(PART)/sdc/%.log: constraints/%.sdc $(PART)/synth/echo_part.v scripts/check_sdc.tcl
-	@$(call CHECK_SDC,$<,$@,echo_part,$(PART)/synth/echo_part.v,)
+define check_sdc_grade
+$(PART)/sdc/$(1)/%.log $(TOP)/sdc/$(1)/%.log: ECHO_GRADE = $(1)
 
-$(TOP)/sdc/%.log: constraints/%.sdc $(TOP)/synth/echo_top.v $(PART)/synth/echo_part.v scripts/check_sdc.tcl
-	@$(call CHECK_SDC,$<,$@,echo_top,$(PART)/synth/echo_part.v $(TOP)/synth/echo_top.v,core_rst_n traj_rst_n test_mode)
+$(PART)/sdc/$(1)/%.log: constraints/%.sdc constraints/grades.tcl $(PART)/synth/echo_part.v scripts/check_sdc.tcl
+	@$$(call CHECK_SDC,$$<,$$@,echo_part,$(PART)/synth/echo_part.v,)
+
+$(TOP)/sdc/$(1)/%.log: constraints/%.sdc constraints/grades.tcl $(TOP)/synth/echo_top.v $(PART)/synth/echo_part.v scripts/check_sdc.tcl
+	@$$(call CHECK_SDC,$$<,$$@,echo_top,$(PART)/synth/echo_part.v $(TOP)/synth/echo_top.v,core_rst_n traj_rst_n test_mode)
+endef
+$(foreach grade,$(GRADES),$(eval $(call check_sdc_grade,$(grade))))
 
 # early: sign-off's early constraint check of each level on its synthesized netlist
 early: $(PART)/synth/echo_part.v $(TOP)/synth/echo_top.v

@@ -1,8 +1,9 @@
 # echo_part, functional mode
 
-# core_clk, 115 MHz
-create_clock -name core_clk -period 8.6957 [get_ports core_clk]
-set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+# core_clk, at the speed grade's period
+source constraints/grades.tcl
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # mode
@@ -26,14 +27,14 @@ set outside [at_mean_arrival core_clk]
 # west: router packets, epoch start and the synchronized core reset
 # rst_n is the top's synchronized reset, so it is timed for recovery and removal.
 set west_in [get_ports {in_valid in_kind[*] in_data[*] epoch_start rst_n}]
-set_input_delay {*}$outside -max 4.0 $west_in
+set_input_delay {*}$outside -max $part_port_budget $west_in
 set_input_delay {*}$outside -min 0.0 $west_in
-set_output_delay {*}$outside -max 4.0 [get_ports in_ready]
+set_output_delay {*}$outside -max $part_port_budget [get_ports in_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports in_ready]
 
 # east: descriptor lane
 set east_out [get_ports {lane_valid lane_data[*]}]
-set_output_delay {*}$outside -max 4.0 $east_out
+set_output_delay {*}$outside -max $part_port_budget $east_out
 set_output_delay {*}$outside -min 0.0 $east_out
 
 # scan data

@@ -1,8 +1,9 @@
 # echo_top, functional mode
 
-# core_clk, 115 MHz
-create_clock -name core_clk -period 8.6957 [get_ports core_clk]
-set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+# core_clk, at the speed grade's period
+source constraints/grades.tcl
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # traj_clk, 62.5 MHz
@@ -13,8 +14,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks traj_clk]
 # crossings
 # The clocks are asynchronous, and every crossing goes through the input FIFO. Its Gray pointer
 # bits must reach their synchronizers within one core_clk period, so crossings are bounded, not cut.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks traj_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks traj_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks traj_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks traj_clk] -to [get_clocks core_clk]
 # Hold between asynchronous clocks has no meaning, since their phase drifts.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks traj_clk]
 set_false_path -hold -from [get_clocks traj_clk] -to [get_clocks core_clk]
@@ -37,7 +38,7 @@ set_load 0.020 [all_outputs]
 # Both resets assert asynchronously and are released by synchronizers, so their ports are
 # bounded like a crossing and have no hold check.
 set resets [get_ports {core_rst_n traj_rst_n}]
-set_max_delay 8.0 -ignore_clock_latency -from $resets
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 # Hold from an asynchronous reset port has no meaning.
 set_false_path -hold -from $resets
 

@@ -9,10 +9,11 @@ set_clock_uncertainty -setup 1.2 [get_clocks traj_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks traj_clk]
 
 # crossings
+source constraints/grades.tcl
 # No chain crosses between the clocks, and the FIFO crossings carry nothing while shifting.
 # They keep the functional bound so that none is left untimed.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks traj_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks traj_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks traj_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks traj_clk] -to [get_clocks core_clk]
 # Hold between the two clock trees is not balanced and carries no shift data.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks traj_clk]
 set_false_path -hold -from [get_clocks traj_clk] -to [get_clocks core_clk]

@@ -40,7 +40,7 @@ FLOW_SDC_echo_part ?= constraints/echo_part.sdc
 FLOW_SDC_echo_top ?= constraints/echo_top.sdc
 
 # $(call flow_env,LEVEL,INPUT)
-flow_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_INPUT=$(2) \
+flow_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_INPUT=$(2) ECHO_GRADE=$(LAYOUT_GRADE) \
 	FLOW_LEFS="$(FLOW_LEFS_$(1))" FLOW_LIBS="$(FLOW_LIBS_$(1))" FLOW_SDC=$(FLOW_SDC_$(1))
 
 # $(call flow_run,LEVEL,SCRIPT,INPUT,STAGE,MORE_ENV)
@@ -56,7 +56,7 @@ flow_picture = @echo "$(1): picture of $(2)" && FLOW_LEFS="$(FLOW_LEFS_$(1))" FL
 	openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 || \
 	{ tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 
-FLOW_COMMON = flow/flow.mk flow/open.tcl flow/sg13g2.tcl flow/rc.tcl $(KIT_MK)
+FLOW_COMMON = flow/flow.mk flow/open.tcl flow/sg13g2.tcl flow/rc.tcl constraints/grades.tcl $(KIT_MK)
 
 # one level: $(call flow_level,LEVEL,SHORT,EXTRA_INPUTS)
 define flow_level
@@ -79,7 +79,7 @@ $(BUILD)/$(1)/stitch.odb: $(BUILD)/$(1)/gpl.odb flow/stitch.tcl
 $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v &: $(BUILD)/$(1)/stitch.odb flow/place.tcl
 	$$(call flow_run,$(1),flow/place.tcl,$$<,place)
 
-$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/corners.tcl flow/reports.tcl
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/strip_clock.tcl flow/block_clock.tcl flow/corners.tcl flow/reports.tcl
 	$$(call flow_run,$(1),flow/cts.tcl,$$<,cts,$$(call corner_env,$(1)))
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/cts.odb flow/grt.tcl flow/block_diodes.tcl

@@ -1,0 +1,23 @@
+# core_clk figures of the two speed grades, read by every SDC of both levels
+
+# The grade comes from ECHO_GRADE, as a Tcl or an environment variable.
+if {[info exists ::ECHO_GRADE]} {
+    set grade $::ECHO_GRADE
+} elseif {[info exists ::env(ECHO_GRADE)]} {
+    set grade $::env(ECHO_GRADE)
+} else {
+    error "ECHO_GRADE is not set: 115 or 135"
+}
+
+# period and setup uncertainty (3%) of core_clk, the partition's port budget on
+# each side, and the bound on the FIFO crossings and asynchronous inputs
+# The crossing bound is scaled with the period, because 5% OCV on the 2.3 ns
+# insertion delay at slow takes about 0.11 ns of it.
+set grade_table {
+    115 {core_period 8.6957 core_setup_uncertainty 0.261 part_port_budget 4.0 crossing_bound 8.0}
+    135 {core_period 7.4074 core_setup_uncertainty 0.2222 part_port_budget 3.4 crossing_bound 6.8}
+}
+if {![dict exists $grade_table $grade]} {
+    error "ECHO_GRADE is $grade, not one of [dict keys $grade_table]"
+}
+dict with grade_table $grade {}
