@@ -1,7 +1,7 @@
-// Antenna pattern strips and read register. Each parity bank reads one of
-// its two strips per cycle, and the registered strip select picks it. The
-// path from a strip to the read register is one 2:1 mux and nothing else,
-// because the strip access alone takes most of the cycle at the slow corner.
+// Antenna pattern strips and their read registers. Each parity bank reads one
+// of its two strips per cycle. Every strip has its own read register, and the
+// strip mux follows the registers in stage 9, because the strip access alone
+// takes nearly the whole cycle at the slow corner.
 module echo_pattern #(
   parameter int Side = 1
 ) (
@@ -98,10 +98,26 @@ module echo_pattern #(
     end
   end
 
+  // read registers, one per strip
+  logic [63:0] even0_word;
+  logic [63:0] even1_word;
+  logic [63:0] odd0_word;
+  logic [63:0] odd1_word;
+  logic        s8_even_select;
+  logic        s8_odd_select;
+
   always_ff @(posedge clk) begin
-    even_word <= even_select ? even1_data : even0_data;
-    odd_word <= odd_select ? odd1_data : odd0_data;
+    even0_word <= even0_data;
+    even1_word <= even1_data;
+    odd0_word <= odd0_data;
+    odd1_word <= odd1_data;
+    s8_even_select <= even_select;
+    s8_odd_select <= odd_select;
     s8_side <= s7_side;
   end
+
+  // strip mux, at the start of stage 9
+  assign even_word = s8_even_select ? even1_word : even0_word;
+  assign odd_word = s8_odd_select ? odd1_word : odd0_word;
 
 endmodule
