@@ -16,6 +16,12 @@ clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew
 
+# strip clock advance
+if {[info exists strip_clock_advance]} {
+    estimate_parasitics -placement
+    source $flow_dir/strip_clock.tcl
+}
+
 # Port budgets count from the mean clock arrival at the registers, which is
 # known only now, so the constraints are read again.
 set ::clock_tree_built 1

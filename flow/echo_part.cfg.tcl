@@ -65,6 +65,8 @@ set scan_out_buffer sg13g2_buf_2
 
 # placement
 set place_density 0.62
+set read_register_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set read_register_pins A_DOUT*
 
 # clock tree
 # Left to itself the tree builder keeps to the smallest buffers and grows
@@ -73,6 +75,15 @@ set cts_cluster_size 8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.15
+# The strips' clocks are scheduled 0.35 ns ahead of their read registers at
+# slow, because the access takes nearly the whole 135 MHz cycle. The address
+# and A_MEN paths from the direction stage give up the same time.
+set strip_clock_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set strip_clock_pin A_CLK
+set strip_clock_outputs A_DOUT*
+set strip_clock_corner slow
+set strip_clock_advance 0.35
+set strip_clock_tolerance 0.05
 # Hold repair keeps 0.1 ns in hand, because extraction takes some of it
 # back and the SRAM inputs have the least to spare.
 set setup_margin 0.0

@@ -58,6 +58,52 @@ if {[llength $gaps]} {
 
 global_placement -timing_driven -density $place_density
 
+# read registers
+# The strip access takes nearly the whole cycle at the slow corner, so the
+# register that each A_DOUT pin drives is moved to the channel row right
+# next to that pin. Detailed placement legalizes it there.
+if {[info exists read_register_macro]} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $read_register_macro} {
+            continue
+        }
+        set macro_box [$inst getBBox]
+        set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+        foreach iterm [$inst getITerms] {
+            if {![string match $read_register_pins [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set pin_box [$iterm getBBox]
+            set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            foreach load [$net getITerms] {
+                set register [$load getInst]
+                if {[[$load getMTerm] getName] ne "D" || [$register getName] eq [$inst getName]} {
+                    continue
+                }
+                set width [[$register getMaster] getWidth]
+                set height [[$register getMaster] getHeight]
+                set halo [ord::microns_to_dbu $macro_halo]
+                if {[$pin_box yMin] < $macro_middle} {
+                    set y [expr {[$macro_box yMin] - $halo - $height}]
+                } else {
+                    set y [expr {[$macro_box yMax] + $halo}]
+                }
+                $register setLocation [expr {$pin_x - $width / 2}] $y
+                incr moved
+            }
+        }
+    }
+    puts "read registers moved next to their pins: $moved"
+    if {$moved == 0} {
+        error "no read register found at $read_register_pins of $read_register_macro"
+    }
+}
+
 # checks
 global_connect
 source $flow_dir/check_supply.tcl

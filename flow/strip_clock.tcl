@@ -1,0 +1,104 @@
+# Strip clock advance: each pattern strip's clock is taken from higher up the
+# tree until it arrives the planned advance ahead of its read registers
+
+source $flow_dir/block_clock.tcl
+
+# the clock pins of the registers that a strip's outputs drive
+proc strip_read_registers {inst} {
+    global strip_clock_outputs
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![string match $strip_clock_outputs [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[[$load getMTerm] getName] eq "D"} {
+                lappend pins [[$load getInst] getName]/CLK
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [rise_arrival $pin $corner]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# the net's driving pin, or NULL at a port
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set strips {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $strip_clock_macro} {
+        lappend strips $inst
+    }
+}
+if {![llength $strips]} {
+    error "strip clock: no instance of $strip_clock_macro"
+}
+
+foreach inst $strips {
+    set name [$inst getName]
+    set clock_pin $name/$strip_clock_pin
+    set registers [strip_read_registers $inst]
+    if {![llength $registers]} {
+        error "strip clock: $name drives no read register"
+    }
+
+    # The branch that moves is the strip's own leaf buffer when it drives
+    # the strip alone, else the strip's clock pin.
+    set branch [$inst findITerm $strip_clock_pin]
+    set net [$branch getNet]
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 2} {
+        set leaf [$driver getInst]
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set branch $iterm
+            }
+        }
+    }
+
+    set register_arrival [mean_arrival $registers $strip_clock_corner]
+    set before [expr {$register_arrival - [rise_arrival $clock_pin $strip_clock_corner]}]
+    set advance $before
+    set net [$branch getNet]
+    while {$advance < $strip_clock_advance - $strip_clock_tolerance} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            error [format "strip clock: %s reaches the clock port with %.3f ns of advance" $name $advance]
+        }
+        set parent NULL
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set parent [$iterm getNet]
+            }
+        }
+        if {$parent eq "NULL"} {
+            error "strip clock: [[$driver getInst] getName] has no input net"
+        }
+        $branch disconnect
+        $branch connect $parent
+        set net $parent
+        estimate_parasitics -placement
+        set register_arrival [mean_arrival $registers $strip_clock_corner]
+        set advance [expr {$register_arrival - [rise_arrival $clock_pin $strip_clock_corner]}]
+    }
+    puts [format "strip clock: %s from %s, %.3f ns ahead of its %d read registers at %s (%.3f before)" \
+        $name [$net getName] $advance [llength $registers] $strip_clock_corner $before]
+}
