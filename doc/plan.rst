@@ -15,6 +15,11 @@ partition to four 512x64 strips, because the SRAM release withdraws the
 lists the SRAMs from the installed PDK without that shape, and the build
 fails on any reference to it.
 
+The block comes in two speed grades, with ``core_clk`` at 115 MHz (release
+1.0) and at 135 MHz (release 1.1). One RTL and one layout of each level serve
+both grades. The section "Speed grade at 135 MHz" below gives what the faster
+grade changed and why the one layout closes at both.
+
 Ports, packet and descriptor formats, arithmetic and ordering rules are in
 ``doc/interface.rst``. This document gives the structure, the clocking, the
 floorplan and the budgets behind them.
@@ -39,8 +44,9 @@ Cycle  Unit            Work
 16     ``u_merge``     one east register for the four lanes, global channel written
 =====  ==============  ==========================================================
 
-``u_epoch`` registers ``epoch_strobe``, counts the 115 cycles of the epoch and
-drives ``epoch_start`` to all four partitions from one register.
+``u_epoch`` registers ``epoch_strobe``, counts the cycles of the epoch (the
+programmed epoch length, 115 after reset) and drives ``epoch_start`` to all
+four partitions from one register.
 
 The broadcast bus and the east bus get exactly one register stage each.
 Both cross the partition column (about 4.2 mm), so the wires must make it in
@@ -58,8 +64,8 @@ Cycle  Unit             Work
 5      ``u_spawn``      profile address into the SRAM's own input register
 6      ``u_profile``    profile read into the profile register
 7      ``u_direction``  arrival direction, grid index, weights, both bank addresses into the SRAMs
-8      ``u_pattern``    strip read and strip mux into the read register
-9-13   ``u_interp``     bilinear interpolation, elevation then azimuth
+8      ``u_pattern``    strip read into each strip's own read register
+9-13   ``u_interp``     strip mux, then bilinear interpolation, elevation then azimuth
 14     ``u_combine``    gain product, code delay and phase sums
 15     ``u_combine``    descriptor register driving ``lane_*``
 =====  ===============  =========================================================
@@ -143,17 +149,18 @@ Clocks and modes
 =============  ==============  ============  =========  ================================================
 Clock          Port            ``func``      ``shift``  Registers
 =============  ==============  ============  =========  ================================================
-``core_clk``   ``core_clk``    8.6957 ns     40 ns      everything but the FIFO write side
+``core_clk``   ``core_clk``    8.6957 ns     40 ns      everything but the FIFO write side (115 MHz)
+``core_clk``   ``core_clk``    7.4074 ns     40 ns      the same, at 135 MHz
 ``traj_clk``   ``traj_clk``    16.0 ns       40 ns      FIFO write side, ``rec_ready``
 =============  ==============  ============  =========  ================================================
 
 The clocks are asynchronous. The only crossings are the FIFO's Gray pointers
 through two-flop synchronizers (the data words are qualified by them) and the
-reset synchronizers. Every crossing is bounded by a maximum delay of 8.0 ns
-without clock latency.
+reset synchronizers. Every crossing is bounded by a maximum delay without
+clock latency, 8.0 ns at 115 MHz and 6.8 ns at 135 MHz.
 
-Setup uncertainty is 3% of each period (0.261 ns and 0.48 ns in ``func``,
-1.2 ns in ``shift``) and hold uncertainty is 50 ps, with 5% OCV derates on
+Setup uncertainty is 3% of each period (0.261 ns at 115 MHz, 0.2222 ns at
+135 MHz and 0.48 ns for ``traj_clk`` in ``func``, 1.2 ns in ``shift``) and hold uncertainty is 50 ps, with 5% OCV derates on
 cells and nets. Setup is signed off at slow_1p08V_125C, and hold at the slow
 and fast corners, both in both modes. Mode ``func`` holds ``scan_en`` and
 ``test_mode`` at 0 and mode ``shift`` holds them at 1.
@@ -188,8 +195,8 @@ top      ``rec_ready``                          traj_clk    7.2 ns out
 top      ``epoch_strobe``                       core_clk    4.3 ns in
 top      ``desc_valid``, ``desc_data``          core_clk    3.5 ns out
 top      scan ports                             both        16 ns in and out (``shift``)
-part     ``in_*``, ``epoch_start``, ``rst_n``   core_clk    4.0 ns in
-part     ``in_ready``, ``lane_*``               core_clk    4.0 ns out
+part     ``in_*``, ``epoch_start``, ``rst_n``   core_clk    4.0 ns in (3.4 ns at 135 MHz)
+part     ``in_ready``, ``lane_*``               core_clk    4.0 ns out (3.4 ns at 135 MHz)
 part     scan ports                             core_clk    18 ns in and out (``shift``)
 =======  =====================================  ==========  =========================
 
@@ -202,17 +209,27 @@ The partition budgets add up across the top. The route register to a
 partition's input register has 8.43 ns after uncertainty, of which the
 partition keeps 4.0 ns (its input repeaters and setup) and the top 4.4 ns
 (clock to output and the broadcast wire to the farthest partition, about
-2.3 mm). The lane register to the merge register splits the same way.
+2.3 mm). The lane register to the merge register splits the same way. At
+135 MHz the register-to-register path has 7.185 ns, and both sides shrink in
+proportion to 3.4 ns.
+
+Every SDC reads the period, the setup uncertainty, the partition budget and
+the crossing bound of the grade from ``constraints/grades.tcl``, selected by
+``ECHO_GRADE``. Synthesis and layout use the 135 MHz figures.
 
 The pattern read
 ~~~~~~~~~~~~~~~~
 
 The pattern read is the longest path that the RTL cannot split. At the slow
-corner the 512x64 strip gives its data 6.42 ns after the clock (against
-7.27 ns for the withdrawn 1024x64), 6.74 ns with the 5% derate. The strip mux
-and the wire to the read register take about 0.4 ns and the flop setup about
-0.15 ns, which leaves about 1.1 ns of the 8.43 ns after uncertainty. The
-0.85 ns gained by the smaller shape pays for the strip mux.
+corner the 512x64 strip gives its data 6.42 to 6.50 ns after the clock, at
+the clock slews and output loads that the layout gives, 6.74 to 6.83 ns with
+the 5% derate (the withdrawn 1024x64 took 7.27 ns before derating). In
+release 1.0 the strip mux sat ahead of the read register. At 135 MHz that
+no longer fits, so every strip now has its own 64-bit read register, and the
+registered strip select picks the word at the start of stage 9, ahead of the
+word swap. Each read register bit sits in the channel row right next to its
+``A_DOUT`` pin, and the strips are clocked ahead of their registers. The
+section on the 135 MHz grade gives the budget.
 
 The address inputs need more hold than the flops give: 0.85 ns at the slow
 corner and 0.34 ns at the fast. About 350 address and data pins per partition
@@ -277,8 +294,9 @@ The four pattern strips form a column whose west edge lies at least 640 um
 from the partition's west edge, clear of the profile strip and its halo. Two
 pin-facing pairs are stacked north to south: ``u_even0`` (R0, pins south),
 a channel, ``u_even1`` (MX, pins north), then ``u_odd0`` (R0), a channel,
-``u_odd1`` (MX) against the south edge. Each strip mux and read register sits
-in the channel between its pair, under the data pins, together with the hold
+``u_odd1`` (MX) against the south edge. The read registers sit in the
+channel between each pair, every bit in the row next to its ``A_DOUT`` pin
+(a step after global placement moves them there), together with the hold
 cells of the SRAM inputs. The profile strip is in the north-west corner (R0,
 pins south).
 
@@ -349,6 +367,139 @@ A later change to ``rtl/`` needs a reason from a report, a review finding
 or a failing test, and the commit that makes it names that reason. Since
 the freeze, CI also runs sign-off's coverage check at both levels.
 
+Release 1.1 changes the RTL in two places, each for a reason given below:
+the per-strip read registers in ``u_pattern`` (the pattern read at 135 MHz)
+and the epoch length field in ``u_classify`` and ``u_epoch`` (the epoch
+count at 135 MHz). The outline, pins, macros, scan and power grid are those
+of release 1.0.
+
+Speed grade at 135 MHz
+----------------------
+
+The faster grade runs ``core_clk`` at 7.4074 ns. Everything else stays as in
+the requirements: ``traj_clk`` at 62.5 MHz, scan shift at 25 MHz, setup
+uncertainty 3% of the period (0.2222 ns), hold uncertainty 50 ps, 5% OCV, the
+port budgets of the top in nanoseconds, the IR-drop shares and the latency
+bound of 21 cycles.
+
+=====================================  ===============  ===============
+Figure                                 115 MHz          135 MHz
+=====================================  ===============  ===============
+period, setup uncertainty              8.6957, 0.261    7.4074, 0.2222
+cycles per epoch (epoch length)        115              135
+latency, FIFO output to first replica  16               16
+refresh of one lane, goal              96, at most 96   about 104, at most 112
+partition port budget per side         4.0 ns           3.4 ns
+crossing bound                         8.0 ns           6.8 ns
+strip clock ahead of read registers    0.30 to 0.40 ns  0.30 to 0.40 ns
+=====================================  ===============  ===============
+
+One layout for both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every setup limit of the 135 MHz grade is at least as tight as at 115 MHz:
+the period, the register-to-register time after uncertainty, the time left
+inside each level after its port budgets (3.785 ns against 4.43 ns in the
+partition), and the crossing bound. The hold limits do not depend on the
+period. So the layout is built at 135 MHz and signed off at both grades, and
+chip integration gets one set of views. The grade is cycle-compatible with
+release 1.0. The first descriptor still leaves 16 cycles after the FIFO
+output register, and no cycle of the released behaviour changes except the
+epoch count, which the host now programs.
+
+Pattern read budget
+~~~~~~~~~~~~~~~~~~~
+
+The slow-corner Liberty of the strip and of the scan flop give this budget
+for a read register right at the ``A_DOUT`` pin:
+
+======================================================  ============
+Item                                                    ns
+======================================================  ============
+strip clock to ``A_DOUT``, slew and load of the layout  6.42 to 6.50
+the same with the 5% late derate                        6.74 to 6.83
+scan flop setup (``sg13g2_sdfrbpq_1``, sharp slews)     0.31 to 0.34
+clock spread and OCV between strip and register         about 0.10
+sum                                                     7.15 to 7.27
+available: 7.4074 less 0.2222 uncertainty               7.185
+======================================================  ============
+
+A register alone does not close it, and release 1.0's 2:1 strip mux ahead of
+the register costs about 0.2 ns more. Timed at 135 MHz, the release 1.0
+layout misses by 0.212 ns on exactly these 128 endpoints.
+
+Three changes close it. Every strip has its own read register, and the mux
+moves behind the registers into stage 9, where the word swap and the
+elevation differences leave several nanoseconds. Each register bit is moved
+after global placement into the channel row next to its pin, so the wire is
+a few micrometres. The strips' clock pins are scheduled ahead of their read
+registers as a written step of the clock tree script (``flow/strip_clock.tcl``):
+the target is 0.35 ns ahead of the mean arrival at the strip's 64 read
+registers at slow, and the step takes each strip's leaf buffer one level up
+the tree at a time until the advance lies between 0.30 and 0.40 ns. It then
+prints the advance of each strip.
+
+The strips' inputs pay for the advance. Their address setup is negative at
+slow (-0.74 to -0.20 ns), and ``A_MEN``, the strip select at the end of the
+direction stage, needs 0.32 to 0.97 ns. The path from the profile register
+through the direction logic to ``A_MEN`` had about 1.2 ns to spare at
+135 MHz in the release 1.0 layout, so the direction stage keeps about
+0.8 ns with the advance in it. Hold at the read registers is no concern,
+because the strip's clock-to-output is 2.3 ns at the fast corner.
+
+Paths of the first placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.0 RTL placed at 135 MHz (``runs/15-grade-135.rst``) listed
+these path groups with less than 0.2 ns of slack, with ideal clocks after
+the placement's own repair:
+
+=======================================================  =====  ==========  ===============================================
+Group                                                    Ends   Slack (ns)  Fix
+=======================================================  =====  ==========  ===============================================
+pattern read, ``u_odd1`` and ``u_even0``                 128    -0.171      read register per strip, placed at the pin, strip clock advance
+azimuth step, ``s11_azimuth_weight`` to ``s12``           2     -0.012      sizing and placement of the layout at 135 MHz
+elevation step, ``s9_elevation_weight`` to ``s10``        12    +0.027      sizing and placement
+Doppler accumulators, ``s6_channel`` to ``value``         553   +0.033      sizing and placement
+``in_ready``, queue head to the port                      1     +0.040      sizing and placement, 3.4 ns budget
+``epoch_start`` to ``s4_bank``                            1     +0.172      sizing and placement, 3.4 ns budget
+=======================================================  =====  ==========  ===============================================
+
+Apart from the strip mux, which moved from stage 8 into stage 9, no logic
+moved between stages, and no stage was added. The latency reserve of five
+cycles is still unspent.
+
+Top level
+~~~~~~~~~
+
+The top had +1.70 ns at 115 MHz and keeps about +0.45 ns at 135 MHz, so
+the broadcast and merge registers stay single stages. Its east outputs keep
+3.5 ns outside and the west inputs 7.2 ns on ``traj_clk``. The crossing bound
+shrinks from 8.0 to 6.8 ns because the 5% OCV on the 2.3 ns insertion delay
+at slow takes about 0.11 ns of the period. Flat timing of the top with its
+four partitions shows that the partitions' 3.4 ns and the top's side add up.
+
+Epoch length
+~~~~~~~~~~~~
+
+A 1 us epoch has 135 cycles at 135 MHz, and a fixed count of 115 would raise
+its own ``epoch_start`` 20 cycles before every strobe. The epoch length is
+therefore an 8-bit field, written by the host with a timebase write (a
+control write with bit 16 set, ``doc/interface.rst``). Its reset value is
+115, so the 115 MHz grade runs as before without writing it, and the host
+writes 135 after each core reset, before it enables any echo. A write takes
+effect at the next epoch start.
+
+Refresh
+~~~~~~~
+
+The west port takes one record per ``traj_clk`` cycle, so a lane gets one
+record every 64 ns, which is 7.36 cycles at 115 MHz and 8.64 cycles at
+135 MHz. At 115 MHz the spawner's 8 cycles per record set the pace, and a
+lane's 96 descriptors take 96 cycles. At 135 MHz the port sets the pace, and
+they take about 104 cycles (770 ns). The requirement holds in time, so the
+grade's goal is 834.8 ns, which is 112 cycles.
+
 Verification
 ------------
 
@@ -383,3 +534,12 @@ configuration writes queue behind a record, so that a pattern, a profile and
 a control write are each issued in the ``epoch_start`` cycle, with writes one
 edge earlier beside them. The sign-off command takes at most twelve bench
 runs, so these placements extend ``edges`` and do not get a run of their own.
+
+Each grade has its own twelve runs. The 115 MHz runs read
+``tests/cases/<run>/`` with a core period of 8.6957 ns. The 135 MHz runs read
+``tests/cases/<run>/<run>_135/`` with a core period of 7.4074 ns, so the west
+port's rate against the core clock is the real one. Their cases write the
+epoch length 135 before the first enable and after every core reset, and
+send a strobe every 135 cycles. The testbench is the same at both grades.
+The own checks (flat timing, port clocks, four-state simulation, scan shift
+and the floorplan checks) run at both grades.
