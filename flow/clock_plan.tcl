@@ -18,10 +18,15 @@ if {![llength $hardened_blocks]} {
 
     # The port budgets count from the mean of all registers, nearly all of
     # them in the blocks, so the top's own registers are brought to the
-    # blocks' mean. The early side gets the nearest whole number of buffer
-    # stages.
+    # blocks' mean with whole buffer stages. The merge registers launch the
+    # east outputs, whose hold counts from that mean, so the top's registers
+    # end at the mean or just after it, never short of it.
     set late [expr {$block_mean - $top_mean}]
-    set stages [expr {int(round(abs($late) / $block_clock_step))}]
+    if {$late > 0} {
+        set stages [expr {int(ceil($late / $block_clock_step))}]
+    } else {
+        set stages [expr {int(floor(-$late / $block_clock_step))}]
+    }
     set side [expr {$late > 0 ? "top" : "blocks"}]
     puts "clock plan: $stages buffer stages ahead of the [expr {$side eq "top" ? "top's own registers" : "blocks"}]"
     puts $plan "set clock_eco_stages $stages"
