@@ -84,6 +84,9 @@ set strip_clock_outputs A_DOUT*
 set strip_clock_corner slow
 set strip_clock_advance 0.35
 set strip_clock_tolerance 0.05
+# A_MEN had about 1.2 ns to spare at 135 MHz before the advance, so a step
+# up the tree that overshoots past 0.6 ns stops the flow.
+set strip_clock_limit 0.60
 # Hold repair keeps 0.1 ns in hand, because extraction takes some of it
 # back and the SRAM inputs have the least to spare.
 set setup_margin 0.0
@@ -104,8 +107,11 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # reports
 # Each named group is timed on its own after placement: the pattern read
-# through the strip mux into the read register, and the slot grant loop.
+# into the read registers, the strips' select and address inputs, which pay
+# for the strip clock advance, and the slot grant loop.
 set report_groups {
     pattern_read {-from [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]}
+    strip_select {-to [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *] -filter "name == A_MEN"]}
+    strip_address {-to [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *] -filter "name =~ A_ADDR*"]}
     slot_grant {-from [get_cells *u_spawn*next_slot*] -to [get_cells *u_spawn*next_slot*]}
 }

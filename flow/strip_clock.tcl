@@ -101,4 +101,8 @@ foreach inst $strips {
     }
     puts [format "strip clock: %s from %s, %.3f ns ahead of its %d read registers at %s (%.3f before)" \
         $name [$net getName] $advance [llength $registers] $strip_clock_corner $before]
+    if {$advance > $strip_clock_limit} {
+        error [format "strip clock: %s is %.3f ns ahead, more than the %.2f ns that its inputs allow" \
+            $name $advance $strip_clock_limit]
+    }
 }
