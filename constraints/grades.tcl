@@ -11,8 +11,8 @@ if {[info exists ::ECHO_GRADE]} {
 
 # period and setup uncertainty (3%) of core_clk, the partition's port budget on
 # each side, and the bound on the FIFO crossings and asynchronous inputs
-# The crossing bound is scaled with the period, because 5% OCV on the 2.3 ns
-# insertion delay at slow takes about 0.11 ns of it.
+# The crossing bound is 8.0 ns scaled with the period. It leaves clock latency
+# out, and 5% OCV on the 2.3 ns insertion delay at slow takes about 0.11 ns.
 set grade_table {
     115 {core_period 8.6957 core_setup_uncertainty 0.261 part_port_budget 4.0 crossing_bound 8.0}
     135 {core_period 7.4074 core_setup_uncertainty 0.2222 part_port_budget 3.4 crossing_bound 6.8}

@@ -205,13 +205,15 @@ Minimum delays are 0 ns against the mean clock arrival, drivers are
 the requirements, so it is taken equal to the input budget. The partition's
 scan budget is the top's 16 ns plus the wire to the partition.
 
-The partition budgets add up across the top. The route register to a
-partition's input register has 8.43 ns after uncertainty, of which the
-partition keeps 4.0 ns (its input repeaters and setup) and the top 4.4 ns
-(clock to output and the broadcast wire to the farthest partition, about
-2.3 mm). The lane register to the merge register splits the same way. At
-135 MHz the register-to-register path has 7.185 ns, and both sides shrink in
-proportion to 3.4 ns.
+The partition budgets add up across the top. At 115 MHz the route register
+to a partition's input register has 8.43 ns after uncertainty. The
+partition's SDC gives the outside 4.0 ns (the route register's clock to
+output and the broadcast wire to the farthest partition, about 2.3 mm) and
+keeps 4.43 ns for its input repeaters and setup. The lane register to the
+merge register splits the same way. At 135 MHz the path has 7.185 ns, the
+outside gets 3.4 ns and the partition keeps 3.785 ns. The top is timed
+through the partition's timing view, so the top's own sign-off checks the
+sum directly, and flat timing with both netlists checks it again.
 
 Every SDC reads the period, the setup uncertainty, the partition budget and
 the crossing bound of the grade from ``constraints/grades.tcl``, selected by
@@ -295,8 +297,9 @@ from the partition's west edge, clear of the profile strip and its halo. Two
 pin-facing pairs are stacked north to south: ``u_even0`` (R0, pins south),
 a channel, ``u_even1`` (MX, pins north), then ``u_odd0`` (R0), a channel,
 ``u_odd1`` (MX) against the south edge. The read registers sit in the
-channel between each pair, every bit in the row next to its ``A_DOUT`` pin
-(a step after global placement moves them there), together with the hold
+channel between each pair, each bit as close to its ``A_DOUT`` pin as the
+rows allow (a step after global placement moves them there, and because a
+scan flop is wider than the 11.24 um pin pitch they spread over two rows), together with the hold
 cells of the SRAM inputs. The profile strip is in the north-west corner (R0,
 pins south).
 
@@ -370,8 +373,10 @@ the freeze, CI also runs sign-off's coverage check at both levels.
 Release 1.1 changes the RTL in two places, each for a reason given below:
 the per-strip read registers in ``u_pattern`` (the pattern read at 135 MHz)
 and the epoch length field in ``u_classify`` and ``u_epoch`` (the epoch
-count at 135 MHz). The outline, pins, macros, scan and power grid are those
-of release 1.0.
+count at 135 MHz). The outline, pins, macros, scan ports and power grid are
+those of release 1.0. The 128 added read register bits of each partition
+join its scan chains, and they raise its placed utilization by about half a
+point on the frozen outline.
 
 Speed grade at 135 MHz
 ----------------------
@@ -475,8 +480,9 @@ Top level
 The top had +1.70 ns at 115 MHz and keeps about +0.45 ns at 135 MHz, so
 the broadcast and merge registers stay single stages. Its east outputs keep
 3.5 ns outside and the west inputs 7.2 ns on ``traj_clk``. The crossing bound
-shrinks from 8.0 to 6.8 ns because the 5% OCV on the 2.3 ns insertion delay
-at slow takes about 0.11 ns of the period. Flat timing of the top with its
+is 8.0 ns scaled by 115/135, which is 6.8 ns. The bound leaves clock latency
+out, and 5% OCV on the 2.3 ns insertion delay at slow takes about 0.11 ns of
+the period, so a bound of 7.4 ns would leave only a few picoseconds. Flat timing of the top with its
 four partitions shows that the partitions' 3.4 ns and the top's side add up.
 
 Epoch length
