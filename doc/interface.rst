@@ -16,7 +16,7 @@ Top level (``echo_top``)
 =================  =====  =========  ==========  ==============================================
 Port               Dir    Width      Clock       Function
 =================  =====  =========  ==========  ==============================================
-``core_clk``       in     1                      core clock, 115 MHz
+``core_clk``       in     1                      core clock, 115 MHz, or 135 MHz in that grade
 ``traj_clk``       in     1                      trajectory clock, 62.5 MHz, asynchronous
 ``core_rst_n``     in     1          async       core reset, active low
 ``traj_rst_n``     in     1          async       trajectory-side reset, active low
@@ -89,7 +89,7 @@ Kind   Name                 Destination
 0      direct-path record   partition ``channel mod 4``
 1      pattern write        all four partitions in one transfer
 2      profile write        partition ``channel mod 4``
-3      control write        partition ``channel mod 4``
+3      control write        partition ``channel mod 4``, or the epoch timebase
 =====  ===================  ===========================================
 
 Bits that no table below names are ignored.
@@ -154,19 +154,30 @@ Bits 47:0 are the profile word as stored in the profile SRAM.
 Control write (kind 3)
 ~~~~~~~~~~~~~~~~~~~~~~
 
+Bit 16 tells the two control writes apart. An enable write (bit 16 clear)
+sets the echo enables of one channel and goes to partition ``channel mod 4``.
+A timebase write (bit 16 set) sets the epoch length and goes to no partition.
+
 =========  ==============  ================================================
 Bits       Field           Meaning
 =========  ==============  ================================================
-125:120    ``channel``     0 to 47
-7:0        ``enable``      echo enables, bit ``k`` for echo ``k``
+125:120    ``channel``     0 to 47, enable write only
+16         ``timebase``    0: enable write, 1: timebase write
+15:8       ``length``      timebase write only: epoch length ``N`` in
+                           ``core_clk`` cycles, 1 to 255, and 0 for 256
+7:0        ``enable``      enable write only: echo enables, bit ``k`` for
+                           echo ``k``
 =========  ==============  ================================================
+
+A timebase write ignores its channel field and bits 7:0, and it changes no
+enable. An enable write ignores bits 15:8.
 
 Malformed packets
 ~~~~~~~~~~~~~~~~~
 
-A record, profile write or control write whose channel is 48 or more is
+A record, profile write or enable write whose channel is 48 or more is
 malformed. The classifier drops it, and it has no effect at all. A pattern
-write is never malformed.
+write or a timebase write is never malformed.
 
 Descriptors
 -----------
@@ -379,10 +390,24 @@ Epochs
 
 ``epoch_strobe`` is registered on ``core_clk``. A rising edge of the
 registered strobe raises ``epoch_start`` for one cycle and restarts the
-epoch count at 0. The count runs from 0 to 114, and when it reaches 114
-with no strobe, the timebase raises ``epoch_start`` itself at the next count
-and starts again at 0. A strobe held high gives one epoch start. An early
-strobe restarts the count.
+epoch count at 0. The count runs from 0 to ``N-1``, where ``N`` is the epoch
+length in force, and when it reaches ``N-1`` with no strobe, the timebase
+raises ``epoch_start`` itself at the next count and starts again at 0. A
+strobe held high gives one epoch start. An early strobe restarts the count.
+
+The epoch length is 115 after a core reset and is set by a timebase write.
+The host writes the number of ``core_clk`` cycles in one strobe period, which
+is 115 at 115 MHz and 135 at 135 MHz, so that a missing strobe is replaced
+where it was due. With a length shorter than the strobe period, the timebase
+would start a second epoch before every strobe.
+
+The timebase holds a written length as pending and loads the pending value
+as the length in force at every epoch start, whether a strobe or the end of
+the count raised it. A write in mid-epoch therefore leaves the running epoch
+at its old length and sets the length of the next one. For example, with
+135 in force and no strobe, a write of 100 at count 40 lets that epoch run
+to count 134, and the next epoch ends after count 99. Of two writes in one
+epoch the later wins. The exact edge is given under Edges at the ports.
 
 Timing of one replica
 ---------------------
@@ -400,7 +425,11 @@ bound is 21 cycles.
 Each partition issues one descriptor per cycle, so a lane issues its 96
 descriptors in 96 cycles when its records arrive in time. The refresh figure
 counts the cycles from the first to the last descriptor of an epoch on one
-lane, both included.
+lane, both included. At 135 MHz the west port brings a lane one record every
+8.64 cycles, less often than the 8 cycles that a record with all echoes
+active takes, so the port sets the pace and the 96 descriptors span about 104
+cycles. The goal at 135 MHz is 112 cycles, which is the 834.8 ns of 96 cycles
+at 115 MHz.
 
 Edges at the ports
 ~~~~~~~~~~~~~~~~~~
@@ -434,6 +463,18 @@ write against an epoch start.
   at ``F+1`` therefore still uses the values that flipped at ``F``. A write
   that is on the partition's input port while ``epoch_start`` is high is
   issued at ``F+1`` or later, so it waits for the next epoch start too.
+* A timebase write that is alone in the block reaches the timebase's
+  pending register at edge ``R+2`` (``R`` counted as for a record). Behind
+  other packets it reaches it two edges after the classifier takes it from
+  the FIFO. The length in force is loaded from the pending register at the
+  edge at which ``epoch_start`` rises, ``S+1`` for a strobe first sampled at
+  ``S`` and likewise one edge after count ``N-1``. A write that reaches the
+  pending register at that same edge is too late for the epoch that starts
+  there, which runs at the old length, and it becomes the length in force at
+  the next epoch start. With the strobe first sampled at ``S``, a write in
+  the FIFO output register at ``R = S-2`` or earlier sets the length of the
+  epoch that starts at ``S+1``, and one at ``R = S-1`` waits for the epoch
+  after it.
 * A pattern write has no epoch, because the pattern has a single copy. One
   issued at ``F`` is read by the replicas issued at ``F+1`` and later. The
   replicas issued at ``F-1`` and earlier read the old word, although their
@@ -474,10 +515,17 @@ held low for at least four cycles of both clocks.
     stays low until the write side has left reset. Records accepted between
     the assertion and the fall of ``rec_ready`` are lost. ``desc_valid`` is
     low throughout. After a core reset every echo is disabled, every slot is
-    free, every accumulator is 0, every pending flag is clear and the pattern
-    and profile tables are undefined: a write in flight can hit a wrong word.
-    The host must reload both tables before it enables an echo, and the NCO
-    bank must take the same core reset.
+    free, every accumulator is 0, every pending flag is clear, the epoch
+    length and its pending value are 115, and the pattern and profile tables
+    are undefined: a write in flight can hit a wrong word. The NCO bank must
+    take the same core reset.
+
+After a core reset
+    The host writes the epoch length first, then reloads the pattern and
+    profile tables, and only then writes the enables, which become active at
+    the next epoch start. The length goes first so that no echo runs in an
+    epoch of the reset length. At 115 MHz the reset value is already right
+    and the write may be left out.
 
 Scan entry and exit
     Both reset ports are held low while ``test_mode`` changes, because the
@@ -506,6 +554,8 @@ profile write and replica of the same pair              the replica uses the act
 write issued in the ``epoch_start`` cycle               profile or enables active at the next flip, a pattern word at once
 record and ``epoch_start`` in the same cycle            the record belongs to the old epoch if its first replica issues then
 two writes to one pair in one epoch                     the later wins
+timebase write and ``epoch_start`` at one edge          the starting epoch keeps the old length, the new one from the next start
+two timebase writes in one epoch                        the later wins
 echo needs a slot while the pool is empty               no descriptor; asks again at its next record
 retire and grant in one epoch                           the retired slot is not granted before the next ``epoch_start``
 pattern write and a full partition queue                the router holds it until all four partitions are ready
