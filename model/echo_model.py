@@ -10,6 +10,8 @@ LANES = 4
 LOCAL_CHANNELS = 12
 ECHOES = 8
 SLOTS = 96
+RESET_LENGTH = 115
+TIMEBASE_BIT = 16
 
 KIND_RECORD = 0
 KIND_PATTERN = 1
@@ -129,6 +131,15 @@ def profile_packet(channel, echo, word):
 
 def control_packet(channel, enables):
     return (KIND_CONTROL << 126) | ((channel & 0x3F) << 120) | (enables & 0xFF)
+
+
+def timebase_packet(length):
+    """Epoch length write; 256 is sent as 0."""
+    return (KIND_CONTROL << 126) | (1 << TIMEBASE_BIT) | ((length & 0xFF) << 8)
+
+
+def is_timebase(packet):
+    return field(packet, 127, 126) == KIND_CONTROL and field(packet, TIMEBASE_BIT, TIMEBASE_BIT) == 1
 
 
 def descriptor(slot, channel, echo, code_delay=0, phase=0, gain=0, doppler=0,
@@ -273,17 +284,26 @@ class EchoModel:
         self.parts = [Partition(self.pattern) for _ in range(LANES)]
         self.lanes = [[] for _ in range(LANES)]
         self.epoch = 0
+        self.length = RESET_LENGTH
+        self.length_pending = RESET_LENGTH
 
     def core_reset(self):
         self.pattern.clear()
         for part in self.parts:
             part.reset()
         self.epoch += 1
+        self.length = RESET_LENGTH
+        self.length_pending = RESET_LENGTH
 
     def epoch_start(self):
         for part in self.parts:
             part.epoch_start()
         self.epoch += 1
+        self.length = self.length_pending
+
+    def timebase_write(self, packet):
+        """The length waits for the next epoch start, whatever the channel field."""
+        self.length_pending = field(packet, 15, 8) or 256
 
     def forget_pattern(self, packet):
         """A pattern write that may or may not land (cut by a core reset)."""
@@ -295,6 +315,9 @@ class EchoModel:
         channel = field(packet, 125, 120)
         if kind == KIND_PATTERN:
             self.pattern[(channel, field(packet, 119, 115))] = packet & ((1 << 64) - 1)
+            return None
+        if is_timebase(packet):
+            self.timebase_write(packet)
             return None
         if channel >= CHANNELS:
             return None
@@ -324,6 +347,7 @@ class EchoModel:
             if number != lane:
                 part.epoch_start()
         self.epoch += 1
+        self.length = self.length_pending
         return lane, out
 
 
@@ -406,6 +430,28 @@ def self_test():
     model.packet(control_packet(48, 0xFF))
     model.packet(record_packet(48, 0, 0, 0, 0, 0))
     expect("malformed", len(model.lanes[0]), before)
+
+    # Timebase writes: the length waits for the next epoch start, any channel is accepted,
+    # the enable bits are not used, 0 stands for 256 and a core reset goes back to 115.
+    model = EchoModel()
+    model.packet(pattern_packet(0, 10, pattern_word(0x4000, 0, 0x4000, 0)))
+    model.packet(pattern_packet(1, 10, pattern_word(0x4000, 0, 0x4000, 0)))
+    model.packet(profile_packet(0, 0, profile_word(0, 1023, 0, 0, 0)))
+    model.packet(control_packet(0, 0x01))
+    model.packet(timebase_packet(135) | (63 << 120) | 0xFF)
+    expect("length before the epoch start", (model.length, model.length_pending), (115, 135))
+    model.epoch_start()
+    expect("length at the epoch start", model.length, 135)
+    _, out = model.packet(record_packet(0, 0, 0, 0x4000, 0, 10 << 11))
+    expect("timebase write enables nothing", [field(d, 113, 111) for d in out], [0])
+    model.packet(timebase_packet(100))
+    model.packet(timebase_packet(0))
+    expect("later write wins", (model.length, model.length_pending), (135, 256))
+    model.epoch_start()
+    expect("length 256", model.length, 256)
+    model.core_reset()
+    expect("reset length", (model.length, model.length_pending), (115, 115))
+    expect("control write is no timebase write", is_timebase(control_packet(0, 0xFF) | 0xFF00), False)
 
     for line in failures:
         print("FAIL", line)
