@@ -35,6 +35,7 @@ module echo_top (
   logic         packet_valid;
   logic [127:0] packet_data;
   logic         packet_send;
+  logic         length_write;
 
   logic [3:0]   part_valid;
   logic [1:0]   part_kind;
@@ -93,7 +94,8 @@ module echo_top (
     .head_take    (head_take),
     .packet_valid (packet_valid),
     .packet_data  (packet_data),
-    .packet_send  (packet_send)
+    .packet_send  (packet_send),
+    .length_write (length_write)
   );
 
   echo_route u_route (
@@ -112,6 +114,8 @@ module echo_top (
     .core_clk     (core_clk),
     .rst_n        (core_rst_sync_n),
     .epoch_strobe (epoch_strobe),
+    .length_write (length_write),
+    .length       (packet_data[15:8]),
     .epoch_start  (epoch_start)
   );
 
