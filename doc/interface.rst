@@ -463,10 +463,12 @@ write against an epoch start.
   at ``F+1`` therefore still uses the values that flipped at ``F``. A write
   that is on the partition's input port while ``epoch_start`` is high is
   issued at ``F+1`` or later, so it waits for the next epoch start too.
-* A timebase write that is alone in the block reaches the timebase's
-  pending register at edge ``R+2`` (``R`` counted as for a record). Behind
-  other packets it reaches it two edges after the classifier takes it from
-  the FIFO. The length in force is loaded from the pending register at the
+* The classifier takes a timebase write from the FIFO output register at
+  the edge after it arrives there, or later while the classifier still holds
+  a packet that waits for the router, and the timebase's pending register
+  takes it at the next edge. A timebase write alone in the block is
+  therefore in the pending register from edge ``R+2`` (``R`` counted as for
+  a record). The length in force is loaded from the pending register at the
   edge at which ``epoch_start`` rises, ``S+1`` for a strobe first sampled at
   ``S`` and likewise one edge after count ``N-1``. A write that reaches the
   pending register at that same edge is too late for the epoch that starts
@@ -520,7 +522,7 @@ held low for at least four cycles of both clocks.
     are undefined: a write in flight can hit a wrong word. The NCO bank must
     take the same core reset.
 
-After a core reset
+After power-on or any core reset
     The host writes the epoch length first, then reloads the pattern and
     profile tables, and only then writes the enables, which become active at
     the next epoch start. The length goes first so that no echo runs in an
