@@ -225,18 +225,20 @@ class Program:
         self.open_segment()
         return result
 
-    def burst(self, words, at, ahead=0):
+    def burst(self, words, at, ahead=0, length=None):
         """Packets at consecutive traj_clk edges into an idle block, all for one
         partition or pattern writes. The first is issued at edge R+4 and the
         others queue behind it, one cycle for each write and each visited
         echo. The epoch flips at the issue edge of words[at], less ahead edges,
         and a write issued at the flip edge or later waits for the next flip.
-        No record may straddle the flip (straddle() places those)."""
+        With a length, the timebase flips again that many edges later, at the
+        end of its count. No record may straddle a flip (straddle() places
+        those)."""
         lanes = set()
         costs = []
         issue = 0
         flip = None
-        flipped = False
+        edges = []
         for index, word in enumerate(words):
             kind = field(word, 127, 126)
             if self.junk is not None:
@@ -244,9 +246,10 @@ class Program:
                 words[index] = word
             if index == at:
                 flip = issue - ahead
-            if flip is not None and issue >= flip and not flipped:
+                edges = [flip] if length is None else [flip, flip + length]
+            while edges and issue >= edges[0]:
                 self.model.epoch_start()
-                flipped = True
+                edges.pop(0)
 
             result = self.model.packet(word)
             if kind == KIND_PATTERN:
@@ -255,16 +258,18 @@ class Program:
                 dest = field(word, 125, 120) % LANES
                 cost = max(1, len(result[1])) if kind == KIND_RECORD else 1
                 lanes.add(dest)
-            if kind == KIND_RECORD and flip is not None and issue <= flip < issue + cost:
-                raise ScheduleError("%s: record %d of a burst straddles its flip" % (self.name, index))
+            if kind == KIND_RECORD and flip is not None and (
+                    issue <= flip < issue + cost
+                    or length is not None and issue <= flip + length < issue + cost):
+                raise ScheduleError("%s: record %d of a burst straddles a flip" % (self.name, index))
             costs.append((dest, cost))
             issue += cost
         if len(lanes) > 1:
             raise ScheduleError("%s: a burst goes to partitions %s" % (self.name, sorted(lanes)))
         if flip is None or flip < -1:
             raise ScheduleError("%s: the flip of a burst must come after its strobe is placed" % self.name)
-        if not flipped:
-            self.model.epoch_start()
+        if edges:
+            raise ScheduleError("%s: a burst ends before its flip" % self.name)
         if self.items is not None:
             self.items.extend(("pkt", 0, dest, cost) for dest, cost in costs)
         self.close_segment()
@@ -659,6 +664,9 @@ def run_epoch(grade):
     setup_profiles(program, rng, range(4), echoes=(0, 1))
     for channel in range(4):
         program.packet(control_packet(channel, 0x01))
+    if grade.epoch != RESET_LENGTH:
+        setup_profiles(program, rng, (4,))
+        program.packet(control_packet(4, 0xFF))
     program.sync(strict=False)
     program.wait(20)
 
@@ -703,13 +711,13 @@ def run_epoch(grade):
         program.sync(deadline=gap or grade.epoch - 4)
         record(channel)
     if grade.epoch != RESET_LENGTH:
-        length_changes(program, grade, record, late)
+        length_changes(program, grade, rng, record, late)
     program.strobe_periodic(grade.epoch)
     program.end()
     return program
 
 
-def length_changes(program, grade, record, late):
+def length_changes(program, grade, rng, record, late):
     """Epochs of the epoch run at a grade that writes its own length. Marks without a
     pulse come one cycle after the timebase's epoch start, and each record before one is
     issued about 15 cycles before that start."""
@@ -780,6 +788,26 @@ def length_changes(program, grade, record, late):
     record(3)
     program.sync(deadline=full)
     record(3)
+
+    # E20 to E22: the end of the count to the edge. A length of 26 is written in E19,
+    # and a strobe starts E20 one edge before the first record of a burst on lane 0.
+    # Three records of 8 echoes keep the partition busy up to the end of the count, so
+    # the enables of channel 0 written one edge before it reach the record after it,
+    # and those written at the edge wait. The bench times a burst only while it is being
+    # sent, which is why the count is this short.
+    tight = 26
+    program.packet(timebase_packet(tight))
+    program.close_segment()
+    words = [random_record(rng, 4, rows=(12,)) for _ in range(3)]
+    words += [control_packet(0, 0x01), control_packet(0, 0x03), random_record(rng, 0, rows=(12,))]
+    program.burst(words, 0, ahead=1, length=tight)
+
+    # E23: the full length again, loaded by an early strobe, with channel 0 on the
+    # enables written at the edge
+    program.packet(timebase_packet(full))
+    program.strobe_one(40, 4, chain_start=True)
+    program.sync(deadline=full)
+    record(0)
 
 
 def run_traj_reset(grade):
