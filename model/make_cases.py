@@ -719,8 +719,8 @@ def run_epoch(grade):
 
 def length_changes(program, grade, rng, record, late):
     """Epochs of the epoch run at a grade that writes its own length. Marks without a
-    pulse come one cycle after the timebase's epoch start, and each record before one is
-    issued about 15 cycles before that start."""
+    pulse come a few cycles after the timebase's epoch start, and each record before one
+    is issued about 15 cycles before that start."""
     full = grade.epoch
     short = 100
 
@@ -743,8 +743,8 @@ def length_changes(program, grade, rng, record, late):
     program.wait(late(short))
     record(3)
 
-    # E12: the full length written again, from channel 52, which would be malformed in an
-    # enable write; E12 still ends at the short length
+    # E12: the full length written again from channel 52, which would make an enable
+    # write malformed. E12 still ends at the short length.
     program.strobe_one(short, 1, drive=False)
     program.sync(deadline=short)
     record(3)
@@ -789,7 +789,7 @@ def length_changes(program, grade, rng, record, late):
     program.sync(deadline=full)
     record(3)
 
-    # E20 to E22: the end of the count to the edge. A length of 26 is written in E19,
+    # E20 and on: the end of the count to the edge. A length of 26 is written in E19,
     # and a strobe starts E20 one edge before the first record of a burst on lane 0.
     # Three records of 8 echoes keep the partition busy up to the end of the count, so
     # the enables of channel 0 written one edge before it reach the record after it,
@@ -802,8 +802,8 @@ def length_changes(program, grade, rng, record, late):
     words += [control_packet(0, 0x01), control_packet(0, 0x03), random_record(rng, 0, rows=(12,))]
     program.burst(words, 0, ahead=1, length=tight)
 
-    # E23: the full length again, loaded by an early strobe, with channel 0 on the
-    # enables written at the edge
+    # the full length again, loaded by an early strobe after some epochs of 26 cycles,
+    # with channel 0 on the enables written at the edge
     program.packet(timebase_packet(full))
     program.strobe_one(40, 4, chain_start=True)
     program.sync(deadline=full)
