@@ -853,7 +853,9 @@ def run_traj_reset(grade):
     program.core_reset(2500, 5, 8000)
     program.packet(random_record(rng, 0, rows=(7,)))
     program.wait(20)
+    program.set_length()
     program.test_mode(False)
+    program.set_length()
     program.end()
     return program
 
