@@ -43,52 +43,6 @@ proc block_clock_pins {} {
     return $pins
 }
 
-# whether a load is a block or a clock buffer with a block below it
-proc leads_to_block {pin} {
-    global hardened_blocks
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] in $hardened_blocks} {
-        return 1
-    }
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    if {[llength $outputs] != 1 || ![sta::is_clock [lindex $outputs 0]]} {
-        return 0
-    }
-    foreach load [get_pins -of_objects [get_nets -of_objects $outputs] -filter "direction == input"] {
-        if {[leads_to_block $load]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# Loads that have no block below them, grouped by the net that drives them,
-# on every net of the tree that leads to a block. Diodes stay where they are.
-proc top_branches {net} {
-    global hardened_blocks
-    set groups {}
-    set own {}
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        if {![llength [get_pins -of_objects $cell -filter "direction == output"]]} {
-            continue
-        }
-        if {![leads_to_block $load]} {
-            lappend own $load
-            continue
-        }
-        if {[get_property $cell ref_name] in $hardened_blocks} {
-            continue
-        }
-        set output [get_pins -of_objects $cell -filter "direction == output"]
-        lappend groups {*}[top_branches [get_nets -of_objects $output]]
-    }
-    if {[llength $own]} {
-        lappend groups $own
-    }
-    return $groups
-}
-
 # mean arrival at the top's registers and at each block's registers
 proc block_clock_balance {} {
     global hardened_blocks block_clock block_clock_corner
@@ -111,4 +65,18 @@ proc block_clock_balance {} {
         $block_clock_corner $top_mean $block_mean [join [lmap value $arrivals {format %.3f $value}] " "] \
         [expr {$block_mean - $top_mean}]]
     return [list $top_mean $block_mean]
+}
+
+# Clock pins of the registers that launch the given output ports, grouped by
+# the clock net that drives them. Constant outputs start at no register.
+proc launch_groups {ports} {
+    set groups [dict create]
+    foreach start [get_fanin -to [get_ports $ports] -startpoints_only -flat] {
+        if {[catch {get_property $start is_register_clock} clock_pin] || !$clock_pin} {
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $start]]
+        dict lappend groups $net [get_full_name $start]
+    }
+    return $groups
 }

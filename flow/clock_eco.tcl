@@ -1,4 +1,4 @@
-# Clock ECO on the routed level: buffer stages ahead of the early side
+# Clock ECO on the routed level: buffer stages ahead of the early east launch registers
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
@@ -6,15 +6,7 @@ source [file join [file dirname [info script]] open.tcl]
 source $out/clock_plan.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-if {$clock_eco_stages} {
-    source $flow_dir/block_clock.tcl
-    set root [get_nets -of_objects [get_ports $block_clock]]
-    if {$clock_eco_side eq "top"} {
-        set groups [top_branches $root]
-    } else {
-        set groups [lmap pin [block_clock_pins] {list $pin}]
-    }
-
+if {[llength $clock_eco_groups]} {
     # Only the new buffers may move, so every placed cell is locked while
     # they are legalized.
     remove_fillers
@@ -29,13 +21,15 @@ if {$clock_eco_stages} {
 
     set touched {}
     set added 0
-    foreach group $groups {
-        lappend touched [get_full_name [get_nets -of_objects [lindex $group 0]]]
-        for {set stage 0} {$stage < $clock_eco_stages} {incr stage} {
+    foreach group $clock_eco_groups {
+        lassign $group stages pins
+        set loads [get_pins $pins]
+        lappend touched [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+        for {set stage 0} {$stage < $stages} {incr stage} {
             set name clock_eco_$added
-            insert_buffer -buffer_cell $block_clock_buffer -load_pins $group \
+            insert_buffer -buffer_cell $block_clock_buffer -load_pins $loads \
                 -buffer_name $name -net_name ${name}_net
-            lappend touched [get_full_name [get_nets -of_objects [lindex $group 0]]]
+            lappend touched [get_full_name [get_nets -of_objects [lindex $loads 0]]]
             incr added
         }
     }
@@ -57,7 +51,7 @@ if {$clock_eco_stages} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    puts "clock ECO: $added buffers on [llength $groups] branches ahead of the $clock_eco_side"
+    puts "clock ECO: $added buffers on [llength $clock_eco_groups] leaf nets of the east launch registers"
 
     set cells_legal 1
     source $flow_dir/check_supply.tcl

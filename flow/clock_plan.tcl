@@ -6,8 +6,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 set plan [open $out/clock_plan.tcl w]
 if {![llength $hardened_blocks]} {
-    puts $plan "set clock_eco_stages 0"
-    puts $plan "set clock_eco_side none"
+    puts $plan "set clock_eco_groups {}"
     close $plan
 } else {
     source $flow_dir/block_clock.tcl
@@ -16,20 +15,24 @@ if {![llength $hardened_blocks]} {
     read_spef $out/clock_plan.spef
     lassign [block_clock_balance] top_mean block_mean
 
-    # The port budgets count from the mean of all registers, nearly all of
-    # them in the blocks, so the top's own registers are brought to the
-    # blocks' mean with whole buffer stages. The merge registers launch the
-    # east outputs, whose hold counts from that mean, so the top's registers
-    # end at the mean or just after it, never short of it.
-    set late [expr {$block_mean - $top_mean}]
-    if {$late > 0} {
-        set stages [expr {int(ceil($late / $block_clock_step))}]
-    } else {
-        set stages [expr {int(floor(-$late / $block_clock_step))}]
+    # The east outputs' hold counts from the mean of all registers, nearly
+    # all of them in the blocks. Every leaf net of registers that launch
+    # those outputs gets whole buffer stages until its earliest register
+    # arrives at the blocks' mean or after it. No other register moves.
+    set stages_total 0
+    set groups {}
+    dict for {net pins} [launch_groups $block_clock_outputs] {
+        set earliest [tcl::mathfunc::min {*}[lmap pin $pins {rise_arrival $pin $block_clock_corner}]]
+        set early [expr {$block_mean - $earliest}]
+        if {$early <= 0} {
+            continue
+        }
+        set stages [expr {int(ceil($early / $block_clock_step))}]
+        lappend groups [list $stages $pins]
+        incr stages_total $stages
+        puts [format "clock plan: %s, %d registers, earliest %.3f ns, %d stages" $net [llength $pins] $earliest $stages]
     }
-    set side [expr {$late > 0 ? "top" : "blocks"}]
-    puts "clock plan: $stages buffer stages ahead of the [expr {$side eq "top" ? "top's own registers" : "blocks"}]"
-    puts $plan "set clock_eco_stages $stages"
-    puts $plan "set clock_eco_side $side"
+    puts "clock plan: $stages_total buffer stages on [llength $groups] leaf nets of the east launch registers"
+    puts $plan [list set clock_eco_groups $groups]
     close $plan
 }

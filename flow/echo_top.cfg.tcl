@@ -88,8 +88,10 @@ set cts_max_skew 0.15
 # The tree balances each partition by its earliest register, and its
 # estimates differ from the extracted wires by up to 0.1 ns, so the routed
 # top is measured again. Hold is decided at the fast corner, where one
-# buffer stage moves the registers by about 55 ps.
+# buffer stage moves the registers by about 55 ps. Only the registers that
+# launch the east outputs are moved.
 set block_clock core_clk
+set block_clock_outputs {desc_valid* desc_data*}
 set block_clock_corner fast
 set block_clock_buffer sg13g2_buf_4
 set block_clock_step 0.055
