@@ -149,3 +149,102 @@ handled like the review findings.
      - minor
      - Each level is held ideal at its own pins, 2% inside the partition and 1% at the top (``doc/plan.rst``, Power, scan and clock gating).
      - sign-off ``ir`` at both levels in the closure run
+
+Speed grade at 135 MHz
+----------------------
+
+The 135 MHz grade (``doc/plan.rst``, Speed grade at 135 MHz) was reviewed
+like the plan, by a reviewer who had no part in it and got only the
+requirements and the plan. Rows G1 to G5 are the faults that the grade's own
+plan started from, the other rows came from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A 1 MHz strobe at 135 MHz with the fixed count of 115: the timebase raised its own ``epoch_start`` 20 cycles before every strobe, so the banks flipped and slots returned twice per epoch. The 7-bit counter cannot count to 134.
+     - serious
+     - The epoch length is an 8-bit field, reset value 115, written by a timebase write before any echo is enabled.
+     - bench run ``epoch`` at 135 MHz with the field at 135 (strobe held high, early and missing, writes in mid-epoch and against the strobe's edge) and at 115 MHz on the reset value (``runs/16-epoch-length.rst``)
+   * - G2
+     - At 135 MHz the west port gives a lane one record per 8.64 cycles, so its 96 descriptors span about 104 cycles, and a 96-cycle goal fails whatever the design does.
+     - serious
+     - The refresh goal is held in time, 834.8 ns, which is 112 cycles.
+     - ``workload`` at 7.4074 ns prints ``refresh_cycles`` 103, checked by the ``echo_top_135`` goal
+   * - G3
+     - The pattern read with the register at the pins needs 7.15 to 7.27 ns against 7.185 ns, before the strip mux. The release 1.0 layout misses by 0.212 ns at 135 MHz.
+     - serious
+     - A read register per strip with the mux in stage 9, each bit placed next to its pin, and the strips' clocks 0.30 to 0.40 ns ahead as a step of the clock tree script. ``A_MEN`` and the address pins are budgeted with the advance.
+     - sign-off slack of ``echo_part_135``, with the read, ``A_MEN`` and address paths before and after in ``runs/15-grade-135.rst``
+   * - G4
+     - The locked testbench expects the first descriptor exactly 16 cycles after the record, so an added stage fails ``edges`` at both grades.
+     - serious
+     - No stage is added. The strip mux moved from stage 8 into stage 9.
+     - the locked bench at both grades, latency 16 cycles
+   * - G5
+     - The plan named the interpolation as the partition's worst path, while the pattern read was worse, so every path under about 1.25 ns of slack fails at 135 MHz, not one.
+     - minor
+     - The plan names the pattern read and lists every group of the first 135 MHz placement.
+     - the path list in ``runs/15-grade-135.rst``
+   * - R1
+     - After a core reset at 135 MHz the length in force is 115 until the next epoch start, and the plan did not say what the host must do, or what happens if it never writes the length (an epoch start 20 cycles before every strobe). No legal range was given.
+     - serious
+     - ``doc/interface.rst`` gives the host's sequence after a core reset, what a missing write does, and the range (1 to 255, 0 means 256). There is no read path, so no status bit was added.
+     - bench runs ``core_reset`` and ``traj_reset`` at 135 MHz, which write the length after every core reset; ``epoch`` at 135 MHz for the pending rule
+   * - R2
+     - The plan's split of the partition budget said the partition keeps 4.0 ns and the top 4.4 ns, the reverse of the SDC, which gives the outside 4.0 ns (3.4 ns at 135 MHz).
+     - minor
+     - The text now follows the SDC: 3.4 ns outside and 3.785 ns inside at 135 MHz, with the sum checked by the top's sign-off and by flat timing.
+     - sign-off of ``echo_top_135`` and flat timing at 135 MHz (setup into the partitions)
+   * - R3
+     - The 128 added read register bits raise the placed utilization on the frozen outline, and the plan did not say so.
+     - minor
+     - The plan states it. The outline stays frozen, and the floorplan check holds utilization within 2 points of 52%.
+     - sign-off ``placement`` and ``make check-floorplan-part``
+   * - R4
+     - One step up the clock tree can move a strip's clock by more than the 0.10 ns window of the advance, and a leaf buffer shared with read registers would move them too.
+     - minor
+     - The step moves the leaf buffer only when it drives the strip alone, else the strip's pin. It stops at the first advance of 0.30 ns or more and fails the flow above 0.6 ns.
+     - the clock tree step's log in every build (0.320 to 0.347 ns)
+   * - R5
+     - The first placement's slacks near zero were taken with ideal clocks, without the OCV that the tree brings.
+     - minor
+     - The groups were timed again by sign-off after routing.
+     - ``runs/15-grade-135.rst`` (sign-off at 135 MHz)
+   * - R6
+     - The plan gave OCV on the insertion delay as the reason for the crossing bound of 6.8 ns, which is 8.0 ns scaled by the period.
+     - minor
+     - The reason now names the scaling and the margin left for OCV.
+     - sign-off ``sdc`` of ``echo_top_135`` (longest bound 6.8 ns)
+   * - R7
+     - With the mux in stage 9, a mux that read the stage-7 strip select would take the wrong strip's word for back-to-back replicas that switch strips.
+     - minor
+     - The select is registered again in stage 8 (``s8_even_select``, ``s8_odd_select``).
+     - bench run ``pattern`` at both grades, with back-to-back replicas across the strip boundaries and the wrap
+   * - R8
+     - Sixty-four scan flops are wider than a strip's pin row, so the read registers cannot all sit in one row next to their pins.
+     - minor
+     - The plan says they spread over the channel's rows next to the pins.
+     - the placement step's log (256 registers moved)
+   * - R9
+     - The refresh figure is per lane; all 384 descriptors of an epoch span more cycles because lane 3 starts later.
+     - minor
+     - The figure stays per lane, as ``doc/interface.rst`` and the specification's goal define it, because each lane feeds its own part of the NCO bank.
+     - not measured across the four lanes, because the locked bench prints the figure per lane only
+   * - R10
+     - The write pins ``A_WEN`` and ``A_REN`` also lose the advance, and the plan budgeted only ``A_MEN``.
+     - minor
+     - Their slack was measured.
+     - ``runs/15-grade-135.rst`` (more than 3.9 ns)
+   * - R11
+     - The plan gave no power or IR figure at 135 MHz.
+     - minor
+     - Sign-off measures both grades with each grade's workload.
+     - sign-off ``power`` and ``ir`` of all four configurations (``runs/17-release-1.1.rst``)
+

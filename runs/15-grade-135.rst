@@ -1,0 +1,123 @@
+Timing closure at 135 MHz
+=========================
+
+The release 1.0 layout, timed by sign-off at 135 MHz with the grade's
+limits (7.4074 ns, 0.2222 ns setup uncertainty, 3.4 ns partition budgets),
+misses on exactly the 128 pattern read endpoints and nothing else::
+
+    FAIL  slack  setup/func/slow_1p08V_125C: -0.21211 ns (at least 0),
+          u_pattern.u_even0.u_macro/A_DOUT[18] to u_pattern.even_word[18]$_DFF_P_/D;
+          128 of 12566 endpoints miss, by 15.73 ns in all
+
+The read register took the strip's data through the 2:1 strip mux. The
+strip's clock-to-output alone is 6.42 to 6.50 ns at slow, 6.74 to 6.83 ns
+derated, and the flop's setup and the clock spread take the rest of the
+7.185 ns (``doc/plan.rst``, Pattern read budget).
+
+First placement at 135 MHz
+--------------------------
+
+The release 1.0 RTL, synthesized and placed at 135 MHz by the flow on commit
+``16c3da2``, listed these groups with less than 0.2 ns at placement (ideal
+clocks, the placement's own repair done, flow estimates at slow):
+
+=======================================================  =====  ==========
+Group                                                    Ends   Slack (ns)
+=======================================================  =====  ==========
+``u_odd1`` ``A_DOUT`` to ``odd_word``                    64     -0.171
+``u_even0`` ``A_DOUT`` to ``even_word``                  64     -0.163
+``s11_azimuth_weight`` to ``s12_gain_step``               2     -0.012
+``s9_elevation_weight`` to ``s10_high_phase_step``        3     +0.027
+``u_profile.s6_channel`` to the Doppler accumulators      553   +0.033
+``u_inq.head_packet`` to ``in_ready``                     1     +0.040
+``s9_elevation_weight`` to the other ``s10`` steps        9     +0.087 to +0.124
+``epoch_start`` to ``u_spawn.s4_bank``                    1     +0.172
+=======================================================  =====  ==========
+
+The same groups of the release 1.0 layout, extracted and timed at 135 MHz,
+were the pattern read (-0.237 ns), the elevation step (-0.132 ns) and the
+rest above +0.03 ns, so the layout built at 135 MHz had to fix the pattern
+read by design and the others by sizing and placement.
+
+Fixes
+-----
+
+We gave every strip its own read register and moved the strip mux behind
+the registers into stage 9 (commit ``e48588c``). A step after global
+placement moves the register that each ``A_DOUT`` pin drives into the
+channel row next to the pin, and a step of the clock tree script hangs each
+strip's leaf buffer higher up the tree until the strip's clock arrives 0.30
+to 0.40 ns ahead of its 64 read registers at slow (commit ``30a6e6d``)::
+
+    read registers moved next to their pins: 256
+    strip clock: u_pattern.u_even0.u_macro from clknet_5_2__f_core_clk, 0.339 ns ahead of its 64 read registers at slow (0.031 before)
+    strip clock: u_pattern.u_even1.u_macro from clknet_leaf_29_core_clk, 0.347 ns ahead of its 64 read registers at slow (0.027 before)
+    strip clock: u_pattern.u_odd0.u_macro from clknet_5_4__f_core_clk, 0.326 ns ahead of its 64 read registers at slow (0.051 before)
+    strip clock: u_pattern.u_odd1.u_macro from clknet_5_4__f_core_clk, 0.320 ns ahead of its 64 read registers at slow (0.051 before)
+
+With the registers in place but no advance, sign-off at 135 MHz still
+missed by 0.068 ns on 32 endpoints of ``u_even1``. With the advance every
+group passed, and the layout built at 135 MHz closed the other groups by
+sizing and placement. No stage was added and the latency stays 16 cycles.
+
+Partition sign-off at slow, ``func`` mode (``--only slack`` runs). Column A
+is the release 1.0 layout, B the read registers without the advance
+(commit ``e48588c``), C the registers with the advance (commit ``30a6e6d``):
+
+=============================================  ===========  ===========  ===========
+Figure                                         A            B            C
+=============================================  ===========  ===========  ===========
+setup at 135 MHz (ns)                          -0.212       -0.068       +0.260
+endpoints missing at 135 MHz                   128          32           0
+worst path at 135 MHz, strip read of           ``u_even0``  ``u_even1``  ``u_even1``
+setup at 115 MHz (ns)                          +0.997                    +1.223
+hold at fast, both grades (ns)                 +0.069                    +0.063
+=============================================  ===========  ===========  ===========
+
+The strips' inputs paid for the advance as planned. The flow's own
+extraction (nominal RC) gave these worst setup slacks at slow and 135 MHz,
+for the release 1.0 layout and for the final stage report of the layout with
+the advance (groups ``strip_select`` and ``strip_address``):
+
+=================  ===========  ==================
+Strip pins         A (ns)       C (ns)
+=================  ===========  ==================
+``A_MEN``          1.171        1.653
+``A_ADDR``         2.555        1.258
+read registers     -0.237       +0.239
+=================  ===========  ==================
+
+``A_MEN`` gained, because the layout built at 135 MHz sized the direction
+stage for it. In a trial build with a smaller advance, ``A_WEN`` kept more
+than 3.9 ns and ``A_REN`` more than 5.3 ns.
+
+Top and flat timing
+-------------------
+
+The top at 135 MHz gave +0.506 ns of setup at first. Flat timing of the top
+with its four partitions then showed the east outputs' hold at the fast
+corner down to +0.046 ns and, once the top had the epoch length field,
++0.008 ns at ``desc_valid[0]``. The release 1.0 clock ECO moved all of the
+top's own registers to the partitions' mean arrival in whole stages, and
+the new top's tree put its mean 53 ps after the partitions', so the ECO
+added nothing, while the merge register of ``desc_valid[0]`` still launched
+67 ps before the mean that the east budget counts from.
+
+The ECO now works on the registers that launch the east outputs alone
+(commit ``da3ebf1``). Every leaf net of them gets whole ``sg13g2_buf_4``
+stages until its earliest register reaches the partitions' mean at fast::
+
+    block clock at fast: top registers 1.015 ns, block registers 0.962 ns, blocks later by -0.053 ns
+    clock plan: 48 buffer stages on 48 leaf nets of the east launch registers
+    clock ECO: 48 buffers on 48 leaf nets of the east launch registers
+
+===========================================  ==============  ==============
+Flat timing, top with four partitions        before          after
+===========================================  ==============  ==============
+hold at fast, east outputs (ns)              +0.008          +0.066
+setup at slow, 135 MHz (ns)                  +0.239          +0.239
+===========================================  ==============  ==============
+
+The release's figure was +0.062 ns, and the grade keeps at least that.
+The closure run of release 1.1 (``runs/17-release-1.1.rst``) repeats every
+figure here from a clean checkout.
