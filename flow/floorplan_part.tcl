@@ -36,6 +36,15 @@ set core_width [expr {$core_height * $aspect}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
+
+# A frozen outline keeps its core, whatever the netlist now needs.
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+    set rows [expr {int(round($core_height / $row_height))}]
+    puts [format "outline frozen: the netlist alone would take a core of %.2f x %.2f um" \
+        [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}] \
+        [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]]
+}
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 
