@@ -1082,6 +1082,10 @@ def run_edges(grade):
     program.packet(one)
     program.sync()
     program.packet(one)
+
+    # enable writes of channel 0 against the timebase's own epoch start, which comes at the
+    # reset length at 115 MHz
+    count_end(program, lambda: record(0), control_packet(4, 0xFF), 0)
     program.end()
     return program
 
