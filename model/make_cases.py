@@ -1225,6 +1225,29 @@ def run_pattern(grade):
     program.packet(pattern_packet(a, e, rng.randrange(1 << 64)))
     program.packet(records["again"])
     program.packet(records[first])
+
+    # E3 and E4: back-to-back replicas that switch the strip of each bank in both
+    # directions, even at 30 and 32, odd at 31 and 33, and both across 62, 63 and 0
+    switches = {44: (30, 32, 30, 31, 33, 31, 63, 0), 45: (0, 63, 62, 0, 62, 31, 33, 32)}
+    program.sync()
+    new_cells = set()
+    for channel, targets in switches.items():
+        base_az = rng.randrange(65536)
+        records[channel] = record_packet(channel, rng.randrange(1 << 32), rng.randrange(65536),
+                                         rng.randrange(-32768, 32768), base_az,
+                                         (15 << 11) | rng.randrange(2048))
+        for echo, a in enumerate(targets):
+            target = (a << 10) | (rng.randrange(4) << 8) | (base_az & 0xFF)
+            profile = profile_word(rng.randrange(4096), rng.randrange(1024), 0,
+                                   ((target - base_az) >> 8) & 0xFF, 0)
+            assert grid(*direction(base_az, 15 << 11, field(profile, 41, 34), 0))[0] == a
+            new_cells |= cells_of(records[channel], profile)
+            program.packet(profile_packet(channel, echo, profile))
+        program.packet(control_packet(channel, 0xFF))
+    space.load(program, new_cells - cells)
+    program.sync()
+    for channel in switches:
+        program.packet(records[channel])
     program.end()
     return program
 
