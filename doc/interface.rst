@@ -398,8 +398,13 @@ strobe held high gives one epoch start. An early strobe restarts the count.
 The epoch length is 115 after a core reset and is set by a timebase write.
 The host writes the number of ``core_clk`` cycles in one strobe period, which
 is 115 at 115 MHz and 135 at 135 MHz, so that a missing strobe is replaced
-where it was due. With a length shorter than the strobe period, the timebase
-would start a second epoch before every strobe.
+where it was due. A length shorter than the strobe period gives two epochs
+in every strobe period. For example, if the length is left at 115 at 135 MHz,
+the count raises ``epoch_start`` 20 cycles before every strobe and the strobe
+raises it again. The pending profiles and enables then flip and the waiting
+slots return twice per strobe period, a record whose first replica is issued
+in those last 20 cycles belongs to the short epoch, and a missing strobe is
+replaced after 115 cycles instead of 135.
 
 The timebase holds a written length as pending and loads the pending value
 as the length in force at every epoch start, whether a strobe or the end of
@@ -525,9 +530,17 @@ held low for at least four cycles of both clocks.
 After power-on or any core reset
     The host writes the epoch length first, then reloads the pattern and
     profile tables, and only then writes the enables, which become active at
-    the next epoch start. The length goes first so that no echo runs in an
-    epoch of the reset length. At 115 MHz the reset value is already right
-    and the write may be left out.
+    the next epoch start. The length must go first. The block takes packets
+    in arrival order, so an enable written after the length never becomes
+    active before the length is in force. At 135 MHz the epoch start that
+    puts the length in force can still be one that the count of 115 raises
+    20 cycles before a strobe, and echoes enabled at that start run first
+    in an epoch of 20 cycles, which the strobe ends. The host avoids
+    this by sending its first enable write after the second strobe that
+    follows the length write, because from that strobe on every epoch starts
+    at a strobe. A full reload needs no extra wait for it, since its 2,048
+    pattern writes alone take 32.8 us at the west port. At 115 MHz the reset
+    value already fits and the length write may be left out.
 
 Scan entry and exit
     Both reset ports are held low while ``test_mode`` changes, because the
