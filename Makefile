@@ -38,6 +38,17 @@ LAYOUT_GRADE := 135
 ECHO_GRADE ?= $(LAYOUT_GRADE)
 export ECHO_GRADE
 
+# Own checks that depend on the grade run at each of these, every one in its own session.
+CHECK_GRADES ?= $(GRADES)
+
+# $(call grade_period,GRADE): the grade's core_clk period in ns, from the grade table, for a recipe
+grade_period = $$(echo 'set ECHO_GRADE $(1); source constraints/grades.tcl; puts $$core_period' | tclsh)
+
+# $(call grade_run,GRADE,RUN): the bench run RUN at a grade
+# The released grade's runs keep their names, and another grade's run is RUN/RUN_GRADE.
+RELEASED_GRADE := 115
+grade_run = $(if $(filter $(RELEASED_GRADE),$(1)),$(2),$(2)/$(2)_$(1))
+
 # sources
 RTL_DIR ?= rtl
 RTL_LIB := $(sort $(wildcard $(RTL_DIR)/lib/*.sv))
@@ -65,7 +76,7 @@ all: setup synth-part synth-top check-sdc check-shape views
 
 # help: list the targets
 help:
-	@grep -hE '^# [a-z-]+(, [a-z-]+)*: ' $(MAKEFILE_LIST) | sed 's/^# //'
+	@grep -hE '^# [a-z0-9-]+(, [a-z0-9-]+)*: ' $(MAKEFILE_LIST) | sed 's/^# //'
 
 # setup: list the kit's allowed SRAM macros and the ones the RTL uses
 setup: $(KIT_MK)
@@ -206,9 +217,13 @@ signoff: flow-part part-views flow-top views
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and the own checks ran; the verdicts are above"
 
-# own-checks: the project's checks of what the sign-off command does not measure
-own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks check-shape antenna-strict
+# own-checks: the project's checks of what the sign-off command does not measure, at each grade
+own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks check-outline \
+		check-shape antenna-strict
+	@echo "own-checks: PASS at $(CHECK_GRADES) MHz"
+	@echo "own-checks: scan shift, floorplans, outline, shape, antennas and the views' netlists and GDS ran once, as one layout of each level serves both grades"
 
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
-own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails antenna-strict-fails
+own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails \
+		check-outline-fails antenna-strict-fails

@@ -43,12 +43,13 @@ scan_shift = ( rm -rf $(3) && mkdir -p $(3) && status=0; \
 	exit $$status )
 
 # scan-shift: shift a pseudo-random stream through every chain of the routed partition and top
+# Shift runs at 25 MHz in either grade, so this check runs once.
 scan-shift: $(PART_NETLIST) $(TOP_NETLIST) scripts/scan_shift.tcl scripts/scan_shift_tb.sv
 	@failed=; \
 	$(call scan_shift,echo_part,$(PART_NETLIST),$(CHECKS)/scan/echo_part,) || failed="$$failed echo_part"; \
 	$(call scan_shift,echo_top,$(PART_NETLIST) $(TOP_NETLIST),$(CHECKS)/scan/echo_top,-DSCAN_TOP) || failed="$$failed echo_top"; \
 	if [ -n "$$failed" ]; then echo "scan-shift: FAIL at$$failed"; exit 1; fi; \
-	echo "scan-shift: PASS at both levels"
+	echo "scan-shift: PASS at both levels, on the one netlist of each that serves both grades"
 
 # scan-shift-fails: a partition netlist with chain 1 cut halfway must fail the shift
 SCAN_CUT := $(CHECKS)/scan-cut
@@ -65,54 +66,99 @@ scan-shift-fails: $(PART_NETLIST) scripts/scan_shift_cut.tcl scripts/scan_shift.
 
 # flat timing
 # The top is linked with its partitions' routed netlists and parasitics,
-# one session for each mode and corner.
-# $(call timing_env,TOP,MODE,CORNER,SDC)
-timing_env = env TIMING_TOP=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_LIBS="$(VIEW_LIBS_$(3))" \
+# one session for each grade, mode and corner.
+# $(call timing_env,TOP,MODE,CORNER,SDC,GRADE)
+timing_env = env ECHO_GRADE=$(5) TIMING_TOP=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_LIBS="$(VIEW_LIBS_$(3))" \
 	TIMING_LEFS="$(FLOW_LEFS_echo_part)" TIMING_SDC=$(4) \
 	$(if $(filter echo_top,$(1)),TIMING_NETLISTS="$(PART_NETLIST) $(TOP_NETLIST)" TIMING_SPEF=$(TOP_SPEF) \
 		TIMING_PARTITIONS="$(PARTITIONS)" TIMING_PARTITION_SPEF=$(PART_SPEF), \
 		TIMING_NETLISTS="$(PART_NETLIST)" TIMING_SPEF=$(PART_SPEF))
 
-# $(call flat_timing,MODE,CORNER,SDC,FOLDER)
-flat_timing = echo "== flat timing, $(1) at $(2)"; \
+# $(call flat_timing,MODE,CORNER,SDC,FOLDER,GRADE)
+flat_timing = echo "== flat timing at $(5) MHz, $(1) at $(2)"; \
 	$(RUN_CHECK) $(4)/$(1)_$(2).log '^flat timing ' \
-	$(call timing_env,echo_top,$(1),$(2),$(3)) TIMING_REPORT=$(4)/$(1)_$(2).rpt \
+	$(call timing_env,echo_top,$(1),$(2),$(3),$(5)) TIMING_REPORT=$(4)/$(1)_$(2).rpt \
 	$(CHECK_PNR) scripts/flat_timing.tcl
 
-FLAT := $(CHECKS)/flat
-TIMING_INPUTS := $(PART_NETLIST) $(PART_SPEF) $(TOP_NETLIST) $(TOP_SPEF) scripts/open_timing.tcl
+TIMING_INPUTS := $(PART_NETLIST) $(PART_SPEF) $(TOP_NETLIST) $(TOP_SPEF) scripts/open_timing.tcl constraints/grades.tcl
 
-# flat-timing: setup and hold of the top with its partitions flat, in both modes at both corners
-flat-timing: $(TIMING_INPUTS) scripts/flat_timing.tcl constraints/echo_top_func.sdc constraints/echo_top_shift.sdc
+.PHONY: $(GRADES:%=flat-timing-%) $(GRADES:%=port-clocks-%) check-outline check-outline-fails
+
+# flat-timing: setup and hold of the top with its partitions flat, in both modes at both corners, at each grade
+flat-timing: $(CHECK_GRADES:%=flat-timing-%)
+
+# flat-timing-115, flat-timing-135: the same at one grade, in build/checks/GRADE/flat
+$(GRADES:%=flat-timing-%): flat-timing-%: $(TIMING_INPUTS) scripts/flat_timing.tcl \
+		constraints/echo_top_func.sdc constraints/echo_top_shift.sdc
 	@failed=; \
 	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
-		{ $(call flat_timing,$(mode),$(corner),constraints/echo_top_$(mode).sdc,$(FLAT)) || failed="$$failed $(mode)/$(corner)"; }; )) \
-	if [ -n "$$failed" ]; then echo "flat-timing: FAIL in$$failed"; exit 1; fi; \
-	echo "flat-timing: PASS in both modes at both corners, paths to $(FLAT)/*.rpt"
+		{ $(call flat_timing,$(mode),$(corner),constraints/echo_top_$(mode).sdc,$(CHECKS)/$*/flat,$*) \
+			|| failed="$$failed $(mode)/$(corner)"; }; )) \
+	if [ -n "$$failed" ]; then echo "flat-timing-$*: FAIL in$$failed"; exit 1; fi; \
+	echo "flat-timing-$*: PASS in both modes at both corners, paths to $(CHECKS)/$*/flat/*.rpt"
 
-# flat-timing-fails: the functional constraints with core_clk at 6 ns must fail at the slow corner
+# flat-timing-fails: core_clk at 80% of each grade's period must fail flat setup at the slow corner
 FLAT_SHORT := $(CHECKS)/flat-short
 flat-timing-fails: $(TIMING_INPUTS) scripts/flat_timing.tcl constraints/echo_top_func.sdc
 	@rm -rf $(FLAT_SHORT) && mkdir -p $(FLAT_SHORT)
-	@sed 's/^create_clock -name core_clk -period 8.6957 /create_clock -name core_clk -period 6.0 /' \
+	@sed 's/^create_clock -name core_clk -period \$$core_period /create_clock -name core_clk -period [expr {0.8 * $$core_period}] /' \
 		constraints/echo_top_func.sdc > $(FLAT_SHORT)/echo_top_func.sdc
-	@grep -q -- '-period 6.0 ' $(FLAT_SHORT)/echo_top_func.sdc || { echo "flat-timing-fails: the period was not replaced"; exit 1; }
-	@if $(call flat_timing,func,slow,$(FLAT_SHORT)/echo_top_func.sdc,$(FLAT_SHORT)); then \
-		echo "flat-timing-fails: the short period passed"; exit 1; \
-	fi
-	@grep -Eq '^FAIL +setup ' $(FLAT_SHORT)/func_slow.log || { echo "flat-timing-fails: setup did not fail"; exit 1; }
-	@echo "flat-timing-fails: the 6 ns clock fails flat setup"
+	@grep -q -- '-period \[expr {0.8 \* \$$core_period}\] ' $(FLAT_SHORT)/echo_top_func.sdc || \
+		{ echo "flat-timing-fails: the period was not replaced"; exit 1; }
+	@for grade in $(CHECK_GRADES); do \
+		if $(call flat_timing,func,slow,$(FLAT_SHORT)/echo_top_func.sdc,$(FLAT_SHORT)/$$grade,$$grade); then \
+			echo "flat-timing-fails: the short period passed at $$grade MHz"; exit 1; \
+		fi; \
+		grep -Eq '^FAIL +setup ' $(FLAT_SHORT)/$$grade/func_slow.log || \
+			{ echo "flat-timing-fails: setup did not fail at $$grade MHz"; exit 1; }; \
+	done
+	@echo "flat-timing-fails: core_clk at 80% of the period fails flat setup at $(CHECK_GRADES) MHz"
 
-# port registers and outline
+# port registers
 # Each level is timed alone for its own ports, and the top with its
-# partitions flat for its ports and the partitions' pins. The routed DEFs
-# then go through the floorplan check and the outline measures.
-# $(call port_clocks,TOP,MODE,CORNER,FOLDER)
-port_clocks = echo "== port registers of $(1), $(2) at $(3)"; \
+# partitions flat for its ports and the partitions' pins.
+# $(call port_clocks,TOP,MODE,CORNER,FOLDER,GRADE)
+port_clocks = echo "== port registers of $(1) at $(5) MHz, $(2) at $(3)"; \
 	$(RUN_CHECK) $(4)/$(1)_$(2)_$(3).log '^port clocks ' \
-	$(call timing_env,$(1),$(2),$(3),constraints/$(1)_$(2).sdc) \
+	$(call timing_env,$(1),$(2),$(3),constraints/$(1)_$(2).sdc,$(5)) \
 	$(CHECK_PNR) scripts/port_clocks.tcl
 
+LEVELS_CHECKED := echo_part echo_top
+
+# port-clocks: clock arrival at port registers at both levels, at each grade
+port-clocks: $(CHECK_GRADES:%=port-clocks-%)
+
+# port-clocks-115, port-clocks-135: the same at one grade, in build/checks/GRADE/ports
+$(GRADES:%=port-clocks-%): port-clocks-%: $(TIMING_INPUTS) scripts/port_clocks.tcl \
+		$(foreach level,$(LEVELS_CHECKED),$(foreach mode,$(CHECK_MODES),constraints/$(level)_$(mode).sdc))
+	@failed=; \
+	$(foreach level,$(LEVELS_CHECKED),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
+		{ $(call port_clocks,$(level),$(mode),$(corner),$(CHECKS)/$*/ports,$*) \
+			|| failed="$$failed $(level)/$(mode)/$(corner)"; }; ))) \
+	if [ -n "$$failed" ]; then echo "port-clocks-$*: FAIL in$$failed"; exit 1; fi; \
+	echo "port-clocks-$*: PASS at both levels"
+
+# port-clocks-fails: a port register with 3 ns of extra clock latency must fail at each grade
+# The in_ready register then stands far from the partition's mean arrival.
+LATE := $(CHECKS)/late
+port-clocks-fails: $(PART_NETLIST) $(PART_SPEF) constraints/echo_part_func.sdc constraints/grades.tcl \
+		scripts/open_timing.tcl scripts/port_clocks.tcl
+	@rm -rf $(LATE) && mkdir -p $(LATE)
+	@cp constraints/echo_part_func.sdc $(LATE)/echo_part_func.sdc
+	@printf '\n%s\n' 'set_clock_latency 3.0 [get_pins {u_inq.in_ready$$_DFF_PN0_/CLK}]' >> $(LATE)/echo_part_func.sdc
+	@for grade in $(CHECK_GRADES); do \
+		if echo "== port registers of echo_part at $$grade MHz with a late in_ready register"; \
+			$(RUN_CHECK) $(LATE)/$$grade/echo_part_func_slow.log '^port clocks ' \
+			$(call timing_env,echo_part,func,slow,$(LATE)/echo_part_func.sdc,$$grade) $(CHECK_PNR) scripts/port_clocks.tcl; then \
+			echo "port-clocks-fails: the late register passed at $$grade MHz"; exit 1; \
+		fi; \
+		grep -Eq '^FAIL +core_clk ports .*u_inq\.in_ready' $(LATE)/$$grade/echo_part_func_slow.log || \
+			{ echo "port-clocks-fails: the late register was not refused at $$grade MHz"; exit 1; }; \
+	done
+	@echo "port-clocks-fails: the late port register fails at $(CHECK_GRADES) MHz"
+
+# routed floorplan and outline
+# The routed DEFs go through the floorplan check and the outline measures.
 # $(call floorplan,LEVEL,DEF,FOLDER)
 floorplan = ( echo "== floorplan of $(1)"; status=0; \
 	$(RUN_CHECK) $(3)/$(1)_floorplan.log '^check_floorplan: ' env $(call check_floorplan,$(1),$(2)) || status=1; \
@@ -120,54 +166,38 @@ floorplan = ( echo "== floorplan of $(1)"; status=0; \
 		OUTLINE_LEFS="$(FLOW_LEFS_$(1))" $(CHECK_PNR) scripts/outline.tcl || status=1; \
 	exit $$status )
 
-PORTS := $(CHECKS)/ports
-LEVELS_CHECKED := echo_part echo_top
+OUTLINE := $(CHECKS)/outline
 
-# port-clocks: clock arrival at port registers at both levels, and the routed floorplans
-port-clocks: $(TIMING_INPUTS) $(PART_DEF) $(TOP_DEF) $(PART_VIEWS)/echo_part.lef \
-		scripts/port_clocks.tcl scripts/outline.tcl scripts/check_floorplan.tcl
+# check-outline: the routed floorplan and outline of both levels, once for both grades
+check-outline: $(PART_DEF) $(TOP_DEF) $(PART_VIEWS)/echo_part.lef scripts/outline.tcl scripts/check_floorplan.tcl
 	@failed=; \
-	$(foreach level,$(LEVELS_CHECKED),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
-		{ $(call port_clocks,$(level),$(mode),$(corner),$(PORTS)) || failed="$$failed $(level)/$(mode)/$(corner)"; }; ))) \
-	{ $(call floorplan,echo_part,$(PART_DEF),$(PORTS)) || failed="$$failed echo_part/floorplan"; }; \
-	{ $(call floorplan,echo_top,$(TOP_DEF),$(PORTS)) || failed="$$failed echo_top/floorplan"; }; \
-	if [ -n "$$failed" ]; then echo "port-clocks: FAIL in$$failed"; exit 1; fi; \
-	echo "port-clocks: PASS at both levels"
+	$(foreach level,$(LEVELS_CHECKED), \
+		{ $(call floorplan,$(level),$(BUILD)/$(level)/final.def,$(OUTLINE)) || failed="$$failed $(level)"; }; ) \
+	if [ -n "$$failed" ]; then echo "check-outline: FAIL at$$failed"; exit 1; fi; \
+	echo "check-outline: PASS at both levels, whose one layout serves both grades"
 
-# port-clocks-fails: a widened channel, a wide die and a late port register must each fail
-# Moving u_part0 30 um north widens its channel past 40 um, a die twice as
-# wide loses the top's aspect, and 3 ns of latency on the in_ready register
-# puts that port register far from the partition's mean arrival.
+# check-outline-fails: a widened channel and a wide die must each fail
+# Moving u_part0 30 um north widens its channel past 40 um, and a die twice
+# as wide loses the top's aspect.
 MOVED := $(CHECKS)/moved
 WIDE := $(CHECKS)/wide
-LATE := $(CHECKS)/late
-port-clocks-fails: $(TOP_DEF) $(PART_VIEWS)/echo_part.lef $(PART_NETLIST) $(PART_SPEF) constraints/echo_part_func.sdc \
-		scripts/open_timing.tcl scripts/port_clocks.tcl scripts/outline.tcl scripts/check_floorplan.tcl
-	@rm -rf $(MOVED) $(WIDE) $(LATE) && mkdir -p $(MOVED) $(WIDE) $(LATE)
-	@grep -q '^UNITS DISTANCE MICRONS 1000 ;' $(TOP_DEF) || { echo "port-clocks-fails: the DEF is not in nanometres"; exit 1; }
+check-outline-fails: $(TOP_DEF) $(PART_VIEWS)/echo_part.lef scripts/outline.tcl scripts/check_floorplan.tcl
+	@rm -rf $(MOVED) $(WIDE) && mkdir -p $(MOVED) $(WIDE)
+	@grep -q '^UNITS DISTANCE MICRONS 1000 ;' $(TOP_DEF) || { echo "check-outline-fails: the DEF is not in nanometres"; exit 1; }
 	@awk '$$1 == "-" && $$2 == "u_part0" && $$3 == "echo_part" { $$8 += 30 * 1000; moved = 1 } { print } \
-		END { exit !moved }' $(TOP_DEF) > $(MOVED)/echo_top.def || { echo "port-clocks-fails: u_part0 not found"; exit 1; }
+		END { exit !moved }' $(TOP_DEF) > $(MOVED)/echo_top.def || { echo "check-outline-fails: u_part0 not found"; exit 1; }
 	@if $(call floorplan,echo_top,$(MOVED)/echo_top.def,$(MOVED)); then \
-		echo "port-clocks-fails: the moved partition passed"; exit 1; \
+		echo "check-outline-fails: the moved partition passed"; exit 1; \
 	fi
 	@grep -Eq '^FAIL +column .* um between u_part0 and u_part1' $(MOVED)/echo_top_floorplan.log || \
-		{ echo "port-clocks-fails: the channel was not refused"; exit 1; }
+		{ echo "check-outline-fails: the channel was not refused"; exit 1; }
 	@awk '$$1 == "DIEAREA" { $$7 *= 2; widened = 1 } { print } END { exit !widened }' $(TOP_DEF) > $(WIDE)/echo_top.def || \
-		{ echo "port-clocks-fails: no die area"; exit 1; }
+		{ echo "check-outline-fails: no die area"; exit 1; }
 	@if $(call floorplan,echo_top,$(WIDE)/echo_top.def,$(WIDE)); then \
-		echo "port-clocks-fails: the wide die passed"; exit 1; \
+		echo "check-outline-fails: the wide die passed"; exit 1; \
 	fi
-	@grep -Eq '^FAIL +outline ' $(WIDE)/echo_top_outline.log || { echo "port-clocks-fails: the aspect was not refused"; exit 1; }
-	@cp constraints/echo_part_func.sdc $(LATE)/echo_part_func.sdc
-	@printf '\n%s\n' 'set_clock_latency 3.0 [get_pins {u_inq.in_ready$$_DFF_PN0_/CLK}]' >> $(LATE)/echo_part_func.sdc
-	@if echo "== port registers of echo_part with a late in_ready register"; \
-		$(RUN_CHECK) $(LATE)/echo_part_func_slow.log '^port clocks ' \
-		$(call timing_env,echo_part,func,slow,$(LATE)/echo_part_func.sdc) $(CHECK_PNR) scripts/port_clocks.tcl; then \
-		echo "port-clocks-fails: the late register passed"; exit 1; \
-	fi
-	@grep -Eq '^FAIL +core_clk ports .*u_inq\.in_ready' $(LATE)/echo_part_func_slow.log || \
-		{ echo "port-clocks-fails: the late register was not refused"; exit 1; }
-	@echo "port-clocks-fails: the widened channel, the wide die and the late port register all fail"
+	@grep -Eq '^FAIL +outline ' $(WIDE)/echo_top_outline.log || { echo "check-outline-fails: the aspect was not refused"; exit 1; }
+	@echo "check-outline-fails: the widened channel and the wide die both fail"
 
 # drc-extra-part, drc-extra-top: the kit's extra DRC rules on a routed level, once, in a folder of its own
 # The configuration is the level's with the extra rules switched on, written at run time,

@@ -35,6 +35,17 @@ foreach {side check} {max setup min hold} {
     puts $report $text
 }
 
+# east edge
+# Hold at the descriptor ports is the top's smallest margin at the fast
+# corner, so its worst path is shown on its own.
+set ends [find_timing_paths -to [get_ports {desc_data[*]}] -path_delay min \
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+if {[llength $ends]} {
+    result INFO "hold at desc_data" [path_text [lindex $ends 0]]
+} else {
+    result FAIL "hold at desc_data" "no timed path"
+}
+
 # partition boundary
 # A crossing path enters or leaves a partition through its instance pins.
 # The worst one of each partition is listed in the report, and the worst of

@@ -44,9 +44,12 @@ read_parasitics
 # The SDCs take port budgets from the built tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
+set periods {}
 foreach clock [all_clocks] {
     set_propagated_clock $clock
+    lappend periods [format "%s %.4f ns" [get_name $clock] [get_property $clock period]]
 }
+result INFO clocks "grade $::env(ECHO_GRADE) MHz: [join $periods {, }]"
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
