@@ -51,19 +51,27 @@ CHECK_SDC = mkdir -p $(dir $(2)) && \
 # four-state simulation of the bench: every run checks that rec_ready and desc_valid
 # are never unknown once reset has acted, which a two-state simulator can't show
 FOURSTATE_RUNS ?= workload latency config slots epoch traj_reset core_reset malformed pattern mixed doppler edges
-.PHONY: fourstate
-fourstate:
+.PHONY: fourstate $(GRADES:%=fourstate-%)
+
+# fourstate: the bench's runs in the four-state simulator at each grade
+fourstate: $(CHECK_GRADES:%=fourstate-%)
+
+# fourstate-115, fourstate-135: the same at one grade and its core period, in build/fourstate/GRADE
+$(GRADES:%=fourstate-%): fourstate-%:
 	tb/run.sh --files
-	mkdir -p $(BUILD)/fourstate
+	rm -rf $(BUILD)/fourstate/$* && mkdir -p $(BUILD)/fourstate/$*
+	@period=$(call grade_period,$*); test -n "$$period"; \
 	for run in $(FOURSTATE_RUNS); do \
-		$(POPPY) sim -f $(BUILD)/bench/files.f --top echo_tb --threads 4 +test=$$run +period_ns=8.6957 \
-			> $(BUILD)/fourstate/$$run.log 2>&1 || { tail -n 20 $(BUILD)/fourstate/$$run.log; exit 1; }; \
-		tail -n 1 $(BUILD)/fourstate/$$run.log | grep -qx 'BENCH PASS' || { tail -n 20 $(BUILD)/fourstate/$$run.log; exit 1; }; \
-		echo "fourstate $$run: BENCH PASS"; \
+		case=$(call grade_run,$*,$${run}); log=$(BUILD)/fourstate/$*/$$run.log; \
+		test -f tests/cases/$$case/stim.hex || { echo "fourstate $$case: no stimulus in tests/cases/$$case"; exit 1; }; \
+		$(POPPY) sim -f $(BUILD)/bench/files.f --top echo_tb --threads 4 +test=$$case +period_ns=$$period \
+			> $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+		tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
+		echo "fourstate $$case at $$period ns: BENCH PASS"; \
 	done
 
 # fourstate-fails: a copy of the RTL whose east valid register takes no reset must fail the
-# four-state run, which a two-state simulator that starts from zeros would pass
+# latency run of each grade, which a two-state simulator that starts from zeros would pass
 UNRESET := $(BUILD)/fourstate-unreset
 .PHONY: fourstate-fails
 fourstate-fails:
@@ -73,9 +81,15 @@ fourstate-fails:
 	! cmp -s rtl/top/echo_merge.sv $(UNRESET)/echo_merge.sv
 	sed "s|^rtl/top/echo_merge.sv$$|$(UNRESET)/echo_merge.sv|" $(BUILD)/bench/files.f > $(UNRESET)/files.f
 	grep -qx '$(UNRESET)/echo_merge.sv' $(UNRESET)/files.f
-	! $(POPPY) sim -f $(UNRESET)/files.f --top echo_tb --threads 4 +test=latency +period_ns=8.6957 > $(UNRESET)/latency.log 2>&1
-	grep -m 1 -E 'ERROR|FAIL' $(UNRESET)/latency.log
-	@echo "fourstate-fails: the unreset valid register fails the four-state run"
+	@$(foreach grade,$(CHECK_GRADES), \
+		case=$(call grade_run,$(grade),latency); log=$(UNRESET)/latency_$(grade).log; period=$(call grade_period,$(grade)); \
+		test -n "$$period"; \
+		test -f tests/cases/$$case/stim.hex || { echo "fourstate-fails: no stimulus in tests/cases/$$case"; exit 1; }; \
+		if $(POPPY) sim -f $(UNRESET)/files.f --top echo_tb --threads 4 +test=$$case +period_ns=$$period > $$log 2>&1; then \
+			echo "fourstate-fails: the unreset register passed $$case"; exit 1; \
+		fi; \
+		grep -m 1 -E 'ERROR.*desc_valid unknown' $$log || { tail -n 20 $$log; echo "fourstate-fails: $$case failed for another reason"; exit 1; }; )
+	@echo "fourstate-fails: the unreset valid register fails the four-state run at $(CHECK_GRADES) MHz"
 
 # own sign-off checks (scripts/checks.mk)
 # Each session takes four threads, and the checks run one session at a time.
