@@ -5,9 +5,14 @@ HANDOFF_LEVELS := echo_part echo_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := $(PART_CORNERS)
 
+# One layout serves both grades, so each level has one GDS, LEF, netlist and
+# SPEF, Liberty for each corner, and an SDC for each grade, mode and corner.
+# $(call handoff_sdc_file,LEVEL,GRADE,MODE,CORNER)
+handoff_sdc_file = $(HANDOFF)/$(1)/$(1)_$(2)_$(3)_$(4).sdc
+
 # $(call handoff_files,LEVEL)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(mode)_%.sdc)))
+	$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(grade)_$(mode)_%.sdc))))
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
 handoff_copy = @mkdir -p $(@D) && cp $< $@
@@ -31,20 +36,20 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
 	$$(handoff_copy)
 endef
 
-# Resolved constraints, one session for each mode and corner. The port
-# budgets count from the register nearest the mean clock arrival, which is
-# another register at each corner, so every corner gets its own file.
-# $(call handoff_sdc,LEVEL,MODE,CORNER)
+# Resolved constraints, one session for each grade, mode and corner. The
+# port budgets count from the register nearest the mean clock arrival, which
+# is another register at each corner, so every corner gets its own file.
+# $(call handoff_sdc,LEVEL,GRADE,MODE,CORNER)
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef constraints/$(1)_$(2).sdc \
-		flow/handoff_sdc.tcl $(CORNER_LIBS_$(1)_$(3))
-	$$(call flow_run,$(1),flow/handoff_sdc.tcl,$$<,sdc_$(2)_$(3),FLOW_LIBS="$(CORNER_LIBS_$(1)_$(3))" \
-		HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_MODE_SDC=constraints/$(1)_$(2).sdc HANDOFF_SDC=$$@)
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3)_$(4).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef constraints/$(1)_$(3).sdc \
+		constraints/grades.tcl flow/handoff_sdc.tcl $(CORNER_LIBS_$(1)_$(4))
+	$$(call flow_run,$(1),flow/handoff_sdc.tcl,$$<,sdc_$(2)_$(3)_$(4),FLOW_LIBS="$(CORNER_LIBS_$(1)_$(4))" ECHO_GRADE=$(2) \
+		HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_MODE_SDC=constraints/$(1)_$(3).sdc HANDOFF_SDC=$$@)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))) \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-		$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+	$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		$(eval $(call handoff_sdc,$(level),$(grade),$(mode),$(corner)))))))
 
 # views: hand-off views of both levels in build/handoff, one folder a level
 # Files that an earlier build left there and that are no longer made are removed.
@@ -75,8 +80,8 @@ VIEW_KIT_GDS = $(STD_GDS) $(SRAM_GDS)
 # A session reads the level's hand-off netlist, abstract, Liberty and
 # parasitics, and the top reads the partition's hand-off LEF and Liberty,
 # or the Liberty given as BLOCK_LIB.
-# $(call view_env,LEVEL,MODE,CORNER,SDC,FIGURES,BLOCK_LIB)
-view_env = env VIEW_TOP=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(4) VIEW_FIGURES=$(5) VIEW_MESSAGES=$(PNR_MESSAGES) \
+# $(call view_env,LEVEL,MODE,CORNER,SDC,FIGURES,BLOCK_LIB,GRADE)
+view_env = env ECHO_GRADE=$(7) VIEW_TOP=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(4) VIEW_FIGURES=$(5) VIEW_MESSAGES=$(PNR_MESSAGES) \
 	VIEW_NETLIST=$(HANDOFF)/$(1)/$(1).v VIEW_SPEF=$(HANDOFF)/$(1)/$(1).spef \
 	VIEW_OWN_LEF=$(HANDOFF)/$(1)/$(1).lef VIEW_OWN_LIB=$(HANDOFF)/$(1)/$(1)_$(3).lib \
 	$(if $(filter echo_top,$(1)), \
@@ -86,16 +91,17 @@ view_env = env VIEW_TOP=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(4) VIEW_
 		VIEW_BLOCK_LIB=$(or $(strip $(6)),$(HANDOFF)/echo_part/echo_part_$(3).lib), \
 		VIEW_LEFS="$(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)" VIEW_LIBS="$(VIEW_LIBS_$(3))")
 
-# The source SDC is read as sign-off reads it, and only its failures are
-# shown. The resolved SDC must then read cleanly and give the same figures.
-# $(call view_timing,LEVEL,MODE,CORNER,FOLDER,RESOLVED_SDC,BLOCK_LIB)
-view_source = $(RUN_CHECK) $(4)/$(1)_$(2)_$(3)_source.log '^views ' \
-	$(call view_env,$(1),$(2),$(3),constraints/$(1)_$(2).sdc,$(4)/$(1)_$(2)_$(3)_source.txt,$(5)) \
+# The source SDC is read at the grade as sign-off reads it, and only its
+# failures are shown. The resolved SDC must then read cleanly and give the
+# same figures.
+# $(call view_timing,LEVEL,GRADE,MODE,CORNER,FOLDER,RESOLVED_SDC,BLOCK_LIB)
+view_source = $(RUN_CHECK) $(5)/$(1)_$(3)_$(4)_source.log '^views ' \
+	$(call view_env,$(1),$(3),$(4),constraints/$(1)_$(3).sdc,$(5)/$(1)_$(3)_$(4)_source.txt,$(7),$(2)) \
 	$(CHECK_PNR) scripts/check_views.tcl | grep -Ev '^(PASS|INFO) '
-view_timing = echo "== $(1), $(2) at $(3)"; \
-	$(call view_source,$(1),$(2),$(3),$(4),$(6)) && \
-	$(RUN_CHECK) $(4)/$(1)_$(2)_$(3).log '^views ' \
-	$(call view_env,$(1),$(2),$(3),$(5),$(4)/$(1)_$(2)_$(3).txt,$(6)) VIEW_BASELINE=$(4)/$(1)_$(2)_$(3)_source.txt \
+view_timing = echo "== $(1) at $(2) MHz, $(3) at $(4)"; \
+	$(call view_source,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) && \
+	$(RUN_CHECK) $(5)/$(1)_$(3)_$(4).log '^views ' \
+	$(call view_env,$(1),$(3),$(4),$(6),$(5)/$(1)_$(3)_$(4).txt,$(7),$(2)) VIEW_BASELINE=$(5)/$(1)_$(3)_$(4)_source.txt \
 	$(CHECK_PNR) scripts/check_views.tcl
 
 # $(call view_gds,LEVEL,GDS,FOLDER,NETLISTS,BLOCKS)
@@ -114,14 +120,15 @@ check-views:
 	if [ -n "$$failed" ]; then echo "check-views: FAIL in$$failed"; exit 1; fi; \
 	echo "check-views: PASS, every view read back and checked"
 
-# check-views-timing: netlist, LEF, Liberty, SPEF and resolved SDC of each level, each mode at each corner
-check-views-timing: $(HANDOFF_FILES) scripts/check_views.tcl scripts/run_check.sh $(PNR_MESSAGES)
+# check-views-timing: netlist, LEF, Liberty, SPEF and resolved SDC of each level, each grade and mode at each corner
+# The sessions of a grade write to build/checks/GRADE/views.
+check-views-timing: $(HANDOFF_FILES) scripts/check_views.tcl scripts/run_check.sh $(PNR_MESSAGES) constraints/grades.tcl
 	@failed=; \
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-		{ $(call view_timing,$(level),$(mode),$(corner),$(VIEW_CHECKS)/timing,$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc) \
-			|| failed="$$failed $(level)/$(mode)/$(corner)"; }; ))) \
+	$(foreach grade,$(CHECK_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		{ $(call view_timing,$(level),$(grade),$(mode),$(corner),$(CHECKS)/$(grade)/views,$(call handoff_sdc_file,$(level),$(grade),$(mode),$(corner))) \
+			|| failed="$$failed $(level)/$(grade)/$(mode)/$(corner)"; }; )))) \
 	if [ -n "$$failed" ]; then echo "check-views-timing: FAIL in$$failed"; exit 1; fi; \
-	echo "check-views-timing: PASS for both levels in both modes at every corner"
+	echo "check-views-timing: PASS for both levels at $(CHECK_GRADES) MHz in both modes at every corner"
 
 # check-views-eq: prove each level's hand-off netlist equal to the RTL
 check-views-eq: $(VIEW_CHECKS)/eq-echo_part/pass $(VIEW_CHECKS)/eq-echo_top/pass
@@ -147,28 +154,34 @@ check-views-gds: $(HANDOFF_FILES) scripts/check_gds.py scripts/run_check.sh
 
 # check-views-fails: each check of the views refuses its bad input
 # A renamed port in a resolved SDC, the slow corner's SDC timed at the fast
-# corner, a partition Liberty with a renamed pin, a partition netlist with
-# one gate changed, and a top GDS whose partition cell is missing.
+# corner, the 115 MHz SDC read back against the 135 MHz source, a partition
+# Liberty with a renamed pin, a partition netlist with one gate changed, and
+# a top GDS whose partition cell is missing.
 VIEW_BAD := $(VIEW_CHECKS)/bad
 VIEW_BAD_LIB := $(VIEW_BAD)/echo_part_slow.lib
 VIEW_BAD_EQUIV = $(call EQUIV,echo_part,$(VIEW_BAD)/eq,$(VIEW_BAD)/echo_part.v,$(BUILD)/echo_part/synth/stages,$(RTL_LIB) $(RTL_PART),core_clk,,1)
 check-views-fails: $(HANDOFF_FILES) scripts/check_views.tcl scripts/check_gds.py scripts/run_check.sh $(PNR_MESSAGES) \
 		tools/equiv.tcl
 	@rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
-	@sed 's/get_ports {in_valid}/get_ports {in_valid_renamed}/' $(HANDOFF)/echo_part/echo_part_func_slow.sdc \
-		> $(VIEW_BAD)/echo_part_func_slow.sdc
-	@! cmp -s $(HANDOFF)/echo_part/echo_part_func_slow.sdc $(VIEW_BAD)/echo_part_func_slow.sdc
-	@if $(call view_timing,echo_part,func,slow,$(VIEW_BAD)/port,$(VIEW_BAD)/echo_part_func_slow.sdc); then \
+	@sed 's/get_ports {in_valid}/get_ports {in_valid_renamed}/' $(HANDOFF)/echo_part/echo_part_135_func_slow.sdc \
+		> $(VIEW_BAD)/echo_part_135_func_slow.sdc
+	@! cmp -s $(HANDOFF)/echo_part/echo_part_135_func_slow.sdc $(VIEW_BAD)/echo_part_135_func_slow.sdc
+	@if $(call view_timing,echo_part,135,func,slow,$(VIEW_BAD)/port,$(VIEW_BAD)/echo_part_135_func_slow.sdc); then \
 		echo "check-views-fails: the renamed port passed"; exit 1; \
 	fi
 	@grep -Eq '^FAIL +sdc ' $(VIEW_BAD)/port/echo_part_func_slow.log || { echo "check-views-fails: the SDC was not refused"; exit 1; }
-	@if $(call view_timing,echo_part,func,fast,$(VIEW_BAD)/corner,$(HANDOFF)/echo_part/echo_part_func_slow.sdc); then \
+	@if $(call view_timing,echo_part,135,func,fast,$(VIEW_BAD)/corner,$(HANDOFF)/echo_part/echo_part_135_func_slow.sdc); then \
 		echo "check-views-fails: the slow SDC passed at the fast corner"; exit 1; \
 	fi
 	@grep -Eq '^FAIL +source ' $(VIEW_BAD)/corner/echo_part_func_fast.log || { echo "check-views-fails: the figures were not compared"; exit 1; }
+	@if $(call view_timing,echo_part,135,func,slow,$(VIEW_BAD)/grade,$(HANDOFF)/echo_part/echo_part_115_func_slow.sdc); then \
+		echo "check-views-fails: the 115 MHz SDC passed as the 135 MHz one"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +source .*setup ' $(VIEW_BAD)/grade/echo_part_func_slow.log || \
+		{ echo "check-views-fails: the grades were not told apart"; exit 1; }
 	@sed 's/pin("lane_valid")/pin("lane_valid_renamed")/' $(HANDOFF)/echo_part/echo_part_slow.lib > $(VIEW_BAD_LIB)
 	@! cmp -s $(HANDOFF)/echo_part/echo_part_slow.lib $(VIEW_BAD_LIB)
-	@if $(call view_timing,echo_top,func,slow,$(VIEW_BAD)/liberty,$(HANDOFF)/echo_top/echo_top_func_slow.sdc,$(VIEW_BAD_LIB)); then \
+	@if $(call view_timing,echo_top,135,func,slow,$(VIEW_BAD)/liberty,$(HANDOFF)/echo_top/echo_top_135_func_slow.sdc,$(VIEW_BAD_LIB)); then \
 		echo "check-views-fails: the renamed Liberty pin passed"; exit 1; \
 	fi
 	@grep -Eq '^FAIL +cells .*echo_part: lane_valid' $(VIEW_BAD)/liberty/*.log || \
@@ -188,7 +201,7 @@ check-views-fails: $(HANDOFF_FILES) scripts/check_views.tcl scripts/check_gds.py
 		echo "check-views-fails: the missing partition passed"; exit 1; \
 	fi
 	@grep -Eq '^FAIL +references .*echo_part' $(VIEW_BAD)/gds/echo_top.log || { echo "check-views-fails: the GDS was not refused"; exit 1; }
-	@echo "check-views-fails: the renamed port, the wrong corner, the renamed pin, the changed gate and the missing partition all fail"
+	@echo "check-views-fails: the renamed port, the wrong corner, the wrong grade, the renamed pin, the changed gate and the missing partition all fail"
 
 # The hand-off checks are own checks, and so are their bad inputs.
 own-checks: check-views

@@ -37,7 +37,7 @@ if {[regexp -line {^\s*(source|at_mean_arrival|mean_clock_arrival)\M.*$} $body l
     error "$resolved still calls out: $line"
 }
 set channel [open $resolved w]
-puts $channel "# $level, $mode mode: $mode_sdc resolved on the routed layout at the $corner corner"
+puts $channel "# $level, $mode mode at the $::env(ECHO_GRADE) MHz grade: $mode_sdc resolved on the routed layout at the $corner corner"
 puts -nonewline $channel $body
 close $channel
 puts "handoff sdc: $resolved"

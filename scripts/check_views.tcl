@@ -27,7 +27,7 @@ proc result {status item detail} {
 
 proc finish {} {
     global failures top mode corner sdc
-    set run "views $top $mode $corner with [file tail $sdc]"
+    set run "views $top $mode $corner at $::env(ECHO_GRADE) MHz with [file tail $sdc]"
     if {$failures} {
         puts "$run: $failures items fail"
         exit 1
