@@ -203,19 +203,26 @@ endif
 ci:
 	scripts/ci.sh
 
-# signoff: both levels from the sources to GDS, then the sign-off command and the project's own checks
+# signoff: both levels from the sources to GDS, then the sign-off command at both grades and the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
-# The figures of both runs go to runs/signoff.csv.
+# Each partition run comes before the tops, whose levels check reads it.
+# Each run renews only its own configuration's rows of runs/signoff.csv, so all four land there.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_CONFIGS := echo_part echo_part_135 echo_top echo_top_135
+# The failures are listed in a file between the recipe's lines, so that make -n
+# runs only the line that calls make.
+SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
 .PHONY: signoff own-checks
 signoff: flow-part part-views flow-top views
-	failed=; \
-	signoff run signoff/echo_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed echo_part"; \
-	signoff run signoff/echo_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed echo_top"; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and the own checks ran; the verdicts are above"
+	rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
+			|| echo $$config >> $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) -k own-checks CHECK_GRADES="$(GRADES)" || echo own-checks >> $(SIGNOFF_FAILED)
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	echo "signoff: four sign-off runs and the own checks at $(GRADES) MHz ran; the verdicts are above"
 
 # own-checks: the project's checks of what the sign-off command does not measure, at each grade
 own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks check-outline \
