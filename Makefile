@@ -188,10 +188,13 @@ $(TOP)/sdc/$(1)/%.log: constraints/%.sdc constraints/grades.tcl $(TOP)/synth/ech
 endef
 $(foreach grade,$(GRADES),$(eval $(call check_sdc_grade,$(grade))))
 
-# early: sign-off's early constraint check of each level on its synthesized netlist
-early: $(PART)/synth/echo_part.v $(TOP)/synth/echo_top.v
-	signoff run signoff/echo_part.toml --early $(PART)/synth/echo_part.v
-	signoff run signoff/echo_top.toml --early $(TOP)/synth/echo_top.v
+# early: sign-off's early check at both grades, of the placed partition and of the synthesized top, as CI runs it
+# The partition's scan exceptions match paths only once the chains are stitched, so it is checked placed.
+early: $(PART)/place.def $(TOP)/synth/echo_top.v
+	signoff run signoff/echo_part.toml --early $(PART)/place.def --out $(BUILD)/early/echo_part
+	signoff run signoff/echo_part_135.toml --early $(PART)/place.def --out $(BUILD)/early/echo_part_135
+	signoff run signoff/echo_top.toml --early $(TOP)/synth/echo_top.v --out $(BUILD)/early/echo_top
+	signoff run signoff/echo_top_135.toml --early $(TOP)/synth/echo_top.v --out $(BUILD)/early/echo_top_135
 
 # bench: build the testbench and run all its runs
 ifeq ($(wildcard tb/bench.mk),)
