@@ -45,12 +45,8 @@ step shape make check-shape
 step shape-bad-input make check-shape-fails
 step signoff-part-function signoff run signoff/echo_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-part-function
 step signoff-top-function signoff run signoff/echo_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-function
-
-# The 135 MHz grade runs the same RTL and testbench with its own cases, so its bench runs
-# here and its coverage and mutants are left to make signoff, which keeps CI within 20 minutes.
-step signoff-part-135-function signoff run signoff/echo_part_135.toml --only lock,design,bench --out build/ci/signoff-part-135-function
-step signoff-top-135-function signoff run signoff/echo_top_135.toml --only lock,design,bench --out build/ci/signoff-top-135-function
-
+step signoff-part-135-function signoff run signoff/echo_part_135.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-part-135-function
+step signoff-top-135-function signoff run signoff/echo_top_135.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-135-function
 step flow-part make ci-flow-part
 step equivalence-part make eq-part-placed
 step floorplan-part make check-floorplan-part

@@ -147,7 +147,7 @@ link to a folder elsewhere.
 | --- | --- |
 | `make` | kit set-up, synthesis of both levels, constraint and shape checks, and the hand-off views of both levels in `build/handoff/`, with an SDC for each grade, mode and corner (both levels from RTL to GDS, about 3 minutes on eight threads) |
 | `make bench` | all 12 testbench runs on the RTL, `make bench-latency` one of them |
-| `make ci` | the landing checks (the test command): model self-test, cases, shape check, sign-off's function checks of both levels at both grades (coverage and mutants at 115 MHz only), its early checks of both levels and of the partition at 135 MHz, the partition's flow through placement with its checks, equivalence |
+| `make ci` | the landing checks (the test command): model self-test, cases, shape check, sign-off's function checks of both levels at both grades, its early checks of both levels and of the partition at 135 MHz, the partition's flow through placement with its checks, equivalence |
 | `make signoff` | both levels from RTL to GDS with their views, sign-off of `echo_part`, `echo_part_135`, `echo_top` and `echo_top_135` with `--record`, and every own check at both grades (about 45 minutes) |
 | `make own-checks`, `make own-checks-fails` | the own checks at both grades (`CHECK_GRADES=115` for one), results in `build/checks/GRADE/` and `build/fourstate/GRADE/`, and each check failing on a bad input |
 | `make check-views` | each hand-off view read back on its own, the SDCs of both grades included |
