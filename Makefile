@@ -38,6 +38,17 @@ LAYOUT_GRADE := 135
 ECHO_GRADE ?= $(LAYOUT_GRADE)
 export ECHO_GRADE
 
+# Own checks that depend on the grade run at each of these, every one in its own session.
+CHECK_GRADES ?= $(GRADES)
+
+# $(call grade_period,GRADE): the grade's core_clk period in ns, from the grade table, for a recipe
+grade_period = $$(echo 'set ECHO_GRADE $(1); source constraints/grades.tcl; puts $$core_period' | tclsh)
+
+# $(call grade_run,GRADE,RUN): the bench run RUN at a grade
+# The released grade's runs keep their names, and another grade's run is RUN/RUN_GRADE.
+RELEASED_GRADE := 115
+grade_run = $(if $(filter $(RELEASED_GRADE),$(1)),$(2),$(2)/$(2)_$(1))
+
 # sources
 RTL_DIR ?= rtl
 RTL_LIB := $(sort $(wildcard $(RTL_DIR)/lib/*.sv))
@@ -65,7 +76,7 @@ all: setup synth-part synth-top check-sdc check-shape views
 
 # help: list the targets
 help:
-	@grep -hE '^# [a-z-]+(, [a-z-]+)*: ' $(MAKEFILE_LIST) | sed 's/^# //'
+	@grep -hE '^# [a-z0-9-]+(, [a-z0-9-]+)*: ' $(MAKEFILE_LIST) | sed 's/^# //'
 
 # setup: list the kit's allowed SRAM macros and the ones the RTL uses
 setup: $(KIT_MK)
@@ -177,10 +188,13 @@ $(TOP)/sdc/$(1)/%.log: constraints/%.sdc constraints/grades.tcl $(TOP)/synth/ech
 endef
 $(foreach grade,$(GRADES),$(eval $(call check_sdc_grade,$(grade))))
 
-# early: sign-off's early constraint check of each level on its synthesized netlist
-early: $(PART)/synth/echo_part.v $(TOP)/synth/echo_top.v
-	signoff run signoff/echo_part.toml --early $(PART)/synth/echo_part.v
-	signoff run signoff/echo_top.toml --early $(TOP)/synth/echo_top.v
+# early: sign-off's early check at both grades, of the placed partition and of the synthesized top, as CI runs it
+# The partition's scan exceptions match paths only once the chains are stitched, so it is checked placed.
+early: $(PART)/place.def $(TOP)/synth/echo_top.v
+	signoff run signoff/echo_part.toml --early $(PART)/place.def --out $(BUILD)/early/echo_part
+	signoff run signoff/echo_part_135.toml --early $(PART)/place.def --out $(BUILD)/early/echo_part_135
+	signoff run signoff/echo_top.toml --early $(TOP)/synth/echo_top.v --out $(BUILD)/early/echo_top
+	signoff run signoff/echo_top_135.toml --early $(TOP)/synth/echo_top.v --out $(BUILD)/early/echo_top_135
 
 # bench: build the testbench and run all its runs
 ifeq ($(wildcard tb/bench.mk),)
@@ -192,23 +206,34 @@ endif
 ci:
 	scripts/ci.sh
 
-# signoff: both levels from the sources to GDS, then the sign-off command and the project's own checks
+# signoff: both levels from the sources to GDS, then the sign-off command at both grades and the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
-# The figures of both runs go to runs/signoff.csv.
+# Each partition run comes before the tops, whose levels check reads it.
+# Each run renews only its own configuration's rows of runs/signoff.csv, so all four land there.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_CONFIGS := echo_part echo_part_135 echo_top echo_top_135
+# The failures are listed in a file between the recipe's lines, so that make -n
+# runs only the line that calls make.
+SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
 .PHONY: signoff own-checks
 signoff: flow-part part-views flow-top views
-	failed=; \
-	signoff run signoff/echo_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed echo_part"; \
-	signoff run signoff/echo_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed echo_top"; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and the own checks ran; the verdicts are above"
+	rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
+			|| echo $$config >> $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) -k own-checks CHECK_GRADES="$(GRADES)" || echo own-checks >> $(SIGNOFF_FAILED)
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	echo "signoff: four sign-off runs and the own checks at $(GRADES) MHz ran; the verdicts are above"
 
-# own-checks: the project's checks of what the sign-off command does not measure
-own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks check-shape antenna-strict
+# own-checks: the project's checks of what the sign-off command does not measure, at each grade
+own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks check-outline \
+		check-shape antenna-strict
+	@echo "own-checks: PASS at $(CHECK_GRADES) MHz"
+	@echo "own-checks: scan shift, floorplans, outline, shape, antennas and the views' netlists and GDS ran once, as one layout of each level serves both grades"
 
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
-own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails antenna-strict-fails
+own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails \
+		check-outline-fails antenna-strict-fails
