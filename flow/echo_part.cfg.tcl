@@ -32,6 +32,10 @@ set hardened_blocks {}
 set macro_halo 7.56
 set back_gap 15.12
 
+# The cell-free corridor beside the east end of the middle pair of strips
+# is two global-routing cells wide.
+set corridor_strips {*u_odd0* *u_even1*}
+set corridor_width 14.4
 # Row pieces narrower than this beside a macro are removed.
 set narrow_gap 40.0
 
@@ -103,8 +107,11 @@ set clock_layers Metal3-Metal5
 # The vertical gcells at the corners of the strip column, where the channel's
 # read data turns east, overflowed by one track at 0.65 on Metal2. Detailed
 # routing takes seconds here, so the vertical layers keep more of their tracks
-# than the runtime setting would.
-set route_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.1 Metal5 0.15}
+# than the runtime setting would. With a read register per strip, twice the
+# read data leaves each channel, and the horizontal gcell at the mouth of the
+# even channel overflowed by one track at 0.4 on Metal3, and the vertical
+# gcell beside it at 0.4 on Metal2.
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

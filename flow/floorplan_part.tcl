@@ -126,6 +126,27 @@ $profile setPlacementStatus FIRM
 # than a useful region are dropped, so no cell lands in a slot between macros.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $narrow_gap
 
+# corridor
+# Nets between the two channels can pass the middle pair of strips only at
+# the column's ends. Beside its east end, where the east region's cells
+# crowd in, a strip of the core as high as that pair is kept free of cells
+# for their wires.
+set middle_low {}
+set middle_high {}
+foreach pattern $corridor_strips {
+    set box [[find_macro $pattern_master $pattern] getBBox]
+    lappend middle_low [microns [$box yMin]]
+    lappend middle_high [microns [$box yMax]]
+}
+set corridor_x [expr {$column_x + [microns [[[ord::get_db] findMaster $pattern_master] getWidth]] + $macro_halo}]
+set corridor_y [expr {[tcl::mathfunc::min {*}$middle_low] - $macro_halo}]
+set corridor_top [expr {[tcl::mathfunc::max {*}$middle_high] + $macro_halo}]
+set corridor [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $corridor_x] [ord::microns_to_dbu $corridor_y] \
+    [ord::microns_to_dbu [expr {$corridor_x + $corridor_width}]] [ord::microns_to_dbu $corridor_top]]
+puts [format "corridor %.2f um wide at x %.2f um, y %.2f to %.2f um" \
+    $corridor_width $corridor_x $corridor_y $corridor_top]
+
 # pins
 # West pins spread evenly below the profile strip, in the listed order from
 # the south. The lane leaves the middle of the east edge in bit order.
