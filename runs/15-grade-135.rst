@@ -91,6 +91,36 @@ read registers     -0.237       +0.239
 stage for it. In a trial build with a smaller advance, ``A_WEN`` kept more
 than 3.9 ns and ``A_REN`` more than 5.3 ns.
 
+Outline and routing
+-------------------
+
+The first full sign-off of the new layout failed the outline goal at both
+levels: the floorplan sized the partition's core from the netlist, and the
+128 read register bits took the die to 2,207.04 x 1,111.32 um (2,452,700
+um2 against at most 2,432,200 um2), and the top with it. The core now keeps
+the frozen 2,180.64 x 1,092.42 um, which puts the placed utilization at
+52.4% instead of 51.9% (commit ``f280d1a``, floorplan log)::
+
+    outline frozen: the netlist alone would take a core of 2191.68 x 1096.20 um
+    core 2180.64 x 1092.42 um, die 2196.00 x 1107.54 um, utilization 52.4%
+
+On that core, global routing of the partition left an overflow at the east
+end of ``u_even1``, where the nets between the two channels (the pattern
+write data and its hold cells, the direction stage's outputs) turn round
+the column, and where twice the read data now leaves the even channel::
+
+    global route left 2 overflow       Metal2 0.4, Metal3 0.4
+    global route left 1 overflow       Metal2 0.4, Metal3 0.3 (vertical gcell at x 1,425.6 um, y 741.6 um)
+    global route left 1 overflow       Metal2 0.3, Metal3 0.3 (the same gcell, capacity 23, usage 24)
+
+The cells that crowded that gcell were repair buffers and stage 10
+registers of the east region, placed right against the column's halo. A
+cell-free corridor of 14.4 um beside the east end of ``u_odd0`` and
+``u_even1`` keeps them out, and with it global routing ends without
+overflow and detailed routing without a violation (commit ``5916bc7``).
+The flow's final report at 135 MHz then read +0.210 ns of setup and
++0.068 ns of hold.
+
 Top and flat timing
 -------------------
 
