@@ -3,12 +3,13 @@ include = ["signoff/echo_top.limits.toml", "signoff/echo_top_shared.toml"]
 design = "designs/echo_top.json"
 patience = 3
 
-# the hardened partition, from its own run
+# the hardened partition, from its run at this grade
 [[macro]]
 name = "echo_part"
 lef = "build/echo_part/views/echo_part.lef"
 gds = "build/echo_part/final.gds"
 lib = { slow = "build/echo_part/views/echo_part_slow.lib", typical = "build/echo_part/views/echo_part_typ.lib", fast = "build/echo_part/views/echo_part_fast.lib" }
+report = "build/signoff/echo_part/report.json"
 
 [[mode]]
 name = "func"
