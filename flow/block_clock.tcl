@@ -1,25 +1,5 @@
 # Clock arrival at the hardened blocks' registers against the top's own
 
-# mean insertion delay of a block's view: midway between its earliest and
-# latest register, at the smallest clock slew of the table
-proc block_insertion {lib_file} {
-    set channel [open $lib_file]
-    set text [read $channel]
-    close $channel
-    set found {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set at [string first "timing_type : $kind;" $text]
-        if {$at < 0} {
-            error "$lib_file has no $kind arc"
-        }
-        if {![regexp -start $at {values\s*\(\s*"([0-9.eE+-]+)} $text -> value]} {
-            error "$lib_file: no table after $kind"
-        }
-        lappend found $value
-    }
-    return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
-}
-
 # arrival of a rising clock edge at a pin, midway between early and late
 proc rise_arrival {pin corner} {
     with_output_to_variable text {
@@ -44,21 +24,28 @@ proc block_clock_pins {} {
 }
 
 # mean arrival at the top's registers and at each block's registers
+# A block's registers arrive at its clock pin's arrival plus their mean
+# latency inside the block, which its views step writes beside the view.
 proc block_clock_balance {} {
     global hardened_blocks block_clock block_clock_corner
-    set insertion {}
+    set latency {}
     foreach lib $::env(FLOW_LIBS_$block_clock_corner) {
         if {[file rootname [file tail $lib]] eq "[lindex $hardened_blocks 0]_$block_clock_corner"} {
-            set insertion [block_insertion $lib]
+            set file [file rootname $lib]_clock.tcl
+            if {![file exists $file]} {
+                error "no register latency of [lindex $hardened_blocks 0] beside its view: $file"
+            }
+            source $file
+            set latency $block_register_latency($block_clock)
         }
     }
-    if {$insertion eq ""} {
+    if {$latency eq ""} {
         error "no view of [lindex $hardened_blocks 0] at $block_clock_corner"
     }
     set top_mean [mean_clock_arrival $block_clock $block_clock_corner]
     set arrivals {}
     foreach pin [block_clock_pins] {
-        lappend arrivals [expr {[rise_arrival $pin $block_clock_corner] + $insertion}]
+        lappend arrivals [expr {[rise_arrival $pin $block_clock_corner] + $latency}]
     }
     set block_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     puts [format "block clock at %s: top registers %.3f ns, block registers %.3f ns (%s), blocks later by %+.3f ns" \

@@ -18,12 +18,12 @@ if {![llength $hardened_blocks]} {
     # The east outputs' hold counts from the mean of all registers, nearly
     # all of them in the blocks. Every leaf net of registers that launch
     # those outputs gets whole buffer stages until its earliest register
-    # arrives at the blocks' mean or after it. No other register moves.
+    # arrives the margin after the blocks' mean. No other register moves.
     set stages_total 0
     set groups {}
     dict for {net pins} [launch_groups $block_clock_outputs] {
         set earliest [tcl::mathfunc::min {*}[lmap pin $pins {rise_arrival $pin $block_clock_corner}]]
-        set early [expr {$block_mean - $earliest}]
+        set early [expr {$block_mean + $block_clock_margin - $earliest}]
         if {$early <= 0} {
             continue
         }

@@ -95,6 +95,9 @@ set block_clock_outputs {desc_valid* desc_data*}
 set block_clock_corner fast
 set block_clock_buffer sg13g2_buf_4
 set block_clock_step 0.055
+# A launch register at the blocks' mean left +0.056 ns of flat hold at the
+# east outputs, against the +0.062 ns of release 1.0.
+set block_clock_margin 0.03
 set setup_margin 0.0
 set hold_margin 0.1
 

@@ -24,6 +24,14 @@ source [file join [file dirname [info script]] open.tcl]
 
 read_spef $out/final.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+# mean clock latency of the registers, which the model does not carry
+# A top's clock ECO counts the block's mean register arrival from it.
+set channel [open $views/${level}_${corner}_clock.tcl w]
+foreach clock [get_clocks *] {
+    puts $channel [list set block_register_latency([get_name $clock]) [format %.4f [mean_clock_arrival [get_name $clock]]]]
+}
+close $channel
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
