@@ -9,6 +9,10 @@ which abuts its east edge. What the ports do is specified in
 ``doc/interface.rst``, and the structure, clocking and budgets behind it in
 ``doc/plan.rst``.
 
+The block comes in two speed grades, ``core_clk`` at 115 MHz and at
+135 MHz, from one layout and one set of views. Only the constraints differ
+between them, and the host programs the epoch length of the grade (below).
+
 Hand-off views
 --------------
 
@@ -17,21 +21,31 @@ Hand-off views
 committed. The partition's views are handed over too, so that the chip team
 can time the block flat or look inside it.
 
-=================================  ====================================================  ==========================================
-File                               Made from                                             Checked by
-=================================  ====================================================  ==========================================
-``<level>.gds``                    the routed DEF, streamed with the PDK's cell and      ``check-views-gds``, sign-off DRC and LVS
-                                   SRAM layouts (the top takes the partition's GDS)
-``<level>.lef``                    the routed database, as an abstract with every        ``check-views-timing``
-                                   layer it uses obstructed over the whole outline
-``<level>_<corner>.lib``           the routed database and its extraction, one session   ``check-views-timing``, sign-off ``levels``
-                                   a corner (``slow``, ``typ``, ``fast``)
-``<level>.v``                      the routed database, with scan flops, chains and      ``check-views-eq``, ``check-views-timing``
-                                   fill cells
-``<level>.spef``                   one extraction of the routed database                 ``check-views-timing``
-``<level>_<mode>_<corner>.sdc``    the mode's SDC (``func``, ``shift``), resolved on     ``check-views-timing``
-                                   the routed level at that corner
-=================================  ====================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - File
+     - Made from
+     - Checked by
+   * - ``<level>.gds``
+     - the routed DEF, streamed with the PDK's cell and SRAM layouts (the top takes the partition's GDS)
+     - ``check-views-gds``, sign-off DRC and LVS
+   * - ``<level>.lef``
+     - the routed database, as an abstract with every layer it uses obstructed over the whole outline
+     - ``check-views-timing``
+   * - ``<level>_<corner>.lib``
+     - the routed database and its extraction, one session a corner (``slow``, ``typ``, ``fast``)
+     - ``check-views-timing``, sign-off ``levels``
+   * - ``<level>.v``
+     - the routed database, with scan flops, chains and fill cells
+     - ``check-views-eq``, ``check-views-timing``
+   * - ``<level>.spef``
+     - one extraction of the routed database
+     - ``check-views-timing``
+   * - ``<level>_<grade>_<mode>_<corner>.sdc``
+     - the mode's SDC (``func``, ``shift``) at the grade (115, 135), resolved on the routed level at that corner
+     - ``check-views-timing``
 
 The Liberty models are written from the layout flow's constraints without
 their driving cells, because the model would otherwise count the port
@@ -184,8 +198,8 @@ trajectory engine and the NCO bank against. Inside a partition,
 The two clocks are asynchronous. The only crossings are the input FIFO's
 Gray-coded pointers, each bit through a two-flop synchronizer, the FIFO
 words that those pointers qualify, and the reset synchronizers. Every
-crossing is bounded by a maximum delay of 8.0 ns without clock latency,
-and has no hold check. The chip needs no constraint between the clocks
+crossing is bounded by a maximum delay without clock latency, 8.0 ns at
+115 MHz and 6.8 ns at 135 MHz, and has no hold check. The chip needs no constraint between the clocks
 beyond the ones in the hand-off SDCs, and must not time the crossing as
 synchronous.
 

@@ -139,14 +139,28 @@ stages until its earliest register reaches the partitions' mean at fast::
 
     block clock at fast: top registers 1.015 ns, block registers 0.962 ns, blocks later by -0.053 ns
     clock plan: 48 buffer stages on 48 leaf nets of the east launch registers
-    clock ECO: 48 buffers on 48 leaf nets of the east launch registers
 
-===========================================  ==============  ==============
-Flat timing, top with four partitions        before          after
-===========================================  ==============  ==============
-hold at fast, east outputs (ns)              +0.008          +0.066
-setup at slow, 135 MHz (ns)                  +0.239          +0.239
-===========================================  ==============  ==============
+That gave +0.066 ns. On the frozen core (below) the plan found no leaf net
+early, and flat hold fell to +0.003 ns at ``desc_data[56]``. The flat
+report showed why: its reference register, the one nearest the mean of all
+registers, sat at 1.017 ns (midway between early and late), while the plan
+had put the partitions' mean at 0.924 ns. The plan took a partition's
+internal latency as the midpoint of its view's earliest and latest register
+(0.53 ns at fast), but the partition's registers have a mean latency of
+0.612 ns. Each view session now writes that mean beside the view, and the
+plan brings every leaf net to 30 ps after the partitions' mean, because a
+launch register right at the mean left +0.056 ns (commit ``3abbbb4``)::
+
+    block clock at fast: top registers 0.997 ns, block registers 0.998 ns (1.000 0.999 0.999 0.992), blocks later by +0.000 ns
+    clock plan: 96 buffer stages on 48 leaf nets of the east launch registers
+
+===================================================  ==============  ==============
+Flat hold at fast, east outputs                      115 MHz         135 MHz
+===================================================  ==============  ==============
+whole-branch ECO of release 1.0                      +0.046          +0.046
+launch registers to the mean of the views' midpoint  +0.003          +0.003
+launch registers to 30 ps after the registers' mean  +0.104          +0.104
+===================================================  ==============  ==============
 
 The release's figure was +0.062 ns, and the grade keeps at least that.
 The closure run of release 1.1 (``runs/17-release-1.1.rst``) repeats every
