@@ -13,11 +13,16 @@ if {[info exists ::ECHO_GRADE]} {
 # each side, and the bound on the FIFO crossings and asynchronous inputs
 # The crossing bound is 8.0 ns scaled with the period. It leaves clock latency
 # out, and 5% OCV on the 2.3 ns insertion delay at slow takes about 0.11 ns.
-set grade_table {
-    115 {core_period 8.6957 core_setup_uncertainty 0.261 part_port_budget 4.0 crossing_bound 8.0}
-    135 {core_period 7.4074 core_setup_uncertainty 0.2222 part_port_budget 3.4 crossing_bound 6.8}
+if {$grade == 115} {
+    set core_period 8.6957
+    set core_setup_uncertainty 0.261
+    set part_port_budget 4.0
+    set crossing_bound 8.0
+} elseif {$grade == 135} {
+    set core_period 7.4074
+    set core_setup_uncertainty 0.2222
+    set part_port_budget 3.4
+    set crossing_bound 6.8
+} else {
+    error "ECHO_GRADE is $grade, not 115 or 135"
 }
-if {![dict exists $grade_table $grade]} {
-    error "ECHO_GRADE is $grade, not one of [dict keys $grade_table]"
-}
-dict with grade_table $grade {}
