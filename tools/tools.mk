@@ -16,11 +16,14 @@ SIM = $(POPPY) sim --threads $(THREADS)
 
 # synthesis of one level
 # $(call SYNTH,TOP,OUT,SDC,RTL,RESETS,BLACKBOXES)
+# The SDC reader only warns about a command that it cannot take, and the
+# netlist is then mapped without the clock, so any such warning stops the run.
 SYNTH = mkdir -p $(2) && \
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" SYNTH_RESETS="$(5)" SYNTH_BLACKBOX="$(6)" \
 	SYNTH_LIBS="$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)" SYNTH_LEFS="$(TECH_LEF) $(STD_LEF)" \
 	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_THREADS=$(THREADS) \
-	$(GATESYN) tools/synth.tcl 2>&1 | tee $(2)/synth.log
+	$(GATESYN) tools/synth.tcl 2>&1 | tee $(2)/synth.log && \
+	{ ! grep -E '\[SDC-[0-9]+\]' $(2)/synth.log || { echo "synthesis: the SDC was not read cleanly"; exit 1; }; }
 
 SYNTH_PART = $(call SYNTH,echo_part,$(@D),constraints/echo_part.sdc,$(RTL_LIB) $(RTL_PART),rst_n,)
 SYNTH_TOP = $(call SYNTH,echo_top,$(@D),constraints/echo_top.sdc,$(RTL_LIB) $(RTL_PART) $(RTL_TOP),core_rst_n,echo_part)
