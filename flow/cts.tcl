@@ -35,6 +35,9 @@ stage_report cts_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Repair can hang a load straight on an input port's net again (core_rst_n
+# on its traj_clk synchronizer), and sign-off wants a buffer at each port.
+buffer_ports
 detailed_placement
 check_placement -verbose
 

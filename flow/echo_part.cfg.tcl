@@ -95,6 +95,8 @@ set strip_clock_tolerance 0.05
 # A_MEN had about 1.2 ns to spare at 135 MHz before the advance, so a step
 # up the tree that overshoots past 0.6 ns stops the flow.
 set strip_clock_limit 0.60
+# the kit's fanout limit, which holds on clock nets too
+set strip_clock_fanout 8
 # Hold repair keeps 0.1 ns in hand, because extraction takes some of it
 # back and the SRAM inputs have the least to spare.
 set setup_margin 0.0

@@ -46,6 +46,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Repair can hang a load straight on an input port's net again (core_rst_n
+# on its traj_clk synchronizer), and sign-off wants a buffer at each port.
+buffer_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 

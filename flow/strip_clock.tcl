@@ -92,9 +92,14 @@ foreach inst $strips {
         if {$parent eq "NULL"} {
             error "strip clock: [[$driver getInst] getName] has no input net"
         }
+        set net $parent
+
+        # A net that already drives the fanout limit is passed by.
+        if {[llength [$parent getITerms]] - 1 >= $strip_clock_fanout} {
+            continue
+        }
         $branch disconnect
         $branch connect $parent
-        set net $parent
         estimate_parasitics -placement
         set register_arrival [mean_arrival $registers $strip_clock_corner]
         set advance [expr {$register_arrival - [rise_arrival $clock_pin $strip_clock_corner]}]
