@@ -455,20 +455,21 @@ because the strip's clock-to-output is 2.3 ns at the fast corner.
 Paths of the first placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release 1.0 RTL placed at 135 MHz (``runs/15-grade-135.rst``) listed
-these path groups with less than 0.2 ns of slack, with ideal clocks after
-the placement's own repair:
+The release 1.0 RTL, synthesized and placed at 135 MHz
+(``runs/15-grade-135.rst``), listed these path groups with less than
+0.2 ns of slack, with ideal clocks after the placement's own repair:
 
-=======================================================  =====  ==========  ===============================================
-Group                                                    Ends   Slack (ns)  Fix
-=======================================================  =====  ==========  ===============================================
-pattern read, ``u_odd1`` and ``u_even0``                 128    -0.171      read register per strip, placed at the pin, strip clock advance
-azimuth step, ``s11_azimuth_weight`` to ``s12``           2     -0.012      sizing and placement of the layout at 135 MHz
-elevation step, ``s9_elevation_weight`` to ``s10``        12    +0.027      sizing and placement
-Doppler accumulators, ``s6_channel`` to ``value``         553   +0.033      sizing and placement
-``in_ready``, queue head to the port                      1     +0.040      sizing and placement, 3.4 ns budget
-``epoch_start`` to ``s4_bank``                            1     +0.172      sizing and placement, 3.4 ns budget
-=======================================================  =====  ==========  ===============================================
+=====================================================  =====  ==========  ===============================================
+Group                                                  Ends   Slack (ns)  Fix
+=====================================================  =====  ==========  ===============================================
+pattern read, ``u_odd0`` and ``u_even1``               128    -0.125      read register per strip, placed at the pin, strip clock advance
+elevation step, ``s9_elevation_weight`` to ``s10``      2     +0.117      sizing and placement of the layout at 135 MHz
+``s8_side`` to the stage 9 differences                  1     +0.189      sizing and placement
+=====================================================  =====  ==========  ===============================================
+
+After the tree and routing, sign-off timed every group again at 135 MHz.
+The pattern read stays the worst path of the partition, and the strip mux
+in stage 9 and the elevation step kept more than 0.3 ns.
 
 Apart from the strip mux, which moved from stage 8 into stage 9, no logic
 moved between stages, and no stage was added. The latency reserve of five

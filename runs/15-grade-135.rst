@@ -17,27 +17,25 @@ derated, and the flop's setup and the clock spread take the rest of the
 First placement at 135 MHz
 --------------------------
 
-The release 1.0 RTL, synthesized and placed at 135 MHz by the flow on commit
-``16c3da2``, listed these groups with less than 0.2 ns at placement (ideal
-clocks, the placement's own repair done, flow estimates at slow):
+The release 1.0 RTL (commit ``5ffaa3f``) with its SDCs set to the grade's
+period, uncertainty and budgets, synthesized and placed by its own flow,
+listed these groups with less than 0.2 ns at placement (ideal clocks, the
+placement's own repair done, flow estimates at slow)::
 
-=======================================================  =====  ==========
-Group                                                    Ends   Slack (ns)
-=======================================================  =====  ==========
-``u_odd1`` ``A_DOUT`` to ``odd_word``                    64     -0.171
-``u_even0`` ``A_DOUT`` to ``even_word``                  64     -0.163
-``s11_azimuth_weight`` to ``s12_gain_step``               2     -0.012
-``s9_elevation_weight`` to ``s10_high_phase_step``        3     +0.027
-``u_profile.s6_channel`` to the Doppler accumulators      553   +0.033
-``u_inq.head_packet`` to ``in_ready``                     1     +0.040
-``s9_elevation_weight`` to the other ``s10`` steps        9     +0.087 to +0.124
-``epoch_start`` to ``u_spawn.s4_bank``                    1     +0.172
-=======================================================  =====  ==========
+    -0.125    64  u_pattern.u_odd0.u_macro/A_DOUT -> u_pattern.odd_word
+    -0.122    64  u_pattern.u_even1.u_macro/A_DOUT -> u_pattern.even_word
+     0.117     1  u_interp.s9_elevation_weight -> u_interp.s10_high_phase_step
+     0.154     1  u_interp.s9_elevation_weight -> u_interp.s10_high_gain_step
+     0.189     1  u_pattern.s8_side -> u_interp.s9_high_gain_difference
 
-The same groups of the release 1.0 layout, extracted and timed at 135 MHz,
-were the pattern read (-0.237 ns), the elevation step (-0.132 ns) and the
-rest above +0.03 ns, so the layout built at 135 MHz had to fix the pattern
-read by design and the others by sizing and placement.
+The first list we took came from netlists that synthesis had mapped without
+the clock (see "Synthesis without its clock" below). It held the same two
+read groups at -0.17 ns and, closer to zero, the azimuth step (-0.012 ns),
+the Doppler accumulators' write (+0.033 ns) and ``in_ready`` (+0.040 ns),
+which synthesis with the clock meets by itself. The release 1.0 layout
+itself, extracted and timed at 135 MHz, showed the pattern read (-0.237 ns)
+and the elevation step (-0.132 ns), so the layout built at 135 MHz had to fix
+the pattern read by design and the rest by sizing and placement.
 
 Fixes
 -----
@@ -161,6 +159,38 @@ whole-branch ECO of release 1.0                      +0.046          +0.046
 launch registers to the mean of the views' midpoint  +0.003          +0.003
 launch registers to 30 ps after the registers' mean  +0.104          +0.104
 ===================================================  ==============  ==============
+
+Synthesis without its clock
+---------------------------
+
+Every run above, from commit ``16c3da2`` on, was synthesized without
+``core_clk``. Synthesis reads the SDCs with its own reader, which does not
+take the ``dict with`` of the first grade table, and it only warned::
+
+    Warning: [SDC-002] constraints/grades.tcl:23: dict with is not supported
+    Warning: [SDC-002] constraints/echo_part.sdc:7: get_clocks: nothing is named core_clk
+
+The layout's own repair met timing on those netlists, so nothing failed.
+The grade table is now plain ``set`` commands, and synthesis stops on any
+warning of its SDC reader (commits ``f6cd775`` and ``ed5928b``). With the
+clock, synthesis reports the 7.41 ns clock met by its estimate, and the
+layout changed in three ways that sign-off then caught:
+
+* Repair on the routed top hung the ``traj_clk`` synchronizer of
+  ``core_rst_n`` straight on the port (``port_buffers``). The tree and
+  routing stages now buffer the ports after their repairs.
+* The strip clock step put two strips on one leaf net, nine loads against
+  the fanout limit of eight (``fanout``). The step now passes by a net that
+  already drives eight, and ``u_even1`` went one level higher (0.521 ns).
+* Flat hold at the east outputs was +0.106 ns before and +0.155 ns after
+  these two changes, well above the release's +0.062 ns.
+
+=============================================  ==============  ==============
+Sign-off at 135 MHz (slack, electrical)        partition       top
+=============================================  ==============  ==============
+setup at slow (ns)                             +0.101          +0.586
+hold (ns)                                      +0.036          +0.100
+=============================================  ==============  ==============
 
 The release's figure was +0.062 ns, and the grade keeps at least that.
 The closure run of release 1.1 (``runs/17-release-1.1.rst``) repeats every
