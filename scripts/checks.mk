@@ -200,8 +200,9 @@ check-outline-fails: $(TOP_DEF) $(PART_VIEWS)/echo_part.lef scripts/outline.tcl 
 	@echo "check-outline-fails: the widened channel and the wide die both fail"
 
 # drc-extra-part, drc-extra-top: the kit's extra DRC rules on a routed level, once, in a folder of its own
-# The configuration is the level's with the extra rules switched on, written at run time,
-# so the committed one keeps the setting that every other run uses. The run time is kept
+# The configuration is the level's, with a copy of its shared part that switches the extra
+# rules on, written at run time, so the committed one keeps the setting that every other
+# run uses. The run time is kept
 # beside the report.
 DRC_EXTRA := $(BUILD)/drc-extra
 .PHONY: drc-extra-part drc-extra-top
@@ -213,8 +214,10 @@ drc-extra-top: $(BUILD)/echo_top/final.gds $(BUILD)/echo_top/final.def
 
 # $(call drc_extra,LEVEL)
 drc_extra = rm -rf $(DRC_EXTRA)/$(1) && mkdir -p $(DRC_EXTRA)/$(1) && \
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).toml > $(DRC_EXTRA)/$(1)/$(1).toml && \
-	grep -qx 'extra_rules = true' $(DRC_EXTRA)/$(1)/$(1).toml && \
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1)_shared.toml > $(DRC_EXTRA)/$(1)/$(1)_shared.toml && \
+	grep -qx 'extra_rules = true' $(DRC_EXTRA)/$(1)/$(1)_shared.toml && \
+	sed 's|"signoff/$(1)_shared.toml"|"$(DRC_EXTRA)/$(1)/$(1)_shared.toml"|' signoff/$(1).toml > $(DRC_EXTRA)/$(1)/$(1).toml && \
+	grep -qF '"$(DRC_EXTRA)/$(1)/$(1)_shared.toml"' $(DRC_EXTRA)/$(1)/$(1).toml && \
 	start=$$(date +%s); status=0; \
 	signoff run $(DRC_EXTRA)/$(1)/$(1).toml --only drc -j $(SIGNOFF_JOBS) --out $(DRC_EXTRA)/$(1)/out -v \
 		> $(DRC_EXTRA)/$(1)/run.log 2>&1 || status=$$?; \
