@@ -180,7 +180,7 @@ plan started from, the other rows came from that review.
    * - G3
      - The pattern read with the register at the pins needs 7.15 to 7.27 ns against 7.185 ns, before the strip mux. The release 1.0 layout misses by 0.212 ns at 135 MHz.
      - serious
-     - A read register per strip with the mux in stage 9, each bit placed next to its pin, and the strips' clocks 0.30 to 0.40 ns ahead as a step of the clock tree script. ``A_MEN`` and the address pins are budgeted with the advance.
+     - A read register per strip with the mux in stage 9, each bit placed next to its pin, and the strips' clocks 0.30 to 0.60 ns ahead as a step of the clock tree script. ``A_MEN`` and the address pins are budgeted with the advance.
      - sign-off slack of ``echo_part_135``, with the read, ``A_MEN`` and address paths before and after in ``runs/15-grade-135.rst``
    * - G4
      - The locked testbench expects the first descriptor exactly 16 cycles after the record, so an added stage fails ``edges`` at both grades.
@@ -210,8 +210,8 @@ plan started from, the other rows came from that review.
    * - R4
      - One step up the clock tree can move a strip's clock by more than the 0.10 ns window of the advance, and a leaf buffer shared with read registers would move them too.
      - minor
-     - The step moves the leaf buffer only when it drives the strip alone, else the strip's pin. It stops at the first advance of 0.30 ns or more and fails the flow above 0.6 ns.
-     - the clock tree step's log in every build (0.320 to 0.347 ns)
+     - The step moves the leaf buffer only when it drives the strip alone, else the strip's pin. It stops at the first advance of 0.30 ns or more, passes by a net that already drives eight loads, and fails the flow above 0.6 ns.
+     - the clock tree step's log in every build (0.323 to 0.521 ns in release 1.1)
    * - R5
      - The first placement's slacks near zero were taken with ideal clocks, without the OCV that the tree brings.
      - minor
@@ -241,7 +241,7 @@ plan started from, the other rows came from that review.
      - The write pins ``A_WEN`` and ``A_REN`` also lose the advance, and the plan budgeted only ``A_MEN``.
      - minor
      - Their slack was measured.
-     - ``runs/15-grade-135.rst`` (more than 3.9 ns)
+     - ``runs/15-grade-135.rst`` (``A_WEN`` 3.755 ns, ``A_REN`` 4.410 ns or more)
    * - R11
      - The plan gave no power or IR figure at 135 MHz.
      - minor

@@ -102,24 +102,62 @@ input. The record of the run is ``runs/10-handoff-views.rst``.
     often as the netlists place it. The top's copy of ``echo_part`` must
     match the partition's hand-off GDS.
 
-Results of the closure run on commit ``5ffaa3f`` (``runs/13-closure.rst``), at slow
-for setup and at fast for hold:
+Results of the closure run of release 1.1 on commit ``c9b21bf``
+(``runs/17-release-1.1.rst``), at slow for setup and at fast for hold, on
+the SDCs of each grade:
 
-=========  =====  ===============  ===============  ==========================================
-Level      Mode   Setup, slow      Hold, fast       Also checked
-=========  =====  ===============  ===============  ==========================================
-echo_part  func   +1.012 ns        +0.074 ns        typical corner, resolved SDCs within 1 ps
-echo_part  shift  +17.407 ns       +0.074 ns        typical corner, resolved SDCs within 1 ps
-echo_top   func   +1.807 ns        +0.084 ns        4 partitions linked to the hand-off views
-echo_top   shift  +5.718 ns        +0.066 ns        4 partitions linked to the hand-off views
-=========  =====  ===============  ===============  ==========================================
+=========  =====  ============  ============  ============  ==========================================
+Level      Mode   Setup, 115    Setup, 135    Hold, fast    Also checked
+=========  =====  ============  ============  ============  ==========================================
+echo_part  func   +1.074 ns     +0.162 ns     +0.053 ns     typical corner, resolved SDCs within 1 ps
+echo_part  shift  +17.439 ns    +17.439 ns    +0.053 ns     typical corner, resolved SDCs within 1 ps
+echo_top   func   +2.321 ns     +1.072 ns     +0.105 ns     4 partitions linked to the hand-off views
+echo_top   shift  +5.785 ns     +4.585 ns     +0.093 ns     4 partitions linked to the hand-off views
+=========  =====  ============  ============  ============  ==========================================
 
 Both netlists were proved equal to the RTL. The partition's GDS holds
-112,621 placed cells of 57 types with its 5 SRAMs, and the top's holds
-550,168 of 62 types with its 4 partitions and 20 SRAMs. These slacks come
+111,995 placed cells of 56 types with its 5 SRAMs, and the top's holds
+548,034 of 61 types with its 4 partitions and 20 SRAMs. These slacks come
 from the single nominal extraction, so they differ from sign-off's, which
-extracts each corner on its own. Sign-off gave +0.997 ns (partition) and
-+1.702 ns (top) of setup at slow in the same run.
+extracts each corner on its own. Sign-off gave +1.051 ns and +0.101 ns
+(partition) and +1.836 ns and +0.586 ns (top) of setup at slow at 115 and
+135 MHz in the same run.
+
+Speed grades
+------------
+
+The block runs ``core_clk`` at 115 MHz or at 135 MHz. The layout, the pins,
+the views other than the SDCs, the scan chains and the power grid are the
+same for both. The grade decides the constraints and one setting of the
+host:
+
+==================================  ====================  ====================
+Figure                              115 MHz               135 MHz
+==================================  ====================  ====================
+``core_clk`` period                 8.6957 ns             7.4074 ns
+setup uncertainty of ``core_clk``   0.261 ns              0.2222 ns
+crossing bound                      8.0 ns                6.8 ns
+epoch length written by the host    115 (reset value)     135
+refresh of one lane                 96 cycles             103 cycles
+hand-off SDCs                       ``<level>_115_*``     ``<level>_135_*``
+power of the block, workload        100.9 mW              111.9 mW
+==================================  ====================  ====================
+
+The port budgets are the same in nanoseconds at both grades: 7.2 ns on
+``traj_clk`` for the west port, 4.3 ns for ``epoch_strobe`` and 3.5 ns for
+the east outputs. The epoch length is written with a timebase write, a
+control write with bit 16 set and the length in bits 15:8
+(``doc/interface.rst``, Control write). After power-on and after every core
+reset the host writes it first, then reloads the tables, and at 135 MHz
+sends its first enable write after the second strobe that follows the
+length write. At 115 MHz the write may be left out, because the reset value
+is 115. A block left at 115 under a 135 MHz clock raises an epoch start of
+its own 20 cycles before every strobe.
+
+The power figures are sign-off's, at the typical corner with the activity
+of each grade's workload run (``runs/17-release-1.1.rst``). The partitions
+take 85.2 mW of the 100.9 mW at 115 MHz and 94.8 mW of the 111.9 mW at
+135 MHz.
 
 Placement and pins
 ------------------
@@ -173,8 +211,9 @@ mean ``core_clk`` arrival, so the NCO bank's registers must be clocked at
 that arrival too (see the clock table below).
 
 On the hand-off views the east outputs meet the 3.5 ns budget with
-3.779 ns to spare at slow. Their hold margin at fast is 0.084 ns beyond
-the 50 ps hold uncertainty, with a minimum output delay of 0 ns. A
+3.406 ns to spare at slow at 115 MHz and 2.157 ns at 135 MHz. Their hold
+margin at fast is 0.163 ns beyond the 50 ps hold uncertainty, with a
+minimum output delay of 0 ns. A
 capture register in the NCO bank that is clocked later than the block's
 mean arrival eats into that margin together with its own hold time, so the
 chip's tree must balance the bank's registers to the block within it.
@@ -185,15 +224,16 @@ Clocks
 =============  ===========  ============  ==========  ====================  ======================  ======================
 Clock          ``func``     ``shift``     Hold unc.   Arrival, slow         Arrival, typical        Arrival, fast
 =============  ===========  ============  ==========  ====================  ======================  ======================
-``core_clk``   8.6957 ns    40 ns         50 ps       2.296 ns              1.454 ns                0.959 ns
-``traj_clk``   16.0 ns      40 ns         50 ps       0.886 ns              0.569 ns                0.381 ns
+``core_clk``   8.6957 ns    40 ns         50 ps       2.261 ns              1.452 ns                0.963 ns
+``traj_clk``   16.0 ns      40 ns         50 ps       0.882 ns              0.567 ns                0.380 ns
 =============  ===========  ============  ==========  ====================  ======================  ======================
 
 The arrival is the mean clock arrival at the registers, measured from the
 clock port on the hand-off views (``make check-views`` prints it as
 ``INFO arrival``). It is the insertion delay that the chip balances the
 trajectory engine and the NCO bank against. Inside a partition,
-``core_clk`` arrives 1.466 ns after the partition's pin at slow.
+``core_clk`` arrives 1.467 ns after the partition's pin at slow. The
+``func`` period is 8.6957 ns at 115 MHz and 7.4074 ns at 135 MHz.
 
 The two clocks are asynchronous. The only crossings are the input FIFO's
 Gray-coded pointers, each bit through a two-flop synchronizer, the FIFO
@@ -205,19 +245,20 @@ synchronous.
 
 The port budgets are those of ``doc/plan.rst`` (Port budgets), all against
 the mean arrival above, with ``sg13g2_buf_4`` drivers and 20 fF loads.
-Their worst slacks in ``func`` on the hand-off views of the closure run, as
-the read-back sessions write them into ``build/checks/views/timing/echo_top_func_*.txt``:
+Their worst slacks in ``func`` on the hand-off views of the closure run of
+release 1.1, as the read-back sessions write them into
+``build/checks/GRADE/views/echo_top_func_*.txt``:
 
-==================================  ==========  ================  ================
-Ports                               Clock       Setup, slow       Hold, fast
-==================================  ==========  ================  ================
-``rec_valid``                       traj_clk    +2.452 ns         +0.234 ns
-``rec_data``                        traj_clk    +5.152 ns         +0.114 ns
-``rec_ready``                       traj_clk    +7.261 ns         +0.260 ns
-``epoch_strobe``                    core_clk    +2.930 ns         +0.098 ns
-``desc_valid``                      core_clk    +4.057 ns         +0.101 ns
-``desc_data``                       core_clk    +3.779 ns         +0.084 ns
-==================================  ==========  ================  ================
+==================================  ==========  ==============  ==============  ================
+Ports                               Clock       Setup, 115      Setup, 135      Hold, fast
+==================================  ==========  ==============  ==============  ================
+``rec_valid``                       traj_clk    +2.681 ns       +2.681 ns       +0.187 ns
+``rec_data``                        traj_clk    +5.271 ns       +5.271 ns       +0.105 ns
+``rec_ready``                       traj_clk    +7.065 ns       +7.065 ns       +0.335 ns
+``epoch_strobe``                    core_clk    +2.819 ns       +1.570 ns       +0.160 ns
+``desc_valid``                      core_clk    +3.774 ns       +2.525 ns       +0.216 ns
+``desc_data``                       core_clk    +3.406 ns       +2.157 ns       +0.163 ns
+==================================  ==========  ==============  ==============  ================
 
 Resets
 ------
@@ -260,15 +301,15 @@ act directly on the flops. Both reset ports must be held low while
 =========  ==========  ====================  ============================================
 Chains     Domain      Flops in each         Scan cells of
 =========  ==========  ====================  ============================================
-0, 1       core_clk    394, 395              the top
+0, 1       core_clk    403, 404              the top
 2, 3       traj_clk    1,036                 the top's FIFO write side
-4 to 19    core_clk    1,500 and 1,501       partition ``u_part<p>``, chains ``4+4p`` to ``7+4p``
+4 to 19    core_clk    1,533                 partition ``u_part<p>``, chains ``4+4p`` to ``7+4p``
 =========  ==========  ====================  ============================================
 
 The lengths are those of ``make scan-shift``
 (``build/checks/scan/echo_top/chains.txt``), which also shifts a stream
-through every chain of the routed netlists. A load takes 1,501 shift
-cycles, 60 us at 25 MHz. In ``shift`` every scan port has a budget of
+through every chain of the routed netlists. A load takes 1,533 shift
+cycles, 61 us at 25 MHz. In ``shift`` every scan port has a budget of
 16 ns in and out, against its chain's clock.
 
 Power
@@ -289,9 +330,9 @@ drops of the levels add, the limits give 2% to the partition
 (``signoff/echo_top.limits.toml``), so the block's 3% runs from the top's
 TopMetal2 pins down to every cell. The drop of the chip's grid above those
 pins is not part of it and must be budgeted by the chip. Sign-off measured
-0.044% in the partition and 0.046% at the top in the closure run, each with
-ideal supplies at the level's own pins, so the block uses under 0.1% of its
-3%. If the chip needs some of the unused share, the chip team and the block
+0.063% in the partition and 0.049% at the top at 115 MHz, and 0.073% and
+0.056% at 135 MHz, in the closure run of release 1.1, each with ideal
+supplies at the level's own pins, so the block uses under 0.15% of its 3%. If the chip needs some of the unused share, the chip team and the block
 owner must agree it before the chip's drop is signed off.
 
 Not run
@@ -311,5 +352,5 @@ Not run
   chip's wires to those pins pass the antenna rules is for the chip's own
   check.
 * The PDK's extra DRC rules ran once at each level, outside sign-off, with
-  no marker (``runs/11-extra-drc.rst``). Its density rules were not run,
+  no marker (``runs/17-release-1.1.rst``). Its density rules were not run,
   because the blocks carry no metal fill.

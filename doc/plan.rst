@@ -396,7 +396,7 @@ latency, FIFO output to first replica  16               16
 refresh of one lane, goal              96, at most 96   about 104, at most 112
 partition port budget per side         4.0 ns           3.4 ns
 crossing bound                         8.0 ns           6.8 ns
-strip clock ahead of read registers    0.30 to 0.40 ns  0.30 to 0.40 ns
+strip clock ahead of read registers    0.30 to 0.60 ns  0.30 to 0.60 ns
 =====================================  ===============  ===============
 
 One layout for both grades
@@ -441,8 +441,10 @@ a few micrometres. The strips' clock pins are scheduled ahead of their read
 registers as a written step of the clock tree script (``flow/strip_clock.tcl``):
 the target is 0.35 ns ahead of the mean arrival at the strip's 64 read
 registers at slow, and the step takes each strip's leaf buffer one level up
-the tree at a time until the advance lies between 0.30 and 0.40 ns. It then
-prints the advance of each strip.
+the tree at a time until the advance reaches 0.30 ns. A level that already
+drives eight loads, the kit's fanout limit, is passed by, and an advance
+over 0.60 ns stops the flow, because ``A_MEN`` has about 1.2 ns to give. The
+step prints the advance of each strip (0.32 to 0.52 ns in release 1.1).
 
 The strips' inputs pay for the advance. Their address setup is negative at
 slow (-0.74 to -0.20 ns), and ``A_MEN``, the strip select at the end of the
@@ -467,9 +469,11 @@ elevation step, ``s9_elevation_weight`` to ``s10``      2     +0.117      sizing
 ``s8_side`` to the stage 9 differences                  1     +0.189      sizing and placement
 =====================================================  =====  ==========  ===============================================
 
-After the tree and routing, sign-off timed every group again at 135 MHz.
-The pattern read stays the worst path of the partition, and the strip mux
-in stage 9 and the elevation step kept more than 0.3 ns.
+After the tree and routing the pattern read stays the worst path of the
+partition at 135 MHz. On the routed layout of release 1.1 the layout's own
+extraction gives the read registers +0.16 ns, the elevation step +0.26 ns
+and the strip mux in stage 9 +0.43 ns, and sign-off +0.10 ns for the
+partition's worst path.
 
 Apart from the strip mux, which moved from stage 8 into stage 9, no logic
 moved between stages, and no stage was added. The latency reserve of five

@@ -74,20 +74,22 @@ hold at fast, both grades (ns)                 +0.069                    +0.063
 
 The strips' inputs paid for the advance as planned. The flow's own
 extraction (nominal RC) gave these worst setup slacks at slow and 135 MHz,
-for the release 1.0 layout and for the final stage report of the layout with
-the advance (groups ``strip_select`` and ``strip_address``):
+for the release 1.0 layout and for the routed layout of release 1.1
+(commit ``c9b21bf``, advances of 0.32 to 0.52 ns):
 
-=================  ===========  ==================
-Strip pins         A (ns)       C (ns)
-=================  ===========  ==================
-``A_MEN``          1.171        1.653
-``A_ADDR``         2.555        1.258
-read registers     -0.237       +0.239
-=================  ===========  ==================
+=================  ===========  ===============================
+Strip pins         1.0 (ns)     1.1 (ns), over the four strips
+=================  ===========  ===============================
+``A_MEN``          1.171        1.274 to 1.718
+``A_ADDR``         2.555        1.649 to 2.626
+``A_WEN``          4.416        3.755 to 5.015
+``A_REN``          over 5       4.410 to 5.517
+read registers     -0.237       +0.162 to +0.433
+=================  ===========  ===============================
 
-``A_MEN`` gained, because the layout built at 135 MHz sized the direction
-stage for it. In a trial build with a smaller advance, ``A_WEN`` kept more
-than 3.9 ns and ``A_REN`` more than 5.3 ns.
+``A_MEN`` kept its margin, because the layout built at 135 MHz sized the
+direction stage for it. The stage reports of every build time these pins
+(groups ``strip_select`` and ``strip_address``).
 
 Outline and routing
 -------------------

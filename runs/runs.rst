@@ -37,6 +37,26 @@ cells and macros. A dash means the run did not reach that figure.
 26  top, extra DRC rules          GDS          -        -       -          -         0           -                         ``11-extra-drc.rst``
 27  partition, release            sign-off     +0.997   0       +0.069     0         0           1,250,846, 52.5%          ``14-release.rst``
 28  top, release                  sign-off     +1.702   0       +0.094     0         0           88.1%                     ``14-release.rst``
+29  partition 1.0, at 135 MHz     sign-off     -0.212   -15.73  +0.069     -         -           -                         ``15-grade-135.rst``
+30  partition 1.0 RTL, 135 place  placement    -0.125   -       -          -         -           -                         ``15-grade-135.rst``
+31  partition, read registers     sign-off     -0.068   -1.75   -          -         -           -                         ``15-grade-135.rst``
+32  partition, strip clock ahead  sign-off     +0.260   0       +0.063     -         -           -                         ``15-grade-135.rst``
+33  top, whole-branch clock ECO   flat         +0.239   0       +0.046     -         -           -                         ``15-grade-135.rst``
+34  top, launch-register ECO      flat         +0.239   0       +0.066     -         -           -                         ``15-grade-135.rst``
+35  partition, first sign-off     sign-off     +0.260   0       +0.063     0         0           1,262,288, 52.5%          ``15-grade-135.rst``
+36  partition, frozen core        global rt    -        -       -          2         -           -                         ``15-grade-135.rst``
+37  partition, Metal2/3 at 0.3    global rt    -        -       -          1         -           -                         ``15-grade-135.rst``
+38  partition, corridor           route        +0.210   0       +0.068     0         0           -                         ``15-grade-135.rst``
+39  top, views' midpoint mean     flat         +0.239   0       +0.003     -         -           -                         ``15-grade-135.rst``
+40  top, registers' mean + 30 ps  flat         +0.239   0       +0.104     -         -           -                         ``15-grade-135.rst``
+41  both, synthesis with clock    sign-off     +0.101   0       +0.036     0         -           -                         ``15-grade-135.rst``
+42  partition, closure, 115 MHz   sign-off     +1.051   0       +0.036     0         0           1,263,246, 53.0%          ``17-release-1.1.rst``
+43  partition, closure, 135 MHz   sign-off     +0.101   0       +0.036     0         0           1,263,246, 53.0%          ``17-release-1.1.rst``
+44  top, closure, 115 MHz         sign-off     +1.836   0       +0.100     0         0           88.1%                     ``17-release-1.1.rst``
+45  top, closure, 135 MHz         sign-off     +0.586   0       +0.100     0         0           88.1%                     ``17-release-1.1.rst``
+46  partition, extra DRC rules    GDS          -        -       -          -         0           -                         ``17-release-1.1.rst``
+47  top, extra DRC rules          GDS          -        -       -          -         EXTRA_TOP   -                         ``17-release-1.1.rst``
+48  four releases, 115 and 135    sign-off     42-45    0       42-45      0         0           -                         ``17-release-1.1.rst``
 ==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
@@ -44,4 +64,9 @@ from a scratch build of the flow before it was committed. Runs 10 to 19 are
 on commit ``37348d2`` and later, with ``W = 6``. The DRC column of runs 20
 and 21 counts the stricter antenna deck's markers. Runs 22 to 28 are on
 commit ``d1ce2ba`` and later, runs 24 to 28 on commit ``5ffaa3f`` from a
-clean clone.
+clean clone. Runs 29 to 48 are of release 1.1. Their slack is at 135 MHz
+unless the run names 115 MHz, and a flat run's hold is the one at the east
+outputs at fast. Runs 29 to 40 were synthesized without ``core_clk``, as
+``15-grade-135.rst`` explains, except run 30. Runs 42 to 48 are on commit
+``c9b21bf`` from a clean clone, 46 and 47 on a build of the same commit
+whose DEFs equal it.
