@@ -351,6 +351,7 @@ Not run
 * The abstracts carry antenna areas for every signal pin, but whether the
   chip's wires to those pins pass the antenna rules is for the chip's own
   check.
-* The PDK's extra DRC rules ran once at each level, outside sign-off, with
-  no marker (``runs/17-release-1.1.rst``). Its density rules were not run,
+* The PDK's extra DRC rules ran once on the partition, outside sign-off,
+  with no marker. On the release 1.1 top they did not complete
+  (``runs/17-release-1.1.rst``); the release 1.0 top passed them. Its density rules were not run,
   because the blocks carry no metal fill.

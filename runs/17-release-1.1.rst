@@ -97,9 +97,25 @@ The PDK's extra rules ran once at each level (``make drc-extra-part`` and
 ``make drc-extra-top``) on a build of the same commit in the working tree,
 whose DEFs equal the closure run's line for line. The targets themselves
 were fixed after the release commit (commit ``16b6c6a``), because the deck
-setting had moved into the shared configuration::
+setting had moved into the shared configuration. The partition passed::
 
-    EXTRA_LINES
+    PASS  drc          3 of 3 items passed, 884 s
+    figures: drc_violations=0
+    drc-extra echo_part: exit 0 after 884 s
+
+The top did not complete. Its first run, at four threads while the closure
+run's own checks and the release runs were going, lost two of its KLayout
+processes to the kernel's out-of-memory killer (each held 12 to 15 GB)::
+
+    error run: klayout exited with -9: no output; see .../drc-extra/echo_top/out/drc/extra0.log
+    drc-extra echo_top: exit 1 after 6561 s
+
+A second run at eight threads on the idle machine held 35 GB after 40
+minutes and was stopped when the session ended. The decks that finished in
+the first run (four of seven, among them the metal enclosure and area rules
+of ``extra5``) reported no item. The release 1.0 top, with the same outline
+and partitions, passed in 553 s. The item stands in ``signoff/pending`` until
+a run on a machine with more memory, or one deck at a time, completes.
 
 Not run
 -------

@@ -55,7 +55,7 @@ cells and macros. A dash means the run did not reach that figure.
 44  top, closure, 115 MHz         sign-off     +1.836   0       +0.100     0         0           88.1%                     ``17-release-1.1.rst``
 45  top, closure, 135 MHz         sign-off     +0.586   0       +0.100     0         0           88.1%                     ``17-release-1.1.rst``
 46  partition, extra DRC rules    GDS          -        -       -          -         0           -                         ``17-release-1.1.rst``
-47  top, extra DRC rules          GDS          -        -       -          -         EXTRA_TOP   -                         ``17-release-1.1.rst``
+47  top, extra DRC rules          GDS          -        -       -          -         not done    -                         ``17-release-1.1.rst``
 48  four releases, 115 and 135    sign-off     42-45    0       42-45      0         0           -                         ``17-release-1.1.rst``
 ==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 

@@ -50,12 +50,12 @@ Release 1.0, signed off at 115 MHz alone, is commit `5ffaa3f` (tag `v1.0`).
 | Power, workload at typical | | 21.29 mW, SRAMs 2.26 mW | 23.71 mW, SRAMs 2.17 mW | 100.9 mW, partitions 85.2 mW | 111.9 mW, partitions 94.8 mW | sign-off `power` |
 | Size | partition 16,000, top 12,000 cells | 18,430 logic cells | 18,430 | 9,320 own, 83,050 in all | 9,320 own, 83,050 in all | sign-off `size`, `levels` |
 | Utilization | 52% partition | 53.0% | 53.0% | | | sign-off `placement` |
-| Outline (goal at RTL freeze) | 2,196.00 x 1,107.54 um; 2,532.00 x 4,536.00 um | as the goal | as the goal | as the goal | as the goal | sign-off `goals` |
+| Outline (goal at RTL freeze) | 2,196.00 x 1,107.54 um; 2,532.00 x 4,536.00 um | 2,196.00 x 1,107.54 um | the same | 2,532.00 x 4,536.00 um, channels 30.24 um | the same | sign-off `goals` |
 | Coverage (lines, branches) | 90% | 99.7%, 99.1% | 99.7%, 99.1% | 99.8%, 99.3% | 99.8%, 99.3% | sign-off `coverage` |
 | Mutants caught (all, control) | 85%, 70% | 100%, 100% | 100%, 100% | 96.7%, 100% | 96.7%, 100% | sign-off `mutants` |
 | Withdrawn 1024x64 shape | none at any level | none | none | none | none | `make check-shape` |
 | DRC, LVS | clean | 0, clean | 0, clean | 0, clean | 0, clean | sign-off `drc`, `lvs` |
-| DRC with the PDK's extra rules | clean | 0 | 0 | EXTRA_TOP | EXTRA_TOP | `make drc-extra-part`, `drc-extra-top` |
+| DRC with the PDK's extra rules | clean | 0 | 0 | not completed (open) | not completed (open) | `make drc-extra-part`, `drc-extra-top` |
 | Antennas across the partition edge | clean | | | 0 markers | 0 markers | `make antenna-strict` |
 
 One layout serves both grades, so the columns of a level share every
@@ -68,7 +68,8 @@ grade.
 Both levels are signed off at both grades: the closure run gave SIGNOFF
 PASS at `echo_part`, `echo_part_135`, `echo_top` and `echo_top_135` with the
 outline goals in, the release runs passed at all four, and every own check
-passed at both grades.
+of `make signoff` passed at both grades. The extra DRC run of the top, which
+`make signoff` does not hold, is open (below).
 
 Closed:
 
@@ -101,6 +102,12 @@ Closed:
 
 Open:
 
+- The PDK's extra DRC rules did not complete on the release 1.1 top. The
+  run at four threads beside the closure run was killed for memory after
+  6,561 s, and a second run at eight threads was stopped after 40 minutes
+  when the session ended. The partition passed them with no marker, and the
+  release 1.0 top, with the same outline and partitions, passed with none.
+  The item stands in `signoff/pending` (`runs/17-release-1.1.rst`).
 - The PDK's density rules were not run at either level, because the blocks
   carry no metal fill, which is left to the chip.
 - Static IR drop is judged with the supplies ideal at each level's own pins,
@@ -124,8 +131,8 @@ Open:
   of all 384 descriptors across the four lanes is not measured, because the
   locked testbench prints the figure per lane only.
 
-Nothing is pending: no sign-off item and no own check is unmet, so there is
-no `signoff/pending`. A later miss is listed there with its figure.
+No sign-off item is pending. `signoff/pending` holds one row of the
+project's own, the extra DRC run of the top above.
 
 The tools that the project needs, with their versions and the step each one
 runs, are listed in `tools/README.rst`. Sign-off is the installed `signoff`
@@ -160,7 +167,7 @@ link to a folder elsewhere.
 | --- | --- |
 | `make` | kit set-up, synthesis of both levels, constraint and shape checks, and the hand-off views of both levels in `build/handoff/`, with an SDC for each grade, mode and corner (both levels from RTL to GDS, about 3 minutes on eight threads) |
 | `make bench` | all 12 testbench runs on the RTL, `make bench-latency` one of them |
-| `make ci` | the landing checks (the test command): model self-test, cases, shape check, sign-off's function checks of both levels at both grades, its early checks of both levels and of the partition at 135 MHz, the partition's flow through placement with its checks, equivalence |
+| `make ci` | the landing checks (the test command): model self-test, cases, shape check, sign-off's function checks of both levels at both grades, its early checks of both levels and of the partition at 135 MHz, the partition's flow through placement with its checks, equivalence (about 7 minutes) |
 | `make signoff` | both levels from RTL to GDS with their views, sign-off of `echo_part`, `echo_part_135`, `echo_top` and `echo_top_135` with `--record`, and every own check at both grades (about 45 minutes) |
 | `make own-checks`, `make own-checks-fails` | the own checks at both grades (`CHECK_GRADES=115` for one), results in `build/checks/GRADE/` and `build/fourstate/GRADE/`, and each check failing on a bad input |
 | `make check-views` | each hand-off view read back on its own, the SDCs of both grades included |
