@@ -202,27 +202,50 @@ check-outline-fails: $(TOP_DEF) $(PART_VIEWS)/echo_part.lef scripts/outline.tcl 
 # drc-extra-part, drc-extra-top: the kit's extra DRC rules on a routed level, once, in a folder of its own
 # The configuration is the level's, with a copy of its shared part that switches the extra
 # rules on, written at run time, so the committed one keeps the setting that every other
-# run uses. The run time is kept
-# beside the report.
+# run uses. The run time is kept beside the report.
+# The top's run takes its partition as a black box only if the partition's sign-off report
+# passed on the same GDS. Otherwise the deck reads four partitions flat, which ran out of
+# memory, so the report is held to the GDS first and the run must name the black box.
 DRC_EXTRA := $(BUILD)/drc-extra
-.PHONY: drc-extra-part drc-extra-top
+DRC_EXTRA_JOBS ?= 4
+.PHONY: drc-extra-part drc-extra-top drc-extra-fails
 drc-extra-part: $(BUILD)/echo_part/final.gds $(BUILD)/echo_part/final.def
-	$(call drc_extra,echo_part)
+	$(call drc_extra,echo_part,)
 
-drc-extra-top: $(BUILD)/echo_top/final.gds $(BUILD)/echo_top/final.def
-	$(call drc_extra,echo_top)
+drc-extra-top: $(BUILD)/echo_top/final.gds $(BUILD)/echo_top/final.def scripts/block_report.py
+	$(PYTHON_EXE) scripts/block_report.py --report $(BUILD)/signoff/echo_part/report.json --gds $(BUILD)/echo_part/final.gds
+	$(call drc_extra,echo_top,echo_part)
 
-# $(call drc_extra,LEVEL)
+# drc-extra-fails: a partition report whose run read another GDS must stop the top's run
+DRC_EXTRA_BAD := $(DRC_EXTRA)/bad
+drc-extra-fails: $(BUILD)/echo_part/final.gds scripts/block_report.py
+	@rm -rf $(DRC_EXTRA_BAD) && mkdir -p $(DRC_EXTRA_BAD)
+	@printf '%s\n' 'import json, sys' 'report = {"name": "echo_part", "verdict": "PASS", "inputs": {sys.argv[1]: "0" * 64}}' \
+		'json.dump(report, open(sys.argv[2], "w"))' > $(DRC_EXTRA_BAD)/stale.py
+	@$(PYTHON_EXE) $(DRC_EXTRA_BAD)/stale.py $(BUILD)/echo_part/final.gds $(DRC_EXTRA_BAD)/report.json
+	@if $(PYTHON_EXE) scripts/block_report.py --report $(DRC_EXTRA_BAD)/report.json --gds $(BUILD)/echo_part/final.gds \
+		> $(DRC_EXTRA_BAD)/check.log; then \
+		echo "drc-extra-fails: the stale report passed"; exit 1; \
+	fi
+	@grep -E '^FAIL +block report .*another' $(DRC_EXTRA_BAD)/check.log
+	@echo "drc-extra-fails: the report of another GDS is refused"
+
+# $(call drc_extra,LEVEL,BLACK_BOXES)
 drc_extra = rm -rf $(DRC_EXTRA)/$(1) && mkdir -p $(DRC_EXTRA)/$(1) && \
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1)_shared.toml > $(DRC_EXTRA)/$(1)/$(1)_shared.toml && \
 	grep -qx 'extra_rules = true' $(DRC_EXTRA)/$(1)/$(1)_shared.toml && \
 	sed 's|"signoff/$(1)_shared.toml"|"$(DRC_EXTRA)/$(1)/$(1)_shared.toml"|' signoff/$(1).toml > $(DRC_EXTRA)/$(1)/$(1).toml && \
 	grep -qF '"$(DRC_EXTRA)/$(1)/$(1)_shared.toml"' $(DRC_EXTRA)/$(1)/$(1).toml && \
 	start=$$(date +%s); status=0; \
-	signoff run $(DRC_EXTRA)/$(1)/$(1).toml --only drc -j $(SIGNOFF_JOBS) --out $(DRC_EXTRA)/$(1)/out -v \
+	signoff run $(DRC_EXTRA)/$(1)/$(1).toml --only drc -j $(DRC_EXTRA_JOBS) --out $(DRC_EXTRA)/$(1)/out -v \
 		> $(DRC_EXTRA)/$(1)/run.log 2>&1 || status=$$?; \
 	echo "drc-extra $(1): exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(DRC_EXTRA)/$(1)/run.log; \
-	tail -n 30 $(DRC_EXTRA)/$(1)/run.log; exit $$status
+	tail -n 30 $(DRC_EXTRA)/$(1)/run.log; \
+	for box in $(2); do \
+		grep -Eq "note: black boxes, not checked inside: .*\b$$box\b" $(DRC_EXTRA)/$(1)/run.log || \
+			{ echo "drc-extra $(1): $$box was read flat, not as a black box"; status=1; }; \
+	done; \
+	exit $$status
 
 # stricter antenna deck on the top
 # The kit's deck counts a partition's diode wherever the finished net joins
