@@ -65,6 +65,9 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 include eco/eco1/eco1.mk
+-include eco/eco1/bench.mk
+-include eco/eco1/checks.mk
+-include scripts/span.mk
 
 PART := $(BUILD)/echo_part
 TOP := $(BUILD)/echo_top
