@@ -47,3 +47,19 @@ eco1-eq-synth: $(ECO1_TOP)/eq-synth/pass
 $(ECO1_TOP)/eq-synth/pass: $(ECO1_TOP)/synth/echo_top.v tools/equiv.tcl
 	@echo "equivalence: $@"
 	@$(call EQUIV,echo_top,$(@D),$<,$(<D)/stages,$(ECO1_RTL),core_clk traj_clk,echo_part,0)
+
+# the ECO on the routed top, into a folder of its own
+# $(call eco1_run,SCRIPT,INPUT,STAGE,MORE_ENV)
+eco1_run = @echo "echo_top_eco1: $(3) from $(2)" && mkdir -p $(ECO1_TOP)/logs && start=$$(date +%s) && \
+	{ FLOW_LEVEL=echo_top FLOW_OUT=$(ECO1_TOP) FLOW_INPUT=$(2) ECHO_GRADE=$(LAYOUT_GRADE) \
+	FLOW_LEFS="$(FLOW_LEFS_echo_top)" FLOW_LIBS="$(FLOW_LIBS_echo_top)" FLOW_SDC=$(FLOW_SDC_echo_top) \
+	$(call corner_env,echo_top) $(4) $(PNR) $(1) > $(ECO1_TOP)/logs/$(3).log 2>&1 || \
+	{ tail -n 40 $(ECO1_TOP)/logs/$(3).log; exit 1; }; } && \
+	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(ECO1_TOP)/logs/runtime.txt
+
+.PHONY: eco1-route
+eco1-route: $(ECO1_TOP)/final.odb
+
+$(ECO1_TOP)/final.odb $(ECO1_TOP)/final.def $(ECO1_TOP)/final.v &: $(BUILD)/echo_top/final.odb eco/eco1/parity.tcl \
+		$(FLOW_COMMON) flow/corners.tcl
+	$(call eco1_run,eco/eco1/parity.tcl,$<,parity)
