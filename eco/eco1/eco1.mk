@@ -63,3 +63,63 @@ eco1-route: $(ECO1_TOP)/final.odb
 $(ECO1_TOP)/final.odb $(ECO1_TOP)/final.def $(ECO1_TOP)/final.v &: $(BUILD)/echo_top/final.odb eco/eco1/parity.tcl \
 		$(FLOW_COMMON) flow/corners.tcl
 	$(call eco1_run,eco/eco1/parity.tcl,$<,parity)
+
+# parasitics, reports, GDS and picture, by the base flow's own scripts
+$(ECO1_TOP)/final.spef: $(ECO1_TOP)/final.odb flow/final.tcl
+	$(call eco1_run,flow/final.tcl,$<,final,FLOW_RCX=$(FLOW_RCX))
+
+$(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.def flow/gds.py $(filter %.gds,$(FLOW_GDS_echo_top))
+	@echo "echo_top_eco1: GDS from $<"
+	@$(PYTHON_EXE) flow/gds.py --def $< --top echo_top --tech $(STREAM_TECH) --map $(STREAM_MAP) \
+		--lef $(abspath $(FLOW_LEFS_echo_top)) --gds $(FLOW_GDS_echo_top) --out $@ > $(ECO1_TOP)/logs/gds.log 2>&1 || \
+		{ tail -n 20 $(ECO1_TOP)/logs/gds.log; exit 1; }
+
+$(ECO1_TOP)/final.png: $(ECO1_TOP)/final.def flow/picture.tcl
+	@echo "echo_top_eco1: picture of $<"
+	@FLOW_LEFS="$(FLOW_LEFS_echo_top)" FLOW_INPUT=$< PICTURE_OUT=$@ PICTURE_PIXELS=800 \
+		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) \
+		openroad -no_splash -exit flow/picture.tcl > $(ECO1_TOP)/logs/picture.log 2>&1 || \
+		{ tail -n 20 $(ECO1_TOP)/logs/picture.log; exit 1; }
+
+.PHONY: eco1-final eco1-views
+# eco1-final: the ECO'd top with its parasitics, reports, GDS and picture
+eco1-final: $(ECO1_TOP)/final.odb $(ECO1_TOP)/final.def $(ECO1_TOP)/final.v $(ECO1_TOP)/final.spef \
+	$(ECO1_TOP)/final.gds $(ECO1_TOP)/final.png
+
+# timing views and abstract, one corner a session
+$(ECO1_TOP)/views/echo_top_slow.lib $(ECO1_TOP)/views/echo_top.lef &: $(ECO1_TOP)/final.odb $(ECO1_TOP)/final.spef flow/views.tcl
+	$(call eco1_run,flow/views.tcl,$<,views_slow,VIEW_CORNER=slow FLOW_LIBS="$(CORNER_LIBS_echo_top_slow)" FLOW_CORNERS=)
+
+$(ECO1_TOP)/views/echo_top_typ.lib $(ECO1_TOP)/views/echo_top_fast.lib: $(ECO1_TOP)/views/echo_top_%.lib: \
+		$(ECO1_TOP)/final.odb $(ECO1_TOP)/final.spef flow/views.tcl
+	$(call eco1_run,flow/views.tcl,$<,views_$*,VIEW_CORNER=$* FLOW_LIBS="$(CORNER_LIBS_echo_top_$*)" FLOW_CORNERS=)
+
+# hand-off views of the ECO'd top, named as the top's own
+ECO1_HANDOFF := $(HANDOFF)/echo_top_eco1
+ECO1_HANDOFF_FILES := $(addprefix $(ECO1_HANDOFF)/echo_top,.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) \
+	$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(grade)_$(mode)_%.sdc))))
+
+$(ECO1_HANDOFF)/echo_top.gds: $(ECO1_TOP)/final.gds
+	$(handoff_copy)
+$(ECO1_HANDOFF)/echo_top.v: $(ECO1_TOP)/final.v
+	$(handoff_copy)
+$(ECO1_HANDOFF)/echo_top.spef: $(ECO1_TOP)/final.spef
+	$(handoff_copy)
+$(ECO1_HANDOFF)/echo_top.lef: $(ECO1_TOP)/views/echo_top.lef
+	$(handoff_copy)
+$(ECO1_HANDOFF)/echo_top_%.lib: $(ECO1_TOP)/views/echo_top_%.lib
+	$(handoff_copy)
+
+# $(call eco1_handoff_sdc,GRADE,MODE,CORNER)
+define eco1_handoff_sdc
+$(ECO1_HANDOFF)/echo_top_$(1)_$(2)_$(3).sdc: $(ECO1_TOP)/final.odb $(ECO1_TOP)/final.spef constraints/echo_top_$(2).sdc \
+		constraints/grades.tcl flow/handoff_sdc.tcl $(CORNER_LIBS_echo_top_$(3))
+	$$(call eco1_run,flow/handoff_sdc.tcl,$$<,sdc_$(1)_$(2)_$(3),FLOW_LIBS="$(CORNER_LIBS_echo_top_$(3))" ECHO_GRADE=$(1) \
+		HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_MODE_SDC=constraints/echo_top_$(2).sdc HANDOFF_SDC=$$@)
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(eval $(call eco1_handoff_sdc,$(grade),$(mode),$(corner))))))
+
+# eco1-views: hand-off views of the ECO'd top in build/handoff/echo_top_eco1
+eco1-views: $(ECO1_HANDOFF_FILES)
+	@ls -1 $(ECO1_HANDOFF)

@@ -235,17 +235,25 @@ foreach lane $lanes {
 puts [join $report \n]
 puts "parity ECO: [llength $added_insts] cells added, [llength $diodes] of them diodes"
 
-# Every start cell and net is held, so that repair works on the new logic
-# alone. The diodes serve the antenna rule only and are held too.
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells [lmap inst $added_insts {expr {$inst in $diodes ? [continue] : [$inst getName]}}]]
-set_dont_touch [get_nets *]
-set start_net_names [dict create]
-foreach net $start_nets {
-    dict set start_net_names [$net getName] 1
+# Every start cell and signal net is held, so that repair works on the new
+# logic alone. The diodes serve the antenna rule only and are held for good.
+set held_cells {}
+foreach inst $start_insts {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
 }
-set new_nets [lmap net [$block getNets] {expr {[dict exists $start_net_names [$net getName]] ? [continue] : [$net getName]}}]
-unset_dont_touch [get_nets $new_nets]
+set held_nets {}
+foreach net $start_nets {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+foreach inst $diodes {
+    $inst setDoNotTouch 1
+}
 
 # legal places for the new cells only
 set held {}
@@ -264,7 +272,67 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 check_placement -verbose
 
 set new_cells [expr {[llength [$block getInsts]] - [llength $start_insts]}]
 puts "parity ECO: $new_cells cells after repair"
+
+# The touched nets lose their wires, and the router takes them with the new nets.
+foreach name [lsort -unique [lmap net $touched {$net getName}]] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+# new paths at global route
+estimate_parasitics -global_routing
+set parity_pins [get_pins -hierarchical {u_merge.g_lane*.parity$_DFF_PP0_/D}]
+set parity_ports [get_ports {desc_data[34] desc_data[162] desc_data[290] desc_data[418]}]
+set report $out/reports/eco_grt.rpt
+report_checks -through $parity_pins -group_path_count 4 -format end -scenes slow > $report
+report_checks -to $parity_ports -group_path_count 4 -format end -scenes slow >> $report
+report_checks -to $parity_ports -path_delay min -group_path_count 4 -format end -scenes fast >> $report
+report_checks -through $parity_pins -path_delay min -group_path_count 4 -format end -scenes fast >> $report
+report_checks -through $parity_pins -scenes slow >> $report
+puts [exec cat $report]
+save_stage eco_grt
+
+detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+
+# Rerouted lane nets can break the antenna rule, which a diode at the gate mends.
+set antennas [check_antennas -report_file $out/reports/eco_antenna.rpt]
+if {$antennas} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_placement
+    detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set cells_legal 1
+source $flow_dir/check_supply.tcl
+source $flow_dir/check_macros.tcl
+with_output_to_variable drc_messages {
+    detailed_route -check_only -output_drc $out/reports/final_drc.rpt -verbose 1
+}
+puts -nonewline $drc_messages
+if {![regexp {Number of violations = (\d+)} $drc_messages -> violations]} {
+    error "the router's check printed no count of violations"
+}
+if {$violations} {
+    save_stage eco_failed def
+    error "$violations routing violations are left after the parity ECO, see $out/reports/final_drc.rpt"
+}
+puts "parity ECO: routed with no violation, [expr {[llength [$block getInsts]] - [llength $start_insts]}] cells more than at the start, fill included"
+
+save_stage final def verilog
