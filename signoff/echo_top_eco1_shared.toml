@@ -88,14 +88,14 @@ start = "build/echo_top/final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
 reason = "descriptor parity is added to release 1.1 as a functional ECO on its routed top"
 
-# The ECO's own targets, twice the estimates in the plan
+# The ECO's own targets, twice the estimates in the plan (diodes are not counted as cells added)
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1480
+max = 800
 
 [[goal]]
 figure = "nets_rerouted"
