@@ -14,6 +14,9 @@ PNR = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 # simulation of a testbench: $(SIM) -f FILES.f --top TB --seed N
 SIM = $(POPPY) sim --threads $(THREADS)
 
+# two-state build of a testbench, as Verilator builds it: $(VERILATE) --top-module TB -Mdir DIR -o NAME -f FILES.f
+VERILATE = $(POPPY) verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
+
 # synthesis of one level
 # $(call SYNTH,TOP,OUT,SDC,RTL,RESETS,BLACKBOXES)
 # The SDC reader only warns about a command that it cannot take, and the
