@@ -188,7 +188,7 @@ high. There is no backpressure.
 =========  =================  ================================================
 Bits       Field              Meaning
 =========  =================  ================================================
-127        ``retire``         1: the slot is released, all fields below slot and channel and echo are 0
+127        ``retire``         1: the slot is released, and all fields below slot, channel and echo are 0 except ``parity``
 126:120    ``slot``           synthesizer slot of the lane, 0 to 95
 119:114    ``channel``        global channel, 0 to 47
 113:111    ``echo``           echo, 0 to 7
@@ -196,13 +196,34 @@ Bits       Field              Meaning
 78:63      ``phase``          carrier phase, LSB 2^-16 turn
 62:47      ``gain``           signed Q1.15
 46:35      ``doppler``        the echo's Doppler offset, as in its profile
-34:0       (zero)
+34         ``parity``         even parity of bits 127:34 (release 1.2), see below
+33:0       (zero)
 =========  =================  ================================================
 
 Lane ``l`` carries channels ``c`` with ``c mod 4 = l``. In the partition's
 ``lane_data`` bits 119:118 are 0 and bits 117:114 hold the local channel
 ``c div 4``. The top's merge register writes the global channel
 ``4 * local + l``.
+
+Parity
+~~~~~~
+
+In lane ``l``, bits ``128*l+127`` down to ``128*l+34`` of ``desc_data``
+hold an even number of ones in every ``core_clk`` cycle of mode ``func``
+(``scan_en`` and ``test_mode`` low). This holds whether ``desc_valid[l]`` is
+high or low, while the core is held in reset, and between the release of a
+core reset and the lane's first descriptor, when the other bits have no
+meaning. ``desc_valid`` and bits 33:0 are not covered. Because bits 115:114
+carry the lane number, bit 34 reads 0, 1, 1 and 0 in lanes 0 to 3 during a
+core reset. For example, a retire descriptor of channel 5 (lane 1), echo 0,
+in slot 3 has ones in bits 127, 121, 120, 116 and 114, so its bit 34 is 1.
+
+The parity is not kept while ``test_mode`` is high, because the registers
+behind ``desc_data`` are then part of the scan chains. The NCO bank must
+ignore it in that mode.
+
+Release 1.2 carries the parity. In release 1.1 and earlier bit 34 is
+reserved and reads 0, like bits 33:0.
 
 Arithmetic
 ----------
@@ -552,7 +573,8 @@ Scan entry and exit
 
 Outputs while idle
     While the core is held in reset, ``desc_data`` of a lane reads zero,
-    except for the channel field, which reads the lane number. Once the lane
+    except for the channel field, which reads the lane number, and the
+    parity, which reads 1 in lanes 1 and 2. Once the lane
     has sent a descriptor, ``desc_data`` holds it while ``desc_valid`` is
     low. Between the release of a core reset and the lane's first
     descriptor ``desc_data`` has no meaning, because the partition's lane
