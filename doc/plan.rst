@@ -18,7 +18,9 @@ fails on any reference to it.
 The block comes in two speed grades, with ``core_clk`` at 115 MHz (release
 1.0) and at 135 MHz (release 1.1). One RTL and one layout of each level serve
 both grades. The section "Speed grade at 135 MHz" below gives what the faster
-grade changed and why the one layout closes at both.
+grade changed and why the one layout closes at both. Release 1.2 adds a
+parity bit to every descriptor by an ECO on the routed top of release 1.1
+(section "Descriptor parity").
 
 Ports, packet and descriptor formats, arithmetic and ordering rules are in
 ``doc/interface.rst``. This document gives the structure, the clocking, the
@@ -41,7 +43,7 @@ Cycle  Unit            Work
 0      ``u_fifo``      16 x 128 asynchronous FIFO, output register (latency reference)
 1      ``u_classify``  kind decode, channel range check, malformed packets dropped
 2      ``u_route``     one broadcast register: packet, kind and four valids
-16     ``u_merge``     one east register for the four lanes, global channel written
+16     ``u_merge``     one east register for the four lanes, global channel and parity written
 =====  ==============  ==========================================================
 
 ``u_epoch`` registers ``epoch_strobe``, counts the cycles of the epoch (the
@@ -378,6 +380,9 @@ those of release 1.0. The 128 added read register bits of each partition
 join its scan chains, and they raise its placed utilization by about half a
 point on the frozen outline.
 
+Release 1.2 leaves ``rtl/`` as release 1.1 has it. Its one RTL change, the
+parity register in ``u_merge``, is the patch ``eco/eco1/rtl.patch``.
+
 Speed grade at 135 MHz
 ----------------------
 
@@ -510,6 +515,201 @@ record every 64 ns, which is 7.36 cycles at 115 MHz and 8.64 cycles at
 lane's 96 descriptors take 96 cycles. At 135 MHz the port sets the pace, and
 they take about 104 cycles (770 ns). The requirement holds in time, so the
 grade's goal is 834.8 ns, which is 112 cycles.
+
+Descriptor parity (release 1.2)
+-------------------------------
+
+Release 1.2 puts a parity bit into every descriptor, so that the NCO bank
+can tell when a descriptor was corrupted on the 512-bit east bus or in the
+top's east register. Bit 34, reserved and zero until release 1.1, becomes
+``parity``, and bits 127:34 of each lane are even in every functional
+cycle (``doc/interface.rst``, Parity). Nothing else changes: no other
+descriptor bit, no cycle (the latency stays 16), no port, pin, outline,
+SRAM, partition or grade.
+
+Release 1.1 is frozen, so the change is made as an ECO. ``rtl/``,
+``flow/``, ``constraints/`` and ``tb/`` stay as they are, and ``make``
+still rebuilds release 1.1. The RTL change is ``eco/eco1/rtl.patch``, which
+make applies to a copy in ``build/eco1/``. Synthesis of the patched copy
+(``make eco1-synth``) gives 9,622 logic cells against 9,320 in release 1.1
+and is the reference for equivalence. The layout change is
+``eco/eco1/parity.tcl``, which edits the routed top of release 1.1
+(``build/echo_top/final.odb``) and then runs the same final stages, GDS
+and hand-off views as the base flow. The partitions are not touched.
+
+Function
+~~~~~~~~
+
+For each lane, ``u_merge`` gets one more register, ``parity`` (reset 0),
+which takes the XOR of the 91 bits of the lane word that the merge already
+registers (bits 127:120, 117:114 and 113:35) in the same cycle and under
+the same reset. Bits 119:118 of the lane word are always 0 and stay
+unregistered, as before. The merge moves the local channel up into bits
+119:116 of the descriptor and ties bits 115:114 to the lane number. That
+constant enters the parity behind the register, so bit 34 is ``parity`` XOR
+the parity of the lane number. Lanes 1 and 2 get an inverter there, and
+lanes 0 and 3 none. The register resets to 0 in every lane, and the port then reads
+0, 1, 1 and 0, which keeps bits 127:34 even in reset too.
+
+The tree reads the lane nets at the merge registers' D pins, so it works
+in the cycle in which the lane word crosses from the partition and adds no
+register stage. The path from a partition's lane register through the lane
+wire and the tree into ``parity`` is the only new path with logic on it.
+
+Cells and placement
+~~~~~~~~~~~~~~~~~~~
+
+Each lane gets a balanced tree of 90 ``sg13g2_xor2_1`` in seven levels
+(91 inputs). The script sorts the inputs by their place along the lane, so
+neighbours pair at the first level, and each level pairs the outputs of the
+one before. The base flow puts an antenna diode beside every gate that a
+partition drives, and the script does the same for the tree's gate on each
+of the 364 lane nets.
+
+=====================  =============  =====  ==========================================
+Cell                   Each lane      Top    Use
+=====================  =============  =====  ==========================================
+``sg13g2_xor2_1``      90             360    parity tree, seven levels
+``sg13g2_antennanp``   91             364    diode beside the tree's gate on a lane net
+``sg13g2_sdfrbpq_1``   1              4      ``parity`` register, a scan flop
+``sg13g2_inv_1``       lanes 1 and 2  2      lane-number parity behind the register
+=====================  =============  =====  ==========================================
+
+That is 730 cells before routing. The new cells take about 7,470 um2, or
+about 1,870 um2 a lane. A lane's part of the 80.16 um east strip, level with
+its 592 um of pins, has 47,460 um2, so the tree takes about 4% of it.
+
+The trees sit in the east strip between each lane's merge registers and
+its port buffers, level with the lane's pins, so every lane wire keeps its
+straight run east from the partition. A gate is placed 12 um east of the
+lane's easternmost merge register, 2 um further east per level, and halfway
+between its two inputs along the lane. Legalization moves only the new
+cells, and every one ends within 4 um of its target place. With 91 inputs
+along 592 um, the inputs are about 6.5 um apart, so a gate of level ``k``
+drives about 6.5 x 2^(k-1) um of wire up to level 5, and the two inputs of
+the root are about 155 um away from it. The script removes the fill
+before it places the cells and fills the rows again after routing.
+
+Ties and port buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 has no tie cell per constant bit. One tie-low cell feeds every
+constant output through a buffer tree, and every output port, constant or
+not, has its own ``sg13g2_buf_1``. The ECO therefore moves the inputs of the
+port buffers of ``desc_data[34]``, ``[162]``, ``[290]`` and ``[418]`` from
+the constant net to the parity register (lanes 0 and 3) or to its inverter
+(lanes 1 and 2). No start cell is removed or moved, and the four ports keep
+their buffers. The plan first said that the four tie cells would be
+replaced. That does not match the layout, and the ``[frozen]`` table of the ECO's
+sign-off has no ``except`` entry.
+
+Timing of the tree at 135 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budget splits the 7.185 ns of a cycle (7.4074 ns less
+0.2222 ns of uncertainty) into 3.785 ns inside the partition and 3.4 ns for
+the top, counted from the mean clock arrival. The tree must fit in the
+top's share with the lane wire and the register's setup. The XOR2 delays
+below come from the PDK's slow Liberty (``sg13g2_stdcell_slow_1p08V_125C``),
+each stage loaded by the next gate's input (5.3 fF) and its wire at
+0.173 fF/um, the platform's signal wire capacitance, with 20 to 150 um from
+the root to the register and 0.1 to 0.3 ns of slew from the partition.
+
+========================================================  ===================
+Item                                                      ns
+========================================================  ===================
+XOR2 levels 1 to 4 (wires of 9 to 54 um)                  0.21 to 0.31 each
+XOR2 level 5 (106 um)                                     0.42
+XOR2 level 6 (156 um)                                     0.54
+XOR2 level 7, to the register (20 to 150 um)              0.31 to 0.52
+seven levels, worst path                                  2.27 to 2.55
+seven levels with the 5% late derate                      2.38 to 2.68
+lane wire, and the tree's gate and diode on it            about 0.05
+clock spread and OCV between the two registers            about 0.2
+setup of ``sg13g2_sdfrbpq_1`` (D slew 0.12 to 0.4 ns)     0.31 to 0.44
+top's side of the path                                    2.94 to 3.37
+the top's share of the cycle                              3.4
+========================================================  ===================
+
+The top's side fits its share with 0.03 to 0.46 ns to spare. The thin end
+needs both the long root wire and the slowest slews, and the script keeps
+the root wire short by taking the nearest clock leaf with room for the
+register. The partition's side is far inside its 3.785 ns in practice. Its
+slow Liberty view, as ``make part-views`` writes it from the sources of
+release 1.1, gives 2.26 to 2.92 ns from its clock pin to the 91 used
+``lane_data`` pins at 10 to 20 fF and 0.1 to 0.2 ns of clock slew. Of that,
+1.36 ns is the mean clock latency of its registers, which the view session
+writes beside the view, so the lane word leaves 0.90 to 1.56 ns after the
+mean arrival. The whole path then has 2.25 to 3.35 ns of slack at 135 MHz by
+this count, and 1.25 ns more at 115 MHz. The extra load on a lane net costs
+about 4.5 ps per fF in the same view, so the gate and diode add about
+0.04 ns.
+
+At placement, before routing, the script's timing with placement
+parasitics at slow gave +2.5 to +3.0 ns of setup at the four ``parity``
+registers and +2.1 to +2.5 ns at the four parity ports, at 135 MHz. These
+are placement-stage figures and stand until the routed and signed-off ones
+replace them.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The new register drives a port, so it must launch with the lane's other
+east launch registers. Release 1.1's clock ECO (``flow/clock_eco.tcl``)
+delays the leaf nets of those registers at the fast corner to about 30 ps
+after the partitions' mean arrival, which gave the east outputs +0.155 ns
+of flat hold at fast (``runs/15-grade-135.rst``). A plain leaf buffer of
+the top arrives about 0.2 ns earlier at fast, and an east register at the
+mean arrival has only 0.14 to 0.18 ns of output hold margin, so a parity
+register there would miss output hold. The script therefore hangs each
+register on a delayed leaf net of its own lane's merge registers, the one
+nearest the tree's root that still has room under the PDK's fanout limit of
+8. Its reset and scan enable come from the lane's merge register nets with
+room, in the same way.
+
+The register is a scan flop and joins the chain of a merge register on the
+same leaf, right after it. The top's ``core_clk`` chains (0 and 1) grow by
+four flops between them, and no scan port changes.
+
+Cells added and nets rerouted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off counts the cells that the start layout does not have and
+the nets whose wires differ from it. We estimate about 740 cells, the 730
+above and about 10 buffers from repair on the new nets, and about 750 nets:
+
+===============================================  =====
+Nets                                             Count
+===============================================  =====
+lane nets that gain a tree input and a diode     364
+tree nets, the root into the register included   360
+parity register outputs                          4
+inverter outputs, lanes 1 and 2                  2
+clock leaves that gain the register              4
+reset nets                                       4
+scan-enable nets                                 4
+scan links, from the register ahead in chain     4
+constant nets that lose a port buffer            4
+total                                            750
+===============================================  =====
+
+The goals of the ECO's sign-off are twice these estimates: at most 1,480
+cells added and 1,500 nets rerouted, and no cell moved.
+
+Sign-off
+~~~~~~~~
+
+The ECO has two sign-off configurations, ``echo_top_eco1`` and
+``echo_top_eco1_135``. They include the top's locked limits of each grade
+unchanged, read the same partition runs as release 1.1 (``echo_part`` and
+``echo_part_135``) and share ``signoff/echo_top_eco1_shared.toml``. That
+file holds the ``[frozen]`` table against the routed top of release 1.1
+(placement, pins, pin order and outline kept) and the ECO's goals. Its list
+of constant outputs no longer names the four parity bits, so the
+structure check fails if one of them stays constant. The configurations of
+release 1.1 keep their testbench on the released design. The ECO's bench
+runs use the patched copy and add a check of the parity in every
+functional cycle, reset included.
 
 Verification
 ------------
