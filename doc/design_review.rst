@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice by reviewers who had no part in it and got only
 the requirements and the plan. Each finding below is a concrete failing case
 that held for the plan, with its fix and the test or run that covers it. A
-test or run marked "planned" does not exist yet.
+test or run marked "planned" does not exist yet, and one marked "to be
+run" exists but has not run yet.
 
 Serious findings
 ----------------
@@ -248,3 +249,66 @@ plan started from, the other rows came from that review.
      - Sign-off measures both grades with each grade's workload.
      - sign-off ``power`` and ``ir`` of all four configurations (``runs/17-release-1.1.rst``)
 
+Descriptor parity (release 1.2)
+-------------------------------
+
+The functional ECO after release 1.1 (``doc/plan.rst``, Descriptor parity)
+went through two plans, each read by one reviewer who had no part in it and
+got the requirements and the plan. The first plan put an epoch tag into
+descriptor bit 34, an epoch parity in each partition that inverts at every
+epoch start, and was dropped on T1. Rows T2 to T4 were carried into the
+second plan, which puts an even parity over bits 127:34 of each lane into
+bit 34 and was adopted. Its review found no serious fault (rows P1 to P4).
+It recomputed the tree's timing with the lane wire against the top's
+3.4 ns, the area in the east strip, the inversion for lanes 1 and 2 and the
+reset values 0, 1, 1 and 0, and found that they hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A missing strobe: the timebase raises ``epoch_start`` itself and the tag inverts, while the NCO bank, which sees only strobes, does not. After a core reset at 135 MHz with the length still 115, the count raises a start up to 20 cycles before the strobe (about one reset phase in seven), so the tag inverts twice for one strobe and every later tag is wrong until the next reset.
+     - serious
+     - The tag was dropped. Counting strobe edges alone would need the cause of each start inside the partition, and no frozen partition pin carries it. The parity holds no epoch state, so no strobe can upset it.
+     - ECO bench run ``epoch`` (strobe held high, early and missing) with the parity check (to be run)
+   * - T2
+     - The outputs that become switching have no port buffer, because the flow's port buffering skips constant outputs, so the electrical check fails.
+     - minor
+     - A port buffer at each new switching output. On the routed top of release 1.1 every output, constant ones included, already has its own ``sg13g2_buf_1``, so the four parity ports keep theirs and only its input moves.
+     - sign-off ``electrical`` of ``echo_top_eco1`` and ``echo_top_eco1_135``, with the port buffers of ``desc_data[34]``, ``[162]``, ``[290]`` and ``[418]`` (to be run)
+   * - T3
+     - The cell estimate left out the kit's reset pins and the hold mux, and a goal of twice the estimate left about six cells for clock and hold buffers.
+     - minor
+     - The estimate counts every certain cell: 360 XOR2, 364 diodes, 4 scan flops, 2 inverters and about 10 for repair, about 740 in all, and the goal is 1,480.
+     - sign-off ``goals`` (``cells_added``) of both ECO configurations (to be run). The ECO script placed 730 cells before routing.
+   * - T4
+     - The released retire row says every field below slot, channel and echo is 0, which bit 34 no longer is.
+     - minor
+     - The descriptor table and the retire row of ``doc/interface.rst`` name bit 34.
+     - the ECO's bench runs, whose expected retire descriptors carry the parity (to be run)
+   * - P1
+     - Filler cells listed under ``except`` of the ``[frozen]`` table match no change, because the placement comparison skips fill, so the frozen check fails on its unused entries.
+     - minor
+     - Fill is not listed. The plan then listed the four tie cells it meant to replace, but release 1.1 has none per bit. The ECO moves the inputs of the four port buffers instead, removes and moves no start cell, and the table has no ``except`` entry.
+     - sign-off ``frozen`` of ``echo_top_eco1`` and ``echo_top_eco1_135`` (to be run)
+   * - P2
+     - The goal for nets rerouted was twice the 364 lane nets, while sign-off's figure also counts the new nets, about 750 in all, so the goal fails at both grades.
+     - minor
+     - The estimate counts as the figure does, 750 nets, and the goal is 1,500.
+     - sign-off ``goals`` (``nets_rerouted``) of both ECO configurations (to be run)
+   * - P3
+     - In scan shift the merge registers are part of a chain, so the parity does not hold in every cycle as the plan wrote it.
+     - minor
+     - The rule holds in mode ``func``, and the NCO bank ignores the parity while ``test_mode`` is high (``doc/interface.rst``, Parity).
+     - the ECO's parity check in every functional cycle of its bench runs, reset included (to be run)
+   * - P4
+     - A parity register on a plain leaf buffer arrives about 0.2 ns before the delayed leaves of the east launch registers at fast. An east register at their mean arrival has only 0.14 to 0.18 ns of output hold margin, so the new switching port misses output hold.
+     - minor
+     - Each parity register hangs on a delayed leaf of its own lane's east launch registers, with room under the fanout limit of 8, so it arrives with them.
+     - flat hold at fast and sign-off hold at fast at the four parity ports, ``echo_top_eco1`` and ``echo_top_eco1_135`` (to be run)
