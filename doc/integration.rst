@@ -13,6 +13,10 @@ The block comes in two speed grades, ``core_clk`` at 115 MHz and at
 135 MHz, from one layout and one set of views. Only the constraints differ
 between them, and the host programs the epoch length of the grade (below).
 
+Release 1.2 is release 1.1 with a parity bit in every descriptor, added by
+an ECO on the routed top. It has views of its own for the top and uses the
+partition's views of release 1.1 (Descriptor parity, below).
+
 Hand-off views
 --------------
 
@@ -158,6 +162,59 @@ The power figures are sign-off's, at the typical corner with the activity
 of each grade's workload run (``runs/17-release-1.1.rst``). The partitions
 take 85.2 mW of the 100.9 mW at 115 MHz and 94.8 mW of the 111.9 mW at
 135 MHz.
+
+Descriptor parity (release 1.2)
+-------------------------------
+
+In release 1.2, bit 34 of each descriptor is ``parity``. It makes bits
+127:34 of each lane even in every ``core_clk`` cycle of mode ``func``,
+whether ``desc_valid`` is high or not and while the core is held in reset,
+when it reads 0, 1, 1 and 0 in lanes 0 to 3 (``doc/interface.rst``,
+Parity). The NCO bank may check it only while ``test_mode`` is low. While
+``test_mode`` is high the registers behind ``desc_data`` shift scan data,
+and the bank must ignore the bit. Release 1.1 holds bit 34 at 0, so an NCO
+bank that checks the parity needs release 1.2.
+
+Nothing else at the ports changes: the outline, every pin and its place,
+the port budgets, the latency of 16 cycles, the grades and the host's
+settings are those of release 1.1. The four outputs ``desc_data[34]``,
+``[162]``, ``[290]`` and ``[418]``, constant in release 1.1, now switch and
+are timed like the other descriptor bits, with 3.5 ns outside. Inside, each
+lane has a tree of 90 XOR2 gates and one more scan flop in the east strip
+(``doc/plan.rst``, Descriptor parity). The top's ``core_clk`` scan chains 0
+and 1 are four flops longer between them, so scan patterns for the top are
+made from the netlist of release 1.2. The partition chains, and so the
+longest chain, are unchanged.
+
+The views of release 1.2 are built apart from those of release 1.1:
+
+==================  ===================================  ==========================================
+Make target         Folder                               Views
+==================  ===================================  ==========================================
+``eco1-views``      ``build/handoff/echo_top_eco1/``     the top of release 1.2
+``views``           ``build/handoff/echo_part/``         the partition, release 1.1, used unchanged
+``views``           ``build/handoff/echo_top/``          the top of release 1.1
+==================  ===================================  ==========================================
+
+The files in ``build/handoff/echo_top_eco1/`` have the names of the top's
+own (``echo_top.gds``, ``echo_top.lef``, ``echo_top.v``,
+``echo_top.spef``, ``echo_top_<corner>.lib`` and
+``echo_top_<grade>_<mode>_<corner>.sdc``), so a chip can take the folder in
+place of ``build/handoff/echo_top/``. Both tops hold the same routed
+partition, the one whose views are in ``build/handoff/echo_part/``.
+
+``make`` still builds release 1.1 and ``make signoff`` still signs it off,
+because the ECO leaves ``rtl/``, ``flow/``, ``constraints/`` and ``tb/`` as
+they are. Its tag is ``v1.1`` (commit ``c9b21bf``). The ECO starts from
+release 1.1's routed top, ``build/echo_top/final.odb``, which make builds
+first when it is missing. ``make eco1-sources`` applies the patches of
+``eco/eco1/`` to a copy of the sources in ``build/eco1/``, ``make
+eco1-synth`` synthesizes the patched top as the reference for equivalence,
+``make eco1-route`` edits and routes the top, and ``make eco1-views`` writes
+the views.
+
+The figures in the tables of this document are release 1.1's. None of them
+has been measured on the layout of release 1.2 yet.
 
 Placement and pins
 ------------------
