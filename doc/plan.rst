@@ -626,12 +626,12 @@ seven levels, worst path                                  2.27 to 2.55
 seven levels with the 5% late derate                      2.38 to 2.68
 lane wire, and the tree's gate and diode on it            about 0.05
 clock spread and OCV between the two registers            about 0.2
-setup of ``sg13g2_sdfrbpq_1`` (D slew 0.12 to 0.4 ns)     0.31 to 0.44
-top's side of the path                                    2.94 to 3.37
+setup of ``sg13g2_sdfrbpq_1`` (D slew 0.12 to 0.4 ns)     0.30 to 0.44
+top's side of the path                                    2.93 to 3.37
 the top's share of the cycle                              3.4
 ========================================================  ===================
 
-The top's side fits its share with 0.03 to 0.46 ns to spare. The thin end
+The top's side fits its share with 0.03 to 0.47 ns to spare. The thin end
 needs both the long root wire and the slowest slews, and the script keeps
 the root wire short by taking the nearest clock leaf with room for the
 register. The partition's side is far inside its 3.785 ns in practice. Its
