@@ -614,6 +614,8 @@ below come from the PDK's slow Liberty (``sg13g2_stdcell_slow_1p08V_125C``),
 each stage loaded by the next gate's input (5.3 fF) and its wire at
 0.173 fF/um, the platform's signal wire capacitance, with 20 to 150 um from
 the root to the register and 0.1 to 0.3 ns of slew from the partition.
+Each level takes the slower input and edge of the gate, with the wire's
+own RC (2.07 ohm/um) added.
 
 ========================================================  ===================
 Item                                                      ns
