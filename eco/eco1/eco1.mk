@@ -123,3 +123,14 @@ $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
 # eco1-views: hand-off views of the ECO'd top in build/handoff/echo_top_eco1
 eco1-views: $(ECO1_HANDOFF_FILES)
 	@ls -1 $(ECO1_HANDOFF)
+
+# eco1-picture: the ECO's cells in lane 1's part of the east strip, other standard cells left out
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_TOP)/lane1.png
+
+$(ECO1_TOP)/lane1.png: $(ECO1_TOP)/final.def eco/eco1/picture.tcl
+	@echo "echo_top_eco1: picture of lane 1's parity cells"
+	@FLOW_LEFS="$(FLOW_LEFS_echo_top)" FLOW_INPUT=$< PICTURE_OUT=$@ PICTURE_PIXELS=400 PICTURE_AREA="2380 2660 2532 3150" \
+		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) \
+		openroad -no_splash -exit eco/eco1/picture.tcl > $(ECO1_TOP)/logs/lane1_picture.log 2>&1 || \
+		{ tail -n 20 $(ECO1_TOP)/logs/lane1_picture.log; exit 1; }
