@@ -74,11 +74,12 @@ timing_env = env ECHO_GRADE=$(5) TIMING_TOP=$(1) TIMING_MODE=$(2) TIMING_CORNER=
 		TIMING_PARTITIONS="$(PARTITIONS)" TIMING_PARTITION_SPEF=$(PART_SPEF), \
 		TIMING_NETLISTS="$(PART_NETLIST)" TIMING_SPEF=$(PART_SPEF))
 
-# $(call flat_timing,MODE,CORNER,SDC,FOLDER,GRADE)
+# $(call flat_timing,MODE,CORNER,SDC,FOLDER,GRADE,ENDPOINTS)
+# ENDPOINTS, if given, are ports or pins whose worst paths are judged one by one.
 flat_timing = echo "== flat timing at $(5) MHz, $(1) at $(2)"; \
 	$(RUN_CHECK) $(4)/$(1)_$(2).log '^flat timing ' \
 	$(call timing_env,echo_top,$(1),$(2),$(3),$(5)) TIMING_REPORT=$(4)/$(1)_$(2).rpt \
-	$(CHECK_PNR) scripts/flat_timing.tcl
+	$(if $(6),TIMING_ENDPOINTS='$(6)') $(CHECK_PNR) scripts/flat_timing.tcl
 
 TIMING_INPUTS := $(PART_NETLIST) $(PART_SPEF) $(TOP_NETLIST) $(TOP_SPEF) scripts/open_timing.tcl constraints/grades.tcl
 

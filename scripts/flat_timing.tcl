@@ -46,6 +46,39 @@ if {[llength $ends]} {
     result FAIL "hold at desc_data" "no timed path"
 }
 
+# named endpoints
+# TIMING_ENDPOINTS may name ports or pins (patterns allowed) whose worst
+# setup and hold paths are each listed and judged. A name that matches
+# nothing, or an endpoint with no timed path, fails.
+if {[info exists ::env(TIMING_ENDPOINTS)]} {
+    foreach pattern $::env(TIMING_ENDPOINTS) {
+        set objects [get_ports -quiet $pattern]
+        if {![llength $objects]} {
+            set objects [get_pins -quiet $pattern]
+        }
+        if {![llength $objects]} {
+            result FAIL endpoint "nothing matches $pattern"
+            continue
+        }
+        foreach object $objects {
+            foreach {side check} {max setup min hold} {
+                set ends [find_timing_paths -to $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+                if {![llength $ends]} {
+                    result FAIL "$check at endpoint" "no timed path to [get_full_name $object]"
+                    continue
+                }
+                set end [lindex $ends 0]
+                result [expr {[slack_of $end] < 0 ? "FAIL" : "PASS"}] "$check at endpoint" [path_text $end]
+                puts $report "worst $check path to [get_full_name $object]"
+                with_output_to_variable text {
+                    report_checks -to $object -path_delay $side -format full_clock_expanded -digits 3
+                }
+                puts $report $text
+            }
+        }
+    }
+}
+
 # partition boundary
 # A crossing path enters or leaves a partition through its instance pins.
 # The worst one of each partition is listed in the report, and the worst of
