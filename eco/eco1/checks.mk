@@ -246,7 +246,8 @@ own-checks-eco1:
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks-eco1: FAIL in$$failed"; exit 1; fi; \
-	echo "own-checks-eco1: PASS at $(CHECK_GRADES) MHz"
+	echo "own-checks-eco1: PASS at $(CHECK_GRADES) MHz"; \
+	echo "own-checks-eco1: scan shift, floorplan, outline, shape, equivalence, GDS, antennas and extra DRC ran once, as the one layout serves both grades"
 
 # own-checks-eco1-fails: each check that the ECO adds refuses its bad input
 own-checks-eco1-fails:
