@@ -57,6 +57,7 @@ cells and macros. A dash means the run did not reach that figure.
 46  partition, extra DRC rules    GDS          -        -       -          -         0           -                         ``17-release-1.1.rst``
 47  top, extra DRC rules          GDS          -        -       -          -         not done    -                         ``17-release-1.1.rst``
 48  four releases, 115 and 135    sign-off     42-45    0       42-45      0         0           -                         ``17-release-1.1.rst``
+49  top, extra DRC, black box     GDS          -        -       -          -         0           -                         ``19-extra-drc-top.rst``
 ==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
@@ -69,4 +70,5 @@ unless the run names 115 MHz, and a flat run's hold is the one at the east
 outputs at fast. Runs 29 to 40 were synthesized without ``core_clk``, as
 ``15-grade-135.rst`` explains, except run 30. Runs 42 to 48 are on commit
 ``c9b21bf`` from a clean clone, 46 and 47 on a build of the same commit
-whose DEFs equal it.
+whose DEFs equal it. Run 49 is on commit ``f8875e5``, whose DEFs
+equal those of ``c9b21bf``.
