@@ -64,3 +64,59 @@ eco1-bench: $(ECO1_BENCH)/obj/echo_tb $(ECO1_CASES)/README.rst
 # unknown once reset has acted and the parity must hold in every cycle of mode func
 eco1-fourstate: $(ECO1_BENCH)/files.f $(ECO1_CASES)/README.rst
 	$(call eco1_runs,$(call BENCH_SIM,$(ECO1_BENCH)/files.f,echo_tb,),$(ECO1)/fourstate)
+
+# eco1-bench-fails: planted parity faults in a scratch copy of the patched merge, each of
+# which must fail its run at both grades with a parity error, and a full-rate requirement
+# that no run can meet
+ECO1_FAULTS := $(ECO1)/faults
+
+# faults, as sed scripts on the patched merge, and the run that must catch each one
+ECO1_FAULT_unreset := /parity <= 1'b0;/d
+ECO1_RUN_unreset := core_reset
+ECO1_FAULT_lane1 := s/parity ^ (^2'(lane))/parity ^ (lane == 2)/
+ECO1_RUN_lane1 := latency
+ECO1_FAULT_retire3 := s/\^{word\[127:120\],/^{lane == 3 ? 1'b0 : word[127], word[126:120],/
+ECO1_RUN_retire3 := mixed
+ECO1_FAULT_valid := s/parity <= \^{/if (lane_valid[lane]) parity <= ^{/
+ECO1_RUN_valid := core_reset
+ECO1_FAULT_NAMES := unreset lane1 retire3 valid
+
+define eco1_fault
+	rm -rf $(ECO1_FAULTS)/$(1) && mkdir -p $(ECO1_FAULTS)/$(1)
+	sed -e "$(ECO1_FAULT_$(1))" $(ECO1)/rtl/top/echo_merge.sv > $(ECO1_FAULTS)/$(1)/echo_merge.sv
+	! cmp -s $(ECO1)/rtl/top/echo_merge.sv $(ECO1_FAULTS)/$(1)/echo_merge.sv
+	sed 's|^$(ECO1)/rtl/top/echo_merge.sv$$|$(ECO1_FAULTS)/$(1)/echo_merge.sv|' $(ECO1_BENCH)/files.f > $(ECO1_FAULTS)/$(1)/files.f
+	grep -qx '$(ECO1_FAULTS)/$(1)/echo_merge.sv' $(ECO1_FAULTS)/$(1)/files.f
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module echo_tb \
+		-Mdir $(ECO1_FAULTS)/$(1)/obj -o echo_tb -f $(ECO1_FAULTS)/$(1)/files.f > $(ECO1_FAULTS)/$(1)/build.log 2>&1 \
+		|| { tail -n 40 $(ECO1_FAULTS)/$(1)/build.log; exit 1; }
+	@$(foreach grade,$(GRADES), \
+		case=$(call grade_run,$(grade),$(ECO1_RUN_$(1))); log=$(ECO1_FAULTS)/$(1)/$(grade).log; \
+		period=$(call grade_period,$(grade)); test -n "$$period"; \
+		if $(ECO1_FAULTS)/$(1)/obj/echo_tb +test=$$case +period_ns=$$period > $$log 2>&1; then \
+			echo "eco1-bench-fails: fault $(1) passed $$case"; exit 1; \
+		fi; \
+		grep -q '^BENCH FAIL' $$log || { tail -n 20 $$log; echo "eco1-bench-fails: fault $(1) gave no verdict in $$case"; exit 1; }; \
+		echo "fault $(1), $$case: $$(grep -m 1 -E '^ERROR.* parity (odd|unknown)' $$log)"; \
+		grep -q -E '^ERROR.* parity (odd|unknown)' $$log || { grep -m 5 ERROR $$log; \
+			echo "eco1-bench-fails: fault $(1) failed $$case for another reason"; exit 1; }; )
+
+endef
+
+eco1-bench-fails: $(ECO1_BENCH)/obj/echo_tb $(ECO1_BENCH)/files.f $(ECO1_CASES)/README.rst
+	$(foreach fault,$(ECO1_FAULT_NAMES),$(call eco1_fault,$(fault)))
+	@# the mixed run's full-rate requirement raised past what four lanes can give in an epoch
+	rm -rf $(ECO1_FAULTS)/full_rate && mkdir -p $(ECO1_FAULTS)/full_rate
+	@$(foreach grade,$(GRADES), \
+		case=$(call grade_run,$(grade),mixed); copy=$(ECO1_FAULTS)/full_rate/$(grade); \
+		cp -r $(ECO1_CASES)/$$case $$copy; \
+		sed -i -E 's/^(d0000000[0-9a-f]{24})[0-9a-f]{8}$$/\100000100/' $$copy/stim.hex; \
+		grep -qE '^d0000000[0-9a-f]{24}00000100$$' $$copy/stim.hex; \
+		period=$(call grade_period,$(grade)); test -n "$$period"; \
+		if $(ECO1_BENCH)/obj/echo_tb +test=../../faults/full_rate/$(grade) +period_ns=$$period > $$copy.log 2>&1; then \
+			echo "eco1-bench-fails: a full-rate requirement of 256 cycles passed $$case"; exit 1; \
+		fi; \
+		echo "full rate of 256 cycles, $$case: $$(grep -m 1 'ERROR.*all four lanes' $$copy.log)"; \
+		grep -q 'ERROR.*all four lanes' $$copy.log || { grep -m 5 ERROR $$copy.log; \
+			echo "eco1-bench-fails: $$case failed for another reason"; exit 1; }; )
+	@echo "eco1-bench-fails: every planted fault failed the patched bench at $(GRADES) MHz"
