@@ -213,10 +213,11 @@
  def run_edges(grade):
      rng = random.Random(1212)
      program = Program("edges", grade)
-@@ -1279,11 +1321,31 @@
+@@ -1279,11 +1321,32 @@
                  positions.pop(0)
                  program.packet(writes.pop())
              program.packet(random_record(rng, channel))
++
 +    # E5: every echo of all 48 channels, so that the four lanes run at full rate together. At
 +    # 135 MHz the west port is slower than four lanes, so lane 0 gets six records ahead. They
 +    # hold the router while the FIFO fills, and the other lanes then start with a backlog.
