@@ -210,26 +210,28 @@ endif
 ci:
 	scripts/ci.sh
 
-# signoff: both levels from the sources to GDS, then the sign-off command at both grades and the project's own checks
+# signoff: both levels from the sources to GDS, the parity ECO on the routed top, then the
+# sign-off command on release 1.1 and on the ECO at both grades, and the project's own checks of both designs
 # Every step runs, and the target fails at the end if any of them failed.
 # Each partition run comes before the tops, whose levels check reads it.
-# Each run renews only its own configuration's rows of runs/signoff.csv, so all four land there.
+# Each run renews only its own configuration's rows of runs/signoff.csv, so all six land there.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CONFIGS := echo_part echo_part_135 echo_top echo_top_135
+SIGNOFF_CONFIGS := echo_part echo_part_135 echo_top echo_top_135 echo_top_eco1 echo_top_eco1_135
 # The failures are listed in a file between the recipe's lines, so that make -n
 # runs only the line that calls make.
 SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
 .PHONY: signoff own-checks
-signoff: flow-part part-views flow-top views
+signoff: flow-part part-views flow-top views eco1-final eco1-views eco1-cases
 	rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	for config in $(SIGNOFF_CONFIGS); do \
 		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
 			|| echo $$config >> $(SIGNOFF_FAILED); \
 	done
 	$(MAKE) -k own-checks CHECK_GRADES="$(GRADES)" || echo own-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) -k own-checks-eco1 CHECK_GRADES="$(GRADES)" || echo own-checks-eco1 >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	echo "signoff: four sign-off runs and the own checks at $(GRADES) MHz ran; the verdicts are above"
+	echo "signoff: six sign-off runs and the own checks of release 1.1 and of the ECO at $(GRADES) MHz ran; the verdicts are above"
 
 # own-checks: the project's checks of what the sign-off command does not measure, at each grade
 own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks check-outline \

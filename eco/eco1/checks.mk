@@ -235,9 +235,10 @@ eco1-check-views-fails: $(ECO1_VIEW_INPUTS) $(TOP_HANDOFF)/echo_top.v $(TOP_HAND
 
 # all of them
 # Each check runs on its own, and the target fails at the end if any failed.
-ECO1_OWN_CHECKS := eco1-flat-timing eco1-port-clocks eco1-scan-shift eco1-check-outline eco1-check-shape eco1-check-views \
-	eco1-antenna-strict eco1-drc-extra
-ECO1_OWN_FAILS := eco1-flat-timing-fails eco1-port-clocks-fails eco1-scan-shift-fails eco1-check-views-fails
+ECO1_OWN_CHECKS := eco1-fourstate span eco1-flat-timing eco1-port-clocks eco1-scan-shift eco1-check-outline eco1-check-shape \
+	eco1-check-views eco1-antenna-strict eco1-drc-extra
+ECO1_OWN_FAILS := eco1-bench-fails span-fails eco1-flat-timing-fails eco1-port-clocks-fails eco1-scan-shift-fails \
+	eco1-check-views-fails drc-extra-fails
 
 # own-checks-eco1: the own checks on the ECO'd top at each grade, the antenna and extra DRC runs last
 own-checks-eco1:
