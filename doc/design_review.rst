@@ -276,39 +276,39 @@ reset values 0, 1, 1 and 0, and found that they hold.
      - A missing strobe: the timebase raises ``epoch_start`` itself and the tag inverts, while the NCO bank, which sees only strobes, does not. After a core reset at 135 MHz with the length still 115, the count raises a start up to 20 cycles before the strobe (about one reset phase in seven), so the tag inverts twice for one strobe and every later tag is wrong until the next reset.
      - serious
      - The tag was dropped. Counting strobe edges alone would need the cause of each start inside the partition, and no frozen partition pin carries it. The parity holds no epoch state, so no strobe can upset it.
-     - ECO bench run ``epoch`` (strobe held high, early and missing) with the parity check (to be run)
+     - ECO bench run ``epoch`` (strobe held high, early and missing) with the parity check, at both grades (``runs/20-eco1-parity.rst``)
    * - T2
      - The outputs that become switching have no port buffer, because the flow's port buffering skips constant outputs, so the electrical check fails.
      - minor
      - A port buffer at each new switching output. On the routed top of release 1.1 every output, constant ones included, already has its own ``sg13g2_buf_1``, so the four parity ports keep theirs and only its input moves.
-     - sign-off ``electrical`` of ``echo_top_eco1`` and ``echo_top_eco1_135``, with the port buffers of ``desc_data[34]``, ``[162]``, ``[290]`` and ``[418]`` (to be run)
+     - sign-off ``electrical`` of ``echo_top_eco1`` and ``echo_top_eco1_135`` (19 of 19 items), with the port buffers of ``desc_data[34]``, ``[162]``, ``[290]`` and ``[418]``
    * - T3
      - The cell estimate left out the kit's reset pins and the hold mux, and a goal of twice the estimate left about six cells for clock and hold buffers.
      - minor
-     - The estimate counts every certain cell: 360 XOR2, 364 diodes, 4 scan flops, 2 inverters and about 10 for repair, about 740 in all, and the goal is 1,480.
-     - sign-off ``goals`` (``cells_added``) of both ECO configurations (to be run). The ECO script placed 730 cells before routing.
+     - The estimate counts every certain cell as the figure counts cells: 360 XOR2, 4 scan flops and 2 inverters, with room for repair buffers, about 400, and the goal is 800. The 364 diodes are placed too, but the figure does not count them.
+     - sign-off ``goals`` of both ECO configurations: ``cells_added`` 366 (repair added none), and the script placed 730 cells with the diodes
    * - T4
      - The released retire row says every field below slot, channel and echo is 0, which bit 34 no longer is.
      - minor
      - The descriptor table and the retire row of ``doc/interface.rst`` name bit 34.
-     - the ECO's bench runs, whose expected retire descriptors carry the parity (to be run)
+     - the ECO's ``mixed`` run, whose epochs 6 and 7 retire 96 replicas on each lane, at both grades
    * - P1
      - Filler cells listed under ``except`` of the ``[frozen]`` table match no change, because the placement comparison skips fill, so the frozen check fails on its unused entries.
      - minor
      - Fill is not listed. The plan then listed the four tie cells it meant to replace, but release 1.1 has none per bit. The ECO moves the inputs of the four port buffers instead, removes and moves no start cell, and the table has no ``except`` entry.
-     - sign-off ``frozen`` of ``echo_top_eco1`` and ``echo_top_eco1_135`` (to be run)
+     - sign-off ``frozen`` of ``echo_top_eco1`` and ``echo_top_eco1_135`` (``cells_moved`` 0, no ``except``)
    * - P2
      - The goal for nets rerouted was twice the 364 lane nets, while sign-off's figure also counts the new nets, about 750 in all, so the goal fails at both grades.
      - minor
      - The estimate counts as the figure does, 750 nets, and the goal is 1,500.
-     - sign-off ``goals`` (``nets_rerouted``) of both ECO configurations (to be run)
+     - sign-off ``goals`` of both ECO configurations: ``nets_rerouted`` 749
    * - P3
      - In scan shift the merge registers are part of a chain, so the parity does not hold in every cycle as the plan wrote it.
      - minor
      - The rule holds in mode ``func``, and the NCO bank ignores the parity while ``test_mode`` is high (``doc/interface.rst``, Parity).
-     - the ECO's parity check in every functional cycle of its bench runs, reset included (to be run)
+     - the ECO's parity check in every functional cycle of its 24 bench runs, reset included, and ``make eco1-bench-fails``
    * - P4
      - A parity register on a plain leaf buffer arrives about 0.2 ns before the delayed leaves of the east launch registers at fast. An east register at their mean arrival has only 0.14 to 0.18 ns of output hold margin, so the new switching port misses output hold.
      - minor
      - Each parity register hangs on a delayed leaf of its own lane's east launch registers, with room under the fanout limit of 8, so it arrives with them.
-     - flat hold at fast and sign-off hold at fast at the four parity ports, ``echo_top_eco1`` and ``echo_top_eco1_135`` (to be run)
+     - flat hold at fast at the four parity ports, +0.107 to +0.230 ns (``make eco1-flat-timing``), and sign-off output hold at fast, worst +0.208 ns at ``desc_data[34]``

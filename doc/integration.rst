@@ -182,8 +182,8 @@ settings are those of release 1.1. The four outputs ``desc_data[34]``,
 are timed like the other descriptor bits, with 3.5 ns outside. Inside, each
 lane has a tree of 90 XOR2 gates and one more scan flop in the east strip
 (``doc/plan.rst``, Descriptor parity). The top's ``core_clk`` scan chains 0
-and 1 are four flops longer between them, so scan patterns for the top are
-made from the netlist of release 1.2. The partition chains, and so the
+and 1 grow from 403 and 404 flops to 405 and 406, so scan patterns for the
+top are made from the netlist of release 1.2. The partition chains, and so the
 longest chain, are unchanged.
 
 The views of release 1.2 are built apart from those of release 1.1:
@@ -213,8 +213,11 @@ eco1-synth`` synthesizes the patched top as the reference for equivalence,
 ``make eco1-route`` edits and routes the top, and ``make eco1-views`` writes
 the views.
 
-The figures in the tables of this document are release 1.1's. None of them
-has been measured on the layout of release 1.2 yet.
+The other tables of this document give release 1.1's figures. Those of
+release 1.2's top are in ``runs/20-eco1-parity.rst``: the same worst setup
+and hold as release 1.1, output hold at fast +0.107 ns at the parity port
+``desc_data[34]`` in flat timing (+0.155 ns at the worst east output of
+release 1.1), and 0.1 mW more power.
 
 Placement and pins
 ------------------

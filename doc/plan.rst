@@ -647,11 +647,11 @@ this count, and 1.25 ns more at 115 MHz. The extra load on a lane net costs
 about 4.5 ps per fF in the same view, so the gate and diode add about
 0.04 ns.
 
-At placement, before routing, the script's timing with placement
-parasitics at slow gave +2.5 to +3.0 ns of setup at the four ``parity``
-registers and +2.1 to +2.5 ns at the four parity ports, at 135 MHz. These
-are placement-stage figures and stand until the routed and signed-off ones
-replace them.
+The layout bears this out. At global route the ECO script measured +2.65
+to +2.95 ns of setup at the four ``parity`` registers at 135 MHz and the
+slow corner. On the routed and extracted top, flat timing with the four
+partitions gives +2.77 to +3.25 ns, and the paths start at the lane word's
+register in the partition (``runs/20-eco1-parity.rst``).
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -670,15 +670,24 @@ nearest the tree's root that still has room under the PDK's fanout limit of
 room, in the same way.
 
 The register is a scan flop and joins the chain of a merge register on the
-same leaf, right after it. The top's ``core_clk`` chains (0 and 1) grow by
-four flops between them, and no scan port changes.
+same leaf, right after it. The top's ``core_clk`` chains 0 and 1 grow from
+403 and 404 flops to 405 and 406, and no scan port changes.
+
+Output hold at fast is the figure to watch. Flat timing gives the four
+parity ports +0.107 to +0.230 ns, the lowest at ``desc_data[34]``, against
++0.155 ns for the worst east output of release 1.1. The parity registers
+arrive within the spread of the other port registers (0.951 to 1.012 ns at
+fast), and the margin stays above release 1.0's +0.062 ns, so no delay cell
+was added.
 
 Cells added and nets rerouted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO's sign-off counts the cells that the start layout does not have and
-the nets whose wires differ from it. We estimate about 740 cells, the 730
-above and about 10 buffers from repair on the new nets, and about 750 nets:
+the nets whose wires differ from it. Its cell figure leaves out cells
+without logic, as it does fill, so the 364 diodes are not counted. We
+estimate about 400 cells (360 XOR2, 4 flops, 2 inverters and room for
+repair buffers on the new nets) and about 750 nets:
 
 ===============================================  =====
 Nets                                             Count
@@ -695,8 +704,10 @@ constant nets that lose a port buffer            4
 total                                            750
 ===============================================  =====
 
-The goals of the ECO's sign-off are twice these estimates: at most 1,480
-cells added and 1,500 nets rerouted, and no cell moved.
+The goals of the ECO's sign-off are twice these estimates: at most 800
+cells added and 1,500 nets rerouted, and no cell moved. Sign-off counted
+366 cells added, since repair added no buffer, 749 nets rerouted and no
+cell moved or removed.
 
 Sign-off
 ~~~~~~~~
