@@ -222,7 +222,7 @@ SIGNOFF_CONFIGS := echo_part echo_part_135 echo_top echo_top_135 echo_top_eco1 e
 # runs only the line that calls make.
 SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
 .PHONY: signoff own-checks
-signoff: flow-part part-views flow-top views eco1-final eco1-views eco1-cases
+signoff: flow-part part-views flow-top views eco1-synth eco1-final eco1-views eco1-cases
 	rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	for config in $(SIGNOFF_CONFIGS); do \
 		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
