@@ -239,7 +239,7 @@ own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-t
 	@echo "own-checks: PASS at $(CHECK_GRADES) MHz"
 	@echo "own-checks: scan shift, floorplans, outline, shape, antennas and the views' netlists and GDS ran once, as one layout of each level serves both grades"
 
-# own-checks-fails: each own check refuses its bad input
+# own-checks-fails: each own check refuses its bad input, the ECO's included
 .PHONY: own-checks-fails
 own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails \
-		check-outline-fails antenna-strict-fails
+		check-outline-fails antenna-strict-fails own-checks-eco1-fails
