@@ -40,13 +40,13 @@ process went above 1.6 GB::
     figures: drc_violations=0
     drc-extra echo_top: exit 0 after 818 s
 
-=============================  ========  ==========  ==========  ============
-Run                            Decks     Time        Peak        Markers
-=============================  ========  ==========  ==========  ============
-release 1.1, first try         flat      6,561 s     killed      not done
-release 1.1, second try        flat      stopped     35 GB       not done
-release 1.1, this run          black box 818 s       1.6 GB      0
-=============================  ========  ==========  ==========  ============
+=============================  ==========  ==========  ==========  ============
+Run                            Partitions  Time        Peak        Markers
+=============================  ==========  ==========  ==========  ============
+release 1.1, first try         flat        6,561 s     killed      not done
+release 1.1, second try        flat        stopped     35 GB       not done
+release 1.1, this run          black box   818 s       1.6 GB      0
+=============================  ==========  ==========  ==========  ============
 
 The partition passed the extra rules on its own with no marker
 (``runs/17-release-1.1.rst``), so the release 1.1 top has no open DRC item.

@@ -58,6 +58,17 @@ cells and macros. A dash means the run did not reach that figure.
 47  top, extra DRC rules          GDS          -        -       -          -         not done    -                         ``17-release-1.1.rst``
 48  four releases, 115 and 135    sign-off     42-45    0       42-45      0         0           -                         ``17-release-1.1.rst``
 49  top, extra DRC, black box     GDS          -        -       -          -         0           -                         ``19-extra-drc-top.rst``
+50  top ECO, parity trees         global rt    +2.65    0       +0.27      0         -           -                         ``20-eco1-parity.rst``
+51  top ECO, routed               route        +0.586   0       +0.100     0         0           88.2%                     ``20-eco1-parity.rst``
+52  partition, closure, 115 MHz   sign-off     +1.051   0       +0.036     0         0           1,263,246, 53.0%          ``21-release-1.2.rst``
+53  partition, closure, 135 MHz   sign-off     +0.101   0       +0.036     0         0           1,263,246, 53.0%          ``21-release-1.2.rst``
+54  top 1.1, closure, 115 MHz     sign-off     +1.836   0       +0.100     0         0           88.1%                     ``21-release-1.2.rst``
+55  top 1.1, closure, 135 MHz     sign-off     +0.586   0       +0.100     0         0           88.1%                     ``21-release-1.2.rst``
+56  top ECO, closure, 115 MHz     sign-off     +1.836   0       +0.100     0         0           88.2%                     ``21-release-1.2.rst``
+57  top ECO, closure, 135 MHz     sign-off     +0.586   0       +0.100     0         0           88.2%                     ``21-release-1.2.rst``
+58  top ECO, flat, 135 MHz        flat         +0.162   0       +0.107     -         -           -                         ``20-eco1-parity.rst``
+59  top ECO, extra DRC rules      GDS          -        -       -          -         0           -                         ``21-release-1.2.rst``
+60  six releases, 115 and 135     sign-off     52-57    0       52-57      0         0           -                         ``21-release-1.2.rst``
 ==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
@@ -71,4 +82,8 @@ outputs at fast. Runs 29 to 40 were synthesized without ``core_clk``, as
 ``15-grade-135.rst`` explains, except run 30. Runs 42 to 48 are on commit
 ``c9b21bf`` from a clean clone, 46 and 47 on a build of the same commit
 whose DEFs equal it. Run 49 is on commit ``f8875e5``, whose DEFs
-equal those of ``c9b21bf``.
+equal those of ``c9b21bf``. Runs 50 to 60 are of release 1.2. Run 50 gives
+the parity registers' setup and the parity ports' hold at global route, at
+135 MHz, runs 51 and 58 the whole top at 135 MHz (run 58's hold is the one at
+the east outputs at fast). Runs 52 to 60 are on commit ``2b097e7`` from a
+clean clone.

@@ -57,3 +57,33 @@ echo_top_135,setup_slack_ns,0.586389
 echo_top_135,synth_cells,10536
 echo_top_135,timed_endpoints,14136
 echo_top_135,wire_length_um,1.30615e+06
+echo_top_eco1,bench_latency_cycles,16
+echo_top_eco1,bench_refresh_cycles,96
+echo_top_eco1,cell_area_um2,303413
+echo_top_eco1,core_area_um2,1.13774e+07
+echo_top_eco1,die_area_um2,1.14852e+07
+echo_top_eco1,excepted_endpoints,606
+echo_top_eco1,exceptions,17
+echo_top_eco1,hold_slack_ns,0.099626
+echo_top_eco1,max_delays_ns,8
+echo_top_eco1,period_ns,8.6957
+echo_top_eco1,power_mw,101.011
+echo_top_eco1,setup_slack_ns,1.83589
+echo_top_eco1,synth_cells,10873
+echo_top_eco1,timed_endpoints,14164
+echo_top_eco1,wire_length_um,1.32435e+06
+echo_top_eco1_135,bench_latency_cycles,16
+echo_top_eco1_135,bench_refresh_cycles,103
+echo_top_eco1_135,cell_area_um2,303413
+echo_top_eco1_135,core_area_um2,1.13774e+07
+echo_top_eco1_135,die_area_um2,1.14852e+07
+echo_top_eco1_135,excepted_endpoints,606
+echo_top_eco1_135,exceptions,17
+echo_top_eco1_135,hold_slack_ns,0.099626
+echo_top_eco1_135,max_delays_ns,6.8
+echo_top_eco1_135,period_ns,7.4074
+echo_top_eco1_135,power_mw,111.973
+echo_top_eco1_135,setup_slack_ns,0.586389
+echo_top_eco1_135,synth_cells,10873
+echo_top_eco1_135,timed_endpoints,14164
+echo_top_eco1_135,wire_length_um,1.32435e+06
