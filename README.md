@@ -88,7 +88,7 @@ Release 1.1 is commit `c9b21bf` (tag `v1.1`), release 1.0, signed off at
 | Span of all 384 descriptors, four lanes | not limited, see Open | | | 101 cycles, 878.3 ns | 109 cycles, 807.4 ns | `make span` |
 | Static IR drop | 3% per rail: 2% partition, 1% top | 0.063% | 0.073% | 0.049% | 0.056% | sign-off `ir`, supplies ideal at the level's pins |
 | Power, workload at typical | | 21.29 mW, SRAMs 2.26 mW | 23.71 mW, SRAMs 2.17 mW | 101.01 mW, partitions 85.17 mW | 111.97 mW, partitions 94.82 mW | sign-off `power` |
-| Size | partition 16,000, top 12,000 cells | 18,430 logic cells | 18,430 | 9,622 own, 83,350 in all | 9,622 own, 83,350 in all | sign-off `size`, `levels` |
+| Size | partition 16,000, top 12,000 cells | 18,432 logic cells | 18,432 | 9,622 own, 83,350 in all | 9,622 own, 83,350 in all | sign-off `size`, `levels` |
 | Utilization | 52% partition | 53.0% | 53.0% | | | sign-off `placement` |
 | Outline (goal at RTL freeze) | 2,196.00 x 1,107.54 um; 2,532.00 x 4,536.00 um | 2,196.00 x 1,107.54 um | the same | 2,532.00 x 4,536.00 um, channels 30.24 um | the same | sign-off `goals`, `frozen` |
 | ECO: cells moved, cells added, nets rerouted | 0, <= 800, <= 1,500 | | | 0, 366, 749 | 0, 366, 749 | sign-off `frozen`, `goals` |
