@@ -77,7 +77,11 @@ figure = "bench_refresh_cycles"    # most cycles a lane takes for one epoch's 96
 max = 96
 
 [[goal]]
-figure = "bench_latency_cycles"    # FIFO output to first descriptor at the east edge, idle start
+figure = "bench_span_cycles"       # first to last descriptor of an epoch on any lane, worst epoch of the workload
+max = 96                           # the requirements' 96 of each epoch's 115 cycles, all four lanes together
+
+[[goal]]
+figure = "bench_latency_cycles"    # FIFO output to first descriptor at the east edge, record alone or first record of an idle partition
 max = 21
 
 [[goal]]
