@@ -73,9 +73,9 @@ synchronous until it has seen ``rec_ready`` low. An asynchronous change of
 ``rec_valid`` would move the FIFO write enable inside the setup window of the
 write pointer flops, which no reset short of a core reset repairs.
 
-The engine should send the records of an epoch in ascending channel order.
-Other orders are served correctly, but a run of records for one partition
-blocks the single router register, and the 96-cycle refresh is then not
+The engine should send the records of an epoch in ascending channel order,
+with no other packet among them. Other orders are served correctly, but the
+four lanes then start apart, and the 96-cycle span (see Router) is not
 guaranteed.
 
 Packets
@@ -176,8 +176,122 @@ Malformed packets
 ~~~~~~~~~~~~~~~~~
 
 A record, profile write or enable write whose channel is 48 or more is
-malformed. The classifier drops it, and it has no effect at all. A pattern
+malformed. The router drops it, and it has no effect on any state of the
+block. Like any packet, it leaves the FIFO output register, which counts for
+the end of a stream (see Router). A pattern
 write or a timebase write is never malformed.
+
+Router
+------
+
+The router has one register per lane, in front of the partition's ``in_*``
+ports. A packet that leaves the FIFO output register at the end of a cycle
+is in its lane register (in all four, for a pattern write) from the next
+cycle on. A partition sees ``in_valid`` high for exactly one cycle for each
+packet. Below, cycle ``t`` is the ``core_clk`` cycle that begins at edge
+``t``, and a packet taken in cycle ``t`` leaves the FIFO output register at
+edge ``t+1``.
+
+Direct-path records are held in their lane registers, with ``in_valid``
+low, so that the four partitions can start an ascending stream in the same
+cycle. Configuration packets (pattern, profile and enable writes) are never
+held. Timebase writes and malformed packets go to no lane.
+
+Taking a packet
+~~~~~~~~~~~~~~~
+
+The packet in the FIFO output register in cycle ``t`` is taken in cycle
+``t`` when, for every lane that it goes to, the lane register holds no
+waiting record and the partition's ``in_ready`` is high in cycle ``t``.
+Otherwise it stays in the FIFO output register, and ``rec_ready`` follows
+the FIFO's fill as usual. A timebase write or a malformed packet is taken in
+the first cycle in which it is in the FIFO output register.
+
+A configuration packet taken in cycle ``t`` is on ``in_valid`` in cycle
+``t+1``. A record taken in cycle ``t`` goes straight through, with
+``in_valid`` in cycle ``t+1``, when its lane is open (see below), and is
+held from cycle ``t+1`` otherwise.
+
+Release of the held records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The group of cycle ``t`` is every lane that holds a waiting record in cycle
+``t``, together with the lane of a record that is taken in cycle ``t`` and
+held. The group is released in cycle ``t`` when it is not empty, when every
+partition of the group has ``in_ready`` high in cycle ``t``, and when one of
+these conditions holds in cycle ``t``:
+
+=====  =====================================================================  ==================================================
+#      Condition in cycle ``t``                                               Purpose
+=====  =====================================================================  ==================================================
+1      the group holds all four lanes                                         the four partitions of a stream start together
+2      the group's first record was taken in cycle ``t-6`` or earlier         no record waits more than 6 cycles (latency 21)
+3      no packet was taken in cycles ``t-2``, ``t-1`` and ``t``               the stream has ended: a record alone waits 3 cycles
+4      the FIFO output register holds a configuration packet, or a record     each partition takes its packets in arrival order
+       for a lane that holds a waiting record
+=====  =====================================================================  ==================================================
+
+Every released record is on ``in_valid`` in cycle ``t+1``. A configuration
+packet taken in cycle ``t`` for a lane outside the group is on ``in_valid``
+in the same cycle ``t+1``. A packet for a lane of the group, and a pattern
+write while any lane holds a record, can be taken only in cycle ``t+1`` or
+later. The conditions stay true while the release waits for ``in_ready``.
+Records can still be taken and join the group then, while a packet for a
+holding lane waits in the FIFO output register.
+
+Any packet counts for condition 3, a malformed packet or a timebase write
+too, because it leaves the FIFO output register. Timebase writes and
+malformed packets neither release a group nor wait for one.
+
+Open lanes
+~~~~~~~~~~
+
+A release that leaves lanes outside the group opens those lanes, so that
+they do not wait for the next group. A record for an open lane goes straight
+through and closes its own lane. A record that is held closes every open
+lane, so that holding starts again with the first record for a lane that
+was released. A configuration packet opens or closes nothing. A release of
+all four lanes opens none, and no lane is open after a core reset.
+
+For example, a stream with one missing channel (0, 1, 2, 4, 5, 6, 7) is
+released in three parts: channels 0 to 2 when channel 4 needs lane 0, then
+channel 4 is held and closes lane 3 again, and channels 4 to 7 go together.
+
+Examples
+~~~~~~~~
+
+The cycles are counted from the cycle in which channel 0 is taken.
+
+========================================  ======================  ==============================  ==============
+Case                                      Records taken           Released, ``in_valid`` cycle    Open after
+========================================  ======================  ==============================  ==============
+115 MHz, channel 3 six cycles behind      0, 2, 4, 6              all four in cycle 6, cycle 7    none
+115 MHz, five cycles behind               0, 2, 3, 5              all four in cycle 5, cycle 6    none
+135 MHz, seven cycles behind              0, 2, 5, 7              lanes 0 to 2 by condition 2     lane 3
+                                                                  in cycle 6, cycle 7; channel
+                                                                  3 straight through, cycle 8
+a record alone                            0                       cycle 3 by condition 3,         lanes 1 to 3
+                                                                  cycle 4
+a stream that stops after two lanes       0, 2                    cycle 5 by condition 3,         lanes 2 and 3
+                                                                  cycle 6
+profile write of lane 1 in the FIFO       0, 2, 4; write in 5;    lanes 0 to 2 by condition 4     lane 3
+output register in cycle 5, channel 3     channel 3 in 7          in cycle 5, cycle 6; the write
+behind it                                                         taken in 6, cycle 7; channel 3
+                                                                  straight through, cycle 8
+two records for lane 0 in a row           0, then channel 4       lane 0 by condition 4 in cycle  lanes 1 to 3,
+(channel 4 in the FIFO output register                            2, cycle 3; channel 4 taken in  closed again
+in cycle 2)                                                       3 and held                      in cycle 3
+========================================  ======================  ==============================  ==============
+
+Held records and ``epoch_start``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router does not look at ``epoch_start``. A group held across an epoch
+start is released by the conditions above, and each record belongs to the
+epoch in which its partition issues its first replica, as for any record
+(see Edges at the ports). A group held when ``epoch_start`` is high is
+therefore normally issued in the new epoch, with the flipped profiles and
+enables and the returned slots.
 
 Descriptors
 -----------
@@ -440,22 +554,49 @@ Timing of one replica
 
 The latency is counted in ``core_clk`` cycles from the cycle in which a
 record is in the FIFO output register (cycle 0) to the cycle in which its
-first descriptor is on ``desc_data`` (cycle 16), with no other traffic. At
-the ports: when the FIFO is empty, the record accepted at a ``traj_clk`` edge
-reaches the FIFO output register at the third ``core_clk`` rising edge after
-that edge (two synchronizer stages, then the output register), provided no
-``core_clk`` edge lies within 1 ns of the accepting edge. ``desc_valid``
-rises after the 16th ``core_clk`` edge that follows. The specification's
-bound is 21 cycles.
+first descriptor is on ``desc_data``. A record that goes straight through
+is on ``in_valid`` in cycle 1 and its first descriptor leaves in cycle 15.
+Every cycle that a record is held adds one.
+
+=================================================  ======================  =========
+Record                                             Held                    Latency
+=================================================  ======================  =========
+straight through (open lane, idle partition)       0                       15
+alone in the block                                 3 (condition 3)         18
+first record of an ascending stream, lane 0        up to 6 (condition 2)   up to 21
+=================================================  ======================  =========
+
+At 115 MHz lane 0's first record takes 20 or 21 cycles, depending on the
+phase of the two clocks, and at 135 MHz it takes 21 in every epoch. The
+specification's bound is 21 cycles. The testbench's latency figure is the
+larger of the record alone and the worst first record of a partition that
+was idle when its record was released.
+
+At the ports: when the FIFO is empty, the record accepted at a ``traj_clk``
+edge reaches the FIFO output register at the third ``core_clk`` rising edge
+after that edge (two synchronizer stages, then the output register),
+provided no ``core_clk`` edge lies within 1 ns of the accepting edge. For a
+record alone, ``desc_valid`` rises after the 18th ``core_clk`` edge that
+follows.
 
 Each partition issues one descriptor per cycle, so a lane issues its 96
 descriptors in 96 cycles when its records arrive in time. The refresh figure
 counts the cycles from the first to the last descriptor of an epoch on one
-lane, both included. At 135 MHz the west port brings a lane one record every
-8.64 cycles, less often than the 8 cycles that a record with all echoes
-active takes, so the port sets the pace and the 96 descriptors span about 104
-cycles. The goal at 135 MHz is 112 cycles, which is the 834.8 ns of 96 cycles
-at 115 MHz.
+lane, both included, and the span figure counts them from the first
+descriptor of an epoch on any lane to the last on any lane, the worst epoch
+of a run. The span is 96 at 115 MHz when the epoch's 48 records come in
+ascending channel order with no gap and no other packet among them, every
+echo is enabled, and the partitions are idle at the epoch's first record.
+Channel 3 then leaves the FIFO output register 5 or 6 cycles after channel
+0, so condition 1 releases every group of four, and the four lanes start in
+the same cycle.
+
+At 135 MHz the west port brings a lane one record every 8.64 cycles, less
+often than the 8 cycles that a record with all echoes active takes, so the
+port sets the pace and the 96 descriptors of one lane span about 104
+cycles. Channel 3 leaves 6 or 7 cycles after channel 0, so condition 2 can
+release lane 3 one cycle after the others. The goal at 135 MHz is 112
+cycles for both figures, which is the 834.8 ns of 96 cycles at 115 MHz.
 
 Edges at the ports
 ~~~~~~~~~~~~~~~~~~
@@ -465,9 +606,11 @@ edges as follows, so that a testbench can place a record or a configuration
 write against an epoch start.
 
 * A record that is alone in the block is in the FIFO output register from
-  edge ``R``. Its replicas are issued at edges ``R+4``, ``R+5`` and on, one
-  for each visited echo, and each leaves on ``desc_data`` 12 edges after its
-  issue.
+  edge ``R``, is held from edge ``R+1`` and is on ``in_valid`` from edge
+  ``R+4``. Its replicas are issued at edges ``R+6``, ``R+7`` and on, one for
+  each visited echo, and each leaves on ``desc_data`` 12 edges after its
+  issue. In general, a record on ``in_valid`` from edge ``V`` into an idle
+  partition is issued from edge ``V+2``.
 * ``epoch_strobe`` first sampled high at edge ``S`` makes ``epoch_start``
   high between edges ``S+1`` and ``S+2``, at the timebase and at every
   partition's port alike, because the partitions take it straight from the
@@ -480,7 +623,7 @@ write against an epoch start.
   issued at edge ``F+1`` or later, and a retire descriptor issued at ``F``
   itself returns its slot only at the next epoch start.
 * A configuration write is issued like a replica and takes one edge of its
-  partition: ``R+4`` when it is alone in the block (``R`` counted as for a
+  partition: ``R+3`` when it is alone in the block (``R`` counted as for a
   record), and the edge after the last replica when it waits behind one. A profile or control write
   issued at ``F-1`` or earlier becomes active at ``F``. One issued at ``F``,
   while ``epoch_start`` is high, is ordered after the flip. Its profile goes
@@ -489,20 +632,19 @@ write against an epoch start.
   at ``F+1`` therefore still uses the values that flipped at ``F``. A write
   that is on the partition's input port while ``epoch_start`` is high is
   issued at ``F+1`` or later, so it waits for the next epoch start too.
-* The classifier takes a timebase write from the FIFO output register at
-  the edge after it arrives there, or later while the classifier still holds
-  a packet that waits for the router, and the timebase's pending register
-  takes it at the next edge. A timebase write alone in the block is
-  therefore in the pending register from edge ``R+2`` (``R`` counted as for
-  a record). The length in force is loaded from the pending register at the
-  edge at which ``epoch_start`` rises, ``S+1`` for a strobe first sampled at
-  ``S`` and likewise one edge after count ``N-1``. A write that reaches the
-  pending register at that same edge is too late for the epoch that starts
-  there, which runs at the old length, and it becomes the length in force at
-  the next epoch start. With the strobe first sampled at ``S``, a write in
-  the FIFO output register at ``R = S-2`` or earlier sets the length of the
-  epoch that starts at ``S+1``, and one at ``R = S-1`` waits for the epoch
-  after it.
+* The router takes a timebase write from the FIFO output register at the
+  first edge after it arrives there, because a timebase write never waits,
+  and the timebase's pending register takes it at that same edge. A
+  timebase write in the FIFO output register from edge ``R`` is therefore in
+  the pending register from edge ``R+1``. The length in force is loaded
+  from the pending register at the edge at which ``epoch_start`` rises,
+  ``S+1`` for a strobe first sampled at ``S`` and likewise one edge after
+  count ``N-1``. A write that reaches the pending register at that same edge
+  is too late for the epoch that starts there, which runs at the old length,
+  and it becomes the length in force at the next epoch start. With the
+  strobe first sampled at ``S``, a write in the FIFO output register at
+  ``R = S-1`` or earlier sets the length of the epoch that starts at
+  ``S+1``, and one at ``R = S`` waits for the epoch after it.
 * A pattern write has no epoch, because the pattern has a single copy. One
   issued at ``F`` is read by the replicas issued at ``F+1`` and later. The
   replicas issued at ``F-1`` and earlier read the old word, although their
@@ -519,7 +661,11 @@ at most 62 packets per epoch, and lane 3 receives the last of them, so at
 full refresh (48 records in ascending order, all echoes active) about three
 configuration writes per epoch still let all 384 descriptors leave within
 the epoch. More writes are served, and push the last records into the next
-epoch.
+epoch. Each configuration write among the records also releases the group
+that it meets (condition 4), and the lanes left open by it start a few
+cycles after the others, so the span of that epoch exceeds 96. For
+example, one profile write between channels 2 and 3 at 115 MHz gives a span
+of 99.
 
 Resets
 ------
@@ -532,7 +678,9 @@ held low for at least four cycles of both clocks.
     ``traj_clk`` and clears ``rec_ready`` synchronously, so ``rec_ready`` is
     low within three ``traj_clk`` cycles of the assertion. Every record
     accepted before that is delivered once. FIFO pointers and all core state
-    are untouched. ``rec_ready`` rises again within three ``traj_clk`` cycles
+    are untouched. A stream cut by the reset ends like any other: the
+    records held in the lane registers are released three cycles after the
+    last packet left the FIFO output register (condition 3). ``rec_ready`` rises again within three ``traj_clk`` cycles
     after the release if the FIFO has room.
 
 ``core_rst_n`` alone
@@ -541,8 +689,8 @@ held low for at least four cycles of both clocks.
     two-flop synchronizer on ``traj_clk``, for assertion and release alike,
     so ``rec_ready`` falls synchronously within three ``traj_clk`` cycles and
     stays low until the write side has left reset. Records accepted between
-    the assertion and the fall of ``rec_ready`` are lost. ``desc_valid`` is
-    low throughout. After a core reset every echo is disabled, every slot is
+    the assertion and the fall of ``rec_ready`` are lost, and so are the
+    records held in the lane registers. ``desc_valid`` is low throughout. After a core reset every echo is disabled, every slot is
     free, every accumulator is 0, every pending flag is clear, the epoch
     length and its pending value are 115, and the pattern and profile tables
     are undefined: a write in flight can hit a wrong word. The NCO bank must
@@ -596,5 +744,9 @@ two timebase writes in one epoch                        the later wins
 echo needs a slot while the pool is empty               no descriptor; asks again at its next record
 retire and grant in one epoch                           the retired slot is not granted before the next ``epoch_start``
 pattern write and a full partition queue                the router holds it until all four partitions are ready
-records of several partitions                           the router serves them in arrival order
+records of several partitions                           each partition gets its own packets in arrival order
+record and a held record of the same lane               the held one is released first (condition 4)
+configuration packet and held records                   the held records reach their partitions no later than the packet
+timebase write or malformed packet among held records   no release; they count as packets for condition 3
+record held across ``epoch_start``                      it belongs to the epoch of its first replica
 ======================================================  ===============================================
