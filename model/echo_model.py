@@ -12,6 +12,7 @@ ECHOES = 8
 SLOTS = 96
 RESET_LENGTH = 115
 TIMEBASE_BIT = 16
+PARITY_BIT = 34
 
 KIND_RECORD = 0
 KIND_PATTERN = 1
@@ -142,19 +143,34 @@ def is_timebase(packet):
     return field(packet, 127, 126) == KIND_CONTROL and field(packet, TIMEBASE_BIT, TIMEBASE_BIT) == 1
 
 
+def parity(word):
+    """Bit 34 of a descriptor, which makes bits 127:34 even."""
+    return bin(field(word, 127, PARITY_BIT + 1)).count("1") & 1
+
+
+def with_parity(word):
+    word &= ~(1 << PARITY_BIT)
+    return word | (parity(word) << PARITY_BIT)
+
+
 def descriptor(slot, channel, echo, code_delay=0, phase=0, gain=0, doppler=0,
                retire=False):
-    return ((int(retire) << 127) | ((slot & 0x7F) << 120)
-            | ((channel & 0x3F) << 114) | ((echo & 7) << 111)
-            | ((code_delay & 0xFFFFFFFF) << 79) | ((phase & 0xFFFF) << 63)
-            | ((gain & 0xFFFF) << 47) | ((doppler & 0xFFF) << 35))
+    return with_parity((int(retire) << 127) | ((slot & 0x7F) << 120)
+                       | ((channel & 0x3F) << 114) | ((echo & 7) << 111)
+                       | ((code_delay & 0xFFFFFFFF) << 79) | ((phase & 0xFFFF) << 63)
+                       | ((gain & 0xFFFF) << 47) | ((doppler & 0xFFF) << 35))
+
+
+def idle_word(lane):
+    """A lane's desc_data while the core is held in reset."""
+    return with_parity((lane & 3) << 114)
 
 
 def describe(desc):
-    return ("retire=%d slot=%d ch=%d echo=%d delay=%08x phase=%04x gain=%04x doppler=%03x"
+    return ("retire=%d slot=%d ch=%d echo=%d delay=%08x phase=%04x gain=%04x doppler=%03x parity=%d"
             % (field(desc, 127, 127), field(desc, 126, 120), field(desc, 119, 114),
                field(desc, 113, 111), field(desc, 110, 79), field(desc, 78, 63),
-               field(desc, 62, 47), field(desc, 46, 35)))
+               field(desc, 62, 47), field(desc, 46, 35), field(desc, PARITY_BIT, PARITY_BIT)))
 
 
 # Echo state
@@ -351,11 +367,129 @@ class EchoModel:
         return lane, out
 
 
+# Router
+
+HOLD_CAP = 6
+IDLE_RELEASE = 3
+
+
+def destination(packet):
+    """Lanes that a packet goes to: none for a timebase write or a malformed packet."""
+    kind = field(packet, 127, 126)
+    if kind == KIND_PATTERN:
+        return (0, 1, 2, 3)
+    if is_timebase(packet) or field(packet, 125, 120) >= CHANNELS:
+        return ()
+    return (field(packet, 121, 120),)
+
+
+class Router:
+    """The router's lane registers and hold control, one core cycle per step.
+
+    step() takes the packet in the FIFO output register in this cycle (or
+    None) and the four partitions' in_ready, and returns whether the packet
+    is taken and the (lane, packet) pairs on in_valid in the next cycle.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.held = [None] * LANES
+        self.open = set()
+        self.first_taken = None
+        self.quiet = 0
+        self.cycle = 0
+
+    def holding(self):
+        return [lane for lane in range(LANES) if self.held[lane] is not None]
+
+    def step(self, head, ready=(True,) * LANES):
+        t = self.cycle
+        self.cycle += 1
+        lanes = destination(head) if head is not None else ()
+        record = head is not None and lanes and field(head, 127, 126) == KIND_RECORD
+        configuration = head is not None and lanes and not record
+
+        taken = head is not None and all(self.held[lane] is None and ready[lane] for lane in lanes)
+        sent = []
+        new_hold = None
+        if taken and record:
+            lane = lanes[0]
+            if lane in self.open:
+                sent.append((lane, head))
+                self.open.discard(lane)
+            else:
+                new_hold = lane
+        elif taken:
+            sent.extend((lane, head) for lane in lanes)
+
+        group = self.holding() + ([new_hold] if new_hold is not None else [])
+        first = self.first_taken if self.holding() else (t if new_hold is not None else None)
+        due = (len(group) == LANES
+               or (first is not None and t - first >= HOLD_CAP)
+               or (not taken and self.quiet >= IDLE_RELEASE - 1)
+               or configuration
+               or (record and self.held[lanes[0]] is not None))
+        released = bool(group) and due and all(ready[lane] for lane in group)
+
+        if new_hold is not None:
+            self.held[new_hold] = head
+            self.open = set()
+        if released:
+            for lane in group:
+                sent.append((lane, self.held[lane]))
+                self.held[lane] = None
+            self.open = set(range(LANES)) - set(group)
+            self.first_taken = None
+        else:
+            self.first_taken = first
+        self.quiet = 0 if taken else self.quiet + 1
+        return taken, sorted(sent)
+
+
+def route(arrivals, ready=None, cycles=None):
+    """Runs a packet list through the FIFO output register and the router.
+
+    arrivals holds (cycle, packet) pairs: the first cycle in which each
+    packet could be in the FIFO output register, in FIFO order. ready(t)
+    gives the four in_ready values of cycle t (all high by default). Returns
+    (head cycle, taken cycle) for each packet and the (cycle, lane, packet)
+    triples on in_valid.
+    """
+    router = Router()
+    pending = list(arrivals)
+    head = None
+    head_since = None
+    times = []
+    valid = []
+    t = 0
+    last = (cycles if cycles is not None
+            else (max(cycle for cycle, _ in arrivals) if arrivals else 0) + 64)
+    while t < last or head is not None or pending:
+        if head is None and pending and pending[0][0] <= t:
+            head_since = t
+            head = pending.pop(0)[1]
+        taken, sent = router.step(head, ready(t) if ready else (True,) * LANES)
+        valid.extend((t + 1, lane, packet) for lane, packet in sent)
+        if taken:
+            times.append((head_since, t))
+            head = None
+            # the output register is loaded at the edge that ends the taking cycle
+            if pending and pending[0][0] <= t + 1:
+                pending[0] = (t + 1, pending[0][1])
+        t += 1
+        if t > last + 10000:
+            raise RuntimeError("router made no progress")
+    return times, valid
+
+
 # Self-test
 
 def self_test():
     failures = []
     checks = []
+    models = []
 
     def expect(name, got, want):
         checks.append(name)
@@ -387,6 +521,7 @@ def self_test():
 
     # Doppler example: offset 105 over 5000 epochs moves the phase by 0x802C
     model = EchoModel()
+    models.append(model)
     model.packet(pattern_packet(0, 10, pattern_word(0x4000, 0, 0x4000, 0)))
     model.packet(pattern_packet(1, 10, pattern_word(0x4000, 0, 0x4000, 0)))
     model.packet(profile_packet(8, 0, profile_word(0, 1023, 0, 0, 0)))
@@ -404,6 +539,7 @@ def self_test():
 
     # a retire issued after the flip waits one more epoch, so a full pool is empty
     model = EchoModel()
+    models.append(model)
     for a in range(64):
         model.packet(pattern_packet(a, 10, pattern_word(0x4000, 0, 0x4000, 0)))
     for channel in range(0, 48, 4):
@@ -434,6 +570,7 @@ def self_test():
     # Timebase writes: the length waits for the next epoch start, any channel is accepted,
     # the enable bits are not used, 0 stands for 256 and a core reset goes back to 115.
     model = EchoModel()
+    models.append(model)
     model.packet(pattern_packet(0, 10, pattern_word(0x4000, 0, 0x4000, 0)))
     model.packet(pattern_packet(1, 10, pattern_word(0x4000, 0, 0x4000, 0)))
     model.packet(profile_packet(0, 0, profile_word(0, 1023, 0, 0, 0)))
@@ -452,6 +589,59 @@ def self_test():
     model.core_reset()
     expect("reset length", (model.length, model.length_pending), (115, 115))
     expect("control write is no timebase write", is_timebase(control_packet(0, 0xFF) | 0xFF00), False)
+
+    # Descriptor parity: the lane number's bits enter it, so the idle words of lanes 1 and 2
+    # carry a one. A retire of slot 95, channel 47 and echo 7 has 15 ones above bit 34.
+    expect("idle parity", [field(idle_word(lane), 34, 34) for lane in range(LANES)], [0, 1, 1, 0])
+    expect("retire parity", field(descriptor(95, 47, 7, retire=True), 34, 34), 1)
+    expect("slot parity", [field(descriptor(slot, 0, 0), 34, 34) for slot in (0, 1, 3, 64)], [0, 1, 0, 1])
+    expect("doppler parity", field(descriptor(0, 0, 0, doppler=1), 34, 34), 1)
+    expect("parity ignores bit 34", with_parity(descriptor(0, 1, 0) | (1 << 34)), descriptor(0, 1, 0))
+    expect("reserved bits", field(descriptor(95, 47, 7, 0xFFFFFFFF, 0xFFFF, 0xFFFF, 0xFFF), 33, 0), 0)
+    odd = [d for each in models for lane in each.lanes for _, d in lane if bin(field(d, 127, 34)).count("1") & 1]
+    expect("every descriptor even", odd, [])
+
+    # router examples of the interface description, cycles from channel 0's take
+    def valid_cycles(arrivals):
+        _, valid = route(arrivals)
+        return [(cycle, lane) for cycle, lane, _ in valid]
+
+    def rec(channel):
+        return record_packet(channel, 0, 0, 0x4000, 0, 10 << 11)
+
+    expect("router gap 6", valid_cycles([(0, rec(0)), (2, rec(1)), (4, rec(2)), (6, rec(3))]),
+           [(7, 0), (7, 1), (7, 2), (7, 3)])
+    expect("router gap 5", valid_cycles([(0, rec(0)), (2, rec(1)), (3, rec(2)), (5, rec(3))]),
+           [(6, 0), (6, 1), (6, 2), (6, 3)])
+    expect("router cap", valid_cycles([(0, rec(0)), (2, rec(1)), (5, rec(2)), (7, rec(3))]),
+           [(7, 0), (7, 1), (7, 2), (8, 3)])
+    expect("router record alone", valid_cycles([(0, rec(5))]), [(4, 1)])
+    expect("router stream of two", valid_cycles([(0, rec(0)), (2, rec(1))]), [(6, 0), (6, 1)])
+    expect("router profile write in a group",
+           valid_cycles([(0, rec(0)), (2, rec(1)), (4, rec(2)),
+                         (5, profile_packet(9, 0, 0)), (6, rec(3))]),
+           [(6, 0), (6, 1), (6, 2), (7, 1), (8, 3)])
+    expect("router two records of lane 0", valid_cycles([(0, rec(0)), (2, rec(4))]), [(3, 0), (7, 0)])
+    expect("router missing channel",
+           valid_cycles([(0, rec(0)), (2, rec(1)), (4, rec(2)), (6, rec(4)),
+                         (8, rec(5)), (10, rec(6)), (12, rec(7))]),
+           [(7, 0), (7, 1), (7, 2), (13, 0), (13, 1), (13, 2), (13, 3)])
+    expect("router timebase write in a group",
+           valid_cycles([(0, rec(0)), (1, timebase_packet(135)), (2, rec(1)),
+                         (4, rec(2)), (6, rec(3))]),
+           [(7, 0), (7, 1), (7, 2), (7, 3)])
+    expect("router malformed record in a group",
+           valid_cycles([(0, rec(0)), (1, rec(50)), (2, rec(1)), (4, rec(2)), (6, rec(3))]),
+           [(7, 0), (7, 1), (7, 2), (7, 3)])
+    expect("router pattern write in a group",
+           valid_cycles([(0, rec(0)), (2, pattern_packet(0, 0, 0))]),
+           [(3, 0), (4, 0), (4, 1), (4, 2), (4, 3)])
+    router = Router()
+    router.step(rec(0))
+    expect("router waits for in_ready", router.step(rec(1), (False, False, True, True)), (False, []))
+    router.step(None, (False, True, True, True))
+    router.step(None, (False, True, True, True))
+    expect("router releases when ready", router.step(None), (False, [(0, rec(0))]))
 
     for line in failures:
         print("FAIL", line)
