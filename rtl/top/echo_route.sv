@@ -1,48 +1,141 @@
-// Router, cycle 2. The packet waits in the classifier until every partition it goes to has
-// in_ready high, and then spends exactly one cycle in the broadcast register, which drives
-// all four partitions. A record or a profile or control write goes to partition channel mod 4,
-// and a pattern write goes to all four in one transfer.
+// Router with one register per lane, loaded from the FIFO output register. A direct-path
+// record waits in its lane register, with the partition's valid low, until the held records
+// are released together, so that all four partitions start an ascending stream in the same
+// cycle. Configuration packets are never held. After a release that leaves lanes empty, a
+// record for such a lane goes straight through, until a record for a released lane starts
+// holding again.
 
 module echo_route (
   input  logic         core_clk,
   input  logic         rst_n,
-  input  logic         packet_valid,
-  input  logic [127:0] packet_data,
-  output logic         packet_send,
+  input  logic         head_valid,
+  input  logic [127:0] head_data,
+  output logic         head_take,
+  output logic         length_write,
   input  logic [3:0]   part_ready,
   output logic [3:0]   part_valid,
-  output logic [127:0] part_data,
-  output logic [1:0]   part_kind
+  output logic [511:0] part_data
 );
 
+  localparam logic [1:0] KIND_RECORD = 2'd0;
   localparam logic [1:0] KIND_PATTERN = 2'd1;
+  localparam logic [1:0] KIND_CONTROL = 2'd3;
+  localparam logic [5:0] CHANNELS = 6'd48;
+  localparam logic [2:0] HOLD_CAP = 3'd6;
 
+  logic [1:0] kind;
+  logic       malformed;
+  logic       timebase;
+  logic       record;
+  logic       configuration;
   logic [3:0] target;
 
-  // partition select
+  logic [3:0] held;
+  logic [3:0] pass;
+  logic [2:0] age;
+  logic [1:0] idle;
+
+  logic [3:0] hold_load;
+  logic [3:0] pass_load;
+  logic [3:0] load;
+  logic [3:0] release_lanes;
+  logic       release_due;
+  logic       release_group;
+
+  // kind decode and range check
+  assign kind = head_data[127:126];
+  assign malformed = (kind != KIND_PATTERN) & (head_data[125:120] >= CHANNELS);
+  assign timebase = (kind == KIND_CONTROL) & head_data[16];
+  assign record = head_valid & ~malformed & (kind == KIND_RECORD);
+  assign configuration = head_valid & ~malformed & ~timebase & (kind != KIND_RECORD);
+
+  // partition select, none for a dropped packet or a timebase write
   always_comb begin
-    if (packet_data[127:126] == KIND_PATTERN) begin
+    if (!head_valid || malformed || timebase) begin
+      target = 4'b0000;
+    end else if (kind == KIND_PATTERN) begin
       target = 4'b1111;
     end else begin
-      target = 4'b0001 << packet_data[121:120];
+      target = 4'b0001 << head_data[121:120];
     end
   end
 
-  // The decision uses in_ready of this cycle and the packet reaches the partition in the
-  // next one, which is the one packet that a falling in_ready still has room for.
-  assign packet_send = packet_valid & ((target & ~part_ready) == 4'b0000);
+  // A packet leaves the FIFO output register once its lanes hold no record and their
+  // partitions are ready. The partition takes it in the next cycle, which is the one packet
+  // that a falling in_ready still has room for.
+  assign head_take = head_valid & ((target & (held | ~part_ready)) == 4'b0000);
+  assign length_write = head_take & timebase;
 
-  // broadcast register
+  // A record for a lane left empty by the last release goes straight through.
+  assign hold_load = (head_take & record) ? target & ~pass : 4'b0000;
+  assign pass_load = (head_take & record) ? target & pass : 4'b0000;
+
+  // release conditions
+  // A record taken in this cycle joins the group, so the fourth record of a group goes with
+  // the other three. The idle count holds the cycles before this one with no packet taken.
+  assign release_lanes = held | hold_load;
+  assign release_due = (release_lanes == 4'b1111)
+                     | (age == HOLD_CAP)
+                     | (~head_take & (idle == 2'd2))
+                     | configuration
+                     | (record & ((target & held) != 4'b0000));
+  assign release_group = (release_lanes != 4'b0000) & release_due
+                       & ((release_lanes & ~part_ready) == 4'b0000);
+
+  // hold control
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      part_valid <= '0;
-      part_data <= '0;
+      held <= '0;
+      pass <= '0;
+      age <= '0;
+      idle <= '0;
     end else begin
-      part_valid <= packet_send ? target : 4'b0000;
-      part_data <= packet_data;
+      if (release_group) begin
+        held <= 4'b0000;
+        pass <= ~release_lanes;
+        age <= 3'd0;
+      end else begin
+        held <= release_lanes;
+        if (hold_load != 4'b0000) begin
+          pass <= 4'b0000;
+        end else begin
+          pass <= pass & ~pass_load;
+        end
+        if (held != 4'b0000) begin
+          age <= age + 3'(age != HOLD_CAP);
+        end else if (hold_load != 4'b0000) begin
+          age <= 3'd1;
+        end
+      end
+      if (head_take) begin
+        idle <= 2'd0;
+      end else if (idle != 2'd2) begin
+        idle <= idle + 2'd1;
+      end
     end
   end
 
-  assign part_kind = part_data[127:126];
+  // lane registers
+  // The valid goes high for one cycle, with the packet taken in the cycle before or with the
+  // record that was released.
+  assign load = head_take ? target : 4'b0000;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [127:0] data;
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        part_valid[lane] <= 1'b0;
+        data <= '0;
+      end else begin
+        part_valid[lane] <= (load[lane] & ~hold_load[lane]) | (release_group & release_lanes[lane]);
+        if (load[lane]) begin
+          data <= head_data;
+        end
+      end
+    end
+
+    assign part_data[128*lane +: 128] = data;
+  end
 
 endmodule

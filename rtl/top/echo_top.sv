@@ -32,14 +32,10 @@ module echo_top (
   logic         head_valid;
   logic [127:0] head_data;
   logic         head_take;
-  logic         packet_valid;
-  logic [127:0] packet_data;
-  logic         packet_send;
   logic         length_write;
 
   logic [3:0]   part_valid;
-  logic [1:0]   part_kind;
-  logic [127:0] part_data;
+  logic [511:0] part_data;
   logic [3:0]   part_ready;
   logic         epoch_start;
   logic [3:0]   lane_valid;
@@ -86,28 +82,16 @@ module echo_top (
     .head_take   (head_take)
   );
 
-  echo_classify u_classify (
+  echo_route u_route (
     .core_clk     (core_clk),
     .rst_n        (core_rst_sync_n),
     .head_valid   (head_valid),
     .head_data    (head_data),
     .head_take    (head_take),
-    .packet_valid (packet_valid),
-    .packet_data  (packet_data),
-    .packet_send  (packet_send),
-    .length_write (length_write)
-  );
-
-  echo_route u_route (
-    .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
-    .packet_valid (packet_valid),
-    .packet_data  (packet_data),
-    .packet_send  (packet_send),
+    .length_write (length_write),
     .part_ready   (part_ready),
     .part_valid   (part_valid),
-    .part_data    (part_data),
-    .part_kind    (part_kind)
+    .part_data    (part_data)
   );
 
   echo_epoch u_epoch (
@@ -115,7 +99,7 @@ module echo_top (
     .rst_n        (core_rst_sync_n),
     .epoch_strobe (epoch_strobe),
     .length_write (length_write),
-    .length       (packet_data[15:8]),
+    .length       (head_data[15:8]),
     .epoch_start  (epoch_start)
   );
 
@@ -124,8 +108,8 @@ module echo_top (
     .core_clk    (core_clk),
     .rst_n       (core_rst_sync_n),
     .in_valid    (part_valid[0]),
-    .in_kind     (part_kind),
-    .in_data     (part_data),
+    .in_kind     (part_data[127:126]),
+    .in_data     (part_data[127:0]),
     .in_ready    (part_ready[0]),
     .epoch_start (epoch_start),
     .lane_valid  (lane_valid[0]),
@@ -140,8 +124,8 @@ module echo_top (
     .core_clk    (core_clk),
     .rst_n       (core_rst_sync_n),
     .in_valid    (part_valid[1]),
-    .in_kind     (part_kind),
-    .in_data     (part_data),
+    .in_kind     (part_data[255:254]),
+    .in_data     (part_data[255:128]),
     .in_ready    (part_ready[1]),
     .epoch_start (epoch_start),
     .lane_valid  (lane_valid[1]),
@@ -156,8 +140,8 @@ module echo_top (
     .core_clk    (core_clk),
     .rst_n       (core_rst_sync_n),
     .in_valid    (part_valid[2]),
-    .in_kind     (part_kind),
-    .in_data     (part_data),
+    .in_kind     (part_data[383:382]),
+    .in_data     (part_data[383:256]),
     .in_ready    (part_ready[2]),
     .epoch_start (epoch_start),
     .lane_valid  (lane_valid[2]),
@@ -172,8 +156,8 @@ module echo_top (
     .core_clk    (core_clk),
     .rst_n       (core_rst_sync_n),
     .in_valid    (part_valid[3]),
-    .in_kind     (part_kind),
-    .in_data     (part_data),
+    .in_kind     (part_data[511:510]),
+    .in_data     (part_data[511:384]),
     .in_ready    (part_ready[3]),
     .epoch_start (epoch_start),
     .lane_valid  (lane_valid[3]),
