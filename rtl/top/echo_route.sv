@@ -39,7 +39,12 @@ module echo_route (
   logic [3:0] pass_load;
   logic [3:0] load;
   logic [3:0] release_lanes;
-  logic       release_due;
+  logic       record_free;
+  logic       record_hold;
+  logic       release_early;
+  logic       release_if_ready;
+  logic       release_if_busy;
+  logic       target_ready;
   logic       release_group;
 
   // kind decode and range check
@@ -63,24 +68,35 @@ module echo_route (
   // A packet leaves the FIFO output register once its lanes hold no record and their
   // partitions are ready. The partition takes it in the next cycle, which is the one packet
   // that a falling in_ready still has room for.
-  assign head_take = head_valid & ((target & (held | ~part_ready)) == 4'b0000);
+  assign head_take = head_valid & ((target & held) == 4'b0000) & ((target & ~part_ready) == 4'b0000);
   assign length_write = head_take & timebase;
 
   // A record for a lane left empty by the last release goes straight through.
   assign hold_load = (head_take & record) ? target & ~pass : 4'b0000;
   assign pass_load = (head_take & record) ? target & pass : 4'b0000;
+  assign release_lanes = held | hold_load;
 
   // release conditions
   // A record taken in this cycle joins the group, so the fourth record of a group goes with
   // the other three. The idle count holds the cycles before this one with no packet taken.
-  assign release_lanes = held | hold_load;
-  assign release_due = (release_lanes == 4'b1111)
-                     | (age == HOLD_CAP)
-                     | (~head_take & (idle == 2'd2))
-                     | configuration
-                     | (record & ((target & held) != 4'b0000));
-  assign release_group = (release_lanes != 4'b0000) & release_due
-                       & ((release_lanes & ~part_ready) == 4'b0000);
+  // in_ready comes late from the far end of the column, so the decision is formed for both
+  // values of the target partition's in_ready and selected by it last.
+  assign record_free = record & ((target & held) == 4'b0000);
+  assign record_hold = record_free & ((target & pass) == 4'b0000);
+  assign release_early = (age == HOLD_CAP)
+                       | configuration
+                       | (record & ((target & held) != 4'b0000));
+  assign release_if_ready = ((held | (record_hold ? target : 4'b0000)) != 4'b0000)
+                          & (release_early
+                             | ((held | (record_hold ? target : 4'b0000)) == 4'b1111)
+                             | (~(record_free | (head_valid & (target == 4'b0000))) & (idle == 2'd2)));
+  assign release_if_busy = (held != 4'b0000)
+                         & (release_early
+                            | (held == 4'b1111)
+                            | (~(head_valid & (target == 4'b0000)) & (idle == 2'd2)));
+  assign target_ready = (target & part_ready) != 4'b0000;
+  assign release_group = ((held & ~part_ready) == 4'b0000)
+                       & (target_ready ? release_if_ready : release_if_busy);
 
   // hold control
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -117,7 +133,9 @@ module echo_route (
 
   // lane registers
   // The valid goes high for one cycle, with the packet taken in the cycle before or with the
-  // record that was released.
+  // record that was released. A register that holds no record follows the FIFO output
+  // register in every cycle, so its load enable is the registered held flag alone and the
+  // decode stays off the long wire. The partition reads in_data only with in_valid high.
   assign load = head_take ? target : 4'b0000;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -129,7 +147,7 @@ module echo_route (
         data <= '0;
       end else begin
         part_valid[lane] <= (load[lane] & ~hold_load[lane]) | (release_group & release_lanes[lane]);
-        if (load[lane]) begin
+        if (!held[lane]) begin
           data <= head_data;
         end
       end
