@@ -1,13 +1,14 @@
 # echo_top layout settings, by stage
 
 # floorplan
-# The core is the partition column plus a west strip for the FIFO,
-# classifier, router and timebase, and an east strip for the merge
-# registers. The top's own cells (about 290,000 um2 once scanned and
-# repaired) fill the west strip to under a third of its area, which leaves
-# room for the 128-bit broadcast bus that runs along the column. At 200 um
-# the bus shared its last 30 um with a TopMetal1 strap's via stacks, and
-# vertical gcells there overflowed, so the strip is 40 um wider.
+# The core is the partition column plus a west strip for the FIFO, the
+# router's lane registers and the timebase, and an east strip for the merge
+# registers and their parity trees. The top's own cells fill the west strip
+# to about a third of its area, which leaves room for the 128-bit bus from
+# the FIFO output register that runs along the column to the four lane
+# registers. At 200 um the bus of release 1.0 shared its last 30 um with a
+# TopMetal1 strap's via stacks, and vertical gcells there overflowed, so the
+# strip is 40 um wider.
 set die_margin_x 7.68
 set die_margin_y 7.56
 set west_strip 240.48
@@ -73,6 +74,14 @@ set scan_out_buffer sg13g2_buf_2
 
 # placement
 set place_density 0.60
+# Every register behind a partition input is a lane register. The kind pins
+# share their registers with the top bits of the packet.
+set lane_register_pins {in_valid in_data*}
+set lane_register_cells sg13g2_sdfrbp*
+# With the registers against the halo, the FIFO output bus and the hold
+# flags' fanout met the strap's via stacks in the strip's last column and
+# overflowed one vertical gcell edge, so they stand 10 um further west.
+set lane_register_gap 10.0
 # inputs bounded by set_max_delay alone, with no input delay
 set asynchronous_inputs {core_rst_n traj_rst_n test_mode}
 
@@ -104,7 +113,7 @@ set hold_margin 0.1
 # routing
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal3-TopMetal1
-# The broadcast bus runs north and south along the west strip, whose last
+# The FIFO output bus runs north and south along the west strip, whose last
 # column before the partitions also carries the via stacks of a TopMetal1
 # strap. The vertical layers are therefore held back far less than in the
 # partition.
@@ -116,9 +125,20 @@ set block_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # reports
-# The broadcast register's bus to the partitions and the lanes into the
+# The FIFO output bus to the lane registers, the decode and release logic
+# in front of the router's valid and hold registers, each partition's
+# in_ready into the release logic and the FIFO read, and the lanes into the
 # merge register each have one cycle of wire.
 set report_groups {
-    broadcast {-through [get_pins u_part*/in_data*]}
+    fifo_to_lane0 {-from [get_cells u_fifo.head_*] -to [get_cells u_route.g_lane?0?.*]}
+    fifo_to_lane3 {-from [get_cells u_fifo.head_*] -to [get_cells u_route.g_lane?3?.*]}
+    fifo_to_release {-from [get_cells u_fifo.head_*] -to [get_cells {u_route.part_valid* u_route.held* u_route.pass* u_route.age* u_route.idle*}]}
+    ready_to_release {-through [get_pins u_part*/in_ready] -to [get_cells {u_route.part_valid* u_route.held* u_route.pass* u_route.age* u_route.idle*}]}
+    ready_to_fifo {-through [get_pins u_part*/in_ready] -to [get_cells u_fifo.*]}
+    ready_part0 {-through [get_pins u_part0/in_ready]}
+    ready_part1 {-through [get_pins u_part1/in_ready]}
+    ready_part2 {-through [get_pins u_part2/in_ready]}
+    ready_part3 {-through [get_pins u_part3/in_ready]}
+    partition_inputs {-through [get_pins u_part*/in_data*]}
     lanes {-through [get_pins u_part*/lane_data*]}
 }

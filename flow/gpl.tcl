@@ -104,6 +104,67 @@ if {[info exists read_register_macro]} {
     }
 }
 
+# lane registers
+# Each register that drives a partition's input pin is moved level with
+# that pin, a gap west of the partition's halo, so the long wire of the
+# cycle lies in front of the register. Detailed placement legalizes it
+# there.
+if {[info exists lane_register_pins]} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition_master} {
+            continue
+        }
+        set macro_box [$inst getBBox]
+        set halo [ord::microns_to_dbu $macro_halo]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set lane_pin 0
+            foreach pattern $lane_register_pins {
+                if {[string match $pattern [$mterm getName]]} {
+                    set lane_pin 1
+                }
+            }
+            if {!$lane_pin || [$mterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "partition pin [$inst getName]/[$mterm getName] is not connected"
+            }
+
+            # The timing-driven placer may have buffered the net, so buffers are passed.
+            set driver ""
+            while {$net ne "NULL"} {
+                set driver ""
+                foreach pin [$net getITerms] {
+                    if {[$pin isOutputSignal]} {
+                        set driver [$pin getInst]
+                    }
+                }
+                if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                    break
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+            if {$driver eq "" || ![string match $lane_register_cells [[$driver getMaster] getName]]} {
+                error "[$inst getName]/[$mterm getName] is not driven by a lane register"
+            }
+            set pin_box [$iterm getBBox]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set width [[$driver getMaster] getWidth]
+            set height [[$driver getMaster] getHeight]
+            set x [expr {[$macro_box xMin] - $halo - [ord::microns_to_dbu $lane_register_gap] - $width}]
+            $driver setLocation $x [expr {$pin_y - $height / 2}]
+            incr moved
+        }
+    }
+    puts "lane registers moved next to their partition pins: $moved"
+    if {$moved == 0} {
+        error "no lane register found at $lane_register_pins of $partition_master"
+    }
+}
+
 # checks
 global_connect
 source $flow_dir/check_supply.tcl
