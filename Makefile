@@ -64,9 +64,6 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 include scripts/checks.mk
-include eco/eco1/eco1.mk
--include eco/eco1/bench.mk
--include eco/eco1/checks.mk
 -include scripts/span.mk
 
 PART := $(BUILD)/echo_part
@@ -210,36 +207,35 @@ endif
 ci:
 	scripts/ci.sh
 
-# signoff: both levels from the sources to GDS, the parity ECO on the routed top, then the
-# sign-off command on release 1.1 and on the ECO at both grades, and the project's own checks of both designs
+# signoff: both levels from the sources to GDS with their views, the sign-off command on both
+# levels at both grades, and the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
 # Each partition run comes before the tops, whose levels check reads it.
-# Each run renews only its own configuration's rows of runs/signoff.csv, so all six land there.
+# Each run renews only its own configuration's rows of runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CONFIGS := echo_part echo_part_135 echo_top echo_top_135 echo_top_eco1 echo_top_eco1_135
+SIGNOFF_CONFIGS := echo_part echo_part_135 echo_top echo_top_135
 # The failures are listed in a file between the recipe's lines, so that make -n
 # runs only the line that calls make.
 SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
 .PHONY: signoff own-checks
-signoff: flow-part part-views flow-top views eco1-synth eco1-final eco1-views eco1-cases
+signoff: flow-part part-views flow-top views
 	rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	for config in $(SIGNOFF_CONFIGS); do \
 		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
 			|| echo $$config >> $(SIGNOFF_FAILED); \
 	done
 	$(MAKE) -k own-checks CHECK_GRADES="$(GRADES)" || echo own-checks >> $(SIGNOFF_FAILED)
-	$(MAKE) -k own-checks-eco1 CHECK_GRADES="$(GRADES)" || echo own-checks-eco1 >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	echo "signoff: six sign-off runs and the own checks of release 1.1 and of the ECO at $(GRADES) MHz ran; the verdicts are above"
+	echo "signoff: four sign-off runs and the own checks at $(GRADES) MHz ran; the verdicts are above"
 
 # own-checks: the project's checks of what the sign-off command does not measure, at each grade
 own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks check-outline \
-		check-shape antenna-strict
+		check-shape antenna-strict check-views drc-extra-part drc-extra-top
 	@echo "own-checks: PASS at $(CHECK_GRADES) MHz"
-	@echo "own-checks: scan shift, floorplans, outline, shape, antennas and the views' netlists and GDS ran once, as one layout of each level serves both grades"
+	@echo "own-checks: scan shift, floorplans, outline, shape, antennas, the extra DRC rules and the views' netlists and GDS ran once, as one layout of each level serves both grades"
 
-# own-checks-fails: each own check refuses its bad input, the ECO's included
+# own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
 own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails \
-		check-outline-fails antenna-strict-fails own-checks-eco1-fails
+		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails

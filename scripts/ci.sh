@@ -47,9 +47,6 @@ step signoff-part-function signoff run signoff/echo_part.toml --only lock,design
 step signoff-top-function signoff run signoff/echo_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-function
 step signoff-part-135-function signoff run signoff/echo_part_135.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-part-135-function
 step signoff-top-135-function signoff run signoff/echo_top_135.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-135-function
-step eco1-cases make eco1-sources eco1-cases
-step signoff-top-eco1-function signoff run signoff/echo_top_eco1.toml --only lock,design,bench --out build/ci/signoff-top-eco1-function
-step signoff-top-eco1-135-function signoff run signoff/echo_top_eco1_135.toml --only lock,design,bench --out build/ci/signoff-top-eco1-135-function
 step flow-part make ci-flow-part
 step equivalence-part make eq-part-placed
 step floorplan-part make check-floorplan-part
