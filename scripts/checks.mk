@@ -88,12 +88,19 @@ TIMING_INPUTS := $(PART_NETLIST) $(PART_SPEF) $(TOP_NETLIST) $(TOP_SPEF) scripts
 # flat-timing: setup and hold of the top with its partitions flat, in both modes at both corners, at each grade
 flat-timing: $(CHECK_GRADES:%=flat-timing-%)
 
+# The router's new paths are judged on their own: the FIFO output bus into
+# the farthest lane registers, the decode and release logic into the valid
+# and hold registers, the FIFO read behind in_ready, and the parity ports.
+FLAT_ENDPOINTS := u_route.g_lane?0?.*/D u_route.g_lane?3?.*/D u_route.part_valid*/D u_route.held*/D \
+	u_route.pass*/D u_route.age*/D u_route.idle*/D u_fifo.head_*/D u_merge.g_lane*.parity*/D \
+	desc_data?34? desc_data?162? desc_data?290? desc_data?418?
+
 # flat-timing-115, flat-timing-135: the same at one grade, in build/checks/GRADE/flat
 $(GRADES:%=flat-timing-%): flat-timing-%: $(TIMING_INPUTS) scripts/flat_timing.tcl \
 		constraints/echo_top_func.sdc constraints/echo_top_shift.sdc
 	@failed=; \
 	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
-		{ $(call flat_timing,$(mode),$(corner),constraints/echo_top_$(mode).sdc,$(CHECKS)/$*/flat,$*) \
+		{ $(call flat_timing,$(mode),$(corner),constraints/echo_top_$(mode).sdc,$(CHECKS)/$*/flat,$*,$(FLAT_ENDPOINTS)) \
 			|| failed="$$failed $(mode)/$(corner)"; }; )) \
 	if [ -n "$$failed" ]; then echo "flat-timing-$*: FAIL in$$failed"; exit 1; fi; \
 	echo "flat-timing-$*: PASS in both modes at both corners, paths to $(CHECKS)/$*/flat/*.rpt"

@@ -47,9 +47,9 @@ if {[llength $ends]} {
 }
 
 # named endpoints
-# TIMING_ENDPOINTS may name ports or pins (patterns allowed) whose worst
-# setup and hold paths are each listed and judged. A name that matches
-# nothing, or an endpoint with no timed path, fails.
+# TIMING_ENDPOINTS may name groups of ports or pins (patterns allowed), and
+# the worst setup and hold path into each group is listed and judged. A
+# pattern that matches nothing, or a group with no timed path, fails.
 if {[info exists ::env(TIMING_ENDPOINTS)]} {
     foreach pattern $::env(TIMING_ENDPOINTS) {
         set objects [get_ports -quiet $pattern]
@@ -60,21 +60,19 @@ if {[info exists ::env(TIMING_ENDPOINTS)]} {
             result FAIL endpoint "nothing matches $pattern"
             continue
         }
-        foreach object $objects {
-            foreach {side check} {max setup min hold} {
-                set ends [find_timing_paths -to $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-                if {![llength $ends]} {
-                    result FAIL "$check at endpoint" "no timed path to [get_full_name $object]"
-                    continue
-                }
-                set end [lindex $ends 0]
-                result [expr {[slack_of $end] < 0 ? "FAIL" : "PASS"}] "$check at endpoint" [path_text $end]
-                puts $report "worst $check path to [get_full_name $object]"
-                with_output_to_variable text {
-                    report_checks -to $object -path_delay $side -format full_clock_expanded -digits 3
-                }
-                puts $report $text
+        foreach {side check} {max setup min hold} {
+            set ends [find_timing_paths -to $objects -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+            if {![llength $ends]} {
+                result FAIL "$check at endpoint" "no timed path to $pattern"
+                continue
             }
+            set end [lindex $ends 0]
+            result [expr {[slack_of $end] < 0 ? "FAIL" : "PASS"}] "$check at $pattern" [path_text $end]
+            puts $report "worst $check path to $pattern"
+            with_output_to_variable text {
+                report_checks -to [$end pin] -path_delay $side -format full_clock_expanded -digits 3
+            }
+            puts $report $text
         }
     }
 }
