@@ -194,7 +194,10 @@ edge ``t+1``.
 
 Direct-path records are held in their lane registers, with ``in_valid``
 low, so that the four partitions can start an ascending stream in the same
-cycle. Configuration packets (pattern, profile and enable writes) are never
+cycle. A lane register that holds no record follows the FIFO output
+register in every cycle, so ``in_data`` and ``in_kind`` change while
+``in_valid`` is low, and the partition reads them only with ``in_valid``
+high. Configuration packets (pattern, profile and enable writes) are never
 held. Timebase writes and malformed packets go to no lane.
 
 Taking a packet
