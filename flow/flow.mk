@@ -181,7 +181,7 @@ check-floorplan-part: $(BUILD)/echo_part/$(CHECK_STAGE).odb scripts/check_floorp
 check-floorplan-top: $(BUILD)/echo_top/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
 	$(call check_floorplan,echo_top,$<)
 
-# check-floorplan-fails: the check must refuse a partition with one pattern strip turned
+# check-floorplan-fails: the check must refuse a partition with one pattern strip turned, and a top with a lane register moved
 TURNED := $(BUILD)/echo_part/turned
 check-floorplan-fails: $(BUILD)/echo_part/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
 	mkdir -p $(TURNED)
@@ -197,3 +197,20 @@ check-floorplan-fails: $(BUILD)/echo_part/$(CHECK_STAGE).odb scripts/check_floor
 	! $(call check_floorplan,echo_part,$(TURNED)/turned.odb) > $(TURNED)/check.log 2>&1
 	grep -E '^FAIL +orientation' $(TURNED)/check.log
 	@echo "check-floorplan-fails: the check refused the turned strip"
+	$(MAKE) --no-print-directory check-floorplan-top-fails
+
+# check-floorplan-top-fails: the check must refuse a top with one lane register moved 200 um south
+MOVED := $(BUILD)/echo_top/moved
+.PHONY: check-floorplan-top-fails
+check-floorplan-top-fails: $(BUILD)/echo_top/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
+	mkdir -p $(MOVED)
+	printf '%s\n' 'read_db $<' \
+		'set inst [[ord::get_db_block] findInst {u_route.g_lane[2].data[40]$$_DFFE_PP0P_}]' \
+		'if {$$inst eq "NULL"} { error "no lane register to move" }' \
+		'set box [$$inst getBBox]' \
+		'$$inst setLocation [$$box xMin] [expr {[$$box yMin] - [ord::microns_to_dbu 200]}]' \
+		'write_db $(MOVED)/moved.odb' > $(MOVED)/move.tcl
+	$(PNR) $(MOVED)/move.tcl > $(MOVED)/move.log 2>&1
+	! $(call check_floorplan,echo_top,$(MOVED)/moved.odb) > $(MOVED)/check.log 2>&1
+	grep -E '^FAIL +lane registers +1 faults' $(MOVED)/check.log
+	@echo "check-floorplan-top-fails: the check refused the moved lane register"

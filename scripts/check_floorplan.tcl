@@ -514,6 +514,70 @@ if {![llength $flops]} {
     result PASS chains $detail
 }
 
+# lane registers
+# The register behind each partition input pin, past any buffers, stands
+# in the west strip within one row pitch of the pin's height and within the
+# settings' gap of the partition's halo.
+if {[info exists lane_register_pins]} {
+    set faults {}
+    set counted 0
+    set row [expr {2 * [ord::microns_to_dbu 3.78]}]
+    set reach [ord::microns_to_dbu [expr {$macro_halo + $lane_register_gap + 40.0}]]
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne $partition_master} {
+            continue
+        }
+        set west [[$inst getBBox] xMin]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set lane_pin 0
+            foreach pattern $lane_register_pins {
+                if {[string match $pattern [$mterm getName]]} {
+                    set lane_pin 1
+                }
+            }
+            if {!$lane_pin || [$mterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set driver ""
+            while {$net ne "NULL"} {
+                set driver ""
+                foreach pin [$net getITerms] {
+                    if {[$pin isOutputSignal]} {
+                        set driver [$pin getInst]
+                    }
+                }
+                if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                    break
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+            set name "[$inst getName]/[$mterm getName]"
+            if {$driver eq "" || ![string match $lane_register_cells [[$driver getMaster] getName]]} {
+                lappend faults "$name has no lane register"
+                continue
+            }
+            set pin_box [$iterm getBBox]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set box [$driver getBBox]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($y - $pin_y) > $row || $west - [$box xMax] > $reach || [$box xMax] > $west} {
+                lappend faults [format "%s: register at (%.2f, %.2f) um, pin at y %.2f um" $name \
+                    [microns [$box xMin]] [microns $y] [microns $pin_y]]
+            }
+            incr counted
+        }
+    }
+    if {!$counted} {
+        result FAIL "lane registers" "no partition input pin found"
+    } elseif {[llength $faults]} {
+        result FAIL "lane registers" "[llength $faults] faults, such as [lindex $faults 0]"
+    } else {
+        result PASS "lane registers" "$counted partition inputs, each with its register level with the pin"
+    }
+}
+
 # SRAM shapes
 # Only the release's allowed macros may appear, and never the withdrawn
 # 1024x64 single-port shape.
