@@ -93,7 +93,7 @@ flat-timing: $(CHECK_GRADES:%=flat-timing-%)
 # and hold registers, the FIFO read behind in_ready, and the parity ports.
 FLAT_ENDPOINTS := u_route.g_lane?0?.*/D u_route.g_lane?3?.*/D u_route.part_valid*/D u_route.held*/D \
 	u_route.pass*/D u_route.age*/D u_route.idle*/D u_fifo.head_*/D u_merge.g_lane*.parity*/D \
-	desc_data?34? desc_data?162? desc_data?290? desc_data?418?
+	desc_data[34] desc_data[162] desc_data[290] desc_data[418]
 
 # flat-timing-115, flat-timing-135: the same at one grade, in build/checks/GRADE/flat
 $(GRADES:%=flat-timing-%): flat-timing-%: $(TIMING_INPUTS) scripts/flat_timing.tcl \
