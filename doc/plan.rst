@@ -18,9 +18,12 @@ fails on any reference to it.
 The block comes in two speed grades, with ``core_clk`` at 115 MHz (release
 1.0) and at 135 MHz (release 1.1). One RTL and one layout of each level serve
 both grades. The section "Speed grade at 135 MHz" below gives what the faster
-grade changed and why the one layout closes at both. Release 1.2 adds a
-parity bit to every descriptor by an ECO on the routed top of release 1.1
-(section "Descriptor parity").
+grade changed and why the one layout closes at both. Release 1.2 added a
+parity bit to every descriptor by an ECO on the routed top of release 1.1.
+Release 2.0 is a new revision of the top that makes the four lanes start
+every epoch in the same cycle, and it takes the parity into the top's RTL
+(sections "Lane alignment" and "Descriptor parity"). The partition is
+release 1.1's in every later release.
 
 Ports, packet and descriptor formats, arithmetic and ordering rules are in
 ``doc/interface.rst``. This document gives the structure, the clocking, the
@@ -29,48 +32,65 @@ floorplan and the budgets behind them.
 Structure
 ---------
 
-The design has two levels. ``echo_top`` holds the input FIFO, classifier,
-router, epoch timebase and east merge. It instantiates four copies of the
-hardened partition ``echo_part`` (``u_part0`` to ``u_part3``), each serving
-the 12 channels ``c`` with ``c mod 4`` equal to its number.
+The design has two levels. ``echo_top`` holds the input FIFO, the router
+with its four lane registers, the epoch timebase and the east merge. It
+instantiates four copies of the hardened partition ``echo_part``
+(``u_part0`` to ``u_part3``), each serving the 12 channels ``c`` with
+``c mod 4`` equal to its number.
 
 Top-level pipeline
 ~~~~~~~~~~~~~~~~~~
 
-=====  ==============  ==========================================================
-Cycle  Unit            Work
-=====  ==============  ==========================================================
-0      ``u_fifo``      16 x 128 asynchronous FIFO, output register (latency reference)
-1      ``u_classify``  kind decode, channel range check, malformed packets dropped
-2      ``u_route``     one broadcast register: packet, kind and four valids
-16     ``u_merge``     one east register for the four lanes, global channel and parity written
-=====  ==============  ==========================================================
+=====  ============  ==========================================================
+Cycle  Unit          Work
+=====  ============  ==========================================================
+0      ``u_fifo``    16 x 128 asynchronous FIFO, output register (latency reference)
+0      ``u_route``   kind decode, channel range check and lane select on the FIFO output
+1      ``u_route``   four lane registers (packet and valid), where a record waits for its group
+15     ``u_merge``   one east register for the four lanes, global channel and parity written
+=====  ============  ==========================================================
+
+The cycles are those of a record that goes straight through. A record that
+waits in its lane register moves every later cycle, the partition's
+included, by the cycles that it waits. Up to release 1.2 the top had a
+classify register (``u_classify``) in cycle 1 and a single broadcast
+register for all four partitions in cycle 2, and the first descriptor left
+in cycle 16. Release 2.0 replaces both by the lane registers, which are
+loaded at the end of cycle 0 (section "Lane alignment").
 
 ``u_epoch`` registers ``epoch_strobe``, counts the cycles of the epoch (the
 programmed epoch length, 115 after reset) and drives ``epoch_start`` to all
-four partitions from one register.
+four partitions from one register. It takes the length of a timebase write
+straight from the FIFO output register.
 
-The broadcast bus and the east bus get exactly one register stage each.
-Both cross the partition column (about 4.2 mm), so the wires must make it in
-one cycle with repeaters only. The latency bound leaves no room for a
-pipeline flop on either.
+Every register of the top between the FIFO and the east port is a single
+stage. The lane registers stand at their partitions' ``in_*`` pins and the
+merge registers at the lanes' east pins, so the long wire is the one from
+the FIFO output register to the lane registers, up to about 2.3 mm. It must
+make it in one cycle with repeaters only, because the latency bound leaves
+no room for a pipeline flop.
 
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
 
-=====  ===============  =========================================================
-Cycle  Unit             Work
-=====  ===============  =========================================================
-3      ``u_inq``        input register at the west edge, 4-entry queue bypassed when empty
-4      ``u_spawn``      next echo of the head record, slot lookup or grant
-5      ``u_spawn``      profile address into the SRAM's own input register
-6      ``u_profile``    profile read into the profile register
-7      ``u_direction``  arrival direction, grid index, weights, both bank addresses into the SRAMs
-8      ``u_pattern``    strip read into each strip's own read register
-9-13   ``u_interp``     strip mux, then bilinear interpolation, elevation then azimuth
-14     ``u_combine``    gain product, code delay and phase sums
-15     ``u_combine``    descriptor register driving ``lane_*``
-=====  ===============  =========================================================
+The partition's stages keep the numbers that its register names carry
+(``s8_side``, ``s9_elevation_weight``). They are the cycles of releases 1.0
+to 1.2. From release 2.0 on, a record that goes straight through is in stage
+``n`` in cycle ``n - 1``.
+
+=====  =====  ===============  =========================================================
+Stage  Cycle  Unit             Work
+=====  =====  ===============  =========================================================
+3      2      ``u_inq``        input register at the west edge, 4-entry queue bypassed when empty
+4      3      ``u_spawn``      next echo of the head record, slot lookup or grant
+5      4      ``u_spawn``      profile address into the SRAM's own input register
+6      5      ``u_profile``    profile read into the profile register
+7      6      ``u_direction``  arrival direction, grid index, weights, both bank addresses into the SRAMs
+8      7      ``u_pattern``    strip read into each strip's own read register
+9-13   8-12   ``u_interp``     strip mux, then bilinear interpolation, elevation then azimuth
+14     13     ``u_combine``    gain product, code delay and phase sums
+15     14     ``u_combine``    descriptor register driving ``lane_*``
+=====  =====  ===============  =========================================================
 
 Each SRAM captures its address in its own input register at the end of the
 stage that computes it, so there is no separate address flop. A flop loaded
@@ -80,8 +100,12 @@ several nanoseconds to spare, because the macros' address setup is negative
 at the slow corner (-0.74 to -0.20 ns).
 
 The latency from the FIFO output register to the first descriptor at the
-east port is 16 cycles, against the bound of 21. The five spare cycles are a
-reserve for timing fixes in the RTL, and none is used in this release.
+east port is 15 cycles for a record that goes straight through, and every
+cycle that a record waits in its lane register adds one. A record alone
+takes 18 cycles and the first record of an ascending stream up to 21, which
+is the bound. Releases 1.0 to 1.2 took 16 and kept five cycles in reserve
+for timing fixes in the RTL. Release 2.0 spends that reserve on the
+alignment of the lanes.
 
 The Doppler phase accumulators (96 x 20 bits per partition) are read and
 written back in stage 7, next to the profile register that gives the step.
@@ -162,10 +186,11 @@ reset synchronizers. Every crossing is bounded by a maximum delay without
 clock latency, 8.0 ns at 115 MHz and 6.8 ns at 135 MHz.
 
 Setup uncertainty is 3% of each period (0.261 ns at 115 MHz, 0.2222 ns at
-135 MHz and 0.48 ns for ``traj_clk`` in ``func``, 1.2 ns in ``shift``) and hold uncertainty is 50 ps, with 5% OCV derates on
-cells and nets. Setup is signed off at slow_1p08V_125C, and hold at the slow
-and fast corners, both in both modes. Mode ``func`` holds ``scan_en`` and
-``test_mode`` at 0 and mode ``shift`` holds them at 1.
+135 MHz and 0.48 ns for ``traj_clk`` in ``func``, 1.2 ns in ``shift``) and
+hold uncertainty is 50 ps, with 5% OCV derates on cells and nets. Setup is
+signed off at slow_1p08V_125C, and hold at the slow and fast corners, both
+in both modes. Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0 and
+mode ``shift`` holds them at 1.
 
 Resets
 ~~~~~~
@@ -207,15 +232,19 @@ Minimum delays are 0 ns against the mean clock arrival, drivers are
 the requirements, so it is taken equal to the input budget. The partition's
 scan budget is the top's 16 ns plus the wire to the partition.
 
-The partition budgets add up across the top. At 115 MHz the route register
-to a partition's input register has 8.43 ns after uncertainty. The
-partition's SDC gives the outside 4.0 ns (the route register's clock to
-output and the broadcast wire to the farthest partition, about 2.3 mm) and
-keeps 4.43 ns for its input repeaters and setup. The lane register to the
-merge register splits the same way. At 135 MHz the path has 7.185 ns, the
-outside gets 3.4 ns and the partition keeps 3.785 ns. The top is timed
-through the partition's timing view, so the top's own sign-off checks the
-sum directly, and flat timing with both netlists checks it again.
+The partition budgets add up across the top. At 115 MHz a lane register
+to its partition's input register has 8.43 ns after uncertainty. The
+partition's SDC gives the outside 4.0 ns and keeps 4.43 ns for its input
+repeaters and setup. Since release 2.0 the outside holds only the lane
+register's clock to output and a short wire, because each lane register
+stands level with its partition's ``in_*`` pins. Up to release 1.2 the same
+4.0 ns held the broadcast register's clock to output and its wire to the
+farthest partition, about 2.3 mm. The partition's descriptor register to
+the merge register splits the same way, and so does ``in_ready`` into the
+router. At 135 MHz the path has 7.185 ns, the outside gets 3.4 ns and the
+partition keeps 3.785 ns. The top is timed through the partition's timing
+view, so the top's own sign-off checks the sum directly, and flat timing
+with both netlists checks it again.
 
 Every SDC reads the period, the setup uncertainty, the partition budget and
 the crossing bound of the grade from ``constraints/grades.tcl``, selected by
@@ -261,7 +290,9 @@ The counts come from ``make sizing`` on the RTL of commit ``d820f7c``. The
 partition stays about 14% over its estimate at ``W = 6``, mostly because of
 the Doppler accumulators and the pipeline side band (about 6,000 flops
 against the 4,300 estimated). The top's own logic came to 9,409 cells
-(3,001 registers), under its estimate of 12,000. A grid step of 5.6
+(3,001 registers), under its estimate of 12,000. The parity of release 1.2
+brought it to 9,622, and release 2.0 is estimated at about 10,300 (section
+"Lane alignment"). A grid step of 5.6
 degrees in azimuth and elevation divided into 64 weights still places the
 interpolation well inside the pattern's own accuracy.
 
@@ -296,17 +327,17 @@ This outline is frozen with the RTL.
 
 The four pattern strips form a column whose west edge lies at least 640 um
 from the partition's west edge, clear of the profile strip and its halo. Two
-pin-facing pairs are stacked north to south: ``u_even0`` (R0, pins south),
-a channel, ``u_even1`` (MX, pins north), then ``u_odd0`` (R0), a channel,
+pin-facing pairs are stacked north to south: ``u_even0`` (R0, pins south), a
+channel, ``u_even1`` (MX, pins north), then ``u_odd0`` (R0), a channel,
 ``u_odd1`` (MX) against the south edge. The read registers sit in the
 channel between each pair, each bit as close to its ``A_DOUT`` pin as the
 rows allow (a step after global placement moves them there, and because a
-scan flop is wider than the 11.24 um pin pitch they spread over two rows), together with the hold
-cells of the SRAM inputs. The profile strip is in the north-west corner (R0,
-pins south).
+scan flop is wider than the 11.24 um pin pitch they spread over two rows),
+together with the hold cells of the SRAM inputs. The profile strip is in the
+north-west corner (R0, pins south).
 
 The west region holds the input register, queue, spawner, profile logic and
-direction unit. The east region holds interpolation, combine and the lane
+direction unit. The east region holds interpolation, combine and the descriptor
 register. Data flows west to east through the two channels, and only Metal5
 crosses the strips. The record port is on the west edge and the descriptor
 lane on the east edge.
@@ -320,14 +351,15 @@ Top
 
 The four partitions stand in one column (``u_part0`` north to ``u_part3``
 south, all R0) with plain 30.24 um channels between them. A west strip of
-240.48 um holds the FIFO, classifier, router and timebase, and an east strip
-of 80.16 um the merge registers. The plan's 2,350 x 4,230 um grew with the
-partition to a die of 2,532.00 x 4,536.00 um (11,485,152 um2, 1:1.79). The
-west strip was first 200 um wide, but the broadcast bus then shared its last
-tracks with the via stacks of a TopMetal1 strap and global routing
-overflowed there. The west pins are centred on the west edge, and each
-lane's 129 east pins face the partition that drives it. Top signals run up
-to TopMetal1.
+240.48 um holds the FIFO, the router and the timebase, with each lane
+register level with its partition, and an east strip of 80.16 um holds the
+merge registers and the parity trees. The plan's 2,350 x 4,230 um grew with
+the partition to a die of 2,532.00 x 4,536.00 um (11,485,152 um2, 1:1.79).
+The west strip was first 200 um wide, but the broadcast bus of release 1.0
+then shared its last tracks with the via stacks of a TopMetal1 strap and
+global routing overflowed there. Release 2.0 keeps this outline. The west
+pins are centred on the west edge, and each lane's 129 east pins face the
+partition that drives it. Top signals run up to TopMetal1.
 
 The top's grid joins the partitions' TopMetal1 pins with horizontal
 TopMetal2 straps. In the west and east strips it also has vertical TopMetal1
@@ -357,7 +389,10 @@ power comes from the workload's activity, with no figure added by hand.
 Every flop is scanned. Chains stay within one clock domain, so no lockup
 latch is needed. The partition has four chains and the top two per domain.
 The partition's chains go straight to top-level ports (``scan_in[4+4p+k]``).
-No chain ends on a synchronizer's first stage.
+No chain ends on a synchronizer's first stage. In release 2.0 the router
+brings about 270 more flops into the top's two ``core_clk`` chains (an
+estimate from the RTL, see section "Lane alignment"), so they stay well
+under the partition's chains of 1,533.
 
 Clock gates (``sg13g2_slgcp_1`` behind a wrapper) gate the queue entries, the
 slot map entries and the interpolation and combine stages by their enables.
@@ -374,14 +409,24 @@ the freeze, CI also runs sign-off's coverage check at both levels.
 
 Release 1.1 changes the RTL in two places, each for a reason given below:
 the per-strip read registers in ``u_pattern`` (the pattern read at 135 MHz)
-and the epoch length field in ``u_classify`` and ``u_epoch`` (the epoch
-count at 135 MHz). The outline, pins, macros, scan ports and power grid are
-those of release 1.0. The 128 added read register bits of each partition
+and the epoch length field in the classifier (``u_classify``) and
+``u_epoch`` (the epoch count at 135 MHz). The outline, pins, macros, scan
+ports and power grid are those of release 1.0. The 128 added read register
+bits of each partition
 join its scan chains, and they raise its placed utilization by about half a
 point on the frozen outline.
 
-Release 1.2 leaves ``rtl/`` as release 1.1 has it. Its one RTL change, the
-parity register in ``u_merge``, is the patch ``eco/eco1/rtl.patch``.
+Release 1.2 left ``rtl/`` as release 1.1 had it, and its one RTL change,
+the parity in ``u_merge``, was a patch of the ECO.
+
+Release 2.0 changes the top's RTL for the lane alignment, and nothing of the
+partition. ``u_route`` holds the four lane registers and the hold control,
+``u_merge`` the parity of each lane, and ``u_epoch`` takes the length of a
+timebase write from the FIFO output register. The top no longer has a
+classifier. The top's RTL is frozen again once the first placement at
+135 MHz has shown the two new paths of the router (section "Lane
+alignment"), and the outline, pins and power grid stay those of release
+1.2.
 
 Speed grade at 135 MHz
 ----------------------
@@ -392,17 +437,21 @@ uncertainty 3% of the period (0.2222 ns), hold uncertainty 50 ps, 5% OCV, the
 port budgets of the top in nanoseconds, the IR-drop shares and the latency
 bound of 21 cycles.
 
-=====================================  ===============  ===============
-Figure                                 115 MHz          135 MHz
-=====================================  ===============  ===============
-period, setup uncertainty              8.6957, 0.261    7.4074, 0.2222
-cycles per epoch (epoch length)        115              135
-latency, FIFO output to first replica  16               16
-refresh of one lane, goal              96, at most 96   about 104, at most 112
-partition port budget per side         4.0 ns           3.4 ns
-crossing bound                         8.0 ns           6.8 ns
-strip clock ahead of read registers    0.30 to 0.60 ns  0.30 to 0.60 ns
-=====================================  ===============  ===============
+============================================  ===============  ===============
+Figure                                        115 MHz          135 MHz
+============================================  ===============  ===============
+period, setup uncertainty                     8.6957, 0.261    7.4074, 0.2222
+cycles per epoch (epoch length)               115              135
+latency, releases 1.0 to 1.2                  16               16
+latency, release 2.0, alone and first record  18, 20 or 21     18, 21
+refresh of one lane, goal                     96, at most 96   about 104, at most 112
+partition port budget per side                4.0 ns           3.4 ns
+crossing bound                                8.0 ns           6.8 ns
+strip clock ahead of read registers           0.30 to 0.60 ns  0.30 to 0.60 ns
+============================================  ===============  ===============
+
+The latencies of release 2.0 are planned. The first record is lane 0's
+first record of an ascending stream (section "Lane alignment").
 
 One layout for both grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,10 +461,11 @@ the period, the register-to-register time after uncertainty, the time left
 inside each level after its port budgets (3.785 ns against 4.43 ns in the
 partition), and the crossing bound. The hold limits do not depend on the
 period. So the layout is built at 135 MHz and signed off at both grades, and
-chip integration gets one set of views. The grade is cycle-compatible with
-release 1.0. The first descriptor still leaves 16 cycles after the FIFO
+chip integration gets one set of views. Release 1.1 is cycle-compatible
+with release 1.0. The first descriptor still leaves 16 cycles after the FIFO
 output register, and no cycle of the released behaviour changes except the
-epoch count, which the host now programs.
+epoch count, which the host now programs. Release 2.0 changes the top's
+cycles at both grades alike.
 
 Pattern read budget
 ~~~~~~~~~~~~~~~~~~~
@@ -443,13 +493,14 @@ moves behind the registers into stage 9, where the word swap and the
 elevation differences leave several nanoseconds. Each register bit is moved
 after global placement into the channel row next to its pin, so the wire is
 a few micrometres. The strips' clock pins are scheduled ahead of their read
-registers as a written step of the clock tree script (``flow/strip_clock.tcl``):
-the target is 0.35 ns ahead of the mean arrival at the strip's 64 read
-registers at slow, and the step takes each strip's leaf buffer one level up
-the tree at a time until the advance reaches 0.30 ns. A level that already
-drives eight loads, the kit's fanout limit, is passed by, and an advance
-over 0.60 ns stops the flow, because ``A_MEN`` has about 1.2 ns to give. The
-step prints the advance of each strip (0.32 to 0.52 ns in release 1.1).
+registers as a written step of the clock tree script
+(``flow/strip_clock.tcl``): the target is 0.35 ns ahead of the mean arrival
+at the strip's 64 read registers at slow, and the step takes each strip's
+leaf buffer one level up the tree at a time until the advance reaches 0.30
+ns. A level that already drives eight loads, the kit's fanout limit, is
+passed by, and an advance over 0.60 ns stops the flow, because ``A_MEN`` has
+about 1.2 ns to give. The step prints the advance of each strip (0.32 to
+0.52 ns in release 1.1).
 
 The strips' inputs pay for the advance. Their address setup is negative at
 slow (-0.74 to -0.20 ns), and ``A_MEN``, the strip select at the end of the
@@ -481,19 +532,24 @@ and the strip mux in stage 9 +0.43 ns, and sign-off +0.10 ns for the
 partition's worst path.
 
 Apart from the strip mux, which moved from stage 8 into stage 9, no logic
-moved between stages, and no stage was added. The latency reserve of five
-cycles is still unspent.
+moved between stages, and no stage was added. Release 1.1 left the latency
+reserve of five cycles unspent. Release 2.0 spends it, so a path that
+misses at this grade can no longer be closed by an added stage (section
+"Lane alignment").
 
 Top level
 ~~~~~~~~~
 
-The top had +1.70 ns at 115 MHz and keeps about +0.45 ns at 135 MHz, so
-the broadcast and merge registers stay single stages. Its east outputs keep
-3.5 ns outside and the west inputs 7.2 ns on ``traj_clk``. The crossing bound
-is 8.0 ns scaled by 115/135, which is 6.8 ns. The bound leaves clock latency
-out, and 5% OCV on the 2.3 ns insertion delay at slow takes about 0.11 ns of
-the period, so a bound of 7.4 ns would leave only a few picoseconds. Flat timing of the top with its
-four partitions shows that the partitions' 3.4 ns and the top's side add up.
+In release 1.1 the top had +1.70 ns at 115 MHz and kept about +0.45 ns at
+135 MHz, so the broadcast and merge registers stayed single stages. The
+lane registers of release 2.0 are single stages too. The top's east
+outputs keep 3.5 ns outside and the west inputs 7.2 ns on ``traj_clk``. The
+crossing bound is 8.0 ns scaled by 115/135, which is 6.8 ns. The bound
+leaves clock latency out, and 5% OCV on the 2.3 ns insertion delay at slow
+takes about 0.11 ns of the period, so a bound of 7.4 ns would leave only a
+few picoseconds. Flat
+timing of the top with its four partitions shows that the partitions'
+3.4 ns and the top's side add up.
 
 Epoch length
 ~~~~~~~~~~~~
@@ -504,7 +560,10 @@ therefore an 8-bit field, written by the host with a timebase write (a
 control write with bit 16 set, ``doc/interface.rst``). Its reset value is
 115, so the 115 MHz grade runs as before without writing it, and the host
 writes 135 after each core reset, before it enables any echo. A write takes
-effect at the next epoch start.
+effect at the next epoch start. Since release 2.0 the timebase takes the
+length straight from the FIFO output register in the cycle in which the
+router takes the write, one cycle earlier than through the classify
+register of release 1.1 (``doc/interface.rst``, Edges at the ports).
 
 Refresh
 ~~~~~~~
@@ -513,216 +572,279 @@ The west port takes one record per ``traj_clk`` cycle, so a lane gets one
 record every 64 ns, which is 7.36 cycles at 115 MHz and 8.64 cycles at
 135 MHz. At 115 MHz the spawner's 8 cycles per record set the pace, and a
 lane's 96 descriptors take 96 cycles. At 135 MHz the port sets the pace, and
-they take about 104 cycles (770 ns). The requirement holds in time, so the
-grade's goal is 834.8 ns, which is 112 cycles.
+they take about 104 cycles (770 ns). The closure run of release 1.2
+measured 96 and 103 (``runs/21-release-1.2.rst``). The requirement holds in
+time, so the grade's goal is 834.8 ns, which is 112 cycles.
 
-Descriptor parity (release 1.2)
--------------------------------
+The figure above is per lane. Up to release 1.2 the four lanes start apart,
+and all 384 descriptors of an epoch span 101 cycles at 115 MHz and 109 at
+135 MHz (``runs/18-span.rst``). Release 2.0 brings the span to 96 at
+115 MHz, and the same goals of 96 and 112 cycles hold for it (section "Lane
+alignment").
 
-Release 1.2 puts a parity bit into every descriptor, so that the NCO bank
-can tell when a descriptor was corrupted on the 512-bit east bus or in the
-top's east register. Bit 34, reserved and zero until release 1.1, becomes
-``parity``, and bits 127:34 of each lane are even in every functional
-cycle (``doc/interface.rst``, Parity). Nothing else changes: no other
-descriptor bit, no cycle (the latency stays 16), no port, pin, outline,
-SRAM, partition or grade.
+Descriptor parity
+-----------------
 
-Release 1.1 is frozen, so the change is made as an ECO. ``rtl/``,
-``flow/``, ``constraints/`` and ``tb/`` stay as they are, and ``make``
-still rebuilds release 1.1. The RTL change is ``eco/eco1/rtl.patch``, which
-make applies to a copy in ``build/eco1/``. Synthesis of the patched copy
-(``make eco1-synth``) gives 9,622 logic cells against 9,320 in release 1.1
-and is the reference for equivalence. The layout change is
-``eco/eco1/parity.tcl``, which edits the routed top of release 1.1
-(``build/echo_top/final.odb``) and then runs the same final stages, GDS
-and hand-off views as the base flow. The partitions are not touched.
+Every descriptor carries a parity bit, so that the NCO bank can tell when a
+descriptor was corrupted on the 512-bit east bus or in the top's east
+register. Bit 34, reserved and zero up to release 1.1, is ``parity``, and
+bits 127:34 of each lane are even in every functional cycle
+(``doc/interface.rst``, Parity). Release 1.2 brought it in by an ECO, and
+since release 2.0 it is part of the top's RTL, in ``u_merge``.
 
 Function
 ~~~~~~~~
 
-For each lane, ``u_merge`` gets one more register, ``parity`` (reset 0),
-which takes the XOR of the 91 bits of the lane word that the merge already
-registers (bits 127:120, 117:114 and 113:35) in the same cycle and under
-the same reset. Bits 119:118 of the lane word are always 0 and stay
-unregistered, as before. The merge moves the local channel up into bits
-119:116 of the descriptor and ties bits 115:114 to the lane number. That
-constant enters the parity behind the register, so bit 34 is ``parity`` XOR
-the parity of the lane number. Lanes 1 and 2 get an inverter there, and
-lanes 0 and 3 none. The register resets to 0 in every lane, and the port then reads
-0, 1, 1 and 0, which keeps bits 127:34 even in reset too.
+For each lane, ``u_merge`` registers the XOR of the 91 bits of the lane word
+that it already registers (bits 127:120, 117:114 and 113:35), in the same
+cycle and under the same reset, which clears it to 0. Bits 119:118 of the
+lane word are always 0 and stay unregistered. The merge moves the local
+channel up into bits 119:116 of the descriptor and ties bits 115:114 to the
+lane number. That constant enters the parity behind the register, so bit 34
+is the register XOR the parity of the lane number. Lanes 1 and 2 get an
+inverter there, and lanes 0 and 3 none. In reset the port then reads 0, 1,
+1 and 0, which keeps bits 127:34 even.
 
-The tree reads the lane nets at the merge registers' D pins, so it works
-in the cycle in which the lane word crosses from the partition and adds no
-register stage. The path from a partition's lane register through the lane
-wire and the tree into ``parity`` is the only new path with logic on it.
+The tree works in the cycle in which the lane word crosses from the
+partition, so it adds no stage. Synthesis builds it, and placement puts it
+in the east strip between the lane's merge registers and its port pins,
+level with the lane, so every lane wire keeps its straight run east from
+the partition. The base flow puts an antenna diode beside every gate that a
+partition drives, and that now takes in the trees' first level.
 
-Cells and placement
-~~~~~~~~~~~~~~~~~~~
+Timing
+~~~~~~
 
-Each lane gets a balanced tree of 90 ``sg13g2_xor2_1`` in seven levels
-(91 inputs). The script sorts the inputs by their place along the lane, so
-neighbours pair at the first level, and each level pairs the outputs of the
-one before. The base flow puts an antenna diode beside every gate that a
-partition drives, and the script does the same for the tree's gate on each
-of the 364 lane nets.
+The path from a partition's descriptor register through the lane wire and
+the tree into the parity register is the only path of the top with logic
+between the partitions and the east port. Its share of the cycle is the
+top's side of the partition's output budget, 3.4 ns at 135 MHz. A balanced
+tree of seven XOR2 levels takes 2.38 to 2.68 ns of it at slow with the 5%
+late derate, and with the lane wire, the clock spread and the scan flop's
+setup the top's side comes to 2.93 to 3.37 ns. These figures come from the
+PDK's slow Liberty with the platform's wire capacitance, as the ECO of
+release 1.2 budgeted them. The partition's side is short in practice, since
+its lane word leaves 0.90 to 1.56 ns after the mean clock arrival at slow,
+so flat timing of release 1.2 gave +2.77 to +3.25 ns on these paths at
+135 MHz (``runs/20-eco1-parity.rst``). The tree of release 2.0 comes from
+synthesis and need not be the balanced one, so the first placement reports
+these paths with the other paths of the top.
 
-=====================  =============  =====  ==========================================
-Cell                   Each lane      Top    Use
-=====================  =============  =====  ==========================================
-``sg13g2_xor2_1``      90             360    parity tree, seven levels
-``sg13g2_antennanp``   91             364    diode beside the tree's gate on a lane net
-``sg13g2_sdfrbpq_1``   1              4      ``parity`` register, a scan flop
-``sg13g2_inv_1``       lanes 1 and 2  2      lane-number parity behind the register
-=====================  =============  =====  ==========================================
+The parity registers drive ports, so they must launch with their lane's
+other merge registers. The clock ECO (``flow/clock_eco.tcl``) delays the
+leaf nets of the east launch registers at fast, and a plain leaf buffer of
+the top arrives about 0.2 ns earlier. An east register at the mean arrival
+has only 0.14 to 0.18 ns of output hold margin, so a parity register on a
+plain leaf would miss output hold. In release 2.0 each parity register must
+therefore sit on a delayed leaf of its own lane, and flat hold at fast at
+``desc_data[34]``, ``[162]``, ``[290]`` and ``[418]`` is the figure to
+watch. The parity registers are scan flops in the top's ``core_clk``
+chains.
 
-That is 730 cells before routing. The new cells take about 7,470 um2, or
-about 1,870 um2 a lane. A lane's part of the 80.16 um east strip, level with
-its 592 um of pins, has 47,460 um2, so the tree takes about 4% of it.
+The ECO of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
 
-The trees sit in the east strip between each lane's merge registers and
-its port buffers, level with the lane's pins, so every lane wire keeps its
-straight run east from the partition. A gate is placed 12 um east of the
-lane's easternmost merge register, 2 um further east per level, and halfway
-between its two inputs along the lane. Legalization moves only the new
-cells, and every one ends within 4 um of its target place. With 91 inputs
-along 592 um, the inputs are about 6.5 um apart, so a gate of level ``k``
-drives about 6.5 x 2^(k-1) um of wire up to level 5, and the two inputs of
-the root are about 155 um away from it. The script removes the fill
-before it places the cells and fills the rows again after routing.
+Release 1.1 was frozen, so release 1.2 made the change as an ECO on the
+routed top of release 1.1. The RTL, model, case generator and testbench
+changes were patches that make applied to a copy of the sources, and the
+synthesized copy was the reference for equivalence. A script edited the
+routed top. It placed 90 XOR2 gates, 91 diodes and one parity scan flop per
+lane in free sites of the east strip, added the inverters of lanes 1 and 2,
+hung each parity register on a delayed clock leaf of its lane, and moved
+the existing port buffers of ``desc_data[34]``, ``[162]``, ``[290]`` and
+``[418]`` from the constant net to the parity. Incremental routing and the
+base flow's final stages, GDS and views followed. Two sign-off
+configurations of its own (``echo_top_eco1`` and ``echo_top_eco1_135``)
+held it against the routed top of release 1.1, and counted 366 cells added,
+749 nets rerouted and no cell moved (``runs/20-eco1-parity.rst`` and
+``runs/21-release-1.2.rst``).
 
-Ties and port buffers
-~~~~~~~~~~~~~~~~~~~~~
+Release 2.0 no longer builds the routed top of release 1.1, which was the
+ECO's start, so the ECO, its patches and its two configurations leave this
+revision. Release 1.2 is rebuilt from commit ``2b097e7`` with ``make
+signoff``.
 
-Release 1.1 has no tie cell per constant bit. One tie-low cell feeds every
-constant output through a buffer tree, and every output port, constant or
-not, has its own ``sg13g2_buf_1``. The ECO therefore moves the inputs of the
-port buffers of ``desc_data[34]``, ``[162]``, ``[290]`` and ``[418]`` from
-the constant net to the parity register (lanes 0 and 3) or to its inverter
-(lanes 1 and 2). No start cell is removed or moved, and the four ports keep
-their buffers. The plan first said that the four tie cells would be
-replaced. That does not match the layout, and the ``[frozen]`` table of the ECO's
-sign-off has no ``except`` entry.
+Lane alignment (release 2.0)
+----------------------------
 
-Timing of the tree at 135 MHz
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Up to release 1.2 each lane issues its 96 descriptors of an epoch in 96
+cycles at 115 MHz, but the four lanes do not start together. The records
+come in ascending channel order, one per ``traj_clk`` cycle, so channel 3's
+record reaches the router three ``traj_clk`` cycles (5.5 core cycles) after
+channel 0's, and the 384 descriptors of an epoch span 101 cycles across the
+lanes (``runs/18-span.rst``). The specification asks for all 384 in 96
+cycles. For that every lane must be busy in each of the same 96 cycles, so
+the four partitions must issue their first descriptor in the same cycle,
+and lane 0 has to wait for lane 3.
 
-The partition's budget splits the 7.185 ns of a cycle (7.4074 ns less
-0.2222 ns of uncertainty) into 3.785 ns inside the partition and 3.4 ns for
-the top, counted from the mean clock arrival. The tree must fit in the
-top's share with the lane wire and the register's setup. The XOR2 delays
-below come from the PDK's slow Liberty (``sg13g2_stdcell_slow_1p08V_125C``),
-each stage loaded by the next gate's input (5.3 fF) and its wire at
-0.173 fF/um, the platform's signal wire capacitance, with 20 to 150 um from
-the root to the register and 0.1 to 0.3 ns of slew from the partition.
-Each level takes the slower input and edge of the gate, with the wire's
-own RC (2.07 ohm/um) added.
+Release 2.0 is a new revision of the top from its RTL, not an ECO. It
+replaces the route register by four, removes a stage and moves the
+neighbours of the partitions' input pins, which is too much for a patch on
+a routed database. The partition is release 1.1's, with its layout, views
+and sign-off runs.
 
-========================================================  ===================
-Item                                                      ns
-========================================================  ===================
-XOR2 levels 1 to 4 (wires of 9 to 54 um)                  0.21 to 0.31 each
-XOR2 level 5 (106 um)                                     0.42
-XOR2 level 6 (156 um)                                     0.54
-XOR2 level 7, to the register (20 to 150 um)              0.31 to 0.52
-seven levels, worst path                                  2.27 to 2.55
-seven levels with the 5% late derate                      2.38 to 2.68
-lane wire, and the tree's gate and diode on it            about 0.05
-clock spread and OCV between the two registers            about 0.2
-setup of ``sg13g2_sdfrbpq_1`` (D slew 0.12 to 0.4 ns)     0.30 to 0.44
-top's side of the path                                    2.93 to 3.37
-the top's share of the cycle                              3.4
-========================================================  ===================
+Router and hold control
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's side fits its share with 0.03 to 0.47 ns to spare. The thin end
-needs both the long root wire and the slowest slews, and the script keeps
-the root wire short by taking the nearest clock leaf with room for the
-register. The partition's side is far inside its 3.785 ns in practice. Its
-slow Liberty view, as ``make part-views`` writes it from the sources of
-release 1.1, gives 2.26 to 2.92 ns from its clock pin to the 91 used
-``lane_data`` pins at 10 to 20 fF and 0.1 to 0.2 ns of clock slew. Of that,
-1.36 ns is the mean clock latency of its registers, which the view session
-writes beside the view, so the lane word leaves 0.90 to 1.56 ns after the
-mean arrival. The whole path then has 2.25 to 3.35 ns of slack at 135 MHz by
-this count, and 1.25 ns more at 115 MHz. The extra load on a lane net costs
-about 4.5 ps per fF in the same view, so the gate and diode add about
-0.04 ns.
+The router has one register per lane (packet and valid, the kind being the
+packet's top two bits). The decode, the channel check and the lane select
+work on the FIFO output register, and the lane register is loaded at the
+end of cycle 0, so it holds the packet in cycle 1. A configuration packet
+goes straight on to its partitions. A direct-path record waits in its lane
+register, with ``in_valid`` low, until the held records are released
+together. A group is released when all four lanes hold a record, when its
+first record has waited 6 cycles, when no packet has left the FIFO for 3
+cycles, or when the next packet is a configuration packet or needs a lane
+that already holds a record. It is released only while every partition of
+the group has ``in_ready`` high. The exact rules, with examples, are in
+``doc/interface.rst`` (Router).
 
-The layout bears this out. At global route the ECO script measured +2.65
-to +2.95 ns of setup at the four ``parity`` registers at 135 MHz and the
-slow corner. On the routed and extracted top, flat timing with the four
-partitions gives +2.77 to +3.25 ns, and the paths start at the lane word's
-register in the partition (``runs/20-eco1-parity.rst``).
+A release that leaves lanes empty opens them, and a record for an open lane
+goes straight through. Without this rule a split group re-forms only with
+the next four records, and the lane left out starts 6 to 8 cycles late. For
+example, one profile write between channels 2 and 3 at 115 MHz would give a
+span of 104, more than the 103 that release 1.2 gives for the same packets.
+With the rule, channel 3 goes straight through and the span is 99.
 
-Clock, reset and scan
-~~~~~~~~~~~~~~~~~~~~~
+Within an ascending stream, records leave the FIFO 1 or 2 cycles apart at
+115 MHz (16 ns is 1.84 core cycles) and 2 or 3 cycles apart at 135 MHz
+(2.16), so the end of a stream (3 cycles without a packet) never fires
+inside one. At 115 MHz channel 3 leaves 5 or 6 cycles after channel 0,
+depending on the phase of the two clocks. The cap of 6 therefore never
+splits the first group, and the four lanes start together. A synchronizer
+that resolves late only moves an arrival across the point where that gap
+changes between 5 and 6, so the gap never reaches 7. At 135 MHz the gap is
+6 or 7 cycles, the cap binds in every epoch and can release lane 3 one
+cycle after the others. The west port sets the pace at that grade anyway.
 
-The new register drives a port, so it must launch with the lane's other
-east launch registers. Release 1.1's clock ECO (``flow/clock_eco.tcl``)
-delays the leaf nets of those registers at the fast corner to about 30 ps
-after the partitions' mean arrival, which gave the east outputs +0.155 ns
-of flat hold at fast (``runs/15-grade-135.rst``). A plain leaf buffer of
-the top arrives about 0.2 ns earlier at fast, and an east register at the
-mean arrival has only 0.14 to 0.18 ns of output hold margin, so a parity
-register there would miss output hold. The script therefore hangs each
-register on a delayed leaf net of its own lane's merge registers, the one
-nearest the tree's root that still has room under the PDK's fanout limit of
-8. Its reset and scan enable come from the lane's merge register nets with
-room, in the same way.
+The router does not look at ``epoch_start``. A held record belongs to the
+epoch in which its first replica is issued, like any record, so a group
+held across an epoch start normally runs in the new epoch. A core reset
+clears the held records with every other core register.
 
-The register is a scan flop and joins the chain of a merge register on the
-same leaf, right after it. The top's ``core_clk`` chains 0 and 1 grow from
-403 and 404 flops to 405 and 406, and no scan port changes.
+The hold control keeps four bits of held lanes, four bits of open lanes, a
+3-bit age of the group's first record and a 2-bit count of cycles without a
+packet, 13 flops in all. The release is a few tens of gates on those, on
+the decode and on the four ``in_ready``.
 
-Output hold at fast is the figure to watch. Flat timing gives the four
-parity ports +0.107 to +0.230 ns, the lowest at ``desc_data[34]``, against
-+0.155 ns for the worst east output of release 1.1. The parity registers
-arrive within the spread of the other port registers (0.951 to 1.012 ns at
-fast), and the margin stays above release 1.0's +0.062 ns, so no delay cell
-was added.
+Latency
+~~~~~~~
 
-Cells added and nets rerouted
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+=================================================  =====================  ================
+Record                                             Cycles held            Latency (cycles)
+=================================================  =====================  ================
+straight through (open lane, idle partition)       0                      15
+alone in the block                                 3                      18
+lane 0's first record of an ascending stream       5 or 6 at 115 MHz,     20 or 21,
+                                                   6 at 135 MHz           21
+=================================================  =====================  ================
 
-The ECO's sign-off counts the cells that the start layout does not have and
-the nets whose wires differ from it. Its cell figure leaves out cells
-without logic, as it does fill, so the 364 diodes are not counted. We
-estimate about 400 cells (360 XOR2, 4 flops, 2 inverters and room for
-repair buffers on the new nets) and about 750 nets:
+Release 2.0 spends the latency reserve. At 135 MHz lane 0's first record
+takes 21 cycles in every epoch, and at 115 MHz in about half of all phases.
+No stage can therefore be added to close the new top, and the fallback of
+the 135 MHz plan, a stage paid from the reserve, is withdrawn. A cap of 5
+would keep one cycle, but at 115 MHz it splits the first group whenever
+channel 3 is 6 cycles behind, which gives a span of 97 even with open lanes.
+A path of the top that misses must be closed by placement, sizing or logic
+moved within the existing cycles.
 
-===============================================  =====
-Nets                                             Count
-===============================================  =====
-lane nets that gain a tree input and a diode     364
-tree nets, the root into the register included   360
-parity register outputs                          4
-inverter outputs, lanes 1 and 2                  2
-clock leaves that gain the register              4
-reset nets                                       4
-scan-enable nets                                 4
-scan links, from the register ahead in chain     4
-constant nets that lose a port buffer            4
-total                                            750
-===============================================  =====
+Placement and the new paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The goals of the ECO's sign-off are twice these estimates: at most 800
-cells added and 1,500 nets rerouted, and no cell moved. Sign-off counted
-366 cells added, since repair added no buffer, 749 nets rerouted and no
-cell moved or removed.
+Each lane register stands in the west strip level with its partition's
+``in_*`` pins, so the wire from the register into the partition is short. A
+step of the placement script finds each lane's flops and its partition's
+``in_*`` pins by query and places every flop beside the pin that it drives,
+as the partition does with its read registers. A lane register is 129 scan
+flops and 128 load multiplexers, about 10,500 um2, which is about 4% of the
+west strip beside its partition (240.48 x 1,107.54 um). The hold control
+is placed beside the FIFO output register in the middle of the west strip.
 
-Sign-off
-~~~~~~~~
+The long wire moves in front of the registers, and two paths are new:
 
-The ECO has two sign-off configurations, ``echo_top_eco1`` and
-``echo_top_eco1_135``. They include the top's locked limits of each grade
-unchanged, read the same partition runs as release 1.1 (``echo_part`` and
-``echo_part_135``) and share ``signoff/echo_top_eco1_shared.toml``. That
-file holds the ``[frozen]`` table against the routed top of release 1.1
-(placement, pins, pin order and outline kept) and the ECO's goals. Its list
-of constant outputs no longer names the four parity bits, so the
-structure check fails if one of them stays constant. The configurations of
-release 1.1 keep their testbench on the released design. The ECO's bench
-runs use the patched copy and add a check of the parity in every
-functional cycle, reset included.
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Path
+     - Length
+     - Time at 135 MHz
+   * - FIFO output register, decode and load enable to the farthest lane register
+     - about 2.3 mm
+     - about 7.2 ns, the whole cycle less uncertainty
+   * - ``in_ready`` of a partition, release logic, load enables of the other lanes and the FIFO read
+     - about 3.4 mm
+     - the top's 3.4 ns of the partition's output budget
+
+The FIFO output register sits at the middle of the west edge, about
+2,270 um above the south edge. The partitions' west pins lie 36 to 912 um
+above each partition's south edge, so the lane registers beside ``u_part0``
+and ``u_part3``, at the two ends of the column, are about 2.1 to 2.2 mm up
+or down the strip from it, and about 2.3 mm with the way across it. The
+``in_ready`` path runs
+from a partition at one end of the column through the hold control to the
+lane register at the other end. Both paths are timed at the first placement
+at 135 MHz, before the RTL is frozen, and the run record
+(``runs/22-lane-alignment.rst``) shows their path reports. The partition's
+``in_*`` input budget stays as it is, and flat timing shows that both sides
+still add up.
+
+The outline, pins, power grid, channels and partition placement are those
+of release 1.2. The parity trees sit in ``u_merge`` beside the east
+registers (section "Descriptor parity"). The flow runs from synthesis with
+the same scripts and settings wherever the netlist allows: floorplan, scan,
+clock tree and clock ECO, routing and the final stages.
+
+Cost in cells
+~~~~~~~~~~~~~
+
+The estimate starts from release 1.2's 9,622 cells of the top's own, which
+count the parity trees. The limit is 24,000 cells and the specification's
+estimate 12,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Change against release 1.2
+     - Cells (estimate)
+   * - four lane registers of 129 flops, for the broadcast register's 132
+     - +384
+   * - classify register (129 flops and the length write flag)
+     - -130
+   * - hold control flops
+     - +13
+   * - load multiplexers, 512 on the lane registers for 129 on the classify register
+     - +383
+   * - release logic
+     - a few tens
+   * - total
+     - about +690
+
+That gives about 10,300 cells of the top's own. The flops join the top's
+two ``core_clk`` chains, about 270 more between them.
+
+Planned figures
+~~~~~~~~~~~~~~~
+
+Release 1.2's figures come from its closure run
+(``runs/21-release-1.2.rst``) and ``make span`` (``runs/18-span.rst``).
+Release 2.0 has no measured figure yet.
+
+============================================================  ================  ======================================
+Figure                                                        Release 1.2       Release 2.0, planned
+============================================================  ================  ======================================
+latency, record alone (bound 21)                              16                18
+latency, lane 0's first record of an ascending stream         16                20 or 21 at 115 MHz, 21 at 135 MHz
+refresh per lane, 115 and 135 MHz (goals 96 and 112)          96, 103           96, about 103 to 109
+span of 384 descriptors, 115 and 135 MHz (goals 96 and 112)   101, 109          96, about 103 to 109
+top's own cells                                               9,622             about 10,300
+============================================================  ================  ======================================
+
+The span of 96 needs an ascending stream with no gap and no other packet
+among the records. A stream with a missing channel is still served without
+waiting for the cap, because the next record for a held lane releases the
+group (``doc/interface.rst``, Open lanes).
 
 Verification
 ------------
@@ -731,13 +853,21 @@ The specification and a bit-exact transaction model
 (``model/echo_model.py``) come before the RTL. The model writes the stimulus
 and the expected descriptors of every run into ``tests/cases/``. The
 top-level testbench (``tb/echo_tb.sv``) is self-checking against those
-files, and the partition is tested where it stands, in the top's bench.
+files, and the partition is tested where it stands, in the top's bench. The
+model follows the router's holding cycle by cycle, because a held record
+belongs to the epoch of its first replica.
+
+Up to release 1.2 the testbench was locked at its release 1.0 state.
+Release 2.0 changes the behaviour at the ports, so its testbench is written
+again from the specification by someone other than the RTL's author. It
+keeps every check of release 1.2, the parity in every functional cycle
+included.
 
 =============  ==================================================================
 Run            What it shows
 =============  ==================================================================
-workload       48 records per epoch in ascending order, all echoes active; ``FIGURE refresh_cycles``
-latency        idle start, one record; ``FIGURE latency_cycles``
+workload       48 records per epoch in ascending order, all echoes active, at several clock phases; ``FIGURE refresh_cycles``, ``FIGURE span_cycles``
+latency        idle start, one record alone, whose latency the probe prints
 config         bank swaps, profile and enable written in one epoch and apart
 slots          grant and release, full pool with one echo toggled
 epoch          strobe held high, early and missing
@@ -745,7 +875,7 @@ traj_reset     trajectory reset alone in mid-traffic at several phases
 core_reset     core reset alone during pattern writes, reload, first-cycle access
 malformed      channel 48 or more in each kind that carries a channel
 pattern        azimuth indices 0, 11, 31, 62 and 63, elevation clamp, phase wrap
-mixed          records with configuration writes, all 384 within the epoch
+mixed          records with configuration writes, also inside groups, all 384 within the epoch
 doppler        one echo with a Doppler offset over many epochs
 edges          records placed across an epoch start, an empty pool, writes issued at the flip edge
 =============  ==================================================================
@@ -767,3 +897,23 @@ epoch length 135 before the first enable and after every core reset, and
 send a strobe every 135 cycles. The testbench is the same at both grades.
 The own checks (flat timing, port clocks, four-state simulation, scan shift
 and the floorplan checks) run at both grades.
+
+In release 2.0 the span figure counts the cycles from the first to the last
+descriptor of an epoch on any lane, both included, in the worst epoch of the
+run. The latency figure (``FIGURE latency_cycles``) is the larger of the
+record alone and the worst first record of a partition that was idle when
+its record was released, taken in a ``workload`` phase in which channel 3
+is 6 cycles behind channel 0 at 115 MHz, so that the case at the bound is
+the one measured. The top's limits hold the span at 96 cycles at 115 MHz and
+112 at 135 MHz, and the latency at 21 at both grades.
+
+The bench also has cases for each release condition: a record alone, a
+stream that stops after one, two and three lanes, two records for one lane
+in a row, a configuration packet and a pattern write inside a group, the
+135 MHz phase in which the cap splits groups, ``in_ready`` low during a
+hold, a group held across ``epoch_start``, and a core reset with a group
+held, with an access in the first cycle after it. The sign-off command
+takes at most twelve bench runs, so these cases go into the existing runs.
+The bench keeps the ``traj_clk`` edges of an epoch's first four records at
+least 1 ns from a ``core_clk`` edge, so that the model places every arrival
+exactly.
