@@ -13,9 +13,79 @@ The block comes in two speed grades, ``core_clk`` at 115 MHz and at
 135 MHz, from one layout and one set of views. Only the constraints differ
 between them, and the host programs the epoch length of the grade (below).
 
-Release 1.2 is release 1.1 with a parity bit in every descriptor, added by
-an ECO on the routed top. It has views of its own for the top and uses the
-partition's views of release 1.1 (Descriptor parity, below).
+Release 2.0 is a new revision of the top. It makes the four partitions
+start an ascending stream of records in the same cycle, so that all 384
+descriptors of an epoch leave within 96 cycles at 115 MHz, and it carries
+the descriptor parity of release 1.2 in its own RTL. The pins, the outline,
+the partition and the partition's views are unchanged. What the NCO bank
+and the chip see differently is given under Release 2.0, below.
+
+Release 2.0
+-----------
+
+Latency
+~~~~~~~
+
+The latency from the FIFO output register to the first descriptor of a
+record is no longer fixed. The router holds a direct-path record in its
+lane register until the records of the other lanes join it, so that the
+four partitions start together (``doc/interface.rst``, Router).
+
+=================================================  ===========  ====================================
+Record                                             Release 1.2  Release 2.0
+=================================================  ===========  ====================================
+straight through (open lane, idle partition)       16           15
+alone in the block                                 16           18
+lane 0's first record of an ascending stream       16           20 or 21 at 115 MHz, 21 at 135 MHz
+=================================================  ===========  ====================================
+
+Every case stays within the specification's bound of 21 cycles. The NCO
+bank must not count on a fixed delay between a record and its descriptors.
+
+Span of the four lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 each lane issues its 96 descriptors in 96 cycles at
+115 MHz, but lane 3 starts about 5 cycles after lane 0, so the 384
+descriptors of an epoch span 101 cycles across the lanes (109 at 135 MHz,
+``runs/18-span.rst``). In release 2.0 they span 96 cycles at 115 MHz, and
+the four lanes begin in the same cycle. That holds under the conditions of
+``doc/interface.rst`` (Timing of one replica): the epoch's 48 records come
+in ascending channel order with no gap and no other packet among them,
+every echo is enabled, and the partitions are idle at the epoch's first
+record. At 135 MHz the west port sets the pace, lane 3 can start one cycle
+after the others, and the span is planned at about 103 to 109 cycles,
+against the grade's goal of 112.
+
+The trajectory engine should therefore send configuration writes between
+the record streams of consecutive epochs. A write among the records
+releases the waiting records early, and the lanes left out start a few
+cycles late. For example, one profile write between channels 2 and 3 at
+115 MHz gives a span of 99.
+
+The figures of release 2.0 above are planned. None of them has been
+measured yet.
+
+Parity
+~~~~~~
+
+Bit 34 of each descriptor is ``parity``, as in release 1.2, with the same
+rule (Descriptor parity, below). In release 2.0 it is part of the top's RTL,
+in the east merge register, instead of an ECO on the routed top.
+
+Pins, views and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The outline, every pin and its place, the port budgets, the grades, the
+host's settings and sequence, the partition and its views are those of
+release 1.2. The top is laid out again from its RTL, so its own views, its
+clock arrivals and its port slacks come from a new build. The figures of
+the top in the tables below are those of releases 1.1 and 1.2, as each
+table says. The top's ``core_clk`` scan chains 0 and 1 grow by about 270
+flops between them (an estimate from the RTL), so scan patterns for the top
+must be made from the netlist of release 2.0. A timebase write reaches the
+timebase one cycle earlier than in release 1.2, which does not change the
+host's sequence.
 
 Hand-off views
 --------------
@@ -23,7 +93,10 @@ Hand-off views
 ``make views`` builds the views of both levels from the sources into
 ``build/handoff/echo_top/`` and ``build/handoff/echo_part/``. None of them is
 committed. The partition's views are handed over too, so that the chip team
-can time the block flat or look inside it.
+can time the block flat or look inside it. In release 2.0 the top's folder
+holds the top with the parity. The folder ``build/handoff/echo_top_eco1/``
+of release 1.2 is gone, and a chip that took it takes
+``build/handoff/echo_top/`` instead, with the same file names.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +181,8 @@ input. The record of the run is ``runs/10-handoff-views.rst``.
 
 Results of the closure run of release 1.1 on commit ``c9b21bf``
 (``runs/17-release-1.1.rst``), at slow for setup and at fast for hold, on
-the SDCs of each grade:
+the SDCs of each grade. The partition's rows still hold, because release
+2.0 uses that partition. The top's rows are those of release 1.1:
 
 =========  =====  ============  ============  ============  ==========================================
 Level      Mode   Setup, 115    Setup, 135    Hold, fast    Also checked
@@ -143,8 +217,9 @@ setup uncertainty of ``core_clk``   0.261 ns              0.2222 ns
 crossing bound                      8.0 ns                6.8 ns
 epoch length written by the host    115 (reset value)     135
 refresh of one lane                 96 cycles             103 cycles
+span of four lanes, release 1.2     101 cycles            109 cycles
 hand-off SDCs                       ``<level>_115_*``     ``<level>_135_*``
-power of the block, workload        100.9 mW              111.9 mW
+power, workload, release 1.1        100.9 mW              111.9 mW
 ==================================  ====================  ====================
 
 The port budgets are the same in nanoseconds at both grades: 7.2 ns on
@@ -158,66 +233,61 @@ length write. At 115 MHz the write may be left out, because the reset value
 is 115. A block left at 115 under a 135 MHz clock raises an epoch start of
 its own 20 cycles before every strobe.
 
-The power figures are sign-off's, at the typical corner with the activity
-of each grade's workload run (``runs/17-release-1.1.rst``). The partitions
+The refresh and span figures are those that release 1.2 measured
+(``runs/21-release-1.2.rst``), and release 2.0 plans a span of 96 and
+about 103 to 109 cycles. The power figures are sign-off's for release 1.1,
+at the typical corner with the activity of each grade's workload run
+(``runs/17-release-1.1.rst``). The partitions
 take 85.2 mW of the 100.9 mW at 115 MHz and 94.8 mW of the 111.9 mW at
 135 MHz.
 
-Descriptor parity (release 1.2)
--------------------------------
+Descriptor parity
+-----------------
 
-In release 1.2, bit 34 of each descriptor is ``parity``. It makes bits
-127:34 of each lane even in every ``core_clk`` cycle of mode ``func``,
-whether ``desc_valid`` is high or not and while the core is held in reset,
-when it reads 0, 1, 1 and 0 in lanes 0 to 3 (``doc/interface.rst``,
-Parity). The NCO bank may check it only while ``test_mode`` is low. While
-``test_mode`` is high the registers behind ``desc_data`` shift scan data,
-and the bank must ignore the bit. Release 1.1 holds bit 34 at 0, so an NCO
-bank that checks the parity needs release 1.2.
+Bit 34 of each descriptor is ``parity``. It makes bits 127:34 of each lane
+even in every ``core_clk`` cycle of mode ``func``, whether ``desc_valid`` is
+high or not and while the core is held in reset, when it reads 0, 1, 1 and
+0 in lanes 0 to 3 (``doc/interface.rst``, Parity). The NCO bank may check it
+only while ``test_mode`` is low. While ``test_mode`` is high the registers
+behind ``desc_data`` shift scan data, and the bank must ignore the bit.
+Release 1.1 and earlier hold bit 34 at 0, so an NCO bank that checks the
+parity needs release 1.2 or later.
 
-Nothing else at the ports changes: the outline, every pin and its place,
-the port budgets, the latency of 16 cycles, the grades and the host's
-settings are those of release 1.1. The four outputs ``desc_data[34]``,
-``[162]``, ``[290]`` and ``[418]``, constant in release 1.1, now switch and
-are timed like the other descriptor bits, with 3.5 ns outside. Inside, each
-lane has a tree of 90 XOR2 gates and one more scan flop in the east strip
-(``doc/plan.rst``, Descriptor parity). The top's ``core_clk`` scan chains 0
-and 1 grow from 403 and 404 flops to 405 and 406, so scan patterns for the
-top are made from the netlist of release 1.2. The partition chains, and so the
-longest chain, are unchanged.
+The bit and its rule are the same in releases 1.2 and 2.0. Release 1.2
+added it by an ECO on the routed top of release 1.1, and release 2.0 has it
+in the top's RTL, where each lane's parity is registered in the east merge
+register with the rest of the lane (``doc/plan.rst``, Descriptor parity).
+The four outputs ``desc_data[34]``, ``[162]``, ``[290]`` and ``[418]`` switch
+and are timed like the other descriptor bits, with 3.5 ns outside. Output
+hold at fast is the margin to watch at these four ports. Release 1.2's
+flat timing gave +0.107 ns at ``desc_data[34]``, against +0.155 ns at the
+worst east output of release 1.1 (``runs/20-eco1-parity.rst``).
 
-The views of release 1.2 are built apart from those of release 1.1:
+Earlier releases
+----------------
 
-==================  ===================================  ==========================================
-Make target         Folder                               Views
-==================  ===================================  ==========================================
-``eco1-views``      ``build/handoff/echo_top_eco1/``     the top of release 1.2
-``views``           ``build/handoff/echo_part/``         the partition, release 1.1, used unchanged
-``views``           ``build/handoff/echo_top/``          the top of release 1.1
-==================  ===================================  ==========================================
+Each earlier release is built from its own commit, in a clean checkout with
+an empty build folder. Git tags do not travel with the repository, so the
+commits are the reference.
 
-The files in ``build/handoff/echo_top_eco1/`` have the names of the top's
-own (``echo_top.gds``, ``echo_top.lef``, ``echo_top.v``,
-``echo_top.spef``, ``echo_top_<corner>.lib`` and
-``echo_top_<grade>_<mode>_<corner>.sdc``), so a chip can take the folder in
-place of ``build/handoff/echo_top/``. Both tops hold the same routed
-partition, the one whose views are in ``build/handoff/echo_part/``.
+=======  ===========  ======================================================================
+Release  Commit       Build and hand-off
+=======  ===========  ======================================================================
+1.0      ``5ffaa3f``  115 MHz only. ``make signoff`` rebuilds both levels with their views in
+                      ``build/handoff/echo_top/`` and ``build/handoff/echo_part/`` and signs
+                      them off.
+1.1      ``c9b21bf``  both grades. ``make signoff`` rebuilds both levels with their views in
+                      the same two folders and signs off four configurations.
+1.2      ``2b097e7``  ``make signoff`` rebuilds release 1.1, applies the parity ECO to its
+                      routed top and signs off six configurations. The top of release 1.2
+                      is in ``build/handoff/echo_top_eco1/``, with the file names of
+                      ``build/handoff/echo_top/``, and the partition in
+                      ``build/handoff/echo_part/``.
+=======  ===========  ======================================================================
 
-``make`` still builds release 1.1 and ``make signoff`` still signs it off,
-because the ECO leaves ``rtl/``, ``flow/``, ``constraints/`` and ``tb/`` as
-they are. Its tag is ``v1.1`` (commit ``c9b21bf``). The ECO starts from
-release 1.1's routed top, ``build/echo_top/final.odb``, which make builds
-first when it is missing. ``make eco1-sources`` applies the patches of
-``eco/eco1/`` to a copy of the sources in ``build/eco1/``, ``make
-eco1-synth`` synthesizes the patched top as the reference for equivalence,
-``make eco1-route`` edits and routes the top, and ``make eco1-views`` writes
-the views.
-
-The other tables of this document give release 1.1's figures. Those of
-release 1.2's top are in ``runs/20-eco1-parity.rst``: the same worst setup
-and hold as release 1.1, output hold at fast +0.107 ns at the parity port
-``desc_data[34]`` in flat timing (+0.155 ns at the worst east output of
-release 1.1), and 0.1 mW more power.
+In release 1.2 ``build/handoff/echo_top/`` holds release 1.1's top, without
+the parity. The closure run of release 1.2 took 5,668 s on eight threads
+(``runs/21-release-1.2.rst``).
 
 Placement and pins
 ------------------
@@ -270,11 +340,11 @@ The NCO bank abuts the east edge, because the east output budget of
 mean ``core_clk`` arrival, so the NCO bank's registers must be clocked at
 that arrival too (see the clock table below).
 
-On the hand-off views the east outputs meet the 3.5 ns budget with
-3.406 ns to spare at slow at 115 MHz and 2.157 ns at 135 MHz. Their hold
-margin at fast is 0.163 ns beyond the 50 ps hold uncertainty, with a
-minimum output delay of 0 ns. A
-capture register in the NCO bank that is clocked later than the block's
+On the hand-off views of release 1.1 the east outputs meet the 3.5 ns
+budget with 3.406 ns to spare at slow at 115 MHz and 2.157 ns at 135 MHz.
+Their hold margin at fast is 0.163 ns beyond the 50 ps hold uncertainty,
+with a minimum output delay of 0 ns. A capture register in the NCO bank
+that is clocked later than the block's
 mean arrival eats into that margin together with its own hold time, so the
 chip's tree must balance the bank's registers to the block within it.
 
@@ -289,8 +359,9 @@ Clock          ``func``     ``shift``     Hold unc.   Arrival, slow         Arri
 =============  ===========  ============  ==========  ====================  ======================  ======================
 
 The arrival is the mean clock arrival at the registers, measured from the
-clock port on the hand-off views (``make check-views`` prints it as
-``INFO arrival``). It is the insertion delay that the chip balances the
+clock port on the hand-off views of release 1.1 (``make check-views``
+prints it as ``INFO arrival``). The top of release 2.0 gets a new clock
+tree, so its arrivals are measured again on its own views. It is the insertion delay that the chip balances the
 trajectory engine and the NCO bank against. Inside a partition,
 ``core_clk`` arrives 1.467 ns after the partition's pin at slow. The
 ``func`` period is 8.6957 ns at 115 MHz and 7.4074 ns at 135 MHz.
@@ -330,10 +401,11 @@ at any time, each held low for at least four cycles of both clocks.
 ==============  ====================================================  ================================================
 Reset alone     West port meanwhile                                   East port meanwhile
 ==============  ====================================================  ================================================
-``traj_rst_n``  ``rec_ready`` low within three ``traj_clk`` cycles,   descriptors of records already taken go on
-                records taken before are delivered once
+``traj_rst_n``  ``rec_ready`` low within three ``traj_clk`` cycles,   descriptors of records already taken go on,
+                records taken before are delivered once               held records leave 3 cycles after the last packet
 ``core_rst_n``  ``rec_ready`` low within three ``traj_clk`` cycles,   ``desc_valid`` low, ``desc_data`` reads zero
-                records taken before it falls are lost                but for the lane number
+                records taken before it falls are lost, and so are    but for the lane number and the parity
+                the records held in the lane registers
 ==============  ====================================================  ================================================
 
 After a core reset every echo is disabled and every slot is free, and the
@@ -361,7 +433,7 @@ act directly on the flops. Both reset ports must be held low while
 =========  ==========  ====================  ============================================
 Chains     Domain      Flops in each         Scan cells of
 =========  ==========  ====================  ============================================
-0, 1       core_clk    403, 404              the top
+0, 1       core_clk    403, 404              the top (405 and 406 in release 1.2)
 2, 3       traj_clk    1,036                 the top's FIFO write side
 4 to 19    core_clk    1,533                 partition ``u_part<p>``, chains ``4+4p`` to ``7+4p``
 =========  ==========  ====================  ============================================
@@ -370,7 +442,10 @@ The lengths are those of ``make scan-shift``
 (``build/checks/scan/echo_top/chains.txt``), which also shifts a stream
 through every chain of the routed netlists. A load takes 1,533 shift
 cycles, 61 us at 25 MHz. In ``shift`` every scan port has a budget of
-16 ns in and out, against its chain's clock.
+16 ns in and out, against its chain's clock. The lengths are those of
+release 1.1. In release 2.0 the top's chains 0 and 1 take about 270 more
+flops between them (an estimate), which leaves the partition's chains the
+longest.
 
 Power
 -----
@@ -398,6 +473,9 @@ owner must agree it before the chip's drop is signed off.
 Not run
 -------
 
+* Release 2.0's top has not been built yet. Its latency, span, cells and
+  scan chain lengths in this document are planned or estimated, and every
+  measured figure of the top is release 1.1's or release 1.2's, as named.
 * Sign-off was not run on the hand-off files themselves. Both levels
   passed sign-off on the layout that the flow builds (``README.md``,
   Targets and results), and the views are written from that layout, but
