@@ -317,8 +317,8 @@ Lane alignment (release 2.0)
 ----------------------------
 
 The lane alignment of release 2.0 (``doc/plan.rst``, Lane alignment) was
-reviewed like the plan, by a reviewer who had no part in it and got only
-the requirements and the plan. The review worked cases through the new
+reviewed like the plan, apart from its writing and from the requirements
+and the plan alone. The review worked cases through the new
 router step by step: an ascending stream at 115 and 135 MHz, a record
 alone, configuration packets, gaps, resets and the budgets. A gap-free
 ascending stream at 115 MHz gave a span of 96 at every clock phase, and no
