@@ -238,9 +238,11 @@ Every released record is on ``in_valid`` in cycle ``t+1``. A configuration
 packet taken in cycle ``t`` for a lane outside the group is on ``in_valid``
 in the same cycle ``t+1``. A packet for a lane of the group, and a pattern
 write while any lane holds a record, can be taken only in cycle ``t+1`` or
-later. The conditions stay true while the release waits for ``in_ready``.
-Records can still be taken and join the group then, while a packet for a
-holding lane waits in the FIFO output register.
+later. Once a condition holds, the release is due until it happens, even
+if the condition ends while the release waits for ``in_ready`` (condition 3
+ends when a packet is taken, for example). Records can still be taken and
+join the group then, while a packet for a holding lane waits in the FIFO
+output register.
 
 Any packet counts for condition 3, a malformed packet or a timebase write
 too, because it leaves the FIFO output register. Timebase writes and

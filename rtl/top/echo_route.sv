@@ -45,7 +45,10 @@ module echo_route (
   logic       release_if_ready;
   logic       release_if_busy;
   logic       target_ready;
+  logic       release_select;
+  logic       group_ready;
   logic       release_group;
+  logic       release_wait;
 
   // kind decode and range check
   assign kind = head_data[127:126];
@@ -83,7 +86,8 @@ module echo_route (
   // values of the target partition's in_ready and selected by it last.
   assign record_free = record & ((target & held) == 4'b0000);
   assign record_hold = record_free & ((target & pass) == 4'b0000);
-  assign release_early = (age == HOLD_CAP)
+  assign release_early = release_wait
+                       | (age == HOLD_CAP)
                        | configuration
                        | (record & ((target & held) != 4'b0000));
   assign release_if_ready = ((held | (record_hold ? target : 4'b0000)) != 4'b0000)
@@ -95,8 +99,9 @@ module echo_route (
                             | (held == 4'b1111)
                             | (~(head_valid & (target == 4'b0000)) & (idle == 2'd2)));
   assign target_ready = (target & part_ready) != 4'b0000;
-  assign release_group = ((held & ~part_ready) == 4'b0000)
-                       & (target_ready ? release_if_ready : release_if_busy);
+  assign release_select = target_ready ? release_if_ready : release_if_busy;
+  assign group_ready = (held & ~part_ready) == 4'b0000;
+  assign release_group = group_ready & release_select;
 
   // hold control
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -105,7 +110,10 @@ module echo_route (
       pass <= '0;
       age <= '0;
       idle <= '0;
+      release_wait <= 1'b0;
     end else begin
+      // A release that is due waits only for in_ready, even if its condition ends meanwhile.
+      release_wait <= release_select & ~group_ready;
       if (release_group) begin
         held <= 4'b0000;
         pass <= ~release_lanes;
