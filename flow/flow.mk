@@ -200,17 +200,17 @@ check-floorplan-fails: $(BUILD)/echo_part/$(CHECK_STAGE).odb scripts/check_floor
 	$(MAKE) --no-print-directory check-floorplan-top-fails
 
 # check-floorplan-top-fails: the check must refuse a top with one lane register moved 200 um south
-MOVED := $(BUILD)/echo_top/moved
+LANE_MOVED := $(BUILD)/echo_top/moved
 .PHONY: check-floorplan-top-fails
 check-floorplan-top-fails: $(BUILD)/echo_top/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
-	mkdir -p $(MOVED)
+	mkdir -p $(LANE_MOVED)
 	printf '%s\n' 'read_db $<' \
 		'set inst [[ord::get_db_block] findInst {u_route.g_lane[2].data[40]$$_DFFE_PP0P_}]' \
 		'if {$$inst eq "NULL"} { error "no lane register to move" }' \
 		'set box [$$inst getBBox]' \
 		'$$inst setLocation [$$box xMin] [expr {[$$box yMin] - [ord::microns_to_dbu 200]}]' \
-		'write_db $(MOVED)/moved.odb' > $(MOVED)/move.tcl
-	$(PNR) $(MOVED)/move.tcl > $(MOVED)/move.log 2>&1
-	! $(call check_floorplan,echo_top,$(MOVED)/moved.odb) > $(MOVED)/check.log 2>&1
-	grep -E '^FAIL +lane registers +1 faults' $(MOVED)/check.log
+		'write_db $(LANE_MOVED)/moved.odb' > $(LANE_MOVED)/move.tcl
+	$(PNR) $(LANE_MOVED)/move.tcl > $(LANE_MOVED)/move.log 2>&1
+	! $(call check_floorplan,echo_top,$(LANE_MOVED)/moved.odb) > $(LANE_MOVED)/check.log 2>&1
+	grep -E '^FAIL +lane registers +1 faults' $(LANE_MOVED)/check.log
 	@echo "check-floorplan-top-fails: the check refused the moved lane register"
