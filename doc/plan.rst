@@ -723,9 +723,22 @@ held across an epoch start normally runs in the new epoch. A core reset
 clears the held records with every other core register.
 
 The hold control keeps four bits of held lanes, four bits of open lanes, a
-3-bit age of the group's first record and a 2-bit count of cycles without a
-packet, 13 flops in all. The release is a few tens of gates on those, on
-the decode and on the four ``in_ready``.
+3-bit age of the group's first record, a 2-bit count of cycles without a
+packet and one bit for a release that waits for ``in_ready``, 14 flops in
+all. The release is a few tens of gates on those, on the decode and on the
+four ``in_ready``.
+
+Two choices keep the long paths short. A lane register that holds no record
+loads the FIFO output register in every cycle, so the enable of its 128
+multiplexers is the registered held flag, and neither the decode nor
+``in_ready`` drives a fanout of 128 at the far end of the column. The
+partition reads ``in_data`` only with ``in_valid`` high, so the extra loads
+are harmless. The release decision is also formed twice, once for each
+value of the ``in_ready`` of the partition that the packet goes to, and that
+``in_ready`` selects between them last. At the first placement at 135 MHz,
+before these two changes, one enable drove 128 multiplexers down the
+column, and the paths into lane 3 had +0.47 ns (from the FIFO output
+register) and +0.53 ns (from ``u_part0``'s ``in_ready``).
 
 Latency
 ~~~~~~~
@@ -755,7 +768,10 @@ Each lane register stands in the west strip level with its partition's
 ``in_*`` pins, so the wire from the register into the partition is short. A
 step of the placement script finds each lane's flops and its partition's
 ``in_*`` pins by query and places every flop beside the pin that it drives,
-as the partition does with its read registers. A lane register is 129 scan
+10 um west of the partition's halo, as the partition does with its read
+registers. Right against the halo the FIFO output bus met the via stacks of
+a TopMetal1 strap in the strip's last column and overflowed one vertical
+gcell edge at global routing. A lane register is 129 scan
 flops and 128 load multiplexers, about 10,500 um2, which is about 4% of the
 west strip beside its partition (240.48 x 1,107.54 um). The hold control
 is placed beside the FIFO output register in the middle of the west strip.
@@ -769,10 +785,10 @@ The long wire moves in front of the registers, and two paths are new:
    * - Path
      - Length
      - Time at 135 MHz
-   * - FIFO output register, decode and load enable to the farthest lane register
+   * - FIFO output register, decode and release logic to the farthest lane's valid register, and the bus to its lane register
      - about 2.3 mm
      - about 7.2 ns, the whole cycle less uncertainty
-   * - ``in_ready`` of a partition, release logic, load enables of the other lanes and the FIFO read
+   * - ``in_ready`` of a partition, release logic to the other lanes' valid and hold registers, and the FIFO read
      - about 3.4 mm
      - the top's 3.4 ns of the partition's output budget
 
@@ -813,7 +829,7 @@ estimate 12,000.
    * - classify register (129 flops and the length write flag)
      - -130
    * - hold control flops
-     - +13
+     - +14
    * - load multiplexers, 512 on the lane registers for 129 on the classify register
      - +383
    * - release logic
