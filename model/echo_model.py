@@ -399,6 +399,7 @@ class Router:
         self.open = set()
         self.first_taken = None
         self.quiet = 0
+        self.due = False
         self.cycle = 0
 
     def holding(self):
@@ -426,7 +427,8 @@ class Router:
 
         group = self.holding() + ([new_hold] if new_hold is not None else [])
         first = self.first_taken if self.holding() else (t if new_hold is not None else None)
-        due = (len(group) == LANES
+        due = (self.due
+               or len(group) == LANES
                or (first is not None and t - first >= HOLD_CAP)
                or (not taken and self.quiet >= IDLE_RELEASE - 1)
                or configuration
@@ -442,8 +444,11 @@ class Router:
                 self.held[lane] = None
             self.open = set(range(LANES)) - set(group)
             self.first_taken = None
+            self.due = False
         else:
             self.first_taken = first
+            # a condition that has fired stays true while the release waits for in_ready
+            self.due = bool(group) and due
         self.quiet = 0 if taken else self.quiet + 1
         return taken, sorted(sent)
 
@@ -642,6 +647,14 @@ def self_test():
     router.step(None, (False, True, True, True))
     router.step(None, (False, True, True, True))
     expect("router releases when ready", router.step(None), (False, [(0, rec(0))]))
+
+    # the end of the stream fires in cycle 3 while lane 0 is not ready, and a record that
+    # joins in cycle 4 is released with it as soon as lane 0 is ready again
+    router = Router()
+    steps = [(rec(0), (True,) * 4), (None, (True,) * 4), (None, (True,) * 4),
+             (None, (False, True, True, True)), (rec(1), (False, True, True, True)), (None, (True,) * 4)]
+    sent = [router.step(head, ready)[1] for head, ready in steps]
+    expect("router keeps a fired condition", sent, [[], [], [], [], [], [(0, rec(0)), (1, rec(1))]])
 
     for line in failures:
         print("FAIL", line)
