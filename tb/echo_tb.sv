@@ -18,14 +18,16 @@ module echo_tb;
   localparam logic [3:0] OP_WAIT = 4'd5;
   localparam logic [3:0] OP_TRAJ_RESET = 4'd6;
   localparam logic [3:0] OP_CORE_RESET = 4'd7;
-  localparam logic [3:0] OP_LATENCY = 4'd8;
-  localparam logic [3:0] OP_SPAN = 4'd9;
+  localparam logic [3:0] OP_LIMITS = 4'd9;
   localparam logic [3:0] OP_STRADDLE = 4'd10;
   localparam logic [3:0] OP_TEST_MODE = 4'd11;
   localparam logic [3:0] OP_BURST = 4'd12;
   localparam logic [3:0] OP_FULL_RATE = 4'd13;
+  localparam logic [3:0] OP_PHASE = 4'd14;
   localparam logic [3:0] OP_HEADER = 4'd15;
   localparam logic [31:0] PROGRAM_MAGIC = 32'h4543484f;
+  localparam int EPOCHS = 4096;
+  localparam int STROBE_BIAS = 8;
 
   // Ports
 
@@ -229,11 +231,33 @@ module echo_tb;
 
   // Expected descriptors, one checker per lane
 
+  int refresh_limit = 0;
   int span_limit = 0;
-  bit span_figure = 1'b0;
+  int latency_limit = 0;
+  bit print_figures = 1'b0;
+
+  // first and last descriptor cycle of every epoch over all four lanes
+  int epoch_first [EPOCHS];
+  int epoch_last [EPOCHS];
+
+  initial begin
+    for (int i = 0; i < EPOCHS; i++) begin
+      epoch_first[i] = -1;
+      epoch_last[i] = -1;
+    end
+  end
+
+  // Timed records: the bench notes edge R of each one at its acceptance, and the lane
+  // checker measures it at the descriptor that the model flags as its first.
+  int timed_left = 0;
+  bit timed_figure = 1'b0;
+  int latency_worst = -1;
+  int latency_count = 0;
 
   for (genvar l = 0; l < 4; l++) begin : lane
-    logic [131:0] expected [LANE_DEPTH];
+    logic [155:0] expected [LANE_DEPTH];
+    int timed_edge [$];
+    bit timed_counts [$];
     int index = 0;
     int total = -1;
     int seen = 0;
@@ -336,6 +360,23 @@ module echo_tb;
                l, parity_cycles, parity_unknown, stale_words, releases, stale_flipped);
     endfunction
 
+    function automatic void measure(input int due);
+      int latency;
+      if (timed_edge.size() == 0) begin
+        fail($sformatf("lane %0d descriptor %0d: first of a timed record that was never sent", l, index));
+        return;
+      end
+      latency = core_cycle - timed_edge.pop_front();
+      if (due != 0 && latency != due) begin
+        fail($sformatf("lane %0d descriptor %0d: record took %0d cycles from edge R, expected %0d",
+                       l, index, latency, due));
+      end
+      if (timed_counts.pop_front()) begin
+        latency_count++;
+        if (latency > latency_worst) latency_worst = latency;
+      end
+    endfunction
+
     function automatic void close_group();
       if (index > 0 && last_cycle - first_cycle + 1 > max_span) max_span = last_cycle - first_cycle + 1;
     endfunction
@@ -357,6 +398,9 @@ module echo_tb;
             first_cycle = core_cycle;
           end
           last_cycle = core_cycle;
+          if (epoch_first[expected[index][155:144]] < 0) epoch_first[expected[index][155:144]] = core_cycle;
+          epoch_last[expected[index][155:144]] = core_cycle;
+          if (expected[index][132]) measure(int'(expected[index][143:136]));
           index++;
           seen++;
         end
@@ -389,9 +433,48 @@ module echo_tb;
     rec_data = data;
   endtask
 
+  // phase window of the next accepting edge, in ps after a core_clk edge
+  int phase_low = -1;
+  int phase_high = -1;
+  int phase_strobe = -100;
+
+  task automatic await_phase(input real low, input real high);
+    real phase;
+    drive(1'b0, rec_data);
+    forever begin
+      @(posedge traj_clk);
+      phase = $realtime + TRAJ_PERIOD - core_edge_time;
+      phase = phase - core_period * $floor(phase / core_period);
+      if (phase >= low && phase <= high) break;
+    end
+  endtask
+
+  // accept at an edge that no core_clk edge comes within 1 ns of, or in the program's window
+  task automatic await_clear_edge();
+    if (phase_low >= 0) await_phase(phase_low / 1000.0, phase_high / 1000.0);
+    else await_phase(1.0, core_period - 1.0);
+    phase_low = -1;
+    phase_high = -1;
+  endtask
+
+  task automatic note_timed(input logic [127:0] packet, input int accept_cycle);
+    int lane_number;
+    if (timed_left == 0 || packet[127:126] != 2'd0 || packet[125:120] >= 6'd48) return;
+    timed_left--;
+    lane_number = int'(packet[121:120]);
+    case (lane_number)
+      0: begin lane[0].timed_edge.push_back(accept_cycle + 3); lane[0].timed_counts.push_back(timed_figure); end
+      1: begin lane[1].timed_edge.push_back(accept_cycle + 3); lane[1].timed_counts.push_back(timed_figure); end
+      2: begin lane[2].timed_edge.push_back(accept_cycle + 3); lane[2].timed_counts.push_back(timed_figure); end
+      default: begin lane[3].timed_edge.push_back(accept_cycle + 3); lane[3].timed_counts.push_back(timed_figure); end
+    endcase
+  endtask
+
   task automatic send(input logic [127:0] packet, input int idle);
     int waited;
-    if (idle > 0) begin
+    if (phase_low >= 0) begin
+      await_clear_edge();
+    end else if (idle > 0) begin
       drive(1'b0, rec_data);
       repeat (idle) @(posedge traj_clk);
     end
@@ -400,10 +483,18 @@ module echo_tb;
     forever begin
       @(posedge traj_clk);
       if (ready_seen === 1'b1) break;
+      if (timed_left > 0 && waited == 0) fail("packet of a timed group not accepted at once");
       waited++;
       if (waited == 4000) fail("packet not accepted for 4000 traj_clk cycles");
     end
     accepted++;
+    note_timed(packet, core_cycle);
+
+    // a strobe placed against this packet's edge R
+    if (phase_strobe > -100) begin
+      straddle_at = core_cycle + 3 + phase_strobe - 1;
+      phase_strobe = -100;
+    end
   endtask
 
   // Reset pulses; rec_ready must fall within three traj_clk cycles and stay low
@@ -448,39 +539,6 @@ module echo_tb;
     end
   endtask
 
-  // Latency from the FIFO output register to the first descriptor
-
-  task automatic latency_probe(input logic [127:0] packet);
-    real phase;
-    int cycles;
-    drive(1'b0, rec_data);
-
-    // accept at an edge that no core_clk edge comes within 1 ns of
-    forever begin
-      @(posedge traj_clk);
-      phase = $realtime + TRAJ_PERIOD - core_edge_time;
-      phase = phase - core_period * $floor(phase / core_period);
-      if (phase > 1.0 && phase < core_period - 1.0) break;
-    end
-    drive(1'b1, packet);
-    @(posedge traj_clk);
-    if (ready_seen !== 1'b1) fail("latency record not accepted at once");
-    accepted++;
-    drive(1'b0, packet);
-
-    repeat (2) @(posedge core_clk);
-    cycles = 0;
-    forever begin
-      @(posedge core_clk);
-      @(negedge core_clk);
-      if (desc_valid !== 4'b0000) break;
-      cycles++;
-      if (cycles > 100) break;
-    end
-    $display("FIGURE latency_cycles %0d", cycles);
-    if (cycles > 21) fail($sformatf("latency %0d cycles exceeds the bound of 21", cycles));
-  endtask
-
   // In test mode a reset port releases flops directly, so it must not move next to a clock edge.
 
   task automatic clear_of_core_edges();
@@ -519,21 +577,13 @@ module echo_tb;
 
   // A record alone in the block with an epoch strobe placed against its edges. The record
   // reaches the FIFO output register at edge R, the strobe is first sampled at R + offset, and
-  // the first descriptor must leave after edge R + 16.
+  // the first descriptor must leave after edge R + first.
 
-  task automatic straddle_probe(input logic [127:0] packet, input int offset);
-    real phase;
+  task automatic straddle_probe(input logic [127:0] packet, input int offset, input int first);
     int record_edge;
     int marks_before;
     int lane_number;
-    drive(1'b0, rec_data);
-
-    forever begin
-      @(posedge traj_clk);
-      phase = $realtime + TRAJ_PERIOD - core_edge_time;
-      phase = phase - core_period * $floor(phase / core_period);
-      if (phase > 1.0 && phase < core_period - 1.0) break;
-    end
+    await_clear_edge();
     drive(1'b1, packet);
     @(posedge traj_clk);
     if (ready_seen !== 1'b1) fail("straddling record not accepted at once");
@@ -544,12 +594,12 @@ module echo_tb;
     drive(1'b0, packet);
 
     lane_number = int'(packet[125:120]) % 4;
-    while (core_cycle < record_edge + 15) @(posedge core_clk);
+    while (core_cycle < record_edge + first - 1) @(posedge core_clk);
     @(negedge core_clk);
-    if (desc_valid[lane_number] !== 1'b0) fail("straddling record: a descriptor before edge R+16");
+    if (desc_valid[lane_number] !== 1'b0) fail($sformatf("straddling record: a descriptor before edge R+%0d", first));
     @(posedge core_clk);
     @(negedge core_clk);
-    if (desc_valid[lane_number] !== 1'b1) fail("straddling record: no descriptor after edge R+16");
+    if (desc_valid[lane_number] !== 1'b1) fail($sformatf("straddling record: no descriptor after edge R+%0d", first));
     if (marks != marks_before + 1) fail("straddling record: another epoch mark came meanwhile");
     straddle_at = -1;
   endtask
@@ -557,22 +607,15 @@ module echo_tb;
   // Packets at consecutive traj_clk edges into an idle block, with an epoch strobe placed
   // against the first. It reaches the FIFO output register at edge R and the strobe is first
   // sampled at R + offset. The others queue behind it in their partition, so their issue
-  // edges follow from R. A record in front must send its first descriptor after edge R+16.
+  // edges follow from R. A record in front must send its first descriptor after edge
+  // R + leading, which the program gives.
 
-  task automatic burst_probe(input int first, input int count, input int offset);
-    real phase;
+  task automatic burst_probe(input int first, input int count, input int offset, input int leading);
     int record_edge;
     int marks_before;
     int lane_number;
     logic [127:0] packet;
-    drive(1'b0, rec_data);
-
-    forever begin
-      @(posedge traj_clk);
-      phase = $realtime + TRAJ_PERIOD - core_edge_time;
-      phase = phase - core_period * $floor(phase / core_period);
-      if (phase > 1.0 && phase < core_period - 1.0) break;
-    end
+    await_clear_edge();
     marks_before = marks;
     record_edge = 0;
     for (int i = 0; i < count; i++) begin
@@ -592,14 +635,14 @@ module echo_tb;
     drive(1'b0, rec_data);
 
     packet = stim[first][127:0];
-    if (packet[127:126] == 2'd0) begin
+    if (leading != 0) begin
       lane_number = int'(packet[125:120]) % 4;
-      while (core_cycle < record_edge + 15) @(posedge core_clk);
+      while (core_cycle < record_edge + leading - 1) @(posedge core_clk);
       @(negedge core_clk);
-      if (desc_valid[lane_number] !== 1'b0) fail("burst: a descriptor before edge R+16");
+      if (desc_valid[lane_number] !== 1'b0) fail($sformatf("burst: a descriptor before edge R+%0d", leading));
       @(posedge core_clk);
       @(negedge core_clk);
-      if (desc_valid[lane_number] !== 1'b1) fail("burst: no descriptor after edge R+16");
+      if (desc_valid[lane_number] !== 1'b1) fail($sformatf("burst: no descriptor after edge R+%0d", leading));
     end
     while (core_cycle <= straddle_at) @(posedge core_clk);
     if (marks != marks_before + 1) fail("burst: another epoch mark came meanwhile");
@@ -719,22 +762,30 @@ module echo_tb;
           end
         end
 
-        OP_LATENCY: latency_probe(data);
-
-        OP_STRADDLE: straddle_probe(data, int'(command[7:0]));
+        OP_STRADDLE: straddle_probe(data, int'(command[7:0]), int'(command[15:8]));
 
         OP_TEST_MODE: switch_test_mode(command[0]);
 
         OP_BURST: begin
-          burst_probe(pc, int'(command[15:8]), int'(command[7:0]));
+          burst_probe(pc, int'(command[15:8]), int'(command[7:0]), int'(command[23:16]));
           pc += int'(command[15:8]);
         end
 
         OP_FULL_RATE: full_rate_min = int'(data[31:0]);
 
-        OP_SPAN: begin
-          span_limit = int'(data[31:0]);
-          span_figure = command[0];
+        OP_LIMITS: begin
+          refresh_limit = int'(data[31:0]);
+          span_limit = int'(data[63:32]);
+          latency_limit = int'(data[95:64]);
+          print_figures = command[0];
+        end
+
+        OP_PHASE: begin
+          phase_low = int'(data[15:0]);
+          phase_high = int'(data[31:16]);
+          timed_left = int'(command[11:4]);
+          timed_figure = command[0];
+          phase_strobe = data[48] ? int'(data[47:32]) - STROBE_BIAS : -100;
         end
 
         default: fail($sformatf("unknown command %h at line %0d", command, pc));
@@ -766,15 +817,50 @@ module echo_tb;
     lane[1].close_group();
     lane[2].close_group();
     lane[3].close_group();
-    if (span_limit != 0) begin
+    if (refresh_limit != 0) begin
       int worst;
       worst = lane[0].max_span;
       if (lane[1].max_span > worst) worst = lane[1].max_span;
       if (lane[2].max_span > worst) worst = lane[2].max_span;
       if (lane[3].max_span > worst) worst = lane[3].max_span;
-      if (span_figure) $display("FIGURE refresh_cycles %0d", worst);
-      else $display("lane span %0d cycles", worst);
-      if (worst > span_limit) fail($sformatf("an epoch took %0d cycles on one lane, limit %0d", worst, span_limit));
+      if (print_figures) $display("FIGURE refresh_cycles %0d", worst);
+      else $display("refresh %0d cycles", worst);
+      if (worst > refresh_limit) fail($sformatf("an epoch took %0d cycles on one lane, limit %0d", worst, refresh_limit));
+    end
+    if (span_limit != 0) begin
+      int worst;
+      int worst_epoch;
+      worst = 0;
+      worst_epoch = -1;
+      for (int i = 0; i < EPOCHS; i++) begin
+        if (epoch_first[i] >= 0 && epoch_last[i] - epoch_first[i] + 1 > worst) begin
+          worst = epoch_last[i] - epoch_first[i] + 1;
+          worst_epoch = i;
+        end
+      end
+      if (print_figures) $display("FIGURE span_cycles %0d", worst);
+      else $display("span %0d cycles", worst);
+      $display("widest epoch %0d", worst_epoch);
+      if (worst > span_limit) fail($sformatf("epoch %0d took %0d cycles over the four lanes, limit %0d",
+                                             worst_epoch, worst, span_limit));
+    end
+    for (int l = 0; l < 4; l++) begin
+      int left;
+      case (l)
+        0: left = lane[0].timed_edge.size();
+        1: left = lane[1].timed_edge.size();
+        2: left = lane[2].timed_edge.size();
+        default: left = lane[3].timed_edge.size();
+      endcase
+      if (left != 0) fail($sformatf("lane %0d: %0d timed records never measured", l, left));
+    end
+    if (timed_left != 0) fail($sformatf("%0d timed records never sent", timed_left));
+    if (latency_count > 0) begin
+      if (print_figures) $display("FIGURE latency_cycles %0d", latency_worst);
+      $display("latency %0d cycles, worst of %0d records", latency_worst, latency_count);
+      if (latency_limit != 0 && latency_worst > latency_limit) begin
+        fail($sformatf("a record took %0d cycles, limit %0d", latency_worst, latency_limit));
+      end
     end
     if (full_rate_min != 0) begin
       $display("all four lanes valid for %0d cycles in a row", full_rate_best);
