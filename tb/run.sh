@@ -1,14 +1,13 @@
 #!/bin/bash
-# Builds the testbench under build/bench/ and runs one run, several, or all of them.
+# Builds the testbench under build/bench/ and runs its runs at both speed grades.
 #   tb/run.sh [RUN...]    build if needed, then run (default: every run)
 #   tb/run.sh --files     only write build/bench/files.f
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-RUNS=$(cd tests/cases && ls -d */ | tr -d /)
-PERIOD_NS=8.6957
 BUILD=build/bench
 KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+DESIGNS=(designs/echo_top.json designs/echo_top_135.json)
 
 # kit models: SRAMs and the clock gate cell
 SRAM=$KIT/sg13g2_sram/verilog
@@ -56,17 +55,33 @@ if [ ! -x "$BINARY" ] || [ -n "$(find tb/echo_tb.sv "${RTL[@]}" "$BUILD/files.f"
     || { tail -40 "$BUILD/build.log"; echo "testbench build failed"; exit 1; }
 fi
 
+# Each run gets its plusargs from the design description and the core period last, as
+# sign-off runs it.
 status=0
-for run in ${@:-$RUNS}; do
-  start=$(date +%s%N)
-  "$BINARY" +test="$run" +period_ns=$PERIOD_NS > "$BUILD/$run.log" 2>&1 || true
-  ms=$(( ($(date +%s%N) - start) / 1000000 ))
-  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$BUILD/$run.log" | tail -1 || true)
-  figures=$(grep -E "^FIGURE " "$BUILD/$run.log" | tr '\n' ' ' || true)
-  printf "%-11s %-24s %3d.%d s  %s\n" "$run" "${verdict:-no verdict}" $((ms / 1000)) $((ms % 1000 / 100)) "$figures"
-  if [ "$verdict" != "BENCH PASS" ]; then
-    grep -E "ERROR|%Error|%Warning" "$BUILD/$run.log" | head -5 || true
-    status=1
-  fi
+for design in "${DESIGNS[@]}"; do
+  while read -r run plusargs; do
+    name=${run##*/}
+    if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx -e "${run%%/*}" -e "$name"; then
+      continue
+    fi
+    start=$(date +%s%N)
+    # shellcheck disable=SC2086
+    "$BINARY" $plusargs > "$BUILD/$name.log" 2>&1 || true
+    ms=$(( ($(date +%s%N) - start) / 1000000 ))
+    verdict=$(grep -E "^BENCH (PASS|FAIL)" "$BUILD/$name.log" | tail -1 || true)
+    figures=$(grep -E "^FIGURE " "$BUILD/$name.log" | tr '\n' ' ' || true)
+    printf "%-15s %-24s %3d.%d s  %s\n" "$name" "${verdict:-no verdict}" $((ms / 1000)) $((ms % 1000 / 100)) "$figures"
+    if [ "$verdict" != "BENCH PASS" ]; then
+      grep -E "ERROR|%Error|%Warning" "$BUILD/$name.log" | head -5 || true
+      status=1
+    fi
+  done < <(python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+period = design["clocks"][0]["period_ns"]
+for plusargs in design["bench"]["plusargs"]:
+    run = plusargs.split()[0].split("=", 1)[1]
+    print(run, plusargs, "+period_ns=%s" % period)
+' "$design")
 done
 exit $status
