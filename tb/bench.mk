@@ -1,5 +1,5 @@
 # Testbench and reference model targets
-BENCH_RUNS := $(notdir $(patsubst %/,%,$(wildcard tests/cases/*/)))
+BENCH_RUNS := $(filter-out faults,$(notdir $(patsubst %/,%,$(wildcard tests/cases/*/))))
 
 .PHONY: bench cases model-check check-cases $(addprefix bench-,$(BENCH_RUNS))
 
@@ -12,6 +12,8 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 cases:
 	python3 model/make_cases.py
 
+include tb/fails.mk
+
 model-check:
 	python3 model/echo_model.py --self-test
 
@@ -19,5 +21,5 @@ model-check:
 check-cases:
 	rm -rf $(BUILD)/cases-check
 	python3 model/make_cases.py --out $(BUILD)/cases-check > /dev/null
-	diff -r -x README.rst tests/cases $(BUILD)/cases-check
+	diff -r -x README.rst -x faults tests/cases $(BUILD)/cases-check
 	@echo "check-cases: tests/cases matches the model"

@@ -2,10 +2,11 @@
 # Builds the testbench under build/bench/ and runs its runs at both speed grades.
 #   tb/run.sh [RUN...]    build if needed, then run (default: every run)
 #   tb/run.sh --files     only write build/bench/files.f
+# BENCH_RTL names a copy of rtl/ to simulate instead, and BENCH_BUILD another build folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-BUILD=build/bench
+BUILD=${BENCH_BUILD:-build/bench}
 KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 DESIGNS=(designs/echo_top.json designs/echo_top_135.json)
 
@@ -30,6 +31,12 @@ for pattern in design["files"]:
     for name in sorted(glob.glob(pattern)):
         print(name)
 ')
+if [ -n "${BENCH_RTL:-}" ]; then
+  RTL=("${RTL[@]/#rtl\//$BENCH_RTL/}")
+  for file in "${RTL[@]}"; do
+    [ -f "$file" ] || { echo "missing $file"; exit 1; }
+  done
+fi
 [ ${#RTL[@]} -gt 0 ] || { echo "no design files"; exit 1; }
 
 mkdir -p "$BUILD"
