@@ -888,6 +888,8 @@ def run_latency(grade):
     enables = {channel: 0x03 for channel in range(48)}
     for channel in range(0, 24, 4):
         enables[channel] = 0xFF
+    for channel in range(24, 48, 4):
+        enables[channel] = 0x0F
     for channel in range(48):
         program.packet(control_packet(channel, enables[channel]))
     program.sync(strict=False)
@@ -930,6 +932,14 @@ def run_latency(grade):
     # lane 0 gets six records of eight echoes in a row, so its queue fills and in_ready
     # falls while the records of lanes 1 to 3 wait behind its held one
     group([0, 4, 8, 12, 16, 20, 1, 2, 3], exact=())
+
+    # A profile write for lane 1 is taken while lane 0's held record waits for in_ready,
+    # and it fires the release by itself (condition 4). The condition stays true while the
+    # release waits, so the record of lane 1 that joins the group meanwhile goes with it as
+    # soon as lane 0 is ready. Records of eight echoes and of four fill the queue at a
+    # different pace, and the grades differ in which of them shows it.
+    group([0, 4, 8, 12, 16, profile_packet(5, 1, random_profile(rng)), 1], exact=())
+    group([24, 28, 32, 36, 40, 44, 24, profile_packet(5, 1, random_profile(rng)), 1], exact=())
 
     # a group held across epoch_start takes the enables that flip there
     program.sync()
