@@ -1439,6 +1439,39 @@ def run_core_reset(grade):
     program.set_length()
     load_and_enable()
     traffic(2)
+
+    def record(channel):
+        return random_record(rng, channel, rows=(3,))
+
+    def reload():
+        program.wait(20)
+        program.set_length()
+        load_and_enable()
+
+    # A record alone leaves lanes 0, 2 and 3 open, and a quiet core reset must close them, so
+    # that a record of lane 2 after the reload is held again.
+    program.sync()
+    program.timed_group([record(5)])
+    program.wait(20)
+    program.core_reset(4600, 5, 9100, quiet=True)
+    reload()
+    program.timed_group([record(10)])
+
+    # A group held in the lane registers at a core reset is lost with them. Channel 0 is held
+    # from edge R+1 and would be released with channel 10 at edge R+5, and the reset comes
+    # 24 ns after the edge that accepts channel 10. A record of channel 0 in the first cycle
+    # after the release finds every echo disabled, and after the reload a record of lane 0
+    # must be held as a record alone.
+    program.sync()
+    program.settle()
+    low, high = program.window([0, 1])
+    program.phase(low, high)
+    program.emit(OP_PKT, 0, record(0))
+    program.emit(OP_PKT, 0, record(10))
+    program.core_reset(8000, 5, 5200, quiet=True)
+    program.packet(record(0))
+    reload()
+    program.timed_group([record(15)])
     program.end()
     return program
 
