@@ -10,15 +10,17 @@ FAULTS_BUILD := $(BUILD)/faults
 bench-fails: $(addprefix bench-fail-,$(FAULTS))
 	@echo "bench-fails: all $(words $(FAULTS)) planted faults failed the bench"
 
-# The unchanged RTL is run first, so that a run which fails there counts for a fault only
-# when its errors differ.
+# The unchanged RTL is run first and must pass every run.
 bench-fails-clean:
 	rm -rf $(FAULTS_BUILD)/clean && mkdir -p $(FAULTS_BUILD)/clean
 	BENCH_BUILD=$(FAULTS_BUILD)/clean/bench tb/run.sh > $(FAULTS_BUILD)/clean/runs.txt 2>&1 || true
 	@if grep -q -e "testbench build failed" -e "no verdict" $(FAULTS_BUILD)/clean/runs.txt; then \
 		cat $(FAULTS_BUILD)/clean/runs.txt; echo "bench-fails: the unchanged RTL gave no verdict"; exit 1; \
 	fi
-	@echo "unchanged RTL: $$(grep -c 'BENCH FAIL' $(FAULTS_BUILD)/clean/runs.txt) of $$(grep -c 'BENCH ' $(FAULTS_BUILD)/clean/runs.txt) runs failed"
+	@if grep -q 'BENCH FAIL' $(FAULTS_BUILD)/clean/runs.txt; then \
+		grep 'BENCH FAIL' $(FAULTS_BUILD)/clean/runs.txt; echo "bench-fails: the unchanged RTL fails the bench"; exit 1; \
+	fi
+	@echo "unchanged RTL: all $$(grep -c 'BENCH ' $(FAULTS_BUILD)/clean/runs.txt) runs passed"
 
 # A fault is caught by a run that fails with errors other than those of the unchanged RTL.
 # A build failure or a run without a verdict is no catch.
