@@ -58,9 +58,13 @@ Port               Dir    Width  Function
 ``scan_out``       out    4      scan chain outputs
 =================  =====  =====  ==========================================================
 
-The router sends a packet only while ``in_ready`` is high. Because
-``in_ready`` is registered and falls only when two entries are left, a packet
-that is sent in the cycle in which ``in_ready`` falls still has room.
+The router sends a packet only while ``in_ready`` is high. The partition
+holds packets in an input register and a four-entry queue, and ``in_ready``
+is high in a cycle when these held three packets or fewer at the end of the
+cycle before, counting a packet that arrived in that cycle and leaving out
+one that the spawner finished in it. Because ``in_ready`` is registered and
+falls only when two entries are left, a packet that is sent in the cycle in
+which ``in_ready`` falls still has room.
 
 West interface rules
 --------------------
@@ -751,7 +755,7 @@ retire and grant in one epoch                           the retired slot is not 
 pattern write and a full partition queue                the router holds it until all four partitions are ready
 records of several partitions                           each partition gets its own packets in arrival order
 record and a held record of the same lane               the held one is released first (condition 4)
-configuration packet and held records                   the held records reach their partitions no later than the packet
+configuration packet and held records                   a held record of the packet's own lane reaches its partition first; the others are released in the packet's cycle once their partitions are ready
 timebase write or malformed packet among held records   no release; they count as packets for condition 3
 record held across ``epoch_start``                      it belongs to the epoch of its first replica
 ======================================================  ===============================================
