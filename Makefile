@@ -64,7 +64,6 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 include scripts/checks.mk
--include scripts/span.mk
 
 PART := $(BUILD)/echo_part
 TOP := $(BUILD)/echo_top
