@@ -14,12 +14,6 @@ PNR = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 # simulation of a testbench: $(SIM) -f FILES.f --top TB --seed N
 SIM = $(POPPY) sim --threads $(THREADS)
 
-# two-state build of a testbench, as Verilator builds it: $(VERILATE) --top-module TB -Mdir DIR -o NAME -f FILES.f
-VERILATE = $(POPPY) verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
-
-# one four-state run of a testbench on four threads: $(call BENCH_SIM,FILES.f,TOP,PLUSARGS)
-BENCH_SIM = $(POPPY) sim --threads 4 -f $(1) --top $(2) $(3)
-
 # synthesis of one level
 # $(call SYNTH,TOP,OUT,SDC,RTL,RESETS,BLACKBOXES)
 # The SDC reader only warns about a command that it cannot take, and the
