@@ -69,6 +69,17 @@ cells and macros. A dash means the run did not reach that figure.
 58  top ECO, flat, 135 MHz        flat         +0.162   0       +0.107     -         -           -                         ``20-eco1-parity.rst``
 59  top ECO, extra DRC rules      GDS          -        -       -          -         0           -                         ``21-release-1.2.rst``
 60  six releases, 115 and 135     sign-off     52-57    0       52-57      0         0           -                         ``21-release-1.2.rst``
+61  top 2.0, first placement      placement    +0.157   0       -          -         -           -                         ``22-lane-alignment.rst``
+62  top 2.0, held-flag enable     placement    +0.155   0       -          -         -           -                         ``22-lane-alignment.rst``
+63  top 2.0, registers at halo    global rt    -        -       -          1         -           -                         ``22-lane-alignment.rst``
+64  top 2.0, 10 um gap            sign-off     +0.372   0       +0.120     0         -           -                         ``22-lane-alignment.rst``
+65  part 2.0, closure, 115 MHz    sign-off     +1.051   0       +0.036     0         0           1,263,246, 53.0%          ``22-lane-alignment.rst``
+66  part 2.0, closure, 135 MHz    sign-off     +0.101   0       +0.036     0         0           1,263,246, 53.0%          ``22-lane-alignment.rst``
+67  top 2.0, closure, 115 MHz     sign-off     +1.503   0       +0.112     0         0           88.5%                     ``22-lane-alignment.rst``
+68  top 2.0, closure, 135 MHz     sign-off     +0.253   0       +0.112     0         0           88.5%                     ``22-lane-alignment.rst``
+69  top 2.0, flat, 135 MHz        flat         +0.162   0       +0.160     -         -           -                         ``22-lane-alignment.rst``
+70  top 2.0, extra DRC rules      GDS          -        -       -          -         0           -                         ``22-lane-alignment.rst``
+71  four releases, 115 and 135    sign-off     65-68    0       65-68      0         0           -                         ``22-lane-alignment.rst``
 ==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
@@ -86,4 +97,7 @@ equal those of ``c9b21bf``. Runs 50 to 60 are of release 1.2. Run 50 gives
 the parity registers' setup and the parity ports' hold at global route, at
 135 MHz, runs 51 and 58 the whole top at 135 MHz (run 58's hold is the one at
 the east outputs at fast). Runs 52 to 60 are on commit ``2b097e7`` from a
-clean clone.
+clean clone. Runs 61 to 71 are of release 2.0 at 135 MHz unless the run
+names 115 MHz. Runs 61 to 64 are placement and layout trials of the new
+top (run 64 by sign-off's slack check alone), runs 65 to 71 are on commit
+``961e723`` from a clean clone.
