@@ -58,7 +58,7 @@ Serious findings
      - A registered SRAM address loaded at the end of stage 5 reaches the macro only in stage 6, so the read registers captured the previous replica's words.
      - serious
      - Each SRAM's own input register is the stage register, with the address driven straight from the stage logic.
-     - bench run ``latency`` (16 cycles up to release 1.2) and the placed timing report of the address paths. Release 2.0 changes the latency, and the probe must print 18 for a record alone (row A4, planned).
+     - bench run ``latency`` (16 cycles up to release 1.2) and the placed timing report of the address paths. Release 2.0 changes the latency, and the probe prints 18 for a record alone at both grades (row A4).
    * - R9
      - TopMetal2 runs in the same direction as the Metal1 rails, so a TopMetal2-only top grid could not reach the top's own cells.
      - serious
@@ -177,7 +177,7 @@ plan started from, the other rows came from that review.
      - At 135 MHz the west port gives a lane one record per 8.64 cycles, so its 96 descriptors span about 104 cycles, and a 96-cycle goal fails whatever the design does.
      - serious
      - The refresh goal is held in time, 834.8 ns, which is 112 cycles.
-     - ``workload`` at 7.4074 ns prints ``refresh_cycles`` 103, checked by the ``echo_top_135`` goal. Release 2.0 holds ``span_cycles`` of all four lanes to the same 112 (planned).
+     - ``workload`` at 7.4074 ns prints ``refresh_cycles`` 103, checked by the ``echo_top_135`` goal. Release 2.0 holds ``span_cycles`` of all four lanes to the same 112, and prints 103 (``runs/22-lane-alignment.rst``).
    * - G3
      - The pattern read with the register at the pins needs 7.15 to 7.27 ns against 7.185 ns, before the strip mux. The release 1.0 layout misses by 0.212 ns at 135 MHz.
      - serious
@@ -187,7 +187,7 @@ plan started from, the other rows came from that review.
      - The locked testbench expects the first descriptor exactly 16 cycles after the record, so an added stage fails ``edges`` at both grades.
      - serious
      - No stage is added. The strip mux moved from stage 8 into stage 9. Release 2.0 changes the latency itself and the bench is no longer locked. It spends the reserve, so no stage may be added at all (row A2).
-     - the locked bench at both grades, latency 16 cycles, up to release 1.2. Release 2.0: the latency figure and probe of rows A3 and A4 (planned).
+     - the locked bench at both grades, latency 16 cycles, up to release 1.2. Release 2.0: the latency figure and probe of rows A3 and A4 (``runs/22-lane-alignment.rst``).
    * - G5
      - The plan named the interpolation as the partition's worst path, while the pattern read was worse, so every path under about 1.25 ns of slack fails at 135 MHz, not one.
      - minor
@@ -237,7 +237,7 @@ plan started from, the other rows came from that review.
      - The refresh figure is per lane; all 384 descriptors of an epoch span more cycles because lane 3 starts later.
      - minor
      - The figure stays per lane, as ``doc/interface.rst`` and the specification's goal define it, because each lane feeds its own part of the NCO bank. Release 2.0 changes this fix. The span across the lanes becomes a figure of its own with goals of 96 and 112 cycles, and the router aligns the lanes (rows A1 to A4).
-     - ``make span`` measured 101 and 109 cycles across the lanes on release 1.1 (``runs/18-span.rst``), because the locked bench prints the figure per lane only. Release 2.0: ``FIGURE span_cycles`` at both grades (planned).
+     - ``make span`` measured 101 and 109 cycles across the lanes on release 1.1 (``runs/18-span.rst``), because the locked bench prints the figure per lane only. Release 2.0: ``FIGURE span_cycles`` at both grades (``runs/22-lane-alignment.rst``).
    * - R10
      - The write pins ``A_WEN`` and ``A_REN`` also lose the advance, and the plan budgeted only ``A_MEN``.
      - minor
@@ -276,12 +276,12 @@ reset values 0, 1, 1 and 0, and found that they hold.
      - A missing strobe: the timebase raises ``epoch_start`` itself and the tag inverts, while the NCO bank, which sees only strobes, does not. After a core reset at 135 MHz with the length still 115, the count raises a start up to 20 cycles before the strobe (about one reset phase in seven), so the tag inverts twice for one strobe and every later tag is wrong until the next reset.
      - serious
      - The tag was dropped. Counting strobe edges alone would need the cause of each start inside the partition, and no frozen partition pin carries it. The parity holds no epoch state, so no strobe can upset it.
-     - ECO bench run ``epoch`` (strobe held high, early and missing) with the parity check, at both grades (``runs/20-eco1-parity.rst``), in release 1.2. Release 2.0: the bench's own parity check in its ``epoch`` run at both grades (planned).
+     - ECO bench run ``epoch`` (strobe held high, early and missing) with the parity check, at both grades (``runs/20-eco1-parity.rst``), in release 1.2. Release 2.0: the bench's own parity check in its ``epoch`` run at both grades (``runs/22-lane-alignment.rst``).
    * - T2
      - The outputs that become switching have no port buffer, because the flow's port buffering skips constant outputs, so the electrical check fails.
      - minor
      - A port buffer at each new switching output. On the routed top of release 1.1 every output, constant ones included, already has its own ``sg13g2_buf_1``, so the four parity ports keep theirs and only its input moves.
-     - sign-off ``electrical`` of ``echo_top_eco1`` and ``echo_top_eco1_135`` (19 of 19 items), with the port buffers of ``desc_data[34]``, ``[162]``, ``[290]`` and ``[418]``, in release 1.2. In release 2.0 these outputs switch from synthesis on, so the flow buffers them like the other ports. Covered there by sign-off ``electrical`` of ``echo_top`` and ``echo_top_135`` (planned).
+     - sign-off ``electrical`` of ``echo_top_eco1`` and ``echo_top_eco1_135`` (19 of 19 items), with the port buffers of ``desc_data[34]``, ``[162]``, ``[290]`` and ``[418]``, in release 1.2. In release 2.0 these outputs switch from synthesis on, so the flow buffers them like the other ports. Covered there by sign-off ``electrical`` of ``echo_top`` and ``echo_top_135`` (``runs/22-lane-alignment.rst``).
    * - T3
      - The cell estimate left out the kit's reset pins and the hold mux, and a goal of twice the estimate left about six cells for clock and hold buffers.
      - minor
@@ -291,7 +291,7 @@ reset values 0, 1, 1 and 0, and found that they hold.
      - The released retire row says every field below slot, channel and echo is 0, which bit 34 no longer is.
      - minor
      - The descriptor table and the retire row of ``doc/interface.rst`` name bit 34.
-     - the ECO's ``mixed`` run, whose epochs 6 and 7 retire 96 replicas on each lane, at both grades, in release 1.2. Release 2.0: the bench's own parity check on retire descriptors (planned).
+     - the ECO's ``mixed`` run, whose epochs 6 and 7 retire 96 replicas on each lane, at both grades, in release 1.2. Release 2.0: the bench's own parity check on retire descriptors (``runs/22-lane-alignment.rst``).
    * - P1
      - Filler cells listed under ``except`` of the ``[frozen]`` table match no change, because the placement comparison skips fill, so the frozen check fails on its unused entries.
      - minor
@@ -306,12 +306,12 @@ reset values 0, 1, 1 and 0, and found that they hold.
      - In scan shift the merge registers are part of a chain, so the parity does not hold in every cycle as the plan wrote it.
      - minor
      - The rule holds in mode ``func``, and the NCO bank ignores the parity while ``test_mode`` is high (``doc/interface.rst``, Parity).
-     - the ECO's parity check in every functional cycle of its 24 bench runs, reset included, and ``make eco1-bench-fails``, in release 1.2. Release 2.0: the bench's own parity check in every functional cycle of every run (planned).
+     - the ECO's parity check in every functional cycle of its 24 bench runs, reset included, and ``make eco1-bench-fails``, in release 1.2. Release 2.0: the bench's own parity check in every functional cycle of every run (``runs/22-lane-alignment.rst``).
    * - P4
      - A parity register on a plain leaf buffer arrives about 0.2 ns before the delayed leaves of the east launch registers at fast. An east register at their mean arrival has only 0.14 to 0.18 ns of output hold margin, so the new switching port misses output hold.
      - minor
      - Each parity register hangs on a delayed leaf of its own lane's east launch registers, with room under the fanout limit of 8, so it arrives with them. In release 2.0 the parity registers are merge registers from synthesis on, and the clock tree and clock ECO must put them on their lane's delayed leaves in the same way.
-     - flat hold at fast at the four parity ports, +0.107 to +0.230 ns (``make eco1-flat-timing``), and sign-off output hold at fast, worst +0.208 ns at ``desc_data[34]``, in release 1.2. Release 2.0: flat hold and sign-off output hold at fast at the same four ports (planned).
+     - flat hold at fast at the four parity ports, +0.107 to +0.230 ns (``make eco1-flat-timing``), and sign-off output hold at fast, worst +0.208 ns at ``desc_data[34]``, in release 1.2. Release 2.0: flat hold and sign-off output hold at fast at the same four ports (``runs/22-lane-alignment.rst``).
 
 Lane alignment (release 2.0)
 ----------------------------
@@ -328,8 +328,7 @@ idle lanes at 115 MHz, the order within each partition, freedom from
 deadlock and the cell estimate were recomputed and found to hold. A caveat
 of the plan, a span of 97 after a late synchronizer, was found not to
 arise and was removed. Rows A1 to A4 are the faults that were found. Their
-tests are planned, because neither the testbench of release 2.0 nor a
-placement of its top exists yet.
+tests ran in the closure run of release 2.0 (``runs/22-lane-alignment.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -344,19 +343,19 @@ placement of its top exists yet.
      - A group split by the cap of 6 cycles or by a configuration packet formed again only with the next four records. At 135 MHz the cap releases lanes 0 to 2 one cycle before channel 3 arrives, channel 3 then waits about 6 cycles for channels 4 to 6, and about half of all groups split this way. At 115 MHz one profile write between channels 2 and 3 starts lane 3 8 cycles late, a span of 104, where release 1.2 gives 103 for the same packets.
      - serious
      - A release that leaves lanes empty opens them. A record for an open lane goes straight through, and holding starts again with the first record for a released lane. The same profile write then gives 99.
-     - bench run ``mixed`` with writes inside groups, the ``workload`` phase at 135 MHz in which the cap splits groups, and ``FIGURE span_cycles`` at both grades (planned)
+     - bench run ``latency`` with profile, enable, pattern and timebase writes inside groups and a group split by the cap at both grades, the ``workload`` run at 135 MHz, whose later groups the cap splits, and ``FIGURE span_cycles`` at both grades (``runs/22-lane-alignment.rst``)
    * - A2
      - The alignment uses up the latency reserve, because lane 0's first record takes 21 cycles in every epoch at 135 MHz. The 135 MHz plan's fallback, a stage paid from the reserve, would then break the bound, and a cap of 5 that wins back a cycle gives a span of 97 at 115 MHz. Each partition's ``in_ready`` now runs through the release logic the length of the column, about 3.4 mm.
      - serious
      - The plan says that release 2.0 spends the reserve, and withdraws the fallback. The path from the FIFO output register to the lane registers and the ``in_ready`` release path are timed at the first placement, before the RTL is frozen.
-     - path reports of both paths at 135 MHz from the first placement, in ``runs/22-lane-alignment.rst`` (planned)
+     - path reports of both paths at 135 MHz from the first placement, in ``runs/22-lane-alignment.rst`` (``runs/22-lane-alignment.rst``)
    * - A3
      - The latency figure came from a record alone (18 cycles), while the record at the bound is lane 0's first record of a stream (21). A cap that fired one cycle late would give 22 at 135 MHz in every epoch, and the figure would still read 18.
      - serious
      - ``FIGURE latency_cycles`` is the larger of the record alone and the worst first record of a partition that was idle when its record was released, in a ``workload`` phase in which channel 3 is 6 cycles behind channel 0 at 115 MHz.
-     - the bench's latency figure against the goal of 21 at both grades (planned)
+     - the bench's latency figure against the goal of 21 at both grades (``runs/22-lane-alignment.rst``)
    * - A4
      - A lane register loaded at the end of cycle 1 stands where the broadcast register stood, so no stage goes away. A record alone then takes 19 cycles and lane 0's first record 22.
      - serious
      - The lane register is loaded at the end of cycle 0, from the decode of the FIFO output register, and holds the packet in cycle 1.
-     - the latency probe printing 18 for a record alone (planned)
+     - the latency probe printing 18 for a record alone (``runs/22-lane-alignment.rst``)
