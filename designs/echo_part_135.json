@@ -21,7 +21,6 @@
       "+test=epoch/epoch_135",
       "+test=traj_reset/traj_reset_135",
       "+test=core_reset/core_reset_135",
-      "+test=malformed/malformed_135",
       "+test=pattern/pattern_135",
       "+test=mixed/mixed_135",
       "+test=doppler/doppler_135",

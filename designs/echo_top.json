@@ -22,7 +22,6 @@
       "+test=epoch",
       "+test=traj_reset",
       "+test=core_reset",
-      "+test=malformed",
       "+test=pattern",
       "+test=mixed",
       "+test=doppler",

@@ -889,9 +889,8 @@ slots          grant and release, full pool with one echo toggled
 epoch          strobe held high, early and missing
 traj_reset     trajectory reset alone in mid-traffic at several phases
 core_reset     core reset alone during pattern writes, reload, first-cycle access
-malformed      channel 48 or more in each kind that carries a channel
 pattern        azimuth indices 0, 11, 31, 62 and 63, elevation clamp, phase wrap
-mixed          records with configuration writes, also inside groups, all 384 within the epoch
+mixed          records with configuration writes, also inside groups, all 384 within the epoch, then packets for channel 48 or more of each kind that carries one
 doppler        one echo with a Doppler offset over many epochs
 edges          records placed across an epoch start, an empty pool, writes issued at the flip edge
 =============  ==================================================================

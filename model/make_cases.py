@@ -1596,11 +1596,12 @@ def run_edges(grade):
     return program
 
 
-def run_malformed(grade):
+def malformed_epochs(program):
+    """Records, profile and control writes for channels 48 to 63 among the records of good
+    channels, after a set-up of their own. None of them may have any effect."""
     rng = random.Random(808)
-    program = Program("malformed", grade, junk_seed=8)
     space = PatternSpace(rng)
-    program.strobe_periodic(grade.epoch)
+    program.close_segment()
     space.load(program, all_cells((25,)))
     channels = list(range(8)) + [44, 45, 46, 47]
     setup_profiles(program, rng, channels)
@@ -1633,8 +1634,6 @@ def run_malformed(grade):
                 program.packet(control_packet(channel, 0xFF))
             else:
                 program.packet(profile_packet(channel, rng.randrange(8), random_profile(rng)))
-    program.end()
-    return program
 
 
 def run_pattern(grade):
@@ -1800,6 +1799,7 @@ def run_mixed(grade):
     program.sync()
     for channel in full_rate_order(grade):
         program.packet(random_record(rng, channel))
+    malformed_epochs(program)
     program.limits(grade.epoch)
     program.full_rate(grade.full_rate)
     program.end()
@@ -1857,7 +1857,6 @@ RUNS = {
     "epoch": run_epoch,
     "traj_reset": run_traj_reset,
     "core_reset": run_core_reset,
-    "malformed": run_malformed,
     "pattern": run_pattern,
     "mixed": run_mixed,
     "doppler": run_doppler,
