@@ -882,8 +882,8 @@ included.
 =============  ==================================================================
 Run            What it shows
 =============  ==================================================================
-workload       48 records per epoch in ascending order, all echoes active, at several clock phases; ``FIGURE refresh_cycles``, ``FIGURE span_cycles``
-latency        idle start, one record alone, whose latency the probe prints
+workload       fifty epochs of 48 records in ascending order after a periodic strobe, all echoes active, with the refresh, span and latency figures and the strobes that bound the fifty epochs
+latency        idle start, one record alone, whose latency the probe prints, and six streams with their own strobes at several phases
 config         bank swaps, profile and enable written in one epoch and apart
 slots          grant and release, full pool with one echo toggled
 epoch          strobe held high, early and missing
@@ -917,9 +917,9 @@ In release 2.0 the span figure counts the cycles from the first to the last
 descriptor of an epoch on any lane, both included, in the worst epoch of the
 run. The latency figure (``FIGURE latency_cycles``) is the larger of the
 record alone and the worst first record of a partition that was idle when
-its record was released, taken in a ``workload`` phase in which channel 3
-is 6 cycles behind channel 0 at 115 MHz, so that the case at the bound is
-the one measured. The top's limits hold the span at 96 cycles at 115 MHz and
+its record was released. The workload's records follow a periodic strobe,
+and at 115 MHz their phase puts channel 3 five cycles behind channel 0, so
+the workload's figure there is 20 cycles. The top's limits hold the span at 96 cycles at 115 MHz and
 112 at 135 MHz, and the latency at 21 at both grades.
 
 The bench also has cases for each release condition: a record alone, a

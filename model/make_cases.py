@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import itertools
 import math
 import os
 import random
@@ -45,6 +46,13 @@ STREAM_GAP = 5
 # records that the bench's burst sends before the rest of a long burst follows as plain packets
 TIMED = 6
 
+# epochs of the workload at full refresh, which keep the set-up under a fifth of the run
+SUSTAINED = 50
+
+# A row of the phase table is narrowed by this much at each end, so that the bench's phase,
+# which rounds the core period to the picosecond, never picks an exact row at its border.
+ROW_MARGIN = 0.01
+
 
 class Grade:
     """A core clock of the block: one epoch of 1 us, and the west port's pace in core cycles."""
@@ -78,6 +86,7 @@ OP_STROBE_ONE = 4
 OP_WAIT = 5
 OP_TRAJ_RESET = 6
 OP_CORE_RESET = 7
+OP_TABLE = 8
 OP_LIMITS = 9
 OP_STRADDLE = 10
 OP_TEST_MODE = 11
@@ -165,6 +174,43 @@ def phase_windows(edges, period, step=0.005):
                 windows.append([phase, phase, pattern])
         phase += step
     return [(low, high, pattern) for low, high, pattern in windows if high - low > 0.1]
+
+
+def phase_rows(words, costs, open_lanes, period):
+    """The phase table of records accepted at consecutive traj_clk edges into an idle block,
+    the first one phase ns after a core edge. An edge within CLEAR of a core edge may reach
+    the FIFO output register a cycle earlier or later, so each interval of the phase in which
+    the possible arrivals stay the same is placed with every choice of them. A row gives the
+    latency of each of the first four records and the cycles from the first record's arrival
+    to the fourth's where every choice agrees, and 0 where they differ."""
+    edges = range(len(words))
+    points = {0.0, period}
+    for edge in edges:
+        for side in (-CLEAR, CLEAR):
+            points.add(-(TRAJ_PERIOD * edge + side) % period)
+    points = sorted(points)
+    rows = []
+    for low, high in zip(points, points[1:]):
+        phase = (low + high) / 2
+        choices = [sorted({math.floor((phase + TRAJ_PERIOD * edge + side) / period) for side in (-CLEAR, CLEAR)})
+                   for edge in edges]
+        latencies = [set() for _ in range(LANES)]
+        gaps = set()
+        for choice in itertools.product(*choices):
+            offsets = [arrival - choice[0] for arrival in choice]
+            placement = Placement(words, offsets, costs, open_lanes)
+            for index in range(LANES):
+                lane = destination(words[index])[0]
+                latencies[index].add(placement.issue[index][lane] + DESCRIPTOR_DELAY - offsets[index])
+            gaps.add(offsets[LANES - 1])
+        due = tuple(latency.pop() if len(latency) == 1 else 0 for latency in latencies)
+        gap = gaps.pop() if len(gaps) == 1 else 0
+        if rows and rows[-1][2:] == [due, gap]:
+            rows[-1][1] = high
+        else:
+            rows.append([low, high, due, gap])
+    return [(low + ROW_MARGIN, high - ROW_MARGIN, due, gap) for low, high, due, gap in rows
+            if any(due) or gap]
 
 
 def phase_wait(low, high, period):
@@ -271,6 +317,7 @@ class Program:
         self.barriers = [[] for _ in range(LANES)]
         self.timed = [dict() for _ in range(LANES)]
         self.latencies = []
+        self.table = None
         self.untimed = []
         # lanes that the router leaves open, or None where the traffic so far does not tell
         self.open_lanes = set()
@@ -349,13 +396,14 @@ class Program:
     def strobe_one(self, gap, width, drive=True, chain_start=False):
         self.emit(OP_STROBE_ONE, int(chain_start), (int(drive) << 64) | (width << 32) | gap)
 
-    def sync(self, strict=True, deadline=None):
-        """Waits for the next epoch mark; the model flips its banks there."""
+    def sync(self, strict=True, deadline=None, sustained_start=False, sustained_end=False):
+        """Waits for the next epoch mark; the model flips its banks there. The bench notes the
+        time of the marks that start and end the sustained epochs."""
         self.settle()
         self.close_segment()
         if self.pending_writes and not strict:
             self.wait(8)
-        self.emit(OP_SYNC, int(strict))
+        self.emit(OP_SYNC, int(strict) | int(sustained_start) << 2 | int(sustained_end) << 3)
         self.model.epoch_start()
         self.open_segment(deadline)
 
@@ -544,6 +592,31 @@ class Program:
         self.open_lanes = set()
         return placement
 
+    def table_group(self, words, figure=False):
+        """Records at consecutive traj_clk edges into an idle block, sent as soon as the
+        program gets to them. The first four are timed, each against the row of the phase
+        table that holds the phase of the first accepting edge. The bench gets the table
+        again only when it changes."""
+        self.settle()
+        if self.open_lanes is None:
+            raise ScheduleError("%s: a table group after traffic that leaves the open lanes unknown" % self.name)
+        first = words[:LANES + 1]
+        rows = phase_rows(first, self.costs(first, range(len(first))), self.open_lanes, self.grade.period)
+        if rows != self.table:
+            for number, (low, high, due, gap) in enumerate(rows):
+                data = (LATENCY_BOUND << 72) | (gap << 64) | (round(high * 1000) << 16) | round(low * 1000)
+                for index, latency in enumerate(due):
+                    data |= latency << (32 + 8 * index)
+                self.emit(OP_TABLE, int(number == 0), data)
+            self.table = rows
+        self.emit(OP_PHASE, (LANES << 4) | int(figure), 1 << 49)
+        for index, word in enumerate(words):
+            lane_count = [len(lane) for lane in self.model.lanes]
+            self.packet(word)
+            if index < LANES:
+                self.timed[field(word, 121, 120)][lane_count[field(word, 121, 120)]] = 0
+        return rows
+
     def straddle(self, word, flip_at):
         """A record alone in the block, with the next epoch strobe placed so that
         the flip falls on the issue edge of its visited echo flip_at (-1: the
@@ -711,10 +784,12 @@ class Program:
         self.model.core_reset()
         self.deadline = None
 
-    def limits(self, refresh, span=0, latency=0, figure=False):
+    def limits(self, refresh, span=0, latency=0, figure=False, latency_figure=None):
         """Bounds of the refresh per lane, the span over the four lanes and the timed
-        records that count for the latency figure; figure prints them as figures."""
-        self.emit(OP_LIMITS, int(figure), (latency << 64) | (span << 32) | refresh)
+        records that count for the latency figure; figure prints them as figures, and
+        latency_figure, where given, decides for the latency alone."""
+        latency_figure = figure if latency_figure is None else latency_figure
+        self.emit(OP_LIMITS, int(figure) | int(latency_figure) << 1, (latency << 64) | (span << 32) | refresh)
 
     def full_rate(self, cycles):
         """Fewest cycles in a row with all four lanes valid somewhere in the run."""
@@ -844,36 +919,31 @@ def run_workload(grade):
     setup_profiles(program, rng, range(48), el_offsets=(0, 1))
     for channel in range(48):
         program.packet(control_packet(channel, 0xFF))
-    program.sync(strict=False)
 
-    # Each epoch starts with its own strobe one edge before the first record reaches the FIFO
-    # output register, as the engine sends its records after each strobe. The first record
-    # is accepted at the first edge of a phase that keeps the first four clear of the core
-    # edges, so the epoch lasts a few cycles less than the strobe period of the grade and
-    # the timebase never ends one by its count. Every such phase puts channel 3 six cycles
-    # behind channel 0, and the first group waits for it.
-    program.strobe_periodic(0)
+    # The strobe keeps its period, and the 48 records of each epoch follow it at consecutive
+    # edges, as the engine sends them. The phase of the first edge is whatever the two clocks
+    # give, so the bench picks the expected latencies from the phase table.
     records = [random_record(rng, channel) for channel in range(48)]
-    for epoch in range(6):
-        if epoch:
-            program.wait(STREAM_GAP + epoch % 3)
-        program.stream(records, figure=True, strobe=-1)
+    for epoch in range(SUSTAINED):
+        program.sync(strict=epoch > 0, sustained_start=epoch == 0)
+        program.table_group(records, figure=True)
         records = [moved(rng, record) for record in records]
+    program.sync(sustained_end=True)
 
-    # a record alone in an epoch of its own
+    # a record alone after the sustained epochs, for the latency figure
     program.wait(STREAM_GAP)
-    program.timed_group([records[0]], figure=True, strobe=-1)
+    program.timed_group([records[0]], figure=True)
     program.limits(grade.refresh, span=grade.refresh, latency=LATENCY_BOUND, figure=True)
     program.end()
     return program
 
 
-def moved(rng, record):
+def moved(rng, record, row=20):
     """The record of the next epoch, with the trajectory moved a little."""
     delay = (field(record, 119, 88) + rng.randrange(1 << 16)) & 0xFFFFFFFF
     phase = (field(record, 87, 72) + rng.randrange(4096)) & 0xFFFF
     azimuth = (field(record, 55, 40) + rng.randrange(-300, 300)) & 0xFFFF
-    elevation = (20 << 11) | ((field(record, 39, 24) + rng.randrange(-40, 40)) & 0x7FF)
+    elevation = (row << 11) | ((field(record, 39, 24) + rng.randrange(-40, 40)) & 0x7FF)
     return record_packet(field(record, 125, 120), delay, phase, rng.randrange(-32768, 32768),
                          azimuth, elevation)
 
@@ -947,7 +1017,24 @@ def run_latency(grade):
     program.packet(control_packet(2, 0x01))
     program.wait(10)
     program.timed_group([rec(0), rec(1), rec(2)], strobe=5)
-    program.limits(0, latency=LATENCY_BOUND, figure=True)
+
+    # Six whole streams with every echo active. Each starts its own epoch with a strobe one
+    # edge before its first record reaches the FIFO output register, at the first edge of a
+    # phase that keeps the first four records clear of the core edges, so the first record of
+    # each lane is timed exactly. The gaps between the streams differ, so the streams start
+    # at several phases, and the epochs are a few cycles shorter than the strobe period.
+    program.sync()
+    for channel in range(48):
+        program.packet(control_packet(channel, 0xFF))
+    program.sync(strict=False)
+    program.strobe_periodic(0)
+    records = [rec(channel) for channel in range(48)]
+    for epoch in range(6):
+        if epoch:
+            program.wait(STREAM_GAP + epoch % 3)
+        program.stream(records, strobe=-1)
+        records = [moved(rng, record, row=10) for record in records]
+    program.limits(grade.refresh, span=grade.refresh, latency=LATENCY_BOUND, latency_figure=True)
     program.end()
     return program
 

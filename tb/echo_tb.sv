@@ -5,8 +5,8 @@ module echo_tb;
 
   localparam real TRAJ_PERIOD = 16.0;
   localparam real TRAJ_START = 3.0;
-  localparam int STIM_DEPTH = 4096;
-  localparam int LANE_DEPTH = 4096;
+  localparam int STIM_DEPTH = 8192;
+  localparam int LANE_DEPTH = 8192;
   localparam real WATCHDOG_NS = 150000.0;
   localparam string CASES = "tests/cases";
 
@@ -18,6 +18,7 @@ module echo_tb;
   localparam logic [3:0] OP_WAIT = 4'd5;
   localparam logic [3:0] OP_TRAJ_RESET = 4'd6;
   localparam logic [3:0] OP_CORE_RESET = 4'd7;
+  localparam logic [3:0] OP_TABLE = 4'd8;
   localparam logic [3:0] OP_LIMITS = 4'd9;
   localparam logic [3:0] OP_STRADDLE = 4'd10;
   localparam logic [3:0] OP_TEST_MODE = 4'd11;
@@ -131,6 +132,13 @@ module echo_tb;
     return offset - TRAJ_PERIOD * $floor(offset / TRAJ_PERIOD);
   endfunction
 
+  // phase of a time after the last core_clk edge, in ns
+  function automatic real core_phase(input realtime now);
+    real offset;
+    offset = now - core_edge_time;
+    return offset - core_period * $floor(offset / core_period);
+  endfunction
+
   // West port monitors
 
   bit monitors_on = 1'b0;
@@ -196,8 +204,12 @@ module echo_tb;
   int oneshot_count = 0;
   int straddle_at = -1;
 
+  // time at which each mark's strobe rises, one ns after the core edge that raises it
+  realtime mark_time [EPOCHS];
+
   task automatic raise(input int width, input bit drive);
     marks++;
+    mark_time[marks % EPOCHS] = $realtime + 1.0;
     if (drive) high_left = width;
   endtask
 
@@ -235,6 +247,7 @@ module echo_tb;
   int span_limit = 0;
   int latency_limit = 0;
   bit print_figures = 1'b0;
+  bit print_latency_figure = 1'b0;
 
   // first and last descriptor cycle of every epoch over all four lanes
   int epoch_first [EPOCHS];
@@ -254,10 +267,50 @@ module echo_tb;
   int latency_worst = -1;
   int latency_count = 0;
 
+  // The first four records of a group can take their latencies from the phase table, by the
+  // phase of the group's first accepting edge. A row gives the model's exact figures where
+  // they do not depend on an edge within 1 ns of a core edge, and 0 where only the bound holds.
+  localparam int TABLE_DEPTH = 64;
+  int table_low [TABLE_DEPTH];
+  int table_high [TABLE_DEPTH];
+  int table_due [TABLE_DEPTH][4];
+  int table_gap [TABLE_DEPTH];
+  int table_size = 0;
+  int table_bound = 0;
+  bit table_mode = 1'b0;
+  int group_index = 0;
+  int group_row = -1;
+  int group_edge = 0;
+  bit group_exact = 1'b0;
+
+  // phase histograms of the table groups
+  int groups = 0;
+  int groups_exact = 0;
+  int records_exact = 0;
+  int records_bound = 0;
+  int gap_count [32];
+  int first_latency_count [64];
+
+  initial begin
+    for (int i = 0; i < 32; i++) gap_count[i] = 0;
+    for (int i = 0; i < 64; i++) first_latency_count[i] = 0;
+  end
+
+  function automatic int table_row(input real phase);
+    int ps;
+    ps = int'(phase * 1000.0);
+    for (int row = 0; row < table_size; row++) begin
+      if (ps >= table_low[row] && ps <= table_high[row]) return row;
+    end
+    return -1;
+  endfunction
+
   for (genvar l = 0; l < 4; l++) begin : lane
     logic [155:0] expected [LANE_DEPTH];
     int timed_edge [$];
     bit timed_counts [$];
+    int timed_due [$];
+    bit timed_first [$];
     int index = 0;
     int total = -1;
     int seen = 0;
@@ -360,17 +413,35 @@ module echo_tb;
                l, parity_cycles, parity_unknown, stale_words, releases, stale_flipped);
     endfunction
 
+    // due -1 takes the expected latency from the lane file, 0 holds the record to the table's bound
+    function automatic void expect_record(input int record_edge, input bit counts, input int due, input bit first);
+      timed_edge.push_back(record_edge);
+      timed_counts.push_back(counts);
+      timed_due.push_back(due);
+      timed_first.push_back(first);
+    endfunction
+
     function automatic void measure(input int due);
       int latency;
+      int table_due_here;
       if (timed_edge.size() == 0) begin
         fail($sformatf("lane %0d descriptor %0d: first of a timed record that was never sent", l, index));
         return;
       end
       latency = core_cycle - timed_edge.pop_front();
+      table_due_here = timed_due.pop_front();
+      if (table_due_here >= 0) due = table_due_here;
       if (due != 0 && latency != due) begin
         fail($sformatf("lane %0d descriptor %0d: record took %0d cycles from edge R, expected %0d",
                        l, index, latency, due));
       end
+      if (table_due_here == 0 && latency > table_bound) begin
+        fail($sformatf("lane %0d descriptor %0d: record took %0d cycles from edge R, bound %0d",
+                       l, index, latency, table_bound));
+      end
+      if (table_due_here > 0) records_exact++;
+      else if (table_due_here == 0) records_bound++;
+      if (timed_first.pop_front() && latency >= 0 && latency < 64) first_latency_count[latency]++;
       if (timed_counts.pop_front()) begin
         latency_count++;
         if (latency > latency_worst) latency_worst = latency;
@@ -459,14 +530,46 @@ module echo_tb;
 
   task automatic note_timed(input logic [127:0] packet, input int accept_cycle);
     int lane_number;
+    int due;
+    int gap;
+    bit first;
     if (timed_left == 0 || packet[127:126] != 2'd0 || packet[125:120] >= 6'd48) return;
     timed_left--;
+    due = -1;
+    first = 1'b0;
+
+    // a table group looks up its row at the first record's accepting edge
+    if (table_mode) begin
+      if (group_index == 0) begin
+        group_row = table_row(core_phase($realtime));
+        group_edge = accept_cycle + 3;
+        group_exact = 1'b1;
+        first = 1'b1;
+        groups++;
+      end
+      due = group_row >= 0 && group_index < 4 ? table_due[group_row][group_index] : 0;
+      if (group_index < 4 && due == 0) group_exact = 1'b0;
+      if (group_index == 3) begin
+        gap = accept_cycle + 3 - group_edge;
+        if (gap >= 0 && gap < 32) gap_count[gap]++;
+        if (group_row < 0 || table_gap[group_row] == 0) begin
+          group_exact = 1'b0;
+        end else if (gap != table_gap[group_row]) begin
+          fail($sformatf("fourth record of a group %0d cycles behind the first, expected %0d", gap,
+                         table_gap[group_row]));
+        end
+        if (group_exact) groups_exact++;
+      end
+      group_index++;
+      if (timed_left == 0) table_mode = 1'b0;
+    end
+
     lane_number = int'(packet[121:120]);
     case (lane_number)
-      0: begin lane[0].timed_edge.push_back(accept_cycle + 3); lane[0].timed_counts.push_back(timed_figure); end
-      1: begin lane[1].timed_edge.push_back(accept_cycle + 3); lane[1].timed_counts.push_back(timed_figure); end
-      2: begin lane[2].timed_edge.push_back(accept_cycle + 3); lane[2].timed_counts.push_back(timed_figure); end
-      default: begin lane[3].timed_edge.push_back(accept_cycle + 3); lane[3].timed_counts.push_back(timed_figure); end
+      0: lane[0].expect_record(accept_cycle + 3, timed_figure, due, first);
+      1: lane[1].expect_record(accept_cycle + 3, timed_figure, due, first);
+      2: lane[2].expect_record(accept_cycle + 3, timed_figure, due, first);
+      default: lane[3].expect_record(accept_cycle + 3, timed_figure, due, first);
     endcase
   endtask
 
@@ -649,9 +752,31 @@ module echo_tb;
     straddle_at = -1;
   endtask
 
+  function automatic void report_phases();
+    string line;
+    line = "";
+    for (int gap = 0; gap < 32; gap++) begin
+      if (gap_count[gap] > 0) line = {line, line == "" ? "" : ",", $sformatf(" gap %0d cycles %0d", gap, gap_count[gap])};
+    end
+    $display("phases:%s", line);
+    line = "";
+    for (int latency = 0; latency < 64; latency++) begin
+      if (first_latency_count[latency] > 0) begin
+        line = {line, line == "" ? "" : ",", $sformatf(" latency %0d cycles %0d", latency, first_latency_count[latency])};
+      end
+    end
+    $display("phases:%s", line);
+    $display("phases: %0d groups, %0d exact in the gap and all four latencies, %0d bound-checked",
+             groups, groups_exact, groups - groups_exact);
+    $display("phases: %0d first records exact, %0d held to the bound of %0d cycles", records_exact, records_bound,
+             table_bound);
+  endfunction
+
   // Program
 
   int sync_seen = 0;
+  realtime sustained_start = -1.0;
+  realtime sustained_end = -1.0;
 
   initial begin : program_run
     logic [31:0] command;
@@ -722,6 +847,8 @@ module echo_tb;
           end
           wait (marks >= target);
           sync_seen = target;
+          if (command[2]) sustained_start = mark_time[target % EPOCHS];
+          if (command[3]) sustained_end = mark_time[target % EPOCHS];
           @(posedge traj_clk);
         end
 
@@ -778,14 +905,33 @@ module echo_tb;
           span_limit = int'(data[63:32]);
           latency_limit = int'(data[95:64]);
           print_figures = command[0];
+          print_latency_figure = command[1];
+        end
+
+        OP_TABLE: begin
+          if (command[0]) table_size = 0;
+          if (table_size >= TABLE_DEPTH) begin
+            fail("phase table full");
+          end else begin
+            table_low[table_size] = int'(data[15:0]);
+            table_high[table_size] = int'(data[31:16]);
+            for (int i = 0; i < 4; i++) table_due[table_size][i] = int'(data[32+8*i+:8]);
+            table_gap[table_size] = int'(data[71:64]);
+            table_bound = int'(data[79:72]);
+            table_size++;
+          end
         end
 
         OP_PHASE: begin
-          phase_low = int'(data[15:0]);
-          phase_high = int'(data[31:16]);
           timed_left = int'(command[11:4]);
           timed_figure = command[0];
           phase_strobe = data[48] ? int'(data[47:32]) - STROBE_BIAS : -100;
+          table_mode = data[49];
+          group_index = 0;
+          if (!data[49]) begin
+            phase_low = int'(data[15:0]);
+            phase_high = int'(data[31:16]);
+          end
         end
 
         default: fail($sformatf("unknown command %h at line %0d", command, pc));
@@ -856,7 +1002,7 @@ module echo_tb;
     end
     if (timed_left != 0) fail($sformatf("%0d timed records never sent", timed_left));
     if (latency_count > 0) begin
-      if (print_figures) $display("FIGURE latency_cycles %0d", latency_worst);
+      if (print_latency_figure) $display("FIGURE latency_cycles %0d", latency_worst);
       $display("latency %0d cycles, worst of %0d records", latency_worst, latency_count);
       if (latency_limit != 0 && latency_worst > latency_limit) begin
         fail($sformatf("a record took %0d cycles, limit %0d", latency_worst, latency_limit));
@@ -868,6 +1014,14 @@ module echo_tb;
         fail($sformatf("all four lanes valid for at most %0d cycles in a row, %0d required", full_rate_best,
                        full_rate_min));
       end
+    end
+    if (groups > 0) report_phases();
+    if (sustained_start >= 0.0) begin
+      $display("FIGURE sustained_start_ns %0.3f", sustained_start);
+      if (sustained_end > sustained_start) $display("FIGURE sustained_end_ns %0.3f", sustained_end);
+      else fail("the sustained epochs have no end mark");
+      $display("set-up %0.2f us of a %0.2f us run, %0.1f%%", sustained_start / 1000.0, $realtime / 1000.0,
+               100.0 * sustained_start / $realtime);
     end
     lane[0].report_parity();
     lane[1].report_parity();
