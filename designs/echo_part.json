@@ -24,7 +24,8 @@
       "+test=pattern",
       "+test=mixed",
       "+test=doppler",
-      "+test=edges"
+      "+test=edges",
+      "+test=phases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,7 +24,8 @@
       "+test=pattern/pattern_135",
       "+test=mixed/mixed_135",
       "+test=doppler/doppler_135",
-      "+test=edges/edges_135"
+      "+test=edges/edges_135",
+      "+test=phases/phases_135"
     ]
   },
   "spec": "doc/interface.rst",

@@ -352,8 +352,8 @@ tests ran in the closure run of release 2.0 (``runs/22-lane-alignment.rst``).
    * - A3
      - The latency figure came from a record alone (18 cycles), while the record at the bound is lane 0's first record of a stream (21). A cap that fired one cycle late would give 22 at 135 MHz in every epoch, and the figure would still read 18.
      - serious
-     - ``FIGURE latency_cycles`` is the larger of the record alone and the worst first record of a partition that was idle when its record was released, in a ``workload`` phase in which channel 3 is 6 cycles behind channel 0 at 115 MHz.
-     - the bench's latency figure against the goal of 21 at both grades (``runs/22-lane-alignment.rst``)
+     - ``FIGURE latency_cycles`` is the larger of the record alone and the worst first record of a partition that was idle when its record was released. The ``phases`` run times that record at phases across a whole core period, those in which channel 3 is 6 cycles behind channel 0 at 115 MHz included.
+     - the bench's latency figure against the goal of 21 at both grades, and bench run ``phases`` (``runs/22-lane-alignment.rst``)
    * - A4
      - A lane register loaded at the end of cycle 1 stands where the broadcast register stood, so no stage goes away. A record alone then takes 19 cycles and lane 0's first record 22.
      - serious

@@ -893,6 +893,7 @@ pattern        azimuth indices 0, 11, 31, 62 and 63, elevation clamp, phase wrap
 mixed          records with configuration writes, also inside groups, all 384 within the epoch, then packets for channel 48 or more of each kind that carries one
 doppler        one echo with a Doppler offset over many epochs
 edges          records placed across an epoch start, an empty pool, writes issued at the flip edge
+phases         the workload's stream with its first record at phases across one core period, in steps of under 0.2 ns
 =============  ==================================================================
 
 The model keeps epochs apart, so every case but ``edges`` sends an epoch's
@@ -919,7 +920,9 @@ run. The latency figure (``FIGURE latency_cycles``) is the larger of the
 record alone and the worst first record of a partition that was idle when
 its record was released. The workload's records follow a periodic strobe,
 and at 115 MHz their phase puts channel 3 five cycles behind channel 0, so
-the workload's figure there is 20 cycles. The top's limits hold the span at 96 cycles at 115 MHz and
+the workload's figure there is 20 cycles. The ``phases`` run moves the first
+record across a whole core period and reaches 21 cycles where channel 3 is
+six cycles behind. The top's limits hold the span at 96 cycles at 115 MHz and
 112 at 135 MHz, and the latency at 21 at both grades.
 
 The bench also has cases for each release condition: a record alone, a

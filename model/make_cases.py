@@ -49,6 +49,9 @@ TIMED = 6
 # epochs of the workload at full refresh, which keep the set-up under a fifth of the run
 SUSTAINED = 50
 
+# finest step of the phase sweep in ns
+PHASE_STEP = 0.2
+
 # A row of the phase table is narrowed by this much at each end, so that the bench's phase,
 # which rounds the core period to the picosecond, never picks an exact row at its border.
 ROW_MARGIN = 0.01
@@ -592,11 +595,12 @@ class Program:
         self.open_lanes = set()
         return placement
 
-    def table_group(self, words, figure=False):
+    def table_group(self, words, figure=False, target=None):
         """Records at consecutive traj_clk edges into an idle block, sent as soon as the
-        program gets to them. The first four are timed, each against the row of the phase
-        table that holds the phase of the first accepting edge. The bench gets the table
-        again only when it changes."""
+        program gets to them, or with target, after a stretched traj_clk cycle at the edge
+        that comes target ns after a core edge. The first four are timed, each against the
+        row of the phase table that holds the phase of the first accepting edge. The bench
+        gets the table again only when it changes."""
         self.settle()
         if self.open_lanes is None:
             raise ScheduleError("%s: a table group after traffic that leaves the open lanes unknown" % self.name)
@@ -609,7 +613,12 @@ class Program:
                     data |= latency << (32 + 8 * index)
                 self.emit(OP_TABLE, int(number == 0), data)
             self.table = rows
-        self.emit(OP_PHASE, (LANES << 4) | int(figure), 1 << 49)
+        data = 1 << 49
+        if target is not None:
+            data |= (1 << 50) | round(target * 1000)
+            if self.items is not None:
+                self.items.append(("stall", 1))
+        self.emit(OP_PHASE, (LANES << 4) | int(figure), data)
         for index, word in enumerate(words):
             lane_count = [len(lane) for lane in self.model.lanes]
             self.packet(word)
@@ -1035,6 +1044,30 @@ def run_latency(grade):
         program.stream(records, strobe=-1)
         records = [moved(rng, record, row=10) for record in records]
     program.limits(grade.refresh, span=grade.refresh, latency=LATENCY_BOUND, latency_figure=True)
+    program.end()
+    return program
+
+
+def run_phases(grade):
+    rng = random.Random(1313)
+    program = Program("phases", grade)
+    space = PatternSpace(rng)
+    program.strobe_periodic(grade.epoch)
+    space.load(program, all_cells((16,)))
+    setup_profiles(program, rng, range(48))
+    for channel in range(48):
+        program.packet(control_packet(channel, 0xFF))
+
+    # One epoch for each phase of the first record, in even steps across a core period. The
+    # bench stretches one traj_clk cycle after the strobe so that the first record is accepted
+    # at that phase, and the stream follows at consecutive edges.
+    count = math.ceil(grade.period / PHASE_STEP)
+    records = [random_record(rng, channel, rows=(16,)) for channel in range(48)]
+    for number in range(count):
+        program.sync(strict=number > 0)
+        program.table_group(records, figure=True, target=(number + 0.5) * grade.period / count)
+        records = [moved(rng, record, row=16) for record in records]
+    program.limits(grade.refresh, span=grade.refresh, latency=LATENCY_BOUND, figure=True)
     program.end()
     return program
 
@@ -1948,6 +1981,7 @@ RUNS = {
     "mixed": run_mixed,
     "doppler": run_doppler,
     "edges": run_edges,
+    "phases": run_phases,
 }
 
 

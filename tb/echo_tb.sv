@@ -116,20 +116,25 @@ module echo_tb;
     end
   end
 
+  // The phase sweep stretches the low half of one traj_clk cycle to move the later edges
+  // against core_clk. No other run sets traj_stretch, so they keep the exact period.
+  real traj_stretch = 0.0;
+  realtime traj_edge_time = 0.0;
+
   initial begin
     #(TRAJ_START);
     forever begin
+      traj_edge_time = $realtime;
       traj_clk = 1'b1;
       #(TRAJ_PERIOD / 2.0);
       traj_clk = 1'b0;
-      #(TRAJ_PERIOD / 2.0);
+      #(TRAJ_PERIOD / 2.0 + traj_stretch);
+      traj_stretch = 0.0;
     end
   end
 
   function automatic real since_traj_edge(input realtime now);
-    real offset;
-    offset = now - TRAJ_START;
-    return offset - TRAJ_PERIOD * $floor(offset / TRAJ_PERIOD);
+    return now - traj_edge_time;
   endfunction
 
   // phase of a time after the last core_clk edge, in ns
@@ -282,6 +287,10 @@ module echo_tb;
   int group_row = -1;
   int group_edge = 0;
   bit group_exact = 1'b0;
+
+  // phase of the next group's first accepting edge after a stretched traj_clk cycle, in ps and ns
+  int stretch_target = -1;
+  real phase_goal = -1.0;
 
   // phase histograms of the table groups
   int groups = 0;
@@ -533,6 +542,7 @@ module echo_tb;
     int due;
     int gap;
     bit first;
+    real phase;
     if (timed_left == 0 || packet[127:126] != 2'd0 || packet[125:120] >= 6'd48) return;
     timed_left--;
     due = -1;
@@ -541,7 +551,13 @@ module echo_tb;
     // a table group looks up its row at the first record's accepting edge
     if (table_mode) begin
       if (group_index == 0) begin
-        group_row = table_row(core_phase($realtime));
+        phase = core_phase($realtime);
+        if (phase_goal >= 0.0 && (phase > phase_goal + 0.005 || phase < phase_goal - 0.005)) begin
+          fail($sformatf("first record of a group accepted %0.3f ns after a core edge, %0.3f ns wanted", phase,
+                         phase_goal));
+        end
+        phase_goal = -1.0;
+        group_row = table_row(phase);
         group_edge = accept_cycle + 3;
         group_exact = 1'b1;
         first = 1'b1;
@@ -573,9 +589,21 @@ module echo_tb;
     endcase
   endtask
 
+  // Stretch the low half of this traj_clk cycle so that the next edge comes the target phase
+  // after a core_clk edge. The program stands at a traj_clk edge, so the low half is still ahead.
+  task automatic stretch_to(input real target);
+    drive(1'b0, rec_data);
+    traj_stretch = target - core_phase(traj_edge_time + TRAJ_PERIOD);
+    if (traj_stretch < 0.0) traj_stretch += core_period;
+    phase_goal = target;
+  endtask
+
   task automatic send(input logic [127:0] packet, input int idle);
     int waited;
-    if (phase_low >= 0) begin
+    if (stretch_target >= 0) begin
+      stretch_to(stretch_target / 1000.0);
+      stretch_target = -1;
+    end else if (phase_low >= 0) begin
       await_clear_edge();
     end else if (idle > 0) begin
       drive(1'b0, rec_data);
@@ -756,13 +784,16 @@ module echo_tb;
     string line;
     line = "";
     for (int gap = 0; gap < 32; gap++) begin
-      if (gap_count[gap] > 0) line = {line, line == "" ? "" : ",", $sformatf(" gap %0d cycles %0d", gap, gap_count[gap])};
+      if (gap_count[gap] > 0) begin
+        line = {line, line == "" ? "" : ",", $sformatf(" gap %0d cycles %0d", gap, gap_count[gap])};
+      end
     end
     $display("phases:%s", line);
     line = "";
     for (int latency = 0; latency < 64; latency++) begin
       if (first_latency_count[latency] > 0) begin
-        line = {line, line == "" ? "" : ",", $sformatf(" latency %0d cycles %0d", latency, first_latency_count[latency])};
+        line = {line, line == "" ? "" : ",",
+                $sformatf(" latency %0d cycles %0d", latency, first_latency_count[latency])};
       end
     end
     $display("phases:%s", line);
@@ -928,7 +959,9 @@ module echo_tb;
           phase_strobe = data[48] ? int'(data[47:32]) - STROBE_BIAS : -100;
           table_mode = data[49];
           group_index = 0;
-          if (!data[49]) begin
+          if (data[50]) begin
+            stretch_target = int'(data[15:0]);
+          end else if (!data[49]) begin
             phase_low = int'(data[15:0]);
             phase_high = int'(data[31:16]);
           end
