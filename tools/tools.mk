@@ -53,7 +53,7 @@ CHECK_SDC = mkdir -p $(dir $(2)) && \
 
 # four-state simulation of the bench: every run checks that rec_ready and desc_valid
 # are never unknown once reset has acted, which a two-state simulator can't show
-FOURSTATE_RUNS ?= workload latency config slots epoch traj_reset core_reset pattern mixed doppler edges
+FOURSTATE_RUNS ?= workload latency config slots epoch traj_reset core_reset pattern mixed doppler edges phases
 .PHONY: fourstate $(GRADES:%=fourstate-%)
 
 # fourstate: the bench's runs in the four-state simulator at each grade
