@@ -892,7 +892,7 @@ core_reset     core reset alone during pattern writes, reload, first-cycle acces
 pattern        azimuth indices 0, 11, 31, 62 and 63, elevation clamp, phase wrap
 mixed          records with configuration writes, also inside groups, all 384 within the epoch, then packets for channel 48 or more of each kind that carries one
 doppler        one echo with a Doppler offset over many epochs
-edges          records placed across an epoch start, an empty pool, writes issued at the flip edge
+edges          records placed across an epoch start, an empty pool, writes and a grant issued at the flip edge
 phases         the workload's stream with its first record at phases across one core period, in steps of under 0.2 ns
 =============  ==================================================================
 

@@ -1709,6 +1709,27 @@ def run_edges(grade):
     program.sync()
     program.packet(one)
 
+    # A grant at the flip edge, on lane 2. Channel 6 retires slot 2, and the first record of
+    # channel 2 with echoes 2 and 3 enabled straddles the next epoch start at echo 2. Echo 2
+    # is granted at F and takes slot 10, because slot 2 only returns there, and echo 3 takes
+    # slot 2 at F+1.
+    grant = random.Random(1414)
+    for channel in (2, 6):
+        for echo in range(8):
+            program.packet(profile_packet(channel, echo, random_profile(grant, (0, 1))))
+    program.packet(control_packet(2, 0x03))
+    program.packet(control_packet(6, 0xFF))
+    program.sync(strict=False)
+    for channel in (2, 6):
+        program.packet(random_record(grant, channel, rows=(14,)))
+    program.packet(control_packet(6, 0xFE))
+    program.packet(control_packet(2, 0x0F))
+    program.sync()
+    program.packet(random_record(grant, 6, rows=(14,)))
+    program.wait(10)
+    program.straddle(random_record(grant, 2, rows=(14,)), 2)
+    program.packet(random_record(grant, 2, rows=(14,)))
+
     # enable writes of channel 0 against the timebase's own epoch start, which comes at the
     # reset length at 115 MHz
     count_end(program, lambda: record(0), control_packet(4, 0xFF), 0)
