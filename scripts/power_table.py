@@ -311,9 +311,11 @@ def main():
         return 1
 
     # header
-    cycles = figures["workload_ns"] / figures["period_ns"]
+    # A run of the power check alone reports no period, so it is taken from the clock's toggle rate.
+    period = figures.get("period_ns") or round(2e9 / activity["core_clk"][0], 4)
+    cycles = figures["workload_ns"] / period
     print(f"Power of {report['name']} ({report['top']}): {figures['power_mw']:.3f} mW over a workload of "
-          f"{figures['workload_ns']:.0f} ns ({cycles:.0f} cycles of {figures['period_ns']} ns), {len(power)} instances.")
+          f"{figures['workload_ns']:.0f} ns ({cycles:.0f} cycles of {period} ns), {len(power)} instances.")
     for name, (folder_name, milliwatts) in blocks.items():
         print(f"Each {name} counts with {milliwatts:.3f} mW from {folder_name}/report.json.")
     print()
