@@ -359,3 +359,52 @@ tests ran in the closure run of release 2.0 (``runs/22-lane-alignment.rst``).
      - serious
      - The lane register is loaded at the end of cycle 0, from the decode of the FIFO output register, and holds the packet in cycle 1.
      - the latency probe printing 18 for a record alone (``runs/22-lane-alignment.rst``)
+
+Release 2.0 after sign-off (release 2.1)
+----------------------------------------
+
+Release 2.0 was examined once more after its sign-off, against the
+requirements and its own records. The rows below are the faults found, each
+with a failing case from the release's own files. Release 2.1 changes no
+functional RTL and keeps both layouts, and its closure run covers every row
+(``runs/23-sustained-workload.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Sign-off's power averaged the whole ``workload`` run, 18.7 us, of which about 6 us carried descriptors, and its six epochs were 101 to 112 cycles long. The partition's 22.68 mW and the top's 109.65 mW were mostly the pattern, profile and enable writes of the set-up, not a block refreshing 384 replicas every microsecond.
+     - serious
+     - The ``workload`` run has 50 epochs behind a periodic strobe of 115 or 135 cycles, 48 records after each strobe and every echo active. The set-up is 16% of the run, and sign-off's power is averaged over the 50 epochs alone, between the strobes that the bench prints as ``sustained_start_ns`` and ``sustained_end_ns``.
+     - bench run ``workload`` at both grades, sign-off ``power`` and ``ir`` on it, the power tables of ``scripts/power_table.py``
+   * - S2
+     - Each pattern strip showed 0.49 to 0.59 mW, about 150 reads at the strip's 68.9 pJ, where the RTL made about 290 reads per strip.
+     - minor
+     - No design change. The power analysis weights the SRAM's read state by the product of the enable pins' separate duties, so it credits only part of the real reads. The run record derives the figure from the pins' duties and gives an estimate from the real read count, and the README marks the macro power as an estimate.
+     - ``scripts/power_table.py`` on the closure run's sign-off folders
+   * - S3
+     - The ``workload`` and ``latency`` runs placed the first four records only at phases that put channel 3 six cycles behind channel 0, so the 5-cycle gap at 115 MHz and a first group split by the cap at 135 MHz were never timed.
+     - serious
+     - The ``phases`` run accepts the first record of an epoch at 44 phases across one core period at 115 MHz and at 38 at 135 MHz, in steps under 0.2 ns, checks each exact figure against the model and the bound of 21 where an edge within 1 ns of a core edge decides it, and prints how many phases gave each gap and latency. ``doc/interface.rst`` (Timing of one replica) lists the outcomes.
+     - bench run ``phases`` at both grades
+   * - S4
+     - ``rtl/top/echo_classify.sv`` was no longer instantiated but every ``rtl/top/*.sv`` glob still compiled it.
+     - minor
+     - The file is removed. The synthesized netlists of both levels are unchanged.
+     - sign-off ``design`` and ``rtl`` in the closure run
+   * - S5
+     - Sign-off's RTL comparison at ``echo_top`` settles 4 of 10,530 compare points, the merge's lane parity registers, by 20,000 random cycles and not by a proof, and no document said so. CI proved only the partition.
+     - minor
+     - The README and the run record say it. CI now also proves the top's synthesized netlist equal to its RTL with the partitions as black boxes (``make eq-top``), which covers the parity at the four lane outputs, and ``make check-views`` proves the hand-off netlist of the top.
+     - CI step ``equivalence-top``, ``make check-views``
+   * - S6
+     - ``tests/cases/README.rst`` said that the two profile-write cases fail on the release 2.0 RTL, and they pass since commit ``0b30808``. The README listed the east-edge output hold of +0.160 ns as open without saying what was open.
+     - minor
+     - Both corrected. The output hold has margin and is no longer listed as open.
+     - the documents themselves

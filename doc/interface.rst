@@ -576,8 +576,21 @@ first record of an ascending stream, lane 0        up to 6 (condition 2)   up to
 =================================================  ======================  =========
 
 At 115 MHz lane 0's first record takes 20 or 21 cycles, depending on the
-phase of the two clocks, and at 135 MHz it takes 21 in every epoch. The
-specification's bound is 21 cycles. The testbench's latency figure is the
+phase of the two clocks, and at 135 MHz it takes 21 in every epoch. These
+are the only outcomes for the first group of a gap-free ascending stream
+into an idle block. They depend on how far channel 3 leaves the FIFO output
+register behind channel 0:
+
+=======  ==========================  ==========================
+Grade    Channel 3 behind channel 0  Lane 0's first record
+=======  ==========================  ==========================
+115 MHz  5 cycles                    20 cycles (condition 1)
+115 MHz  6 cycles                    21 cycles (condition 1)
+135 MHz  6 cycles                    21 cycles (condition 1)
+135 MHz  7 cycles                    21 cycles (condition 2)
+=======  ==========================  ==========================
+
+The specification's bound is 21 cycles. The testbench's latency figure is the
 larger of the record alone and the worst first record of a partition that
 was idle when its record was released.
 
