@@ -80,6 +80,12 @@ cells and macros. A dash means the run did not reach that figure.
 69  top 2.0, flat, 135 MHz        flat         +0.162   0       +0.160     -         -           -                         ``22-lane-alignment.rst``
 70  top 2.0, extra DRC rules      GDS          -        -       -          -         0           -                         ``22-lane-alignment.rst``
 71  four releases, 115 and 135    sign-off     65-68    0       65-68      0         0           -                         ``22-lane-alignment.rst``
+72  part 2.1, closure, 115 MHz    sign-off     +1.051   0       +0.036     0         0           1,263,246, 53.0%          ``23-sustained-workload.rst``
+73  part 2.1, closure, 135 MHz    sign-off     +0.101   0       +0.036     0         0           1,263,246, 53.0%          ``23-sustained-workload.rst``
+74  top 2.1, closure, 115 MHz     sign-off     +1.503   0       +0.112     0         0           88.5%                     ``23-sustained-workload.rst``
+75  top 2.1, closure, 135 MHz     sign-off     +0.253   0       +0.112     0         0           88.5%                     ``23-sustained-workload.rst``
+76  top 2.1, flat, 135 MHz        flat         +0.162   0       +0.160     -         -           -                         ``23-sustained-workload.rst``
+77  four releases, 115 and 135    sign-off     72-75    0       72-75      0         0           -                         ``23-sustained-workload.rst``
 ==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
@@ -100,4 +106,6 @@ the east outputs at fast). Runs 52 to 60 are on commit ``2b097e7`` from a
 clean clone. Runs 61 to 71 are of release 2.0 at 135 MHz unless the run
 names 115 MHz. Runs 61 to 64 are placement and layout trials of the new
 top (run 64 by sign-off's slack check alone), runs 65 to 71 are on commit
-``961e723`` from a clean clone.
+``961e723`` from a clean clone. Runs 72 to 77 are of release 2.1 on commit
+``a6f7e8f`` from a clean clone, with the layouts of release 2.0 and the
+sustained workload.
