@@ -216,10 +216,10 @@ Figure                              115 MHz               135 MHz
 setup uncertainty of ``core_clk``   0.261 ns              0.2222 ns
 crossing bound                      8.0 ns                6.8 ns
 epoch length written by the host    115 (reset value)     135
-refresh of one lane                 96 cycles             103 cycles
-span of four lanes, release 1.2     101 cycles            109 cycles
+refresh of one lane                 96 cycles             104 cycles
+span of four lanes                  96 cycles             104 cycles
 hand-off SDCs                       ``<level>_115_*``     ``<level>_135_*``
-power, workload, release 1.1        100.9 mW              111.9 mW
+power, sustained workload           210.6 mW              216.4 mW
 ==================================  ====================  ====================
 
 The port budgets are the same in nanoseconds at both grades: 7.2 ns on
@@ -233,13 +233,15 @@ length write. At 115 MHz the write may be left out, because the reset value
 is 115. A block left at 115 under a 135 MHz clock raises an epoch start of
 its own 20 cycles before every strobe.
 
-The refresh and span figures are those that release 1.2 measured
-(``runs/21-release-1.2.rst``), and release 2.0 plans a span of 96 and
-about 103 to 109 cycles. The power figures are sign-off's for release 1.1,
-at the typical corner with the activity of each grade's workload run
-(``runs/17-release-1.1.rst``). The partitions
-take 85.2 mW of the 100.9 mW at 115 MHz and 94.8 mW of the 111.9 mW at
-135 MHz.
+The refresh and span figures are those of the testbench's sustained
+workload in release 2.1: 50 epochs at a strobe of 1 MHz, 48 records after
+each strobe and every echo active (``runs/23-sustained-workload.rst``). The
+power figures are sign-off's at the typical corner, averaged over those 50
+epochs. The partitions take 189.5 mW of the 210.6 mW at 115 MHz and
+193.6 mW of the 216.4 mW at 135 MHz. Their SRAM share is an estimate of the
+power analysis, which credits only part of the reads; counted from the
+reads, each partition takes about 2.8 mW more at 115 MHz and 4.9 mW more at
+135 MHz. The block's supply planning should allow for that.
 
 Descriptor parity
 -----------------
