@@ -81,7 +81,7 @@ figure = "bench_span_cycles"       # first to last descriptor of an epoch on any
 max = 96                           # the requirements' 96 of each epoch's 115 cycles, all four lanes together
 
 [[goal]]
-figure = "bench_latency_cycles"    # FIFO output to first descriptor at the east edge, record alone or first record of an idle partition
+figure = "bench_max_latency_cycles"  # FIFO output to first descriptor at the east edge, worst over every run that prints it
 max = 21
 
 [[goal]]

@@ -20,3 +20,8 @@ vars = { ECHO_GRADE = "115" }
 name = "shift"
 sdc = ["constraints/echo_top_shift.sdc"]
 vars = { ECHO_GRADE = "115" }
+
+# release 3.0 power goal, sign-off power at typical over the 50 sustained epochs of the workload run
+[[goal]]
+figure = "power_mw"
+max = 192.0
