@@ -102,7 +102,13 @@ module echo_profile (
   assign advanced = s6_retire ? '0 : current + {{8{s6_profile[33]}}, s6_profile[33:22]};
   assign phase_offset = current[19:4];
 
+  // Each channel's accumulators see the sum only while the channel is in stage 7, because
+  // a gated flop still draws power for every toggle of its data input.
   for (genvar c = 0; c < Channels; c++) begin : g_channel
+    logic [19:0] channel_advanced;
+
+    assign channel_advanced = s6_channel == 4'(c) ? advanced : '0;
+
     for (genvar k = 0; k < 8; k++) begin : g_echo
       logic        accumulator_clk;
       logic [19:0] value;
@@ -118,7 +124,7 @@ module echo_profile (
         if (!rst_n) begin
           value <= '0;
         end else begin
-          value <= advanced;
+          value <= channel_advanced;
         end
       end
 

@@ -234,17 +234,42 @@ module echo_spawn (
   end
 
   // pool update
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The free mask and the waiting slot change only with a grant or at an epoch start, and
+  // the returned mask only with a release or at an epoch start.
+  logic free_clk;
+  logic returned_clk;
+
+  echo_clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (grant || epoch_start),
+    .test_enable (scan_en),
+    .gated_clk   (free_clk)
+  );
+
+  echo_clock_gate u_returned_gate (
+    .clk         (clk),
+    .enable      (s4_retire || epoch_start),
+    .test_enable (scan_en),
+    .gated_clk   (returned_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       free_mask <= '1;
-      returned_mask <= '0;
       next_slot <= '0;
       next_slot_valid <= 1'b1;
     end else begin
       free_mask <= (free_mask & ~(grant ? taken : '0)) | (epoch_start ? joining : '0);
-      returned_mask <= epoch_start ? '0 : joining;
       next_slot <= slot_next;
       next_slot_valid <= slot_valid_next;
+    end
+  end
+
+  always_ff @(posedge returned_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned_mask <= '0;
+    end else begin
+      returned_mask <= epoch_start ? '0 : joining;
     end
   end
 
@@ -262,12 +287,26 @@ module echo_spawn (
     logic [7:0] profile_written;
     logic [7:0] granted;
     logic [7:0] retired;
+    logic       state_enable;
+    logic       state_clk;
 
     assign profile_written = (is_profile && addressed[c]) ? 8'(1) << write_echo : '0;
     assign granted = (grant && addressed[c]) ? pick : '0;
     assign retired = (retire && addressed[c]) ? pick : '0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The channel's state changes only at an epoch start or with a packet for the channel.
+    // The enable takes any record for it rather than the grant or retire, to keep it out
+    // of the control loop.
+    assign state_enable = epoch_start || (addressed[c] && (is_record || is_profile || is_control));
+
+    echo_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (state_enable),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         active_enable[c] <= '0;
         pending_enable[c] <= '0;
