@@ -15,7 +15,9 @@ module echo_fifo (
   input  logic         rst_n,
   output logic         head_valid,
   output logic [127:0] head_data,
-  input  logic         head_take
+  input  logic         head_take,
+  output logic         head_load,
+  input  logic         scan_en
 );
 
   logic [127:0] storage [16];
@@ -46,9 +48,19 @@ module echo_fifo (
   assign write_gray_next = write_bin_next ^ (write_bin_next >> 1);
   assign full_next = write_gray_next == {~read_gray_sync[4:3], read_gray_sync[2:0]};
 
-  always_ff @(posedge traj_clk) begin
-    if (write) begin
-      storage[write_address] <= rec_data;
+  // Each entry has its own gate, which opens only for a write to it.
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic entry_clk;
+
+    echo_clock_gate u_gate (
+      .clk         (traj_clk),
+      .enable      (write && write_address == 4'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[entry] <= rec_data;
     end
   end
 
@@ -94,17 +106,33 @@ module echo_fifo (
       read_address <= '0;
       read_gray <= '0;
       head_valid <= 1'b0;
-      head_data <= '0;
     end else begin
       read_address <= read_bin_next[3:0];
       read_gray <= read_gray_next;
       if (advance) begin
         head_valid <= ~empty;
       end
-      if (read) begin
-        head_data <= storage[read_address];
-      end
     end
   end
+
+  // output register, loaded only by a read
+  logic head_clk;
+
+  echo_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (read),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data <= '0;
+    end else begin
+      head_data <= storage[read_address];
+    end
+  end
+
+  assign head_load = read;
 
 endmodule

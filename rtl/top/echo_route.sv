@@ -11,6 +11,8 @@ module echo_route (
   input  logic         head_valid,
   input  logic [127:0] head_data,
   output logic         head_take,
+  input  logic         head_load,
+  input  logic         scan_en,
   output logic         length_write,
   input  logic [3:0]   part_ready,
   output logic [3:0]   part_valid,
@@ -142,22 +144,39 @@ module echo_route (
   // lane registers
   // The valid goes high for one cycle, with the packet taken in the cycle before or with the
   // record that was released. A register that holds no record follows the FIFO output
-  // register in every cycle, so its load enable is the registered held flag alone and the
-  // decode stays off the long wire. The partition reads in_data only with in_valid high.
+  // register, so its load enable is the registered held flag alone and the decode stays off
+  // the long wire. The partition reads in_data only with in_valid high.
+  // A lane register that already equals the FIFO output register is not clocked. The
+  // current flag says so, and it clears whenever the FIFO output register loads.
   assign load = head_take ? target : 4'b0000;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [127:0] data;
+    logic         current;
+    logic         data_clk;
 
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
         part_valid[lane] <= 1'b0;
-        data <= '0;
+        current <= 1'b1;
       end else begin
         part_valid[lane] <= (load[lane] & ~hold_load[lane]) | (release_group & release_lanes[lane]);
-        if (!held[lane]) begin
-          data <= head_data;
-        end
+        current <= ~head_load & (current | ~held[lane]);
+      end
+    end
+
+    echo_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (~held[lane] & ~current),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= head_data;
       end
     end
 

@@ -32,6 +32,7 @@ module echo_top (
   logic         head_valid;
   logic [127:0] head_data;
   logic         head_take;
+  logic         head_load;
   logic         length_write;
 
   logic [3:0]   part_valid;
@@ -79,7 +80,9 @@ module echo_top (
     .rst_n       (core_rst_sync_n),
     .head_valid  (head_valid),
     .head_data   (head_data),
-    .head_take   (head_take)
+    .head_take   (head_take),
+    .head_load   (head_load),
+    .scan_en     (scan_en)
   );
 
   echo_route u_route (
@@ -88,6 +91,8 @@ module echo_top (
     .head_valid   (head_valid),
     .head_data    (head_data),
     .head_take    (head_take),
+    .head_load    (head_load),
+    .scan_en      (scan_en),
     .length_write (length_write),
     .part_ready   (part_ready),
     .part_valid   (part_valid),
