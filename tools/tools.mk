@@ -54,6 +54,8 @@ CHECK_SDC = mkdir -p $(dir $(2)) && \
 # four-state simulation of the bench: every run checks that rec_ready and desc_valid
 # are never unknown once reset has acted, which a two-state simulator can't show
 FOURSTATE_RUNS ?= workload latency config slots epoch traj_reset core_reset pattern mixed doppler edges phases
+# bound into every clock gate wrapper: its enable is known once the power-on reset has acted
+FOURSTATE_CHECKS := tests/fourstate/echo_gate_known.sv
 .PHONY: fourstate $(GRADES:%=fourstate-%)
 
 # fourstate: the bench's runs in the four-state simulator at each grade
@@ -63,11 +65,12 @@ fourstate: $(CHECK_GRADES:%=fourstate-%)
 $(GRADES:%=fourstate-%): fourstate-%:
 	tb/run.sh --files
 	rm -rf $(BUILD)/fourstate/$* && mkdir -p $(BUILD)/fourstate/$*
+	{ cat $(BUILD)/bench/files.f; echo $(FOURSTATE_CHECKS); } > $(BUILD)/fourstate/$*/files.f
 	@period=$(call grade_period,$*); test -n "$$period"; \
 	for run in $(FOURSTATE_RUNS); do \
 		case=$(call grade_run,$*,$${run}); log=$(BUILD)/fourstate/$*/$$run.log; \
 		test -f tests/cases/$$case/stim.hex || { echo "fourstate $$case: no stimulus in tests/cases/$$case"; exit 1; }; \
-		$(POPPY) sim -f $(BUILD)/bench/files.f --top echo_tb --threads 4 +test=$$case +period_ns=$$period \
+		$(POPPY) sim -f $(BUILD)/fourstate/$*/files.f --top echo_tb --threads 4 +test=$$case +period_ns=$$period \
 			> $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 		tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
 		echo "fourstate $$case at $$period ns: BENCH PASS"; \
@@ -93,6 +96,19 @@ fourstate-fails:
 		fi; \
 		grep -m 1 -E 'ERROR.*desc_valid unknown' $$log || { tail -n 20 $$log; echo "fourstate-fails: $$case failed for another reason"; exit 1; }; )
 	@echo "fourstate-fails: the unreset valid register fails the four-state run at $(CHECK_GRADES) MHz"
+	sed "s/current <= 1'b1;/current <= current;/" rtl/top/echo_route.sv > $(UNRESET)/echo_route.sv
+	! cmp -s rtl/top/echo_route.sv $(UNRESET)/echo_route.sv
+	sed "s|^rtl/top/echo_route.sv$$|$(UNRESET)/echo_route.sv|" $(BUILD)/bench/files.f > $(UNRESET)/gate.f
+	grep -qx '$(UNRESET)/echo_route.sv' $(UNRESET)/gate.f
+	echo $(FOURSTATE_CHECKS) >> $(UNRESET)/gate.f
+	@$(foreach grade,$(CHECK_GRADES), \
+		case=$(call grade_run,$(grade),latency); log=$(UNRESET)/gate_$(grade).log; period=$(call grade_period,$(grade)); \
+		test -n "$$period"; \
+		if $(POPPY) sim -f $(UNRESET)/gate.f --top echo_tb --threads 4 +test=$$case +period_ns=$$period > $$log 2>&1; then \
+			echo "fourstate-fails: the unreset gate enable passed $$case"; exit 1; \
+		fi; \
+		grep -m 1 -E 'clock gate .*g_lane.*enable unknown' $$log || { tail -n 20 $$log; echo "fourstate-fails: $$case failed for another reason"; exit 1; }; )
+	@echo "fourstate-fails: the lane gate whose flag takes no reset fails the four-state run at $(CHECK_GRADES) MHz"
 
 # own sign-off checks (scripts/checks.mk)
 # Each session takes four threads, and the checks run one session at a time.
