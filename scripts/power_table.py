@@ -128,7 +128,9 @@ def percent(value, total):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=pathlib.Path, help="sign-off output folder of one configuration")
-    folder = parser.parse_args().folder
+    parser.add_argument("--grade", type=pathlib.Path, help="folder of the same layout at another clock period")
+    arguments = parser.parse_args()
+    folder = arguments.folder
     failures = []
 
     # sign-off results
@@ -478,9 +480,108 @@ def main():
         print(f"\nSRAM estimate {total_extra:+.3f} mW against the figure, {report['name']} "
               f"{figures['power_mw'] + total_extra:.3f} mW instead of {figures['power_mw']:.3f} mW.\n")
 
+    if arguments.grade:
+        failures += compare_grades(arguments.grade, folder, period, power, instances, kinds, clock_cells,
+                                   gate_of_net, gate_of_flop, unit_of, inputs, activity, figures)
+
     for failure in failures:
         print(f"CHECK FAIL {failure}", file=sys.stderr)
     return 1 if failures else 0
+
+
+def compare_grades(other, folder, period, power, instances, kinds, clock_cells, gate_of_net, gate_of_flop,
+                   unit_of, inputs, activity, figures):
+    """Split each cell's power into a part drawn in every clock cycle and a part drawn per event.
+
+    Both runs carry the same events per microsecond on the same layout, so a cell's power is
+    a * f + b, and the two periods give a and b.
+    """
+    failures = []
+    report = json.loads((other / "report.json").read_text())
+    rows = [line.rstrip("\n").split("\t") for line in open(other / "power/instances.tsv")][1:]
+    power_other = {row[0]: float(row[5]) * 1e3 for row in rows if len(row) == 6}
+    activity_other = read_activity(other / "activity/activity.tcl")
+    period_other = report["figures"].get("period_ns") or round(2e9 / activity_other["core_clk"][0], 4)
+    if set(power_other) != set(power):
+        failures.append(f"{other} holds {len(set(power_other) ^ set(power))} instances that the other run lacks")
+        return failures
+    frequency, frequency_other = 1e3 / period, 1e3 / period_other
+    if abs(frequency - frequency_other) < 1.0:
+        failures.append("the two runs have the same clock period")
+        return failures
+
+    def split(name):
+        slope = (power_other[name] - power[name]) / (frequency_other - frequency)
+        return slope * frequency, power[name] - slope * frequency
+
+    def category(name):
+        kind = kinds.get(name)
+        if name in clock_cells:
+            if kind == "gate":
+                return "clock gates"
+            gate = gate_of_net.get(inputs(name)[0]) if inputs(name) else None
+            return "clock tree behind a gate" if gate else "clock tree ahead of the gates"
+        if kind == "flop":
+            return "gated flops" if gate_of_flop.get(name) else "ungated flops"
+        if kind == "macro":
+            return "SRAM macros"
+        return "logic and the rest"
+
+    order = ["clock tree ahead of the gates", "clock gates", "ungated flops", "clock tree behind a gate",
+             "gated flops", "logic and the rest", "SRAM macros"]
+    sums = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for name in power:
+        row = sums[category(name)]
+        cycle, event = split(name)
+        row[0] += 1
+        row[1] += power[name]
+        row[2] += power_other[name]
+        row[3] += cycle
+        row[4] += event
+    lines = []
+    for name in order + ["total"]:
+        if name == "total":
+            values = [sum(column) for column in zip(*(sums[key] for key in order if key != "SRAM macros"))]
+            name = "total without the SRAMs"
+        else:
+            values = sums[name]
+        lines.append([name, values[0], mw(values[1]), mw(values[2]), mw(values[3]), mw(values[4])])
+    print(f"Power drawn per clock cycle and per event, from {period} ns and {period_other} ns on one layout\n")
+    print(table(["Cells", "Instances", f"{period} ns (mW)", f"{period_other} ns (mW)",
+                 f"per cycle at {period} ns", "per event"], lines))
+    print("The SRAM rows follow the analysis's weighting of the read state by the pins' separate duties, "
+          "so they are not energy per cycle.\n")
+
+    # flops by unit: clock pins at their toggle rate against data toggles
+    clock_energy = {}
+    for name, gate in gate_of_flop.items():
+        cell = instances[name][0]
+        data = [activity.get(f"{name}.{pin}", (0.0, 0.0))[0] for pin, _ in instances[name][1] if pin in ("D", "SCD")]
+        clock = activity.get(f"{name}.CLK", (0.0, 0.0))[0]
+        if gate is None and clock > 0 and not any(data):
+            clock_energy.setdefault(cell, []).append(power[name] * 1e-3 / (clock / 2))
+    energy = {cell: sorted(values)[len(values) // 2] for cell, values in clock_energy.items()}
+    by_unit = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
+    for name, gate in gate_of_flop.items():
+        cell = instances[name][0]
+        clock = activity.get(f"{name}.CLK", (0.0, 0.0))[0]
+        row = by_unit[unit_of[name]]
+        row[0] += 1
+        row[1] += gate is None
+        row[2] += power[name]
+        row[3] += energy.get(cell, 0.0) * clock / 2 * 1e3
+    lines = []
+    for unit, row in sorted(by_unit.items(), key=lambda item: -item[1][2]):
+        lines.append([unit, row[0], row[1], mw(row[2]), mw(row[3]), mw(row[2] - row[3])])
+    print("Flops by unit: clock pins at their toggle rate and the rest, at the first run's period\n")
+    print(table(["Unit", "Flops", "Ungated", "Flops (mW)", "Clock pins (mW)", "Data and the rest (mW)"], lines))
+    print("Clock-pin energy per cycle, the median over ungated flops whose data pins never toggle: "
+          + ", ".join(f"{cell} {value * 1e15:.1f} fJ ({len(clock_energy[cell])} flops)" for cell, value in sorted(energy.items()))
+          + ".\n")
+    missing = {instances[name][0] for name in gate_of_flop} - set(energy)
+    if missing:
+        print("No such flop for " + ", ".join(sorted(missing)) + ", whose clock pins count as zero above.\n")
+    return failures
 
 
 if __name__ == "__main__":
