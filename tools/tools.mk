@@ -42,6 +42,18 @@ EQ_TOP = $(call EQUIV,echo_top,$(@D),$<,$(<D)/stages,$(RTL_LIB) $(RTL_PART) $(RT
 EQ_PART_PLACED = $(call EQUIV,echo_part,$(@D),$<,$(BUILD)/echo_part/synth/stages,$(RTL_LIB) $(RTL_PART),core_clk,,1)
 EQ_TOP_PLACED = $(call EQUIV,echo_top,$(@D),$<,$(BUILD)/echo_top/synth/stages,$(RTL_LIB) $(RTL_PART) $(RTL_TOP),core_clk traj_clk,echo_part,1)
 
+# equivalence of an RTL revision with a release's RTL, each clock gate read as its enable
+# $(call EQUIV_REV,TOP,FOLDER,GOLDEN,CANDIDATE,LEVELS,CLOCKS,RESETS,BLACKBOXES)
+# GOLDEN and CANDIDATE are folders with lib/, part/ and top/. The script exits 1 on a
+# difference, 2 where the proof has no answer and 3 where the comparison could not run.
+EQUIV_REV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/equiv_rev.tcl \
+	-top $(1) -folder $(2) -golden $(3) -candidate $(4) -levels "$(5)" -clocks "$(6)" -resets "$(7)" -blackboxes "$(8)" \
+	-libs "$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)" -threads $(THREADS)
+
+# $(call EQ_REV_PART,FOLDER,CANDIDATE), $(call EQ_REV_TOP,FOLDER,CANDIDATE): against REVISION_GOLDEN
+EQ_REV_PART = $(call EQUIV_REV,echo_part,$(1),$(REVISION_GOLDEN),$(2),lib part,core_clk,rst_n,)
+EQ_REV_TOP = $(call EQUIV_REV,echo_top,$(1),$(REVISION_GOLDEN),$(2),lib part top,core_clk traj_clk,core_rst_n,echo_part)
+
 # constraint check on a synthesized netlist: $(call CHECK_SDC,SDC,LOG,TOP,NETLISTS,ASYNCHRONOUS_INPUTS)
 # The run fails on any warning while the SDC is read and on any unconstrained endpoint.
 CHECK_SDC = mkdir -p $(dir $(2)) && \

@@ -1,0 +1,179 @@
+#!/usr/bin/env tclsh
+# Equivalence of a revision's RTL with a release's RTL, each clock gate read as its enable
+
+package require json
+
+proc fail {status message} {
+    puts stderr "equiv_rev: $message"
+    exit $status
+}
+
+set option [dict create -blackboxes "" -threads 8]
+foreach {key value} $argv {
+    dict set option $key $value
+}
+foreach key {-top -folder -golden -candidate -levels -clocks -resets -libs} {
+    if {![dict exists $option $key]} {
+        fail 3 "missing $key"
+    }
+}
+set top [dict get $option -top]
+set threads [dict get $option -threads]
+set gatesyn [expr {[info exists env(GATESYN)] ? $env(GATESYN) : "gatesyn"}]
+set eqcheck [expr {[info exists env(EQCHECK)] ? $env(EQCHECK) : "eqcheck"}]
+
+# The checker refuses paths through links and inputs in its own folder,
+# so it runs in the resolved folder with its inputs one level below.
+file mkdir [dict get $option -folder]
+set folder [exec readlink -f [dict get $option -folder]]
+set inputs [file join $folder in]
+foreach name {in pass differs report.json eqcheck.log trace.vcd job.yaml} {
+    file delete -force [file join $folder $name]
+}
+file mkdir $inputs
+
+proc sources {root levels} {
+    set files {}
+    foreach level $levels {
+        set found [lsort [glob -nocomplain -directory [file join $root $level] *.sv]]
+        if {$found eq ""} {
+            fail 3 "no sources in [file join $root $level]"
+        }
+        lappend files {*}[lmap file $found {file normalize $file}]
+    }
+    return $files
+}
+
+set libs {}
+foreach lib [dict get $option -libs] {
+    lappend libs --lib $lib
+}
+set boxes {}
+foreach box [dict get $option -blackboxes] {
+    lappend boxes --blackbox $box
+}
+
+# golden
+set command [list $gatesyn ref --top $top -o $inputs/golden.v --findings $inputs/golden.findings \
+    --threads $threads {*}$libs {*}$boxes {*}[sources [dict get $option -golden] [dict get $option -levels]]]
+if {[catch {exec {*}$command > $folder/golden.log 2>@1}]} {
+    fail 3 "the golden reference was not written, see $folder/golden.log"
+}
+
+# candidate
+# Only the golden may hold word cells, and a mapped netlist does not pair register by
+# register with the RTL (u_inq.in_ready differed), so the candidate is written as the
+# generic gates of the first bit stage, before any optimisation.
+set resets {}
+foreach reset [dict get $option -resets] {
+    lappend resets --reset $reset
+}
+set gates $inputs/$top.gates.v
+set command [list $gatesyn --top $top {*}$libs {*}$boxes {*}$resets --registers keep --same-polarity \
+    --threads $threads --dump blast=$gates --stop-after blast \
+    {*}[sources [dict get $option -candidate] [dict get $option -levels]]]
+if {[catch {exec {*}$command > $folder/candidate.log 2>@1}] || ![file exists $gates]} {
+    fail 3 "the candidate's gates were not written, see $folder/candidate.log"
+}
+
+# job
+# Registers pair one to one, and a clock gate stands for the enable of its flip-flops,
+# so a gate whose enable misses a load is a difference.
+# scan_en is held low, because in shift every gate is open and a register that the
+# golden holds through a load enable would load.
+proc quoted {items} {
+    return "\[[join [lmap item $items {string cat ' $item '}] {, }]\]"
+}
+set clocks [dict get $option -clocks]
+set job [list \
+    "input_paths:" \
+    "  - [quoted {in/golden.v in/golden.v.boxes}]" \
+    "  - [quoted [list in/[file tail $gates] in/golden.v.boxes]]" \
+    "verilog_design1_top: '$top'" \
+    "verilog_design2_top: '$top'" \
+    "liberty_files: [quoted [dict get $option -libs]]" \
+    "registers: paired" \
+    "clock_gates: as_enables" \
+    "coarse_cells: true" \
+    "fine_cells: both" \
+    "clock: [quoted $clocks]" \
+    "constants: {scan_en: 0}" \
+    "budget_wall_s: 600" \
+    "threads: $threads" \
+    "report_json: report.json" \
+    "log_file: eqcheck.log" \
+    "trace_vcd: trace.vcd"]
+if {[llength $clocks] > 1} {
+    lappend job "control_rule: off"
+}
+set channel [open $folder/job.yaml w]
+puts $channel [join $job \n]
+close $channel
+
+# proof
+cd $folder
+set status [catch {exec $eqcheck --config job.yaml >@stdout 2>@stderr} result options]
+set code 0
+if {$status} {
+    set error [dict get $options -errorcode]
+    set code [expr {[lindex $error 0] eq "CHILDSTATUS" ? [lindex $error end] : 5}]
+}
+if {$code ni {0 1 2} || ![file exists report.json]} {
+    fail 3 "$top was not compared (exit $code), see $folder/eqcheck.log"
+}
+set channel [open report.json]
+set report [json::json2dict [read $channel]]
+close $channel
+
+# differences
+# The prover can find register inputs that differ and still end without an answer when
+# its search for a trace from power-up runs out, which happened on the planted gate in
+# about half the runs. Both count as a difference.
+set failing {}
+if {[dict exists $report diagnosis failing]} {
+    set failing [dict get $report diagnosis failing]
+}
+if {$code != 0 && $failing ne ""} {
+    set names {}
+    set channel [open differs w]
+    foreach point $failing {
+        regsub {\$_\w+_:} [dict get $point candidate] : name
+        lassign [dict get $point values] golden candidate
+        puts $channel "$name golden $golden candidate $candidate"
+        lappend names $name
+    }
+    close $channel
+    set trace "no trace from power-up was found"
+    if {[dict exists $report comparison differences] && [dict get $report comparison differences] ne ""} {
+        set difference [lindex [dict get $report comparison differences] 0]
+        set trace "[dict get $difference candidate] differs [dict get $difference frames] cycles after power-up"
+    }
+    fail 1 "$top differs from the golden at [dict get $report diagnosis failing_found] register inputs,\
+first [lindex $names 0], and $trace (see $folder/differs)"
+}
+switch -- $code {
+    0 {}
+    1 { fail 1 "$top differs from the golden, see $folder/eqcheck.log" }
+    2 { fail 2 "$top has no answer, see $folder/eqcheck.log" }
+}
+
+# record
+set verdict ""
+set channel [open eqcheck.log]
+foreach line [split [read $channel] \n] {
+    if {[regexp {Verdict: (.*)$} $line whole verdict]} {
+        break
+    }
+}
+close $channel
+if {$verdict eq "" || ![dict exists $report registers paired]} {
+    fail 3 "$top passed without a verdict line or register counts"
+}
+lassign [dict get $report registers unpaired] golden_unpaired candidate_unpaired
+set summary "$top proved equal to the golden, [dict get $report registers paired] registers paired,\
+unpaired $golden_unpaired in the golden and $candidate_unpaired in the candidate"
+set channel [open pass w]
+puts $channel $summary
+puts $channel $verdict
+close $channel
+puts "equiv_rev: $summary"
