@@ -69,7 +69,7 @@ PART := $(BUILD)/echo_part
 TOP := $(BUILD)/echo_top
 
 .PHONY: all help setup synth-part synth-top sizing check-shape check-shape-fails \
-	eq-part eq-top eq-part-placed eq-top-placed check-sdc early bench ci
+	eq-part eq-top eq-part-placed eq-top-placed eq-rev eq-rev-part eq-rev-top check-sdc early bench ci
 
 # all: kit set-up, synthesis of both levels, the constraint and shape checks, and the hand-off views
 all: setup synth-part synth-top check-sdc check-shape views
@@ -168,6 +168,36 @@ $(PART)/eq-$(EQ_STAGE)/pass: $(PART)/$(EQ_STAGE).v tools/equiv.tcl
 $(TOP)/eq-$(EQ_STAGE)/pass: $(TOP)/$(EQ_STAGE).v tools/equiv.tcl
 	@echo "equivalence: $@"
 	@$(EQ_TOP_PLACED)
+
+# RTL revision against release 2.1
+# A revision that only adds clock gates must keep every register's function, so the
+# working tree's RTL is compared with the release's, taken from git into the build folder.
+REVISION_BASE ?= a6f7e8f
+REVISION := $(BUILD)/eq-rev
+REVISION_GOLDEN := $(REVISION)/$(REVISION_BASE)/rtl
+
+$(REVISION)/$(REVISION_BASE)/extracted:
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(REVISION_BASE) rtl | tar -x -C $(@D)
+	test -d $(REVISION_GOLDEN)/part
+	touch $@
+
+# eq-rev-part: prove the partition's RTL equal to that of release 2.1 cycle for cycle, each clock gate read as its enable
+eq-rev-part: $(REVISION)/echo_part/pass
+
+$(REVISION)/echo_part/pass: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK) $(RTL_LIB) $(RTL_PART) tools/equiv_rev.tcl
+	@echo "equivalence: $@ against $(REVISION_BASE)"
+	@$(call EQ_REV_PART,$(@D),$(RTL_DIR))
+
+# eq-rev-top: the same for the top, with echo_part as a black box
+eq-rev-top: $(REVISION)/echo_top/pass
+
+$(REVISION)/echo_top/pass: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK) $(RTL) tools/equiv_rev.tcl
+	@echo "equivalence: $@ against $(REVISION_BASE)"
+	@$(call EQ_REV_TOP,$(@D),$(RTL_DIR))
+
+# eq-rev: both levels against release 2.1
+eq-rev: eq-rev-part eq-rev-top
 
 # check-sdc: read every SDC on the synthesized netlists, with no unmatched name or unconstrained endpoint
 SDC_PART := $(addprefix constraints/,echo_part.sdc echo_part_func.sdc echo_part_shift.sdc)
