@@ -199,6 +199,38 @@ $(REVISION)/echo_top/pass: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK) $(RT
 # eq-rev: both levels against release 2.1
 eq-rev: eq-rev-part eq-rev-top
 
+# eq-rev-fails: clock gates that cover every load must pass against release 2.1, and one that misses a load must be refused
+# The gated copy puts echo_spawn's returned_mask and the 16 FIFO entries of the top behind
+# clock gates. The missed copy drops the slot release s4_retire from the returned_mask enable.
+# Once the revision gates these registers itself, set REVISION_PLANT_RTL to the release's copy.
+REVISION_PLANT := $(REVISION)/plant
+REVISION_PLANT_RTL ?= $(RTL_DIR)
+.PHONY: eq-rev-fails
+eq-rev-fails: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK)
+	rm -rf $(REVISION_PLANT) && mkdir -p $(REVISION_PLANT)/gated $(REVISION_PLANT)/missed
+	cp -r $(REVISION_PLANT_RTL) $(REVISION_PLANT)/gated/rtl
+	patch -s -p1 -d $(REVISION_PLANT)/gated < scripts/gate_returned_mask.patch
+	patch -s -p1 -d $(REVISION_PLANT)/gated < scripts/gate_fifo_storage.patch
+	cp -r $(REVISION_PLANT)/gated/rtl $(REVISION_PLANT)/missed/rtl
+	sed -i 's/(s4_retire || epoch_start)/(epoch_start)/' $(REVISION_PLANT)/missed/rtl/part/echo_spawn.sv
+	! cmp -s $(REVISION_PLANT)/gated/rtl/part/echo_spawn.sv $(REVISION_PLANT)/missed/rtl/part/echo_spawn.sv
+	@echo "equivalence: gated copy, echo_part"
+	@$(call EQ_REV_PART,$(REVISION_PLANT)/gated/echo_part,$(REVISION_PLANT)/gated/rtl)
+	@echo "equivalence: gated copy, echo_top"
+	@$(call EQ_REV_TOP,$(REVISION_PLANT)/gated/echo_top,$(REVISION_PLANT)/gated/rtl)
+	@echo "equivalence: missed copy, echo_part"
+	@status=0; $(call EQ_REV_PART,$(REVISION_PLANT)/missed/echo_part,$(REVISION_PLANT)/missed/rtl) || status=$$?; \
+	differs=$(REVISION_PLANT)/missed/echo_part/differs; \
+	case $$status in \
+		0) echo "eq-rev-fails: the returned_mask gate without s4_retire passed"; exit 1 ;; \
+		1) ;; \
+		*) echo "eq-rev-fails: the comparison found no difference in the missed copy (exit $$status)"; exit 1 ;; \
+	esac; \
+	if [ ! -s $$differs ] || grep -v '^u_spawn\.returned_mask\[' $$differs; then \
+		echo "eq-rev-fails: the missed copy differs elsewhere than in returned_mask"; exit 1; \
+	fi; \
+	echo "eq-rev-fails: the comparison refused the returned_mask gate without s4_retire and passed the gates that cover every load"
+
 # check-sdc: read every SDC on the synthesized netlists, with no unmatched name or unconstrained endpoint
 SDC_PART := $(addprefix constraints/,echo_part.sdc echo_part_func.sdc echo_part_shift.sdc)
 SDC_TOP := $(addprefix constraints/,echo_top.sdc echo_top_func.sdc echo_top_shift.sdc)
