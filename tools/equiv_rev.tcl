@@ -127,8 +127,8 @@ close $channel
 
 # differences
 # The prover can find register inputs that differ and still end without an answer when
-# its search for a trace from power-up runs out, which happened on the planted gate in
-# about half the runs. Both count as a difference.
+# its search for a trace from power-up runs out, as it did in every run on the planted
+# gate. Both count as a difference.
 set failing {}
 if {[dict exists $report diagnosis failing]} {
     set failing [dict get $report diagnosis failing]
