@@ -50,7 +50,8 @@ module echo_fifo (
 
   // Each entry has its own gate, which opens only for a write to it.
   for (genvar entry = 0; entry < 16; entry++) begin : g_entry
-    logic entry_clk;
+    logic         entry_clk;
+    logic [127:0] word;
 
     echo_clock_gate u_gate (
       .clk         (traj_clk),
@@ -60,8 +61,10 @@ module echo_fifo (
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[entry] <= rec_data;
+      word <= rec_data;
     end
+
+    assign storage[entry] = word;
   end
 
   // rec_ready is a register, and write_rst_n and write_open both come from traj_clk
