@@ -8,7 +8,7 @@ proc fail {status message} {
     exit $status
 }
 
-set option [dict create -blackboxes "" -threads 8]
+set option [dict create -blackboxes "" -threads 8 -registers paired -mode replace]
 foreach {key value} $argv {
     dict set option $key $value
 }
@@ -85,6 +85,14 @@ proc quoted {items} {
     return "\[[join [lmap item $items {string cat ' $item '}] {, }]\]"
 }
 set clocks [dict get $option -clocks]
+# With free registers only the outputs and the macro pins are compared. In mode
+# replace each power-up of the candidate must act as one of the golden's, and in
+# mode reset both start from the reset, held low for four ticks.
+set registers [dict get $option -registers]
+set mode [dict get $option -mode]
+if {$registers ni {paired free} || $mode ni {replace reset}} {
+    fail 3 "-registers is paired or free, and -mode replace or reset"
+}
 set job [list \
     "input_paths:" \
     "  - [quoted {in/golden.v in/golden.v.boxes}]" \
@@ -92,7 +100,7 @@ set job [list \
     "verilog_design1_top: '$top'" \
     "verilog_design2_top: '$top'" \
     "liberty_files: [quoted [dict get $option -libs]]" \
-    "registers: paired" \
+    {*}[expr {$registers eq "paired" ? {"registers: paired"} : [list "registers: free" "mode: $mode"]}] \
     "clock_gates: as_enables" \
     "coarse_cells: true" \
     "fine_cells: both" \
@@ -105,6 +113,10 @@ set job [list \
     "trace_vcd: trace.vcd"]
 if {[llength $clocks] > 1} {
     lappend job "control_rule: off"
+}
+if {$registers eq "free" && $mode eq "reset"} {
+    lappend job "reset: {[join [lmap reset [dict get $option -resets] {string cat $reset ": 0"}] {, }]}" "reset_cycles: 4" \
+        "unset_registers: chosen_after_reset"
 }
 set channel [open $folder/job.yaml w]
 puts $channel [join $job \n]
@@ -166,12 +178,22 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
-if {$verdict eq "" || ![dict exists $report registers paired]} {
-    fail 3 "$top passed without a verdict line or register counts"
+if {$verdict eq ""} {
+    fail 3 "$top passed without a verdict line"
 }
-lassign [dict get $report registers unpaired] golden_unpaired candidate_unpaired
-set summary "$top proved equal to the golden, [dict get $report registers paired] registers paired,\
+if {$registers eq "free"} {
+    if {![string match "*registers free*" $verdict]} {
+        fail 3 "$top passed, but the verdict does not name free registers"
+    }
+    set summary "$top proved equal to the golden at its outputs and macro pins, registers free, mode $mode"
+} else {
+    if {![dict exists $report registers paired]} {
+        fail 3 "$top passed without register counts"
+    }
+    lassign [dict get $report registers unpaired] golden_unpaired candidate_unpaired
+    set summary "$top proved equal to the golden, [dict get $report registers paired] registers paired,\
 unpaired $golden_unpaired in the golden and $candidate_unpaired in the candidate"
+}
 set channel [open pass w]
 puts $channel $summary
 puts $channel $verdict

@@ -43,12 +43,12 @@ EQ_PART_PLACED = $(call EQUIV,echo_part,$(@D),$<,$(BUILD)/echo_part/synth/stages
 EQ_TOP_PLACED = $(call EQUIV,echo_top,$(@D),$<,$(BUILD)/echo_top/synth/stages,$(RTL_LIB) $(RTL_PART) $(RTL_TOP),core_clk traj_clk,echo_part,1)
 
 # equivalence of an RTL revision with a release's RTL, each clock gate read as its enable
-# $(call EQUIV_REV,TOP,FOLDER,GOLDEN,CANDIDATE,LEVELS,CLOCKS,RESETS,BLACKBOXES)
+# $(call EQUIV_REV,TOP,FOLDER,GOLDEN,CANDIDATE,LEVELS,CLOCKS,RESETS,BLACKBOXES[,free[,reset]])
 # GOLDEN and CANDIDATE are folders with lib/, part/ and top/. The script exits 1 on a
 # difference, 2 where the proof has no answer and 3 where the comparison could not run.
 EQUIV_REV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/equiv_rev.tcl \
 	-top $(1) -folder $(2) -golden $(3) -candidate $(4) -levels "$(5)" -clocks "$(6)" -resets "$(7)" -blackboxes "$(8)" \
-	-libs "$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)" -threads $(THREADS)
+	-libs "$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)" -threads $(THREADS) -registers $(or $(9),paired) -mode $(or $(10),replace)
 
 # $(call EQ_REV_PART,FOLDER,CANDIDATE), $(call EQ_REV_TOP,FOLDER,CANDIDATE): against REVISION_GOLDEN
 EQ_REV_PART = $(call EQUIV_REV,echo_part,$(1),$(REVISION_GOLDEN),$(2),lib part,core_clk,rst_n,)
@@ -66,8 +66,9 @@ CHECK_SDC = mkdir -p $(dir $(2)) && \
 # four-state simulation of the bench: every run checks that rec_ready and desc_valid
 # are never unknown once reset has acted, which a two-state simulator can't show
 FOURSTATE_RUNS ?= workload latency config slots epoch traj_reset core_reset pattern mixed doppler edges phases
-# bound into every clock gate wrapper: its enable is known once the power-on reset has acted
-FOURSTATE_CHECKS := tests/fourstate/echo_gate_known.sv
+# bound into the design: every clock gate enable is known once the power-on reset has
+# acted, and a lane register whose current flag is set equals the FIFO output register
+FOURSTATE_CHECKS := tests/fourstate/echo_gate_known.sv tests/fourstate/echo_lane_current.sv
 .PHONY: fourstate $(GRADES:%=fourstate-%)
 
 # fourstate: the bench's runs in the four-state simulator at each grade
@@ -77,7 +78,7 @@ fourstate: $(CHECK_GRADES:%=fourstate-%)
 $(GRADES:%=fourstate-%): fourstate-%:
 	tb/run.sh --files
 	rm -rf $(BUILD)/fourstate/$* && mkdir -p $(BUILD)/fourstate/$*
-	{ cat $(BUILD)/bench/files.f; echo $(FOURSTATE_CHECKS); } > $(BUILD)/fourstate/$*/files.f
+	{ cat $(BUILD)/bench/files.f; printf "%s\n" $(FOURSTATE_CHECKS); } > $(BUILD)/fourstate/$*/files.f
 	@period=$(call grade_period,$*); test -n "$$period"; \
 	for run in $(FOURSTATE_RUNS); do \
 		case=$(call grade_run,$*,$${run}); log=$(BUILD)/fourstate/$*/$$run.log; \
@@ -112,7 +113,7 @@ fourstate-fails:
 	! cmp -s rtl/top/echo_route.sv $(UNRESET)/echo_route.sv
 	sed "s|^rtl/top/echo_route.sv$$|$(UNRESET)/echo_route.sv|" $(BUILD)/bench/files.f > $(UNRESET)/gate.f
 	grep -qx '$(UNRESET)/echo_route.sv' $(UNRESET)/gate.f
-	echo $(FOURSTATE_CHECKS) >> $(UNRESET)/gate.f
+	printf "%s\n" $(FOURSTATE_CHECKS) >> $(UNRESET)/gate.f
 	@$(foreach grade,$(CHECK_GRADES), \
 		case=$(call grade_run,$(grade),latency); log=$(UNRESET)/gate_$(grade).log; period=$(call grade_period,$(grade)); \
 		test -n "$$period"; \
@@ -121,6 +122,16 @@ fourstate-fails:
 		fi; \
 		grep -m 1 -E 'clock gate .*g_lane.*enable unknown' $$log || { tail -n 20 $$log; echo "fourstate-fails: $$case failed for another reason"; exit 1; }; )
 	@echo "fourstate-fails: the lane gate whose flag takes no reset fails the four-state run at $(CHECK_GRADES) MHz"
+	sed "s/current <= ~head_load & (current | ~held\[lane\]);/current <= current | ~held[lane];/" rtl/top/echo_route.sv > $(UNRESET)/echo_route.sv
+	! cmp -s rtl/top/echo_route.sv $(UNRESET)/echo_route.sv
+	@$(foreach grade,$(CHECK_GRADES), \
+		case=$(call grade_run,$(grade),latency); log=$(UNRESET)/current_$(grade).log; period=$(call grade_period,$(grade)); \
+		test -n "$$period"; \
+		if $(POPPY) sim -f $(UNRESET)/gate.f --top echo_tb --threads 4 +test=$$case +period_ns=$$period > $$log 2>&1; then \
+			echo "fourstate-fails: the flag that no read clears passed $$case"; exit 1; \
+		fi; \
+		grep -m 1 -E 'lane [0-3]: current flag 1' $$log || { tail -n 20 $$log; echo "fourstate-fails: $$case failed for another reason"; exit 1; }; )
+	@echo "fourstate-fails: a current flag that no read clears fails the four-state run at $(CHECK_GRADES) MHz"
 
 # own sign-off checks (scripts/checks.mk)
 # Each session takes four threads, and the checks run one session at a time.
