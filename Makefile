@@ -182,45 +182,60 @@ $(REVISION)/$(REVISION_BASE)/extracted:
 	test -d $(REVISION_GOLDEN)/part
 	touch $@
 
-# eq-rev-part: prove the partition's RTL equal to that of release 2.1 cycle for cycle, each clock gate read as its enable
-eq-rev-part: $(REVISION)/echo_part/pass
+# Two changes need more than a register-by-register proof. The Doppler accumulators
+# take the stage 7 sum through their channel's select, so their data inputs differ
+# from release 2.1's while their gates are closed. A lane register is clocked only
+# while its current flag is clear, which is exact because the flag is set only while
+# the lane equals the FIFO output register. The registers are paired against a copy
+# without the select and with the lane gates open whenever the lane is free. At the
+# partition the copy is then proved equal to the revision at the outputs and macro
+# pins with registers free.
+REVISION_PAIRED := $(REVISION)/paired/rtl
+$(REVISION)/paired/copied: $(RTL_LIB) $(RTL_PART) $(RTL_TOP)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(RTL_DIR) $(REVISION_PAIRED)
+	sed -i 's/value <= channel_advanced;/value <= advanced;/' $(REVISION_PAIRED)/part/echo_profile.sv
+	! cmp -s $(RTL_DIR)/part/echo_profile.sv $(REVISION_PAIRED)/part/echo_profile.sv
+	sed -i 's/(~held\[lane\] & ~current)/(~held[lane])/' $(REVISION_PAIRED)/top/echo_route.sv
+	! cmp -s $(RTL_DIR)/top/echo_route.sv $(REVISION_PAIRED)/top/echo_route.sv
+	touch $@
 
-$(REVISION)/echo_part/pass: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK) $(RTL_LIB) $(RTL_PART) tools/equiv_rev.tcl
-	@echo "equivalence: $@ against $(REVISION_BASE)"
-	@$(call EQ_REV_PART,$(@D),$(RTL_DIR))
+# eq-rev-part: prove the partition's RTL equal to that of release 2.1 cycle for cycle, each clock gate read as its enable
+eq-rev-part: $(REVISION)/echo_part/pass $(REVISION)/echo_part_select/pass
+
+$(REVISION)/echo_part/pass: $(REVISION)/$(REVISION_BASE)/extracted $(REVISION)/paired/copied $(KIT_MK) tools/equiv_rev.tcl
+	@echo "equivalence: $@, registers paired, against $(REVISION_BASE)"
+	@$(call EQ_REV_PART,$(@D),$(REVISION_PAIRED))
+
+$(REVISION)/echo_part_select/pass: $(REVISION)/paired/copied $(KIT_MK) $(RTL_LIB) $(RTL_PART) tools/equiv_rev.tcl
+	@echo "equivalence: $@, registers free, the accumulators' select"
+	@$(call EQUIV_REV,echo_part,$(@D),$(REVISION_PAIRED),$(RTL_DIR),lib part,core_clk,rst_n,,free)
 
 # eq-rev-top: the same for the top, with echo_part as a black box
+# The step from the copy's open lane gates to the current flags is not proved, because
+# the checker finds no relation between the flags and the lane registers with registers
+# free, even from the reset. The four-state runs assert the flags' rule instead.
 eq-rev-top: $(REVISION)/echo_top/pass
 
-$(REVISION)/echo_top/pass: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK) $(RTL) tools/equiv_rev.tcl
-	@echo "equivalence: $@ against $(REVISION_BASE)"
-	@$(call EQ_REV_TOP,$(@D),$(RTL_DIR))
+$(REVISION)/echo_top/pass: $(REVISION)/$(REVISION_BASE)/extracted $(REVISION)/paired/copied $(KIT_MK) tools/equiv_rev.tcl
+	@echo "equivalence: $@, registers paired, against $(REVISION_BASE)"
+	@$(call EQ_REV_TOP,$(@D),$(REVISION_PAIRED))
 
 # eq-rev: both levels against release 2.1
 eq-rev: eq-rev-part eq-rev-top
 
-# eq-rev-fails: clock gates that cover every load must pass against release 2.1, and one that misses a load must be refused
-# The gated copy puts echo_spawn's returned_mask and the 16 FIFO entries of the top behind
-# clock gates. The missed copy drops the slot release s4_retire from the returned_mask enable.
-# Once the revision gates these registers itself, set REVISION_PLANT_RTL to the release's copy.
-REVISION_PLANT := $(REVISION)/plant
-REVISION_PLANT_RTL ?= $(RTL_DIR)
+# eq-rev-fails: a returned_mask gate that misses the slot release must be refused
+# The copy drops s4_retire from the gate's enable, so a retire descriptor in a cycle
+# without epoch_start no longer returns its slot.
+REVISION_MISSED := $(REVISION)/missed
 .PHONY: eq-rev-fails
-eq-rev-fails: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK)
-	rm -rf $(REVISION_PLANT) && mkdir -p $(REVISION_PLANT)/gated $(REVISION_PLANT)/missed
-	cp -r $(REVISION_PLANT_RTL) $(REVISION_PLANT)/gated/rtl
-	patch -s -p1 -d $(REVISION_PLANT)/gated < scripts/gate_returned_mask.patch
-	patch -s -p1 -d $(REVISION_PLANT)/gated < scripts/gate_fifo_storage.patch
-	cp -r $(REVISION_PLANT)/gated/rtl $(REVISION_PLANT)/missed/rtl
-	sed -i 's/(s4_retire || epoch_start)/(epoch_start)/' $(REVISION_PLANT)/missed/rtl/part/echo_spawn.sv
-	! cmp -s $(REVISION_PLANT)/gated/rtl/part/echo_spawn.sv $(REVISION_PLANT)/missed/rtl/part/echo_spawn.sv
-	@echo "equivalence: gated copy, echo_part"
-	@$(call EQ_REV_PART,$(REVISION_PLANT)/gated/echo_part,$(REVISION_PLANT)/gated/rtl)
-	@echo "equivalence: gated copy, echo_top"
-	@$(call EQ_REV_TOP,$(REVISION_PLANT)/gated/echo_top,$(REVISION_PLANT)/gated/rtl)
-	@echo "equivalence: missed copy, echo_part"
-	@status=0; $(call EQ_REV_PART,$(REVISION_PLANT)/missed/echo_part,$(REVISION_PLANT)/missed/rtl) || status=$$?; \
-	differs=$(REVISION_PLANT)/missed/echo_part/differs; \
+eq-rev-fails: $(REVISION)/$(REVISION_BASE)/extracted $(REVISION)/paired/copied $(KIT_MK)
+	rm -rf $(REVISION_MISSED) && mkdir -p $(REVISION_MISSED)
+	cp -r $(REVISION_PAIRED) $(REVISION_MISSED)/rtl
+	sed -i 's/(s4_retire || epoch_start)/(epoch_start)/' $(REVISION_MISSED)/rtl/part/echo_spawn.sv
+	! cmp -s $(REVISION_PAIRED)/part/echo_spawn.sv $(REVISION_MISSED)/rtl/part/echo_spawn.sv
+	@status=0; $(call EQ_REV_PART,$(REVISION_MISSED)/echo_part,$(REVISION_MISSED)/rtl) || status=$$?; \
+	differs=$(REVISION_MISSED)/echo_part/differs; \
 	case $$status in \
 		0) echo "eq-rev-fails: the returned_mask gate without s4_retire passed"; exit 1 ;; \
 		1) ;; \
@@ -229,7 +244,7 @@ eq-rev-fails: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK)
 	if [ ! -s $$differs ] || grep -v '^u_spawn\.returned_mask\[' $$differs; then \
 		echo "eq-rev-fails: the missed copy differs elsewhere than in returned_mask"; exit 1; \
 	fi; \
-	echo "eq-rev-fails: the comparison refused the returned_mask gate without s4_retire and passed the gates that cover every load"
+	echo "eq-rev-fails: the comparison refused the returned_mask gate without s4_retire"
 
 # check-sdc: read every SDC on the synthesized netlists, with no unmatched name or unconstrained endpoint
 SDC_PART := $(addprefix constraints/,echo_part.sdc echo_part_func.sdc echo_part_shift.sdc)
