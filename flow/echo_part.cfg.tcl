@@ -128,3 +128,17 @@ set report_groups {
     strip_address {-to [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *] -filter "name =~ A_ADDR*"]}
     slot_grant {-from [get_cells *u_spawn*next_slot*] -to [get_cells *u_spawn*next_slot*]}
 }
+
+# Clock gate groups, each timed at its gates' clock pins by flow/gate_report.tcl
+set gate_groups {
+    spawner_state   *u_spawn*u_state_gate*
+    slot_pool       {*u_spawn*u_free_gate* *u_spawn*u_returned_gate*}
+    slot_map        *u_spawn*g_echo*u_gate*
+    accumulators    *u_profile*g_echo*u_gate*
+    input_queue     *u_inq*u_gate*
+    interpolation   *u_interp*u_gate*
+    combine         *u_combine*u_gate*
+}
+set hold_groups {
+    lane_outputs {-to [get_ports {lane_valid lane_data*}]}
+}

@@ -116,8 +116,11 @@ set clock_layers Metal3-TopMetal1
 # The FIFO output bus runs north and south along the west strip, whose last
 # column before the partitions also carries the via stacks of a TopMetal1
 # strap. The vertical layers are therefore held back far less than in the
-# partition.
-set route_adjustments {Metal2 0.25 Metal3 0.5 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
+# partition. With the gates of release 3.0 the router's release logic for
+# lane 2 lands beside the strap at x = 219 um, where one Metal4 edge went one
+# track over a 5% hold-back while the edge still had free tracks, so Metal4
+# keeps all of its tracks.
+set route_adjustments {Metal2 0.25 Metal3 0.5 Metal4 0.0 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 # diode beside each partition input and each gate a partition drives
@@ -141,4 +144,14 @@ set report_groups {
     ready_part3 {-through [get_pins u_part3/in_ready]}
     partition_inputs {-through [get_pins u_part*/in_data*]}
     lanes {-through [get_pins u_part*/lane_data*]}
+}
+
+# Clock gate groups, each timed at its gates' clock pins by flow/gate_report.tcl
+set gate_groups {
+    fifo_entries    *u_fifo*g_entry*u_gate*
+    fifo_output     *u_fifo*u_head_gate*
+    lane_registers  *u_route*g_lane*u_gate*
+}
+set hold_groups {
+    east_outputs {-to [get_ports {desc_valid* desc_data*}]}
 }

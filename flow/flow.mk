@@ -134,6 +134,21 @@ endef
 $(eval $(call flow_level,echo_part,part,))
 $(eval $(call flow_level,echo_top,top,$(PART_VIEWS)/echo_part.lef $(PART_CORNERS:%=$(PART_VIEWS)/echo_part_%.lib)))
 
+# gate-report: each clock gate group's enable slack at its gates' clock pins, with the
+# level's named groups, after placement and after the clock tree, at each grade
+# $(call gate_report,LEVEL,STAGE,GRADE)
+define gate_report
+$(BUILD)/$(1)/reports/gates_$(2)_$(3).rpt: $(BUILD)/$(1)/$(2).odb flow/gate_report.tcl flow/$(1).cfg.tcl
+	$$(call flow_run,$(1),flow/gate_report.tcl,$$<,gates_$(2)_$(3),ECHO_GRADE=$(3) $(if $(filter cts,$(2)),$(call corner_env,$(1))))
+endef
+GATE_REPORTS :=
+$(foreach level,echo_part echo_top,$(foreach stage,place cts,$(foreach grade,$(GRADES), \
+	$(eval $(call gate_report,$(level),$(stage),$(grade))) \
+	$(eval GATE_REPORTS += $(BUILD)/$(level)/reports/gates_$(stage)_$(grade).rpt))))
+.PHONY: gate-report
+gate-report: $(GATE_REPORTS)
+	@for report in $(GATE_REPORTS); do sed -n '1,/^$$/p;/^group/,/^$$/p' $$report; done
+
 # views of a routed level, from its extracted parasitics, one corner a session
 # The partition's views serve the top's own flow. The abstract is written in
 # the slow session.
