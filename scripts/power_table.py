@@ -482,7 +482,8 @@ def main():
 
     if arguments.grade:
         failures += compare_grades(arguments.grade, folder, period, power, instances, kinds, clock_cells,
-                                   gate_of_net, gate_of_flop, unit_of, inputs, activity, figures)
+                                   gate_of_net, gate_of_flop, unit_of, inputs, activity, figures,
+                                   lambda name: root_of(inputs(name, clock_only=True)[0]))
 
     for failure in failures:
         print(f"CHECK FAIL {failure}", file=sys.stderr)
@@ -490,7 +491,7 @@ def main():
 
 
 def compare_grades(other, folder, period, power, instances, kinds, clock_cells, gate_of_net, gate_of_flop,
-                   unit_of, inputs, activity, figures):
+                   unit_of, inputs, activity, figures, clock_of):
     """Split each cell's power into a part drawn in every clock cycle and a part drawn per event.
 
     Both runs carry the same events per microsecond on the same layout, so a cell's power is
@@ -546,7 +547,7 @@ def compare_grades(other, folder, period, power, instances, kinds, clock_cells, 
         else:
             values = sums[name]
         lines.append([name, values[0], mw(values[1]), mw(values[2]), mw(values[3]), mw(values[4])])
-    print(f"Power drawn per clock cycle and per event, from {period} ns and {period_other} ns on one layout\n")
+    print(f"Power drawn per core_clk cycle and per event, from {period} ns and {period_other} ns on one layout\n")
     print(table(["Cells", "Instances", f"{period} ns (mW)", f"{period_other} ns (mW)",
                  f"per cycle at {period} ns", "per event"], lines))
     print("The SRAM rows follow the analysis's weighting of the read state by the pins' separate duties, "
@@ -559,8 +560,8 @@ def compare_grades(other, folder, period, power, instances, kinds, clock_cells, 
         data = [activity.get(f"{name}.{pin}", (0.0, 0.0))[0] for pin, _ in instances[name][1] if pin in ("D", "SCD")]
         clock = activity.get(f"{name}.CLK", (0.0, 0.0))[0]
         if gate is None and clock > 0 and not any(data):
-            clock_energy.setdefault(cell, []).append(power[name] * 1e-3 / (clock / 2))
-    energy = {cell: sorted(values)[len(values) // 2] for cell, values in clock_energy.items()}
+            clock_energy.setdefault((cell, clock_of(name)), []).append(power[name] * 1e-3 / (clock / 2))
+    energy = {key: sorted(values)[len(values) // 2] for key, values in clock_energy.items()}
     by_unit = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
     for name, gate in gate_of_flop.items():
         cell = instances[name][0]
@@ -569,18 +570,20 @@ def compare_grades(other, folder, period, power, instances, kinds, clock_cells, 
         row[0] += 1
         row[1] += gate is None
         row[2] += power[name]
-        row[3] += energy.get(cell, 0.0) * clock / 2 * 1e3
+        row[3] += energy.get((cell, clock_of(name)), 0.0) * clock / 2 * 1e3
     lines = []
     for unit, row in sorted(by_unit.items(), key=lambda item: -item[1][2]):
         lines.append([unit, row[0], row[1], mw(row[2]), mw(row[3]), mw(row[2] - row[3])])
     print("Flops by unit: clock pins at their toggle rate and the rest, at the first run's period\n")
     print(table(["Unit", "Flops", "Ungated", "Flops (mW)", "Clock pins (mW)", "Data and the rest (mW)"], lines))
     print("Clock-pin energy per cycle, the median over ungated flops whose data pins never toggle: "
-          + ", ".join(f"{cell} {value * 1e15:.1f} fJ ({len(clock_energy[cell])} flops)" for cell, value in sorted(energy.items()))
+          + ", ".join(f"{cell} on {clock} {value * 1e15:.1f} fJ ({len(clock_energy[(cell, clock)])} flops)"
+                      for (cell, clock), value in sorted(energy.items()))
           + ".\n")
-    missing = {instances[name][0] for name in gate_of_flop} - set(energy)
+    missing = {(instances[name][0], clock_of(name)) for name in gate_of_flop} - set(energy)
     if missing:
-        print("No such flop for " + ", ".join(sorted(missing)) + ", whose clock pins count as zero above.\n")
+        print("No such flop for " + ", ".join(f"{cell} on {clock}" for cell, clock in sorted(missing))
+              + ", whose clock pins count as zero above.\n")
     return failures
 
 
