@@ -307,11 +307,11 @@ signoff: flow-part part-views flow-top views
 
 # own-checks: the project's checks of what the sign-off command does not measure, at each grade
 own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks check-outline \
-		check-shape antenna-strict check-views drc-extra-part drc-extra-top
+		check-shape antenna-strict check-views drc-extra-part drc-extra-top eq-rev
 	@echo "own-checks: PASS at $(CHECK_GRADES) MHz"
-	@echo "own-checks: scan shift, floorplans, outline, shape, antennas, the extra DRC rules and the views' netlists and GDS ran once, as one layout of each level serves both grades"
+	@echo "own-checks: scan shift, floorplans, outline, shape, antennas, the extra DRC rules, the views' netlists and GDS and the RTL comparison with release 2.1 ran once, as one layout of each level serves both grades"
 
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
 own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails \
-		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails
+		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails
