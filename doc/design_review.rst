@@ -408,3 +408,46 @@ functional RTL and keeps both layouts, and its closure run covers every row
      - minor
      - Both corrected. The output hold has margin and is no longer listed as open.
      - the documents themselves
+
+Power recovery (release 3.0)
+----------------------------
+
+The power recovery (``doc/plan.rst``, Power recovery) was reviewed by one
+reviewer with no part in it, who had the requirements and the plan only.
+Cases were worked through the new gates for a sustained stream, an epoch
+start, a slot grant and release, FIFO writes and reads and both grades. The
+savings needed (3.37 and 3.39 mW per partition, 5.16 and 4.83 mW of the top's
+own cells with the partitions at their goals), the enable duties and the
+enable budget from a partition input (4.435 ns at 115 MHz and 3.785 ns at
+135 MHz before gate setup and the tree behind the gate) were recomputed and
+hold. The rows below are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The partition's power rises only 1.02 mW from 115 to 135 MHz, while its ungated flops alone should add about 1.5 mW. The class figures explain it: clock and flops rise by about 2.7 mW and the SRAMs fall by 1.89 mW, because the power analysis credits reads at the product of the pins' separate duties and ``A_REN`` is high less often at 135 MHz. The same weighting would credit a false saving of about 5 mW per partition to driving ``A_REN`` only on the addressed strip.
+     - serious
+     - The plan gives the class figures of both grades and the per-cycle power that the grade comparison must match. A change to an SRAM pin's duty is counted from the read count at the Liberty's energy, and the run record gives both figures. Release 3.0 changes no SRAM pin.
+     - the accounting by unit, class and grade in ``runs/24-power-recovery.rst`` (``scripts/power_table.py --grade``), and its table of sign-off's SRAM figures beside the read-count figures
+   * - R2
+     - Gating the returned slot mask by grant and ``epoch_start`` misses the release. A disabled echo's retire descriptor in a cycle with neither never sets its returned bit, so the slot is lost until a core reset, and with all 96 echoes enabled one echo goes without a slot in every epoch.
+     - serious
+     - A gate's enable covers every event that writes its flops. The free mask and the waiting slot are gated by grant or ``epoch_start``, the returned mask by release (``s4_retire``) or ``epoch_start``.
+     - bench runs ``slots`` and ``edges``, ``make eq-rev-part`` at the slot masks, and ``make eq-rev-fails``, where a returned mask gated by ``epoch_start`` alone is refused
+   * - R3
+     - A register gated by its incoming valid alone cannot clear its own valid. ``desc_valid[0]`` would stay high for about 19 cycles after lane 0's last descriptor of an epoch, and the FIFO output register would repeat the last record of a burst. Configuration writes pass stages 4 to 8 as bubbles with the replica valid low.
+     - minor
+     - Gates take payload bits only, and no valid flag of release 3.0 is behind a new gate. The FIFO output register's payload is gated by the read and its valid keeps its own clock. Stages 4 to 8 and the merge registers are not gated in release 3.0, and a lane's east launch registers keep one clock.
+     - bench runs ``workload``, ``config`` and ``latency``, flat hold at fast at the east outputs (``make flat-timing``)
+   * - R4
+     - A mutant that forces a new enable to 1 restores release 2.1's clocking for its group, so no test can kill it, now or after the lock is lifted.
+     - minor
+     - A surviving mutant on a new enable is compared with the design by the equivalence tool and recorded as an equivalent mutant where they are proved equal.
+     - sign-off ``mutants`` and the equivalence runs of the surviving mutants in ``runs/24-power-recovery.rst``

@@ -862,6 +862,122 @@ among the records. A stream with a missing channel is still served without
 waiting for the cap, because the next record for a held lane releases the
 group (``doc/interface.rst``, Open lanes).
 
+Power recovery (release 3.0)
+----------------------------
+
+Release 2.1 measured the block in operation, over the 50 sustained epochs
+of the ``workload`` run at typical: 47.37 mW per partition and 210.64 mW for
+the top at 115 MHz, 48.39 and 216.39 mW at 135 MHz. Release 3.0 takes power
+out of both levels with every descriptor leaving in the same cycle with the
+same bits. It is a new revision of both levels from their RTL, because gates
+change the netlists, the scan chains and the clock trees. The outline, pins,
+macro placement, power grid, channels and the partition's port budgets stay
+those of release 2.1, and release 2.1 is rebuilt from commit ``a6f7e8f``.
+
+=================  ============  ==================
+Configuration      Release 2.1   Release 3.0 goal
+=================  ============  ==================
+``echo_part``      47.37 mW      at most 44.0 mW
+``echo_part_135``  48.39 mW      at most 45.0 mW
+``echo_top``       210.64 mW     at most 192.0 mW
+``echo_top_135``   216.39 mW     at most 198.0 mW
+=================  ============  ==================
+
+The goals are the revision's own and stand as ``[[goal]]`` on ``power_mw``
+in each configuration, beside the specification's limits, which all hold as
+before.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The run record (``runs/24-power-recovery.rst``) splits release 2.1's power
+by unit and class at both grades. One layout serves both grades and carries
+the same 384 descriptors a microsecond, so a cell's power is an energy per
+clock cycle times the frequency plus an energy per event, and the two grades
+give both parts. In the partition 16.7 mW of the 32.8 mW outside the SRAMs
+is drawn in every cycle: 8.5 mW in the clock pins of the 1,785 ungated
+flops (43.5 fJ a cycle each), 4.4 mW in the tree ahead of the gates, 0.4 mW
+in the gates themselves and the rest in data that follows the clock. The
+SRAM figures do not follow this rule, because the power analysis weights
+an SRAM's read state by the product of the pins' separate duties.
+
+The analysis credits a gated flop's clock pin at its gate's duty. A slot
+map flop behind a gate with a duty of 0.0002 shows 0.08 uW, where an ungated
+enable flop of the same cell with a constant data input shows 5.0 uW. The
+profile table's 6.0 mW beyond its SRAM comes from the data inputs, not the
+clocks: the 1,920 Doppler accumulator bits all sit on one shared sum, which
+changes with nearly every replica, and each toggle costs the flop energy
+whether or not it is clocked.
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Every gate is the wrapper's latch-based gate (``echo_clock_gate``) with its
+test enable from ``scan_en``. Each enable covers every event that writes its
+flops, so every register of release 2.1 keeps its function.
+
+==================================  =====  =====  ===========================================================
+Group                               Gates  Flops  Enable
+==================================  =====  =====  ===========================================================
+spawner channel state               12     480    ``epoch_start``, or a record, profile or control write for the channel
+slot pool, free mask and waiting    1      104    a grant or ``epoch_start``
+slot pool, returned mask            1      96     a release (``s4_retire``) or ``epoch_start``
+input FIFO entries (``traj_clk``)   16     2,048  a write to the entry
+FIFO output register                1      128    the read
+lane registers                      4      512    the lane is not holding a record and differs from the FIFO output register
+==================================  =====  =====  ===========================================================
+
+The accumulators of a channel now take the sum through an AND with the
+channel's select in stage 7, so only the channel in stage 7 sees it toggle.
+
+A lane register follows the FIFO output register whenever it holds no
+record. It is clocked only when that copy would change, which a flag per
+lane tracks: the flag is set once the lane has loaded and cleared by every
+read of the FIFO, and the gate opens while the lane is free and the flag is
+clear. Both terms are registers, so the enable has a whole cycle to cross
+the column, as the hold flag had.
+
+The spawner's channel gate takes any record for the channel, not the grant
+or the retire, so that it stays out of the control loop. The slot pool's
+gates take the grant itself, inside the loop, and are judged by their
+enable slack at the first placement.
+
+Candidates not taken
+~~~~~~~~~~~~~~~~~~~~
+
+The first layout met every goal with margin (47.37 to 39.78 mW per
+partition, 21.14 to 13.05 mW of the top's own cells), so the candidates
+with a known timing risk or a change of what a register holds were left
+out:
+
+- Stages 4 to 8 gated by their valid flags (about 0.6 mW). The payload
+  registers would hold old values while their valid is low, which changes
+  their function.
+- Each strip's read register gated by its registered ``A_MEN`` (about
+  0.8 mW). The pattern read holds +0.101 ns at 135 MHz, and the strips'
+  clock advance would have to be balanced again.
+- ``A_DIN`` held between writes (about 0.35 mW). It puts logic on SRAM pins
+  that carry hold cells.
+- The merge registers gated by ``lane_valid`` (about 0.3 mW at a duty of
+  0.835). The east output hold has +0.160 ns at fast, and a lane's launch
+  registers must keep one clock.
+
+No SRAM pin changes its duty in release 3.0, so sign-off's macro figure
+moves only with the layout.
+
+Clock trees
+~~~~~~~~~~~
+
+Each gate is placed by the placer with the flops it drives, so it sits at
+the root of its own subtree and the buffers behind it stop with it. The
+top's ``core_clk`` tree of release 2.1 had 413 buffers for 1,079 flops and
+the four partition clock pins, because it balances the top's registers
+against the partitions' own insertion delay, about 1.6 ns behind their
+clock pins, and delay buffers on every branch make up that difference. The
+``traj_clk`` tree's 308 buffers for 2,072 flops come from the kit's fanout
+limit of 8 on clock nets, which the cluster size follows. Behind the new
+FIFO gates most of that tree is now idle between writes.
+
 Verification
 ------------
 
