@@ -45,7 +45,7 @@ reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer of 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.g_entry"]
+from = ["u_fifo.g_entry[*].word"]
 to = ["u_fifo.head_data"]
 reason = "FIFO words are read only once the synchronized write pointer shows them, and stay still until the read pointer passes"
 
