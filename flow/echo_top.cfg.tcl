@@ -73,7 +73,11 @@ set scan_group_gap 400.0
 set scan_out_buffer sg13g2_buf_2
 
 # placement
-set place_density 0.60
+# The west strip is about a third full. At a target density of 0.60 the
+# router's release logic gathered beside lane 2's registers, where one Metal2
+# or Metal4 gcell edge went a track over in global routing, so the cells are
+# spread to half density.
+set place_density 0.50
 # Every register behind a partition input is a lane register. The kind pins
 # share their registers with the top bits of the packet.
 set lane_register_pins {in_valid in_data*}

@@ -105,12 +105,34 @@ if {[info exists read_register_macro]} {
 }
 
 # lane registers
-# Each register that drives a partition's input pin is moved level with
-# that pin, a gap west of the partition's halo, so the long wire of the
-# cycle lies in front of the register. Detailed placement legalizes it
-# there.
+# Each register that drives a partition's input pin is fixed in the row
+# nearest that pin, a gap west of the partition's halo, so the long wire of
+# the cycle lies in front of the register. The pins are 6.3 um apart, more
+# than a row, so no two registers meet. With the FIFO entries gated, the
+# FIFO's flops and read multiplexer spread north into this column, and the
+# legalizer had pushed two registers more than two rows off their pins, so
+# the registers are fixed and the other cells give way.
 if {[info exists lane_register_pins]} {
     set moved 0
+    set lane_gates [dict create]
+    set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+
+    # the row nearest a height that holds x, as its y, orientation and x origin
+    proc lane_row {y x} {
+        global block
+        set best {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {$x < [$box xMin] || $x > [$box xMax]} {
+                continue
+            }
+            set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance [$box yMin] [$row getOrient] [$box xMin]]
+            }
+        }
+        return [lrange $best 1 end]
+    }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $partition_master} {
             continue
@@ -153,16 +175,41 @@ if {[info exists lane_register_pins]} {
             set pin_box [$iterm getBBox]
             set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
             set width [[$driver getMaster] getWidth]
-            set height [[$driver getMaster] getHeight]
             set x [expr {[$macro_box xMin] - $halo - [ord::microns_to_dbu $lane_register_gap] - $width}]
-            $driver setLocation $x [expr {$pin_y - $height / 2}]
+            set row [lane_row $pin_y $x]
+            set x [expr {$x - ($x - [lindex $row 2]) % $site_dbu}]
+            $driver setOrient [lindex $row 1]
+            $driver setLocation $x [lindex $row 0]
+            $driver setPlacementStatus FIRM
             incr moved
+
+            # the gate of the lane's data registers
+            set clock [[$driver findITerm CLK] getNet]
+            foreach pin [$clock getITerms] {
+                set gate [$pin getInst]
+                if {[$pin isOutputSignal] && [string match *slgcp* [[$gate getMaster] getName]]} {
+                    dict lappend lane_gates [$gate getName] [list $x [lindex $row 0]]
+                }
+            }
         }
     }
-    puts "lane registers moved next to their partition pins: $moved"
+    puts "lane registers fixed next to their partition pins: $moved"
     if {$moved == 0} {
         error "no lane register found at $lane_register_pins of $partition_master"
     }
+
+    # Each lane gate goes west of its registers, level with the middle one, so
+    # that it sits at the root of its own subtree.
+    dict for {name places} $lane_gates {
+        set gate [$block findInst $name]
+        set ys [lsort -integer [lmap place $places {lindex $place 1}]]
+        set middle [expr {[lindex $ys [expr {[llength $ys] / 2}]] + 1}]
+        set x [expr {[lindex [lindex $places 0] 0] - [[$gate getMaster] getWidth] - 4 * $site_dbu}]
+        set row [lane_row $middle $x]
+        $gate setOrient [lindex $row 1]
+        $gate setLocation [expr {$x - ($x - [lindex $row 2]) % $site_dbu}] [lindex $row 0]
+    }
+    puts "lane gates moved beside their registers: [dict size $lane_gates]"
 }
 
 # checks

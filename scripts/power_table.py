@@ -483,7 +483,8 @@ def main():
     if arguments.grade:
         failures += compare_grades(arguments.grade, folder, period, power, instances, kinds, clock_cells,
                                    gate_of_net, gate_of_flop, unit_of, inputs, activity, figures,
-                                   lambda name: root_of(inputs(name, clock_only=True)[0]))
+                                   lambda name: root_of(inputs(name, clock_only=True)[0]),
+                                   {name for name, (cell, _) in instances.items() if cell in blocks})
 
     for failure in failures:
         print(f"CHECK FAIL {failure}", file=sys.stderr)
@@ -491,7 +492,7 @@ def main():
 
 
 def compare_grades(other, folder, period, power, instances, kinds, clock_cells, gate_of_net, gate_of_flop,
-                   unit_of, inputs, activity, figures, clock_of):
+                   unit_of, inputs, activity, figures, clock_of, hardened):
     """Split each cell's power into a part drawn in every clock cycle and a part drawn per event.
 
     Both runs carry the same events per microsecond on the same layout, so a cell's power is
@@ -532,6 +533,8 @@ def compare_grades(other, folder, period, power, instances, kinds, clock_cells, 
              "gated flops", "logic and the rest", "SRAM macros"]
     sums = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     for name in power:
+        if name in hardened:
+            continue
         row = sums[category(name)]
         cycle, event = split(name)
         row[0] += 1
@@ -550,6 +553,8 @@ def compare_grades(other, folder, period, power, instances, kinds, clock_cells, 
     print(f"Power drawn per core_clk cycle and per event, from {period} ns and {period_other} ns on one layout\n")
     print(table(["Cells", "Instances", f"{period} ns (mW)", f"{period_other} ns (mW)",
                  f"per cycle at {period} ns", "per event"], lines))
+    if hardened:
+        print("The hardened blocks are left out here, because each counts with its own run's figure.\n")
     print("The SRAM rows follow the analysis's weighting of the read state by the pins' separate duties, "
           "so they are not energy per cycle.\n")
 
