@@ -970,6 +970,10 @@ Clock trees
 
 Each gate is placed by the placer with the flops it drives, so it sits at
 the root of its own subtree and the buffers behind it stop with it. The
+lane gates are the exception, because their registers are moved after
+global placement: each lane register is fixed in the row nearest its
+partition pin, and the lane's gate is moved beside the middle register of
+its lane. The
 top's ``core_clk`` tree of release 2.1 had 413 buffers for 1,079 flops and
 the four partition clock pins, because it balances the top's registers
 against the partitions' own insertion delay, about 1.6 ns behind their
