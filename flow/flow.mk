@@ -220,9 +220,10 @@ LANE_MOVED := $(BUILD)/echo_top/moved
 check-floorplan-top-fails: $(BUILD)/echo_top/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
 	mkdir -p $(LANE_MOVED)
 	printf '%s\n' 'read_db $<' \
-		'set inst [[ord::get_db_block] findInst {u_route.g_lane[2].data[40]$$_DFFE_PP0P_}]' \
+		'set inst [[ord::get_db_block] findInst {u_route.g_lane[2].data[40]$$_DFF_PP0_}]' \
 		'if {$$inst eq "NULL"} { error "no lane register to move" }' \
 		'set box [$$inst getBBox]' \
+		'$$inst setPlacementStatus PLACED' \
 		'$$inst setLocation [$$box xMin] [expr {[$$box yMin] - [ord::microns_to_dbu 200]}]' \
 		'write_db $(LANE_MOVED)/moved.odb' > $(LANE_MOVED)/move.tcl
 	$(PNR) $(LANE_MOVED)/move.tcl > $(LANE_MOVED)/move.log 2>&1
