@@ -86,6 +86,21 @@ cells and macros. A dash means the run did not reach that figure.
 75  top 2.1, closure, 135 MHz     sign-off     +0.253   0       +0.112     0         0           88.5%                     ``23-sustained-workload.rst``
 76  top 2.1, flat, 135 MHz        flat         +0.162   0       +0.160     -         -           -                         ``23-sustained-workload.rst``
 77  four releases, 115 and 135    sign-off     72-75    0       72-75      0         0           -                         ``23-sustained-workload.rst``
+78  2.1 rebuilt, power only       sign-off     -        -       -          -         -           -                         ``24-power-recovery.rst``
+79  part 3.0, first layout        sign-off     +0.247   0       +0.072     0         -           -                         ``24-power-recovery.rst``
+80  top 3.0, first layout         sign-off     +0.824   0       +0.095     0         -           -                         ``24-power-recovery.rst``
+81  top 3.0, storage renamed      global rt    -        -       -          1         -           -                         ``24-power-recovery.rst``
+82  top 3.0, lane gap 30 um       global rt    -        -       -          1         -           -                         ``24-power-recovery.rst``
+83  top 3.0, Metal4 all tracks    route        +0.645   0       +0.084     0         -           -                         ``24-power-recovery.rst``
+84  both 3.0, closure 1           sign-off     FAIL     0       +0.072     0         0           -                         ``24-power-recovery.rst``
+85  top 3.0, lane regs fixed      global rt    -        -       -          1         -           -                         ``24-power-recovery.rst``
+86  top 3.0, density 0.50         sign-off     +0.257   0       +0.090     0         -           -                         ``24-power-recovery.rst``
+87  part 3.0, closure, 115 MHz    sign-off     +1.181   0       +0.072     0         0           53.3%                     ``24-power-recovery.rst``
+88  part 3.0, closure, 135 MHz    sign-off     +0.247   0       +0.072     0         0           53.3%                     ``24-power-recovery.rst``
+89  top 3.0, closure, 115 MHz     sign-off     +1.507   0       +0.090     0         0           88.1%                     ``24-power-recovery.rst``
+90  top 3.0, closure, 135 MHz     sign-off     +0.257   0       +0.090     0         0           88.1%                     ``24-power-recovery.rst``
+91  top 3.0, flat, 135 MHz        flat         +0.238   0       +0.176     -         -           -                         ``24-power-recovery.rst``
+92  four releases, 115 and 135    sign-off     87-90    0       87-90      0         0           -                         ``24-power-recovery.rst``
 ==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
@@ -108,4 +123,10 @@ names 115 MHz. Runs 61 to 64 are placement and layout trials of the new
 top (run 64 by sign-off's slack check alone), runs 65 to 71 are on commit
 ``961e723`` from a clean clone. Runs 72 to 77 are of release 2.1 on commit
 ``a6f7e8f`` from a clean clone, with the layouts of release 2.0 and the
-sustained workload.
+sustained workload. Runs 78 to 92 are of release 3.0 at 135 MHz unless the
+run names 115 MHz. Run 78 rebuilt release 2.1's layouts on commit
+``29f5e6a`` for the power accounting. Runs 79 to 86 were made in a working
+build, the top's with the partition of run 79, and run 83 gives the flow's
+own final report. Run 84 is the first closure run, on commit ``ee1e036``,
+which failed sign-off's ``crossings`` and the floorplan check at the top.
+Runs 87 to 92 are on commit ``0327311`` from a clean clone.
