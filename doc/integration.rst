@@ -13,12 +13,47 @@ The block comes in two speed grades, ``core_clk`` at 115 MHz and at
 135 MHz, from one layout and one set of views. Only the constraints differ
 between them, and the host programs the epoch length of the grade (below).
 
-Release 2.0 is a new revision of the top. It makes the four partitions
-start an ascending stream of records in the same cycle, so that all 384
-descriptors of an epoch leave within 96 cycles at 115 MHz, and it carries
-the descriptor parity of release 1.2 in its own RTL. The pins, the outline,
-the partition and the partition's views are unchanged. What the NCO bank
-and the chip see differently is given under Release 2.0, below.
+Release 3.0 is a new revision of both levels that adds clock gates and
+takes about a sixth of the power out. Every descriptor leaves in the same
+cycle with the same bits as in release 2.1, and the pins, the outline, the
+macro placement, the power grid, the channels and the partition's port
+budgets are unchanged. What changes for the chip is the power, the netlists
+and the views built from them, and the scan chains' contents (Release 3.0,
+below).
+
+Release 2.0 made the four partitions start an ascending stream of records
+in the same cycle, so that all 384 descriptors of an epoch leave within 96
+cycles at 115 MHz, and carries the descriptor parity of release 1.2 in the
+top's RTL (Release 2.0, below).
+
+Release 3.0
+-----------
+
+==========================================  ============  ============  ============  ============
+Power at typical, sustained workload        2.1, 115 MHz  3.0, 115 MHz  2.1, 135 MHz  3.0, 135 MHz
+==========================================  ============  ============  ============  ============
+``echo_part``                               47.37 mW      39.78 mW      48.39 mW      39.75 mW
+``echo_top``, four partitions included      210.64 mW     172.14 mW     216.39 mW     172.94 mW
+``echo_top``'s own cells                    21.14 mW      13.01 mW      22.81 mW      13.93 mW
+==========================================  ============  ============  ============  ============
+
+The figures are sign-off's over the 50 sustained epochs of the testbench's
+``workload`` run (``runs/24-power-recovery.rst``). The SRAM share is an
+estimate of the power analysis, which credits only part of the reads.
+Counted from the reads, each partition takes about 2.8 mW more at 115 MHz
+and 4.9 mW more at 135 MHz, as in release 2.1, and the supply planning
+should allow for that. Static IR drop at this power is 0.067% in the
+partition and 0.046% in the top at 135 MHz, with the supplies ideal at each
+level's pins.
+
+The netlists, SPEFs, Liberty views and GDS of both levels are new, so a chip
+that took release 2.1's views takes all of them again. The top has 16 clock
+gates on ``traj_clk`` and 5 on ``core_clk``, the partition 217 on
+``core_clk``, all of them the kit's ``sg13g2_slgcp_1`` with the test enable
+on ``scan_en``, so shift clocks every flop as before. The scan chains keep
+their number, ports and clocks, and their lengths follow the flop count,
+which is unchanged in the partition (6,132) and grows by four in the top
+(3,155).
 
 Release 2.0
 -----------
@@ -219,7 +254,7 @@ epoch length written by the host    115 (reset value)     135
 refresh of one lane                 96 cycles             104 cycles
 span of four lanes                  96 cycles             104 cycles
 hand-off SDCs                       ``<level>_115_*``     ``<level>_135_*``
-power, sustained workload           210.6 mW              216.4 mW
+power, sustained workload           172.1 mW              172.9 mW
 ==================================  ====================  ====================
 
 The port budgets are the same in nanoseconds at both grades: 7.2 ns on
@@ -234,14 +269,9 @@ is 115. A block left at 115 under a 135 MHz clock raises an epoch start of
 its own 20 cycles before every strobe.
 
 The refresh and span figures are those of the testbench's sustained
-workload in release 2.1: 50 epochs at a strobe of 1 MHz, 48 records after
-each strobe and every echo active (``runs/23-sustained-workload.rst``). The
-power figures are sign-off's at the typical corner, averaged over those 50
-epochs. The partitions take 189.5 mW of the 210.6 mW at 115 MHz and
-193.6 mW of the 216.4 mW at 135 MHz. Their SRAM share is an estimate of the
-power analysis, which credits only part of the reads; counted from the
-reads, each partition takes about 2.8 mW more at 115 MHz and 4.9 mW more at
-135 MHz. The block's supply planning should allow for that.
+workload: 50 epochs at a strobe of 1 MHz, 48 records after each strobe and
+every echo active (``runs/23-sustained-workload.rst``). The power figures
+are release 3.0's (above).
 
 Descriptor parity
 -----------------
@@ -285,6 +315,10 @@ Release  Commit       Build and hand-off
                       is in ``build/handoff/echo_top_eco1/``, with the file names of
                       ``build/handoff/echo_top/``, and the partition in
                       ``build/handoff/echo_part/``.
+2.0      ``961e723``  the lane alignment. ``make signoff`` rebuilds both levels with their
+                      views in ``build/handoff/echo_top/`` and ``build/handoff/echo_part/``.
+2.1      ``a6f7e8f``  the layouts of 2.0 with the sustained workload. The same build and
+                      folders.
 =======  ===========  ======================================================================
 
 In release 1.2 ``build/handoff/echo_top/`` holds release 1.1's top, without
