@@ -10,8 +10,9 @@ channels and refreshes all 384 replicas in every 1 us epoch, in IHP SG13G2,
 in two speed grades: `core_clk` at 115 MHz and at 135 MHz, from one RTL and
 one layout. The four descriptor lanes of an epoch start in the same cycle,
 so all 384 descriptors leave within 96 cycles at 115 MHz, and each
-descriptor carries a parity bit. Release 2.1 keeps the RTL and layouts of
-release 2.0 and takes its power from a sustained workload.
+descriptor carries a parity bit. Release 3.0 is a new revision of both
+levels that takes a sixth of the power out by clock gating, with every
+descriptor leaving in the same cycle with the same bits as before.
 
 The antenna pattern sits in four 512x64 strips per partition, because the
 SRAM release withdraws the 1024x64 shape of the earlier design. The top level
@@ -30,55 +31,71 @@ top. Both pictures are written by `make flow-part flow-top`
 (`flow/picture.tcl`). In the top the lane registers stand along each
 partition's west edge, level with its input pins.
 
-## Release 2.1: sustained workload and power
+## Release 3.0: power recovery
 
-The testbench's `workload` run is now the block in operation: a strobe
-every microsecond (115 or 135 core cycles), the 48 records of each epoch
-after it, every echo active, for 50 epochs. The set-up before the first of
-them is 10.37 us of the 63.34 us run (16.4%), and sign-off's power is
-averaged over the 50 epochs alone, between the strobes that the bench
-prints as `sustained_start_ns` and `sustained_end_ns`. The power is
-therefore about twice release 2.0's, which was mostly the set-up. A new
-`phases` run accepts the first record of an epoch at 44 phases across one
-core period at 115 MHz and 38 at 135 MHz, and `doc/interface.rst` (Timing
-of one replica) lists its only outcomes. `scripts/power_table.py` splits
-sign-off's power by unit, class and clock gate. The unused classify module
-is removed, which leaves both synthesized netlists unchanged, and CI now
-also proves the top's synthesized netlist equal to its RTL. The records are
-in `runs/23-sustained-workload.rst`.
+Release 2.1 measured the block in operation: 47.37 mW per partition and
+210.64 mW for the top at 115 MHz, over the 50 sustained epochs of the
+`workload` run at typical. Release 3.0 brings that to 39.78 and 172.14 mW.
+The accounting that chose the changes split release 2.1's power into what is
+drawn in every clock cycle and per event, from its two grades on one layout
+(`scripts/power_table.py --grade`). It showed that the power analysis
+credits a gated clock at its gate's duty, and that the profile table's
+6.0 mW beyond its SRAM came from the data inputs of 1,920 gated Doppler
+accumulator bits, which all took one shared sum.
 
-Release 2.0 (lane alignment) added a register per lane in front of each
-partition that holds a direct-path record until the four lanes can start
-together (`doc/interface.rst`, Router). A record that goes straight through
-leaves after 15 cycles, a record alone after 18 and the first record of a
-stream after at most 21.
+The changes, each with an enable that covers every event that writes its
+flops (`doc/plan.rst`, Power recovery):
+
+- each channel's Doppler accumulators take the stage 7 sum through the
+  channel's select
+- the spawner's 480 per-echo state flops behind 12 channel gates, and its
+  slot masks behind a grant and a release gate
+- the 16 input FIFO entries behind gates on their writes (`traj_clk`), the
+  FIFO output register behind its read, and each lane register behind a
+  gate that opens only when the lane would change
+
+`make eq-rev` compares the RTL with release 2.1's, each gate read as its
+enable: every register of release 2.1 is paired and proved, and two changes
+need a second step (`tools/README.rst`, Revision against a release). The
+locked testbench of release 2.1 passes unchanged, and the four-state runs
+now check that every gate's enable is known after reset. The record is
+`runs/24-power-recovery.rst`.
+
+Release 2.1 made the `workload` run a sustained workload of 50 epochs and
+added the `phases` run (`runs/23-sustained-workload.rst`). Release 2.0
+(lane alignment) added a register per lane in front of each partition that
+holds a direct-path record until the four lanes can start together
+(`doc/interface.rst`, Router). A record that goes straight through leaves
+after 15 cycles, a record alone after 18 and the first record of a stream
+after at most 21.
 
 ## Targets and results
 
-Every figure below comes from the closure run on commit `a6f7e8f`: one
-`make signoff` from a clean clone with an empty build folder, then
-`signoff run --release` of all four configurations
-(`runs/23-sustained-workload.rst`). Later commits change only this README,
-`runs/` and `doc/`. Sign-off is the installed `signoff` command, and only
-SIGNOFF PASS counts as signed off.
+Every figure below comes from the closure run on commit `0327311`: one
+`make signoff` from a clean clone with an empty build folder and an empty
+home folder, then `signoff run --release` of all four configurations
+(`runs/24-power-recovery.rst`). Later commits change only this README,
+`runs/`, `doc/` and the planted input of one own check's bad-input test (`runs/24-power-recovery.rst`).
+Sign-off is the installed `signoff` command, and only SIGNOFF PASS counts as
+signed off.
 
 | Target | Specification | `echo_part` 115 MHz | `echo_part_135` | `echo_top` 115 MHz | `echo_top_135` | Source |
 | --- | --- | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS at every level | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | `make signoff` |
 | Release bars | nothing open | PASS | PASS | PASS | PASS | `signoff run --release` |
-| Core clock, setup at slow with 5% OCV | 8.6957 ns or 7.4074 ns, slack >= 0 | +1.051 ns | +0.101 ns | +1.503 ns | +0.253 ns | sign-off `slack` |
-| Hold at slow and fast, both modes | slack >= 0 | +0.036 ns | +0.036 ns | +0.112 ns | +0.112 ns | sign-off `slack` |
-| Output hold at the east edge, fast | slack >= 0 | | | +0.289 ns | +0.289 ns | sign-off `slack` |
-| Flat timing, top with four partitions | slack >= 0 | | | setup +1.411 ns, hold +0.053 ns | setup +0.162 ns, hold +0.053 ns | `make flat-timing` |
-| Flat hold at the east outputs, fast | slack >= 0 | | | +0.160 ns, parity ports +0.175 ns | the same | `make flat-timing` |
-| Router paths, flat setup at slow | slack >= 0 | | | FIFO to lane registers +3.167 ns, release +3.024 ns, `in_ready` to FIFO +2.618 ns | +1.917 ns, +1.774 ns, +1.368 ns | `make flat-timing` |
+| Power goal, sustained workload at typical | 44.0, 45.0, 192.0, 198.0 mW (release 3.0's own) | 39.78 mW (2.1: 47.37) | 39.75 mW (2.1: 48.39) | 172.14 mW (2.1: 210.64) | 172.94 mW (2.1: 216.39) | sign-off `power`, `goals` over the 50 epochs of run `workload` |
+| Core clock, setup at slow with 5% OCV | 8.6957 ns or 7.4074 ns, slack >= 0 | +1.181 ns | +0.247 ns | +1.507 ns | +0.257 ns | sign-off `slack` |
+| Hold at slow and fast, both modes | slack >= 0 | +0.072 ns | +0.072 ns | +0.090 ns | +0.090 ns | sign-off `slack` |
+| Output hold at the east edge, fast | slack >= 0 | | | +0.274 ns | +0.274 ns | sign-off `slack` |
+| Flat timing, top with four partitions | slack >= 0 | | | setup +1.487 ns, hold +0.072 ns | setup +0.238 ns, hold +0.072 ns | `make flat-timing` |
+| Flat hold at the east outputs, fast | slack >= 0 | | | +0.176 ns, parity ports +0.190 ns | the same | `make flat-timing` |
+| Router paths, flat setup at slow | slack >= 0 | | | lane registers +3.375 ns, release +2.654 ns, `in_ready` out of the partitions +2.750 ns | +2.126 ns, +1.404 ns, +1.501 ns | `make flat-timing` |
 | Latency, FIFO output to first descriptor | <= 21 cycles | 20 in `workload`, 21 worst (18 alone) | 21 (18 alone) | 20 in `workload`, 21 worst (18 alone) | 21 (18 alone) | bench runs `workload`, `latency`, `phases` |
 | Refresh, 96 descriptors of one lane | <= 96 or <= 112 cycles | 96 | 104 | 96 | 104 | bench run `workload`, 50 epochs |
 | Span of all 384 descriptors, four lanes | <= 96 or <= 112 cycles | 96 | 104 | 96 | 104 | bench run `workload`, 50 epochs |
-| Static IR drop at the sustained power | 3% per rail: 2% partition, 1% top | 0.083% | 0.088% | 0.071% | 0.082% | sign-off `ir`, supplies ideal at the level's pins |
-| Power, sustained workload at typical | | 47.37 mW | 48.39 mW | 210.64 mW, partitions 189.49 mW | 216.39 mW, partitions 193.58 mW | sign-off `power` over the 50 epochs of run `workload` |
-| Size | partition 16,000, top 12,000 cells | 18,432 logic cells | 18,432 | 10,859 own | 10,859 own | sign-off `size`, `levels` |
-| Utilization | 52% partition | 53.0% | 53.0% | 88.5% | 88.5% | sign-off `placement` |
+| Static IR drop at the sustained power | 3% per rail: 2% partition, 1% top | 0.062% | 0.067% | 0.040% | 0.046% | sign-off `ir`, supplies ideal at the level's pins |
+| Size | partition 16,000, top 12,000 cells | 18,907 logic cells | 18,907 | 5,273 own | 5,273 own | sign-off `size`, `levels` |
+| Utilization | 52% partition | 53.3% | 53.3% | 88.1% | 88.1% | `make check-outline` on the routed DEF |
 | Outline (goal at RTL freeze) | 2,196.00 x 1,107.54 um; 2,532.00 x 4,536.00 um | 2,196.00 x 1,107.54 um | the same | 2,532.00 x 4,536.00 um, channels 30.24 um | the same | sign-off `goals`, `make check-outline` |
 | Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Mutants caught (all, control) | 85%, 70% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `mutants` |
@@ -91,53 +108,58 @@ One layout serves both grades, so the columns of a level share every figure
 of the layout. The setup limits of 135 MHz are the tighter ones, and the
 layout is built at that grade. The workload's first records come at two
 phases only, so its latency figure at 115 MHz is 20 cycles, and the
-`phases` run gives the 21 (sign-off's `bench_max_latency_cycles`).
+`phases` run gives the 21 (sign-off's `bench_max_latency_cycles`, the
+top's locked latency figure).
 
-The power figures are those of a block refreshing 384 replicas every
-microsecond, and release 2.0's 22.68 and 109.65 mW were set-up averages. The
-SRAM share of them is an estimate of the power analysis: it weights an
-SRAM's read state by the product of the enable pins' separate duties, so it
-credits only part of the real reads. Counted from the real reads, the
-SRAMs take 17.3 mW per partition instead of 14.5 mW, and the partition
-about 50.2 mW instead of 47.4 mW at 115 MHz (53.3 instead of 48.4 at
-135 MHz). `runs/23-sustained-workload.rst` gives the arithmetic, the
-power by unit and class, the clock-gating coverage (70.9% of the
-partition's flops, none in the top) and the candidates for recovery.
+The top's power counts each partition with its own run's figure. Its own
+cells take 13.01 mW at 115 MHz (release 2.1: 21.14 mW) and 13.93 mW at
+135 MHz (22.81 mW). The SRAM share is an estimate of the power analysis: it
+weights an SRAM's read state by the product of the enable pins' separate
+duties, so it credits only part of the real reads. Release 3.0 changes no
+SRAM pin. Counted from the real reads, the SRAMs take 17.34 mW per
+partition instead of 14.55 mW, and the partition about 42.6 mW instead of
+39.8 mW at 115 MHz (44.6 instead of 39.8 at 135 MHz), which still meets the
+goals.
 
 ## Status
 
-Release 2.1 is signed off at both grades: the closure run gave SIGNOFF PASS
-at all four configurations, the span and latency goals included, the
-release runs passed, and every own check of `make signoff` passed at both
-grades (four-state runs, scan shift through all 20 chains, flat timing with
-the router's paths, the partitions' boundary and the parity ports, port
-clocks, floorplan with the lane registers, outline, shape, strict antennas,
-the PDK's extra DRC rules on both levels and the views read back).
+Release 3.0 is signed off at both grades: the closure run gave SIGNOFF PASS
+at all four configurations, the power goals included, the release runs
+passed, and every own check of `make signoff` passed at both grades
+(four-state runs with the gate enable and current flag checks, scan shift
+through all 20 chains, flat timing with the router's paths, the partitions'
+boundary and the parity ports, port clocks, floorplan with the lane
+registers, outline, shape, strict antennas, the PDK's extra DRC rules on
+both levels, the views read back and the RTL comparison with release 2.1).
 
-Closed in release 2.1:
+Closed in release 3.0:
 
-- power from a sustained workload of 50 epochs at 1 MHz, with its split by
-  unit, class and clock gate, and IR drop at that power
-- the first group of a stream timed at every phase across one core period
-  at both grades (`phases`), which places the 5-cycle gap at 115 MHz and
-  the group split by the cap at 135 MHz that release 2.0 did not time
-- a slot granted at the flip edge, which only an accident of the old
-  workload reached, now placed by the `edges` run (line and branch
-  coverage 100% at both levels)
-- the classify module, no longer compiled
-- the proof of the lane parity: sign-off's RTL comparison at `echo_top`
-  settles the four parity registers by 20,000 random cycles and not by a
-  proof, and CI now proves the top's synthesized netlist equal to its RTL
-  (`make eq-top`), with the parity outputs, as `make check-views` does for
-  the hand-off netlist
+- power below the goals at both levels and both grades, with the
+  accounting of release 2.1 by unit, class, grade and clock gate
+- the question whether the power analysis credits a gated clock: it does
+  (`runs/24-power-recovery.rst`), so no tool row was needed
+- the RTL compared with release 2.1's, each gate read as its enable
+  (`make eq-rev`), with the planted miss of the slot release refused
+  (`make eq-rev-fails`)
+- every clock gate's enable known after reset in the four-state runs
+- the top's own logic cells down from 10,859 to 5,273, as the FIFO
+  entries and lane registers lose their load multiplexers
 
 Open:
 
+- The top's RTL comparison with release 2.1 pairs every register against
+  a copy whose lane gates open whenever a lane is free. The step from that
+  copy to the current flags found no answer, so it rests on the locked
+  testbench and on the four-state runs' check of the flags' rule.
+- The top's setup margin at 135 MHz is +0.257 ns, on the synchronized core
+  reset into `u_part0` at the north end of the column (release 2.1:
+  +0.253 ns).
 - The SRAM power is an estimate of the power analysis, which credits only
-  part of the reads (above); no power change is made in this release, and
-  the recovery candidates are listed in `runs/23-sustained-workload.rst`.
-- The top's setup margin at 135 MHz is +0.253 ns, on the synchronized core
-  reset into `u_part3` at the far end of the column (release 1.2: +0.586 ns).
+  part of the reads (above).
+- Sign-off's RTL comparison leaves 80 of the partition's 19,880 compare
+  points and the top's four parity registers to 20,000 random cycles, as in
+  release 2.1. The netlists of both levels are proved equal to their RTL by
+  `make eq-part-placed`, `make eq-top` and `make check-views`.
 - The span of 96 needs an ascending stream with no gap and no
   configuration packet inside it; a write inside a stream gives about 99
   (`doc/interface.rst`, Timing of one replica).
@@ -170,6 +192,7 @@ command (1.6d).
 | 1.1 | `c9b21bf` | the 135 MHz grade, one layout for both | `git checkout c9b21bf && make signoff` |
 | 1.2 | `2b097e7` (records at `adc6114`) | descriptor parity as an ECO on the routed top of 1.1 | `git checkout 2b097e7 && make signoff` |
 | 2.0 | `961e723` (records at `391d8e9`) | lane alignment of the top, parity in the RTL | `git checkout 961e723 && make signoff` |
+| 2.1 | `a6f7e8f` (records at `29f5e6a`) | the layouts of 2.0, power from a sustained workload, the `phases` run | `git checkout a6f7e8f && make signoff` |
 
 ## Layout of the repository
 
@@ -200,7 +223,9 @@ link to a folder elsewhere.
 | --- | --- |
 | `make` | kit set-up, synthesis of both levels, constraint and shape checks, and the hand-off views of both levels in `build/handoff/`, with an SDC for each grade, mode and corner (both levels from RTL to GDS, about 3 minutes on eight threads) |
 | `make bench` | all 12 testbench runs on the RTL at both grades, `make bench-latency` one of them |
-| `python3 scripts/power_table.py build/signoff/echo_part` | sign-off's power of one configuration by unit, class and clock gate, with the SRAM read arithmetic |
+| `python3 scripts/power_table.py build/signoff/echo_part` | sign-off's power of one configuration by unit, class and clock gate, with the SRAM read arithmetic; `--grade build/signoff/echo_part_135` adds the split into power per cycle and per event |
+| `make eq-rev`, `make eq-rev-fails` | the RTL compared with release 2.1's, each clock gate read as its enable, and the planted miss that it must refuse |
+| `make gate-report` | each clock gate group's enable slack at its gates, after placement and after the clock tree, at both grades |
 | `make ci` | the landing checks (the test command): model self-test, cases, shape check, sign-off's function checks of both levels at both grades, its early checks of both levels and of the partition at 135 MHz, the partition's flow through placement with its checks, equivalence of the placed partition and the synthesized top (about 6 minutes) |
 | `make signoff` | both levels from RTL to GDS with their views, sign-off of `echo_part`, `echo_part_135`, `echo_top` and `echo_top_135` with `--record`, and every own check at both grades (about 70 minutes) |
 | `make own-checks`, `make own-checks-fails` | the own checks at both grades (`CHECK_GRADES=115` for one), results in `build/checks/`, and each check failing on a bad input |
