@@ -55,8 +55,12 @@ flops (`doc/plan.rst`, Power recovery):
   gate that opens only when the lane would change
 
 `make eq-rev` compares the RTL with release 2.1's, each gate read as its
-enable: every register of release 2.1 is paired and proved, and two changes
-need a second step (`tools/README.rst`, Revision against a release). The
+enable. Every register of release 2.1 is paired and proved against a copy of
+release 3.0 in which the accumulators' select and the lane registers'
+current flags are taken back. The partition's copy is then proved equal to
+release 3.0 at its outputs and macro pins, and the top's last step rests on
+the testbench and a four-state check (Open, below; `tools/README.rst`,
+Revision against a release). The
 locked testbench of release 2.1 passes unchanged, and the four-state runs
 now check that every gate's enable is known after reset. The record is
 `runs/24-power-recovery.rst`.
