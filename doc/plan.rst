@@ -982,6 +982,86 @@ clock pins, and delay buffers on every branch make up that difference. The
 limit of 8 on clock nets, which the cluster size follows. Behind the new
 FIFO gates most of that tree is now idle between writes.
 
+Spare cells (release 3.1)
+-------------------------
+
+Release 3.0 has no spare cells, so a fix after tape-out would need new base
+layers. Release 3.1 lays out both levels again from release 3.0's RTL,
+flow, floorplan, outline, pins, grid and constraints, with groups of spare
+cells added after global placement. A later fix in metal then finds the
+cells it needs within about 100 um.
+
+Group contents
+~~~~~~~~~~~~~~
+
+A group holds what small fixes use, with its inputs tied through tie cells
+of its own. Each tie drives at most 8 pins, the kit's fanout limit.
+
+==============================  =====  ======  =======================================
+Cell                            Count  Inputs  Tie
+==============================  =====  ======  =======================================
+``sg13g2_inv_1``                2      1       low
+``sg13g2_nand2_1``              1      2       low
+``sg13g2_nor2_1``               1      2       low
+``sg13g2_and2_1``               1      2       low
+``sg13g2_or2_1``                1      2       low
+``sg13g2_xor2_1``               1      2       low
+``sg13g2_mux2_1``               1      3       low
+``sg13g2_a21oi_1``              1      3       low
+``sg13g2_o21ai_1``              1      3       low
+``sg13g2_buf_1``                1      1       low
+``sg13g2_sdfrbpq_1``            1      5       ``CLK``, ``D``, ``SCD``, ``SCE`` low, ``RESET_B`` high
+``sg13g2_tielo``                4      ..      26 inputs
+``sg13g2_tiehi``                1      ..      1 input
+==============================  =====  ======  =======================================
+
+A group takes 201.4 um2 in two rows of 28.8 um: the flop with the ties, then
+the gates. Spare outputs are left open. Gates and ties are ``dont_touch``,
+so repair leaves them alone. The flop is left free, because a
+``dont_touch`` flop stops the tree builder, and it is on no scan chain. A
+fix that uses it joins it to its stage's clock and to the nearest chain of
+its own clock (review row M5). Every spare instance is named
+``spare_<region>_<group>_<cell>``.
+
+Regions and number of groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage ``flow/spare.tcl`` finds the regions from the layout. The macro
+column, with its halo, splits the core into a west and an east region.
+Groups stay out of the column's x-range, so none lands in the partition's
+channels between its pin-facing strips, where the read registers and the
+strips' clock advance hold the pattern read, or in the top's channels
+between partitions. A cell in a channel takes a group at the channel's
+mouth. Each region is cut into a grid of tiles, and a group goes to the
+free site nearest each tile's middle, clear of macro halos, blockages and
+fixed cells. The legalizer then fits the logic around the groups.
+
+In the partition the standard cells take about 545,000 um2 at global
+placement. A budget of about 2% gives about 60 groups over the 1.45 mm2 of
+the two regions, a tile of about 155 um, and so a reach of about 110 um
+from a tile's corner to its middle. At the top the two strips are
+4,230 um long and only 240 and 80 um wide. A reach of about 100 um then
+needs two columns in the west strip and one in the east strip, and the reach
+decides rather than the area (review row M6).
+
+=========  ===========  ======  ======  ===========  ===============
+Level      Region       Tiles   Groups  Tile (um)    Reach (um)
+=========  ===========  ======  ======  ===========  ===============
+partition  west         4 x 7   28      158 x 156    about 111
+partition  east         5 x 7   35      150 x 156    about 108
+top        west strip   2 x 26  52      120 x 170    about 104
+top        east strip   1 x 24  24      80 x 185     about 101
+=========  ===========  ======  ======  ===========  ===============
+
+The partition then holds 63 groups (12,690 um2, about 2.3% of its other
+standard cells at global placement) and the top 76 (15,310 um2, about 6%).
+The plan is fixed from the regions and the budget, not from any one fix.
+
+The spares have no timing path, so they take leakage only, and every limit
+and the power goals of release 3.0 must hold at both grades. The size
+figures of the README count the logic without spares and give the spares
+beside them.
+
 Verification
 ------------
 

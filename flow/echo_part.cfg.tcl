@@ -71,6 +71,29 @@ set scan_strip 30.0
 set scan_group_gap 400.0
 set scan_out_buffer sg13g2_buf_2
 
+# spares
+# One group of small-fix cells per tile of each logic region, about 2% of
+# the standard-cell area, which keeps every cell within about 110 um of a
+# group.
+set spare_cells {
+    inv   sg13g2_inv_1     2
+    nand2 sg13g2_nand2_1   1
+    nor2  sg13g2_nor2_1    1
+    and2  sg13g2_and2_1    1
+    or2   sg13g2_or2_1     1
+    xor2  sg13g2_xor2_1    1
+    mux2  sg13g2_mux2_1    1
+    aoi21 sg13g2_a21oi_1   1
+    oai21 sg13g2_o21ai_1   1
+    buf   sg13g2_buf_1     1
+    flop  sg13g2_sdfrbpq_1 1
+    tielo sg13g2_tielo     4
+    tiehi sg13g2_tiehi     1
+}
+set spare_tie_fanout 8
+set spare_grid {west {4 7} east {5 7}}
+set spare_reach 120.0
+
 # placement
 set place_density 0.62
 set read_register_macro RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -72,6 +72,29 @@ set scan_strip 40.0
 set scan_group_gap 400.0
 set scan_out_buffer sg13g2_buf_2
 
+# spares
+# The strips are long and narrow, so the reach of about 100 um decides the
+# number of groups rather than the area: two columns in the west strip and
+# one in the east strip.
+set spare_cells {
+    inv   sg13g2_inv_1     2
+    nand2 sg13g2_nand2_1   1
+    nor2  sg13g2_nor2_1    1
+    and2  sg13g2_and2_1    1
+    or2   sg13g2_or2_1     1
+    xor2  sg13g2_xor2_1    1
+    mux2  sg13g2_mux2_1    1
+    aoi21 sg13g2_a21oi_1   1
+    oai21 sg13g2_o21ai_1   1
+    buf   sg13g2_buf_1     1
+    flop  sg13g2_sdfrbpq_1 1
+    tielo sg13g2_tielo     4
+    tiehi sg13g2_tiehi     1
+}
+set spare_tie_fanout 8
+set spare_grid {west {2 26} east {1 24}}
+set spare_reach 110.0
+
 # placement
 # The west strip is about a third full. At a target density of 0.60 the
 # router's release logic gathered beside lane 2's registers, where one Metal2

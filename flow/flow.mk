@@ -1,6 +1,6 @@
 # Layout flow from the synthesized netlist through placement, for both levels
 
-FLOW_STAGES := floorplan scan pdn gpl place
+FLOW_STAGES := floorplan scan pdn gpl stitch spare place
 
 PART_VIEWS := $(BUILD)/echo_part/views
 PART_CORNERS := slow typ fast
@@ -76,7 +76,10 @@ $(BUILD)/$(1)/gpl.odb $(BUILD)/$(1)/gpl.def $(BUILD)/$(1)/gpl.v &: $(BUILD)/$(1)
 $(BUILD)/$(1)/stitch.odb: $(BUILD)/$(1)/gpl.odb flow/stitch.tcl
 	$$(call flow_run,$(1),flow/stitch.tcl,$$<,stitch)
 
-$(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v &: $(BUILD)/$(1)/stitch.odb flow/place.tcl
+$(BUILD)/$(1)/spare.odb $(BUILD)/$(1)/spare.def &: $(BUILD)/$(1)/stitch.odb flow/spare.tcl
+	$$(call flow_run,$(1),flow/spare.tcl,$$<,spare)
+
+$(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v &: $(BUILD)/$(1)/spare.odb flow/place.tcl
 	$$(call flow_run,$(1),flow/place.tcl,$$<,place)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/strip_clock.tcl flow/block_clock.tcl flow/corners.tcl flow/reports.tcl
@@ -110,12 +113,13 @@ $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.def flow/picture.tcl
 	$$(call flow_picture,$(1),$$<,$$@)
 
-.PHONY: $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gpl $(2)-stitch $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final $(2)-picture
+.PHONY: $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gpl $(2)-stitch $(2)-spare $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final $(2)-picture
 $(2)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(2)-scan: $(BUILD)/$(1)/scan.odb
 $(2)-pdn: $(BUILD)/$(1)/pdn.odb
 $(2)-gpl: $(BUILD)/$(1)/gpl.odb
 $(2)-stitch: $(BUILD)/$(1)/stitch.odb
+$(2)-spare: $(BUILD)/$(1)/spare.odb
 $(2)-place: $(BUILD)/$(1)/place.odb
 $(2)-cts: $(BUILD)/$(1)/cts.odb
 $(2)-grt: $(BUILD)/$(1)/grt.odb
