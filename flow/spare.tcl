@@ -211,7 +211,7 @@ dict for {region box} $regions {
                 if {![string match tie* $kind]} {
                     continue
                 }
-                set net [odb::dbNet_create $block ${group}_$name]
+                set net [odb::dbNet_create $block ${group}_${name}_output]
                 [[$block findInst ${group}_$name] findITerm [dict get $tie_pins $kind]] connect $net
                 dict lappend tie_nets $kind $net
             }
