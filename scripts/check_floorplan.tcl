@@ -290,10 +290,39 @@ if {[llength $faults]} {
 # past any buffers or delay cells that repair put on the way, to the
 # scan_out port of the same number. Chains of a hardened block pass through
 # its own scan pins and are counted in its own check.
+
+# A spare flop keeps its clock on a tie cell until an ECO connects it, and
+# only then joins a chain, so an unused one is not counted as a scan flop.
+proc tie_level {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            switch -glob [[[$iterm getInst] getMaster] getName] {
+                *tielo* { return low }
+                *tiehi* { return high }
+            }
+        }
+    }
+    return ""
+}
+
+proc unused_spare_flop {inst} {
+    set clock [$inst findITerm CLK]
+    return [expr {[string match spare_* [$inst getName]] && $clock ne "NULL" && [tie_level [$clock getNet]] ne ""}]
+}
+
 set scan_masters [dict values $scan_twins]
 set flops {}
+set unused_spare_flops 0
 foreach inst $cells {
-    if {[[$inst getMaster] getName] in $scan_masters} {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    if {[unused_spare_flop $inst]} {
+        incr unused_spare_flops
+    } else {
         lappend flops $inst
     }
 }
@@ -510,6 +539,9 @@ if {![llength $flops]} {
     set detail "$own_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops hold all [llength $flops] scan flops, each chain on one clock"
     if {$block_chains} {
         append detail ", and $block_chains chains pass through hardened blocks"
+    }
+    if {$unused_spare_flops} {
+        append detail ", besides $unused_spare_flops unused spare flops"
     }
     result PASS chains $detail
 }
