@@ -610,6 +610,310 @@ if {[info exists lane_register_pins]} {
     }
 }
 
+# spares
+# A group spare_<region>_<nn> holds the cells of the settings, each named
+# spare_<region>_<nn>_<kind>, with an index after the kind where there are
+# several. The west region runs from the core's west edge to the column's
+# halo, and the east region from the halo to the core's east edge.
+proc loads {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+}
+
+set spares {}
+foreach inst $cells {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
+    }
+}
+set groups [dict create]
+if {![info exists spare_cells] || ![info exists spare_grid] || ![info exists spare_tie_fanout]} {
+    result FAIL spares "the settings give no spare_cells, spare_grid or spare_tie_fanout"
+} elseif {![llength $spares]} {
+    result FAIL spares "no spare cell at this level"
+} elseif {![llength $column]} {
+    result FAIL spares "no column member found to bound the regions"
+} else {
+    set faults {}
+    set left [tcl::mathfunc::min {*}[lmap inst $column {[$inst getBBox] xMin}]]
+    set right [tcl::mathfunc::max {*}[lmap inst $column {[$inst getBBox] xMax}]]
+    set regions [dict create \
+        west [list [$core xMin] [expr {$left - $halo}]] \
+        east [list [expr {$right + $halo}] [$core xMax]]]
+
+    set expected [dict create]
+    foreach {kind master count} $spare_cells {
+        if {$count == 1} {
+            dict set expected $kind $master
+        } else {
+            for {set index 0} {$index < $count} {incr index} {
+                dict set expected $kind$index $master
+            }
+        }
+    }
+
+    # names and places
+    set group_of [dict create]
+    set misplaced [dict create]
+    foreach inst $spares {
+        set name [$inst getName]
+        if {![regexp {^(spare_([a-z]+)_(\d\d))_(\w+)$} $name -> group region number kind]} {
+            lappend faults "$name is named after no group"
+            continue
+        }
+        dict set groups $group $kind $inst
+        dict set group_of $inst $group
+        lassign [inst_box $inst] a0 b0 a1 b1
+        if {![dict exists $regions $region]} {
+            dict lappend misplaced [list $group "are in no region"] $name
+        } elseif {$a1 > $left - $halo && $a0 < $right + $halo} {
+            dict lappend misplaced [list $group "lie within the column's x-range"] $name
+        } else {
+            lassign [dict get $regions $region] x0 x1
+            if {$a0 < $x0 || $a1 > $x1 || $b0 < [$core yMin] || $b1 > [$core yMax]} {
+                dict lappend misplaced [list $group "lie outside the $region region"] $name
+            }
+        }
+        foreach macro $macros {
+            lassign [inst_box $macro] x0 y0 x1 y1
+            if {$a1 > $x0 - $halo && $a0 < $x1 + $halo && $b1 > $y0 - $halo && $b0 < $y1 + $halo} {
+                dict lappend misplaced [list $group "lie within $macro_halo um of [$macro getName]"] $name
+            }
+        }
+    }
+    dict for {key names} $misplaced {
+        lassign $key group where
+        lappend faults "[llength $names] cells of $group $where, such as [lindex $names 0]"
+    }
+
+    # groups
+    set counts [dict create]
+    dict for {group members} $groups {
+        regexp {^spare_([a-z]+)_(\d\d)$} $group -> region number
+        dict incr counts $region
+        if {[dict exists $spare_grid $region]} {
+            lassign [dict get $spare_grid $region] columns rows
+            if {[scan $number %d] >= $columns * $rows} {
+                lappend faults "$group is numbered past the $columns x $rows grid of the $region region"
+            }
+        }
+        dict for {kind master} $expected {
+            if {![dict exists $members $kind]} {
+                lappend faults "$group has no $kind"
+            } elseif {[[[dict get $members $kind] getMaster] getName] ne $master} {
+                lappend faults "${group}_$kind is [[[dict get $members $kind] getMaster] getName], not $master"
+            }
+        }
+        dict for {kind inst} $members {
+            if {![dict exists $expected $kind]} {
+                lappend faults "$group has a cell [$inst getName] that the settings do not list"
+            }
+        }
+    }
+    set spread {}
+    dict for {region size} $spare_grid {
+        set count [expr {[dict exists $counts $region] ? [dict get $counts $region] : 0}]
+        if {!$count} {
+            lappend faults "no group in the $region region"
+        }
+        lappend spread "$region $count"
+    }
+
+    # dont_touch, ties and inputs
+    # A spare gate counts as used once an output drives a pin, and a spare
+    # flop once its clock is off the ties. An unused spare has every input on
+    # a tie of its own group, low but for a flop's RESET_B.
+    set loose {}
+    set fixed_flops {}
+    set most 0
+    set used 0
+    set idle_flops 0
+    foreach inst $spares {
+        if {![dict exists $group_of $inst]} {
+            continue
+        }
+        set group [dict get $group_of $inst]
+        set name [$inst getName]
+        set tie [string match *tie* [[$inst getMaster] getName]]
+        set flop [expr {[$inst findITerm CLK] ne "NULL"}]
+        if {$flop && [$inst isDoNotTouch]} {
+            lappend fixed_flops $name
+        } elseif {!$flop && ![$inst isDoNotTouch]} {
+            lappend loose $name
+        }
+        if {$tie} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set count [loads $iterm]
+                    set most [expr {max($most, $count)}]
+                    if {$count > $spare_tie_fanout} {
+                        lappend faults "$name drives $count pins, more than $spare_tie_fanout"
+                    }
+                }
+            }
+            continue
+        }
+        if {$flop} {
+            set clock [[$inst findITerm CLK] getNet]
+            set in_use [expr {$clock ne "NULL" && [tie_level $clock] eq ""}]
+        } else {
+            set in_use 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [loads $iterm]} {
+                    set in_use 1
+                }
+            }
+        }
+        if {$in_use} {
+            incr used
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+                    lappend faults "$name is used but its [[$iterm getMTerm] getName] is open"
+                }
+            }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal] && [loads $iterm]} {
+                lappend faults "unused $name drives [loads $iterm] pins from $pin"
+            }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set wanted [expr {$pin eq "RESET_B" ? "high" : "low"}]
+            set net [$iterm getNet]
+            set driver ""
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [[$other getInst] getName]
+                    }
+                }
+            }
+            if {$net eq "NULL"} {
+                lappend faults "unused $name has $pin open"
+            } elseif {[tie_level $net] eq ""} {
+                lappend faults "unused $name has $pin on [$net getName], which no tie drives"
+            } elseif {![string match ${group}_* $driver]} {
+                lappend faults "unused $name has $pin tied by $driver, outside its group"
+            } elseif {[tie_level $net] ne $wanted} {
+                lappend faults "unused $name has $pin tied [tie_level $net], not $wanted"
+            }
+        }
+        if {$flop} {
+            incr idle_flops
+            if {[dict exists $visited $inst]} {
+                lappend faults "unused $name is on chain [dict get $visited $inst]"
+            }
+        }
+    }
+    set from_def [expr {[file extension $input] eq ".def"}]
+    if {!$from_def} {
+        if {[llength $loose]} {
+            lappend faults "[llength $loose] spare gates and ties are not dont_touch, such as [lindex $loose 0]"
+        }
+        if {[llength $fixed_flops]} {
+            lappend faults "[llength $fixed_flops] spare flops are dont_touch, which would stop the tree builder once used, such as [lindex $fixed_flops 0]"
+        }
+    }
+
+    if {[llength $faults]} {
+        result FAIL spares "[llength $faults] faults: [join [lrange $faults 0 4] {; }]"
+    } else {
+        result PASS spares [format "%d groups (%s) of %d cells, each in its region clear of the column and the halos,%s ties at most %d of %d pins, %d in use, %d unused flops tied off and on no chain" \
+            [dict size $groups] [join $spread {, }] [dict size $expected] [expr {$from_def ? "" : " gates and ties dont_touch,"}] \
+            $most $spare_tie_fanout $used $idle_flops]
+    }
+    if {$from_def} {
+        result N/A dont_touch "a DEF does not carry it, so only the placed database is held to it"
+    }
+}
+
+# spare reach
+# Every logic cell is measured from its centre to the centre of the nearest
+# group. Fill, decap, tap and antenna cells are not logic. Cells within the
+# column's x-range, such as the read registers in the partition's channels,
+# take the group at their channel's mouth, so their distance is given but
+# not held to the reach.
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+if {![info exists spare_reach]} {
+    result FAIL "spare reach" "the settings give no spare_reach"
+} elseif {![dict size $groups]} {
+    result FAIL "spare reach" "no spare group"
+} else {
+    set centres {}
+    dict for {group members} $groups {
+        set boxes [lmap inst [dict values $members] {inst_box $inst}]
+        set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] + [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]) / 2.0}]
+        set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] + [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]) / 2.0}]
+        lappend centres $group $x $y
+    }
+    set spare_area 0.0
+    foreach inst $spares {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set logic_area 0.0
+    set farthest [dict create region {-1.0 {} {}} column {-1.0 {} {}}]
+    set column_cells 0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        lassign [centre [$inst getBBox]] x y
+        set nearest Inf
+        foreach {group gx gy} $centres {
+            set distance [expr {($x - $gx) * ($x - $gx) + ($y - $gy) * ($y - $gy)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_group $group
+            }
+        }
+        set place region
+        if {$x > $left - $halo && $x < $right + $halo} {
+            set place column
+            incr column_cells
+        }
+        if {$nearest > [lindex [dict get $farthest $place] 0]} {
+            dict set farthest $place [list $nearest $inst $nearest_group]
+        }
+    }
+
+    set reach [dict create]
+    set found [dict create]
+    foreach place {region column} {
+        lassign [dict get $farthest $place] nearest inst group
+        if {$inst eq ""} {
+            continue
+        }
+        set distance [microns [expr {round(sqrt($nearest))}]]
+        lassign [lmap value [centre [$inst getBBox]] {microns [expr {round($value)}]}] x y
+        dict set reach $place $distance
+        dict set found $place [format "%s at (%.1f, %.1f) um is %.1f um from the centre of %s" [$inst getName] $x $y $distance $group]
+    }
+    set areas [format "%d spares take %.0f um2, %.2f%% of the %.0f um2 of logic" \
+        [llength $spares] $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
+    if {![dict exists $reach region]} {
+        result FAIL "spare reach" "no logic cell in the regions, $areas"
+    } elseif {[dict get $reach region] <= $spare_reach} {
+        result PASS "spare reach" "farthest logic cell [dict get $found region], within $spare_reach um, $areas"
+    } else {
+        result FAIL "spare reach" "farthest logic cell [dict get $found region], beyond $spare_reach um, $areas"
+    }
+    if {$column_cells} {
+        result INFO "spare reach" "of $column_cells logic cells within the column's x-range, which take the group at their channel's mouth, [dict get $found column]"
+    }
+}
+
 # SRAM shapes
 # Only the release's allowed macros may appear, and never the withdrawn
 # 1024x64 single-port shape.
