@@ -161,17 +161,45 @@ foreach chain $chains {
 close $channel
 
 # coverage
+# An unused spare flop keeps its clock on a tie cell and stays off the
+# chains, so it is not counted. A used one must be on a chain like any other.
+proc unused_spare_flop {inst} {
+    if {![string match spare_* [lindex [split [$inst getName] /] end]]} {
+        return 0
+    }
+    set net [input_net $inst CLK]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [driver_of $net] {
+        if {[string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set missed {}
+set spares_left 0
 dict for {inst chain} $scan_flops {
-    if {$chain eq ""} {
+    if {$chain ne ""} {
+        continue
+    }
+    if {[unused_spare_flop $inst]} {
+        incr spares_left
+    } else {
         lappend missed [$inst getName]
     }
 }
-set total [dict size $scan_flops]
+set total [expr {[dict size $scan_flops] - $spares_left}]
 if {[llength $missed]} {
     result FAIL coverage "[llength $missed] of $total scan flops on no chain, such as [lindex $missed 0]"
 } else {
-    result PASS coverage "all $total scan flops on the [llength $chains] chains"
+    set detail "all $total scan flops on the [llength $chains] chains"
+    if {$spares_left} {
+        append detail ", leaving out $spares_left unused spare flops whose clocks are tied off"
+    }
+    result PASS coverage $detail
 }
 
 if {$failures} {
