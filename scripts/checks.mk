@@ -51,8 +51,10 @@ scan-shift: $(PART_NETLIST) $(TOP_NETLIST) scripts/scan_shift.tcl scripts/scan_s
 	if [ -n "$$failed" ]; then echo "scan-shift: FAIL at$$failed"; exit 1; fi; \
 	echo "scan-shift: PASS at both levels, on the one netlist of each that serves both grades"
 
-# scan-shift-fails: a partition netlist with chain 1 cut halfway must fail the shift
+# scan-shift-fails: a partition netlist with chain 1 cut halfway must fail the shift, and one
+# with a spare flop on its clock but on no chain must fail the trace's coverage
 SCAN_CUT := $(CHECKS)/scan-cut
+SCAN_SPARE := $(CHECKS)/scan-spare
 scan-shift-fails: $(PART_NETLIST) scripts/scan_shift_cut.tcl scripts/scan_shift.tcl scripts/scan_shift_tb.sv
 	@rm -rf $(SCAN_CUT) && mkdir -p $(SCAN_CUT)
 	@FAULT_LEFS="$(FLOW_LEFS_echo_part)" FAULT_INPUT=$(PART_NETLIST) FAULT_OUTPUT=$(SCAN_CUT)/echo_part.v \
@@ -63,6 +65,28 @@ scan-shift-fails: $(PART_NETLIST) scripts/scan_shift_cut.tcl scripts/scan_shift.
 	fi
 	@grep -Eq '^FAIL +chain 1: ' $(SCAN_CUT)/check/shift.log || { echo "scan-shift-fails: the simulation did not fail chain 1"; exit 1; }
 	@echo "scan-shift-fails: the cut chain fails the trace and the shift simulation"
+	@rm -rf $(SCAN_SPARE) && mkdir -p $(SCAN_SPARE)
+	@printf '%s\n' 'foreach lef {$(FLOW_LEFS_echo_part)} { read_lef $$lef }' \
+		'read_verilog $(PART_NETLIST)' \
+		'link_design echo_part' \
+		'set block [ord::get_db_block]' \
+		'foreach inst [$$block getInsts] {' \
+		'    if {[string match spare_*_flop [$$inst getName]]} { set flop $$inst; break }' \
+		'}' \
+		'if {![info exists flop]} { error "no spare flop to use" }' \
+		'[$$flop findITerm CLK] disconnect' \
+		'[$$flop findITerm CLK] connect [[$$block findBTerm core_clk] getNet]' \
+		'puts "used: [$$flop getName] on core_clk and on no chain"' \
+		'write_verilog $(SCAN_SPARE)/echo_part.v' > $(SCAN_SPARE)/use.tcl
+	@$(CHECK_PNR) $(SCAN_SPARE)/use.tcl > $(SCAN_SPARE)/use.log 2>&1 || { tail -n 20 $(SCAN_SPARE)/use.log; exit 1; }
+	@grep '^used: ' $(SCAN_SPARE)/use.log
+	@if $(RUN_CHECK) $(SCAN_SPARE)/trace.log '^scan trace: ' env SCAN_TOP=echo_part SCAN_CHAINS=$(SCAN_SPARE)/chains.txt \
+		SCAN_LEFS="$(FLOW_LEFS_echo_part)" SCAN_NETLISTS=$(SCAN_SPARE)/echo_part.v $(CHECK_PNR) scripts/scan_shift.tcl; then \
+		echo "scan-shift-fails: the used spare flop off the chains passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +coverage: .* such as spare_\w+_flop' $(SCAN_SPARE)/trace.log || \
+		{ echo "scan-shift-fails: the coverage did not name the used spare flop"; exit 1; }
+	@echo "scan-shift-fails: a used spare flop on no chain fails the coverage"
 
 # flat timing
 # The top is linked with its partitions' routed netlists and parasitics,
