@@ -196,8 +196,44 @@ check-floorplan-part: $(BUILD)/echo_part/$(CHECK_STAGE).odb scripts/check_floorp
 check-floorplan-top: $(BUILD)/echo_top/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
 	$(call check_floorplan,echo_top,$<)
 
-# check-floorplan-fails: the check must refuse a partition with one pattern strip turned, and a top with a lane register moved
+# $(call spare_into_channel,INPUT,NORTH,SOUTH,OUTPUT)
+# A script that moves one spare group whole into the middle of the channel
+# between two column members, given by name patterns.
+spare_into_channel = printf '%s\n' 'read_db $(1)' \
+	'set block [ord::get_db_block]' \
+	'foreach inst [$$block getInsts] {' \
+	'    if {[regexp {^(spare_[a-z]+_\d\d)_} [$$inst getName] -> group]} { break }' \
+	'}' \
+	'if {![info exists group]} { error "no spare group to move" }' \
+	'set cells {}' \
+	'foreach inst [$$block getInsts] {' \
+	'    if {[string match $${group}_* [$$inst getName]]} { lappend cells $$inst }' \
+	'}' \
+	'proc macro_box {pattern} {' \
+	'    foreach inst [[ord::get_db_block] getInsts] {' \
+	'        if {[[$$inst getMaster] isBlock] && [string match $$pattern [$$inst getName]]} { return [$$inst getBBox] }' \
+	'    }' \
+	'    error "no macro matches $$pattern"' \
+	'}' \
+	'set north [macro_box {$(2)}]' \
+	'set south [macro_box {$(3)}]' \
+	'set x0 [tcl::mathfunc::min {*}[lmap inst $$cells {[$$inst getBBox] xMin}]]' \
+	'set y0 [tcl::mathfunc::min {*}[lmap inst $$cells {[$$inst getBBox] yMin}]]' \
+	'set y1 [tcl::mathfunc::max {*}[lmap inst $$cells {[$$inst getBBox] yMax}]]' \
+	'set x [expr {([$$north xMin] + [$$north xMax]) / 2}]' \
+	'set y [expr {([$$south yMax] + [$$north yMin] - ($$y1 - $$y0)) / 2}]' \
+	'foreach inst $$cells {' \
+	'    set box [$$inst getBBox]' \
+	'    $$inst setLocation [expr {[$$box xMin] - $$x0 + $$x}] [expr {[$$box yMin] - $$y0 + $$y}]' \
+	'}' \
+	'puts "moved: [llength $$cells] cells of $$group between $(2) and $(3)"' \
+	'write_db $(4)'
+
+# check-floorplan-fails: the check must refuse a partition with one pattern strip turned, one with a spare group in
+# the channel between the even strips and one with a spare gate that is not dont_touch, and the top's planted faults
 TURNED := $(BUILD)/echo_part/turned
+PART_SPARE_MOVED := $(BUILD)/echo_part/spare_moved
+PART_SPARE_LOOSE := $(BUILD)/echo_part/spare_loose
 check-floorplan-fails: $(BUILD)/echo_part/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
 	mkdir -p $(TURNED)
 	printf '%s\n' 'read_db $<' \
@@ -212,10 +248,31 @@ check-floorplan-fails: $(BUILD)/echo_part/$(CHECK_STAGE).odb scripts/check_floor
 	! $(call check_floorplan,echo_part,$(TURNED)/turned.odb) > $(TURNED)/check.log 2>&1
 	grep -E '^FAIL +orientation' $(TURNED)/check.log
 	@echo "check-floorplan-fails: the check refused the turned strip"
+	mkdir -p $(PART_SPARE_MOVED)
+	$(call spare_into_channel,$<,*u_even0*,*u_even1*,$(PART_SPARE_MOVED)/moved.odb) > $(PART_SPARE_MOVED)/move.tcl
+	$(PNR) $(PART_SPARE_MOVED)/move.tcl > $(PART_SPARE_MOVED)/move.log 2>&1 || { tail -n 5 $(PART_SPARE_MOVED)/move.log; exit 1; }
+	! $(call check_floorplan,echo_part,$(PART_SPARE_MOVED)/moved.odb) > $(PART_SPARE_MOVED)/check.log 2>&1
+	grep -E "^FAIL +spares .*cells of spare_[a-z]+_[0-9]+ lie within the column's x-range" $(PART_SPARE_MOVED)/check.log
+	@echo "check-floorplan-fails: the check refused the spare group in the channel"
+	mkdir -p $(PART_SPARE_LOOSE)
+	printf '%s\n' 'read_db $<' \
+		'foreach inst [[ord::get_db_block] getInsts] {' \
+		'    if {[string match spare_*_nand2 [$$inst getName]]} { set gate $$inst; break }' \
+		'}' \
+		'if {![info exists gate]} { error "no spare gate to free" }' \
+		'$$gate setDoNotTouch 0' \
+		'write_db $(PART_SPARE_LOOSE)/loose.odb' > $(PART_SPARE_LOOSE)/free.tcl
+	$(PNR) $(PART_SPARE_LOOSE)/free.tcl > $(PART_SPARE_LOOSE)/free.log 2>&1 || { tail -n 5 $(PART_SPARE_LOOSE)/free.log; exit 1; }
+	! $(call check_floorplan,echo_part,$(PART_SPARE_LOOSE)/loose.odb) > $(PART_SPARE_LOOSE)/check.log 2>&1
+	grep -E '^FAIL +spares .*1 spare gates and ties are not dont_touch' $(PART_SPARE_LOOSE)/check.log
+	@echo "check-floorplan-fails: the check refused the spare gate without dont_touch"
 	$(MAKE) --no-print-directory check-floorplan-top-fails
 
-# check-floorplan-top-fails: the check must refuse a top with one lane register moved 200 um south
+# check-floorplan-top-fails: the check must refuse a top with one lane register moved 200 um south, one with
+# a spare group in the channel between the middle partitions and one with a spare flop's clock left open
 LANE_MOVED := $(BUILD)/echo_top/moved
+TOP_SPARE_MOVED := $(BUILD)/echo_top/spare_moved
+TOP_SPARE_OPEN := $(BUILD)/echo_top/spare_open
 .PHONY: check-floorplan-top-fails
 check-floorplan-top-fails: $(BUILD)/echo_top/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
 	mkdir -p $(LANE_MOVED)
@@ -230,3 +287,21 @@ check-floorplan-top-fails: $(BUILD)/echo_top/$(CHECK_STAGE).odb scripts/check_fl
 	! $(call check_floorplan,echo_top,$(LANE_MOVED)/moved.odb) > $(LANE_MOVED)/check.log 2>&1
 	grep -E '^FAIL +lane registers +1 faults' $(LANE_MOVED)/check.log
 	@echo "check-floorplan-top-fails: the check refused the moved lane register"
+	mkdir -p $(TOP_SPARE_MOVED)
+	$(call spare_into_channel,$<,u_part1,u_part2,$(TOP_SPARE_MOVED)/moved.odb) > $(TOP_SPARE_MOVED)/move.tcl
+	$(PNR) $(TOP_SPARE_MOVED)/move.tcl > $(TOP_SPARE_MOVED)/move.log 2>&1 || { tail -n 5 $(TOP_SPARE_MOVED)/move.log; exit 1; }
+	! $(call check_floorplan,echo_top,$(TOP_SPARE_MOVED)/moved.odb) > $(TOP_SPARE_MOVED)/check.log 2>&1
+	grep -E "^FAIL +spares .*cells of spare_[a-z]+_[0-9]+ lie within the column's x-range" $(TOP_SPARE_MOVED)/check.log
+	@echo "check-floorplan-top-fails: the check refused the spare group between partitions"
+	mkdir -p $(TOP_SPARE_OPEN)
+	printf '%s\n' 'read_db $<' \
+		'foreach inst [[ord::get_db_block] getInsts] {' \
+		'    if {[string match spare_*_flop [$$inst getName]]} { set flop $$inst; break }' \
+		'}' \
+		'if {![info exists flop]} { error "no spare flop to untie" }' \
+		'[$$flop findITerm CLK] disconnect' \
+		'write_db $(TOP_SPARE_OPEN)/open.odb' > $(TOP_SPARE_OPEN)/untie.tcl
+	$(PNR) $(TOP_SPARE_OPEN)/untie.tcl > $(TOP_SPARE_OPEN)/untie.log 2>&1 || { tail -n 5 $(TOP_SPARE_OPEN)/untie.log; exit 1; }
+	! $(call check_floorplan,echo_top,$(TOP_SPARE_OPEN)/open.odb) > $(TOP_SPARE_OPEN)/check.log 2>&1
+	grep -E '^FAIL +spares .*unused spare_[a-z]+_[0-9]+_flop has CLK open' $(TOP_SPARE_OPEN)/check.log
+	@echo "check-floorplan-top-fails: the check refused the spare flop with its clock open"
