@@ -73,6 +73,14 @@ pin-table: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).lef) s
 		echo; \
 	done
 
+# spare-list: list each routed level's spare groups in doc/ for the integration notes
+SPARE_LISTS := $(HANDOFF_LEVELS:%=doc/spares_%.csv)
+.PHONY: spare-list
+spare-list: $(SPARE_LISTS)
+
+doc/spares_%.csv: $(BUILD)/%/final.def scripts/spare_list.py
+	$(PYTHON_EXE) scripts/spare_list.py --def $< --out $@
+
 # checks of the views
 VIEW_CHECKS := $(BUILD)/checks/views
 VIEW_KIT_GDS = $(STD_GDS) $(SRAM_GDS)
