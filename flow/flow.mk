@@ -229,8 +229,9 @@ spare_into_channel = printf '%s\n' 'read_db $(1)' \
 	'puts "moved: [llength $$cells] cells of $$group between $(2) and $(3)"' \
 	'write_db $(4)'
 
-# check-floorplan-fails: the check must refuse a partition with one pattern strip turned, one with a spare group in
-# the channel between the even strips and one with a spare gate that is not dont_touch, and the top's planted faults
+# check-floorplan-fails: the check must refuse every planted fault of the partition and the top
+# The partition gets one pattern strip turned, a spare group moved into the
+# channel between the even strips, or a spare gate without dont_touch.
 TURNED := $(BUILD)/echo_part/turned
 PART_SPARE_MOVED := $(BUILD)/echo_part/spare_moved
 PART_SPARE_LOOSE := $(BUILD)/echo_part/spare_loose
@@ -268,8 +269,9 @@ check-floorplan-fails: $(BUILD)/echo_part/$(CHECK_STAGE).odb scripts/check_floor
 	@echo "check-floorplan-fails: the check refused the spare gate without dont_touch"
 	$(MAKE) --no-print-directory check-floorplan-top-fails
 
-# check-floorplan-top-fails: the check must refuse a top with one lane register moved 200 um south, one with
-# a spare group in the channel between the middle partitions and one with a spare flop's clock left open
+# check-floorplan-top-fails: the check must refuse every planted fault of the top
+# The top gets one lane register moved 200 um south, a spare group moved into
+# the channel between the middle partitions, or a spare flop with its clock open.
 LANE_MOVED := $(BUILD)/echo_top/moved
 TOP_SPARE_MOVED := $(BUILD)/echo_top/spare_moved
 TOP_SPARE_OPEN := $(BUILD)/echo_top/spare_open

@@ -51,8 +51,9 @@ scan-shift: $(PART_NETLIST) $(TOP_NETLIST) scripts/scan_shift.tcl scripts/scan_s
 	if [ -n "$$failed" ]; then echo "scan-shift: FAIL at$$failed"; exit 1; fi; \
 	echo "scan-shift: PASS at both levels, on the one netlist of each that serves both grades"
 
-# scan-shift-fails: a partition netlist with chain 1 cut halfway must fail the shift, and one
-# with a spare flop on its clock but on no chain must fail the trace's coverage
+# scan-shift-fails: a cut chain and a used spare flop on no chain must each fail
+# Chain 1 of the partition is cut halfway, which the shift must fail, and a
+# spare flop is put on core_clk but on no chain, which the trace must refuse.
 SCAN_CUT := $(CHECKS)/scan-cut
 SCAN_SPARE := $(CHECKS)/scan-spare
 scan-shift-fails: $(PART_NETLIST) scripts/scan_shift_cut.tcl scripts/scan_shift.tcl scripts/scan_shift_tb.sv
