@@ -49,12 +49,13 @@ extra_rules = false
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
-# The ECO against the base's routed partition: only the lower metal and via
-# layers may change, and no instance, fill included.
+# The ECO against the base's routed partition: no instance changes, fill
+# included, and every layer listed here keeps the base's wires and vias. The
+# ECO's own layers, Metal1 to Metal3 with Via1 and Via2, are the ones left out.
 [frozen]
 start = "build/echo_part/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "eco2 is a metal-only ECO on the spare cells of the base partition"
 
 [[goal]]
