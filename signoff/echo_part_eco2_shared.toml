@@ -50,12 +50,14 @@ from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
 # The ECO against the base's routed partition: no instance changes, fill
-# included, and every layer listed here keeps the base's wires and vias. The
-# ECO's own layers, Metal1 to Metal3 with Via1 and Via2, are the ones left out.
+# included, and every layer listed here keeps the base's wires and vias. A
+# touched net is routed whole again, and the base had routed some of them on
+# Metal4 and Metal5, so the ECO's own layers are Metal1 to Metal5 with their
+# vias, and the supply layers above are held.
 [frozen]
 start = "build/echo_part/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+layers = ["TopVia1", "TopMetal1"]
 reason = "eco2 is a metal-only ECO on the spare cells of the base partition"
 
 [[goal]]

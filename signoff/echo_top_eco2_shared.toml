@@ -87,9 +87,8 @@ extra_rules = false
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
-# The top's own layout is that of the base, with the ECO partitions' views.
+# The top's own netlist is that of the base, with the ECO partitions' views.
 [frozen]
-start = "build/echo_top/final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+start = "build/echo_top/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the top takes the ECO partitions, whose pins are those of the base, and keeps all of its own layout"

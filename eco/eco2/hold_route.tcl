@@ -97,9 +97,9 @@ foreach net [$block getNets] {
 puts "held nets: $held with $shapes shapes, nets to route: [llength $eco_nets]"
 
 # routing
-# The ECO may change only the lower metal and via layers.
-set eco_layers Metal2-Metal3
-set_routing_layers -signal $eco_layers -clock $eco_layers
+# A touched net is routed whole again, so it may take any signal layer, as
+# its base wires did.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -verbose
 detailed_route -output_drc $out/reports/eco2_route_drc.rpt -verbose 1
 

@@ -150,3 +150,24 @@ eco2-clocks-fails: $(ECO2_ARRIVALS) eco/eco2/compare_arrivals.py
 		> $(ECO2_PART)/arrivals_moved/eco2_slow.txt
 	! $(PYTHON_EXE) eco/eco2/compare_arrivals.py --dir $(ECO2_PART)/arrivals_moved
 	@echo "eco2-clocks-fails: the comparison refused the moved strip read register"
+
+.PHONY: eco2-inputs
+# eco2-inputs: all that the ECO's sign-off configurations read
+eco2-inputs: eco2-sources eco2-cases eco2-synth eco2-final eco2-top eco2-views eco2-clocks
+
+# eco2-top-same: the top's own layout of the ECO is the base's, byte for byte
+# Sign-off refuses a frozen start that equals the final layout, so its table
+# for the top compares the netlist, and this compares the layout.
+.PHONY: eco2-top-same eco2-top-same-fails
+eco2-top-same: $(ECO2_TOP)/final.def $(ECO2_TOP)/final.v
+	cmp $(BUILD)/echo_top/final.def $(ECO2_TOP)/final.def
+	cmp $(BUILD)/echo_top/final.v $(ECO2_TOP)/final.v
+	@echo "eco2-top-same: the ECO top's DEF and netlist are the base's"
+
+# eco2-top-same-fails: a DEF with one cell moved must be refused
+eco2-top-same-fails: $(ECO2_TOP)/final.def
+	mkdir -p $(ECO2_TOP)/moved
+	awk '!done && / PLACED \( [0-9]+ [0-9]+ \)/ {sub(/PLACED \( [0-9]+/, "PLACED ( 100"); done = 1} {print}' \
+		$(ECO2_TOP)/final.def > $(ECO2_TOP)/moved/final.def
+	! cmp -s $(BUILD)/echo_top/final.def $(ECO2_TOP)/moved/final.def
+	@echo "eco2-top-same-fails: the comparison refused the moved cell"
