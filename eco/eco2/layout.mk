@@ -171,3 +171,17 @@ eco2-top-same-fails: $(ECO2_TOP)/final.def
 		$(ECO2_TOP)/final.def > $(ECO2_TOP)/moved/final.def
 	! cmp -s $(BUILD)/echo_top/final.def $(ECO2_TOP)/moved/final.def
 	@echo "eco2-top-same-fails: the comparison refused the moved cell"
+
+# eco2-paths: slack of the ECO's new paths, setup at slow and hold at fast, each grade and mode
+ECO2_PATHS := $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach check,setup hold, \
+	$(ECO2_PART)/paths/$(grade)_$(mode)_$(check).txt)))
+$(ECO2_PART)/paths/%.txt: $(ECO2_PART)/final.odb $(ECO2_PART)/final.spef eco/eco2/paths.tcl
+	@mkdir -p $(@D)
+	$(call eco2_run,eco/eco2/paths.tcl,$<,paths_$*,ECHO_GRADE=$(word 1,$(subst _, ,$*)) \
+		FLOW_SDC=constraints/echo_part_$(word 2,$(subst _, ,$*)).sdc PATHS_CHECK=$(word 3,$(subst _, ,$*)) \
+		FLOW_LIBS="$(CORNER_LIBS_echo_part_$(if $(filter setup,$(word 3,$(subst _, ,$*))),slow,fast))" \
+		PATHS_SPEF=$(ECO2_PART)/final.spef PATHS_OUT=$@)
+
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_PATHS)
+	@for file in $(ECO2_PATHS); do echo "== $$(basename $$file .txt)"; cat $$file; done | tee $(ECO2_PART)/reports/eco2_paths.rpt
