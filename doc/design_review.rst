@@ -451,3 +451,56 @@ hold. The rows below are the faults shown.
      - minor
      - A surviving mutant on a new enable is compared with the design by the equivalence tool and recorded as an equivalent mutant where they are proved equal.
      - sign-off ``mutants`` and the equivalence runs of the surviving mutants in ``runs/24-power-recovery.rst``
+
+Spare cells and the metal-only ECO (release 3.1)
+------------------------------------------------
+
+The spare cells and the exact mute (``doc/plan.rst``, Spare cells, and
+``doc/interface.rst``) were reviewed by one reviewer with no part in the
+plan, who had the requirements, the plan and sign-off's notes on structure,
+frozen and ECO routing. Cases were worked through a muted echo in a
+back-to-back stream, both grades, scan shift, the ECO's routing and the
+budgets. The residual of a muted echo (up to 11 LSB), the flag on stage 9's
+gated clock staying with its replica across bubbles, the partition's reach
+of about 110 um at 2%, the parity over the new gain bits and the frozen
+tables were found to hold. The rows below are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With the flag held one stage, sixteen masks after the stage 10 adder would draw on eight groups up to about 250 um away, a round trip of up to 0.9 ns at slow on a path that no instance may repair, and a flag with 17 loads.
+     - serious
+     - At attenuation 0 the product is at most 5, so only its three low bits are masked. The mask sits at stage 10's input, where the three low bits had 5.3 to 5.9 ns of setup slack at 135 MHz on the base, and the whole change takes 13 spares from six groups.
+     - the base's path report of ``s10_amplitude[2:0]`` at 135 MHz, ``make eco2-paths`` and sign-off ``slack`` of ``echo_part_eco2_135``
+   * - M2
+     - A muted case compared only with the patched model passes when model and RTL leak alike.
+     - minor
+     - The bench checks on its own that every muted replica's gain is 0, and the model's product at ``amp_att = 0`` is checked for all 65,536 pattern gains.
+     - the ECO bench's run ``muted`` (``make eco2-bench``), ``make eco2-model-check``, and ``make eco2-bench-fails``, where the case fails on the base
+   * - M3
+     - The router also moves neighbouring nets and the clock trunks in an ECO, which changes more masks, can break the rerouted-net goal and can shift the strips' clock advance and the east launch registers.
+     - serious
+     - Every net that the ECO does not touch is held as fixed metal while the touched nets are routed, and the routing is spliced into the base's layout. Nets whose wires shut in a used spare's pins are released and counted. Clock arrivals at every strip read register and east launch register are compared with the base at both corners.
+     - sign-off ``frozen`` and the ECO's goals, ``make eco2-clocks`` (with ``make eco2-clocks-fails``), sign-off ``slack`` and flat hold at fast at the east outputs
+   * - M4
+     - The k-induction invariant "a lane whose flag is set equals the FIFO output register" was shown false for a lane held while the FIFO output register moves on. Not a fault: every read of the FIFO output register clears the flag.
+     - minor
+     - No change. The prover is given the flag's update rule as a second invariant.
+     - the k-induction run of the top's last comparison step
+   * - M5
+     - "The nearest chain" can put a spare flop into a chain of the other clock, with no lockup latch between the two trees in shift.
+     - minor
+     - A used spare flop joins the nearest link between two flops of its own clock. The partition has ``core_clk`` only.
+     - the floorplan check's chain item and scan shift through every chain of the ECO (``make own-checks-eco2``)
+   * - M6
+     - A group's tied inputs exceed one tie cell's fanout, and the top's two long strips need more than 2% of its cell area for a reach of 100 um.
+     - minor
+     - Four low and one high tie cell per group, at most 8 pins each, counted in the group's area. At the top the reach decides the number of groups.
+     - the floorplan check's ``spares`` and ``spare reach`` items at both levels, and the spare figures in the run record
