@@ -456,6 +456,33 @@ The replica's gain is::
     amp_att = tb(amplitude, att16)
     gain = tb(amp_att, gain_pattern)
 
+Mute (eco2)
+~~~~~~~~~~~
+
+Attenuation 0 is meant to mute an echo, but ``tb(amplitude, 0) = C`` is 0 to
+5 for a nonzero amplitude (5 only for ``amplitude = -1``). Where
+``amp_att = tb(amplitude, att16)`` holds at attenuation 0 too, as in the base
+RTL, a muted echo keeps the gain ``tb(C, gain_pattern)``, -11 to +4 LSB: at
+most 11 LSB, or -69.5 dB of full scale.
+
+The metal-only ECO eco2 (``eco/eco2``) makes the mute exact: after eco2,
+attenuation 0 gives ``amp_att = 0``, and since ``tb(0, Y) = 0``, a gain of
+exactly 0. Every other attenuation gives the same ``amp_att`` as before, and
+every other field and cycle of a muted replica is unchanged: it takes its
+slot, its code delay and phase, and advances its Doppler accumulator.
+
+Examples (gains in LSB of Q1.15):
+
+=========  =====  ===========  ================  ============  =========  =========
+amplitude  n_x    attenuation  ``gain_pattern``  base amp_att  base gain  eco2 gain
+=========  =====  ===========  ================  ============  =========  =========
+0x7FFF     15     0            0x7FFF            4             3          0
+0x7FFF     15     0            0x8000            4             -4         0
+0xFFFF     16     0            0x8AAA            5             -11        0
+0x4000     1      0            any               0             0          0
+0x7FFF     15     1            0x7FFF            35            34         34
+=========  =====  ===========  ================  ============  =========  =========
+
 Code delay, phase and Doppler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
