@@ -64,6 +64,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 include scripts/checks.mk
+-include eco/eco2/eco2.mk
 
 PART := $(BUILD)/echo_part
 TOP := $(BUILD)/echo_top
