@@ -62,19 +62,16 @@ ECO2_PART_VIEWS := $(addprefix $(ECO2_PART)/views/echo_part,.lef _slow.lib _typ.
 eco2-final: $(ECO2_PART)/final.spef $(ECO2_PART)/final.gds $(ECO2_PART)/final.png $(ECO2_PART_VIEWS)
 
 # eco2-synth: the patched RTL synthesized, the reference of sign-off's equivalence for the ECO
-ECO2_RTL_LIB = $(patsubst $(RTL_DIR)/%,$(BUILD)/eco2/rtl/%,$(RTL_LIB))
-ECO2_RTL_PART = $(patsubst $(RTL_DIR)/%,$(BUILD)/eco2/rtl/%,$(RTL_PART))
-ECO2_RTL_TOP = $(patsubst $(RTL_DIR)/%,$(BUILD)/eco2/rtl/%,$(RTL_TOP))
 .PHONY: eco2-synth
 eco2-synth: $(ECO2_PART)/synth/echo_part.v $(ECO2_TOP)/synth/echo_top.v
 
 $(ECO2_PART)/synth/echo_part.v $(ECO2_TOP)/synth/echo_top.v: ECHO_GRADE = $(LAYOUT_GRADE)
 
-$(ECO2_PART)/synth/echo_part.v: $(BUILD)/eco2/patched $(KIT_MK) constraints/echo_part.sdc constraints/grades.tcl tools/synth.tcl
+$(ECO2_PART)/synth/echo_part.v: $(ECO2)/patched $(KIT_MK) constraints/echo_part.sdc constraints/grades.tcl tools/synth.tcl
 	@echo "synthesis: echo_part with the ECO's patches"
 	@$(call SYNTH,echo_part,$(@D),constraints/echo_part.sdc,$(ECO2_RTL_LIB) $(ECO2_RTL_PART),rst_n,)
 
-$(ECO2_TOP)/synth/echo_top.v: $(BUILD)/eco2/patched $(KIT_MK) constraints/echo_top.sdc constraints/grades.tcl tools/synth.tcl
+$(ECO2_TOP)/synth/echo_top.v: $(ECO2)/patched $(KIT_MK) constraints/echo_top.sdc constraints/grades.tcl tools/synth.tcl
 	@echo "synthesis: echo_top with the ECO's patches"
 	@$(call SYNTH,echo_top,$(@D),constraints/echo_top.sdc,$(ECO2_RTL_LIB) $(ECO2_RTL_PART) $(ECO2_RTL_TOP),core_rst_n,echo_part)
 
