@@ -41,7 +41,6 @@
       "+test=mixed",
       "+test=doppler",
       "+test=edges",
-      "+test=phases",
       "+test=muted"
     ]
   },

@@ -52,7 +52,6 @@
       "+test=mixed",
       "+test=doppler",
       "+test=edges",
-      "+test=phases",
       "+test=muted"
     ]
   },

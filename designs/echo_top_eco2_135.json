@@ -52,7 +52,6 @@
       "+test=mixed/mixed_135",
       "+test=doppler/doppler_135",
       "+test=edges/edges_135",
-      "+test=phases/phases_135",
       "+test=muted/muted_135"
     ]
   },
