@@ -211,18 +211,65 @@ $(REVISION)/echo_part_select/pass: $(REVISION)/paired/copied $(KIT_MK) $(RTL_LIB
 	@echo "equivalence: $@, registers free, the accumulators' select"
 	@$(call EQUIV_REV,echo_part,$(@D),$(REVISION_PAIRED),$(RTL_DIR),lib part,core_clk,rst_n,,free)
 
-# eq-rev-top: the same for the top, with echo_part as a black box
-# The step from the copy's open lane gates to the current flags is not proved, because
-# the checker finds no relation between the flags and the lane registers with registers
-# free, even from the reset. The four-state runs assert the flags' rule instead.
-eq-rev-top: $(REVISION)/echo_top/pass
+# eq-rev-top: the same for the top, with echo_part as a black box, and the copy's lane gates against the current flags
+# The equivalence tool finds no relation between the current flags and the lane
+# registers, so the step from the copy's open lane gates to the flags is proved by
+# k-induction with the open prover instead (eq-rev-lanes).
+eq-rev-top: $(REVISION)/echo_top/pass $(REVISION)/lanes/pass
 
 $(REVISION)/echo_top/pass: $(REVISION)/$(REVISION_BASE)/extracted $(REVISION)/paired/copied $(KIT_MK) tools/equiv_rev.tcl
 	@echo "equivalence: $@, registers paired, against $(REVISION_BASE)"
 	@$(call EQ_REV_TOP,$(@D),$(REVISION_PAIRED))
 
+# The revision's FIFO feeds its own router and the copy's, whose module is renamed.
+LANE_PROOF := $(addprefix tests/formal/,echo_lane_compare.sv sg13g2_slgcp_1.sv echo_lane_compare.sby)
+LANE_RTL := $(RTL_DIR)/lib/echo_clock_gate.sv $(RTL_DIR)/lib/echo_sync2.sv $(RTL_DIR)/top/echo_fifo.sv
+
+# $(call lane_folder,FOLDER,ROUTER): the proof's inputs in FOLDER, with ROUTER as the revision's router
+define lane_folder
+rm -rf $(1) && mkdir -p $(1)
+cp $(LANE_PROOF) $(LANE_RTL) $(1)/
+cp $(2) $(1)/echo_route.sv
+sed 's/^module echo_route (/module echo_route_paired (/' $(REVISION_PAIRED)/top/echo_route.sv > $(1)/echo_route_paired.sv
+grep -q '^module echo_route_paired (' $(1)/echo_route_paired.sv
+endef
+
+# eq-rev-lanes: prove the copy's lane gates equal to the current flags by k-induction
+.PHONY: eq-rev-lanes
+eq-rev-lanes: $(REVISION)/lanes/pass
+
+$(REVISION)/lanes/pass: $(REVISION)/paired/copied $(LANE_PROOF) $(LANE_RTL) $(RTL_DIR)/top/echo_route.sv
+	@echo "proof: $@, the copy's lane gates against the current flags, by k-induction"
+	$(call lane_folder,$(@D)/run,$(RTL_DIR)/top/echo_route.sv)
+	(cd $(@D)/run && sby -f echo_lane_compare.sby prove) > $(@D)/prove.log 2>&1 || { tail -n 20 $(@D)/prove.log; exit 1; }
+	grep -q 'successful proof by k-induction' $(@D)/prove.log
+	grep 'DONE (PASS' $(@D)/prove.log
+	touch $@
+
 # eq-rev: both levels against release 2.1
 eq-rev: eq-rev-part eq-rev-top
+
+# eq-rev-lanes-fails: a current flag that no read clears must be refused with a trace
+# from reset, and that trace must reach a difference at the lane registers
+LANE_UNCLEARED := $(REVISION)/lanes-uncleared
+.PHONY: eq-rev-lanes-fails
+eq-rev-lanes-fails: $(REVISION)/paired/copied $(LANE_PROOF) $(LANE_RTL)
+	rm -rf $(LANE_UNCLEARED) && mkdir -p $(LANE_UNCLEARED)
+	sed "s/current <= ~head_load & (current | ~held\[lane\]);/current <= current | ~held[lane];/" \
+		$(RTL_DIR)/top/echo_route.sv > $(LANE_UNCLEARED)/echo_route.sv
+	! cmp -s $(RTL_DIR)/top/echo_route.sv $(LANE_UNCLEARED)/echo_route.sv
+	$(call lane_folder,$(LANE_UNCLEARED)/run,$(LANE_UNCLEARED)/echo_route.sv)
+	@for task in prove trace; do \
+		status=0; (cd $(LANE_UNCLEARED)/run && sby -f echo_lane_compare.sby $$task) > $(LANE_UNCLEARED)/$$task.log 2>&1 || status=$$?; \
+		if [ $$status -ne 2 ]; then \
+			tail -n 20 $(LANE_UNCLEARED)/$$task.log; echo "eq-rev-lanes-fails: the $$task task ended with exit $$status, not a failure"; exit 1; \
+		fi; \
+	done
+	grep -q 'returned FAIL for basecase' $(LANE_UNCLEARED)/prove.log
+	grep -m 1 'failed assertion .*lane_current' $(LANE_UNCLEARED)/prove.log
+	grep -m 1 'failed assertion .*lane_data_equal' $(LANE_UNCLEARED)/trace.log \
+		|| { echo "eq-rev-lanes-fails: the trace reached no difference at the lane registers"; exit 1; }
+	@echo "eq-rev-lanes-fails: the proof refused a current flag that no read clears, with a trace from reset"
 
 # eq-rev-fails: a returned_mask gate that misses the slot release must be refused
 # The copy drops s4_retire from the gate's enable, so a retire descriptor in a cycle
@@ -314,4 +361,5 @@ own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-t
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
 own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails \
-		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails
+		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails \
+		eq-rev-lanes-fails
