@@ -58,9 +58,10 @@ flops (`doc/plan.rst`, Power recovery):
 enable. Every register of release 2.1 is paired and proved against a copy of
 release 3.0 in which the accumulators' select and the lane registers'
 current flags are taken back. The partition's copy is then proved equal to
-release 3.0 at its outputs and macro pins, and the top's last step rests on
-the testbench and a four-state check (Open, below; `tools/README.rst`,
-Revision against a release). The
+release 3.0 at its outputs and macro pins. At the top, where the
+equivalence tool found no answer (`tools/README.rst`, Revision against a
+release), the copy's router is proved equal to release 3.0's by k-induction
+with an open prover (`make eq-rev-lanes`, `runs/25-lane-proof.rst`). The
 locked testbench of release 2.1 passes unchanged, and the four-state runs
 now check that every gate's enable is known after reset. The record is
 `runs/24-power-recovery.rst`.
@@ -149,12 +150,15 @@ Closed in release 3.0:
 - the top's own logic cells down from 10,859 to 5,273, as the FIFO
   entries and lane registers lose their load multiplexers
 
+Closed since release 3.0:
+
+- the top's last step of the comparison with release 2.1, from the copy
+  whose lane gates open whenever a lane is free to the current flags,
+  proved by k-induction in functional mode (`make eq-rev-lanes`), with a
+  flag that no read clears refused (`make eq-rev-lanes-fails`)
+
 Open:
 
-- The top's RTL comparison with release 2.1 pairs every register against
-  a copy whose lane gates open whenever a lane is free. The step from that
-  copy to the current flags found no answer, so it rests on the locked
-  testbench and on the four-state runs' check of the flags' rule.
 - The top's setup margin at 135 MHz is +0.257 ns, on the synchronized core
   reset into `u_part0` at the north end of the column (release 2.1:
   +0.253 ns).
@@ -204,6 +208,7 @@ command (1.6d).
 | --- | --- |
 | `rtl/` | SystemVerilog: `top/`, `part/`, and `lib/` with the SRAM, clock-gate and synchronizer wrappers |
 | `tb/`, `model/`, `tests/cases/` | testbench, bit-exact reference model, generated stimulus and expected descriptors |
+| `tests/fourstate/`, `tests/formal/` | checks bound into the four-state runs, and the router comparison for the open prover |
 | `constraints/` | SDC per level: the flow's, and one per sign-off mode (`func`, `shift`), with the speed grades' figures in `grades.tcl` |
 | `flow/` | layout scripts, one per stage, settings per level, `flow.mk` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -218,7 +223,7 @@ command (1.6d).
 The build needs the tools listed in `tools/README.rst`, the IHP SG13G2 PDK in
 `$PDK_ROOT` (default `/opt/pdk`), the PDK's reference flow platform in
 `$FLOW_HOME` (default `/opt/orfs/flow`, for its technology LEF and extraction
-rules), OpenROAD, Yosys, KLayout with its Python module, Verilator, Python 3
+rules), OpenROAD, Yosys, SBY with Yices, KLayout with its Python module, Verilator, Python 3
 and Tcl, and the sign-off command `signoff`. `.ci/run` installs the Debian
 packages that the checks use. Build outputs go to `build/`, which may be a
 link to a folder elsewhere.
@@ -228,7 +233,7 @@ link to a folder elsewhere.
 | `make` | kit set-up, synthesis of both levels, constraint and shape checks, and the hand-off views of both levels in `build/handoff/`, with an SDC for each grade, mode and corner (both levels from RTL to GDS, about 3 minutes on eight threads) |
 | `make bench` | all 12 testbench runs on the RTL at both grades, `make bench-latency` one of them |
 | `python3 scripts/power_table.py build/signoff/echo_part` | sign-off's power of one configuration by unit, class and clock gate, with the SRAM read arithmetic; `--grade build/signoff/echo_part_135` adds the split into power per cycle and per event |
-| `make eq-rev`, `make eq-rev-fails` | the RTL compared with release 2.1's, each clock gate read as its enable, and the planted miss that it must refuse |
+| `make eq-rev`, `make eq-rev-fails`, `make eq-rev-lanes-fails` | the RTL compared with release 2.1's, each clock gate read as its enable, with the top's lane gates proved by k-induction (`make eq-rev-lanes`), and the planted misses that it must refuse |
 | `make gate-report` | each clock gate group's enable slack at its gates, after placement and after the clock tree, at both grades |
 | `make ci` | the landing checks (the test command): model self-test, cases, shape check, sign-off's function checks of both levels at both grades, its early checks of both levels and of the partition at 135 MHz, the partition's flow through placement with its checks, equivalence of the placed partition and the synthesized top (about 6 minutes) |
 | `make signoff` | both levels from RTL to GDS with their views, sign-off of `echo_part`, `echo_part_135`, `echo_top` and `echo_top_135` with `--record`, and every own check at both grades (about 70 minutes) |
