@@ -150,7 +150,7 @@ eco2-clocks-fails: $(ECO2_ARRIVALS) eco/eco2/compare_arrivals.py
 
 .PHONY: eco2-inputs
 # eco2-inputs: all that the ECO's sign-off configurations read
-eco2-inputs: eco2-sources eco2-cases eco2-synth eco2-final eco2-top eco2-views eco2-clocks
+eco2-inputs: eco2-sources eco2-cases eco2-synth eco2-final eco2-top eco2-views eco2-top-views eco2-clocks eco2-paths
 
 # eco2-top-same: the top's own layout of the ECO is the base's, byte for byte
 # Sign-off refuses a frozen start that equals the final layout, so its table
@@ -182,3 +182,61 @@ $(ECO2_PART)/paths/%.txt: $(ECO2_PART)/final.odb $(ECO2_PART)/final.spef eco/eco
 .PHONY: eco2-paths
 eco2-paths: $(ECO2_PATHS)
 	@for file in $(ECO2_PATHS); do echo "== $$(basename $$file .txt)"; cat $$file; done | tee $(ECO2_PART)/reports/eco2_paths.rpt
+
+# the top's views with the ECO partitions' timing, one corner a session
+ECO2_TOP_LEFS = $(FLOW_LEFS_echo_part) $(ECO2_PART)/views/echo_part.lef
+ECO2_TOP_LIBS_slow = $(VIEW_LIBS_slow) $(ECO2_PART)/views/echo_part_slow.lib
+ECO2_TOP_LIBS_typ = $(VIEW_LIBS_typ) $(ECO2_PART)/views/echo_part_typ.lib
+ECO2_TOP_LIBS_fast = $(VIEW_LIBS_fast) $(ECO2_PART)/views/echo_part_fast.lib
+
+# $(call eco2_top_run,SCRIPT,INPUT,STAGE,MORE_ENV)
+eco2_top_run = @echo "echo_top_eco2: $(3) from $(2)" && mkdir -p $(ECO2_TOP)/logs && \
+	{ FLOW_LEVEL=echo_top FLOW_OUT=$(ECO2_TOP) FLOW_INPUT=$(2) ECHO_GRADE=$(LAYOUT_GRADE) \
+	FLOW_LEFS="$(ECO2_TOP_LEFS)" FLOW_SDC=$(FLOW_SDC_echo_top) \
+	$(4) $(PNR) $(1) > $(ECO2_TOP)/logs/$(3).log 2>&1 || \
+	{ tail -n 40 $(ECO2_TOP)/logs/$(3).log; exit 1; }; }
+
+$(ECO2_TOP)/final.odb: $(BUILD)/echo_top/final.odb
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO2_TOP)/final.spef: $(BUILD)/echo_top/final.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO2_TOP)/views/echo_top_slow.lib $(ECO2_TOP)/views/echo_top.lef &: $(ECO2_TOP)/final.odb $(ECO2_TOP)/final.spef \
+		$(ECO2_PART_VIEWS) flow/views.tcl
+	$(call eco2_top_run,flow/views.tcl,$<,views_slow,VIEW_CORNER=slow FLOW_LIBS="$(ECO2_TOP_LIBS_slow)")
+
+$(ECO2_TOP)/views/echo_top_typ.lib $(ECO2_TOP)/views/echo_top_fast.lib: $(ECO2_TOP)/views/echo_top_%.lib: \
+		$(ECO2_TOP)/final.odb $(ECO2_TOP)/final.spef $(ECO2_PART_VIEWS) flow/views.tcl
+	$(call eco2_top_run,flow/views.tcl,$<,views_$*,VIEW_CORNER=$* FLOW_LIBS="$(ECO2_TOP_LIBS_$*)")
+
+# hand-off views of the top with four ECO partitions
+ECO2_TOP_HANDOFF := $(HANDOFF)/echo_top_eco2
+ECO2_TOP_HANDOFF_FILES := $(addprefix $(ECO2_TOP_HANDOFF)/echo_top,.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) \
+	$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(grade)_$(mode)_%.sdc))))
+
+$(ECO2_TOP_HANDOFF)/echo_top.gds: $(ECO2_TOP)/final.gds
+	$(handoff_copy)
+$(ECO2_TOP_HANDOFF)/echo_top.v: $(ECO2_TOP)/final.v
+	$(handoff_copy)
+$(ECO2_TOP_HANDOFF)/echo_top.spef: $(ECO2_TOP)/final.spef
+	$(handoff_copy)
+$(ECO2_TOP_HANDOFF)/echo_top.lef: $(ECO2_TOP)/views/echo_top.lef
+	$(handoff_copy)
+$(ECO2_TOP_HANDOFF)/echo_top_%.lib: $(ECO2_TOP)/views/echo_top_%.lib
+	$(handoff_copy)
+
+# $(call eco2_top_handoff_sdc,GRADE,MODE,CORNER)
+define eco2_top_handoff_sdc
+$(ECO2_TOP_HANDOFF)/echo_top_$(1)_$(2)_$(3).sdc: $(ECO2_TOP)/final.odb $(ECO2_TOP)/final.spef constraints/echo_top_$(2).sdc \
+		constraints/grades.tcl flow/handoff_sdc.tcl $(ECO2_PART_VIEWS)
+	$$(call eco2_top_run,flow/handoff_sdc.tcl,$$<,sdc_$(1)_$(2)_$(3),FLOW_LIBS="$(ECO2_TOP_LIBS_$(3))" ECHO_GRADE=$(1) \
+		HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_MODE_SDC=constraints/echo_top_$(2).sdc HANDOFF_SDC=$$@)
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(eval $(call eco2_top_handoff_sdc,$(grade),$(mode),$(corner))))))
+
+.PHONY: eco2-top-views
+# eco2-top-views: hand-off views of the top with four ECO partitions in build/handoff/echo_top_eco2
+eco2-top-views: $(ECO2_TOP_HANDOFF_FILES)
+	@ls -1 $(ECO2_TOP_HANDOFF)
