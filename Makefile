@@ -374,4 +374,4 @@ own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-t
 .PHONY: own-checks-fails
 own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails \
 		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails \
-		eq-rev-lanes-fails
+		eq-rev-lanes-fails eco2-bench-fails eco2-clocks-fails eco2-top-same-fails
