@@ -337,3 +337,14 @@ antenna-strict-bare: $(BUILD)/echo_top/final.gds $(TOP_DEF) $(PART_DEF) $(PART_V
 	@grep -Eq '^antenna strict: FAIL, [0-9]+ markers' $(ANTENNA_BARE)/check.log || \
 		{ echo "antenna-strict-bare: the run failed without a verdict on its markers"; exit 1; }
 	@echo "antenna-strict-bare: the top without its boundary diodes fails, report in $(ANTENNA_BARE)/check.log"
+
+# spare-report: the spare figures of both levels after placement and after routing
+SPARE_REPORT := $(CHECKS)/spares
+.PHONY: spare-report
+spare-report: $(foreach level,echo_part echo_top,$(foreach stage,place final,$(BUILD)/$(level)/$(stage).odb)) scripts/check_floorplan.tcl
+	@mkdir -p $(SPARE_REPORT)
+	@for level in echo_part echo_top; do for stage in place final; do \
+		$(call check_floorplan,$$level,$(BUILD)/$$level/$$stage.odb) > $(SPARE_REPORT)/$${level}_$$stage.log 2>&1 || \
+			{ tail -n 20 $(SPARE_REPORT)/$${level}_$$stage.log; exit 1; }; \
+		echo "$$level after $$stage:"; grep -E '^(PASS|FAIL|INFO) +spare' $(SPARE_REPORT)/$${level}_$$stage.log; \
+	done; done
