@@ -184,8 +184,13 @@ foreach {function kind pins} $difference {
         }
         $iterm connect $net
     }
-    lappend report [format "%-11s %-6s %-22s %8.1f um from its pins" $function $kind $spare \
-        [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+    set farthest 0
+    foreach place $places {
+        set farthest [expr {max($farthest, hypot([lindex $place 0] - $spare_x, [lindex $place 1] - $spare_y))}]
+    }
+    lappend report [format "%-11s %-6s %-22s %7.1f um from the middle of its pins, %7.1f um to the farthest" \
+        $function $kind $spare [expr {$best_distance / [$block getDbUnitsPerMicron]}] \
+        [expr {$farthest / [$block getDbUnitsPerMicron]}]]
 }
 
 # scan
