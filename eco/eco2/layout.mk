@@ -16,7 +16,8 @@ eco2_run = @echo "echo_part_eco2: $(3) from $(2)" && mkdir -p $(ECO2_PART)/logs 
 # eco2-map: the difference on the nearest free spares, with the touched nets' wires taken off
 eco2-map: $(ECO2_PART)/patched.odb
 
-$(ECO2_PART)/patched.odb $(ECO2_PART)/patched.def $(ECO2_PART)/eco2_nets.txt &: $(BUILD)/echo_part/final.odb eco/eco2/mute.tcl $(FLOW_COMMON)
+$(ECO2_PART)/patched.odb $(ECO2_PART)/patched.def $(ECO2_PART)/eco2_nets.txt &: $(BUILD)/echo_part/final.odb eco/eco2/mute.tcl $(FLOW_COMMON) \
+		$(ECO2_PART)/reports/eco2_mask_site.rpt
 	$(call eco2_run,eco/eco2/mute.tcl,$<,map)
 
 # eco2-route: the touched nets routed around every other wire, and spliced into the patched layout
@@ -240,3 +241,13 @@ $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
 # eco2-top-views: hand-off views of the top with four ECO partitions in build/handoff/echo_top_eco2
 eco2-top-views: $(ECO2_TOP_HANDOFF_FILES)
 	@ls -1 $(ECO2_TOP_HANDOFF)
+
+# eco2-mask-site: the base's slack at the places the mask could sit, at 135 MHz, before the mapping
+.PHONY: eco2-mask-site
+eco2-mask-site: $(ECO2_PART)/reports/eco2_mask_site.rpt
+	@cat $<
+
+$(ECO2_PART)/reports/eco2_mask_site.rpt: $(BUILD)/echo_part/final.odb $(BUILD)/echo_part/final.spef eco/eco2/mask_site.tcl
+	@mkdir -p $(@D)
+	$(call eco2_run,eco/eco2/mask_site.tcl,$<,mask_site,ECHO_GRADE=135 FLOW_SDC=constraints/echo_part_func.sdc \
+		SITE_SPEF=$(BUILD)/echo_part/final.spef SITE_OUT=$@)
