@@ -251,3 +251,14 @@ $(ECO2_PART)/reports/eco2_mask_site.rpt: $(BUILD)/echo_part/final.odb $(BUILD)/e
 	@mkdir -p $(@D)
 	$(call eco2_run,eco/eco2/mask_site.tcl,$<,mask_site,ECHO_GRADE=135 FLOW_SDC=constraints/echo_part_func.sdc \
 		SITE_SPEF=$(BUILD)/echo_part/final.spef SITE_OUT=$@)
+
+# eco2-picture: the used spares and the ECO's routed nets over the partition's macros
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_PART)/eco2.png
+
+$(ECO2_PART)/eco2.png: $(ECO2_PART)/final.def $(ECO2_PART)/routed.txt eco/eco2/picture.tcl
+	@echo "echo_part_eco2: picture of the ECO"
+	@FLOW_LEFS="$(FLOW_LEFS_echo_part)" FLOW_INPUT=$< PICTURE_NETS=$(ECO2_PART)/routed.txt PICTURE_OUT=$@ PICTURE_PIXELS=800 \
+		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) \
+		openroad -no_splash -exit eco/eco2/picture.tcl > $(ECO2_PART)/logs/eco2_picture.log 2>&1 || \
+		{ tail -n 20 $(ECO2_PART)/logs/eco2_picture.log; exit 1; }
