@@ -295,6 +295,59 @@ eq-rev-fails: $(REVISION)/$(REVISION_BASE)/extracted $(REVISION)/paired/copied $
 	fi; \
 	echo "eq-rev-fails: the comparison refused the returned_mask gate without s4_retire"
 
+# eq-mutants: prove sign-off's equivalent mutants equal to the RTL
+# Each mutant is rebuilt by its edit below in a copy of the RTL. The partition's three
+# change a gate's enable, and a gate whose enable differs on both sides does not pair,
+# so they are compared at the outputs and macro pins with registers free. Mutant 92
+# sits in u_part1 of the top and is proved on the partition, which covers every instance.
+MUTANTS := $(BUILD)/eq-mutants
+MUTANTS_PART := 92 93 105
+MUTANTS_TOP := 102
+MUTANT_FILE_92 := part/echo_spawn.sv
+MUTANT_EDIT_92 := s/\.enable      (grant || epoch_start),/.enable      (1'b1),/
+MUTANT_FILE_93 := part/echo_spawn.sv
+MUTANT_EDIT_93 := s/(addressed\[c\] && (is_record || is_profile || is_control))/(addressed[c] \&\& ((c == 4) || is_record || is_profile || is_control))/
+MUTANT_FILE_105 := part/echo_spawn.sv
+MUTANT_EDIT_105 := s/assign state_enable = epoch_start || /assign state_enable = epoch_start || (c == 7) || /
+MUTANT_FILE_102 := top/echo_route.sv
+MUTANT_EDIT_102 := s/assign record = head_valid & ~malformed & (kind == KIND_RECORD);/assign record = 1'b1 \& (kind == KIND_RECORD);/
+
+# $(call mutant_copy,NUMBER): the RTL with one mutant, in $(MUTANTS)/NUMBER/rtl
+define mutant_copy
+rm -rf $(MUTANTS)/$(1) && mkdir -p $(MUTANTS)/$(1)
+cp -r $(RTL_DIR) $(MUTANTS)/$(1)/rtl
+sed -i "$(MUTANT_EDIT_$(1))" $(MUTANTS)/$(1)/rtl/$(MUTANT_FILE_$(1))
+! cmp -s $(RTL_DIR)/$(MUTANT_FILE_$(1)) $(MUTANTS)/$(1)/rtl/$(MUTANT_FILE_$(1))
+endef
+
+.PHONY: eq-mutants
+eq-mutants: $(foreach number,$(MUTANTS_PART) $(MUTANTS_TOP),$(MUTANTS)/$(number)/pass)
+
+$(MUTANTS_PART:%=$(MUTANTS)/%/pass): $(MUTANTS)/%/pass: $(RTL_LIB) $(RTL_PART) $(KIT_MK) tools/equiv_rev.tcl
+	$(call mutant_copy,$*)
+	@echo "equivalence: mutant $* against the partition's RTL, registers free"
+	@$(call EQUIV_REV,echo_part,$(@D),$(RTL_DIR),$(@D)/rtl,lib part,core_clk,rst_n,,free)
+
+$(MUTANTS_TOP:%=$(MUTANTS)/%/pass): $(MUTANTS)/%/pass: $(RTL) $(KIT_MK) tools/equiv_rev.tcl
+	$(call mutant_copy,$*)
+	@echo "equivalence: mutant $* against the top's RTL, registers paired"
+	@$(call EQUIV_REV,echo_top,$(@D),$(RTL_DIR),$(@D)/rtl,lib part top,core_clk traj_clk,core_rst_n,echo_part)
+
+# eq-mutants-fails: the free mask's gate enable stuck at 0 must be refused
+MUTANT_FILE_planted := $(MUTANT_FILE_92)
+MUTANT_EDIT_planted := s/\.enable      (grant || epoch_start),/.enable      (1'b0),/
+.PHONY: eq-mutants-fails
+eq-mutants-fails: $(RTL_LIB) $(RTL_PART) $(KIT_MK)
+	$(call mutant_copy,planted)
+	@status=0; $(call EQUIV_REV,echo_part,$(MUTANTS)/planted,$(RTL_DIR),$(MUTANTS)/planted/rtl,lib part,core_clk,rst_n,,free) || status=$$?; \
+	case $$status in \
+		0) echo "eq-mutants-fails: the free mask's gate stuck at 0 passed"; exit 1 ;; \
+		1) ;; \
+		*) echo "eq-mutants-fails: the comparison found no difference in the planted copy (exit $$status)"; exit 1 ;; \
+	esac; \
+	grep -q '^u_spawn\.u_free_gate\.' $(MUTANTS)/planted/differs || { echo "eq-mutants-fails: the planted copy differs elsewhere"; exit 1; }; \
+	echo "eq-mutants-fails: the comparison refused the free mask's gate stuck at 0"
+
 # check-sdc: read every SDC on the synthesized netlists, with no unmatched name or unconstrained endpoint
 SDC_PART := $(addprefix constraints/,echo_part.sdc echo_part_func.sdc echo_part_shift.sdc)
 SDC_TOP := $(addprefix constraints/,echo_top.sdc echo_top_func.sdc echo_top_shift.sdc)
@@ -366,12 +419,12 @@ signoff-run-echo_top_eco2_135: signoff-run-echo_part_eco2_135
 
 # own-checks: the project's checks of what the sign-off command does not measure, at each grade
 own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks check-outline \
-		check-shape antenna-strict check-views drc-extra-part drc-extra-top eq-rev
+		check-shape antenna-strict check-views drc-extra-part drc-extra-top eq-rev eq-mutants
 	@echo "own-checks: PASS at $(CHECK_GRADES) MHz"
-	@echo "own-checks: scan shift, floorplans, outline, shape, antennas, the extra DRC rules, the views' netlists and GDS and the RTL comparison with release 2.1 ran once, as one layout of each level serves both grades"
+	@echo "own-checks: scan shift, floorplans, outline, shape, antennas, the extra DRC rules, the views' netlists and GDS, the RTL comparison with release 2.1 and the equivalent mutants ran once, as one layout of each level serves both grades"
 
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
 own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails \
 		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails \
-		eq-rev-lanes-fails eco2-bench-fails eco2-clocks-fails eco2-top-same-fails
+		eq-rev-lanes-fails eq-mutants-fails eco2-bench-fails eco2-clocks-fails eco2-top-same-fails
