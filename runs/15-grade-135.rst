@@ -167,10 +167,10 @@ Synthesis without its clock
 
 Every run above, from commit ``16c3da2`` on, was synthesized without
 ``core_clk``. Synthesis reads the SDCs with its own reader, which does not
-take the ``dict with`` of the first grade table, and it only warned::
-
-    Warning: [SDC-002] constraints/grades.tcl:23: dict with is not supported
-    Warning: [SDC-002] constraints/echo_part.sdc:7: get_clocks: nothing is named core_clk
+take the ``dict with`` of the first grade table (line 23 of
+``constraints/grades.tcl``). It only warned, once for that line and once
+because the ``get_clocks`` of ``constraints/echo_part.sdc`` then matched no
+``core_clk`` (the lines are in ``tools/README.rst``, Synthesis).
 
 The layout's own repair met timing on those netlists, so nothing failed.
 The grade table is now plain ``set`` commands, and synthesis stops on any
