@@ -450,7 +450,7 @@ hold. The rows below are the faults shown.
      - A mutant that forces a new enable to 1 restores release 2.1's clocking for its group, so no test can kill it, now or after the lock is lifted.
      - minor
      - A surviving mutant on a new enable is compared with the design by the equivalence tool and recorded as an equivalent mutant where they are proved equal.
-     - sign-off ``mutants`` and the equivalence runs of the surviving mutants in ``runs/24-power-recovery.rst``
+     - sign-off ``mutants``, and ``make eq-mutants``, which proves its four equivalent mutants equal to the RTL (``runs/24-power-recovery.rst``)
 
 Spare cells and the metal-only ECO (release 3.1)
 ------------------------------------------------
@@ -492,8 +492,8 @@ tables were found to hold. The rows below are the faults shown.
    * - M4
      - The k-induction invariant "a lane whose flag is set equals the FIFO output register" was shown false for a lane held while the FIFO output register moves on. Not a fault: every read of the FIFO output register clears the flag.
      - minor
-     - No change. The prover is given the flag's update rule as a second invariant.
-     - the k-induction run of the top's last comparison step
+     - No change. The proof takes the flag rule and the equality of the two routers' hold control as lemmas. The update rule was not needed.
+     - ``make eq-rev-lanes`` (``runs/25-lane-proof.rst``), and ``make eq-rev-lanes-fails``, where a flag that no read clears is refused
    * - M5
      - "The nearest chain" can put a spare flop into a chain of the other clock, with no lockup latch between the two trees in shift.
      - minor

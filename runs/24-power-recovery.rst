@@ -355,19 +355,20 @@ partition, 2.1 against the copy, paired    proved, 6,335 registers paired, 14 ne
 partition, the copy against 3.0, free      proved at the outputs and macro pins, mode replace         about 50 s
 top, 2.1 against the copy, paired          proved, 3,151 registers paired, 21 new gates unpaired      1 s
 top, the copy against 3.0, free            no answer, in mode replace and in mode reset               not kept
+top, the copy against 3.0, k-induction     proved at the lane registers and the partitions' inputs    3 s
 =========================================  =========================================================  ==========
 
-The last comparison is left out of ``make eq-rev``. With registers free
-the checker found no relation between the four current flags and the lane
-registers, even from the reset with the unreset registers chosen after it::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-Its step rests on the locked testbench and on a check bound into the
-four-state runs (``tests/fourstate/echo_lane_current.sv``): in every cycle
-after the power-on reset, a lane whose flag is set equals the FIFO output
-register. A copy whose flag no read clears fails that check at both grades
-(``make fourstate-fails``), and the 24 four-state runs pass it.
+With registers free the checker found no relation between the four
+current flags and the lane registers, even from the reset with the unreset
+registers chosen after it (its verdict is in ``tools/README.rst``). The
+closure run therefore left that step to the locked testbench and to a check
+bound into the four-state runs (``tests/fourstate/echo_lane_current.sv``):
+in every cycle after the power-on reset, a lane whose flag is set equals the
+FIFO output register. A copy whose flag no read clears fails that check at
+both grades (``make fourstate-fails``), and the 24 four-state runs pass it.
+The step has since been proved by k-induction with an open prover
+(``make eq-rev-lanes``, now in ``make eq-rev``), as
+``25-lane-proof.rst`` records.
 
 ``make eq-rev-fails`` drops ``s4_retire`` from the returned mask's gate in a
 copy, the miss of review row R2. The comparison refuses it at all 96 bits
@@ -400,8 +401,8 @@ Level        Mutant                                                             
 ===========  ===============================================================================  =========================
 partition    93: ``'is_record || is_profile'`` stuck at 1 in ``g_channel[4].state_enable``    sign-off's proof
 partition    105: ``g_channel[7].state_enable``'s channel term stuck at 1                      sign-off's proof
-top          92: ``u_part1.u_spawn.u_free_gate.enable`` stuck at 1                             sign-off's proof, eqcheck
-top          102: ``'head_valid & ~malformed'`` stuck at 1 in the router's ``record``          sign-off's proof, eqcheck
+top          92: ``u_part1.u_spawn.u_free_gate.enable`` stuck at 1                             sign-off's proof, the equivalence tool
+top          102: ``'head_valid & ~malformed'`` stuck at 1 in the router's ``record``          sign-off's proof, the equivalence tool
 ===========  ===============================================================================  =========================
 
 The first three widen a new enable, the case of review row R4, which gives
@@ -412,14 +413,24 @@ and tried no equivalence. Both were compared by hand with the equivalence
 tool, with ``tools/equiv_rev.tcl`` on copies of ``build/eq-rev/paired/rtl``:
 
 - 92, the free mask's gate enable tied to 1, against release 2.1's
-  partition with registers paired: proved (exit 0), after the job was given
-  ``control_rule: off``, because the tool refuses a gate with a constant
-  enable under its pulse rule.
+  partition with registers paired: proved (exit 0), after the tool's rule
+  on pulses at gate enables was switched off, because that rule refuses a
+  gate with a constant enable.
 - 102 against the copy at the top with registers paired: proved, 3,151
   registers paired. ``record`` acts only through terms that also need a
   nonzero ``target``, which needs a valid, well-formed packet.
 
-These two runs were made by hand and are not make targets.
+These two runs were made by hand. ``make eq-mutants`` now rebuilds all four
+mutants of the table in copies of the RTL, by edits in the Makefile that
+follow sign-off's description of each, and compares each with the unmutated
+RTL. The partition's three change
+a gate's enable, and a gate whose enable differs on both sides does not
+pair, so they are compared at the outputs and macro pins with registers
+free, in about a minute each. Mutant 92 is proved on the partition, which
+covers its instance in ``u_part1``. Mutant 102 is proved at the top with
+3,155 registers paired. All four are proved equal, in 163 s together, and
+``make eq-mutants-fails`` shows that the free mask's gate enable stuck at 0
+is refused, with ``lane_data[120]`` differing 35 cycles after power-up.
 
 Closure and release runs
 ------------------------
@@ -466,7 +477,8 @@ Not run
 ~~~~~~~
 
 - The top's last equivalence step, from the open lane gates to the current
-  flags, has no proof (above).
+  flags, had no proof in the closure run (above). It was proved later by
+  k-induction (``25-lane-proof.rst``).
 - The planned trees of the top were not changed: the counts come from the
   kit's fanout limit, the balance against the partitions and the skew
   bound, not from stock settings.
