@@ -294,7 +294,22 @@ if {[llength $tied]} {
 }
 
 # Every driver has its parasitics, except a block's constant outputs, whose
-# nets carry no wire.
+# nets carry no wire, and outputs that drive nothing, such as an unused
+# spare cell's.
+proc drives_nothing {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 1
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    return [expr {![llength $loads] && ![llength $ports]}]
+}
+
 with_output_to_variable annotation {
     report_parasitic_annotation -report_unannotated
 }
@@ -304,6 +319,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
 } else {
     set bare {}
     set constant 0
+    set open 0
     foreach line [lrange [split [string trim $annotation] \n] 1 end] {
         set pin [string trim $line]
         if {$pin eq "" || [string match "Found *" $pin]} {
@@ -312,6 +328,8 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
         lassign [split $pin /] instance port
         if {$instance in $block_instances && $port in $block_constants} {
             incr constant
+        } elseif {[drives_nothing $pin]} {
+            incr open
         } else {
             lappend bare $pin
         }
@@ -319,9 +337,16 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     if {[llength $bare] || $partial} {
         result FAIL annotation "[llength $bare] drivers without parasitics (first [lindex $bare 0]), $partial partly without"
     } else {
-        set detail "every driver annotated"
+        set kept {}
         if {$constant} {
-            append detail " but $constant constant block outputs"
+            lappend kept "$constant constant block outputs"
+        }
+        if {$open} {
+            lappend kept "$open open outputs"
+        }
+        set detail "every driver annotated"
+        if {[llength $kept]} {
+            append detail " but [join $kept { and }]"
         }
         result PASS annotation $detail
     }

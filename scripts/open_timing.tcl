@@ -59,19 +59,55 @@ set sta_gated_clock_checks_enabled 1
 read_parasitics
 
 # Every driver must have its extracted parasitics, or its nets would be
-# timed as ideal wires.
+# timed as ideal wires. An output that drives nothing, such as an unused
+# spare cell's, has no wire to extract and no path to time.
+proc drives_nothing {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 1
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    return [expr {![llength $loads] && ![llength $ports]}]
+}
+
 with_output_to_variable annotation {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     result FAIL parasitics "annotation report not understood: [string trim $annotation]"
-} elseif {$unannotated || $partial} {
-    result FAIL parasitics "$unannotated drivers without parasitics, $partial partly without"
 } else {
-    set detail "every driver annotated"
-    if {[llength $partitions]} {
-        append detail ", with [llength $partitions] partition instances"
+    set bare {}
+    set open 0
+    foreach line [lrange [split [string trim $annotation] \n] 1 end] {
+        set pin [string trim $line]
+        if {[string match "Found *" $pin]} {
+            break
+        }
+        if {$pin eq ""} {
+            continue
+        }
+        if {[drives_nothing $pin]} {
+            incr open
+        } else {
+            lappend bare $pin
+        }
     }
-    result PASS parasitics $detail
+    if {[llength $bare] || $partial} {
+        result FAIL parasitics "[llength $bare] drivers without parasitics (first [lindex $bare 0]), $partial partly without"
+    } else {
+        set detail "every driver annotated"
+        if {$open} {
+            append detail " but $open open outputs"
+        }
+        if {[llength $partitions]} {
+            append detail ", with [llength $partitions] partition instances"
+        }
+        result PASS parasitics $detail
+    }
 }
