@@ -187,13 +187,17 @@ ci-flow-part: part-gpl
 
 # Keep-outs are judged on legal placement, so the check reads the placed stage.
 CHECK_STAGE ?= place
+
+# $(call check_floorplan,LEVEL,INPUT,LEFS): LEFS, which a DEF input needs, default to the level's own
 check_floorplan = CHECK_LEVEL=$(1) CHECK_INPUT=$(2) CHECK_LIMITS=signoff/$(1).limits.toml \
-	CHECK_ALLOWED="$(SRAM_ALLOWED)" CHECK_LEFS="$(FLOW_LEFS_$(1))" $(PNR) scripts/check_floorplan.tcl
+	CHECK_ALLOWED="$(SRAM_ALLOWED)" CHECK_LEFS="$(or $(3),$(FLOW_LEFS_$(1)))" $(PNR) scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan-part check-floorplan-top check-floorplan-fails
 
 # check-floorplan-part: hold the placed partition and its settings to the floorplan and scan targets
-check-floorplan-part: $(BUILD)/echo_part/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
+# An ECO, which has no placed stage of its own, gives its routed database here.
+FLOORPLAN_PART_INPUT := $(BUILD)/echo_part/$(CHECK_STAGE).odb
+check-floorplan-part: $(FLOORPLAN_PART_INPUT) scripts/check_floorplan.tcl
 	$(call check_floorplan,echo_part,$<)
 
 # check-floorplan-top: the same for the top

@@ -7,9 +7,6 @@ HANDOFF_CORNERS := $(PART_CORNERS)
 
 # One layout serves both grades, so each level has one GDS, LEF, netlist and
 # SPEF, Liberty for each corner, and an SDC for each grade, mode and corner.
-# $(call handoff_sdc_file,LEVEL,GRADE,MODE,CORNER)
-handoff_sdc_file = $(HANDOFF)/$(1)/$(1)_$(2)_$(3)_$(4).sdc
-
 # $(call handoff_files,LEVEL)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) \
 	$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(grade)_$(mode)_%.sdc))))
@@ -85,18 +82,28 @@ doc/spares_%.csv: $(BUILD)/%/final.def scripts/spare_list.py
 VIEW_CHECKS := $(BUILD)/checks/views
 VIEW_KIT_GDS = $(STD_GDS) $(SRAM_GDS)
 
+# The checks read each level's views from VIEWS_LEVEL and the top's GDS from
+# VIEW_TOP_GDS, so that an ECO can point them at its own, named as the base's.
+VIEWS_echo_part := $(HANDOFF)/echo_part
+VIEWS_echo_top := $(HANDOFF)/echo_top
+VIEW_TOP_GDS = $(VIEWS_echo_top)/echo_top.gds
+VIEW_FILES = $(foreach level,$(HANDOFF_LEVELS),$(patsubst $(HANDOFF)/$(level)/%,$(VIEWS_$(level))/%,$(call handoff_files,$(level))))
+
+# $(call view_sdc_file,LEVEL,GRADE,MODE,CORNER)
+view_sdc_file = $(VIEWS_$(1))/$(1)_$(2)_$(3)_$(4).sdc
+
 # A session reads the level's hand-off netlist, abstract, Liberty and
 # parasitics, and the top reads the partition's hand-off LEF and Liberty,
 # or the Liberty given as BLOCK_LIB.
 # $(call view_env,LEVEL,MODE,CORNER,SDC,FIGURES,BLOCK_LIB,GRADE)
 view_env = env ECHO_GRADE=$(7) VIEW_TOP=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(4) VIEW_FIGURES=$(5) VIEW_MESSAGES=$(PNR_MESSAGES) \
-	VIEW_NETLIST=$(HANDOFF)/$(1)/$(1).v VIEW_SPEF=$(HANDOFF)/$(1)/$(1).spef \
-	VIEW_OWN_LEF=$(HANDOFF)/$(1)/$(1).lef VIEW_OWN_LIB=$(HANDOFF)/$(1)/$(1)_$(3).lib \
+	VIEW_NETLIST=$(VIEWS_$(1))/$(1).v VIEW_SPEF=$(VIEWS_$(1))/$(1).spef \
+	VIEW_OWN_LEF=$(VIEWS_$(1))/$(1).lef VIEW_OWN_LIB=$(VIEWS_$(1))/$(1)_$(3).lib \
 	$(if $(filter echo_top,$(1)), \
-		VIEW_LEFS="$(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) $(HANDOFF)/echo_part/echo_part.lef" \
-		VIEW_LIBS="$(VIEW_LIBS_$(3)) $(or $(strip $(6)),$(HANDOFF)/echo_part/echo_part_$(3).lib)" \
-		VIEW_BLOCK=echo_part VIEW_BLOCK_LEF=$(HANDOFF)/echo_part/echo_part.lef \
-		VIEW_BLOCK_LIB=$(or $(strip $(6)),$(HANDOFF)/echo_part/echo_part_$(3).lib), \
+		VIEW_LEFS="$(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) $(VIEWS_echo_part)/echo_part.lef" \
+		VIEW_LIBS="$(VIEW_LIBS_$(3)) $(or $(strip $(6)),$(VIEWS_echo_part)/echo_part_$(3).lib)" \
+		VIEW_BLOCK=echo_part VIEW_BLOCK_LEF=$(VIEWS_echo_part)/echo_part.lef \
+		VIEW_BLOCK_LIB=$(or $(strip $(6)),$(VIEWS_echo_part)/echo_part_$(3).lib), \
 		VIEW_LEFS="$(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)" VIEW_LIBS="$(VIEW_LIBS_$(3))")
 
 # The source SDC is read at the grade as sign-off reads it, and only its
@@ -115,7 +122,7 @@ view_timing = echo "== $(1) at $(2) MHz, $(3) at $(4)"; \
 # $(call view_gds,LEVEL,GDS,FOLDER,NETLISTS,BLOCKS)
 view_gds = echo "== GDS of $(1)"; \
 	$(RUN_CHECK) $(3)/$(1).log '^gds ' $(PYTHON_EXE) scripts/check_gds.py --gds $(2) --top $(1) \
-	--lef $(HANDOFF)/$(1)/$(1).lef --netlists $(4) --kit $(VIEW_KIT_GDS) $(if $(5),--blocks $(5))
+	--lef $(VIEWS_$(1))/$(1).lef --netlists $(4) --kit $(VIEW_KIT_GDS) $(if $(5),--blocks $(5))
 
 .PHONY: check-views check-views-timing check-views-eq check-views-gds check-views-fails
 
@@ -130,10 +137,10 @@ check-views:
 
 # check-views-timing: netlist, LEF, Liberty, SPEF and resolved SDC of each level, each grade and mode at each corner
 # The sessions of a grade write to build/checks/GRADE/views.
-check-views-timing: $(HANDOFF_FILES) scripts/check_views.tcl scripts/run_check.sh $(PNR_MESSAGES) constraints/grades.tcl
+check-views-timing: $(VIEW_FILES) scripts/check_views.tcl scripts/run_check.sh $(PNR_MESSAGES) constraints/grades.tcl
 	@failed=; \
 	$(foreach grade,$(CHECK_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-		{ $(call view_timing,$(level),$(grade),$(mode),$(corner),$(CHECKS)/$(grade)/views,$(call handoff_sdc_file,$(level),$(grade),$(mode),$(corner))) \
+		{ $(call view_timing,$(level),$(grade),$(mode),$(corner),$(CHECKS)/$(grade)/views,$(call view_sdc_file,$(level),$(grade),$(mode),$(corner))) \
 			|| failed="$$failed $(level)/$(grade)/$(mode)/$(corner)"; }; )))) \
 	if [ -n "$$failed" ]; then echo "check-views-timing: FAIL in$$failed"; exit 1; fi; \
 	echo "check-views-timing: PASS for both levels at $(CHECK_GRADES) MHz in both modes at every corner"
@@ -142,21 +149,26 @@ check-views-timing: $(HANDOFF_FILES) scripts/check_views.tcl scripts/run_check.s
 check-views-eq: $(VIEW_CHECKS)/eq-echo_part/pass $(VIEW_CHECKS)/eq-echo_top/pass
 	@cat $^
 
-$(VIEW_CHECKS)/eq-echo_part/pass: $(HANDOFF)/echo_part/echo_part.v tools/equiv.tcl
+# The partition's reference is its RTL with the stages of its synthesis. An
+# ECO gives its patched RTL, its own synthesis's stages and that netlist.
+VIEW_EQ_RTL_echo_part = $(RTL_LIB) $(RTL_PART)
+VIEW_EQ_STAGES_echo_part := $(BUILD)/echo_part/synth/stages
+VIEW_EQ_SYNTH_echo_part :=
+$(VIEW_CHECKS)/eq-echo_part/pass: $(VIEWS_echo_part)/echo_part.v tools/equiv.tcl $(VIEW_EQ_SYNTH_echo_part)
 	@echo "equivalence: $<"
-	@$(EQ_PART_PLACED)
+	@$(call EQUIV,echo_part,$(@D),$<,$(VIEW_EQ_STAGES_echo_part),$(VIEW_EQ_RTL_echo_part),core_clk,,1)
 
-$(VIEW_CHECKS)/eq-echo_top/pass: $(HANDOFF)/echo_top/echo_top.v tools/equiv.tcl
+$(VIEW_CHECKS)/eq-echo_top/pass: $(VIEWS_echo_top)/echo_top.v tools/equiv.tcl
 	@echo "equivalence: $<"
 	@$(EQ_TOP_PLACED)
 
 # check-views-gds: stream each GDS and hold its cells to the netlists, the abstract and the partition's own GDS
-check-views-gds: $(HANDOFF_FILES) scripts/check_gds.py scripts/run_check.sh
+check-views-gds: $(VIEW_FILES) $(VIEW_TOP_GDS) scripts/check_gds.py scripts/run_check.sh
 	@failed=; \
-	{ $(call view_gds,echo_part,$(HANDOFF)/echo_part/echo_part.gds,$(VIEW_CHECKS)/gds,$(HANDOFF)/echo_part/echo_part.v,) \
+	{ $(call view_gds,echo_part,$(VIEWS_echo_part)/echo_part.gds,$(VIEW_CHECKS)/gds,$(VIEWS_echo_part)/echo_part.v,) \
 		|| failed="$$failed echo_part"; }; \
-	{ $(call view_gds,echo_top,$(HANDOFF)/echo_top/echo_top.gds,$(VIEW_CHECKS)/gds,$(HANDOFF)/echo_top/echo_top.v \
-		$(HANDOFF)/echo_part/echo_part.v,$(HANDOFF)/echo_part/echo_part.gds) || failed="$$failed echo_top"; }; \
+	{ $(call view_gds,echo_top,$(VIEW_TOP_GDS),$(VIEW_CHECKS)/gds,$(VIEWS_echo_top)/echo_top.v \
+		$(VIEWS_echo_part)/echo_part.v,$(VIEWS_echo_part)/echo_part.gds) || failed="$$failed echo_top"; }; \
 	if [ -n "$$failed" ]; then echo "check-views-gds: FAIL at$$failed"; exit 1; fi; \
 	echo "check-views-gds: PASS at both levels"
 

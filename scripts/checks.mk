@@ -10,6 +10,9 @@ PART_DEF := $(BUILD)/echo_part/final.def
 TOP_NETLIST := $(BUILD)/echo_top/final.v
 TOP_SPEF := $(BUILD)/echo_top/final.spef
 TOP_DEF := $(BUILD)/echo_top/final.def
+PART_GDS := $(BUILD)/echo_part/final.gds
+TOP_GDS := $(BUILD)/echo_top/final.gds
+PART_LEF := $(PART_VIEWS)/echo_part.lef
 PARTITIONS := u_part0 u_part1 u_part2 u_part3
 CHECK_MODES := func shift
 CHECK_CORNERS := slow fast
@@ -191,21 +194,25 @@ port-clocks-fails: $(PART_NETLIST) $(PART_SPEF) constraints/echo_part_func.sdc c
 	@echo "port-clocks-fails: the late port register fails at $(CHECK_GRADES) MHz"
 
 # routed floorplan and outline
-# The routed DEFs go through the floorplan check and the outline measures.
+# The routed DEFs go through the floorplan check and the outline measures,
+# the top's with the partition abstract given as PART_LEF.
+CHECK_LEFS_echo_part = $(FLOW_LEFS_echo_part)
+CHECK_LEFS_echo_top = $(FLOW_LEFS_echo_part) $(PART_LEF)
+
 # $(call floorplan,LEVEL,DEF,FOLDER)
 floorplan = ( echo "== floorplan of $(1)"; status=0; \
-	$(RUN_CHECK) $(3)/$(1)_floorplan.log '^check_floorplan: ' env $(call check_floorplan,$(1),$(2)) || status=1; \
+	$(RUN_CHECK) $(3)/$(1)_floorplan.log '^check_floorplan: ' env $(call check_floorplan,$(1),$(2),$(CHECK_LEFS_$(1))) || status=1; \
 	$(RUN_CHECK) $(3)/$(1)_outline.log '^outline: ' env OUTLINE_LEVEL=$(1) OUTLINE_INPUT=$(2) \
-		OUTLINE_LEFS="$(FLOW_LEFS_$(1))" $(CHECK_PNR) scripts/outline.tcl || status=1; \
+		OUTLINE_LEFS="$(CHECK_LEFS_$(1))" $(CHECK_PNR) scripts/outline.tcl || status=1; \
 	exit $$status )
 
 OUTLINE := $(CHECKS)/outline
 
 # check-outline: the routed floorplan and outline of both levels, once for both grades
-check-outline: $(PART_DEF) $(TOP_DEF) $(PART_VIEWS)/echo_part.lef scripts/outline.tcl scripts/check_floorplan.tcl
+check-outline: $(PART_DEF) $(TOP_DEF) $(PART_LEF) scripts/outline.tcl scripts/check_floorplan.tcl
 	@failed=; \
-	$(foreach level,$(LEVELS_CHECKED), \
-		{ $(call floorplan,$(level),$(BUILD)/$(level)/final.def,$(OUTLINE)) || failed="$$failed $(level)"; }; ) \
+	{ $(call floorplan,echo_part,$(PART_DEF),$(OUTLINE)) || failed="$$failed echo_part"; }; \
+	{ $(call floorplan,echo_top,$(TOP_DEF),$(OUTLINE)) || failed="$$failed echo_top"; }; \
 	if [ -n "$$failed" ]; then echo "check-outline: FAIL at$$failed"; exit 1; fi; \
 	echo "check-outline: PASS at both levels, whose one layout serves both grades"
 
@@ -214,7 +221,7 @@ check-outline: $(PART_DEF) $(TOP_DEF) $(PART_VIEWS)/echo_part.lef scripts/outlin
 # as wide loses the top's aspect.
 MOVED := $(CHECKS)/moved
 WIDE := $(CHECKS)/wide
-check-outline-fails: $(TOP_DEF) $(PART_VIEWS)/echo_part.lef scripts/outline.tcl scripts/check_floorplan.tcl
+check-outline-fails: $(TOP_DEF) $(PART_LEF) scripts/outline.tcl scripts/check_floorplan.tcl
 	@rm -rf $(MOVED) $(WIDE) && mkdir -p $(MOVED) $(WIDE)
 	@grep -q '^UNITS DISTANCE MICRONS 1000 ;' $(TOP_DEF) || { echo "check-outline-fails: the DEF is not in nanometres"; exit 1; }
 	@awk '$$1 == "-" && $$2 == "u_part0" && $$3 == "echo_part" { $$8 += 30 * 1000; moved = 1 } { print } \
@@ -239,15 +246,19 @@ check-outline-fails: $(TOP_DEF) $(PART_VIEWS)/echo_part.lef scripts/outline.tcl 
 # The top's run takes its partition as a black box only if the partition's sign-off report
 # passed on the same GDS. Otherwise the deck reads four partitions flat, which ran out of
 # memory, so the report is held to the GDS first and the run must name the black box.
+# DRC_EXTRA_PART and DRC_EXTRA_TOP name the sign-off configurations, whose
+# GDS must be PART_GDS and TOP_GDS.
 DRC_EXTRA := $(BUILD)/drc-extra
 DRC_EXTRA_JOBS ?= 4
+DRC_EXTRA_PART := echo_part
+DRC_EXTRA_TOP := echo_top
 .PHONY: drc-extra-part drc-extra-top drc-extra-fails
-drc-extra-part: $(BUILD)/echo_part/final.gds $(BUILD)/echo_part/final.def
-	$(call drc_extra,echo_part,)
+drc-extra-part: $(PART_GDS) $(PART_DEF)
+	$(call drc_extra,$(DRC_EXTRA_PART),)
 
-drc-extra-top: $(BUILD)/echo_top/final.gds $(BUILD)/echo_top/final.def scripts/block_report.py
-	$(PYTHON_EXE) scripts/block_report.py --report $(BUILD)/signoff/echo_part/report.json --gds $(BUILD)/echo_part/final.gds
-	$(call drc_extra,echo_top,echo_part)
+drc-extra-top: $(TOP_GDS) $(TOP_DEF) scripts/block_report.py
+	$(PYTHON_EXE) scripts/block_report.py --report $(BUILD)/signoff/$(DRC_EXTRA_PART)/report.json --gds $(PART_GDS)
+	$(call drc_extra,$(DRC_EXTRA_TOP),echo_part)
 
 # drc-extra-fails: a partition report whose run read another GDS must stop the top's run
 DRC_EXTRA_BAD := $(DRC_EXTRA)/bad
@@ -292,10 +303,9 @@ ANTENNA_RULE := --limit 200 --allowance 220
 .PHONY: antenna-strict antenna-strict-fails
 
 # antenna-strict: the stricter antenna deck on the top's GDS, each marker named by its gate and nets
-antenna-strict: $(BUILD)/echo_top/final.gds $(TOP_DEF) $(PART_DEF) $(PART_VIEWS)/echo_part.lef \
-		scripts/antenna_strict.sh scripts/antenna_report.py
+antenna-strict: $(TOP_GDS) $(TOP_DEF) $(PART_DEF) $(PART_LEF) scripts/antenna_strict.sh scripts/antenna_report.py
 	@THREADS=$(THREADS) scripts/antenna_strict.sh $< echo_top $(ANTENNA) $(ANTENNA_RULE) \
-		--def $(TOP_DEF) --block-def $(PART_DEF) --block echo_part --lef $(FLOW_LEFS_echo_top) \
+		--def $(TOP_DEF) --block-def $(PART_DEF) --block echo_part --lef $(CHECK_LEFS_echo_top) \
 		2>&1 | tee $(ANTENNA).log
 
 # antenna-strict-fails: a gate whose diode joins its Metal2 wire only over Metal3, and a cut GDS, must fail
