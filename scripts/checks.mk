@@ -193,6 +193,29 @@ port-clocks-fails: $(PART_NETLIST) $(PART_SPEF) constraints/echo_part_func.sdc c
 	done
 	@echo "port-clocks-fails: the late port register fails at $(CHECK_GRADES) MHz"
 
+# parasitics-fails: a partition SPEF without one loaded net must fail the timing checks' annotation
+# Outputs that drive nothing are left out of that count, so the dropped net
+# is the first one with a load besides its driver.
+BARE_NET := $(CHECKS)/bare-net
+.PHONY: parasitics-fails
+parasitics-fails: $(PART_NETLIST) $(PART_SPEF) constraints/echo_part_func.sdc constraints/grades.tcl \
+		scripts/open_timing.tcl scripts/port_clocks.tcl
+	@rm -rf $(BARE_NET) && mkdir -p $(BARE_NET)
+	@awk '$$1 == "*D_NET" { section = $$0 "\n"; pins = 0; inside = 1; next } \
+		inside { section = section $$0 "\n"; if ($$1 == "*I") pins++; \
+			if ($$1 == "*END") { inside = 0; if (!dropped && pins >= 2) { dropped = 1 } else { printf "%s", section } } next } \
+		{ print } END { exit !dropped }' $(PART_SPEF) > $(BARE_NET)/echo_part.spef || \
+		{ echo "parasitics-fails: no loaded net to drop"; exit 1; }
+	@if echo "== port registers of echo_part with one net's parasitics dropped"; \
+		$(RUN_CHECK) $(BARE_NET)/echo_part_func_slow.log '^port clocks ' \
+		$(call timing_env,echo_part,func,slow,constraints/echo_part_func.sdc,$(LAYOUT_GRADE)) \
+		TIMING_SPEF=$(BARE_NET)/echo_part.spef $(CHECK_PNR) scripts/port_clocks.tcl; then \
+		echo "parasitics-fails: the dropped net passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +parasitics +1 drivers without parasitics' $(BARE_NET)/echo_part_func_slow.log || \
+		{ echo "parasitics-fails: the dropped net was not refused"; exit 1; }
+	@echo "parasitics-fails: a loaded net without parasitics fails the annotation"
+
 # routed floorplan and outline
 # The routed DEFs go through the floorplan check and the outline measures,
 # the top's with the partition abstract given as PART_LEF.
