@@ -150,3 +150,5 @@ eco2-clocks-fails: $(ECO2_ARRIVALS) eco/eco2/compare_arrivals.py
 		> $(ECO2_PART)/arrivals_moved/eco2_slow.txt
 	! $(PYTHON_EXE) eco/eco2/compare_arrivals.py --dir $(ECO2_PART)/arrivals_moved
 	@echo "eco2-clocks-fails: the comparison refused the moved strip read register"
+
+include eco/eco2/checks.mk
