@@ -48,3 +48,39 @@ own-checks-eco2:
 $(ECO2_OWN_CHECKS:%=own-checks-eco2-%): own-checks-eco2-%:
 	@mkdir -p $(ECO2_CHECKS)
 	@$(MAKE) --no-print-directory $* $(ECO2_OVERRIDES)
+
+# own-checks-eco2-fails: the checks that read the ECO's own inputs refuse a bad one
+# The spare flop that the mapping put on a chain takes its scan data from
+# another flop instead, which the trace and the shift must fail, and the
+# base's netlist, without the mute, must not be proved equal to the patched RTL.
+ECO2_CHECKS_BAD := $(ECO2_CHECKS)/bad
+ECO2_MAP_REPORT := $(ECO2_PART)/reports/eco2_map.rpt
+.PHONY: own-checks-eco2-fails
+own-checks-eco2-fails: $(ECO2_PART)/final.v $(HANDOFF)/echo_part/echo_part.v $(ECO2_PART)/synth/echo_part.v \
+		scripts/scan_shift_cut.tcl scripts/scan_shift.tcl scripts/scan_shift_tb.sv tools/equiv.tcl
+	@rm -rf $(ECO2_CHECKS_BAD) && mkdir -p $(ECO2_CHECKS_BAD)
+	@spare=$$(sed -n 's/^scan: \(spare_[a-z0-9_]*_flop\) between .*/\1/p' $(ECO2_MAP_REPORT)); \
+	test -n "$$spare" || { echo "own-checks-eco2-fails: $(ECO2_MAP_REPORT) names no spare flop on a chain"; exit 1; }; \
+	FAULT_VICTIM=$$spare FAULT_LEFS="$(FLOW_LEFS_echo_part)" FAULT_INPUT=$(ECO2_PART)/final.v \
+		FAULT_OUTPUT=$(ECO2_CHECKS_BAD)/echo_part.v $(CHECK_PNR) scripts/scan_shift_cut.tcl > $(ECO2_CHECKS_BAD)/cut.log 2>&1 || \
+		{ tail -n 20 $(ECO2_CHECKS_BAD)/cut.log; exit 1; }
+	@grep '^cut: ' $(ECO2_CHECKS_BAD)/cut.log
+	@if $(call scan_shift,echo_part,$(ECO2_CHECKS_BAD)/echo_part.v,$(ECO2_CHECKS_BAD)/scan,); then \
+		echo "own-checks-eco2-fails: the chain cut at the spare flop passed"; exit 1; \
+	fi
+	@chain=$$(sed -n 's/^cut: .* on chain \([0-9]*\) now .*/\1/p' $(ECO2_CHECKS_BAD)/cut.log); \
+	grep -Eq "^FAIL +chain $$chain: " $(ECO2_CHECKS_BAD)/scan/trace.log || \
+		{ echo "own-checks-eco2-fails: the trace did not fail chain $$chain"; exit 1; }; \
+	grep -Eq "^FAIL +chain $$chain: " $(ECO2_CHECKS_BAD)/scan/shift.log || \
+		{ echo "own-checks-eco2-fails: the simulation did not fail chain $$chain"; exit 1; }; \
+	echo "own-checks-eco2-fails: the cut at the spare flop fails chain $$chain in the trace and the shift simulation"
+	@status=0; $(call EQUIV,echo_part,$(ECO2_CHECKS_BAD)/eq,$(HANDOFF)/echo_part/echo_part.v,$(ECO2_PART)/synth/stages,$(ECO2_RTL_LIB) $(ECO2_RTL_PART),core_clk,,1) \
+		> $(ECO2_CHECKS_BAD)/eq.log 2>&1 || status=$$?; \
+	grep -E '^equiv: ' $(ECO2_CHECKS_BAD)/eq.log; \
+	case $$status in \
+		0) echo "own-checks-eco2-fails: the base's netlist was proved equal to the patched RTL"; exit 1 ;; \
+		1) ;; \
+		*) echo "own-checks-eco2-fails: the comparison of the base's netlist gave no answer (exit $$status)"; exit 1 ;; \
+	esac; \
+	grep -q 'not proved equal (exit 1)' $(ECO2_CHECKS_BAD)/eq.log || { echo "own-checks-eco2-fails: no difference was found"; exit 1; }
+	@echo "own-checks-eco2-fails: the cut at the spare flop and the base's netlist against the patched RTL both fail"
