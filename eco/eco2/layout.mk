@@ -262,3 +262,5 @@ $(ECO2_PART)/eco2.png: $(ECO2_PART)/final.def $(ECO2_PART)/routed.txt eco/eco2/p
 		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) \
 		openroad -no_splash -exit eco/eco2/picture.tcl > $(ECO2_PART)/logs/eco2_picture.log 2>&1 || \
 		{ tail -n 20 $(ECO2_PART)/logs/eco2_picture.log; exit 1; }
+
+include eco/eco2/checks.mk
