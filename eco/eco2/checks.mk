@@ -28,10 +28,10 @@ ECO2_OWN_CHECKS := scan-shift check-floorplan-part check-floorplan-top check-out
 own-checks-eco2:
 	@mkdir -p $(ECO2_CHECKS) && rm -f $(ECO2_CHECKS)/summary.new; \
 	failed=; \
-	for check in $(ECO2_OWN_CHECKS) eco2-clocks; do \
+	for check in fourstate-eco2 $(ECO2_OWN_CHECKS) eco2-clocks eco2-top-same; do \
 		start=$$(date +%s); \
-		if [ $$check = eco2-clocks ]; then \
-			$(MAKE) --no-print-directory eco2-clocks && status=PASS || status=FAIL; \
+		if [ $$check = eco2-clocks ] || [ $$check = fourstate-eco2 ] || [ $$check = eco2-top-same ]; then \
+			$(MAKE) --no-print-directory $$check && status=PASS || status=FAIL; \
 		else \
 			$(MAKE) --no-print-directory own-checks-eco2-$$check && status=PASS || status=FAIL; \
 		fi; \
@@ -40,7 +40,6 @@ own-checks-eco2:
 	done; \
 	mv $(ECO2_CHECKS)/summary.new $(ECO2_CHECKS)/summary.txt; \
 	echo "own-checks-eco2: eq-rev not run, as it proves release 2.1's function, which the mute changes"; \
-	echo "own-checks-eco2: the four-state runs of the patched RTL are not among these checks"; \
 	if [ -n "$$failed" ]; then echo "own-checks-eco2: FAIL in$$failed at $(CHECK_GRADES) MHz"; exit 1; fi; \
 	echo "own-checks-eco2: PASS at $(CHECK_GRADES) MHz"
 
