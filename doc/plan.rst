@@ -1062,6 +1062,49 @@ and the power goals of release 3.0 must hold at both grades. The size
 figures of the README count the logic without spares and give the spares
 beside them.
 
+The exact mute as a metal-only ECO (eco2)
+-----------------------------------------
+
+A profile with attenuation 0 still leaves a muted echo with a gain of up to
+11 LSB, because the truncated Booth product of amplitude and attenuation is
+its correction constant, 0 to 5, at a zero multiplier (``doc/interface.rst``,
+Mute). The ECO ``eco2`` makes that product exactly 0 on the partition of
+release 3.1, in metal only. Its RTL change, model, case generator and
+testbench are patches in ``eco/eco2/`` that make applies to copies in
+``build/eco2/``, so the base's sources and locked testbench stay as they
+are.
+
+The RTL adds one register, ``s9_muted``, a zero test of ``s8_attenuation`` on
+stage 9's gated clock, and masks the three low bits of the product at stage
+10's input. At attenuation 0 the product is at most 5, so those bits are
+enough. Before the mapping the base is timed at 135 MHz where the mask could
+sit (``make eco2-mask-site``): the three bits have 5.2 to 6.0 ns of setup
+slack at stage 10's input after the adder and 6.3 ns at stage 11's, so the
+mask goes to stage 10 and the flag needs one flop.
+
+The ECO starts from the base's routed partition and runs in four steps:
+
+1. ``eco/eco2/mute.tcl`` maps the difference onto free spares: a tree of
+   NOR, NAND and OR gates for the zero test, with the attenuation registers
+   paired from west to east, the spare flop, and three 2:1 muxes whose tied
+   input gives the mask. Each function takes the free spare nearest the pins
+   that it joins. The flop joins the leaf clock net of the nearest stage 9
+   register, and the nearest link between two flops of a ``core_clk``
+   chain. The touched nets lose their wires.
+2. ``eco/eco2/hold_route.tcl`` turns every other net into a special net
+   whose shapes the router must avoid, so no untouched wire or clock trunk
+   moves, and routes the touched nets. A net whose wires cross a used
+   spare's pins is released and routed again with them.
+3. ``eco/eco2/splice.py`` copies the routed nets into the patched DEF, and
+   ``eco/eco2/load.tcl`` reads it back and checks it with the router's own
+   checker.
+4. The base flow's final stages give the parasitics, the GDS and the views.
+
+No instance is added, removed, moved or resized. Sign-off compares the ECO
+with the base's routed partition (``[frozen]``) and its netlist with the
+patched RTL, resynthesized (``equiv``). The top takes the ECO partition's
+views, whose pins are the base's, and keeps its own layout.
+
 Verification
 ------------
 
