@@ -14,7 +14,13 @@ ECO2_OVERRIDES = CHECKS=$(ECO2_CHECKS) \
 	DRC_EXTRA_PART=echo_part_eco2 DRC_EXTRA_TOP=echo_top_eco2 \
 	VIEW_CHECKS=$(ECO2_CHECKS)/views VIEWS_echo_part=$(ECO2_HANDOFF) VIEW_TOP_GDS=$(ECO2_TOP)/final.gds \
 	VIEW_EQ_RTL_echo_part="$(ECO2_RTL_LIB) $(ECO2_RTL_PART)" VIEW_EQ_STAGES_echo_part=$(ECO2_PART)/synth/stages \
-	VIEW_EQ_SYNTH_echo_part=$(ECO2_PART)/synth/echo_part.v
+	VIEW_EQ_SYNTH_echo_part=$(ECO2_PART)/synth/echo_part.v \
+	FLAT_ENDPOINTS='$(FLAT_ENDPOINTS) $(ECO2_ENDPOINTS)'
+
+# Flat timing also judges the ECO's new paths on their own: into the used
+# spare flop, which holds the mute flag, and into the amplitude register that
+# takes the three masked bits.
+ECO2_ENDPOINTS := u_part?/spare_*_flop/D u_part?/u_interp.s10_amplitude*/D
 
 # The top's floorplan check reads the base's placed top, which the ECO keeps.
 # The extra DRC rules and the antenna deck run last, as they take longest.
