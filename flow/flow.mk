@@ -206,7 +206,8 @@ check-floorplan-top: $(BUILD)/echo_top/$(CHECK_STAGE).odb scripts/check_floorpla
 
 # $(call spare_into_channel,INPUT,NORTH,SOUTH,OUTPUT)
 # A script that moves one spare group whole into the middle of the channel
-# between two column members, given by name patterns.
+# between two column members, given by name patterns. The stage fixes the
+# groups, so each cell is freed before it moves.
 spare_into_channel = printf '%s\n' 'read_db $(1)' \
 	'set block [ord::get_db_block]' \
 	'foreach inst [$$block getInsts] {' \
@@ -232,6 +233,7 @@ spare_into_channel = printf '%s\n' 'read_db $(1)' \
 	'set y [expr {([$$south yMax] + [$$north yMin] - ($$y1 - $$y0)) / 2}]' \
 	'foreach inst $$cells {' \
 	'    set box [$$inst getBBox]' \
+	'    $$inst setPlacementStatus PLACED' \
 	'    $$inst setLocation [expr {[$$box xMin] - $$x0 + $$x}] [expr {[$$box yMin] - $$y0 + $$y}]' \
 	'}' \
 	'puts "moved: [llength $$cells] cells of $$group between $(2) and $(3)"' \
@@ -309,6 +311,7 @@ check-floorplan-top-fails: $(BUILD)/echo_top/$(CHECK_STAGE).odb scripts/check_fl
 		'    if {[string match spare_*_flop [$$inst getName]]} { set flop $$inst; break }' \
 		'}' \
 		'if {![info exists flop]} { error "no spare flop to untie" }' \
+		'[[$$flop findITerm CLK] getNet] setDoNotTouch 0' \
 		'[$$flop findITerm CLK] disconnect' \
 		'write_db $(TOP_SPARE_OPEN)/open.odb' > $(TOP_SPARE_OPEN)/untie.tcl
 	$(PNR) $(TOP_SPARE_OPEN)/untie.tcl > $(TOP_SPARE_OPEN)/untie.log 2>&1 || { tail -n 5 $(TOP_SPARE_OPEN)/untie.log; exit 1; }

@@ -32,6 +32,22 @@ if {$violations} {
 }
 puts "routing: no violation in the spliced layout"
 
+# A DEF carries no dont_touch, so the spare gates, their ties and the tie
+# nets get it back, as the base had it. Spare flops stay free.
+set marked 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+        $inst setDoNotTouch 1
+        incr marked
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_*_output [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+puts "spare gates and ties marked dont_touch again: $marked"
+
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
