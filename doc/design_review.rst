@@ -477,8 +477,8 @@ tables were found to hold. The rows below are the faults shown.
    * - M1
      - With the flag held one stage, sixteen masks after the stage 10 adder would draw on eight groups up to about 250 um away, a round trip of up to 0.9 ns at slow on a path that no instance may repair, and a flag with 17 loads.
      - serious
-     - At attenuation 0 the product is at most 5, so only its three low bits are masked. The mask sits at stage 10's input, where the three low bits had 5.3 to 5.9 ns of setup slack at 135 MHz on the base, and the whole change takes 13 spares from six groups.
-     - the base's path report of ``s10_amplitude[2:0]`` at 135 MHz, ``make eco2-paths`` and sign-off ``slack`` of ``echo_part_eco2_135``
+     - At attenuation 0 the product is at most 5, so only its three low bits are masked. The mask sits at stage 10's input, where the three low bits had 5.2 to 6.0 ns of setup slack at 135 MHz on the base (``make eco2-mask-site``), and the whole change takes 13 spares from eight groups.
+     - ``make eco2-mask-site`` on the base, ``make eco2-paths``, and sign-off ``slack`` of ``echo_part_eco2_135``
    * - M2
      - A muted case compared only with the patched model passes when model and RTL leak alike.
      - minor

@@ -13,6 +13,12 @@ The block comes in two speed grades, ``core_clk`` at 115 MHz and at
 135 MHz, from one layout and one set of views. Only the constraints differ
 between them, and the host programs the epoch length of the grade (below).
 
+Release 3.1 lays out both levels again from release 3.0's RTL with spare
+cells, so that later fixes need new metal masks only, and its first such
+fix, the ECO ``eco2``, makes a muted echo's gain exactly 0 (Release 3.1,
+below). Its pins, outline, macro placement, grid and constraints are those
+of release 3.0.
+
 Release 3.0 is a new revision of both levels that adds clock gates and
 takes about a sixth of the power out. Every descriptor leaves in the same
 cycle with the same bits as in release 2.1, and the pins, the outline, the
@@ -25,6 +31,68 @@ Release 2.0 made the four partitions start an ascending stream of records
 in the same cycle, so that all 384 descriptors of an epoch leave within 96
 cycles at 115 MHz, and carries the descriptor parity of release 1.2 in the
 top's RTL (Release 2.0, below).
+
+Release 3.1
+-----------
+
+The base of release 3.1 has the function of release 3.0, and the ECO
+partition adds the exact mute. A chip takes one of two sets of views:
+
+=======================================  ===========================================================
+Folder                                   Contents
+=======================================  ===========================================================
+``build/handoff/echo_top/``              the base top, with four base partitions
+``build/handoff/echo_part/``             the base partition
+``build/handoff/echo_top_eco2/``         the top with four ECO partitions: the base top's netlist,
+                                         abstract and SPEF, its Liberty and SDCs made again with
+                                         the ECO partition's views, and a GDS that merges the ECO
+                                         partition
+``build/handoff/echo_part_eco2/``        the ECO partition, with the file names of the partition
+=======================================  ===========================================================
+
+``make views`` builds the first two, ``make eco2-views eco2-top-views`` the
+others. The ECO partition's pins, pin order, outline and every cell are
+those of the base partition, fill included, and only its metal and vias
+below TopMetal1 differ, so the top's own layout does not change.
+
+==========================================  ============  ============  ============  ============
+Power at typical, sustained workload        3.0, 115 MHz  3.1, 115 MHz  3.1 ECO, 115  3.1 ECO, 135
+==========================================  ============  ============  ============  ============
+``echo_part``                               39.78 mW      39.86 mW      39.91 mW      39.88 mW
+``echo_top``, four partitions included      172.14 mW     171.95 mW     172.13 mW     172.85 mW
+==========================================  ============  ============  ============  ============
+
+The base's setup margin at 135 MHz is +0.194 ns in the partition (the
+pattern read) and +0.172 ns at the top (the core reset into ``u_part0``),
+and the east output hold at fast +0.441 ns (``runs/26-spares-and-mute.rst``).
+The ECO leaves these within 2 ps. A chip that took release 3.0's views takes
+all of them again, because the layouts are new; the scan chains keep their
+number, ports and clocks, and one chain of the ECO partition has one flop
+more (1,534).
+
+What the NCO bank sees of a muted echo
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A replica whose profile has attenuation 0 leaves in the same cycle, with the
+same slot, code delay, phase, excess delay and Doppler, and its Doppler
+accumulator advances as before. Its gain is exactly 0 after the ECO, where
+the base leaves up to 11 LSB of it (``doc/interface.rst``, Mute), and the
+parity bit covers the new gain bits. A muted echo therefore keeps its NCO
+channel and its carrier phase, and comes back without a phase step when its
+attenuation is lifted. Disabling the echo instead retires its slot.
+
+Spare cells
+~~~~~~~~~~~
+
+The partition holds 63 groups of 17 spare cells, 28 in its west region and
+35 in its east region, and the top 76, 52 in its west strip and 24 in its
+east strip. Every spare instance's name starts with ``spare_``, the gates
+and ties are ``dont_touch`` in the layout databases, and the flops are on no
+scan chain until a fix uses them. ``doc/spares_echo_part.csv`` and
+``doc/spares_echo_top.csv`` list the groups with their places; they are
+written by ``scripts/spare_list.py`` (``make spare-list``) from the routed
+DEFs. The partition's ECO uses 13 cells of eight groups, as
+``runs/26-spares-and-mute.rst`` lists.
 
 Release 3.0
 -----------
@@ -319,6 +387,7 @@ Release  Commit       Build and hand-off
                       views in ``build/handoff/echo_top/`` and ``build/handoff/echo_part/``.
 2.1      ``a6f7e8f``  the layouts of 2.0 with the sustained workload. The same build and
                       folders.
+3.0      ``0327311``  the clock gates. The same build and folders.
 =======  ===========  ======================================================================
 
 In release 1.2 ``build/handoff/echo_top/`` holds release 1.1's top, without

@@ -55,12 +55,11 @@ Results
 =================================================  =====  ===================================================  ========
 Form                                               Depth  Result                                               Run time
 =================================================  =====  ===================================================  ========
-both lemmas                                        1 to 4 proved                                               8 s
+both lemmas                                        1-4    proved                                               8 s
 without the lemma of the flags                     4, 20  induction fails at ``lane_data_equal``               537 s at 20
 without the paired hold control                    4, 20  induction fails at ``lane_data_equal``               167 s at 20
 ``scan_en`` free                                   4      fails in the base case at ``lane_current``, step 3   1 s
-flag that no read clears (``eq-rev-lanes-fails``)  4, 8   fails at ``lane_current`` at step 3, and the trace    3 s
-                                                          reaches ``lane_data_equal`` at step 5
+flag that no read clears (``eq-rev-lanes-fails``)  4, 8   fails at ``lane_current`` at step 3                  3 s
 =================================================  =====  ===================================================  ========
 
 Without the lemma of the flags the induction fails at any depth, because a

@@ -6,9 +6,9 @@ slow_1p08V_125C (setup) and at the worse of slow and fast (hold), as the
 flow's own reports or sign-off gave it. Area is the core area of standard
 cells and macros. A dash means the run did not reach that figure.
 
-==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
+=== ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 #   Run                           Stage        WNS      TNS     Hold WNS   Overflow  DRC         Area (um2), utilization   Record
-==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
+=== ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 1   partition sizing, W 6/8/10    synthesis    met      0       -          -         -           18,180 to 20,010 cells    ``01-sizing.rst``
 2   partition, W 8, first place   placement    +1.05    0       -          -         -           51.0%                     ``02-partition-first.rst``
 3   partition, W 8, default tree  clock tree   +0.36    0       +0.10      -         -           -                         ``02-partition-first.rst``
@@ -101,7 +101,18 @@ cells and macros. A dash means the run did not reach that figure.
 90  top 3.0, closure, 135 MHz     sign-off     +0.257   0       +0.090     0         0           88.1%                     ``24-power-recovery.rst``
 91  top 3.0, flat, 135 MHz        flat         +0.238   0       +0.176     -         -           -                         ``24-power-recovery.rst``
 92  four releases, 115 and 135    sign-off     87-90    0       87-90      0         0           -                         ``24-power-recovery.rst``
-==  ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
+93  both 3.1, spares, first       sign-off     -        -       -          0         0           -                         ``26-spares-and-mute.rst``
+94  part 3.1, ECO, M2-M3 only     sign-off     -        -       -          0         0           -                         ``26-spares-and-mute.rst``
+95  part 3.1, ECO, held route     route        +0.120   0       +0.082     0         0           53.7%                     ``26-spares-and-mute.rst``
+96  part 3.1, closure, 115 MHz    sign-off     +0.915   0       +0.076     0         0           53.7%                     ``26-spares-and-mute.rst``
+97  part 3.1, closure, 135 MHz    sign-off     +0.194   0       +0.076     0         0           53.7%                     ``26-spares-and-mute.rst``
+98  ECO part, closure, 115 MHz    sign-off     +0.912   0       +0.077     0         0           53.7%                     ``26-spares-and-mute.rst``
+99  ECO part, closure, 135 MHz    sign-off     +0.194   0       +0.077     0         0           53.7%                     ``26-spares-and-mute.rst``
+100 top 3.1, closure, 115 MHz     sign-off     +1.421   0       +0.075     0         0           88.3%                     ``26-spares-and-mute.rst``
+101 top 3.1, closure, 135 MHz     sign-off     +0.172   0       +0.075     0         0           88.3%                     ``26-spares-and-mute.rst``
+102 ECO top, closure, 115 MHz     sign-off     +1.419   0       +0.075     0         0           88.3%                     ``26-spares-and-mute.rst``
+103 ECO top, closure, 135 MHz     sign-off     +0.170   0       +0.075     0         0           88.3%                     ``26-spares-and-mute.rst``
+=== ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
 from a scratch build of the flow before it was committed. Runs 10 to 19 are
@@ -129,4 +140,10 @@ run names 115 MHz. Run 78 rebuilt release 2.1's layouts on commit
 build, the top's with the partition of run 79, and run 83 gives the flow's
 own final report. Run 84 is the first closure run, on commit ``ee1e036``,
 which failed sign-off's ``crossings`` and the floorplan check at the top.
-Runs 87 to 92 are on commit ``0327311`` from a clean clone.
+Runs 87 to 92 are on commit ``0327311`` from a clean clone. Runs 93 to 103 are of
+release 3.1. Run 93 is the first sign-off of the ECO partition, whose
+netlist the sign-off reader refused because tie nets had their cells'
+names. Run 94 kept the ECO's routing to Metal2 and Metal3 and failed
+``frozen`` on Metal4 and Metal5. Run 95 is the flow's own report of the
+ECO's final stage in a working build, and runs 96 to 103 are on commit
+``b89745b`` from a clean clone.
