@@ -209,6 +209,47 @@ layout itself"), so the top's table compares the netlist with the base's
 (ports, netlist, clock tree, logic) and ``make eco2-top-same`` compares the
 DEF and the netlist byte for byte.
 
+Closure and release runs
+------------------------
+
+The closure run took a clean clone of commit ``b89745b`` beside the lock,
+with an empty build folder and an empty home folder. ``make signoff`` ran
+for 8,764 s with exit 0, two sign-off runs at a time with seven jobs each.
+Its last lines::
+
+    own-checks: PASS at 115 135 MHz
+    own-checks-eco2: PASS at 115 135 MHz
+    signoff: eight sign-off runs and the own checks of the base and the ECO at 115 135 MHz ran; the verdicts are above
+
+The release runs of the eight configurations, four at a time with three
+jobs each, took 1,955 s, partly while the ECO's own checks still ran::
+
+    SIGNOFF PASS echo_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS echo_part_135: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS echo_part_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS echo_part_eco2_135: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS echo_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS echo_top_135: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS echo_top_eco2: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS echo_top_eco2_135: 32 passed; not applicable: rebuilt, faults
+
+``make -k own-checks-fails`` in the same clone ended with exit 0: every own
+check refused its bad input, the new ones included (spare group in a
+channel at both levels, spare gate without ``dont_touch``, spare flop with
+its clock open, used spare flop on no chain, the ECO's flop cut from its
+chain, the base netlist against the patched RTL, the moved strip read
+register's clock, the moved cell of the ECO top, the muted run on the base,
+the lane flag that no read clears, and the equivalent mutant stuck the
+other way). ``runs/signoff.csv`` holds the closure run's figures of all
+eight configurations.
+
+A first closure run on commit ``7fd6505`` passed sign-off at all eight
+configurations with the same layouts, and was stopped in the own checks
+once a working build showed two faults: the ECO's final database, read back
+from the spliced DEF, had lost the spares' ``dont_touch``, and two planted
+inputs of the floorplan check could not move or untie the fixed spares.
+Commit ``b89745b`` mends both.
+
 Not run and weaknesses
 ----------------------
 

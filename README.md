@@ -85,7 +85,7 @@ The base, release 3.0's function:
 | Target | Specification | `echo_part` 115 MHz | `echo_part_135` | `echo_top` 115 MHz | `echo_top_135` | Source |
 | --- | --- | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS at every level | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | `make signoff` |
-| Release bars | nothing open | RELEASE_part | RELEASE_part135 | RELEASE_top | RELEASE_top135 | `signoff run --release` |
+| Release bars | nothing open | PASS | PASS | PASS | PASS | `signoff run --release` |
 | Power goal, sustained workload at typical | 44.0, 45.0, 192.0, 198.0 mW (release 3.0's own) | 39.86 mW (3.0: 39.78) | 39.83 mW (3.0: 39.75) | 171.95 mW (3.0: 172.14) | 172.66 mW (3.0: 172.94) | sign-off `power`, `goals` over the 50 epochs of run `workload` |
 | Core clock, setup at slow with 5% OCV | 8.6957 ns or 7.4074 ns, slack >= 0 | +0.915 ns | +0.194 ns | +1.421 ns | +0.172 ns | sign-off `slack` |
 | Hold at slow and fast, both modes | slack >= 0 | +0.076 ns | +0.076 ns | +0.075 ns | +0.075 ns | sign-off `slack` |
@@ -105,7 +105,7 @@ The ECO `eco2`:
 | Target | Specification | `echo_part_eco2` | `echo_part_eco2_135` | `echo_top_eco2` | `echo_top_eco2_135` | Source |
 | --- | --- | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | `make signoff` |
-| Release bars | nothing open | RELEASE_eco | RELEASE_eco135 | RELEASE_topeco | RELEASE_topeco135 | `signoff run --release` |
+| Release bars | nothing open | PASS | PASS | PASS | PASS | `signoff run --release` |
 | Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | the same | netlist, clock tree and logic as the base's | the same | sign-off `frozen`, `goals` |
 | Nets rerouted | at most twice the ECO's 41 | 59 | 59 | the top's DEF is the base's | the same | sign-off `frozen`, `make eco2-top-same` |
 | Layers held to the base | every layer the ECO need not change | TopVia1, TopMetal1 | the same | the whole top | the same | sign-off `frozen` |
@@ -126,7 +126,14 @@ power analysis, which credits only part of the reads, as in release 3.0
 
 Release 3.1 is signed off at both grades: the closure run gave SIGNOFF PASS
 at all eight configurations, the power goals and the ECO's frozen goals
-included, the release runs RELEASE_SUMMARY, and OWNCHECKS_SUMMARY
+included, the release runs passed at all eight, and every own check of `make
+signoff` passed on the base and on the ECO at both grades (four-state runs,
+scan shift through every chain, flat timing and port clocks with the base
+and with four ECO partitions, floorplans with the spare rules, outline,
+shape, strict antennas, the PDK's extra DRC rules on both levels of both,
+the views read back, the RTL comparison with release 2.1 and the equivalent
+mutants on the base, the ECO's clock arrivals and the ECO top's layout).
+`make own-checks-fails` refused every bad input in the closure clone.
 
 Closed in release 3.1:
 
@@ -237,7 +244,7 @@ link to a folder elsewhere.
 | `make eq-rev`, `make eq-rev-fails`, `make eq-rev-lanes-fails` | the RTL compared with release 2.1's, each clock gate read as its enable, with the top's lane gates proved by k-induction (`make eq-rev-lanes`), and the planted misses that it must refuse |
 | `make gate-report` | each clock gate group's enable slack at its gates, after placement and after the clock tree, at both grades |
 | `make ci` | the landing checks (the test command): model self-test, cases, shape check, sign-off's function checks of both levels at both grades, its early checks of both levels and of the partition at 135 MHz, the partition's flow through placement with its checks, equivalence of the placed partition and the synthesized top, the ECO's model check, cases and bench, and the lane proof (about 8 minutes) |
-| `make signoff` | both levels from RTL to GDS with their views, the ECO and its views, sign-off of the eight configurations with `--record`, two at a time, and every own check of the base and the ECO at both grades (CLOSURE_TIME) |
+| `make signoff` | both levels from RTL to GDS with their views, the ECO and its views, sign-off of the eight configurations with `--record`, two at a time, and every own check of the base and the ECO at both grades (8,764 s in the closure run, release runs 1,955 s more) |
 | `make eco2-sources`, `eco2-cases`, `eco2-bench`, `eco2-model-check`, `eco2-bench-fails` | the ECO's patched copies in `build/eco2/`, its cases, its 13 bench runs at both grades, the model's mute over every pattern gain, and the `muted` run failing on the base |
 | `make eco2-mask-site`, `eco2-final`, `eco2-views`, `eco2-top-views`, `eco2-paths`, `eco2-clocks`, `eco2-picture` | the ECO's layout from the base's routed partition, its hand-off views and the top's, the slack of its new paths, the clock arrival comparison and its picture |
 | `make own-checks-eco2`, `make own-checks-eco2-fails` | the own checks on the ECO partition and the top with four of them, and their bad inputs |
