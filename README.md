@@ -77,7 +77,7 @@ Every figure below comes from the closure run on commit `b89745b`: one
 `make signoff` from a clean clone with an empty build folder and an empty
 home folder, then `signoff run --release` of all eight configurations
 (`runs/26-spares-and-mute.rst`). Later commits change only this README,
-`runs/`, `doc/` and the generated spare lists. Sign-off is the installed
+`runs/`, `doc/`, `tools/README.rst` and the generated spare lists. Sign-off is the installed
 `signoff` command, and only SIGNOFF PASS counts as signed off.
 
 The base, release 3.0's function:
