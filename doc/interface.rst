@@ -442,7 +442,7 @@ Each Booth row is truncated below column 15 on its own, which is what the
 kept columns of the partial product array give. ``C`` is the carry estimate
 of Section 3, the weight 5.25 of Section 3.2.1 applied to the probability
 ``n_x / 16`` of a one in the multiplicand. Note that ``tb(X, 0) = C`` is not
-zero for a nonzero ``X``.
+zero for a nonzero ``X``, but ``tb(0, Y) = 0``.
 
 The result is kept in 16 bits with no saturation, because no operand pair
 of this design can leave that range. ``att16`` is at most 32736, so
@@ -453,35 +453,39 @@ of this design can leave that range. ``att16`` is at most 32736, so
 The replica's gain is::
 
     att16 = {0, attenuation, 00000}      Q1.15 from Q0.10
-    amp_att = tb(amplitude, att16)
+    amp_att = tb(amplitude, att16)       attenuation 1 to 1023
+    amp_att = 0                          attenuation 0, an exact mute
     gain = tb(amp_att, gain_pattern)
 
-Mute (eco2)
-~~~~~~~~~~~
+A replica at attenuation 0 therefore has gain 0 exactly, whatever its
+amplitude and pattern gain (see Mute below).
 
-Attenuation 0 is meant to mute an echo, but ``tb(amplitude, 0) = C`` is 0 to
-5 for a nonzero amplitude (5 only for ``amplitude = -1``). Where
-``amp_att = tb(amplitude, att16)`` holds at attenuation 0 too, as in the base
-RTL, a muted echo keeps the gain ``tb(C, gain_pattern)``, -11 to +4 LSB: at
-most 11 LSB, or -69.5 dB of full scale.
+Mute
+~~~~
 
-The metal-only ECO eco2 (``eco/eco2``) makes the mute exact: after eco2,
-attenuation 0 gives ``amp_att = 0``, and since ``tb(0, Y) = 0``, a gain of
-exactly 0. Every other attenuation gives the same ``amp_att`` as before, and
-every other field and cycle of a muted replica is unchanged: it takes its
-slot, its code delay and phase, and advances its Doppler accumulator.
+Attenuation 0 mutes an echo. The truncated product alone would not do it,
+because ``tb(amplitude, 0) = C`` is 0 to 5 for a nonzero amplitude (5 only
+for ``amplitude = -1``), which leaves a muted echo a gain of
+``tb(C, gain_pattern)``, -11 to +4 LSB. The gain formula above therefore
+sets ``amp_att`` to 0 at attenuation 0, and since ``tb(0, Y) = 0`` the gain
+is exactly 0. Every other attenuation gives the plain product, and every
+other field and cycle of a muted replica is as for any replica: it takes
+its slot, its code delay and phase, and advances its Doppler accumulator.
 
-Examples (gains in LSB of Q1.15):
+Release 3.1 made this change as a metal-only ECO of its layout, and release
+4.0 has it in the RTL. In the examples below, the product is
+``tb(amplitude, att16)`` and the last column is the gain of release 3.1
+with its ECO and of release 4.0:
 
-=========  =====  ===========  ================  ============  =========  =========
-amplitude  n_x    attenuation  ``gain_pattern``  base amp_att  base gain  eco2 gain
-=========  =====  ===========  ================  ============  =========  =========
-0x7FFF     15     0            0x7FFF            4             3          0
-0x7FFF     15     0            0x8000            4             -4         0
-0xFFFF     16     0            0x8AAA            5             -11        0
-0x4000     1      0            any               0             0          0
-0x7FFF     15     1            0x7FFF            35            34         34
-=========  =====  ===========  ================  ============  =========  =========
+=========  ===  ===========  ================  =======  ============  ====
+amplitude  n_x  attenuation  ``gain_pattern``  product  unmuted gain  gain
+=========  ===  ===========  ================  =======  ============  ====
+0x7FFF     15   0            0x7FFF            4        3             0
+0x7FFF     15   0            0x8000            4        -4            0
+0xFFFF     16   0            0x8AAA            5        -11           0
+0x4000     1    0            any               0        0             0
+0x7FFF     15   1            0x7FFF            35       34            34
+=========  ===  ===========  ================  =======  ============  ====
 
 Code delay, phase and Doppler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
