@@ -64,8 +64,6 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 include scripts/checks.mk
--include eco/eco2/eco2.mk
--include eco/eco2/layout.mk
 
 PART := $(BUILD)/echo_part
 TOP := $(BUILD)/echo_top
@@ -385,8 +383,8 @@ endif
 ci:
 	scripts/ci.sh
 
-# signoff: both levels from the sources to GDS with their views, the ECO on the partition, the
-# sign-off command on the base and the ECO at both grades, and the project's own checks
+# signoff: both levels from the sources to GDS with their views, the sign-off command at both
+# grades, and the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
 # Each partition run comes before its top, whose levels check reads it, and
 # two runs go side by side. Each run renews only its own configuration's rows
@@ -394,28 +392,24 @@ ci:
 SIGNOFF_JOBS ?= 7
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CONFIGS := echo_part echo_part_135 echo_part_eco2 echo_part_eco2_135 \
-	echo_top echo_top_135 echo_top_eco2 echo_top_eco2_135
+SIGNOFF_CONFIGS := echo_part echo_part_135 echo_top echo_top_135
 # The failures are listed in a file between the recipe's lines, so that make -n
 # runs only the line that calls make.
 SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
 SIGNOFF_RUNS := $(SIGNOFF_CONFIGS:%=signoff-run-%)
 .PHONY: signoff own-checks $(SIGNOFF_RUNS)
-signoff: flow-part part-views flow-top views eco2-inputs
+signoff: flow-part part-views flow-top views
 	rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	$(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_RUNS)
 	$(MAKE) -k own-checks CHECK_GRADES="$(GRADES)" || echo own-checks >> $(SIGNOFF_FAILED)
-	$(MAKE) -k own-checks-eco2 CHECK_GRADES="$(GRADES)" || echo own-checks-eco2 >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	echo "signoff: eight sign-off runs and the own checks of the base and the ECO at $(GRADES) MHz ran; the verdicts are above"
+	echo "signoff: four sign-off runs and the own checks at $(GRADES) MHz ran; the verdicts are above"
 
 $(SIGNOFF_RUNS): signoff-run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* || echo $* >> $(SIGNOFF_FAILED)
 
 signoff-run-echo_top: signoff-run-echo_part
 signoff-run-echo_top_135: signoff-run-echo_part_135
-signoff-run-echo_top_eco2: signoff-run-echo_part_eco2
-signoff-run-echo_top_eco2_135: signoff-run-echo_part_eco2_135
 
 # own-checks: the project's checks of what the sign-off command does not measure, at each grade
 own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks check-outline \
@@ -427,4 +421,4 @@ own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-t
 .PHONY: own-checks-fails
 own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails parasitics-fails \
 		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails \
-		eq-rev-lanes-fails eq-mutants-fails eco2-bench-fails eco2-clocks-fails eco2-top-same-fails own-checks-eco2-fails
+		eq-rev-lanes-fails eq-mutants-fails

@@ -56,9 +56,6 @@ step early-part-135 signoff run signoff/echo_part_135.toml --early build/echo_pa
 step synth-top make synth-top
 step equivalence-top make eq-top
 step early-top signoff run signoff/echo_top.toml --early build/echo_top/synth/echo_top.v --out build/ci/early-top
-step eco2-model make eco2-model-check
-step eco2-cases make eco2-cases
-step eco2-bench make eco2-bench
 step lane-proof make eq-rev-lanes
 
 echo

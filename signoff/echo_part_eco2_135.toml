@@ -1,64 +1,0 @@
-# echo_part_eco2_135: the partition after the exact-mute ECO on its spare cells, at 135 MHz
-include = ["signoff/echo_part_135.limits.toml", "signoff/echo_part_eco2_shared.toml"]
-design = "designs/echo_part_eco2_135.json"
-
-# port budgets: the top's route and merge registers sit across the die, so each side keeps 3.4 ns
-[[timing.port]]
-name = "in_*"
-modes = ["func"]
-input_ns = [0.0, 3.4]
-output_ns = [0.0, 3.4]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 3.4]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "epoch_start"
-modes = ["func"]
-input_ns = [0.0, 3.4]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "lane_*"
-modes = ["func"]
-output_ns = [0.0, 3.4]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# clock, reset and test controls in functional mode: held or asynchronous
-[[timing.port]]
-name = "*"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# every port in scan shift: the top's 16 ns plus its wire
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 18.0]
-output_ns = [0.0, 18.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[mode]]
-name = "func"
-sdc = ["constraints/echo_part_func.sdc"]
-vars = { ECHO_GRADE = "135" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/echo_part_shift.sdc"]
-vars = { ECHO_GRADE = "135" }
-
-# release 3.0 power goal, sign-off power at typical over the 50 sustained epochs of the workload run
-[[goal]]
-figure = "power_mw"
-max = 45.0
