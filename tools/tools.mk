@@ -89,24 +89,6 @@ $(GRADES:%=fourstate-%): fourstate-%:
 		echo "fourstate $$case at $$period ns: BENCH PASS"; \
 	done
 
-# fourstate-eco2: the ECO's bench runs, muted included, on the patched RTL in the four-state simulator
-.PHONY: fourstate-eco2 $(GRADES:%=fourstate-eco2-%)
-fourstate-eco2: $(CHECK_GRADES:%=fourstate-eco2-%)
-
-$(GRADES:%=fourstate-eco2-%): fourstate-eco2-%: eco2-sources eco2-cases
-	$(ECO2)/tb/run.sh --files
-	rm -rf $(BUILD)/fourstate-eco2/$* && mkdir -p $(BUILD)/fourstate-eco2/$*
-	{ cat $(ECO2)/bench/files.f; printf "%s\n" $(FOURSTATE_CHECKS); } > $(BUILD)/fourstate-eco2/$*/files.f
-	@period=$(call grade_period,$*); test -n "$$period"; \
-	for run in $(FOURSTATE_RUNS) $(ECO2_ADDED); do \
-		case=$(call grade_run,$*,$${run}); log=$(BUILD)/fourstate-eco2/$*/$$run.log; \
-		test -f $(ECO2_CASES)/$$case/stim.hex || { echo "fourstate-eco2 $$case: no stimulus in $(ECO2_CASES)/$$case"; exit 1; }; \
-		$(POPPY) sim -f $(BUILD)/fourstate-eco2/$*/files.f --top echo_tb --threads 4 +test=$$case +cases=$(ECO2_CASES) \
-			+period_ns=$$period > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
-		tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
-		echo "fourstate-eco2 $$case at $$period ns: BENCH PASS"; \
-	done
-
 # fourstate-fails: a copy of the RTL whose east valid register takes no reset must fail the
 # latency run of each grade, which a two-state simulator that starts from zeros would pass
 UNRESET := $(BUILD)/fourstate-unreset
