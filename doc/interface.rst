@@ -30,6 +30,9 @@ Port               Dir    Width      Clock       Function
 ``test_mode``      in     1                      bypasses the reset synchronizers
 ``scan_in``        in     20                     scan chain inputs
 ``scan_out``       out    20                     scan chain outputs
+``mbist_start``    in     1          async       memory test start, a level
+``mbist_done``     out    1          core_clk    memory test finished in all four partitions
+``mbist_fail``     out    1          core_clk    ``mbist_done`` and a macro failed
 =================  =====  =========  ==========  ==============================================
 
 Scan chains 0 and 1 are the top's ``core_clk`` chains, 2 and 3 its
@@ -56,6 +59,9 @@ Port               Dir    Width  Function
 ``test_mode``      in     1      test mode
 ``scan_in``        in     4      scan chain inputs
 ``scan_out``       out    4      scan chain outputs
+``mbist_start``    in     1      memory test start, the top's synchronized level
+``mbist_done``     out    1      registered: memory test finished, until ``mbist_start`` falls
+``mbist_fail``     out    1      registered: ``mbist_done`` and one of the five fail bits set
 =================  =====  =====  ==========================================================
 
 The router sends a packet only while ``in_ready`` is high. The partition
@@ -743,7 +749,7 @@ held low for at least four cycles of both clocks.
     so ``rec_ready`` falls synchronously within three ``traj_clk`` cycles and
     stays low until the write side has left reset. Records accepted between
     the assertion and the fall of ``rec_ready`` are lost, and so are the
-    records held in the lane registers. ``desc_valid`` is low throughout. After a core reset every echo is disabled, every slot is
+    records held in the lane registers. ``desc_valid`` is low throughout. A running memory test is aborted. After a core reset every echo is disabled, every slot is
     free, every accumulator is 0, every pending flag is clear, the epoch
     length and its pending value are 115, and the pattern and profile tables
     are undefined: a write in flight can hit a wrong word. The NCO bank must
@@ -781,6 +787,169 @@ Outputs while idle
     descriptor ``desc_data`` has no meaning, because the partition's lane
     register is not reset and the merge register follows it.
 
+Memory test
+-----------
+
+Each partition has a memory built-in self-test (BIST) that runs March C-
+over its five SRAMs through the macros' own BIST ports, at the speed of
+``core_clk``. The chip's test controller raises ``mbist_start`` and waits
+for ``mbist_done``, and ``mbist_fail`` then tells whether any macro of any
+partition failed. The test runs in the functional mode, with ``scan_en`` and
+``test_mode`` low, and it destroys the pattern and profile tables, so the
+host must apply a core reset and load the tables again before traffic.
+
+Start and end
+~~~~~~~~~~~~~
+
+``mbist_start`` is asynchronous at the top. A two-flop synchronizer on
+``core_clk`` brings it to the top's router and to all four partitions alike,
+so the four tests start in the same cycle. A test starts at a rising edge of
+the synchronized level. Each level holds a register that resets to 1 and
+follows the level, so a level that is already high when a core reset ends
+starts nothing.
+
+Counting at the top, let ``S`` be the first ``core_clk`` edge that samples
+``mbist_start`` high. The partitions take the start at edge ``E = S+2``,
+which is also the edge at which the router stops. The schedule of one test,
+for each partition:
+
+==========================  ===============================================================================
+Edge                        Event
+==========================  ===============================================================================
+``E``                       fail bits cleared, and the last replica or write may still be issued
+``E+1``                     ``in_ready`` low, the spawner issues nothing, the router takes no packet
+``E+12``                    the last descriptor in flight is on ``desc_data``
+``E+16``                    ``A_BIST_EN`` of ``u_even0``, ``u_odd0`` and ``u_table`` rises
+``E+17`` to ``E+10256``     first pass, 10,240 accesses, one at each edge
+``E+10257``                 ``A_BIST_EN`` of the first pass falls, that of ``u_even1`` and ``u_odd1`` rises
+``E+10258`` to ``E+20497``  second pass, 10,240 accesses
+``E+20498``                 ``A_BIST_EN`` of the second pass falls
+``E+20500``                 ``mbist_done`` high, and ``mbist_fail`` valid
+==========================  ===============================================================================
+
+At the top, ``mbist_done`` and ``mbist_fail`` are the AND of the four
+partitions' ``mbist_done`` and the OR of their ``mbist_fail``, with no
+register between. So ``mbist_done`` is high from edge ``S+20502`` on. The
+test takes exactly 20,502 cycles, 178.3 us at 115 MHz and 151.9 us at
+135 MHz. The testbench measures this count from ``S``.
+
+``mbist_done`` and ``mbist_fail`` hold their levels until ``mbist_start``
+falls. If ``mbist_start`` is first sampled low at edge ``S'``, both are low
+from edge ``S'+2`` on. The controller must hold ``mbist_start`` high until
+``mbist_done`` rises. If the level falls earlier, the test still runs to
+its end, but ``mbist_done`` and ``mbist_fail`` stay low. A rising edge while
+a test runs is ignored. Once ``mbist_done`` has fallen, a new rising edge
+starts another test on the same schedule, with no core reset between.
+
+March C- and the backgrounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The even and odd banks are read through the bank mux and read registers of
+the pattern read, so one strip of each bank is tested at a time. The first
+pass tests ``u_even0``, ``u_odd0`` and the profile table ``u_table``, the
+second ``u_even1`` and ``u_odd1``. A pass runs March C- over addresses 0 to
+511 twice, first with the solid background and then with the checkerboard:
+
+=======  ==========  ==========  ==========================
+Element  Order       Operations  Cycles
+=======  ==========  ==========  ==========================
+1        ascending   w0          512
+2        ascending   r0, w1      1,024
+3        ascending   r1, w0      1,024
+4        descending  r0, w1      1,024
+5        descending  r1, w0      1,024
+6        descending  r0          512
+=======  ==========  ==========  ==========================
+
+That is 5,120 cycles for a background and 10,240 for a pass, 20 operations
+for each word. Within elements 2 to 5 each address is read at one edge and
+written at the next. The first and last elements may run in either order in
+March C-, and here the first runs upward and the last downward. The
+profile table has 256 words, and it takes part only at addresses 0 to 255.
+With this order its first access is the pass's first and its last access
+the pass's last.
+
+In ``w0`` and ``r0``, bit ``i`` of the word at address ``a`` is 0 for the
+solid background and ``(i mod 2) xor (a mod 2)`` for the checkerboard. In
+``w1`` and ``r1`` every bit is inverted. Each read is compared with the
+value that it should return, and any difference sets the fail bit of that
+macro. After a test every SRAM holds the checkerboard with ``r0`` values,
+so the pattern and the profiles are undefined for traffic.
+
+The macro pins follow from this. ``A_BIST_MEN`` is high at each access
+(for ``u_table`` only at addresses below 256), ``A_BIST_REN`` at a read
+and ``A_BIST_WEN`` at a write, and ``A_BIST_BM`` is all ones.
+``A_BIST_DIN`` takes one value on the even bits and one on the odd bits.
+``A_BIST_CLK`` is the same net as ``A_CLK``.
+
+``A_BIST_EN`` selects the BIST ports of a macro, and the kit's timing views
+give it no arc. It is therefore set by a register one edge before the
+macro's first BIST access and cleared one edge after its last, and both
+``A_MEN`` and ``A_BIST_MEN`` are low in the cycle before each change. The
+RTL checks this rule in every simulation while the core reset is high. A
+core reset clears ``A_BIST_EN`` and ``A_BIST_MEN`` at once.
+
+Fail bits
+~~~~~~~~~
+
+Each partition has five fail bits, ``u_mbist.fail[k]``: 0 ``u_even0``,
+1 ``u_odd0``, 2 ``u_even1``, 3 ``u_odd1`` and 4 ``u_table``. A bit is set by
+the first wrong read of its macro and stays set. The bits have no reset.
+They are cleared at the start of a test and keep their values through a
+core reset, so the tester can enter scan after a failing test and unload
+them. The partition's ``mbist_fail`` is ``mbist_done`` and the OR of the
+five bits, and ``mbist_done`` is reset, so neither output is unknown after
+reset. The fail bits are scan flops in the partition's ``core_clk`` chains,
+which are stitched after placement, so their places depend on the layout.
+``make scan-report`` lists the chain and position of each bit of a layout,
+and ``doc/integration.rst`` gives them for the released layout.
+
+The scan entry sequence is the one of section Resets: both reset ports low
+while ``test_mode`` rises, then ``scan_en`` high and one shift clock for
+each flop of the longest chain.
+
+The traffic around a test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A test may start in any cycle, also in the middle of traffic. Every replica
+and configuration write that is issued up to edge ``E`` completes, and its
+descriptor leaves valid and complete by edge ``E+12``. A record of which
+some replicas were issued by then loses the rest. From edge ``E+1`` on,
+until the next core reset:
+
+- each partition holds ``in_ready`` low, and the packets in its input
+  register and queue wait
+- the router takes no packet from the FIFO output register and releases no
+  held record, so the FIFO fills, ``rec_ready`` falls, and further records
+  wait at the trajectory engine
+- no lane is valid, and ``desc_data`` holds the lane's last descriptor
+- the epoch timebase runs on, and ``epoch_start`` still reaches the
+  partitions, which change nothing on it
+
+This holds after the test has ended too. A core reset ends it, empties the
+FIFO and the queues, and clears the echo state, as section Resets says.
+Records that the trajectory engine still offers are then taken as soon as
+``rec_ready`` rises, and they need the tables loaded again. A core reset
+during a test aborts it: ``A_BIST_EN`` falls at once, and ``mbist_done``
+and ``mbist_fail`` are low. The fail bits keep what the aborted test had
+found. To start again, the controller holds ``mbist_start`` low for at
+least three ``core_clk`` cycles and raises it.
+
+What March C- finds
+~~~~~~~~~~~~~~~~~~~
+
+March C- finds every stuck-at and transition fault of a cell, every fault
+of the address decoder that leaves an address without a cell, with several
+cells or shared with another address, and every unlinked coupling fault
+(inversion, idempotent and state) between cells of different words. The
+checkerboard adds some coupling faults between bits of one word. It does
+not find data retention faults, because the test has no pause,
+neighbourhood pattern sensitive faults, or linked coupling faults in
+general. The checkerboard is a logical one: the macros' column mux (two
+words in a row) and their row order are not known here, so cells that are
+physical neighbours need not hold opposite values, and faults between them
+are found only as far as March C- finds them in any order.
+
 Order of requests that can meet
 -------------------------------
 
@@ -802,4 +971,5 @@ record and a held record of the same lane               the held one is released
 configuration packet and held records                   a held record of the packet's own lane reaches its partition first; the others are released in the packet's cycle once their partitions are ready
 timebase write or malformed packet among held records   no release; they count as packets for condition 3
 record held across ``epoch_start``                      it belongs to the epoch of its first replica
+memory test start and traffic                           what is issued up to the start edge leaves, then nothing until a core reset
 ======================================================  ===============================================

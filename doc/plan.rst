@@ -1062,48 +1062,97 @@ and the power goals of release 3.0 must hold at both grades. The size
 figures of the README count the logic without spares and give the spares
 beside them.
 
-The exact mute as a metal-only ECO (eco2)
------------------------------------------
+The exact mute as a metal-only ECO (release 3.1)
+------------------------------------------------
 
-A profile with attenuation 0 still leaves a muted echo with a gain of up to
-11 LSB, because the truncated Booth product of amplitude and attenuation is
-its correction constant, 0 to 5, at a zero multiplier (``doc/interface.rst``,
-Mute). The ECO ``eco2`` makes that product exactly 0 on the partition of
-release 3.1, in metal only. Its RTL change, model, case generator and
-testbench are patches in ``eco/eco2/`` that make applies to copies in
-``build/eco2/``, so the base's sources and locked testbench stay as they
-are.
+A profile with attenuation 0 left a muted echo with a gain of up to 11 LSB,
+because the truncated Booth product of amplitude and attenuation is its
+correction constant, 0 to 5, at a zero multiplier (``doc/interface.rst``,
+Mute). Release 3.1 made that product exactly 0 as a metal-only ECO of its
+routed partition: one spare flop holds a zero test of ``s8_attenuation`` on
+stage 9's gated clock, and three spare muxes clear the product's three low
+bits at stage 10's input, with every other wire held in place. Release 4.0
+has the same change in the RTL (``s9_muted`` in ``u_interp``), so its
+function at the ports is that of release 3.1 with the ECO. The ECO's
+scripts, patches and checks stay at commit ``b89745b``, which is the
+reference for a later metal-only ECO of this design.
 
-The RTL adds one register, ``s9_muted``, a zero test of ``s8_attenuation`` on
-stage 9's gated clock, and masks the three low bits of the product at stage
-10's input. At attenuation 0 the product is at most 5, so those bits are
-enough. Before the mapping the base is timed at 135 MHz where the mask could
-sit (``make eco2-mask-site``): the three bits have 5.2 to 6.0 ns of setup
-slack at stage 10's input after the adder and 6.3 ns at stage 11's, so the
-mask goes to stage 10 and the flag needs one flop.
+Memory test (release 4.0)
+-------------------------
 
-The ECO starts from the base's routed partition and runs in four steps:
+Up to release 3.1 the 20 SRAMs (573,440 bits) had no production test, since
+scan sees them as black boxes and the wrappers tied their BIST ports off.
+Release 4.0 adds a memory BIST to each partition that runs March C- at the
+core clock through the macros' own BIST ports. ``doc/interface.rst``
+(Memory test) gives its behaviour at the ports, its schedule and what it
+finds. This section gives the structure behind it.
 
-1. ``eco/eco2/mute.tcl`` maps the difference onto free spares: a tree of
-   NOR, NAND and OR gates for the zero test, with the attenuation registers
-   paired from west to east, the spare flop, and three 2:1 muxes whose tied
-   input gives the mask. Each function takes the free spare nearest the pins
-   that it joins. The flop joins the leaf clock net of the nearest stage 9
-   register, and the nearest link between two flops of a ``core_clk``
-   chain. The touched nets lose their wires.
-2. ``eco/eco2/hold_route.tcl`` turns every other net into a special net
-   whose shapes the router must avoid, so no untouched wire or clock trunk
-   moves, and routes the touched nets. A net whose wires cross a used
-   spare's pins is released and routed again with them.
-3. ``eco/eco2/splice.py`` copies the routed nets into the patched DEF, and
-   ``eco/eco2/load.tcl`` reads it back and checks it with the router's own
-   checker.
-4. The base flow's final stages give the parasitics, the GDS and the views.
+Structure
+~~~~~~~~~
 
-No instance is added, removed, moved or resized. Sign-off compares the ECO
-with the base's routed partition (``[frozen]``) and its netlist with the
-patched RTL, resynthesized (``equiv``). The top takes the ECO partition's
-views, whose pins are the base's, and keeps its own layout.
+========================  ==============================================================================
+Unit                      Contents
+========================  ==============================================================================
+``u_mbist``               start and done registers, sequencer, expected values, compare and fail bits
+SRAM wrappers             each macro's BIST drivers: ``A_BIST_EN``, controls, address and two data bits
+``u_pattern``             strip selects that take the pass under test
+``u_inq``, ``u_spawn``    ``in_ready`` low and no issue once a test has started
+top                       synchronizer for ``mbist_start``, start and hold registers for the router,
+                          AND of the partitions' done and OR of their fail
+========================  ==============================================================================
+
+The sequencer steps through pass, background, element, address and the
+read or write of an access. Its state is registered, and each wrapper
+registers its macro's BIST pins once more, so that these registers can sit
+by the macro's pin edge. An access therefore leaves the sequencer two edges
+before the macro samples it. The read word comes back through the strip's
+read register and the strip mux at the start of stage 9, and the value
+that the read should return travels beside it, so the compare sets a fail
+bit two edges after the access. The strip selects take the pass under test
+while a test runs, so the mux passes the strips of that pass. The profile
+table's word is compared at its read register (``s6_profile``).
+
+``A_BIST_CLK`` is wired to the net of ``A_CLK``, the core clock with the
+strip's clock advance, so a BIST read is launched and timed like a
+functional read. ``A_BIST_DIN`` takes two nets per macro, one for the even
+and one for the odd bits, and ``A_BIST_BM`` is tied high.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each partition's BIST has one clock gate, whose enable is the start edge or
+a running test, and whose test enable is ``scan_en``. The sequencer, the
+expected values, the fail bits and the wrappers' BIST registers sit behind
+it, so they draw no clock power while the test is idle. The register that
+finds the start edge, the hold register of ``in_ready`` and the spawner,
+and the ``mbist_done`` and ``mbist_fail`` registers run on the ungated
+clock. They must see ``mbist_start`` fall after the test has ended, and the
+start register must read a level held through a core reset as no edge.
+
+A read only gives a result if every register between the macro and the
+compare loads in the cycles of the test. In this design the strips' clocks
+have no gate (only the clock advance), and the strip selects, the per-strip
+read registers and the profile read register are clocked in every cycle,
+because their gating was left out in release 3.0 (section Power recovery).
+No existing gate therefore needs the test in its enable, and the BIST's own
+gate is the only new enable. Its slack is reported at both grades at the
+first placement, with the other gate enables.
+
+Timing
+~~~~~~
+
+BIST paths are ``core_clk`` paths of the functional mode, so they are timed
+at both grades with the rest, and no mode is added. The two register stages
+between the sequencer and each macro let the sequencer stand at the west
+mouth of the channels while each macro's drivers stand by its pins. The
+compare of the strips sits in the east region, where the strip mux's words
+arrive for stage 9 anyway, so ``A_DOUT`` gains no load and the channels gain
+only the drivers. The profile table's compare stands by its read register
+in the west region.
+
+At the top, ``mbist_start`` is asynchronous and enters a two-flop
+synchronizer, and ``mbist_done`` and ``mbist_fail`` are levels that the
+test controller reads after the test. The constraints give their reasons.
 
 Verification
 ------------
