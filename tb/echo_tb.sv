@@ -62,7 +62,10 @@ module echo_tb;
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in),
-    .scan_out     (scan_out)
+    .scan_out     (scan_out),
+    .mbist_start  (1'b0),
+    .mbist_done   (),
+    .mbist_fail   ()
   );
 
   // Run selection

@@ -14,15 +14,22 @@ module echo_part #(
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out
+  output logic [3:0]   scan_out,
+  input  logic         mbist_start,
+  output logic         mbist_done,
+  output logic         mbist_fail
 );
 
   // The chains are stitched after placement. The kind travels on in_kind,
   // so the copy in the packet's top bits is not used.
   logic unused_inputs;
 
-  assign unused_inputs = &{test_mode, scan_in, in_data[127:126]};
+  assign unused_inputs = &{test_mode, scan_in, in_data[127:126], mbist_start};
   assign scan_out = '0;
+
+  // memory test, not yet built: both outputs at their reset value
+  assign mbist_done = 1'b0;
+  assign mbist_fail = 1'b0;
 
   // stage 3: input register and queue
   logic         head_valid;

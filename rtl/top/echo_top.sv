@@ -20,7 +20,10 @@ module echo_top (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [19:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [19:0]  scan_out
+  output logic [19:0]  scan_out,
+  input  logic         mbist_start,
+  output logic         mbist_done,
+  output logic         mbist_fail
 );
 
   logic         core_rst_sync_n;
@@ -41,6 +44,10 @@ module echo_top (
   logic         epoch_start;
   logic [3:0]   lane_valid;
   logic [511:0] lane_data;
+
+  logic         mbist_start_sync;
+  logic [3:0]   part_mbist_done;
+  logic [3:0]   part_mbist_fail;
 
   // core reset
   echo_reset_sync u_core_reset_sync (
@@ -108,6 +115,14 @@ module echo_top (
     .epoch_start  (epoch_start)
   );
 
+  // memory test start, one synchronizer for all four partitions, so that their tests start
+  // in the same cycle
+  echo_sync2 u_mbist_start_sync (
+    .clk (core_clk),
+    .d   (mbist_start),
+    .q   (mbist_start_sync)
+  );
+
   // partitions, north to south
   echo_part u_part0 (
     .core_clk    (core_clk),
@@ -122,7 +137,10 @@ module echo_top (
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[7:4]),
-    .scan_out    (scan_out[7:4])
+    .scan_out    (scan_out[7:4]),
+    .mbist_start (mbist_start_sync),
+    .mbist_done  (part_mbist_done[0]),
+    .mbist_fail  (part_mbist_fail[0])
   );
 
   echo_part u_part1 (
@@ -138,7 +156,10 @@ module echo_top (
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[11:8]),
-    .scan_out    (scan_out[11:8])
+    .scan_out    (scan_out[11:8]),
+    .mbist_start (mbist_start_sync),
+    .mbist_done  (part_mbist_done[1]),
+    .mbist_fail  (part_mbist_fail[1])
   );
 
   echo_part u_part2 (
@@ -154,7 +175,10 @@ module echo_top (
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[15:12]),
-    .scan_out    (scan_out[15:12])
+    .scan_out    (scan_out[15:12]),
+    .mbist_start (mbist_start_sync),
+    .mbist_done  (part_mbist_done[2]),
+    .mbist_fail  (part_mbist_fail[2])
   );
 
   echo_part u_part3 (
@@ -170,7 +194,10 @@ module echo_top (
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[19:16]),
-    .scan_out    (scan_out[19:16])
+    .scan_out    (scan_out[19:16]),
+    .mbist_start (mbist_start_sync),
+    .mbist_done  (part_mbist_done[3]),
+    .mbist_fail  (part_mbist_fail[3])
   );
 
   // east path
@@ -182,6 +209,10 @@ module echo_top (
     .desc_valid (desc_valid),
     .desc_data  (desc_data)
   );
+
+  // memory test result of all four partitions, straight from their registers
+  assign mbist_done = &part_mbist_done;
+  assign mbist_fail = |part_mbist_fail;
 
   // top chains, stitched after placement
   assign scan_out[3:0] = 4'b0000;
