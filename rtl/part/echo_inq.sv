@@ -4,7 +4,8 @@
 // and the register is free or being popped, and into the queue otherwise.
 // in_ready is registered and stays high while the register and the queue
 // hold three packets or fewer, so a router that sends in the cycle in which
-// in_ready falls, or one cycle later, still finds room.
+// in_ready falls, or one cycle later, still finds room. A memory test holds
+// in_ready low from the edge after its start.
 module echo_inq (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,7 +17,8 @@ module echo_inq (
   output logic         head_valid,
   output logic [1:0]   head_kind,
   output logic [125:0] head_data,
-  input  logic         head_pop
+  input  logic         head_pop,
+  input  logic         mbist_hold
 );
 
   // queue pointers
@@ -47,7 +49,7 @@ module echo_inq (
       read_pointer <= read_pointer + 2'(pull);
       write_pointer <= write_pointer + 2'(push);
       count <= count_next;
-      in_ready <= held_next <= 3'd3;
+      in_ready <= (held_next <= 3'd3) && !mbist_hold;
     end
   end
 

@@ -24,12 +24,21 @@ module echo_part #(
   // so the copy in the packet's top bits is not used.
   logic unused_inputs;
 
-  assign unused_inputs = &{test_mode, scan_in, in_data[127:126], mbist_start};
+  assign unused_inputs = &{test_mode, scan_in, in_data[127:126]};
   assign scan_out = '0;
 
-  // memory test, not yet built: both outputs at their reset value
-  assign mbist_done = 1'b0;
-  assign mbist_fail = 1'b0;
+  // memory test: hold, pass under test and the macros' BIST accesses
+  logic       mbist_hold;
+  logic       mbist_clk;
+  logic       mbist_pass;
+  logic [1:0] mbist_strip_enable;
+  logic [1:0] mbist_strip_access;
+  logic       mbist_table_access;
+  logic       mbist_write;
+  logic       mbist_read;
+  logic [8:0] mbist_address;
+  logic       mbist_even;
+  logic       mbist_odd;
 
   // stage 3: input register and queue
   logic         head_valid;
@@ -48,7 +57,8 @@ module echo_part #(
     .head_valid (head_valid),
     .head_kind  (head_kind),
     .head_data  (head_data),
-    .head_pop   (head_pop)
+    .head_pop   (head_pop),
+    .mbist_hold (mbist_hold)
   );
 
   // stages 4 and 5: spawner
@@ -85,7 +95,8 @@ module echo_part #(
     .table_write      (table_write),
     .table_read       (table_read),
     .table_address    (table_address),
-    .table_data       (table_data)
+    .table_data       (table_data),
+    .mbist_hold       (mbist_hold)
   );
 
   // stage 6: profile
@@ -123,7 +134,15 @@ module echo_part #(
     .s6_slot          (s6_slot),
     .s6_payload       (s6_payload),
     .s6_profile       (s6_profile),
-    .phase_offset     (phase_offset)
+    .phase_offset     (phase_offset),
+    .bist_clk         (mbist_clk),
+    .bist_enable      (mbist_strip_enable[0]),
+    .bist_access      (mbist_table_access),
+    .bist_write       (mbist_write),
+    .bist_read        (mbist_read),
+    .bist_address     (mbist_address[7:0]),
+    .bist_even        (mbist_even),
+    .bist_odd         (mbist_odd)
   );
 
   // stage 7: direction
@@ -216,7 +235,17 @@ module echo_part #(
     .s8_retire     (s8_retire),
     .s8_side       (s8_side),
     .even_word     (even_word),
-    .odd_word      (odd_word)
+    .odd_word      (odd_word),
+    .mbist_hold    (mbist_hold),
+    .mbist_pass    (mbist_pass),
+    .bist_clk      (mbist_clk),
+    .bist_enable   (mbist_strip_enable),
+    .bist_access   (mbist_strip_access),
+    .bist_write    (mbist_write),
+    .bist_read     (mbist_read),
+    .bist_address  (mbist_address),
+    .bist_even     (mbist_even),
+    .bist_odd      (mbist_odd)
   );
 
   logic         s8_swap;
@@ -285,6 +314,30 @@ module echo_part #(
     .s13_excess_delay    (s13_excess_delay),
     .s13_doppler         (s13_doppler),
     .s13_phase_offset    (s13_phase_offset)
+  );
+
+  // memory test, comparing the strip mux's words and the profile read register
+  echo_mbist u_mbist (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .mbist_start  (mbist_start),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail),
+    .hold         (mbist_hold),
+    .bist_clk     (mbist_clk),
+    .pass         (mbist_pass),
+    .strip_enable (mbist_strip_enable),
+    .strip_access (mbist_strip_access),
+    .table_access (mbist_table_access),
+    .write        (mbist_write),
+    .read         (mbist_read),
+    .address      (mbist_address),
+    .even_bit     (mbist_even),
+    .odd_bit      (mbist_odd),
+    .even_word    (even_word),
+    .odd_word     (odd_word),
+    .s6_profile   (s6_profile)
   );
 
   // stages 14 and 15: combine and lane register

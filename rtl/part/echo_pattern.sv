@@ -22,7 +22,17 @@ module echo_pattern #(
   output logic            s8_retire,
   output logic [Side-1:0] s8_side,
   output logic [63:0]     even_word,
-  output logic [63:0]     odd_word
+  output logic [63:0]     odd_word,
+  input  logic            mbist_hold,
+  input  logic            mbist_pass,
+  input  logic            bist_clk,
+  input  logic [1:0]      bist_enable,
+  input  logic [1:0]      bist_access,
+  input  logic            bist_write,
+  input  logic            bist_read,
+  input  logic [8:0]      bist_address,
+  input  logic            bist_even,
+  input  logic            bist_odd
 );
 
   // strip enables
@@ -39,52 +49,93 @@ module echo_pattern #(
   logic [63:0] odd1_data;
 
   echo_sram_512x64 u_even0 (
-    .clk        (clk),
-    .enable     (even_access && !even_strip),
-    .write      (pattern_write),
-    .read       (pattern_read),
-    .address    (even_row),
-    .write_data (pattern_data),
-    .read_data  (even0_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .enable       (even_access && !even_strip),
+    .write        (pattern_write),
+    .read         (pattern_read),
+    .address      (even_row),
+    .write_data   (pattern_data),
+    .read_data    (even0_data),
+    .bist_clk     (bist_clk),
+    .bist_enable  (bist_enable[0]),
+    .bist_access  (bist_access[0]),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd)
   );
 
   echo_sram_512x64 u_even1 (
-    .clk        (clk),
-    .enable     (even_access && even_strip),
-    .write      (pattern_write),
-    .read       (pattern_read),
-    .address    (even_row),
-    .write_data (pattern_data),
-    .read_data  (even1_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .enable       (even_access && even_strip),
+    .write        (pattern_write),
+    .read         (pattern_read),
+    .address      (even_row),
+    .write_data   (pattern_data),
+    .read_data    (even1_data),
+    .bist_clk     (bist_clk),
+    .bist_enable  (bist_enable[1]),
+    .bist_access  (bist_access[1]),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd)
   );
 
   echo_sram_512x64 u_odd0 (
-    .clk        (clk),
-    .enable     (odd_access && !odd_strip),
-    .write      (pattern_write),
-    .read       (pattern_read),
-    .address    (odd_row),
-    .write_data (pattern_data),
-    .read_data  (odd0_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .enable       (odd_access && !odd_strip),
+    .write        (pattern_write),
+    .read         (pattern_read),
+    .address      (odd_row),
+    .write_data   (pattern_data),
+    .read_data    (odd0_data),
+    .bist_clk     (bist_clk),
+    .bist_enable  (bist_enable[0]),
+    .bist_access  (bist_access[0]),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd)
   );
 
   echo_sram_512x64 u_odd1 (
-    .clk        (clk),
-    .enable     (odd_access && odd_strip),
-    .write      (pattern_write),
-    .read       (pattern_read),
-    .address    (odd_row),
-    .write_data (pattern_data),
-    .read_data  (odd1_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .enable       (odd_access && odd_strip),
+    .write        (pattern_write),
+    .read         (pattern_read),
+    .address      (odd_row),
+    .write_data   (pattern_data),
+    .read_data    (odd1_data),
+    .bist_clk     (bist_clk),
+    .bist_enable  (bist_enable[1]),
+    .bist_access  (bist_access[1]),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd)
   );
 
   // strip selects, beside the strips' input registers
+  // Once a memory test holds the partition and the last replica has read its strips, they
+  // take the pass under test, so that the strip mux passes the strips that the test reads.
   logic even_select;
   logic odd_select;
+  logic test_select;
+
+  assign test_select = mbist_hold && !pattern_read;
 
   always_ff @(posedge clk) begin
-    even_select <= even_strip;
-    odd_select <= odd_strip;
+    even_select <= test_select ? mbist_pass : even_strip;
+    odd_select <= test_select ? mbist_pass : odd_strip;
   end
 
   // stage 8 register

@@ -26,7 +26,15 @@ module echo_profile (
   output logic [6:0]  s6_slot,
   output logic [95:0] s6_payload,
   output logic [47:0] s6_profile,
-  output logic [15:0] phase_offset
+  output logic [15:0] phase_offset,
+  input  logic        bist_clk,
+  input  logic        bist_enable,
+  input  logic        bist_access,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_address,
+  input  logic        bist_even,
+  input  logic        bist_odd
 );
 
   localparam int Channels = 12;
@@ -35,13 +43,22 @@ module echo_profile (
   logic [47:0] table_read_data;
 
   echo_sram_256x48 u_table (
-    .clk        (clk),
-    .enable     (table_enable),
-    .write      (table_write),
-    .read       (table_read),
-    .address    (table_address),
-    .write_data (table_data),
-    .read_data  (table_read_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .enable       (table_enable),
+    .write        (table_write),
+    .read         (table_read),
+    .address      (table_address),
+    .write_data   (table_data),
+    .read_data    (table_read_data),
+    .bist_clk     (bist_clk),
+    .bist_enable  (bist_enable),
+    .bist_access  (bist_access),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd)
   );
 
   // stage 5 and 6 registers

@@ -25,13 +25,17 @@ module echo_spawn (
   output logic         table_write,
   output logic         table_read,
   output logic [7:0]   table_address,
-  output logic [47:0]  table_data
+  output logic [47:0]  table_data,
+  input  logic         mbist_hold
 );
 
   localparam int Channels = 12;
   localparam int Slots = 96;
 
   // packet decode
+  // A memory test keeps the head packet from the edge after its start, so nothing is
+  // issued from then on.
+  logic       head_open;
   logic       is_record;
   logic       is_pattern;
   logic       is_profile;
@@ -39,10 +43,11 @@ module echo_spawn (
   logic [3:0] channel;
   logic [2:0] write_echo;
 
-  assign is_record = head_valid && head_kind == 2'd0;
-  assign is_pattern = head_valid && head_kind == 2'd1;
-  assign is_profile = head_valid && head_kind == 2'd2;
-  assign is_control = head_valid && head_kind == 2'd3;
+  assign head_open = head_valid && !mbist_hold;
+  assign is_record = head_open && head_kind == 2'd0;
+  assign is_pattern = head_open && head_kind == 2'd1;
+  assign is_profile = head_open && head_kind == 2'd2;
+  assign is_control = head_open && head_kind == 2'd3;
   assign channel = head_data[125:122];
   assign write_echo = head_data[119:117];
 
@@ -215,7 +220,7 @@ module echo_spawn (
   assign later_without_slot = holds & beyond;
   assign more = slot_valid_next ? |later_with_slot : |later_without_slot;
   assign done = !found || !more;
-  assign head_pop = head_valid && (!is_record || done);
+  assign head_pop = head_open && (!is_record || done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -3,7 +3,8 @@
 // are released together, so that all four partitions start an ascending stream in the same
 // cycle. Configuration packets are never held. After a release that leaves lanes empty, a
 // record for such a lane goes straight through, until a record for a released lane starts
-// holding again.
+// holding again. From the edge after a memory test starts, the router takes no packet and
+// releases no record until the next core reset.
 
 module echo_route (
   input  logic         core_clk,
@@ -16,7 +17,8 @@ module echo_route (
   output logic         length_write,
   input  logic [3:0]   part_ready,
   output logic [3:0]   part_valid,
-  output logic [511:0] part_data
+  output logic [511:0] part_data,
+  input  logic         mbist_start
 );
 
   localparam logic [1:0] KIND_RECORD = 2'd0;
@@ -52,6 +54,20 @@ module echo_route (
   logic       release_group;
   logic       release_wait;
 
+  logic       mbist_start_last;
+  logic       mbist_hold;
+
+  // memory test start, at the same edge as in the partitions, which see the same level
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_start_last <= 1'b1;
+      mbist_hold <= 1'b0;
+    end else begin
+      mbist_start_last <= mbist_start;
+      mbist_hold <= mbist_hold | (mbist_start & ~mbist_start_last);
+    end
+  end
+
   // kind decode and range check
   assign kind = head_data[127:126];
   assign malformed = (kind != KIND_PATTERN) & (head_data[125:120] >= CHANNELS);
@@ -73,7 +89,7 @@ module echo_route (
   // A packet leaves the FIFO output register once its lanes hold no record and their
   // partitions are ready. The partition takes it in the next cycle, which is the one packet
   // that a falling in_ready still has room for.
-  assign head_take = head_valid & ((target & held) == 4'b0000) & ((target & ~part_ready) == 4'b0000);
+  assign head_take = head_valid & ~mbist_hold & ((target & held) == 4'b0000) & ((target & ~part_ready) == 4'b0000);
   assign length_write = head_take & timebase;
 
   // A record for a lane left empty by the last release goes straight through.
@@ -103,7 +119,7 @@ module echo_route (
   assign target_ready = (target & part_ready) != 4'b0000;
   assign release_select = target_ready ? release_if_ready : release_if_busy;
   assign group_ready = (held & ~part_ready) == 4'b0000;
-  assign release_group = group_ready & release_select;
+  assign release_group = ~mbist_hold & group_ready & release_select;
 
   // hold control
   always_ff @(posedge core_clk or negedge rst_n) begin

@@ -92,6 +92,14 @@ module echo_top (
     .scan_en     (scan_en)
   );
 
+  // memory test start, one synchronizer for the router and all four partitions, so that
+  // they all take a start at the same edge
+  echo_sync2 u_mbist_start_sync (
+    .clk (core_clk),
+    .d   (mbist_start),
+    .q   (mbist_start_sync)
+  );
+
   echo_route u_route (
     .core_clk     (core_clk),
     .rst_n        (core_rst_sync_n),
@@ -103,7 +111,8 @@ module echo_top (
     .length_write (length_write),
     .part_ready   (part_ready),
     .part_valid   (part_valid),
-    .part_data    (part_data)
+    .part_data    (part_data),
+    .mbist_start  (mbist_start_sync)
   );
 
   echo_epoch u_epoch (
@@ -113,14 +122,6 @@ module echo_top (
     .length_write (length_write),
     .length       (head_data[15:8]),
     .epoch_start  (epoch_start)
-  );
-
-  // memory test start, one synchronizer for all four partitions, so that their tests start
-  // in the same cycle
-  echo_sync2 u_mbist_start_sync (
-    .clk (core_clk),
-    .d   (mbist_start),
-    .q   (mbist_start_sync)
   );
 
   // partitions, north to south
