@@ -166,8 +166,9 @@ with the replica and swaps the two words before the azimuth step, so the
 lower column always carries the weight ``1 - wa``. Only the addressed strip
 of each bank has ``A_MEN`` high.
 
-Every SRAM sits behind a wrapper that ties the BIST inputs low and ``A_BM``
-and ``A_DLY`` high.
+Every SRAM sits behind a wrapper that ties ``A_BM`` and ``A_DLY`` high.
+Since release 4.0 the wrapper also drives the macro's BIST port for the
+memory test (section Memory test).
 
 Clocks and modes
 ----------------
@@ -1108,9 +1109,21 @@ by the macro's pin edge. An access therefore leaves the sequencer two edges
 before the macro samples it. The read word comes back through the strip's
 read register and the strip mux at the start of stage 9, and the value
 that the read should return travels beside it, so the compare sets a fail
-bit two edges after the access. The strip selects take the pass under test
-while a test runs, so the mux passes the strips of that pass. The profile
-table's word is compared at its read register (``s6_profile``).
+bit two edges after the access. Once the hold is set and no replica's read
+is left in stage 7, the strip selects take the pass under test, so the mux
+passes the strips of that pass. Replicas issued up to the start edge still
+read their strips in the three edges after it, which is why the selects
+wait for them. The profile table's word is compared at its read register
+(``s6_profile``). Each read word should hold one value on its even bits and
+one on its odd bits, so each half is compared through the AND and the OR of
+its bits, which takes about 130 cells fewer than a compare by XOR.
+
+The epoch start still flips the spawner's enables, banks and slots while
+the hold is set. Nothing of that reaches a port before the core reset,
+which clears it, and blocking it would add logic to the ``epoch_start``
+path. If ``mbist_start`` falls during a test, a register behind the BIST's
+gate remembers it, so ``mbist_done`` stays low even if the level rises
+again before the end.
 
 ``A_BIST_CLK`` is wired to the net of ``A_CLK``, the core clock with the
 strip's clock advance, so a BIST read is launched and timed like a
