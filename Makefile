@@ -169,129 +169,58 @@ $(TOP)/eq-$(EQ_STAGE)/pass: $(TOP)/$(EQ_STAGE).v tools/equiv.tcl
 	@echo "equivalence: $@"
 	@$(EQ_TOP_PLACED)
 
-# RTL revision against release 2.1
-# A revision that only adds clock gates must keep every register's function, so the
-# working tree's RTL is compared with the release's, taken from git into the build folder.
-REVISION_BASE ?= a6f7e8f
+# RTL revision against release 3.1
+# Release 4.0 has the exact mute of release 3.1's ECO in its sources, so while
+# mbist_start is low every register of release 3.1 must keep its function. The working
+# tree's RTL is compared with release 3.1's, taken from git into the build folder with
+# the ECO's patch applied.
+REVISION_BASE ?= b89745b
 REVISION := $(BUILD)/eq-rev
 REVISION_GOLDEN := $(REVISION)/$(REVISION_BASE)/rtl
 
 $(REVISION)/$(REVISION_BASE)/extracted:
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(REVISION_BASE) rtl | tar -x -C $(@D)
-	test -d $(REVISION_GOLDEN)/part
+	git show $(REVISION_BASE):eco/eco2/rtl.patch | patch -p1 -d $(@D)
+	grep -q 's9_muted <= ' $(REVISION_GOLDEN)/part/echo_interp.sv
 	touch $@
 
-# Two changes need more than a register-by-register proof. The Doppler accumulators
-# take the stage 7 sum through their channel's select, so their data inputs differ
-# from release 2.1's while their gates are closed. A lane register is clocked only
-# while its current flag is clear, which is exact because the flag is set only while
-# the lane equals the FIFO output register. The registers are paired against a copy
-# without the select and with the lane gates open whenever the lane is free. At the
-# partition the copy is then proved equal to the revision at the outputs and macro
-# pins with registers free.
-REVISION_PAIRED := $(REVISION)/paired/rtl
-$(REVISION)/paired/copied: $(RTL_LIB) $(RTL_PART) $(RTL_TOP)
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp -r $(RTL_DIR) $(REVISION_PAIRED)
-	sed -i 's/value <= channel_advanced;/value <= advanced;/' $(REVISION_PAIRED)/part/echo_profile.sv
-	! cmp -s $(RTL_DIR)/part/echo_profile.sv $(REVISION_PAIRED)/part/echo_profile.sv
-	sed -i 's/(~held\[lane\] & ~current)/(~held[lane])/' $(REVISION_PAIRED)/top/echo_route.sv
-	! cmp -s $(RTL_DIR)/top/echo_route.sv $(REVISION_PAIRED)/top/echo_route.sv
-	touch $@
+# eq-rev-part: prove the partition's RTL equal to release 3.1's register by register, each clock gate read as its enable
+eq-rev-part: $(REVISION)/echo_part/pass
 
-# eq-rev-part: prove the partition's RTL equal to that of release 2.1 cycle for cycle, each clock gate read as its enable
-eq-rev-part: $(REVISION)/echo_part/pass $(REVISION)/echo_part_select/pass
+$(REVISION)/echo_part/pass: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK) $(RTL_LIB) $(RTL_PART) tools/equiv_rev.tcl
+	@echo "equivalence: $@, registers paired, against $(REVISION_BASE) with its ECO"
+	@$(call EQ_REV_PART,$(@D),$(RTL_DIR))
 
-$(REVISION)/echo_part/pass: $(REVISION)/$(REVISION_BASE)/extracted $(REVISION)/paired/copied $(KIT_MK) tools/equiv_rev.tcl
-	@echo "equivalence: $@, registers paired, against $(REVISION_BASE)"
-	@$(call EQ_REV_PART,$(@D),$(REVISION_PAIRED))
+# eq-rev-top: the same for the top, with echo_part as a black box
+eq-rev-top: $(REVISION)/echo_top/pass
 
-$(REVISION)/echo_part_select/pass: $(REVISION)/paired/copied $(KIT_MK) $(RTL_LIB) $(RTL_PART) tools/equiv_rev.tcl
-	@echo "equivalence: $@, registers free, the accumulators' select"
-	@$(call EQUIV_REV,echo_part,$(@D),$(REVISION_PAIRED),$(RTL_DIR),lib part,core_clk,rst_n,,free)
+$(REVISION)/echo_top/pass: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK) $(RTL) tools/equiv_rev.tcl
+	@echo "equivalence: $@, registers paired, against $(REVISION_BASE) with its ECO"
+	@$(call EQ_REV_TOP,$(@D),$(RTL_DIR))
 
-# eq-rev-top: the same for the top, with echo_part as a black box, and the copy's lane gates against the current flags
-# The equivalence tool finds no relation between the current flags and the lane
-# registers, so the step from the copy's open lane gates to the flags is proved by
-# k-induction with the open prover instead (eq-rev-lanes).
-eq-rev-top: $(REVISION)/echo_top/pass $(REVISION)/lanes/pass
-
-$(REVISION)/echo_top/pass: $(REVISION)/$(REVISION_BASE)/extracted $(REVISION)/paired/copied $(KIT_MK) tools/equiv_rev.tcl
-	@echo "equivalence: $@, registers paired, against $(REVISION_BASE)"
-	@$(call EQ_REV_TOP,$(@D),$(REVISION_PAIRED))
-
-# The revision's FIFO feeds its own router and the copy's, whose module is renamed.
-LANE_PROOF := $(addprefix tests/formal/,echo_lane_compare.sv sg13g2_slgcp_1.sv echo_lane_compare.sby)
-LANE_RTL := $(RTL_DIR)/lib/echo_clock_gate.sv $(RTL_DIR)/lib/echo_sync2.sv $(RTL_DIR)/top/echo_fifo.sv
-
-# $(call lane_folder,FOLDER,ROUTER): the proof's inputs in FOLDER, with ROUTER as the revision's router
-define lane_folder
-rm -rf $(1) && mkdir -p $(1)
-cp $(LANE_PROOF) $(LANE_RTL) $(1)/
-cp $(2) $(1)/echo_route.sv
-sed 's/^module echo_route (/module echo_route_paired (/' $(REVISION_PAIRED)/top/echo_route.sv > $(1)/echo_route_paired.sv
-grep -q '^module echo_route_paired (' $(1)/echo_route_paired.sv
-endef
-
-# eq-rev-lanes: prove the copy's lane gates equal to the current flags by k-induction
-.PHONY: eq-rev-lanes
-eq-rev-lanes: $(REVISION)/lanes/pass
-
-$(REVISION)/lanes/pass: $(REVISION)/paired/copied $(LANE_PROOF) $(LANE_RTL) $(RTL_DIR)/top/echo_route.sv
-	@echo "proof: $@, the copy's lane gates against the current flags, by k-induction"
-	$(call lane_folder,$(@D)/run,$(RTL_DIR)/top/echo_route.sv)
-	(cd $(@D)/run && sby -f echo_lane_compare.sby prove) > $(@D)/prove.log 2>&1 || { tail -n 20 $(@D)/prove.log; exit 1; }
-	grep -q 'successful proof by k-induction' $(@D)/prove.log
-	grep 'DONE (PASS' $(@D)/prove.log
-	touch $@
-
-# eq-rev: both levels against release 2.1
+# eq-rev: both levels against release 3.1
 eq-rev: eq-rev-part eq-rev-top
 
-# eq-rev-lanes-fails: a current flag that no read clears must be refused with a trace
-# from reset, and that trace must reach a difference at the lane registers
-LANE_UNCLEARED := $(REVISION)/lanes-uncleared
-.PHONY: eq-rev-lanes-fails
-eq-rev-lanes-fails: $(REVISION)/paired/copied $(LANE_PROOF) $(LANE_RTL)
-	rm -rf $(LANE_UNCLEARED) && mkdir -p $(LANE_UNCLEARED)
-	sed "s/current <= ~head_load & (current | ~held\[lane\]);/current <= current | ~held[lane];/" \
-		$(RTL_DIR)/top/echo_route.sv > $(LANE_UNCLEARED)/echo_route.sv
-	! cmp -s $(RTL_DIR)/top/echo_route.sv $(LANE_UNCLEARED)/echo_route.sv
-	$(call lane_folder,$(LANE_UNCLEARED)/run,$(LANE_UNCLEARED)/echo_route.sv)
-	@for task in prove trace; do \
-		status=0; (cd $(LANE_UNCLEARED)/run && sby -f echo_lane_compare.sby $$task) > $(LANE_UNCLEARED)/$$task.log 2>&1 || status=$$?; \
-		if [ $$status -ne 2 ]; then \
-			tail -n 20 $(LANE_UNCLEARED)/$$task.log; echo "eq-rev-lanes-fails: the $$task task ended with exit $$status, not a failure"; exit 1; \
-		fi; \
-	done
-	grep -q 'returned FAIL for basecase' $(LANE_UNCLEARED)/prove.log
-	grep -m 1 'failed assertion .*lane_current' $(LANE_UNCLEARED)/prove.log
-	grep -m 1 'failed assertion .*lane_data_equal' $(LANE_UNCLEARED)/trace.log \
-		|| { echo "eq-rev-lanes-fails: the trace reached no difference at the lane registers"; exit 1; }
-	@echo "eq-rev-lanes-fails: the proof refused a current flag that no read clears, with a trace from reset"
-
-# eq-rev-fails: a returned_mask gate that misses the slot release must be refused
-# The copy drops s4_retire from the gate's enable, so a retire descriptor in a cycle
-# without epoch_start no longer returns its slot.
+# eq-rev-fails: an input queue that drops in_ready one packet early must be refused at u_inq.in_ready
 REVISION_MISSED := $(REVISION)/missed
 .PHONY: eq-rev-fails
-eq-rev-fails: $(REVISION)/$(REVISION_BASE)/extracted $(REVISION)/paired/copied $(KIT_MK)
+eq-rev-fails: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK)
 	rm -rf $(REVISION_MISSED) && mkdir -p $(REVISION_MISSED)
-	cp -r $(REVISION_PAIRED) $(REVISION_MISSED)/rtl
-	sed -i 's/(s4_retire || epoch_start)/(epoch_start)/' $(REVISION_MISSED)/rtl/part/echo_spawn.sv
-	! cmp -s $(REVISION_PAIRED)/part/echo_spawn.sv $(REVISION_MISSED)/rtl/part/echo_spawn.sv
+	cp -r $(RTL_DIR) $(REVISION_MISSED)/rtl
+	sed -i "s/in_ready <= held_next <= 3'd3;/in_ready <= held_next <= 3'd2;/" $(REVISION_MISSED)/rtl/part/echo_inq.sv
+	! cmp -s $(RTL_DIR)/part/echo_inq.sv $(REVISION_MISSED)/rtl/part/echo_inq.sv
 	@status=0; $(call EQ_REV_PART,$(REVISION_MISSED)/echo_part,$(REVISION_MISSED)/rtl) || status=$$?; \
 	differs=$(REVISION_MISSED)/echo_part/differs; \
 	case $$status in \
-		0) echo "eq-rev-fails: the returned_mask gate without s4_retire passed"; exit 1 ;; \
+		0) echo "eq-rev-fails: the early in_ready passed"; exit 1 ;; \
 		1) ;; \
 		*) echo "eq-rev-fails: the comparison found no difference in the missed copy (exit $$status)"; exit 1 ;; \
 	esac; \
-	if [ ! -s $$differs ] || grep -v '^u_spawn\.returned_mask\[' $$differs; then \
-		echo "eq-rev-fails: the missed copy differs elsewhere than in returned_mask"; exit 1; \
+	if [ ! -s $$differs ] || grep -v '^u_inq\.in_ready:' $$differs; then \
+		echo "eq-rev-fails: the missed copy differs elsewhere than in u_inq.in_ready"; exit 1; \
 	fi; \
-	echo "eq-rev-fails: the comparison refused the returned_mask gate without s4_retire"
+	echo "eq-rev-fails: the comparison refused the early in_ready at u_inq.in_ready"
 
 # eq-mutants: prove sign-off's equivalent mutants equal to the RTL
 # Each mutant is rebuilt by its edit below in a copy of the RTL. The partition's three
@@ -415,10 +344,10 @@ signoff-run-echo_top_135: signoff-run-echo_part_135
 own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-timing port-clocks check-outline \
 		check-shape antenna-strict check-views drc-extra-part drc-extra-top eq-rev eq-mutants
 	@echo "own-checks: PASS at $(CHECK_GRADES) MHz"
-	@echo "own-checks: scan shift, floorplans, outline, shape, antennas, the extra DRC rules, the views' netlists and GDS, the RTL comparison with release 2.1 and the equivalent mutants ran once, as one layout of each level serves both grades"
+	@echo "own-checks: scan shift, floorplans, outline, shape, antennas, the extra DRC rules, the views' netlists and GDS, the RTL comparison with release 3.1 and the equivalent mutants ran once, as one layout of each level serves both grades"
 
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
 own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails parasitics-fails \
 		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails \
-		eq-rev-lanes-fails eq-mutants-fails
+		eq-mutants-fails
