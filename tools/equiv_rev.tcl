@@ -8,7 +8,7 @@ proc fail {status message} {
     exit $status
 }
 
-set option [dict create -blackboxes "" -threads 8 -registers paired -mode replace]
+set option [dict create -blackboxes "" -threads 8 -registers paired -mode replace -drop "" -open ""]
 foreach {key value} $argv {
     dict set option $key $value
 }
@@ -74,6 +74,113 @@ set command [list $gatesyn --top $top {*}$libs {*}$boxes {*}$resets --registers 
     {*}[sources [dict get $option -candidate] [dict get $option -levels]]]
 if {[catch {exec {*}$command > $folder/candidate.log 2>@1}] || ![file exists $gates]} {
     fail 3 "the candidate's gates were not written, see $folder/candidate.log"
+}
+
+# ports of the revision alone
+# They come off the candidate's top and off its boxes' instances, and each becomes a
+# plain wire. The Makefile ties the level behind such an input low in the candidate's
+# sources, so nothing may read a dropped input here, and a box may take only a constant
+# on a dropped pin.
+proc reads {netlist name} {
+    regsub -all {\\\S+} $netlist {} plain
+    return [regexp -all [format {(?:^|[^\w$.])%s(?![\w$])} $name] $plain]
+}
+set dropped [dict get $option -drop]
+if {$dropped ne ""} {
+    set command [list $gatesyn ports --top $top]
+    foreach box [dict get $option -blackboxes] {
+        lappend command --top $box
+    }
+    lappend command {*}[sources [dict get $option -candidate] [dict get $option -levels]]
+    if {[catch {exec {*}$command 2> $folder/ports.log} text]} {
+        fail 3 "the candidate's ports were not listed, see $folder/ports.log"
+    }
+    set modules [dict get [json::json2dict $text] modules]
+    set channel [open $gates]
+    set netlist [read $channel]
+    close $channel
+
+    set header [format {module %s\s*\(([^;]*)\);} $top]
+    if {![regexp $header $netlist whole ports]} {
+        fail 3 "no header of $top in the candidate's gates"
+    }
+    set kept [lmap port [split $ports ,] {
+        set port [string trim $port]
+        if {$port in $dropped} continue
+        set port
+    }]
+    regsub $header $netlist "module $top ([join $kept {, }]);" netlist
+    foreach port $dropped {
+        if {![dict exists $modules $top ports $port direction]} {
+            fail 3 "$port is no port of the candidate's $top"
+        }
+        set declaration [format {(input|output)\s+(\[\d+:\d+\]\s+)?%s\s*;} $port]
+        if {[regsub $declaration $netlist "wire \\2$port;" netlist] != 1} {
+            fail 3 "$port could not be taken off the candidate's $top"
+        }
+        if {[dict get $modules $top ports $port direction] eq "input" && [reads $netlist $port] != 1} {
+            fail 3 "the candidate still reads $port, which the Makefile ties low"
+        }
+    }
+
+    foreach box [dict get $option -blackboxes] {
+        set pins [lmap port $dropped {
+            if {![dict exists $modules $box ports $port]} continue
+            set port
+        }]
+        if {$pins eq ""} continue
+        set instance [format {(?:^|\n)\s*%s\s+\S+\s*\(([^;]*)\);} $box]
+        set edited ""
+        set count 0
+        while {[regexp -indices $instance $netlist whole body]} {
+            set connections {}
+            foreach {item pin value} [regexp -all -inline {\.(\w+)\s*\(([^()]*)\)} [string range $netlist {*}$body]] {
+                if {$pin ni $pins} {
+                    lappend connections "    .$pin\($value\)"
+                } elseif {[dict get $modules $box ports $pin direction] eq "input" && ![regexp {^\s*\d+'[bB][01]+\s*$} $value]} {
+                    fail 3 "$box takes $value on $pin, not a constant"
+                }
+            }
+            append edited [string range $netlist 0 [expr {[lindex $body 0] - 1}]] \n [join $connections ,\n] \n "  );"
+            set netlist [string range $netlist [expr {[lindex $whole 1] + 1}] end]
+            incr count
+        }
+        append edited $netlist
+        set netlist $edited
+        if {$count == 0} {
+            fail 3 "no instance of $box in the candidate's gates"
+        }
+    }
+    set channel [open $gates w]
+    puts -nonewline $channel $netlist
+    close $channel
+}
+
+# macro pins left open
+# Both sides lose these connections. The Makefile names pins that a macro reads only
+# while another of its pins, which stays compared, selects them.
+set opened [dict get $option -open]
+if {$opened ne ""} {
+    set counts [dict create]
+    foreach file [list $inputs/golden.v $gates] {
+        set channel [open $file]
+        set netlist [read $channel]
+        close $channel
+        foreach pin $opened {
+            set count [regsub -all [format {\.%s\s*\([^()]*\)\s*,?} $pin] $netlist {} netlist]
+            dict lappend counts $pin $count
+        }
+        regsub -all {,(\s*\);)} $netlist {\1} netlist
+        set channel [open $file w]
+        puts -nonewline $channel $netlist
+        close $channel
+    }
+    dict for {pin pair} $counts {
+        lassign $pair golden candidate
+        if {$golden == 0 || $golden != $candidate} {
+            fail 3 "$pin was left open at $golden macros of the golden and $candidate of the candidate"
+        }
+    }
 }
 
 # job
@@ -193,6 +300,12 @@ if {$registers eq "free"} {
     lassign [dict get $report registers unpaired] golden_unpaired candidate_unpaired
     set summary "$top proved equal to the golden, [dict get $report registers paired] registers paired,\
 unpaired $golden_unpaired in the golden and $candidate_unpaired in the candidate"
+}
+if {$opened ne ""} {
+    append summary ", with the macros' pins [join $opened {, }] open"
+}
+if {$dropped ne ""} {
+    append summary ", without the revision's ports [join $dropped {, }]"
 }
 set channel [open pass w]
 puts $channel $summary

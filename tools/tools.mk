@@ -50,9 +50,13 @@ EQUIV_REV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/equiv_rev.tcl \
 	-top $(1) -folder $(2) -golden $(3) -candidate $(4) -levels "$(5)" -clocks "$(6)" -resets "$(7)" -blackboxes "$(8)" \
 	-libs "$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)" -threads $(THREADS) -registers $(or $(9),paired) -mode $(or $(10),replace)
 
-# $(call EQ_REV_PART,FOLDER,CANDIDATE), $(call EQ_REV_TOP,FOLDER,CANDIDATE): against REVISION_GOLDEN
-EQ_REV_PART = $(call EQUIV_REV,echo_part,$(1),$(REVISION_GOLDEN),$(2),lib part,core_clk,rst_n,)
-EQ_REV_TOP = $(call EQUIV_REV,echo_top,$(1),$(REVISION_GOLDEN),$(2),lib part top,core_clk traj_clk,core_rst_n,echo_part)
+# $(call EQ_REV_PART,FOLDER,CANDIDATE), $(call EQ_REV_TOP,FOLDER,CANDIDATE): against REVISION_GOLDEN,
+# without the candidate's ports REVISION_PORTS, and at the partition with the macro pins REVISION_OPEN
+# open on both sides
+EQ_REV_PART = $(call EQUIV_REV,echo_part,$(1),$(REVISION_GOLDEN),$(2),lib part,core_clk,rst_n,) \
+	-drop "$(REVISION_PORTS)" -open "$(REVISION_OPEN)"
+EQ_REV_TOP = $(call EQUIV_REV,echo_top,$(1),$(REVISION_GOLDEN),$(2),lib part top,core_clk traj_clk,core_rst_n,echo_part) \
+	-drop "$(REVISION_PORTS)"
 
 # constraint check on a synthesized netlist: $(call CHECK_SDC,SDC,LOG,TOP,NETLISTS,ASYNCHRONOUS_INPUTS)
 # The run fails on any warning while the SDC is read and on any unconstrained endpoint.
