@@ -170,13 +170,34 @@ $(TOP)/eq-$(EQ_STAGE)/pass: $(TOP)/$(EQ_STAGE).v tools/equiv.tcl
 	@$(EQ_TOP_PLACED)
 
 # RTL revision against release 3.1
-# Release 4.0 has the exact mute of release 3.1's ECO in its sources, so while
-# mbist_start is low every register of release 3.1 must keep its function. The working
-# tree's RTL is compared with release 3.1's, taken from git into the build folder with
-# the ECO's patch applied.
+# Release 4.0 takes the exact mute of release 3.1's ECO into the sources and adds the
+# memory test. While mbist_start is low, every register of release 3.1 must keep its
+# function, so the working tree's RTL is compared with release 3.1's, taken from git into
+# the build folder with the ECO's patch applied.
+#
+# The comparison reads a copy of the RTL whose start level is tied low where it is read:
+# mbist_start in echo_part, and in echo_top the synchronized level at the router and the
+# partitions' pins. The top's tie sits behind the synchronizer, because synthesis settles
+# the synchronizer as constant only after the router's registers. Synthesis then takes the
+# start, hold, done and sequencer enable registers as constant from reset, the hold logic
+# of u_inq, u_spawn, u_pattern and u_route reduces to release 3.1's, and every register of
+# release 3.1 pairs. The BIST's other registers (the sequencer's count, element, pass,
+# background and second, and the wrappers' pin_address, pin_even and pin_odd) are new,
+# read by nothing that is compared, and left unpaired. The ports of the memory test are
+# left out, and the partitions' mbist_start pins must be constant. The macros'
+# A_BIST_CLK, A_BIST_BM, A_BIST_ADDR and A_BIST_DIN are left open on both sides, because a
+# macro reads them only while its A_BIST_EN is high, and A_BIST_EN, A_BIST_MEN,
+# A_BIST_WEN and A_BIST_REN stay compared.
+#
+# eq-rev-idle shows that the tie stands for a chip whose mbist_start is merely held low:
+# it proves by induction that neither the router nor a partition then leaves idle,
+# although the synchronizer has no reset.
 REVISION_BASE ?= b89745b
 REVISION := $(BUILD)/eq-rev
 REVISION_GOLDEN := $(REVISION)/$(REVISION_BASE)/rtl
+REVISION_IDLE := $(REVISION)/idle/rtl
+REVISION_PORTS := mbist_start mbist_done mbist_fail
+REVISION_OPEN := A_BIST_CLK A_BIST_BM A_BIST_ADDR A_BIST_DIN
 
 $(REVISION)/$(REVISION_BASE)/extracted:
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -185,30 +206,66 @@ $(REVISION)/$(REVISION_BASE)/extracted:
 	grep -q 's9_muted <= ' $(REVISION_GOLDEN)/part/echo_interp.sv
 	touch $@
 
+# $(call idle_copy,SOURCE,COPY): the RTL of SOURCE in COPY with the start level tied low
+define idle_copy
+rm -rf $(2) && mkdir -p $(2)
+cp -r $(1)/. $(2)
+sed -i "s/(mbist_start)/(1'b0)/" $(2)/part/echo_part.sv
+sed -i "/\.q *(mbist_start_sync)/! s/(mbist_start_sync)/(1'b0)/" $(2)/top/echo_top.sv
+! cmp -s $(1)/part/echo_part.sv $(2)/part/echo_part.sv
+! cmp -s $(1)/top/echo_top.sv $(2)/top/echo_top.sv
+endef
+
+$(REVISION)/idle/copied: $(RTL)
+	$(call idle_copy,$(RTL_DIR),$(REVISION_IDLE))
+	touch $@
+
 # eq-rev-part: prove the partition's RTL equal to release 3.1's register by register, each clock gate read as its enable
 eq-rev-part: $(REVISION)/echo_part/pass
 
-$(REVISION)/echo_part/pass: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK) $(RTL_LIB) $(RTL_PART) tools/equiv_rev.tcl
+$(REVISION)/echo_part/pass: $(REVISION)/$(REVISION_BASE)/extracted $(REVISION)/idle/copied $(KIT_MK) tools/equiv_rev.tcl
 	@echo "equivalence: $@, registers paired, against $(REVISION_BASE) with its ECO"
-	@$(call EQ_REV_PART,$(@D),$(RTL_DIR))
+	@$(call EQ_REV_PART,$(@D),$(REVISION_IDLE))
 
 # eq-rev-top: the same for the top, with echo_part as a black box
 eq-rev-top: $(REVISION)/echo_top/pass
 
-$(REVISION)/echo_top/pass: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK) $(RTL) tools/equiv_rev.tcl
+$(REVISION)/echo_top/pass: $(REVISION)/$(REVISION_BASE)/extracted $(REVISION)/idle/copied $(KIT_MK) tools/equiv_rev.tcl
 	@echo "equivalence: $@, registers paired, against $(REVISION_BASE) with its ECO"
-	@$(call EQ_REV_TOP,$(@D),$(RTL_DIR))
+	@$(call EQ_REV_TOP,$(@D),$(REVISION_IDLE))
 
-# eq-rev: both levels against release 3.1
-eq-rev: eq-rev-part eq-rev-top
+# eq-rev-idle: prove that the router and the partitions stay idle while mbist_start is held low
+# The property checker finds the invariant itself (PDR), so a pass is a proof at any depth.
+IDLE_PROOF := $(addprefix tests/formal/,echo_mbist_idle.sv echo_mbist_idle.sby sg13g2_slgcp_1.sv)
+IDLE_RTL := $(addprefix $(RTL_DIR)/,lib/echo_clock_gate.sv lib/echo_reset_sync.sv lib/echo_sync2.sv top/echo_route.sv part/echo_mbist.sv)
 
-# eq-rev-fails: an input queue that drops in_ready one packet early must be refused at u_inq.in_ready
+# $(call idle_folder,FOLDER,ROUTER): the proof's inputs in FOLDER/run, with ROUTER as the router
+define idle_folder
+rm -rf $(1) && mkdir -p $(1)/run
+cp $(IDLE_PROOF) $(IDLE_RTL) $(1)/run/
+cp $(2) $(1)/run/echo_route.sv
+endef
+
+.PHONY: eq-rev-idle
+eq-rev-idle: $(REVISION)/start/pass
+
+$(REVISION)/start/pass: $(IDLE_PROOF) $(IDLE_RTL)
+	@echo "proof: $@, the memory test idle while mbist_start is low"
+	$(call idle_folder,$(@D),$(RTL_DIR)/top/echo_route.sv)
+	(cd $(@D)/run && sby -f echo_mbist_idle.sby) > $(@D)/prove.log 2>&1 || { tail -n 20 $(@D)/prove.log; exit 1; }
+	grep -q 'engine_0: Property proved' $(@D)/prove.log
+	grep 'DONE (PASS, rc=0)' $(@D)/prove.log
+	touch $@
+
+# eq-rev: both levels against release 3.1, and the idle proof
+eq-rev: eq-rev-part eq-rev-top eq-rev-idle
+
+# eq-rev-fails: an in_ready one packet early, which shows only while no test holds it, must be refused at u_inq.in_ready
 REVISION_MISSED := $(REVISION)/missed
 .PHONY: eq-rev-fails
 eq-rev-fails: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK)
-	rm -rf $(REVISION_MISSED) && mkdir -p $(REVISION_MISSED)
-	cp -r $(RTL_DIR) $(REVISION_MISSED)/rtl
-	sed -i "s/in_ready <= held_next <= 3'd3;/in_ready <= held_next <= 3'd2;/" $(REVISION_MISSED)/rtl/part/echo_inq.sv
+	$(call idle_copy,$(RTL_DIR),$(REVISION_MISSED)/rtl)
+	sed -i "s/(held_next <= 3'd3)/(held_next <= 3'd2)/" $(REVISION_MISSED)/rtl/part/echo_inq.sv
 	! cmp -s $(RTL_DIR)/part/echo_inq.sv $(REVISION_MISSED)/rtl/part/echo_inq.sv
 	@status=0; $(call EQ_REV_PART,$(REVISION_MISSED)/echo_part,$(REVISION_MISSED)/rtl) || status=$$?; \
 	differs=$(REVISION_MISSED)/echo_part/differs; \
@@ -221,6 +278,22 @@ eq-rev-fails: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK)
 		echo "eq-rev-fails: the missed copy differs elsewhere than in u_inq.in_ready"; exit 1; \
 	fi; \
 	echo "eq-rev-fails: the comparison refused the early in_ready at u_inq.in_ready"
+
+# eq-rev-idle-fails: a router whose start register resets to 0 must be refused with a trace
+# The synchronizer's power-up value then reaches the router as a rising edge.
+REVISION_STARTING := $(REVISION)/starting
+.PHONY: eq-rev-idle-fails
+eq-rev-idle-fails: $(IDLE_PROOF) $(IDLE_RTL)
+	rm -rf $(REVISION_STARTING) && mkdir -p $(REVISION_STARTING)
+	sed "s/mbist_start_last <= 1'b1;/mbist_start_last <= 1'b0;/" $(RTL_DIR)/top/echo_route.sv > $(REVISION_STARTING)/echo_route.sv
+	! cmp -s $(RTL_DIR)/top/echo_route.sv $(REVISION_STARTING)/echo_route.sv
+	$(call idle_folder,$(REVISION_STARTING)/proof,$(REVISION_STARTING)/echo_route.sv)
+	@status=0; (cd $(REVISION_STARTING)/proof/run && sby -f echo_mbist_idle.sby) > $(REVISION_STARTING)/proof/prove.log 2>&1 || status=$$?; \
+	if [ $$status -ne 2 ]; then \
+		tail -n 20 $(REVISION_STARTING)/proof/prove.log; echo "eq-rev-idle-fails: the proof ended with exit $$status, not a failure"; exit 1; \
+	fi
+	grep -m 1 'Assert failed in echo_mbist_idle: router_idle' $(REVISION_STARTING)/proof/prove.log
+	@echo "eq-rev-idle-fails: the proof refused the router's start register that resets to 0"
 
 # eq-mutants: prove sign-off's equivalent mutants equal to the RTL
 # Each mutant is rebuilt by its edit below in a copy of the RTL. The partition's three
@@ -260,7 +333,7 @@ $(MUTANTS_TOP:%=$(MUTANTS)/%/pass): $(MUTANTS)/%/pass: $(RTL) $(KIT_MK) tools/eq
 	@echo "equivalence: mutant $* against the top's RTL, registers paired"
 	@$(call EQUIV_REV,echo_top,$(@D),$(RTL_DIR),$(@D)/rtl,lib part top,core_clk traj_clk,core_rst_n,echo_part)
 
-# eq-mutants-fails: the free mask's gate enable stuck at 0 must be refused
+# eq-mutants-fails: the free mask's gate enable stuck at 0 must be refused at the gate or the free mask
 MUTANT_FILE_planted := $(MUTANT_FILE_92)
 MUTANT_EDIT_planted := s/\.enable      (grant || epoch_start),/.enable      (1'b0),/
 .PHONY: eq-mutants-fails
@@ -272,7 +345,9 @@ eq-mutants-fails: $(RTL_LIB) $(RTL_PART) $(KIT_MK)
 		1) ;; \
 		*) echo "eq-mutants-fails: the comparison found no difference in the planted copy (exit $$status)"; exit 1 ;; \
 	esac; \
-	grep -q '^u_spawn\.u_free_gate\.' $(MUTANTS)/planted/differs || { echo "eq-mutants-fails: the planted copy differs elsewhere"; exit 1; }; \
+	if [ ! -s $(MUTANTS)/planted/differs ] || grep -v -E '^u_spawn\.(u_free_gate\.|free_mask\[)' $(MUTANTS)/planted/differs; then \
+		echo "eq-mutants-fails: the planted copy differs elsewhere than at the free mask and its gate"; exit 1; \
+	fi; \
 	echo "eq-mutants-fails: the comparison refused the free mask's gate stuck at 0"
 
 # check-sdc: read every SDC on the synthesized netlists, with no unmatched name or unconstrained endpoint
@@ -350,4 +425,4 @@ own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift flat-t
 .PHONY: own-checks-fails
 own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails flat-timing-fails port-clocks-fails parasitics-fails \
 		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails \
-		eq-mutants-fails
+		eq-rev-idle-fails eq-mutants-fails

@@ -215,7 +215,7 @@ command (1.6d).
 | --- | --- |
 | `rtl/` | SystemVerilog: `top/`, `part/`, and `lib/` with the SRAM, clock-gate and synchronizer wrappers |
 | `tb/`, `model/`, `tests/cases/` | testbench, bit-exact reference model, generated stimulus and expected descriptors |
-| `tests/fourstate/` | checks bound into the four-state runs |
+| `tests/fourstate/`, `tests/formal/` | checks bound into the four-state runs, and the open prover's proof that the memory test stays idle while `mbist_start` is low |
 | `eco/eco2/` | the exact mute: patches to copies of the sources, cases and testbench, and the ECO's layout scripts, checks and make targets |
 | `constraints/` | SDC per level: the flow's, and one per sign-off mode (`func`, `shift`), with the speed grades' figures in `grades.tcl` |
 | `flow/` | layout scripts, one per stage, settings per level, `flow.mk` |
@@ -241,7 +241,7 @@ link to a folder elsewhere.
 | `make` | kit set-up, synthesis of both levels, constraint and shape checks, and the hand-off views of both levels in `build/handoff/`, with an SDC for each grade, mode and corner (both levels from RTL to GDS, about 3 minutes on eight threads) |
 | `make bench` | all 12 testbench runs on the RTL at both grades, `make bench-latency` one of them |
 | `python3 scripts/power_table.py build/signoff/echo_part` | sign-off's power of one configuration by unit, class and clock gate, with the SRAM read arithmetic; `--grade build/signoff/echo_part_135` adds the split into power per cycle and per event |
-| `make eq-rev`, `make eq-rev-fails` | the RTL compared with release 3.1's with its ECO, register by register at both levels, each clock gate read as its enable, and the planted miss that it must refuse |
+| `make eq-rev`, `make eq-rev-fails`, `make eq-rev-idle-fails` | the RTL compared with release 3.1's with its ECO, register by register at both levels with the start level of the memory test tied low, each clock gate read as its enable, the proof that the memory test stays idle while `mbist_start` is low (`make eq-rev-idle`), and the planted faults that they must refuse |
 | `make gate-report` | each clock gate group's enable slack at its gates, after placement and after the clock tree, at both grades |
 | `make ci` | the landing checks (the test command): model self-test, cases, shape check, sign-off's function checks of both levels at both grades, its early checks of both levels and of the partition at 135 MHz, the partition's flow through placement with its checks, equivalence of the placed partition and the synthesized top, the ECO's model check, cases and bench, and the comparison with release 3.1 (about 8 minutes) |
 | `make signoff` | both levels from RTL to GDS with their views, the ECO and its views, sign-off of the eight configurations with `--record`, two at a time, and every own check of the base and the ECO at both grades (8,764 s in the closure run, release runs 1,955 s more) |
