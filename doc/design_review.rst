@@ -505,8 +505,9 @@ tables were found to hold. The rows below are the faults shown.
      - Four low and one high tie cell per group, at most 8 pins each, counted in the group's area. At the top the reach decides the number of groups.
      - the floorplan check's ``spares`` and ``spare reach`` items at both levels, and the spare figures in the run record
 
-The make targets named in rows M1 to M6 belong to release 3.1's ECO, which
-release 4.0 retires. They stay runnable at commit ``b89745b``.
+The make targets named in rows M1 to M6 are those of release 3.1, which
+release 4.0 retires with the ECO and the comparison with release 2.1.
+They stay runnable at commit ``b89745b``.
 
 Memory test (release 4.0)
 -------------------------
