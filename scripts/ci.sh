@@ -55,7 +55,7 @@ step early-part signoff run signoff/echo_part.toml --early build/echo_part/place
 step early-part-135 signoff run signoff/echo_part_135.toml --early build/echo_part/place.def --out build/ci/early-part-135
 step synth-top make synth-top
 step equivalence-top make eq-top
-step revision make eq-rev
+step bist-idle-proof make eq-rev-idle
 step early-top signoff run signoff/echo_top.toml --early build/echo_top/synth/echo_top.v --out build/ci/early-top
 
 echo
