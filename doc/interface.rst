@@ -905,8 +905,10 @@ which are stitched after placement, so their places depend on the layout.
 and ``doc/integration.rst`` gives them for the released layout.
 
 The scan entry sequence is the one of section Resets: both reset ports low
-while ``test_mode`` rises, then ``scan_en`` high and one shift clock for
-each flop of the longest chain.
+while ``test_mode`` rises, then both high again, so that the flops with a
+reset can shift, and ``scan_en`` high. A fail bit then reaches its chain's
+``scan_out`` after as many shift clocks as there are flops behind it,
+which the chain report also lists.
 
 The traffic around a test
 ~~~~~~~~~~~~~~~~~~~~~~~~~
