@@ -32,6 +32,58 @@ in the same cycle, so that all 384 descriptors of an epoch leave within 96
 cycles at 115 MHz, and carries the descriptor parity of release 1.2 in the
 top's RTL (Release 2.0, below).
 
+Release 4.0
+-----------
+
+Release 4.0 is a new revision of both levels. Each partition gains a memory
+BIST that tests its five SRAMs with March C- through the macros' BIST
+ports, and the exact mute of release 3.1's ECO is now in the RTL. With the
+test idle, every descriptor leaves in the same cycle with the same bits as
+in release 3.1 with its ECO. The top gains three ports for the chip's test
+controller, and the outlines grow (below).
+
+Memory test
+~~~~~~~~~~~
+
+The chip's test controller runs the memory test of all 20 SRAMs with three
+ports. ``doc/interface.rst`` (Memory test) gives the exact behaviour.
+
+=================  =====  ====================================================
+Port               Dir    Use
+=================  =====  ====================================================
+``mbist_start``    in     raise to start, hold high until ``mbist_done``
+``mbist_done``     out    high once all four partitions have finished
+``mbist_fail``     out    with ``mbist_done``: high if any macro failed
+=================  =====  ====================================================
+
+The sequence is:
+
+1. Keep ``scan_en`` and ``test_mode`` low and run ``core_clk`` at the
+   grade's frequency. The test may start during traffic, but the block
+   takes no record from then until the next core reset.
+2. Raise ``mbist_start``. It is synchronized to ``core_clk`` in the block,
+   so it may change at any time.
+3. Wait for ``mbist_done``, 20,502 ``core_clk`` cycles after the first edge
+   that samples ``mbist_start`` high: 178.3 us at 115 MHz and 151.9 us at
+   135 MHz. A controller without a cycle count can poll ``mbist_done``.
+4. Read ``mbist_fail``. Low means that every macro passed.
+5. Lower ``mbist_start``. ``mbist_done`` and ``mbist_fail`` fall at the
+   second ``core_clk`` edge after the one that samples it low.
+6. Apply a core reset, then load the epoch length, the pattern and the
+   profiles as after power-on. The test leaves a checkerboard in every
+   SRAM, and the block reads no record until the core reset.
+
+To find which macro failed, the tester enters scan after the test as
+usual (both resets low while ``test_mode`` rises, then high again) and
+unloads the chains.
+Each partition holds one fail bit per macro, which a core reset does not
+clear, so the unload shows them at the places that the chain report gives
+(``make scan-report``).
+
+A core reset during the test aborts it, with ``mbist_done`` and
+``mbist_fail`` low. A ``mbist_start`` held high through that reset starts
+nothing: it must be low for at least three cycles before a new test.
+
 Release 3.1
 -----------
 
