@@ -23,6 +23,12 @@ module echo_tb;
   localparam logic [3:0] OP_LIMITS = 4'd9;
   localparam logic [3:0] OP_STRADDLE = 4'd10;
   localparam logic [3:0] OP_TEST_MODE = 4'd11;
+  localparam logic [3:0] STEP_SCAN = 4'd0;
+  localparam logic [3:0] STEP_MBIST_START = 4'd1;
+  localparam logic [3:0] STEP_MBIST_WAIT = 4'd2;
+  localparam logic [3:0] STEP_MBIST_STOP = 4'd3;
+  localparam logic [3:0] STEP_FAULT = 4'd4;
+  localparam logic [3:0] STEP_FAIL_BITS = 4'd5;
   localparam logic [3:0] OP_BURST = 4'd12;
   localparam logic [3:0] OP_FULL_RATE = 4'd13;
   localparam logic [3:0] OP_PHASE = 4'd14;
@@ -47,6 +53,9 @@ module echo_tb;
   logic test_mode = 1'b0;
   logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
+  logic mbist_start = 1'b0;
+  logic mbist_done;
+  logic mbist_fail;
 
   echo_top dut (
     .core_clk     (core_clk),
@@ -63,9 +72,9 @@ module echo_tb;
     .test_mode    (test_mode),
     .scan_in      (scan_in),
     .scan_out     (scan_out),
-    .mbist_start  (1'b0),
-    .mbist_done   (),
-    .mbist_fail   ()
+    .mbist_start  (mbist_start),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail)
   );
 
   // Run selection
@@ -98,8 +107,12 @@ module echo_tb;
     end
   endtask
 
+  // a program may give its own time limit in its header
+  real watchdog_ns = WATCHDOG_NS;
+
   initial begin
-    #(WATCHDOG_NS);
+    #0.2;
+    #(watchdog_ns);
     fail("watchdog: run did not end");
     finish_run();
   end
@@ -183,6 +196,158 @@ module echo_tb;
       if (!core_rst_n && desc_valid !== 4'b0000) fail("desc_valid high during core reset");
     end
   end
+
+  // Memory test at the ports
+
+  // The bench moves mbist_start half a core period after an edge, so that every edge samples
+  // a settled level. A test first sampled at edge S must raise mbist_done after edge
+  // S + MBIST_CYCLES, and done and fail must be low from two edges after the first edge that
+  // samples the start low again. A core reset aborts the test, and a start still high at
+  // the release starts nothing.
+  localparam int MBIST_CYCLES = 20502;
+  localparam int MBIST_SETTLE = 8;
+
+  int mbist_first = -1;
+  int mbist_drop = -1;
+  int mbist_hold_from = -1;
+  int mbist_release_edge = -1000;
+  int mbist_tests = 0;
+  int mbist_mismatches = 0;
+  bit mbist_low_seen = 1'b1;
+  bit mbist_measured = 1'b0;
+  bit mbist_figure = 1'b0;
+  bit ready_fell_in_hold = 1'b0;
+
+  // macro fail bits that the next test and the running one must set, bit 5 * p + k for
+  // macro k of u_part<p>
+  logic [19:0] mbist_bits_next = '0;
+  logic [19:0] mbist_bits_due = '0;
+
+  // Set by tb/echo_faults.sv, which only make bench compiles, because it reaches inside dut.
+  bit probe_present = 1'b0;
+  logic [4:0] fail_bits [4];
+  int fault_part = -1;
+  int fault_macro = -1;
+  int fault_kind = -1;
+  int fault_address = 0;
+  int fault_other = 0;
+  int fault_bit = 0;
+
+  function automatic bit mbist_done_due(input int edge_number);
+    return mbist_first >= 0 && edge_number >= mbist_first + MBIST_CYCLES
+        && (mbist_drop < 0 || edge_number < mbist_drop + 2);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1) begin
+      if (mbist_start === 1'b1) begin
+        if (mbist_low_seen) begin
+          if (mbist_first >= 0 && core_cycle + 2 <= mbist_first + MBIST_CYCLES) begin
+            fail("mbist_start rose again while a test was running");
+          end else begin
+            mbist_first = core_cycle;
+            mbist_drop = -1;
+            mbist_measured = 1'b0;
+            mbist_bits_due = mbist_bits_next;
+            mbist_tests++;
+            if (mbist_hold_from < 0) mbist_hold_from = core_cycle + 3;
+          end
+        end
+        mbist_low_seen = 1'b0;
+      end else begin
+        mbist_low_seen = 1'b1;
+        if (mbist_first >= 0 && mbist_drop < 0) mbist_drop = core_cycle;
+      end
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    if (mbist_first >= 0 && !mbist_measured) $display("memory test from edge %0d aborted by a core reset", mbist_first);
+    mbist_first = -1;
+    mbist_drop = -1;
+    mbist_hold_from = -1;
+    ready_fell_in_hold = 1'b0;
+    #0.1;
+    if (monitors_on && (mbist_done !== 1'b0 || mbist_fail !== 1'b0)) begin
+      fail($sformatf("mbist_done %b and mbist_fail %b not cleared by the core reset", mbist_done, mbist_fail));
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    mbist_low_seen = mbist_start !== 1'b1;
+    mbist_release_edge = core_cycle;
+  end
+
+  task automatic check_fail_bits(input logic [19:0] expected, input string moment);
+    for (int part = 0; part < 4; part++) begin
+      if (fail_bits[part] !== expected[5*part+:5]) begin
+        fail($sformatf("u_part%0d fail bits %b %s, expected %b", part, fail_bits[part], moment, expected[5*part+:5]));
+      end
+    end
+    $display("fail bits %s: %b %b %b %b (u_part3 to u_part0)", moment, fail_bits[3], fail_bits[2], fail_bits[1],
+             fail_bits[0]);
+  endtask
+
+  always @(negedge core_clk) begin
+    bit due;
+    int cycles;
+    if (monitors_on) begin
+      due = core_rst_n === 1'b1 && mbist_done_due(core_cycle);
+      if ($isunknown({mbist_done, mbist_fail})) begin
+        fail($sformatf("mbist_done %b or mbist_fail %b unknown", mbist_done, mbist_fail));
+      end else if (mbist_done !== due || mbist_fail !== (due && mbist_bits_due != 0)) begin
+        mbist_mismatches++;
+        if (mbist_mismatches <= 4) begin
+          fail($sformatf("mbist_done %b and mbist_fail %b after edge %0d, expected %b and %b (test from edge %0d)",
+                         mbist_done, mbist_fail, core_cycle, due, due && mbist_bits_due != 0, mbist_first));
+        end
+      end
+
+      if (mbist_first >= 0 && !mbist_measured && mbist_done === 1'b1) begin
+        mbist_measured = 1'b1;
+        cycles = core_cycle - mbist_first;
+        $display("memory test %0d: mbist_done after %0d cycles from edge %0d, mbist_fail %b", mbist_tests, cycles,
+                 mbist_first, mbist_fail);
+        if (!mbist_figure) $display("FIGURE mbist_cycles %0d", cycles);
+        mbist_figure = 1'b1;
+        if (cycles != MBIST_CYCLES) fail($sformatf("memory test took %0d cycles, not %0d", cycles, MBIST_CYCLES));
+        if (probe_present) check_fail_bits(mbist_bits_due, "at mbist_done");
+        if (rec_valid === 1'b1 && rec_ready !== 1'b0) fail("rec_ready high at the end of a test while a packet is offered");
+      end
+
+      // descriptors issued up to edge E = S + 2 leave by edge E + 12, and none after
+      if (mbist_hold_from >= 0 && core_cycle >= mbist_hold_from + 12 && desc_valid !== 4'b0000) begin
+        fail($sformatf("desc_valid %b %0d cycles into a memory test", desc_valid, core_cycle - mbist_hold_from + 3));
+      end
+    end
+  end
+
+  always @(negedge traj_clk) begin
+    if (monitors_on && mbist_hold_from >= 0 && core_cycle > mbist_hold_from) begin
+      if (rec_ready === 1'b0) ready_fell_in_hold = 1'b1;
+      else if (ready_fell_in_hold) fail("rec_ready rose during or after a memory test before a core reset");
+    end
+  end
+
+  // the next edge samples the new level
+  task automatic mbist_set(input bit value);
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    if (value && core_cycle - mbist_release_edge < MBIST_SETTLE) fail("mbist_start raised too close to a core reset release");
+    mbist_start = value;
+  endtask
+
+  task automatic mbist_wait();
+    int limit;
+    limit = core_cycle + 64;
+    while (mbist_first < 0 && core_cycle < limit) @(negedge core_clk);
+    if (mbist_first < 0) begin
+      fail("no memory test to wait for");
+      return;
+    end
+    while (!mbist_measured && mbist_first >= 0 && core_cycle <= mbist_first + MBIST_CYCLES + 200) @(negedge core_clk);
+    if (!mbist_measured) fail($sformatf("mbist_done not high %0d cycles after the test's start", MBIST_CYCLES + 200));
+  endtask
 
   // Longest stretch of cycles with all four lanes valid
 
@@ -722,6 +887,8 @@ module echo_tb;
     phase_goal = target;
   endtask
 
+  int mbist_offset = -1;
+
   task automatic send(input logic [127:0] packet, input int idle);
     int waited;
     if (stretch_target >= 0) begin
@@ -739,6 +906,9 @@ module echo_tb;
       @(posedge traj_clk);
       if (ready_seen === 1'b1) break;
       if (timed_left > 0 && waited == 0) fail("packet of a timed group not accepted at once");
+
+      // the router takes nothing from a test's start to the next core reset
+      if (mbist_hold_from >= 0) waited = 0;
       waited++;
       if (waited == 4000) fail("packet not accepted for 4000 traj_clk cycles");
     end
@@ -750,6 +920,19 @@ module echo_tb;
     if (phase_strobe > -100) begin
       straddle_at = core_cycle + 3 + phase_strobe - 1;
       phase_strobe = -100;
+    end
+
+    // a memory test first sampled at edge R + offset
+    if (mbist_offset >= 0) begin
+      fork
+        automatic int start_edge = core_cycle + 3 + mbist_offset;
+        begin
+          while (core_cycle < start_edge - 1) @(posedge core_clk);
+          #(core_period / 2.0);
+          mbist_start = 1'b1;
+        end
+      join_none
+      mbist_offset = -1;
     end
   endtask
 
@@ -952,6 +1135,7 @@ module echo_tb;
       fail($sformatf("no program for run '%s' (+test=NAME)", run_name));
       finish_run();
     end
+    if (stim[0][63:32] != 0) watchdog_ns = 1000.0 * real'(stim[0][63:32]);
 
     // power-on reset of both domains
     #1.0;
@@ -1037,20 +1221,66 @@ module echo_tb;
                         int'(data[95:64]));
             @(posedge traj_clk);
           end else begin
-            // copies taken at the fork, since the program moves on before the pulse starts
+            // Copies are taken at the fork, since the program moves on before the pulse starts.
+            // With command bit 1 the pulse waits for the end of the memory test and the fall
+            // of mbist_start, while the program keeps offering packets.
             fork
               automatic bit core = command[31:28] == OP_CORE_RESET;
+              automatic bit after_test = command[1];
               automatic int assert_ps = int'(data[31:0]);
               automatic int hold = int'(data[63:32]);
               automatic int release_ps = int'(data[95:64]);
-              reset_pulse(core, 1'b0, assert_ps, hold, release_ps);
+              begin
+                if (after_test) begin
+                  mbist_wait();
+                  mbist_set(1'b0);
+                  repeat (8) @(posedge traj_clk);
+                end
+                reset_pulse(core, 1'b0, assert_ps, hold, release_ps);
+              end
             join_none
           end
         end
 
         OP_STRADDLE: straddle_probe(data, int'(command[7:0]), int'(command[15:8]));
 
-        OP_TEST_MODE: switch_test_mode(command[0]);
+        OP_TEST_MODE: begin
+          case (command[27:24])
+            STEP_SCAN: switch_test_mode(command[0]);
+
+            // data bits 19:0 hold the fail bits that the test must set; with command bit 0 the
+            // start is first sampled at edge R of the next packet plus data bits 47:32
+            STEP_MBIST_START: begin
+              mbist_bits_next = data[19:0];
+              if (command[0]) mbist_offset = int'(data[47:32]);
+              else mbist_set(1'b1);
+            end
+
+            STEP_MBIST_WAIT: mbist_wait();
+
+            STEP_MBIST_STOP: mbist_set(1'b0);
+
+            STEP_FAULT: begin
+              if (!probe_present) fail("a fault needs tb/echo_faults.sv, which make bench compiles");
+              fault_part = int'(data[7:0]);
+              fault_macro = int'(data[15:8]);
+              fault_kind = int'(data[23:16]);
+              fault_address = int'(data[47:32]);
+              fault_other = int'(data[63:48]);
+              fault_bit = int'(data[71:64]);
+            end
+
+            STEP_FAIL_BITS: begin
+              if (!probe_present) fail("the fail bits need tb/echo_faults.sv, which make bench compiles");
+              else check_fail_bits(data[19:0], "checked");
+            end
+
+            default: fail($sformatf("unknown test step %h at line %0d", command, pc));
+          endcase
+
+          // scan entry and exit end at a traj_clk edge of their own
+          if (command[27:24] != STEP_SCAN) @(posedge traj_clk);
+        end
 
         OP_BURST: begin
           burst_probe(pc, int'(command[15:8]), int'(command[7:0]), int'(command[23:16]));
