@@ -332,6 +332,16 @@ class EchoModel:
         """The length waits for the next epoch start, whatever the channel field."""
         self.length_pending = field(packet, 15, 8) or 256
 
+    def memory_test(self):
+        """March C- leaves its last background in every SRAM, so the pattern and every
+        profile copy are undefined until they are written again."""
+        self.pattern.clear()
+        for part in self.parts:
+            for channel in part.echoes:
+                for echo in channel:
+                    echo.profile = None
+                    echo.profile_pending = None
+
     def forget_pattern(self, packet):
         """A pattern write that may or may not land (cut by a core reset)."""
         self.pattern.pop((field(packet, 125, 120), field(packet, 119, 115)), None)
@@ -639,6 +649,32 @@ def self_test():
     expect("mute lifted", gains[2:], gains[:1] * 2)
     expect("accumulator through the mute", [(b - a) & 0xFFFF for a, b in zip(phases, phases[1:])], [0x40] * 3)
     expect("muted count", model.parts[0].muted, 1)
+
+    # a memory test leaves the tables undefined, so a replica before the reload is an error
+    model = EchoModel()
+    models.append(model)
+    model.packet(pattern_packet(0, 10, pattern_word(0x4000, 0, 0x4000, 0)))
+    model.packet(pattern_packet(1, 10, pattern_word(0x4000, 0, 0x4000, 0)))
+    model.packet(profile_packet(0, 0, profile_word(0, 1023, 0, 0, 0)))
+    model.packet(control_packet(0, 0x01))
+    model.epoch_start()
+    record = record_packet(0, 0, 0, 0x4000, 0, 10 << 11)
+    _, before = model.packet(record)
+    model.memory_test()
+    try:
+        model.packet(record)
+        undefined = False
+    except UndefinedRead:
+        undefined = True
+    expect("tables undefined after a memory test", undefined, True)
+    model.core_reset()
+    model.packet(pattern_packet(0, 10, pattern_word(0x4000, 0, 0x4000, 0)))
+    model.packet(pattern_packet(1, 10, pattern_word(0x4000, 0, 0x4000, 0)))
+    model.packet(profile_packet(0, 0, profile_word(0, 1023, 0, 0, 0)))
+    model.packet(control_packet(0, 0x01))
+    model.epoch_start()
+    _, after = model.packet(record)
+    expect("reload after a memory test", after, before)
 
     # Descriptor parity: the lane number's bits enter it, so the idle words of lanes 1 and 2
     # carry a one. A retire of slot 95, channel 47 and echo 7 has 15 ones above bit 34.

@@ -99,6 +99,29 @@ OP_PHASE = 14
 OP_HEADER = 15
 PROGRAM_MAGIC = 0x4543484F
 
+# steps of the test command (bits 27:24 of the command word)
+STEP_SCAN = 0
+STEP_MBIST_START = 1
+STEP_MBIST_WAIT = 2
+STEP_MBIST_STOP = 3
+STEP_FAULT = 4
+STEP_FAIL_BITS = 5
+
+# Memory test: the specification's cycles from the first edge S that samples mbist_start high
+# to the edge after which mbist_done is high, and the partitions' start edge E = S + 2
+MBIST_CYCLES = 20502
+MBIST_START_DELAY = 2
+
+# faults in a macro's simulation model, and the macros in the order of their fail bits
+STUCK_AT_0 = 0
+STUCK_AT_1 = 1
+SHARED_ADDRESS = 2
+NO_FAULT = 3
+MACROS = ("u_even0", "u_odd0", "u_even1", "u_odd1", "u_table")
+
+# simulated time of a run without a memory test, which the bench's watchdog allows by default
+BASE_RUN_US = 150
+
 FLAG_FIRST = 1
 FLAG_OPTIONAL = 2
 FLAG_BARRIER = 4
@@ -310,6 +333,7 @@ class Program:
         self.junk = random.Random(junk_seed) if junk_seed is not None else None
         self.model = EchoModel()
         self.stim = [((OP_HEADER << 28), PROGRAM_MAGIC)]
+        self.tests = 0
         self.items = None
         self.deadline = None
         self.period = None
@@ -771,10 +795,97 @@ class Program:
         """Descriptors from here to the next core reset may be cut by it."""
         self.optional_from = [len(lane) for lane in self.model.lanes]
 
-    def core_reset(self, assert_ps, hold, release_ps, quiet=False):
+    def core_reset(self, assert_ps, hold, release_ps, quiet=False, after_test=False):
+        """after_test: the pulse waits for mbist_done and the fall of mbist_start, while the
+        program goes on offering packets."""
         self.close_segment()
-        self.emit(OP_CORE_RESET, int(quiet), (release_ps << 64) | (hold << 32) | assert_ps)
+        self.emit(OP_CORE_RESET, int(quiet) | int(after_test) << 1, (release_ps << 64) | (hold << 32) | assert_ps)
         self.reset_barrier()
+
+    def mbist_start(self, fails=0, offset=None):
+        """A memory test started now, or with offset, first sampled at edge R + offset of the
+        next packet. fails holds the fail bits that it must set, bit 5 * p + k for macro k of
+        partition p. The test leaves the tables undefined."""
+        self.settle()
+        self.close_segment()
+        step = STEP_MBIST_START << 24 | int(offset is not None)
+        self.emit(OP_TEST_MODE, step, ((offset or 0) << 32) | fails)
+        self.tests += 1
+        if offset is None:
+            self.model.memory_test()
+
+    def mbist_wait(self):
+        """Waits for mbist_done, which the bench measures from the start."""
+        self.emit(OP_TEST_MODE, STEP_MBIST_WAIT << 24)
+
+    def mbist_stop(self):
+        self.emit(OP_TEST_MODE, STEP_MBIST_STOP << 24)
+
+    def fault(self, part, macro, kind, address=0, bit=0, other=0):
+        """A fault in the simulation model of one macro, in place of any earlier one: a stuck
+        bit, or two addresses that share one word."""
+        self.emit(OP_TEST_MODE, STEP_FAULT << 24,
+                  (bit << 64) | (other << 48) | (address << 32) | (kind << 16) | (macro << 8) | part)
+
+    def fail_bits(self, bits):
+        self.emit(OP_TEST_MODE, STEP_FAIL_BITS << 24, bits)
+
+    def mbist_in_traffic(self, words, offset, gaps=None):
+        """Packets into an idle block, placed like a timed group, with a memory test first
+        sampled at edge R + offset of the first one. The partitions then stop issuing after
+        edge E = R + offset + 2, so every replica and write issued up to E is expected and the
+        rest of each record is lost. Returns the placement and E."""
+        self.settle()
+        if self.open_lanes is None:
+            raise ScheduleError("%s: a memory test in traffic after traffic that leaves the open lanes unknown"
+                                % self.name)
+        gaps = gaps or [0] * len(words)
+        edges = []
+        for index, gap in enumerate(gaps):
+            edges.append(0 if index == 0 else edges[-1] + 1 + gap)
+        costs = self.costs(words, range(len(words)))
+        stop = offset + MBIST_START_DELAY
+
+        # What the test keeps of each packet must not depend on the phase, so the window of
+        # the first five edges is cut into pieces until one piece gives a single outcome.
+        def outcomes(low, high):
+            kept = set()
+            for step in range(9):
+                phase = low + (high - low) * step / 8
+                placement = Placement(words, arrivals(phase, edges, self.grade.period), costs, self.open_lanes)
+                kept.add(tuple(tuple(sorted((lane, max(0, min(costs[index], stop - issue + 1)))
+                                            for lane, issue in placement.issue[index].items()))
+                               for index in range(len(words))))
+            return kept
+
+        for pieces in (1, 2, 4):
+            windows = [self.window(edges[:5], part=(piece, pieces)) for piece in range(pieces)]
+            found = [(low, high) for low, high in windows if len(outcomes(low, high)) == 1]
+            if found:
+                low, high = found[0]
+                break
+        else:
+            raise ScheduleError("%s: the packets that a memory test keeps depend on the phase" % self.name)
+        kept = outcomes(low, high).pop()
+        for index, word in enumerate(words):
+            if field(word, 127, 126) == KIND_PATTERN and len({count for _, count in kept[index]}) > 1:
+                raise ScheduleError("%s: a pattern write meets the memory test in some partitions only" % self.name)
+
+        self.mbist_start(offset=offset)
+        self.phase(low, high)
+        for index, word in enumerate(words):
+            self.emit(OP_PKT, gaps[index] if index else 0, word)
+        for index, word in enumerate(words):
+            if not any(count for _, count in kept[index]):
+                continue
+            counts = [len(lane) for lane in self.model.lanes]
+            result = self.model.packet(word)
+            if result is not None:
+                lane, _ = result
+                del self.model.lanes[lane][counts[lane] + dict(kept[index])[lane]:]
+        self.model.memory_test()
+        self.open_lanes = None
+        return kept, stop
 
     def test_mode(self, value):
         """Scan entry or exit, which holds both resets low."""
@@ -812,6 +923,9 @@ class Program:
 
     def write(self, root):
         folder = os.path.join(root, self.grade.folder(self.name))
+        if self.tests:
+            test_us = math.ceil(MBIST_CYCLES * self.grade.period / 1000.0) + 25
+            self.stim[0] = (self.stim[0][0], (BASE_RUN_US + self.tests * test_us) << 32 | PROGRAM_MAGIC)
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "stim.hex"), "w") as out:
             out.write(HEADER + "\n")
@@ -2092,6 +2206,195 @@ def run_muted(grade):
     return program
 
 
+def bist_load(program, rng, space, row):
+    """The host's set-up: one pattern row, every profile and every echo enabled."""
+    space.load(program, all_cells((row,)))
+    setup_profiles(program, rng, range(48))
+    for channel in range(48):
+        program.packet(control_packet(channel, 0xFF))
+    program.sync(strict=False)
+
+
+def bist_records(program, rng, row, channels=range(48)):
+    for channel in channels:
+        program.packet(random_record(rng, channel, rows=(row,)))
+
+
+def bist_restart(program, rng, space, row, first=0):
+    """Quiet core reset with a record of channel first offered from the release, which finds
+    every echo disabled, then the reload and two epochs of traffic."""
+    program.core_reset(6100, 5, 4300, quiet=True)
+    program.packet(random_record(rng, first, rows=(row,)))
+    program.wait(20)
+    program.set_length()
+    bist_load(program, rng, space, row)
+    bist_records(program, rng, row)
+    program.sync()
+    bist_records(program, rng, row)
+
+
+def core_cycles(grade, cycles):
+    """traj_clk cycles that span at least the given core cycles."""
+    return math.ceil(cycles / grade.traj)
+
+
+def run_mbist(grade):
+    """A passing test on all 20 macros, measured from its start, then the start low, a core
+    reset with a record offered in the first cycle after it, the reload and traffic."""
+    rng = random.Random(1515)
+    program = Program("mbist", grade)
+    space = PatternSpace(rng)
+    program.strobe_periodic(grade.epoch)
+    bist_load(program, rng, space, 18)
+    bist_records(program, rng, 18)
+    program.sync()
+    program.wait(8)
+    program.mbist_start()
+    program.mbist_wait()
+    program.mbist_stop()
+    program.wait(8)
+    bist_restart(program, rng, space, 18, first=3)
+    program.end()
+    return program
+
+
+def run_mbist_traffic(grade):
+    """A test started while two records of eight echoes per lane and a profile write are
+    issued. The start is first sampled at edge R+20 of the first record, so the partitions
+    stop after edge R+22, in the second record of each lane. Records keep coming during the
+    test and wait at the west port until a core reset after its end."""
+    rng = random.Random(1616)
+    program = Program("mbist_traffic", grade)
+    space = PatternSpace(rng)
+    program.strobe_periodic(grade.epoch)
+    bist_load(program, rng, space, 22)
+    bist_records(program, rng, 22)
+    program.sync()
+    program.wait(8)
+
+    words = [random_record(rng, channel, rows=(22,)) for channel in range(4)]
+    words.append(profile_packet(8, 3, random_profile(rng)))
+    words += [random_record(rng, channel, rows=(22,)) for channel in range(4, 8)]
+    offset = 20
+    _, stop = program.mbist_in_traffic(words, offset)
+    program.core_reset(5200, 5, 7100, after_test=True)
+
+    # the records that follow reach the FIFO output register after the partitions stopped
+    program.wait(core_cycles(grade, stop + 8))
+    bist_records(program, rng, 22, range(8, 48))
+    program.wait(20)
+    program.set_length()
+    bist_load(program, rng, space, 22)
+    bist_records(program, rng, 22)
+    program.sync()
+    bist_records(program, rng, 22)
+    program.end()
+    return program
+
+
+def run_mbist_reset(grade):
+    """A core reset 6,000 cycles into a test with the start held high, which starts nothing
+    again, so traffic runs with the start high. Then the start low and high for a passing
+    test, and a second one after it with no core reset between."""
+    rng = random.Random(1717)
+    program = Program("mbist_reset", grade)
+    space = PatternSpace(rng)
+    program.strobe_periodic(grade.epoch)
+    bist_load(program, rng, space, 26)
+    bist_records(program, rng, 26)
+    program.sync()
+    program.wait(8)
+    program.mbist_start()
+    program.wait(core_cycles(grade, 6000))
+    program.core_reset(7300, 5, 3100, quiet=True)
+    program.wait(20)
+    program.set_length()
+    bist_load(program, rng, space, 26)
+    bist_records(program, rng, 26)
+    program.sync()
+    bist_records(program, rng, 26)
+    program.sync()
+    program.wait(8)
+
+    for _ in range(2):
+        program.mbist_stop()
+        program.wait(4)
+        program.mbist_start()
+        program.mbist_wait()
+    program.mbist_stop()
+    program.wait(8)
+    bist_restart(program, rng, space, 26, first=1)
+    program.end()
+    return program
+
+
+# a stuck-at-0 cell, a stuck-at-1 cell and two addresses sharing a word in each macro kind,
+# as (partition, macro, kind, address, bit, other address)
+FAULTS = (
+    (0, 0, STUCK_AT_0, 37, 5, 0),
+    (1, 3, STUCK_AT_1, 300, 62, 0),
+    (2, 2, SHARED_ADDRESS, 12, 0, 268),
+    (3, 4, STUCK_AT_0, 200, 47, 0),
+    (0, 4, STUCK_AT_1, 5, 0, 0),
+    (1, 4, SHARED_ADDRESS, 7, 0, 135),
+)
+
+
+def run_mbist_faults(grade):
+    """One test for each fault of FAULTS, with no core reset between them, each of which must
+    set exactly its macro's fail bit. The faults are made in the macros' simulation models by
+    the bench, so this run needs make bench."""
+    rng = random.Random(1818)
+    program = Program("mbist_faults", grade)
+    space = PatternSpace(rng)
+    program.strobe_periodic(grade.epoch)
+    program.wait(8)
+    for part, macro, kind, address, bit, other in FAULTS:
+        program.fault(part, macro, kind, address, bit, other)
+        program.mbist_start(fails=1 << (5 * part + macro))
+        program.mbist_wait()
+        program.mbist_stop()
+        program.wait(4)
+    program.fault(0, 0, NO_FAULT)
+    bist_restart(program, rng, space, 10, first=2)
+    program.end()
+    return program
+
+
+def run_mbist_scan(grade):
+    """A failing test, then the scan entry sequence, which holds both resets low while
+    test_mode rises. The fail bit must keep its value through it, through the exit and a
+    core reset, and the next test clears it at its start."""
+    rng = random.Random(1919)
+    program = Program("mbist_scan", grade)
+    space = PatternSpace(rng)
+    program.strobe_periodic(grade.epoch)
+    bist_load(program, rng, space, 6)
+    bist_records(program, rng, 6)
+    program.sync()
+    program.wait(8)
+    bits = 1 << (5 * 2 + 1)
+    program.fault(2, 1, STUCK_AT_1, 100, 33)
+    program.mbist_start(fails=bits)
+    program.mbist_wait()
+    program.test_mode(True)
+    program.fail_bits(bits)
+    program.mbist_stop()
+    program.test_mode(False)
+    program.fail_bits(bits)
+    program.core_reset(2900, 5, 8800, quiet=True)
+    program.fail_bits(bits)
+    program.fault(0, 0, NO_FAULT)
+    program.wait(8)
+    program.mbist_start()
+    program.mbist_wait()
+    program.mbist_stop()
+    program.wait(8)
+    bist_restart(program, rng, space, 6)
+    program.end()
+    return program
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -2106,6 +2409,11 @@ RUNS = {
     "edges": run_edges,
     "phases": run_phases,
     "muted": run_muted,
+    "mbist": run_mbist,
+    "mbist_traffic": run_mbist_traffic,
+    "mbist_reset": run_mbist_reset,
+    "mbist_faults": run_mbist_faults,
+    "mbist_scan": run_mbist_scan,
 }
 
 
