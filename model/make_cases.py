@@ -2258,13 +2258,17 @@ def run_mbist(grade):
     return program
 
 
-def run_mbist_traffic(grade):
-    """A test started while two records of eight echoes per lane and a profile write are
-    issued. The start is first sampled at edge R+20 of the first record, so the partitions
-    stop after edge R+22, in the second record of each lane. Records keep coming during the
-    test and wait at the west port until a core reset after its end."""
+def run_mbist_sequence(grade):
+    """Tests against traffic and resets. The first starts while two records of eight echoes
+    per lane and a profile write are issued: its start is first sampled at edge R+20 of the
+    first record, so the partitions stop after edge R+22, in the second record of each lane.
+    Records keep coming during it and wait at the west port until a core reset after its
+    end. The second test is cut by a core reset 6,000 cycles in with the start held high,
+    which starts nothing again, so the reload and traffic run with the start high. Then the
+    start falls and rises for a passing test, and a second one follows with no core reset
+    between."""
     rng = random.Random(1616)
-    program = Program("mbist_traffic", grade)
+    program = Program("mbist_sequence", grade)
     space = PatternSpace(rng)
     program.strobe_periodic(grade.epoch)
     bist_load(program, rng, space, 22)
@@ -2272,14 +2276,12 @@ def run_mbist_traffic(grade):
     program.sync()
     program.wait(8)
 
+    # a test in mid-traffic, whose end lets in the records that wait
     words = [random_record(rng, channel, rows=(22,)) for channel in range(4)]
     words.append(profile_packet(8, 3, random_profile(rng)))
     words += [random_record(rng, channel, rows=(22,)) for channel in range(4, 8)]
-    offset = 20
-    _, stop = program.mbist_in_traffic(words, offset)
+    _, stop = program.mbist_in_traffic(words, 20)
     program.core_reset(5200, 5, 7100, after_test=True)
-
-    # the records that follow reach the FIFO output register after the partitions stopped
     program.wait(core_cycles(grade, stop + 8))
     bist_records(program, rng, 22, range(8, 48))
     program.wait(20)
@@ -2287,23 +2289,9 @@ def run_mbist_traffic(grade):
     bist_load(program, rng, space, 22)
     bist_records(program, rng, 22)
     program.sync()
-    bist_records(program, rng, 22)
-    program.end()
-    return program
-
-
-def run_mbist_reset(grade):
-    """A core reset 6,000 cycles into a test with the start held high, which starts nothing
-    again, so traffic runs with the start high. Then the start low and high for a passing
-    test, and a second one after it with no core reset between."""
-    rng = random.Random(1717)
-    program = Program("mbist_reset", grade)
-    space = PatternSpace(rng)
-    program.strobe_periodic(grade.epoch)
-    bist_load(program, rng, space, 26)
-    bist_records(program, rng, 26)
-    program.sync()
     program.wait(8)
+
+    # a core reset in mid-test with the start held high
     program.mbist_start()
     program.wait(core_cycles(grade, 6000))
     program.core_reset(7300, 5, 3100, quiet=True)
@@ -2316,6 +2304,7 @@ def run_mbist_reset(grade):
     program.sync()
     program.wait(8)
 
+    # two passing tests in a row
     for _ in range(2):
         program.mbist_stop()
         program.wait(4)
@@ -2410,8 +2399,7 @@ RUNS = {
     "phases": run_phases,
     "muted": run_muted,
     "mbist": run_mbist,
-    "mbist_traffic": run_mbist_traffic,
-    "mbist_reset": run_mbist_reset,
+    "mbist_sequence": run_mbist_sequence,
     "mbist_faults": run_mbist_faults,
     "mbist_scan": run_mbist_scan,
 }

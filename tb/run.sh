@@ -1,7 +1,9 @@
 #!/bin/bash
 # Builds the testbench under build/bench/ and runs its runs at both speed grades.
-#   tb/run.sh [RUN...]    build if needed, then run (default: every run)
-#   tb/run.sh --files     only write build/bench/files.f
+#   tb/run.sh [RUN...]    build if needed, then run (default: every run in tests/cases)
+#   tb/run.sh --files     only write build/bench/files.f, the files that sign-off's bench takes
+# The build adds tb/echo_faults.sv, whose probes reach inside dut, so the runs that need
+# them pass here and not in sign-off's bench.
 # BENCH_RTL names a copy of rtl/ to simulate instead, and BENCH_BUILD another build folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -23,20 +25,16 @@ for file in "${MODELS[@]}" "$CELLS/sg13g2_stdcell.v"; do
   [ -f "$file" ] || { echo "missing kit model $file"; exit 1; }
 done
 
-# design files as the design description lists them
+# design files as the design description lists them, found in the copy where one is named
 mapfile -t RTL < <(python3 -c '
-import glob, json
+import glob, json, sys
 design = json.load(open("designs/echo_top.json"))
 for pattern in design["files"]:
+    if sys.argv[1]:
+        pattern = sys.argv[1] + pattern[len("rtl"):]
     for name in sorted(glob.glob(pattern)):
         print(name)
-')
-if [ -n "${BENCH_RTL:-}" ]; then
-  RTL=("${RTL[@]/#rtl\//$BENCH_RTL/}")
-  for file in "${RTL[@]}"; do
-    [ -f "$file" ] || { echo "missing $file"; exit 1; }
-  done
-fi
+' "${BENCH_RTL:-}")
 [ ${#RTL[@]} -gt 0 ] || { echo "no design files"; exit 1; }
 
 mkdir -p "$BUILD"
@@ -56,17 +54,17 @@ fi
 
 # build again only when a source or the file list is newer than the binary
 BINARY=$BUILD/obj/echo_tb
-if [ ! -x "$BINARY" ] || [ -n "$(find tb/echo_tb.sv "${RTL[@]}" "$BUILD/files.f" -newer "$BINARY")" ]; then
+if [ ! -x "$BINARY" ] || [ -n "$(find tb/echo_tb.sv tb/echo_faults.sv "${RTL[@]}" "$BUILD/files.f" -newer "$BINARY")" ]; then
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module echo_tb \
-    -Mdir "$BUILD/obj" -o echo_tb -f "$BUILD/files.f" > "$BUILD/build.log" 2>&1 \
+    -Mdir "$BUILD/obj" -o echo_tb -f "$BUILD/files.f" tb/echo_faults.sv > "$BUILD/build.log" 2>&1 \
     || { tail -40 "$BUILD/build.log"; echo "testbench build failed"; exit 1; }
 fi
 
-# Each run gets its plusargs from the design description and the core period last, as
-# sign-off runs it.
+# Each grade plays the design description's runs first, as sign-off does with the grade's
+# core period last, and then every other run in tests/cases at the same grade.
 status=0
 for design in "${DESIGNS[@]}"; do
-  while read -r run plusargs; do
+  while read -r run list plusargs; do
     name=${run##*/}
     if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx -e "${run%%/*}" -e "$name"; then
       continue
@@ -77,18 +75,24 @@ for design in "${DESIGNS[@]}"; do
     ms=$(( ($(date +%s%N) - start) / 1000000 ))
     verdict=$(grep -E "^BENCH (PASS|FAIL)" "$BUILD/$name.log" | tail -1 || true)
     figures=$(grep -E "^FIGURE " "$BUILD/$name.log" | tr '\n' ' ' || true)
-    printf "%-15s %-24s %3d.%d s  %s\n" "$name" "${verdict:-no verdict}" $((ms / 1000)) $((ms % 1000 / 100)) "$figures"
+    printf "%-20s %-8s %-24s %3d.%d s  %s\n" "$name" "$list" "${verdict:-no verdict}" $((ms / 1000)) \
+      $((ms % 1000 / 100)) "$figures"
     if [ "$verdict" != "BENCH PASS" ]; then
       grep -E "ERROR|%Error|%Warning" "$BUILD/$name.log" | head -5 || true
       status=1
     fi
   done < <(python3 -c '
-import json, sys
+import json, os, sys
 design = json.load(open(sys.argv[1]))
 period = design["clocks"][0]["period_ns"]
-for plusargs in design["bench"]["plusargs"]:
-    run = plusargs.split()[0].split("=", 1)[1]
-    print(run, plusargs, "+period_ns=%s" % period)
+listed = [plusargs.split()[0].split("=", 1)[1] for plusargs in design["bench"]["plusargs"]]
+for run, plusargs in zip(listed, design["bench"]["plusargs"]):
+    print(run, "sign-off", plusargs, "+period_ns=%s" % period)
+grade = listed[0].split("/")[1][len(listed[0].split("/")[0]):] if "/" in listed[0] else ""
+for name in sorted(os.listdir("tests/cases")):
+    run = name + ("/" + name + grade if grade else "")
+    if name != "faults" and os.path.isdir(os.path.join("tests/cases", name)) and run not in listed:
+        print(run, "bench", "+test=" + run, "+period_ns=%s" % period)
 ' "$design")
 done
 exit $status
