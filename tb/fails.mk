@@ -48,3 +48,25 @@ $(addprefix bench-fail-,$(FAULTS)): bench-fail-%: $(FAULTS_DIR)/%.patch bench-fa
 	fi; \
 	echo "fault $*: caught by$$caught"; \
 	echo "  $$first"
+
+# bist-enable-fails: a copy of the RTL in which A_BIST_EN of the strips rises one cycle late,
+# at the first BIST access, must stop the mbist run on the wrappers' A_BIST_EN assertion
+BIST_ENABLE_PLANT := $(BUILD)/bist-enable-late
+.PHONY: bist-enable-fails
+bist-enable-fails:
+	rm -rf $(BIST_ENABLE_PLANT) && mkdir -p $(BIST_ENABLE_PLANT)
+	cp -r $(RTL_DIR) $(BIST_ENABLE_PLANT)/rtl
+	sed -i 's/pin_enable <= bist_enable;/pin_enable <= bist_enable \& (pin_enable | pin_access);/' \
+		$(BIST_ENABLE_PLANT)/rtl/lib/echo_sram_512x64.sv
+	! cmp -s $(RTL_DIR)/lib/echo_sram_512x64.sv $(BIST_ENABLE_PLANT)/rtl/lib/echo_sram_512x64.sv
+	BENCH_RTL=$(BIST_ENABLE_PLANT)/rtl BENCH_BUILD=$(BIST_ENABLE_PLANT)/bench tb/run.sh mbist \
+		> $(BIST_ENABLE_PLANT)/runs.txt 2>&1 || true
+	@if grep -q "testbench build failed" $(BIST_ENABLE_PLANT)/runs.txt; then \
+		cat $(BIST_ENABLE_PLANT)/runs.txt; echo "bist-enable-fails: the late A_BIST_EN did not build"; exit 1; \
+	fi
+	@for log in $(BIST_ENABLE_PLANT)/bench/mbist.log $(BIST_ENABLE_PLANT)/bench/mbist_135.log; do \
+		if grep -qx "BENCH PASS" $$log; then echo "bist-enable-fails: the late A_BIST_EN passed $$log"; exit 1; fi; \
+		grep -m 1 -E "Assertion failed in .*u_pattern\.u_(even|odd)[01]: .*A_BIST_EN" $$log \
+			|| { tail -n 20 $$log; echo "bist-enable-fails: $$log failed for another reason"; exit 1; }; \
+	done
+	@echo "bist-enable-fails: the late A_BIST_EN stopped the mbist run on the assertion at both grades"
