@@ -63,9 +63,10 @@ CHECK_SDC = mkdir -p $(dir $(2)) && \
 	! grep -E -A3 '^(\[WARNING|\[ERROR|Warning|Error)' $(2).tmp && \
 	mv $(2).tmp $(2) && echo "$(1): $$(tail -n 1 $(2))"
 
-# four-state simulation of the bench: every run checks that rec_ready and desc_valid
-# are never unknown once reset has acted, which a two-state simulator can't show
-FOURSTATE_RUNS ?= workload latency config slots epoch traj_reset core_reset pattern mixed doppler edges phases
+# four-state simulation of the bench: every run checks that rec_ready, desc_valid, mbist_done
+# and mbist_fail are never unknown once reset has acted, which a two-state simulator can't
+# show, and mbist runs a memory test, whose fail bits have no reset
+FOURSTATE_RUNS ?= workload latency config slots epoch traj_reset core_reset pattern mixed doppler edges phases mbist
 # bound into the design: every clock gate enable is known once the power-on reset has
 # acted, and a lane register whose current flag is set equals the FIFO output register
 FOURSTATE_CHECKS := tests/fourstate/echo_gate_known.sv tests/fourstate/echo_lane_current.sv
@@ -132,6 +133,19 @@ fourstate-fails:
 		fi; \
 		grep -m 1 -E 'lane [0-3]: current flag 1' $$log || { tail -n 20 $$log; echo "fourstate-fails: $$case failed for another reason"; exit 1; }; )
 	@echo "fourstate-fails: a current flag that no read clears fails the four-state run at $(CHECK_GRADES) MHz"
+	sed "s/mbist_done <= 1'b0;/mbist_done <= mbist_done;/; s/mbist_fail <= 1'b0;/mbist_fail <= mbist_fail;/" \
+		rtl/part/echo_mbist.sv > $(UNRESET)/echo_mbist.sv
+	test $$(diff rtl/part/echo_mbist.sv $(UNRESET)/echo_mbist.sv | grep -c '^>') -eq 2
+	sed "s|^rtl/part/echo_mbist.sv$$|$(UNRESET)/echo_mbist.sv|" $(BUILD)/bench/files.f > $(UNRESET)/mbist.f
+	grep -qx '$(UNRESET)/echo_mbist.sv' $(UNRESET)/mbist.f
+	@$(foreach grade,$(CHECK_GRADES), \
+		case=$(call grade_run,$(grade),latency); log=$(UNRESET)/mbist_$(grade).log; period=$(call grade_period,$(grade)); \
+		test -n "$$period"; \
+		if $(POPPY) sim -f $(UNRESET)/mbist.f --top echo_tb --threads 4 +test=$$case +period_ns=$$period > $$log 2>&1; then \
+			echo "fourstate-fails: the unreset memory test outputs passed $$case"; exit 1; \
+		fi; \
+		grep -m 1 -E 'ERROR.*mbist_done .* or mbist_fail .* unknown' $$log || { tail -n 20 $$log; echo "fourstate-fails: $$case failed for another reason"; exit 1; }; )
+	@echo "fourstate-fails: memory test outputs that take no reset fail the four-state run at $(CHECK_GRADES) MHz"
 
 # own sign-off checks (scripts/checks.mk)
 # Each session takes four threads, and the checks run one session at a time.
