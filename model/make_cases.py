@@ -116,7 +116,6 @@ MBIST_START_DELAY = 2
 STUCK_AT_0 = 0
 STUCK_AT_1 = 1
 SHARED_ADDRESS = 2
-NO_FAULT = 3
 MACROS = ("u_even0", "u_odd0", "u_even1", "u_odd1", "u_table")
 
 # simulated time of a run without a memory test, which the bench's watchdog allows by default
@@ -822,10 +821,13 @@ class Program:
         self.emit(OP_TEST_MODE, STEP_MBIST_STOP << 24)
 
     def fault(self, part, macro, kind, address=0, bit=0, other=0):
-        """A fault in the simulation model of one macro, in place of any earlier one: a stuck
-        bit, or two addresses that share one word."""
+        """A fault in the simulation model of one macro of a partition, in place of any earlier
+        one of that partition: a stuck bit, or two addresses that share one word."""
         self.emit(OP_TEST_MODE, STEP_FAULT << 24,
                   (bit << 64) | (other << 48) | (address << 32) | (kind << 16) | (macro << 8) | part)
+
+    def clear_faults(self):
+        self.emit(OP_TEST_MODE, STEP_FAULT << 24, 255)
 
     def fail_bits(self, bits):
         self.emit(OP_TEST_MODE, STEP_FAIL_BITS << 24, bits)
@@ -2329,22 +2331,37 @@ FAULTS = (
 )
 
 
+# Four faults at once, one in each partition, for the halves of the compare that FAULTS leaves
+# out: a one read in an odd bit where a zero is due, and a zero in an even bit where a one is
+FOUR_FAULTS = (
+    (0, 4, STUCK_AT_1, 77, 33, 0),
+    (1, 4, STUCK_AT_0, 250, 20, 0),
+    (2, 1, STUCK_AT_1, 411, 17, 0),
+    (3, 2, STUCK_AT_0, 2, 40, 0),
+)
+
+
 def run_mbist_faults(grade):
-    """One test for each fault of FAULTS, with no core reset between them, each of which must
-    set exactly its macro's fail bit. The faults are made in the macros' simulation models by
-    the bench, so this run needs make bench."""
+    """One test for each fault of FAULTS, then one with the four of FOUR_FAULTS, with no core
+    reset between them. Each test must set exactly the fail bits of its faulty macros. The
+    faults are made in the macros' simulation models by the bench, so this run needs make
+    bench."""
     rng = random.Random(1818)
     program = Program("mbist_faults", grade)
     space = PatternSpace(rng)
     program.strobe_periodic(grade.epoch)
     program.wait(8)
-    for part, macro, kind, address, bit, other in FAULTS:
-        program.fault(part, macro, kind, address, bit, other)
-        program.mbist_start(fails=1 << (5 * part + macro))
+    for faults in [[fault] for fault in FAULTS] + [FOUR_FAULTS]:
+        program.clear_faults()
+        bits = 0
+        for part, macro, kind, address, bit, other in faults:
+            program.fault(part, macro, kind, address, bit, other)
+            bits |= 1 << (5 * part + macro)
+        program.mbist_start(fails=bits)
         program.mbist_wait()
         program.mbist_stop()
         program.wait(4)
-    program.fault(0, 0, NO_FAULT)
+    program.clear_faults()
     bist_restart(program, rng, space, 10, first=2)
     program.end()
     return program
@@ -2373,7 +2390,7 @@ def run_mbist_scan(grade):
     program.fail_bits(bits)
     program.core_reset(2900, 5, 8800, quiet=True)
     program.fail_bits(bits)
-    program.fault(0, 0, NO_FAULT)
+    program.clear_faults()
     program.wait(8)
     program.mbist_start()
     program.mbist_wait()

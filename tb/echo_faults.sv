@@ -10,54 +10,62 @@ function automatic int path_index(input string path, input string names [$]);
   return -1;
 endfunction
 
-// A fault in one SRAM simulation model, as the bench's fault variables give it. The model
-// writes its array at the rising clock edge, so the probe repairs the array at the falling
-// edge, before the next edge can read it.
-module echo_sram_fault (
-  input logic clk
-);
-
-  localparam int STUCK_AT_0 = 0;
-  localparam int STUCK_AT_1 = 1;
-  localparam int SHARED_ADDRESS = 2;
-
-  int part;
-  int macro;
-  logic [63:0] shadow_word;
-  logic [63:0] shadow_other;
-
-  initial begin
-    part = path_index($sformatf("%m"), '{"u_part0.", "u_part1.", "u_part2.", "u_part3."});
-    macro = path_index($sformatf("%m"), '{".u_even0.", ".u_odd0.", ".u_even1.", ".u_odd1.", ".u_table."});
-    if (part < 0 || macro < 0) echo_tb.fail($sformatf("fault probe in an unknown macro: %m"));
-  end
-
-  always @(negedge clk) begin
-    if (echo_tb.fault_part == part && echo_tb.fault_macro == macro) begin
-      case (echo_tb.fault_kind)
-        STUCK_AT_0: SRAM_1P_behavioral_bm_bist.memory[echo_tb.fault_address][echo_tb.fault_bit] = 1'b0;
-        STUCK_AT_1: SRAM_1P_behavioral_bm_bist.memory[echo_tb.fault_address][echo_tb.fault_bit] = 1'b1;
-
-        // both addresses reach one word: a write to either shows at the other
-        SHARED_ADDRESS: begin
-          if (SRAM_1P_behavioral_bm_bist.memory[echo_tb.fault_address] !== shadow_word) begin
-            SRAM_1P_behavioral_bm_bist.memory[echo_tb.fault_other] = SRAM_1P_behavioral_bm_bist.memory[echo_tb.fault_address];
-          end else if (SRAM_1P_behavioral_bm_bist.memory[echo_tb.fault_other] !== shadow_other) begin
-            SRAM_1P_behavioral_bm_bist.memory[echo_tb.fault_address] = SRAM_1P_behavioral_bm_bist.memory[echo_tb.fault_other];
-          end
-          shadow_word = SRAM_1P_behavioral_bm_bist.memory[echo_tb.fault_address];
-          shadow_other = SRAM_1P_behavioral_bm_bist.memory[echo_tb.fault_other];
-        end
-
-        default: ;
-      endcase
-    end
-  end
-
+// A fault in one SRAM simulation model, as the bench's fault variables of its partition give
+// it. The model writes its array at the rising clock edge, so the probe repairs the array at
+// the falling edge, before the next edge can read it. Each macro shape gets a probe module of
+// its own, because one module bound into both was seen to reach the array of the wrong width.
+`define ECHO_SRAM_FAULT(name) \
+module name ( \
+  input logic clk \
+); \
+  localparam int STUCK_AT_0 = 0; \
+  localparam int STUCK_AT_1 = 1; \
+  localparam int SHARED_ADDRESS = 2; \
+  int part; \
+  int macro; \
+  int address; \
+  int other; \
+  logic [63:0] shadow_word; \
+  logic [63:0] shadow_other; \
+  initial begin \
+    part = path_index($sformatf("%m"), '{"u_part0.", "u_part1.", "u_part2.", "u_part3."}); \
+    macro = path_index($sformatf("%m"), '{".u_even0.", ".u_odd0.", ".u_even1.", ".u_odd1.", ".u_table."}); \
+    if (part < 0 || macro < 0) echo_tb.fail($sformatf("fault probe in an unknown macro: %m")); \
+  end \
+  always @(negedge clk) begin \
+    if (part >= 0 && echo_tb.fault_macro[part] == macro) begin \
+      address = echo_tb.fault_address[part]; \
+      other = echo_tb.fault_other[part]; \
+      case (echo_tb.fault_kind[part]) \
+        STUCK_AT_0: i_SRAM_1P_behavioral_bm_bist.memory[address][echo_tb.fault_bit[part]] = 1'b0; \
+        STUCK_AT_1: i_SRAM_1P_behavioral_bm_bist.memory[address][echo_tb.fault_bit[part]] = 1'b1; \
+        SHARED_ADDRESS: begin \
+          if (i_SRAM_1P_behavioral_bm_bist.memory[address] !== shadow_word) begin \
+            i_SRAM_1P_behavioral_bm_bist.memory[other] = i_SRAM_1P_behavioral_bm_bist.memory[address]; \
+          end else if (i_SRAM_1P_behavioral_bm_bist.memory[other] !== shadow_other) begin \
+            i_SRAM_1P_behavioral_bm_bist.memory[address] = i_SRAM_1P_behavioral_bm_bist.memory[other]; \
+          end \
+          shadow_word = i_SRAM_1P_behavioral_bm_bist.memory[address]; \
+          shadow_other = i_SRAM_1P_behavioral_bm_bist.memory[other]; \
+        end \
+        default: ; \
+      endcase \
+    end \
+  end \
 endmodule
 
-bind SRAM_1P_behavioral_bm_bist echo_sram_fault u_fault (
-  .clk (CLK_MUX)
+// both addresses of a shared pair reach one word: a write to either shows at the other
+`ECHO_SRAM_FAULT(echo_strip_fault)
+`ECHO_SRAM_FAULT(echo_table_fault)
+`undef ECHO_SRAM_FAULT
+
+// A_BIST_CLK is the net of A_CLK, so A_CLK clocks the array in both modes.
+bind RM_IHPSG13_1P_512x64_c2_bm_bist echo_strip_fault u_fault (
+  .clk (A_CLK)
+);
+
+bind RM_IHPSG13_1P_256x48_c2_bm_bist echo_table_fault u_fault (
+  .clk (A_CLK)
 );
 
 // The partition's fail bits for the bench, and in_ready low from edge E+1 of a test to the

@@ -226,12 +226,12 @@ module echo_tb;
   // Set by tb/echo_faults.sv, which only make bench compiles, because it reaches inside dut.
   bit probe_present = 1'b0;
   logic [4:0] fail_bits [4];
-  int fault_part = -1;
-  int fault_macro = -1;
-  int fault_kind = -1;
-  int fault_address = 0;
-  int fault_other = 0;
-  int fault_bit = 0;
+  // one fault for each partition at most, macro -1 for none
+  int fault_macro [4] = '{-1, -1, -1, -1};
+  int fault_kind [4];
+  int fault_address [4];
+  int fault_other [4];
+  int fault_bit [4];
 
   function automatic bit mbist_done_due(input int edge_number);
     return mbist_first >= 0 && edge_number >= mbist_first + MBIST_CYCLES
@@ -1262,12 +1262,18 @@ module echo_tb;
 
             STEP_FAULT: begin
               if (!probe_present) fail("a fault needs tb/echo_faults.sv, which make bench compiles");
-              fault_part = int'(data[7:0]);
-              fault_macro = int'(data[15:8]);
-              fault_kind = int'(data[23:16]);
-              fault_address = int'(data[47:32]);
-              fault_other = int'(data[63:48]);
-              fault_bit = int'(data[71:64]);
+              // partition 255 clears every fault
+              for (int part = 0; part < 4; part++) begin
+                if (data[7:0] == 8'd255) begin
+                  fault_macro[part] = -1;
+                end else if (int'(data[7:0]) == part) begin
+                  fault_macro[part] = int'(data[15:8]);
+                  fault_kind[part] = int'(data[23:16]);
+                  fault_address[part] = int'(data[47:32]);
+                  fault_other[part] = int'(data[63:48]);
+                  fault_bit[part] = int'(data[71:64]);
+                end
+              end
             end
 
             STEP_FAIL_BITS: begin
