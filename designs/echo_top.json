@@ -24,7 +24,7 @@
       "+test=core_reset",
       "+test=pattern",
       "+test=mixed",
-      "+test=doppler",
+      "+test=mbist_sequence",
       "+test=edges",
       "+test=phases"
     ]

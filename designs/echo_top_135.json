@@ -24,7 +24,7 @@
       "+test=core_reset/core_reset_135",
       "+test=pattern/pattern_135",
       "+test=mixed/mixed_135",
-      "+test=doppler/doppler_135",
+      "+test=mbist_sequence/mbist_sequence_135",
       "+test=edges/edges_135",
       "+test=phases/phases_135"
     ]

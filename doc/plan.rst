@@ -1171,22 +1171,27 @@ again from the specification by someone other than the RTL's author. It
 keeps every check of release 1.2, the parity in every functional cycle
 included.
 
-=============  ==================================================================
-Run            What it shows
-=============  ==================================================================
-workload       fifty epochs of 48 records in ascending order after a periodic strobe, all echoes active, with the refresh, span and latency figures and the strobes that bound the fifty epochs
-latency        idle start, one record alone, whose latency the probe prints, and six streams with their own strobes at several phases
-config         bank swaps, profile and enable written in one epoch and apart
-slots          grant and release, full pool with one echo toggled
-epoch          strobe held high, early and missing
-traj_reset     trajectory reset alone in mid-traffic at several phases
-core_reset     core reset alone during pattern writes, reload, first-cycle access
-pattern        azimuth indices 0, 11, 31, 62 and 63, elevation clamp, phase wrap
-mixed          records with configuration writes, also inside groups, all 384 within the epoch, then packets for channel 48 or more of each kind that carries one
-doppler        one echo with a Doppler offset over many epochs
-edges          records placed across an epoch start, an empty pool, writes and a grant issued at the flip edge
-phases         the workload's stream with its first record at phases across one core period, in steps of under 0.2 ns
-=============  ==================================================================
+==================  ================================================================================================================================================================================================================================  ========
+Run                 What it shows                                                                                                                                                                                                                     Sign-off
+==================  ================================================================================================================================================================================================================================  ========
+``workload``        fifty epochs of 48 records in ascending order after a periodic strobe, all echoes active, with the refresh, span and latency figures and the strobes that bound the fifty epochs                                                  yes
+``latency``         idle start, one record alone, whose latency the probe prints, and six streams with their own strobes at several phases                                                                                                            yes
+``config``          bank swaps, profile and enable written in one epoch and apart                                                                                                                                                                     yes
+``slots``           grant and release, full pool with one echo toggled                                                                                                                                                                                yes
+``epoch``           strobe held high, early and missing                                                                                                                                                                                               yes
+``traj_reset``      trajectory reset alone in mid-traffic at several phases                                                                                                                                                                           yes
+``core_reset``      core reset alone during pattern writes, reload, first-cycle access                                                                                                                                                                yes
+``pattern``         azimuth indices 0, 11, 31, 62 and 63, elevation clamp, phase wrap                                                                                                                                                                 yes
+``mixed``           records with configuration writes, also inside groups, all 384 within the epoch, then packets for channel 48 or more of each kind that carries one                                                                                yes
+``edges``           records placed across an epoch start, an empty pool, writes and a grant issued at the flip edge                                                                                                                                   yes
+``phases``          the workload's stream with its first record at phases across one core period, in steps of under 0.2 ns                                                                                                                            yes
+``mbist_sequence``  a memory test started in mid-traffic, with exactly the replicas issued up to its start edge and records waiting across its end, a core reset in mid-test with the start held high, then two passing tests in a row, each counted  yes
+``doppler``         one echo with a Doppler offset over many epochs                                                                                                                                                                                   no
+``muted``           attenuations 0, 1 and 1023 against amplitudes with every count of ones, mutes set and lifted                                                                                                                                      no
+``mbist``           a passing test with its count, the start low, a core reset with a record in the first cycle after it, reload and traffic                                                                                                          no
+``mbist_faults``    a stuck-at-0 cell, a stuck-at-1 cell and two addresses sharing a word in each macro kind, one test each, every one caught by its own macro's fail bit alone                                                                       no
+``mbist_scan``      a failing test, then scan entry, exit and a core reset, through which the fail bit holds, and a test that clears it                                                                                                               no
+==================  ================================================================================================================================================================================================================================  ========
 
 The model keeps epochs apart, so every case but ``edges`` sends an epoch's
 records after its ``epoch_start`` and lets them finish before the next. The
@@ -1197,7 +1202,24 @@ a control write are each issued in the ``epoch_start`` cycle, with writes one
 edge earlier beside them. The sign-off command takes at most twelve bench
 runs, so these placements extend ``edges`` and do not get a run of their own.
 
-Each grade has its own twelve runs. The 115 MHz runs read
+Sign-off takes the twelve runs marked in the table, the same at both levels and
+both grades, with ``workload`` first because power uses its activity. ``make
+bench`` plays all seventeen at both grades, the twelve first, and prints each
+verdict. The runs left out are covered by the twelve as far as sign-off's
+coverage and mutants go. ``mbist_faults`` and ``mbist_scan`` must stay out,
+because their probes (``tb/echo_faults.sv``, which only ``make bench``
+compiles) reach inside the design to make faults in the SRAM models' arrays and
+to read the fail bits. ``mbist_sequence`` is the longest of the twelve, at
+about 14 s of the 26 s that they take together at each grade.
+
+Every run checks ``mbist_done`` and ``mbist_fail`` after each core edge, and
+the memory test runs measure each test from the first edge that samples
+``mbist_start`` high. The thirteen runs of release 3.1 keep every expected
+descriptor of that release with its mute ECO, which ``make
+check-release-cases`` shows against a digest written from commit
+``b89745b``.
+
+Each grade has its own copy of every run. The 115 MHz runs read
 ``tests/cases/<run>/`` with a core period of 8.6957 ns. The 135 MHz runs read
 ``tests/cases/<run>/<run>_135/`` with a core period of 7.4074 ns, so the west
 port's rate against the core clock is the real one. Their cases write the

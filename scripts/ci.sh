@@ -43,6 +43,8 @@ step model-self-test python3 model/echo_model.py --self-test
 step cases-current make check-cases
 step cases-release make check-release-cases
 step cases-release-bad-input make check-release-cases-fails
+step bench-all make bench
+step bist-enable-bad-input make bist-enable-fails
 step shape make check-shape
 step shape-bad-input make check-shape-fails
 step signoff-part-function signoff run signoff/echo_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-part-function
