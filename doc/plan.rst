@@ -1210,7 +1210,7 @@ coverage and mutants go. ``mbist_faults`` and ``mbist_scan`` must stay out,
 because their probes (``tb/echo_faults.sv``, which only ``make bench``
 compiles) reach inside the design to make faults in the SRAM models' arrays and
 to read the fail bits. ``mbist_sequence`` is the longest of the twelve, at
-about 14 s of the 26 s that they take together at each grade.
+about 14 s of the 24 s that they take together at each grade.
 
 Every run checks ``mbist_done`` and ``mbist_fail`` after each core edge, and
 the memory test runs measure each test from the first edge that samples
