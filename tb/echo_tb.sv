@@ -1138,7 +1138,9 @@ module echo_tb;
     if (stim[0][63:32] != 0) watchdog_ns = 1000.0 * real'(stim[0][63:32]);
 
     // power-on reset of both domains
-    #1.0;
+    // It falls before the first core_clk edge, so that no register is judged from a
+    // random start, the RTL's A_BIST_EN assertion included.
+    #0.1;
     core_rst_n = 1'b0;
     traj_rst_n = 1'b0;
     repeat (3) @(posedge traj_clk);

@@ -39,13 +39,6 @@ module echo_sram_256x48 (
       pin_even <= 1'b0;
       pin_odd <= 1'b0;
     end else begin
-      // The kit's timing views give A_BIST_EN no arc, so it changes only after a cycle in
-      // which neither A_MEN nor A_BIST_MEN is high. A four-state simulation knows these
-      // only once the first core reset has acted.
-      assert ($isunknown({bist_enable, pin_enable, enable, pin_access})
-              || bist_enable == pin_enable
-              || (!enable && !pin_access))
-        else $error("%m: A_BIST_EN changes after a cycle with A_MEN or A_BIST_MEN high");
       pin_enable <= bist_enable;
       pin_access <= bist_access;
       pin_write <= bist_write;
@@ -54,6 +47,18 @@ module echo_sram_256x48 (
       pin_even <= bist_even;
       pin_odd <= bist_odd;
     end
+  end
+
+  // A_BIST_EN rule
+  // The kit's timing views give A_BIST_EN no arc, so it changes only after a cycle in
+  // which neither A_MEN nor A_BIST_MEN is high. The rule holds from the first core reset
+  // on, and a four-state simulation knows these signals only after it.
+  always @(posedge clk) begin
+    assert (!rst_n
+            || $isunknown({bist_enable, pin_enable, enable, pin_access})
+            || bist_enable == pin_enable
+            || (!enable && !pin_access))
+      else $error("%m: A_BIST_EN changes after a cycle with A_MEN or A_BIST_MEN high");
   end
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
