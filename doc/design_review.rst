@@ -532,24 +532,24 @@ rows below are the faults shown.
      - If the read registers, the registered strip selects or the profile read register were gated by replica valid, a BIST read with no valid replica would leave a stale word there. With a stale 0 every r0 passes and the first r1 fails, so every good partition reports all five macros failed, and other stale values let real faults pass.
      - serious
      - Every clock gate whose flops a BIST access or read must load has the test in its enable. In this design the strips' clocks, the strip selects, the read registers and the profile read register have no gate, so the BIST's own gate is the only enable involved, and its slack is reported at both grades at the first placement.
-     - the passing test and the fault runs (stuck-at-0, stuck-at-1 and an address fault in each macro kind), planned; the gate enable report at the first placement, planned
+     - bench runs ``mbist`` (a passing test) and ``mbist_faults`` (stuck-at-0, stuck-at-1 and a shared address in each macro kind, each caught by its own fail bit), and ``make gate-report`` at placement for both grades
    * - B2
      - After a failing test the tester enters scan with both resets held low while ``test_mode`` changes. A core reset that clears the fail bits leaves an unload of 20 zeros, which a bench that reads the bits by hierarchy before the reset cannot see.
      - serious
      - The fail bits have no reset and are cleared when a test starts. ``mbist_fail`` is ``mbist_done`` and the OR of the bits, and ``mbist_done`` is reset, so no control output is unknown after reset.
-     - a failing test, the scan entry sequence and a shift of the layout's chains that finds the bit at its place, planned; the four-state runs
+     - ``make mbist-scan`` (a failing test on the routed partition, the scan entry, and a shift that finds the bits at the places of ``make scan-report``, with ``make mbist-scan-fails``), bench run ``mbist_scan``, and the four-state runs with ``mbist``
    * - B3
      - A start while a record's replicas are in flight raises ``A_BIST_EN`` while the profile table's and a strip's ``A_MEN`` are high, and replicas left in the queue leave as valid descriptors built from BIST data. Records that arrived during the test are read as soon as it ends, with stale enables and the last background in the tables. A core reset in mid-test clears ``A_BIST_EN`` with ``A_BIST_MEN`` high and breaks the rule's own assertion.
      - serious
      - At the start edge each partition drops ``in_ready`` and stops its spawner, and a fixed drain of 16 cycles empties stages 4 to 15 before any ``A_BIST_EN`` rises. The router reads nothing from the start edge until the next core reset. The core reset clears ``A_BIST_EN`` and ``A_BIST_MEN`` together, and the assertion holds outside reset.
-     - a test started in mid-traffic with records carried across its end, the core reset in mid-test, and the ``A_BIST_EN`` assertion in every run, planned
+     - bench run ``mbist_sequence`` (a start in mid-traffic with 40 records waiting across the end, a core reset in mid-test), the ``A_BIST_EN`` assertion in every run, and ``make bist-enable-fails``
    * - B4
      - The partition is at 53.7% on release 1.0's outline against 52% +/- 2% in the floorplan check, and a BIST of 1,000 to 1,500 cells takes it to about 55%.
      - serious
      - The BIST is sized from its synthesis, and the outline is derived again at 52% with the height, the strip column, the channels and the pin order kept and the width grown. The outline goals become ceilings of 2,600,000 um2 for the partition and 12,180,000 um2 for the top. The strips' compare sits in the east region, so the channels gain only the per-macro drivers.
-     - the floorplan check and sign-off ``die_area_um2`` at both levels, and the channels' cell count before and after in the run record, planned
+     - the floorplan check and sign-off ``die_area_um2`` at both levels, and the channels' cell count before and after in ``runs/27-memory-test-layout.rst``
    * - B5
      - If the start register and the done register sat behind the BIST's own gate, ``mbist_done`` would never fall after a test, and a second start would find the start register still at 1 and run nothing. A start register that resets to 0 would restart the test after a core reset with ``mbist_start`` held high.
      - minor
      - The start register and the done register run on the ungated clock, and the start register resets to 1, so a level held through a reset starts nothing.
-     - a second test after a passing one, and the core reset in mid-test with ``mbist_start`` held high, planned
+     - bench run ``mbist_sequence`` (a core reset in mid-test with ``mbist_start`` held high, then two passing tests in a row)
