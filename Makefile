@@ -361,7 +361,7 @@ $(PART)/sdc/$(1)/%.log: constraints/%.sdc constraints/grades.tcl $(PART)/synth/e
 	@$$(call CHECK_SDC,$$<,$$@,echo_part,$(PART)/synth/echo_part.v,)
 
 $(TOP)/sdc/$(1)/%.log: constraints/%.sdc constraints/grades.tcl $(TOP)/synth/echo_top.v $(PART)/synth/echo_part.v scripts/check_sdc.tcl
-	@$$(call CHECK_SDC,$$<,$$@,echo_top,$(PART)/synth/echo_part.v $(TOP)/synth/echo_top.v,core_rst_n traj_rst_n test_mode)
+	@$$(call CHECK_SDC,$$<,$$@,echo_top,$(PART)/synth/echo_part.v $(TOP)/synth/echo_top.v,core_rst_n traj_rst_n test_mode mbist_start mbist_done mbist_fail)
 endef
 $(foreach grade,$(GRADES),$(eval $(call check_sdc_grade,$(grade))))
 

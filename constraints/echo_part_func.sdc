@@ -37,6 +37,14 @@ set east_out [get_ports {lane_valid lane_data[*]}]
 set_output_delay {*}$outside -max $part_port_budget $east_out
 set_output_delay {*}$outside -min 0.0 $east_out
 
+# memory test
+# mbist_start comes from the top's synchronizer register, and mbist_done and mbist_fail
+# leave from registers, so they take the same budget as the other partition ports.
+set_input_delay {*}$outside -max $part_port_budget [get_ports mbist_start]
+set_input_delay {*}$outside -min 0.0 [get_ports mbist_start]
+set_output_delay {*}$outside -max $part_port_budget [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$outside -min 0.0 [get_ports {mbist_done mbist_fail}]
+
 # scan data
 # The ports keep the budget of shift mode, since a port needs a delay to count as constrained.
 set_input_delay {*}$outside -max 18.0 [get_ports {scan_in[*]}]

@@ -42,6 +42,18 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 # Hold from an asynchronous reset port has no meaning.
 set_false_path -hold -from $resets
 
+# memory test
+# mbist_start comes from the chip's test controller with no clock and enters a two-flop
+# synchronizer, so it is bounded like the resets.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports mbist_start]
+# Hold from an asynchronous input has no meaning.
+set_false_path -hold -from [get_ports mbist_start]
+# The test controller reads mbist_done and mbist_fail as levels once the test has ended, with
+# no clock of ours, so their paths from the partitions' registers are bounded, not timed to core_clk.
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {mbist_done mbist_fail}]
+# Hold into an unclocked reader has no meaning.
+set_false_path -hold -to [get_ports {mbist_done mbist_fail}]
+
 # port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

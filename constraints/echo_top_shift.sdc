@@ -41,8 +41,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set traj [at_mean_arrival traj_clk]
 
-set core_in [get_ports epoch_strobe]
-set core_out [get_ports {desc_valid[*] desc_data[*]}]
+set core_in [get_ports {epoch_strobe mbist_start}]
+set core_out [get_ports {desc_valid[*] desc_data[*] mbist_done mbist_fail}]
 for {set chain 0} {$chain < 20} {incr chain} {
     if {$chain in {2 3}} continue
     lappend core_in {*}[get_ports "scan_in\[$chain\]"]

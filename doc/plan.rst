@@ -222,15 +222,23 @@ top      ``rec_ready``                          traj_clk    7.2 ns out
 top      ``epoch_strobe``                       core_clk    4.3 ns in
 top      ``desc_valid``, ``desc_data``          core_clk    3.5 ns out
 top      scan ports                             both        16 ns in and out (``shift``)
+top      ``mbist_start``                        none        crossing bound, no hold (``func``)
+top      ``mbist_done``, ``mbist_fail``         none        crossing bound, no hold (``func``)
 part     ``in_*``, ``epoch_start``, ``rst_n``   core_clk    4.0 ns in (3.4 ns at 135 MHz)
 part     ``in_ready``, ``lane_*``               core_clk    4.0 ns out (3.4 ns at 135 MHz)
+part     ``mbist_start``                        core_clk    4.0 ns in (3.4 ns at 135 MHz)
+part     ``mbist_done``, ``mbist_fail``         core_clk    4.0 ns out (3.4 ns at 135 MHz)
 part     scan ports                             core_clk    18 ns in and out (``shift``)
 =======  =====================================  ==========  =========================
 
 Minimum delays are 0 ns against the mean clock arrival, drivers are
 ``sg13g2_buf_4`` and loads are 20 fF. No budget for ``rec_ready`` is given by
 the requirements, so it is taken equal to the input budget. The partition's
-scan budget is the top's 16 ns plus the wire to the partition.
+scan budget is the top's 16 ns plus the wire to the partition. At the top,
+``mbist_start`` has no clock and enters a two-flop synchronizer, and the
+test controller reads ``mbist_done`` and ``mbist_fail`` as levels after the
+test, so all three are bounded by the crossing bound like the resets. In
+shift mode they take 16 ns like every other port.
 
 The partition budgets add up across the top. At 115 MHz a lane register
 to its partition's input register has 8.43 ns after uncertainty. The

@@ -43,6 +43,7 @@ set narrow_gap 40.0
 set pin_layer Metal3
 set west_pins {
     scan_out* scan_in* test_mode scan_en
+    mbist_start mbist_done mbist_fail
     rst_n core_clk epoch_start
     in_valid in_kind* in_data* in_ready
 }

@@ -37,6 +37,7 @@ set narrow_gap 40.0
 set pin_layer Metal3
 set west_pins {
     scan_out* scan_in* test_mode scan_en
+    mbist_start mbist_done mbist_fail
     traj_rst_n traj_clk core_rst_n core_clk epoch_strobe
     rec_valid rec_data* rec_ready
 }
@@ -110,7 +111,9 @@ set lane_register_cells sg13g2_sdfrbp*
 # overflowed one vertical gcell edge, so they stand 10 um further west.
 set lane_register_gap 10.0
 # inputs bounded by set_max_delay alone, with no input delay
-set asynchronous_inputs {core_rst_n traj_rst_n test_mode}
+set asynchronous_inputs {core_rst_n traj_rst_n test_mode mbist_start}
+# outputs bounded by set_max_delay alone, with no output delay
+set asynchronous_outputs {mbist_done mbist_fail}
 
 # clock tree
 # The partitions' views give their own insertion delay, which the tree

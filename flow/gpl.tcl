@@ -6,17 +6,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # constraint check
 # Every endpoint must be timed before the placer spends effort on timing.
-# Asynchronous inputs are bounded by set_max_delay alone, so they and the
-# synchronizer inputs that only they reach are no gaps.
+# Asynchronous inputs and outputs are bounded by set_max_delay alone, so they
+# and the synchronizer inputs that only such inputs reach are no gaps.
 with_output_to_variable setup_report {
     check_setup -verbose
 }
 puts $setup_report
-set asynchronous [expr {[info exists asynchronous_inputs] ? $asynchronous_inputs : {}}]
+set asynchronous {}
+foreach ports {asynchronous_inputs asynchronous_outputs} {
+    if {[info exists $ports]} {
+        lappend asynchronous {*}[set $ports]
+    }
+}
 proc excused {kind name} {
     global asynchronous
-    if {[string match "*set_input_delay*" $kind]} {
+    if {[string match "*set_input_delay*" $kind] || [string match "*set_output_delay*" $kind]} {
         return [expr {$name in $asynchronous}]
+    }
+    if {[string match "*unconstrained endpoint*" $kind] && $name in $asynchronous} {
+        return 1
     }
     if {[string match "*unconstrained endpoint*" $kind] && [llength [get_pins -quiet $name]]} {
         set starts [get_fanin -to [get_pins $name] -startpoints_only]

@@ -14,8 +14,8 @@ link_design $::env(CHECK_TOP)
 read_sdc $::env(CHECK_SDC)
 
 # gaps
-# Asynchronous inputs are bounded by set_max_delay and have no input delay, so neither they
-# nor the synchronizer inputs that only they reach count as gaps.
+# Asynchronous inputs and outputs are bounded by set_max_delay and have no port delay, so
+# neither they nor the synchronizer inputs that only such inputs reach count as gaps.
 set asynchronous $::env(CHECK_ASYNC)
 with_output_to_variable text {check_setup -verbose}
 set kind ""
@@ -29,7 +29,10 @@ foreach line [split $text \n] {
     if {$name eq ""} {
         continue
     }
-    if {[string match "*set_input_delay*" $kind] && $name in $asynchronous} {
+    if {([string match "*set_input_delay*" $kind] || [string match "*set_output_delay*" $kind]) && $name in $asynchronous} {
+        continue
+    }
+    if {[string match "*unconstrained endpoint*" $kind] && $name in $asynchronous} {
         continue
     }
     if {[string match "*unconstrained endpoint*" $kind] && [llength [get_pins -quiet $name]]} {

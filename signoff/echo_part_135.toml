@@ -32,6 +32,15 @@ output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# memory test start from the top's synchronizer register, registered done and fail
+[[timing.port]]
+name = "mbist_*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # clock, reset and test controls in functional mode: held or asynchronous
 [[timing.port]]
 name = "*"

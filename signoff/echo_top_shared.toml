@@ -64,6 +64,11 @@ modes = ["func"]
 reason = "the trajectory reset reaches the write side only through a plain two-flop synchronizer, which clears rec_ready synchronously"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+reason = "the chip's test controller drives the memory test start with no relation to core_clk, and it enters the two-flop synchronizer u_mbist_start_sync"
+
+[[crossing]]
 scheme = "static"
 from = ["scan_in"]
 to = ["u_part*.scan_in"]
