@@ -1162,6 +1162,42 @@ At the top, ``mbist_start`` is asynchronous and enters a two-flop
 synchronizer, and ``mbist_done`` and ``mbist_fail`` are levels that the
 test controller reads after the test. The constraints give their reasons.
 
+Outline
+~~~~~~~
+
+The outline is derived again from the synthesized netlist, as at release
+1.0, by the floorplan script's own sum: cell area, scan twins at their own
+size, 12% for placement, tree and repair, the macros, and 52% utilization.
+The core height, the strip column at x = 640.32 um, the channels of
+152.64 um and the pin order stay as they were, so only the width grows and
+the east region gets wider. The two syntheses below differ only in the
+memory test with its hold logic, because the port commit drives the
+partition's new outputs low.
+
+====================================  =====================  =====================
+Figure                                Ports only, 3486a8b    With the BIST, aea2adf
+====================================  =====================  =====================
+cells (flops)                         19,244 (6,133)         19,585 (6,248)
+cell area                             426,734 um2            435,144 um2
+scan twins add                        89,022 um2             90,691 um2
+placed area with 12%                  577,647 um2            588,935 um2
+core at 52% with 671,260 um2 macros   2,401,743 um2          2,423,451 um2
+width at the height of 1,092.42 um    2,198.88 um            2,218.56 um
+====================================  =====================  =====================
+
+So the BIST takes 341 cells (115 of them flops and one clock gate) and
+10,079 um2 with its scan twins, far below the 30,000 to 45,000 um2 that the
+plan allowed, and it widens the core by 19.68 um. The other 18.24 um pay for
+what releases 1.1 to 3.1 added on the frozen outline, on which the netlist
+without the BIST already came to 52.4%. The new core is 2,218.56 x
+1,092.42 um at 52.0%, and the die 2,233.92 x 1,107.54 um (2,474,156 um2),
+within the specification's ceiling of 2,600,000 um2.
+
+The top grows by the same 37.92 um to a die of 2,569.92 x 4,536.00 um
+(11,657,157 um2, ceiling 12,180,000 um2), which is 1:1.77 and inside the
+outline check's band around 1:2 (up to 1:1.74). The west strip therefore
+keeps its 240.48 um, because a narrower strip overflowed in release 1.0.
+
 Verification
 ------------
 

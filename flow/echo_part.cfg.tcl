@@ -10,10 +10,10 @@ set aspect 2.0
 set growth 1.12
 set die_margin_x 7.68
 set die_margin_y 7.56
-# The outline was frozen with the release 1.0 RTL and is the specification's
-# goal, so the core keeps that size. The read registers of the 135 MHz grade
-# raise the utilization on it by about half a point.
-set frozen_core {2180.64 1092.42}
+# The outline was frozen with the release 1.0 RTL. Release 4.0 derives it
+# again from its synthesized netlist at the same utilization, keeping the
+# height, the column, the channels and the pins, so only the width grows.
+set frozen_core {2218.56 1092.42}
 
 # macros
 set pattern_master RM_IHPSG13_1P_512x64_c2_bm_bist

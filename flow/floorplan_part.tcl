@@ -37,13 +37,17 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 
-# A frozen outline keeps its core, whatever the netlist now needs.
+# A frozen outline keeps its core, whatever the netlist now needs. The width
+# that the netlist would take at the frozen height is given too, because a
+# revision grows the outline only in width.
 if {[info exists frozen_core]} {
     lassign $frozen_core core_width core_height
     set rows [expr {int(round($core_height / $row_height))}]
     puts [format "outline frozen: the netlist alone would take a core of %.2f x %.2f um" \
         [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}] \
         [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]]
+    puts [format "outline frozen: at the frozen height of %.2f um the netlist would take a core %.2f um wide (%.0f um2)" \
+        $core_height [expr {ceil($core_area / $core_height / $site_width) * $site_width}] $core_area]
 }
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
