@@ -112,6 +112,7 @@ set cts_max_skew 0.15
 # and A_MEN paths from the direction stage give up the same time.
 set strip_clock_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set strip_clock_pin A_CLK
+set strip_clock_shared_pins A_BIST_CLK
 set strip_clock_outputs A_DOUT*
 set strip_clock_corner slow
 set strip_clock_advance 0.35

@@ -60,16 +60,37 @@ foreach inst $strips {
         error "strip clock: $name drives no read register"
     }
 
+    # The strip's other clock pins (A_BIST_CLK) share the net of its main one,
+    # as in the RTL, so that a BIST read is launched like a functional read.
+    # The tree builder may have hung them on another leaf.
+    set net [[$inst findITerm $strip_clock_pin] getNet]
+    foreach pin $strip_clock_shared_pins {
+        set shared [$inst findITerm $pin]
+        if {[$shared getNet] ne $net} {
+            $shared disconnect
+            $shared connect $net
+        }
+    }
+
     # The branch that moves is the strip's own leaf buffer when it drives
-    # the strip alone, else the strip's clock pin.
-    set branch [$inst findITerm $strip_clock_pin]
-    set net [$branch getNet]
+    # only the strip's clock pins, else those pins together.
+    set branches {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        } elseif {[$iterm getInst] eq $inst} {
+            lappend branches $iterm
+        } else {
+            incr others
+        }
+    }
     set driver [net_driver $net]
-    if {$driver ne "NULL" && [llength [$net getITerms]] == 2} {
+    if {$driver ne "NULL" && !$others} {
         set leaf [$driver getInst]
         foreach iterm [$leaf getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set branch $iterm
+                set branches [list $iterm]
             }
         }
     }
@@ -77,7 +98,7 @@ foreach inst $strips {
     set register_arrival [mean_arrival $registers $strip_clock_corner]
     set before [expr {$register_arrival - [rise_arrival $clock_pin $strip_clock_corner]}]
     set advance $before
-    set net [$branch getNet]
+    set net [[lindex $branches 0] getNet]
     while {$advance < $strip_clock_advance - $strip_clock_tolerance} {
         set driver [net_driver $net]
         if {$driver eq "NULL"} {
@@ -94,18 +115,21 @@ foreach inst $strips {
         }
         set net $parent
 
-        # A net that already drives the fanout limit is passed by.
-        if {[llength [$parent getITerms]] - 1 >= $strip_clock_fanout} {
+        # A net that the branch would take past the fanout limit is passed by.
+        if {[llength [$parent getITerms]] - 1 + [llength $branches] > $strip_clock_fanout} {
             continue
         }
-        $branch disconnect
-        $branch connect $parent
+        foreach branch $branches {
+            $branch disconnect
+            $branch connect $parent
+        }
         estimate_parasitics -placement
         set register_arrival [mean_arrival $registers $strip_clock_corner]
         set advance [expr {$register_arrival - [rise_arrival $clock_pin $strip_clock_corner]}]
     }
-    puts [format "strip clock: %s from %s, %.3f ns ahead of its %d read registers at %s (%.3f before)" \
-        $name [$net getName] $advance [llength $registers] $strip_clock_corner $before]
+    puts [format "strip clock: %s (%s) from %s, %.3f ns ahead of its %d read registers at %s (%.3f before)" \
+        $name [join [concat $strip_clock_pin $strip_clock_shared_pins] {, }] [$net getName] $advance \
+        [llength $registers] $strip_clock_corner $before]
     if {$advance > $strip_clock_limit} {
         error [format "strip clock: %s is %.3f ns ahead, more than the %.2f ns that its inputs allow" \
             $name $advance $strip_clock_limit]
