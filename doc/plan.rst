@@ -1198,6 +1198,33 @@ The top grows by the same 37.92 um to a die of 2,569.92 x 4,536.00 um
 outline check's band around 1:2 (up to 1:1.74). The west strip therefore
 keeps its 240.48 um, because a narrower strip overflowed in release 1.0.
 
+Placement
+~~~~~~~~~
+
+The BIST is placed by queries on its instance names before and after
+global placement:
+
+==========================  =================================================================
+Cells                       Place
+==========================  =================================================================
+controller (``u_mbist``)    fence 60 um wide against the column's west halo, level with the
+                            middle pair of strips, between the mouths of the two channels
+even and odd compare        fence 40 um wide at the east mouth of each pair's channel, 20 um
+                            east of the column's halo, where the strip mux's words leave
+profile table's compare     fence under the table's east end, beside ``s6_profile``
+each macro's BIST drivers   channel row two rows beyond the read registers, at the middle
+                            of the pins that the register drives
+==========================  =================================================================
+
+A fence holds the named registers and the logic that only they read, and
+is sized from their area at half density. A compare is the logic that only
+its fail bits read. ``u_mbist.fail[0]`` and ``fail[2]`` share the even
+word's compare, and ``fail[1]`` and ``fail[3]`` the odd one's. The BIST
+drivers are moved by the same step that moves the read registers, and the
+read and BIST nets are kept from placement's repair until then, because a
+buffer on such a net would stop the register from reaching its pins. The
+floorplan check holds every fence, region and driver to this table.
+
 Verification
 ------------
 

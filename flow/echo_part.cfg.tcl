@@ -99,6 +99,26 @@ set spare_reach 120.0
 set place_density 0.62
 set read_register_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set read_register_pins A_DOUT*
+# Memory test: the controller is fenced in a strip 60 um wide against the
+# column's west halo, each strip pair's compare 40 um wide at the east mouth
+# of its channel and the profile table's under the table's east end, all at
+# half density. Each register behind a macro's BIST pins goes two rows
+# beyond the read registers' row.
+set bist_controller {u_mbist.*}
+set bist_controller_width 60.0
+set bist_compare_width 40.0
+set bist_compare_gap 20.0
+set bist_density 0.5
+set bist_compares {
+    even  {u_mbist.fail?0?* u_mbist.fail?2?*} {east_mouth *u_even0* *u_even1*}
+    odd   {u_mbist.fail?1?* u_mbist.fail?3?*} {east_mouth *u_odd0* *u_odd1*}
+    table {u_mbist.fail?4?*}                   {under *u_profile*}
+}
+set bist_driver_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set bist_driver_pins {A_BIST_EN A_BIST_MEN A_BIST_WEN A_BIST_REN A_BIST_ADDR* A_BIST_DIN*}
+set bist_driver_rows 2
+# farthest a BIST driver may stand from the middle of its pins, across and along the edge
+set bist_driver_reach 60.0
 
 # clock tree
 # Left to itself the tree builder keeps to the smallest buffers and grows
@@ -163,6 +183,7 @@ set gate_groups {
     input_queue     *u_inq*u_gate*
     interpolation   *u_interp*u_gate*
     combine         *u_combine*u_gate*
+    memory_test     *u_mbist*u_gate*
 }
 set hold_groups {
     lane_outputs {-to [get_ports {lane_valid lane_data*}]}

@@ -241,10 +241,12 @@ spare_into_channel = printf '%s\n' 'read_db $(1)' \
 
 # check-floorplan-fails: the check must refuse every planted fault of the partition and the top
 # The partition gets one pattern strip turned, a spare group moved into the
-# channel between the even strips, or a spare gate without dont_touch.
+# channel between the even strips, a spare gate without dont_touch, or a
+# memory test address register moved 200 um along its strip.
 TURNED := $(BUILD)/echo_part/turned
 PART_SPARE_MOVED := $(BUILD)/echo_part/spare_moved
 PART_SPARE_LOOSE := $(BUILD)/echo_part/spare_loose
+PART_DRIVER_MOVED := $(BUILD)/echo_part/driver_moved
 check-floorplan-fails: $(BUILD)/echo_part/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
 	mkdir -p $(TURNED)
 	printf '%s\n' 'read_db $<' \
@@ -277,6 +279,19 @@ check-floorplan-fails: $(BUILD)/echo_part/$(CHECK_STAGE).odb scripts/check_floor
 	! $(call check_floorplan,echo_part,$(PART_SPARE_LOOSE)/loose.odb) > $(PART_SPARE_LOOSE)/check.log 2>&1
 	grep -E '^FAIL +spares .*1 spare gates and ties are not dont_touch' $(PART_SPARE_LOOSE)/check.log
 	@echo "check-floorplan-fails: the check refused the spare gate without dont_touch"
+	mkdir -p $(PART_DRIVER_MOVED)
+	printf '%s\n' 'read_db $<' \
+		'foreach inst [[ord::get_db_block] getInsts] {' \
+		'    if {[string match {u_pattern.u_even0.pin_address?0?*} [string map {\\ {}} [$$inst getName]]]} { set driver $$inst }' \
+		'}' \
+		'if {![info exists driver]} { error "no address register of u_even0 to move" }' \
+		'set box [$$driver getBBox]' \
+		'$$driver setLocation [expr {[$$box xMin] + [ord::microns_to_dbu 200]}] [$$box yMin]' \
+		'write_db $(PART_DRIVER_MOVED)/moved.odb' > $(PART_DRIVER_MOVED)/move.tcl
+	$(PNR) $(PART_DRIVER_MOVED)/move.tcl > $(PART_DRIVER_MOVED)/move.log 2>&1 || { tail -n 5 $(PART_DRIVER_MOVED)/move.log; exit 1; }
+	! $(call check_floorplan,echo_part,$(PART_DRIVER_MOVED)/moved.odb) > $(PART_DRIVER_MOVED)/check.log 2>&1
+	grep -E '^FAIL +memory test .*pin_address.* stands [0-9.]+ um from the middle of its pins' $(PART_DRIVER_MOVED)/check.log
+	@echo "check-floorplan-fails: the check refused the moved memory test driver"
 	$(MAKE) --no-print-directory check-floorplan-top-fails
 
 # check-floorplan-top-fails: the check must refuse every planted fault of the top

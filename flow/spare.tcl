@@ -32,7 +32,7 @@ set regions [dict create \
     west [list [$core xMin] [$core yMin] [expr {[lindex $column 0] - $halo}] [$core yMax]] \
     east [list [expr {[lindex $column 1] + $halo}] [$core yMin] [$core xMax] [$core yMax]]]
 
-# keep-outs: macros with their halo, placement blockages and fixed cells
+# keep-outs: macros with their halo, placement blockages, fences and fixed cells
 set keepouts {}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -46,6 +46,11 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
 
 proc overlaps {a b} {

@@ -914,6 +914,110 @@ if {![info exists spare_reach]} {
     }
 }
 
+# memory test
+# Each fence of the BIST holds its cells, the strips' compares stand east of
+# the column and the profile table's west of it, and each register behind a
+# macro's BIST inputs stands within bist_driver_reach of the middle of the
+# pins that it drives, past any buffers.
+if {[info exists bist_compares]} {
+    set faults {}
+    set column_x {}
+    foreach inst $column {
+        lappend column_x [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+    set column_west [expr {[tcl::mathfunc::min {*}$column_x] - $halo}]
+    set column_east [expr {[tcl::mathfunc::max {*}$column_x] + $halo}]
+    set sides [dict create bist_controller west]
+    foreach {name bits place} $bist_compares {
+        dict set sides bist_$name [expr {[lindex $place 0] eq "east_mouth" ? "east" : "west"}]
+    }
+    set fenced {}
+    dict for {name side} $sides {
+        set region [$block findRegion $name]
+        if {$region eq "NULL" || ![llength [$region getBoundaries]]} {
+            lappend faults "no fence $name"
+            continue
+        }
+        set box [lindex [$region getBoundaries] 0]
+        set members 0
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                incr members
+                lassign [inst_box $inst] a0 b0 a1 b1
+                if {$a0 < [$box xMin] || $a1 > [$box xMax] || $b0 < [$box yMin] || $b1 > [$box yMax]} {
+                    lappend faults "[$inst getName] lies outside the fence $name"
+                }
+                if {($side eq "east" && $a0 < $column_east) || ($side eq "west" && $a1 > $column_west)} {
+                    lappend faults "[$inst getName] of $name lies outside the $side region"
+                }
+            }
+        }
+        if {!$members} {
+            lappend faults "the fence $name holds no cell"
+        }
+        lappend fenced "$name $members"
+    }
+
+    set drivers 0
+    set farthest 0.0
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ni $bist_driver_macros} {
+            continue
+        }
+        set pins_of [dict create]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set listed 0
+            foreach pattern $bist_driver_pins {
+                if {[string match $pattern $pin]} {
+                    set listed 1
+                }
+            }
+            if {!$listed} {
+                continue
+            }
+            set net [$iterm getNet]
+            set driver ""
+            while {$net ne "NULL"} {
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {$driver eq "" || ![passes_scan_data $driver]} {
+                    break
+                }
+                set net [[lindex [lmap other [$driver getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}] 0] getNet]
+            }
+            if {$driver eq "" || [[$driver getMaster] getName] ni $scan_masters} {
+                lappend faults "[$inst getName]/$pin is driven by no register"
+                continue
+            }
+            dict lappend pins_of $driver $iterm
+        }
+        dict for {driver pins} $pins_of {
+            set xs [lmap pin $pins {expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}}]
+            set ys [lmap pin $pins {expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}}]
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            set box [$driver getBBox]
+            set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $bist_driver_reach} {
+                lappend faults [format "%s stands %.1f um from the middle of its pins on %s" [$driver getName] $distance [$inst getName]]
+            }
+            incr drivers
+        }
+    }
+    if {[llength $faults]} {
+        result FAIL "memory test" "[llength $faults] faults, such as [join [lrange $faults 0 2] {; }]"
+    } else {
+        result PASS "memory test" [format "fences hold their cells (%s), compares in their regions, %d BIST drivers at most %.1f um from the middle of their pins, within %.1f um" \
+            [join $fenced {, }] $drivers $farthest $bist_driver_reach]
+    }
+}
+
 # SRAM shapes
 # Only the release's allowed macros may appear, and never the withdrawn
 # 1024x64 single-port shape.
