@@ -1225,6 +1225,13 @@ read and BIST nets are kept from placement's repair until then, because a
 buffer on such a net would stop the register from reaching its pins. The
 floorplan check holds every fence, region and driver to this table.
 
+At the top, the start synchronizer and the AND and OR of the partitions'
+``mbist_done`` and ``mbist_fail`` stand in a small fence 20 um inside the
+west edge, level with their ports. Left to placement they stood in the west
+strip's last column, next to ``u_part2``'s release logic and the via
+stacks of a TopMetal1 strap, and their nets of up to 3.4 mm overflowed a
+vertical gcell edge there.
+
 Verification
 ------------
 

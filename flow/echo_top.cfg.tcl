@@ -110,6 +110,17 @@ set lane_register_cells sg13g2_sdfrbp*
 # flags' fanout met the strap's via stacks in the strip's last column and
 # overflowed one vertical gcell edge, so they stand 10 um further west.
 set lane_register_gap 10.0
+# The memory test's start synchronizer and the gates that join the
+# partitions' done and fail are fenced 20 um inside the west edge, level
+# with their ports. Left to placement, they stood in the strip's last
+# column beside u_part2's release logic and the strap's via stacks, and
+# their long nets overflowed a vertical gcell edge there.
+set bist_port_cells {u_mbist_start_sync.*}
+set bist_port_inputs {mbist_start}
+set bist_port_outputs {mbist_done mbist_fail}
+set bist_port_width 20.0
+set bist_port_gap 20.0
+set bist_density 0.5
 # inputs bounded by set_max_delay alone, with no input delay
 set asynchronous_inputs {core_rst_n traj_rst_n test_mode mbist_start}
 # outputs bounded by set_max_delay alone, with no output delay

@@ -238,6 +238,42 @@ if {[info exists bist_controller]} {
     }
 }
 
+# At the top, the start synchronizer and the gates that join the partitions'
+# done and fail go into a fence by the west pins, level with the memory
+# test's ports.
+if {[info exists bist_port_cells]} {
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[matches_any [plain_name $inst] $bist_port_cells] && ![is_logic $inst]} {
+            lappend registers $inst
+        }
+    }
+    set pins {}
+    foreach name $bist_port_outputs {
+        set net [[$block findBTerm $name] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend registers [$iterm getInst]
+            }
+        }
+    }
+    foreach name [concat $bist_port_inputs $bist_port_outputs] {
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        lappend pins [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {![llength $registers]} {
+        error "no cell matches the memory test's port cells $bist_port_cells"
+    }
+    set cells [exclusive_cone $registers]
+    set height [expr {ceil([cells_area $cells] / $bist_density / $bist_port_width / $row_height) * $row_height}]
+    set core_x0 [microns [[$block getCoreArea] xMin]]
+    set core_y0 [microns [[$block getCoreArea] yMin]]
+    set middle [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
+    set y0 [snap [expr {$middle - $height / 2}] $row_height $core_y0]
+    set x0 [snap [expr {$core_x0 + $bist_port_gap}] $site_width $core_x0]
+    fence bist_ports $cells $x0 $y0 [expr {$x0 + $bist_port_width}] [expr {$y0 + $height}]
+}
+
 # Placement's repair would buffer a strip's read data net, or a BIST input
 # net, while its register still stands far from the macro, and the register
 # could then no longer be moved to its pins, so these nets are kept as they

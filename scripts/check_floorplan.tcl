@@ -916,10 +916,11 @@ if {![info exists spare_reach]} {
 
 # memory test
 # Each fence of the BIST holds its cells, the strips' compares stand east of
-# the column and the profile table's west of it, and each register behind a
-# macro's BIST inputs stands within bist_driver_reach of the middle of the
-# pins that it drives, past any buffers.
-if {[info exists bist_compares]} {
+# the column and the profile table's west of it, the top's port cells west
+# of the column, and each register behind a macro's BIST inputs stands
+# within bist_driver_reach of the middle of the pins that it drives, past
+# any buffers.
+if {[info exists bist_compares] || [info exists bist_port_cells]} {
     set faults {}
     set column_x {}
     foreach inst $column {
@@ -927,9 +928,15 @@ if {[info exists bist_compares]} {
     }
     set column_west [expr {[tcl::mathfunc::min {*}$column_x] - $halo}]
     set column_east [expr {[tcl::mathfunc::max {*}$column_x] + $halo}]
-    set sides [dict create bist_controller west]
-    foreach {name bits place} $bist_compares {
-        dict set sides bist_$name [expr {[lindex $place 0] eq "east_mouth" ? "east" : "west"}]
+    set sides [dict create]
+    if {[info exists bist_compares]} {
+        dict set sides bist_controller west
+        foreach {name bits place} $bist_compares {
+            dict set sides bist_$name [expr {[lindex $place 0] eq "east_mouth" ? "east" : "west"}]
+        }
+    }
+    if {[info exists bist_port_cells]} {
+        dict set sides bist_ports west
     }
     set fenced {}
     dict for {name side} $sides {
@@ -961,7 +968,7 @@ if {[info exists bist_compares]} {
     set drivers 0
     set farthest 0.0
     foreach inst $macros {
-        if {[[$inst getMaster] getName] ni $bist_driver_macros} {
+        if {![info exists bist_driver_macros] || [[$inst getMaster] getName] ni $bist_driver_macros} {
             continue
         }
         set pins_of [dict create]
@@ -1012,9 +1019,11 @@ if {[info exists bist_compares]} {
     }
     if {[llength $faults]} {
         result FAIL "memory test" "[llength $faults] faults, such as [join [lrange $faults 0 2] {; }]"
-    } else {
+    } elseif {$drivers} {
         result PASS "memory test" [format "fences hold their cells (%s), compares in their regions, %d BIST drivers at most %.1f um from the middle of their pins, within %.1f um" \
             [join $fenced {, }] $drivers $farthest $bist_driver_reach]
+    } else {
+        result PASS "memory test" "fences hold their cells in their regions ([join $fenced {, }])"
     }
 }
 
