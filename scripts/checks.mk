@@ -381,3 +381,62 @@ spare-report: $(foreach level,echo_part echo_top,$(foreach stage,place final,$(B
 			{ tail -n 20 $(SPARE_REPORT)/$${level}_$$stage.log; exit 1; }; \
 		echo "$$level after $$stage:"; grep -E '^(PASS|FAIL|INFO) +spare' $(SPARE_REPORT)/$${level}_$$stage.log; \
 	done; done
+
+# memory test fail bits in the chains
+# Each partition's five fail bits have no reset and are read by a scan unload
+# after a failing test, so the tester needs their chain and position. In the
+# top, a partition's chain c is the top's chain 4+4p+c.
+SCAN_REPORT := $(CHECKS)/scan-report
+FAIL_BITS := u_mbist.fail*
+FAIL_BIT_COUNT := 5
+
+# $(call scan_report,TOP,NETLISTS,FOLDER)
+scan_report = $(RUN_CHECK) $(3)/$(1).log '^scan report: ' env SCAN_TOP=$(1) SCAN_LEFS="$(FLOW_LEFS_echo_part)" \
+	SCAN_NETLISTS="$(2)" REPORT_FLOPS='$(FAIL_BITS)' REPORT_COUNT=$(FAIL_BIT_COUNT) REPORT_TABLE=$(3)/$(1).txt \
+	$(CHECK_PNR) scripts/scan_report.tcl
+
+.PHONY: scan-report scan-report-fails
+
+# scan-report: the chain and position of each fail bit of each partition in the routed partition and top
+scan-report: $(PART_NETLIST) $(TOP_NETLIST) scripts/scan_report.tcl
+	@rm -rf $(SCAN_REPORT) && mkdir -p $(SCAN_REPORT)
+	@failed=; \
+	for level in echo_part echo_top; do \
+		netlists="$(PART_NETLIST)"; [ $$level = echo_top ] && netlists="$(PART_NETLIST) $(TOP_NETLIST)"; \
+		echo "== fail bits in $$level"; \
+		$(call scan_report,$$level,$$netlists,$(SCAN_REPORT)) || failed="$$failed $$level"; \
+		[ -s $(SCAN_REPORT)/$$level.txt ] && cat $(SCAN_REPORT)/$$level.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan-report: FAIL at$$failed"; exit 1; fi; \
+	echo "scan-report: every fail bit on a whole chain, tables in $(SCAN_REPORT)"
+
+# scan-report-fails: a partition with a fail bit taken off its chain must fail the report
+# The next flop takes its scan data from the fail bit's own scan input, so the
+# bit is left out of the chain, as a stitch that missed it would leave it.
+FAIL_BIT_SKIPPED := $(CHECKS)/scan-report-skipped
+scan-report-fails: $(PART_NETLIST) scripts/scan_report.tcl
+	@rm -rf $(FAIL_BIT_SKIPPED) && mkdir -p $(FAIL_BIT_SKIPPED)
+	@printf '%s\n' 'foreach lef {$(FLOW_LEFS_echo_part)} { read_lef $$lef }' \
+		'read_verilog $(PART_NETLIST)' \
+		'link_design echo_part' \
+		'set block [ord::get_db_block]' \
+		'foreach inst [$$block getInsts] {' \
+		'    if {![string match {$(FAIL_BITS)} [string map {\\ {}} [$$inst getName]]]} { continue }' \
+		'    foreach load [[[$$inst findITerm Q] getNet] getITerms] {' \
+		'        if {[[$$load getMTerm] getName] eq "SCD"} { set bit $$inst; set next $$load }' \
+		'    }' \
+		'    if {[info exists bit]} { break }' \
+		'}' \
+		'if {![info exists bit]} { error "no fail bit drives a scan input directly" }' \
+		'$$next disconnect' \
+		'$$next connect [[$$bit findITerm SCD] getNet]' \
+		'puts "skipped: [$$bit getName] left off its chain"' \
+		'write_verilog $(FAIL_BIT_SKIPPED)/echo_part.v' > $(FAIL_BIT_SKIPPED)/skip.tcl
+	@$(CHECK_PNR) $(FAIL_BIT_SKIPPED)/skip.tcl > $(FAIL_BIT_SKIPPED)/skip.log 2>&1 || { tail -n 20 $(FAIL_BIT_SKIPPED)/skip.log; exit 1; }
+	@grep '^skipped: ' $(FAIL_BIT_SKIPPED)/skip.log
+	@if $(call scan_report,echo_part,$(FAIL_BIT_SKIPPED)/echo_part.v,$(FAIL_BIT_SKIPPED)); then \
+		echo "scan-report-fails: the skipped fail bit passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +coverage: 1 named flops on no whole chain' $(FAIL_BIT_SKIPPED)/echo_part.log || \
+		{ echo "scan-report-fails: the skipped fail bit was not refused"; exit 1; }
+	@echo "scan-report-fails: a fail bit left off its chain fails the report"
