@@ -223,15 +223,23 @@ top      ``rec_ready``                          traj_clk    7.2 ns out
 top      ``epoch_strobe``                       core_clk    4.3 ns in
 top      ``desc_valid``, ``desc_data``          core_clk    3.5 ns out
 top      scan ports                             both        16 ns in and out (``shift``)
+top      ``mbist_start``                        none        crossing bound, no hold (``func``)
+top      ``mbist_done``, ``mbist_fail``         none        crossing bound, no hold (``func``)
 part     ``in_*``, ``epoch_start``, ``rst_n``   core_clk    4.0 ns in (3.4 ns at 135 MHz)
 part     ``in_ready``, ``lane_*``               core_clk    4.0 ns out (3.4 ns at 135 MHz)
+part     ``mbist_start``                        core_clk    4.0 ns in (3.4 ns at 135 MHz)
+part     ``mbist_done``, ``mbist_fail``         core_clk    4.0 ns out (3.4 ns at 135 MHz)
 part     scan ports                             core_clk    18 ns in and out (``shift``)
 =======  =====================================  ==========  =========================
 
 Minimum delays are 0 ns against the mean clock arrival, drivers are
 ``sg13g2_buf_4`` and loads are 20 fF. No budget for ``rec_ready`` is given by
 the requirements, so it is taken equal to the input budget. The partition's
-scan budget is the top's 16 ns plus the wire to the partition.
+scan budget is the top's 16 ns plus the wire to the partition. At the top,
+``mbist_start`` has no clock and enters a two-flop synchronizer, and the
+test controller reads ``mbist_done`` and ``mbist_fail`` as levels after the
+test, so all three are bounded by the crossing bound like the resets. In
+shift mode they take 16 ns like every other port.
 
 The partition budgets add up across the top. At 115 MHz a lane register
 to its partition's input register has 8.43 ns after uncertainty. The
@@ -1166,6 +1174,76 @@ in the west region.
 At the top, ``mbist_start`` is asynchronous and enters a two-flop
 synchronizer, and ``mbist_done`` and ``mbist_fail`` are levels that the
 test controller reads after the test. The constraints give their reasons.
+
+Outline
+~~~~~~~
+
+The outline is derived again from the synthesized netlist, as at release
+1.0, by the floorplan script's own sum: cell area, scan twins at their own
+size, 12% for placement, tree and repair, the macros, and 52% utilization.
+The core height, the strip column at x = 640.32 um, the channels of
+152.64 um and the pin order stay as they were, so only the width grows and
+the east region gets wider. The two syntheses below differ only in the
+memory test with its hold logic, because the port commit drives the
+partition's new outputs low.
+
+====================================  =====================  =====================
+Figure                                Ports only, 3486a8b    With the BIST, aea2adf
+====================================  =====================  =====================
+cells (flops)                         19,244 (6,133)         19,585 (6,248)
+cell area                             426,734 um2            435,144 um2
+scan twins add                        89,022 um2             90,691 um2
+placed area with 12%                  577,647 um2            588,935 um2
+core at 52% with 671,260 um2 macros   2,401,743 um2          2,423,451 um2
+width at the height of 1,092.42 um    2,198.88 um            2,218.56 um
+====================================  =====================  =====================
+
+So the BIST takes 341 cells (115 of them flops and one clock gate) and
+10,079 um2 with its scan twins, far below the 30,000 to 45,000 um2 that the
+plan allowed, and it widens the core by 19.68 um. The other 18.24 um pay for
+what releases 1.1 to 3.1 added on the frozen outline, on which the netlist
+without the BIST already came to 52.4%. The new core is 2,218.56 x
+1,092.42 um at 52.0%, and the die 2,233.92 x 1,107.54 um (2,474,156 um2),
+within the specification's ceiling of 2,600,000 um2.
+
+The top grows by the same 37.92 um to a die of 2,569.92 x 4,536.00 um
+(11,657,157 um2, ceiling 12,180,000 um2), which is 1:1.77 and inside the
+outline check's band around 1:2 (up to 1:1.74). The west strip therefore
+keeps its 240.48 um, because a narrower strip overflowed in release 1.0.
+
+Placement
+~~~~~~~~~
+
+The BIST is placed by queries on its instance names before and after
+global placement:
+
+==========================  =================================================================
+Cells                       Place
+==========================  =================================================================
+controller (``u_mbist``)    fence 60 um wide against the column's west halo, level with the
+                            middle pair of strips, between the mouths of the two channels
+even and odd compare        fence 40 um wide at the east mouth of each pair's channel, 20 um
+                            east of the column's halo, where the strip mux's words leave
+profile table's compare     fence under the table's east end, beside ``s6_profile``
+each macro's BIST drivers   channel row two rows beyond the read registers, at the middle
+                            of the pins that the register drives
+==========================  =================================================================
+
+A fence holds the named registers and the logic that only they read, and
+is sized from their area at half density. A compare is the logic that only
+its fail bits read. ``u_mbist.fail[0]`` and ``fail[2]`` share the even
+word's compare, and ``fail[1]`` and ``fail[3]`` the odd one's. The BIST
+drivers are moved by the same step that moves the read registers, and the
+read and BIST nets are kept from placement's repair until then, because a
+buffer on such a net would stop the register from reaching its pins. The
+floorplan check holds every fence, region and driver to this table.
+
+At the top, the start synchronizer and the AND and OR of the partitions'
+``mbist_done`` and ``mbist_fail`` stand in a small fence 20 um inside the
+west edge, level with their ports. Left to placement they stood in the west
+strip's last column, next to ``u_part2``'s release logic and the via
+stacks of a TopMetal1 strap, and their nets of up to 3.4 mm overflowed a
+vertical gcell edge there.
 
 Verification
 ------------
