@@ -143,3 +143,6 @@ PNR_MESSAGES := tools/pnr_messages.tcl
 # gate-level scan shift: $(call SCAN_SIM,FILES.f,PLUSARGS)
 # The cell models' specify blocks hold only zero delays and zero-width checks, so they are left out.
 SCAN_SIM = $(POPPY) sim -nospecify --threads 4 -f $(1) --top scan_shift_tb $(2)
+
+# gate-level memory test and fail bit unload: $(call MBIST_SCAN_SIM,FILES.f,PLUSARGS)
+MBIST_SCAN_SIM = $(POPPY) sim -nospecify --threads 4 -f $(1) --top mbist_scan_tb $(2)
