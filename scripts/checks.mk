@@ -440,3 +440,49 @@ scan-report-fails: $(PART_NETLIST) scripts/scan_report.tcl
 	@grep -Eq '^FAIL +coverage: 1 named flops on no whole chain' $(FAIL_BIT_SKIPPED)/echo_part.log || \
 		{ echo "scan-report-fails: the skipped fail bit was not refused"; exit 1; }
 	@echo "scan-report-fails: a fail bit left off its chain fails the report"
+
+# memory test fail bits through scan
+# A failing test on the routed partition, with one stuck cell in u_odd1 and one in
+# the profile table, then the scan entry and a shift that must find each fail bit at
+# the place that the scan report gives.
+MBIST_SCAN := $(CHECKS)/mbist-scan
+
+# $(call mbist_scan,NETLIST,REPORT,FOLDER)
+mbist_scan = ( rm -rf $(3) && mkdir -p $(3) && \
+	printf '%s\n' -DFUNCTIONAL $(SCAN_MODELS) $(1) scripts/mbist_scan_tb.sv > $(3)/files.f && \
+	$(RUN_CHECK) $(3)/sim.log '^mbist scan: ' $(call MBIST_SCAN_SIM,$(3)/files.f,+report=$(2)) )
+
+.PHONY: mbist-scan mbist-scan-fails
+mbist-scan: scan-report scripts/mbist_scan_tb.sv
+	@$(call mbist_scan,$(PART_NETLIST),$(SCAN_REPORT)/echo_part.txt,$(MBIST_SCAN))
+	@grep -q '^mbist scan: the failing' $(MBIST_SCAN)/sim.log
+	@echo "mbist-scan: PASS, the fail bits of u_odd1 and the profile table survive the scan entry"
+
+# mbist-scan-fails: fail bits that take the core reset must fail the unload
+# The copy joins every fail bit's reset pin to rst_n, so the scan entry clears them.
+MBIST_SCAN_RESET := $(CHECKS)/mbist-scan-reset
+mbist-scan-fails: scan-report scripts/mbist_scan_tb.sv
+	@rm -rf $(MBIST_SCAN_RESET) && mkdir -p $(MBIST_SCAN_RESET)
+	@printf '%s\n' 'foreach lef {$(FLOW_LEFS_echo_part)} { read_lef $$lef }' \
+		'read_verilog $(PART_NETLIST)' \
+		'link_design echo_part' \
+		'set block [ord::get_db_block]' \
+		'set reset [[$$block findBTerm rst_n] getNet]' \
+		'set count 0' \
+		'foreach inst [$$block getInsts] {' \
+		'    if {![string match {$(FAIL_BITS)} [string map {\\ {}} [$$inst getName]]]} { continue }' \
+		'    [$$inst findITerm RESET_B] disconnect' \
+		'    [$$inst findITerm RESET_B] connect $$reset' \
+		'    incr count' \
+		'}' \
+		'if {$$count != $(FAIL_BIT_COUNT)} { error "$$count fail bits found" }' \
+		'puts "reset: $$count fail bits on rst_n"' \
+		'write_verilog $(MBIST_SCAN_RESET)/echo_part.v' > $(MBIST_SCAN_RESET)/reset.tcl
+	@$(CHECK_PNR) $(MBIST_SCAN_RESET)/reset.tcl > $(MBIST_SCAN_RESET)/reset.log 2>&1 || { tail -n 20 $(MBIST_SCAN_RESET)/reset.log; exit 1; }
+	@grep '^reset: ' $(MBIST_SCAN_RESET)/reset.log
+	@if $(call mbist_scan,$(MBIST_SCAN_RESET)/echo_part.v,$(SCAN_REPORT)/echo_part.txt,$(MBIST_SCAN_RESET)/check); then \
+		echo "mbist-scan-fails: fail bits with a reset passed"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +fail bit 3: 0 on scan_out' $(MBIST_SCAN_RESET)/check/sim.log || \
+		{ echo "mbist-scan-fails: the unload did not miss fail bit 3"; exit 1; }
+	@echo "mbist-scan-fails: fail bits cleared by the scan entry fail the unload"
