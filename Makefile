@@ -416,13 +416,13 @@ signoff-run-echo_top: signoff-run-echo_part
 signoff-run-echo_top_135: signoff-run-echo_part_135
 
 # own-checks: the project's checks of what the sign-off command does not measure, at each grade
-own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift scan-report flat-timing port-clocks check-outline \
+own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift scan-report mbist-scan flat-timing port-clocks check-outline \
 		check-shape antenna-strict check-views drc-extra-part drc-extra-top eq-rev eq-mutants
 	@echo "own-checks: PASS at $(CHECK_GRADES) MHz"
 	@echo "own-checks: scan shift, the fail bits' places in the chains and their unload after a failing memory test, floorplans, outline, shape, antennas, the extra DRC rules, the views' netlists and GDS, the RTL comparison with release 3.1 and the equivalent mutants ran once, as one layout of each level serves both grades"
 
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
-own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails scan-report-fails flat-timing-fails port-clocks-fails parasitics-fails \
+own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails scan-report-fails mbist-scan-fails flat-timing-fails port-clocks-fails parasitics-fails \
 		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails \
 		eq-rev-idle-fails eq-mutants-fails
