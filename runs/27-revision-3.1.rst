@@ -6,7 +6,7 @@ while ``mbist_start`` is low. ``make eq-rev`` compares the RTL with that of
 commit ``b89745b`` with the ECO's RTL patch applied, register by register,
 at the partition and at the top with ``echo_part`` as a black box. Before
 the memory test (commit ``e25074c``) it passed as it stood. With the memory
-test (branch ``rtl-4`` at ``aea2adf``, merged as ``c706df7``) three things
+test (commit ``aea2adf``, compared on the merge ``c706df7``) three things
 stood in the way.
 
 Cause and fix
