@@ -25,6 +25,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 # Both resets are held inactive while the chains shift, and only func times them.
 set_case_analysis 1 [get_ports {core_rst_n traj_rst_n}]
+# The test controller holds mbist_start low while the chains shift, because scan is entered
+# only after a memory test has ended, and only func times it.
+set_case_analysis 0 [get_ports mbist_start]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -41,7 +44,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set traj [at_mean_arrival traj_clk]
 
-set core_in [get_ports {epoch_strobe mbist_start}]
+set core_in [get_ports epoch_strobe]
 set core_out [get_ports {desc_valid[*] desc_data[*] mbist_done mbist_fail}]
 for {set chain 0} {$chain < 20} {incr chain} {
     if {$chain in {2 3}} continue

@@ -75,7 +75,8 @@ The sequence is:
 
 To find which macro failed, the tester enters scan after the test as
 usual (both resets low while ``test_mode`` rises, then high again) and
-unloads the chains.
+unloads the chains, with ``mbist_start`` low. The shift mode's constraints
+hold ``mbist_start`` low, and only the functional mode times it.
 Each partition holds one fail bit per macro, which a core reset does not
 clear, so the unload shows them at the places that the chain report gives
 (``make scan-report``).

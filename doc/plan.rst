@@ -239,7 +239,8 @@ scan budget is the top's 16 ns plus the wire to the partition. At the top,
 ``mbist_start`` has no clock and enters a two-flop synchronizer, and the
 test controller reads ``mbist_done`` and ``mbist_fail`` as levels after the
 test, so all three are bounded by the crossing bound like the resets. In
-shift mode they take 16 ns like every other port.
+shift mode ``mbist_start`` is held low, because scan is entered only after a
+test has ended, and the two outputs take 16 ns like every other port.
 
 The partition budgets add up across the top. At 115 MHz a lane register
 to its partition's input register has 8.43 ns after uncertainty. The
