@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The echo generator comes to the chip as one hard block, ``echo_top``, with
-an outline of 2,532.00 x 4,536.00 um. It holds four copies of the hard
-partition ``echo_part`` (2,196.00 x 1,107.54 um each) with their 20 SRAMs,
+an outline of 2,569.92 x 4,536.00 um. It holds four copies of the hard
+partition ``echo_part`` (2,233.92 x 1,107.54 um each) with their 20 SRAMs,
 and sits between the trajectory engine on its west edge and the NCO bank,
 which abuts its east edge. What the ports do is specified in
 ``doc/interface.rst``, and the structure, clocking and budgets behind it in
@@ -12,6 +12,11 @@ which abuts its east edge. What the ports do is specified in
 The block comes in two speed grades, ``core_clk`` at 115 MHz and at
 135 MHz, from one layout and one set of views. Only the constraints differ
 between them, and the host programs the epoch length of the grade (below).
+
+Release 4.0 adds a memory test of all 20 SRAMs for the chip's test
+controller and has the exact mute in its RTL (Release 4.0, below). Both
+outlines are 37.92 um wider than in release 3.1, and the pins keep their
+order, with three more at the top beside the test controls.
 
 Release 3.1 lays out both levels again from release 3.0's RTL with spare
 cells, so that later fixes need new metal masks only, and its first such
@@ -84,6 +89,25 @@ clear, so the unload shows them at the places that the chain report gives
 A core reset during the test aborts it, with ``mbist_done`` and
 ``mbist_fail`` low. A ``mbist_start`` held high through that reset starts
 nothing: it must be low for at least three cycles before a new test.
+
+Views and figures
+~~~~~~~~~~~~~~~~~
+
+``make views`` builds the hand-off views of both levels in
+``build/handoff/echo_top/`` and ``build/handoff/echo_part/``. Every layout
+of release 3.1 is replaced, so the chip takes all of them again. With the
+test idle the power stays within release 3.0's goals:
+
+==========================================  ============  ============  ============  ============
+Power at typical, sustained workload        3.1, 115 MHz  4.0, 115 MHz  3.1, 135 MHz  4.0, 135 MHz
+==========================================  ============  ============  ============  ============
+``echo_part``                               39.86 mW      40.15 mW      39.83 mW      40.14 mW
+``echo_top``, four partitions included      171.95 mW     174.22 mW     172.66 mW     175.17 mW
+==========================================  ============  ============  ============  ============
+
+The setup margin at 135 MHz is +0.225 ns in the partition (the pattern
+read) and +0.326 ns at the top (the core reset into ``u_part3``), and the
+east output hold at fast +0.315 ns (``runs/28-memory-test.rst``).
 
 Release 3.1
 -----------
@@ -591,19 +615,32 @@ act directly on the flops. Both reset ports must be held low while
 =========  ==========  ====================  ============================================
 Chains     Domain      Flops in each         Scan cells of
 =========  ==========  ====================  ============================================
-0, 1       core_clk    403, 404              the top (405 and 406 in release 1.2)
+0, 1       core_clk    543, 544              the top
 2, 3       traj_clk    1,036                 the top's FIFO write side
-4 to 19    core_clk    1,533                 partition ``u_part<p>``, chains ``4+4p`` to ``7+4p``
+4 to 19    core_clk    1,562                 partition ``u_part<p>``, chains ``4+4p`` to ``7+4p``
 =========  ==========  ====================  ============================================
 
-The lengths are those of ``make scan-shift``
+The lengths are those of ``make scan-shift`` on release 4.0's layouts
 (``build/checks/scan/echo_top/chains.txt``), which also shifts a stream
-through every chain of the routed netlists. A load takes 1,533 shift
-cycles, 61 us at 25 MHz. In ``shift`` every scan port has a budget of
-16 ns in and out, against its chain's clock. The lengths are those of
-release 1.1. In release 2.0 the top's chains 0 and 1 take about 270 more
-flops between them (an estimate), which leaves the partition's chains the
-longest.
+through every chain of the routed netlists. A load takes 1,562 shift
+cycles, 62.5 us at 25 MHz. In ``shift`` every scan port has a budget of
+16 ns in and out, against its chain's clock, and ``mbist_start`` is held
+low.
+
+The memory test's fail bits of partition ``u_part<p>`` sit in chains
+``4+4p`` and ``7+4p``, at the same places in every partition (``make
+scan-report``, ``build/checks/scan-report/echo_top.txt``). A bit reaches
+its chain's ``scan_out`` after the number of shift clocks below:
+
+==============  ===============  ==========  ============  ============
+Fail bit        Macro            Chain       From scan_in  Shift clocks
+==============  ===============  ==========  ============  ============
+``fail[0]``     ``u_even0``      ``7+4p``    154           1,408
+``fail[1]``     ``u_odd0``       ``4+4p``    690           872
+``fail[2]``     ``u_even1``      ``7+4p``    398           1,164
+``fail[3]``     ``u_odd1``       ``4+4p``    627           935
+``fail[4]``     ``u_table``      ``7+4p``    1,101         461
+==============  ===============  ==========  ============  ============
 
 Power
 -----

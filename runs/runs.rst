@@ -112,6 +112,12 @@ cells and macros. A dash means the run did not reach that figure.
 101 top 3.1, closure, 135 MHz     sign-off     +0.172   0       +0.075     0         0           88.3%                     ``26-spares-and-mute.rst``
 102 ECO top, closure, 115 MHz     sign-off     +1.419   0       +0.075     0         0           88.3%                     ``26-spares-and-mute.rst``
 103 ECO top, closure, 135 MHz     sign-off     +0.170   0       +0.075     0         0           88.3%                     ``26-spares-and-mute.rst``
+104 both 4.0, first closure       own checks   +0.225   0       +0.011     0         0           53.5%                     ``28-memory-test.rst``
+105 both 4.0, shift mode fixed    own checks   +0.225   0       +0.068     0         0           53.5%                     ``28-memory-test.rst``
+106 part 4.0, closure, 115 MHz    sign-off     +0.999   0       +0.068     0         0           53.5%                     ``28-memory-test.rst``
+107 part 4.0, closure, 135 MHz    sign-off     +0.225   0       +0.068     0         0           53.5%                     ``28-memory-test.rst``
+108 top 4.0, closure, 115 MHz     sign-off     +1.576   0       +0.074     0         0           88.5%                     ``28-memory-test.rst``
+109 top 4.0, closure, 135 MHz     sign-off     +0.326   0       +0.074     0         0           88.5%                     ``28-memory-test.rst``
 === ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
@@ -146,4 +152,9 @@ netlist the sign-off reader refused because tie nets had their cells'
 names. Run 94 kept the ECO's routing to Metal2 and Metal3 and failed
 ``frozen`` on Metal4 and Metal5. Run 95 is the flow's own report of the
 ECO's final stage in a working build, and runs 96 to 103 are on commit
-``b89745b`` from a clean clone.
+``b89745b`` from a clean clone. Runs 104 to 109 are of release 4.0. Run
+104 is the first closure run, on commit ``c7276e0``, whose own checks failed
+flat timing and the top's shift views on ``mbist_start``, and run 105 the
+second, on commit ``72c3589``, which failed only ``eq-mutants``. Runs 106
+to 109 are on commit ``4d45ca1`` from a clean clone. The layouts of runs 104
+to 109 are the same.
