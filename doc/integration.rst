@@ -127,8 +127,8 @@ Folder                                   Contents
 ``build/handoff/echo_part_eco2/``        the ECO partition, with the file names of the partition
 =======================================  ===========================================================
 
-``make views`` builds the first two, ``make eco2-views eco2-top-views`` the
-others. The ECO partition's pins, pin order, outline and every cell are
+At release 3.1's commit ``b89745b``, ``make views`` builds the first two
+and ``make eco2-views eco2-top-views`` the others. The ECO partition's pins, pin order, outline and every cell are
 those of the base partition, fill included, and only its metal and vias
 below TopMetal1 differ, so the top's own layout does not change.
 
