@@ -97,6 +97,11 @@ memory test    1      +3.391   +2.741
 The memory test's gate is the only new enable (review row B1). Its worst
 path comes from ``mbist_start`` through the start edge.
 
+The spare stage keeps its grid of 63 groups in the partition. The east
+region is 37.92 um wider, so after placement the farthest cell in the
+regions is 114.2 um from a group (release 3.1: 109.9 um), within the
+floorplan check's 120 um.
+
 The test
 --------
 
