@@ -1,38 +1,40 @@
 name,figure,value
 echo_part,bench_latency_cycles,20
+echo_part,bench_mbist_cycles,20502
 echo_part,bench_refresh_cycles,96
 echo_part,bench_span_cycles,96
 echo_part,bench_sustained_end_ns,60369.1
 echo_part,bench_sustained_start_ns,10367.1
-echo_part,cell_area_um2,607960
-echo_part,core_area_um2,2.38217e+06
-echo_part,die_area_um2,2.43216e+06
+echo_part,cell_area_um2,624409
+echo_part,core_area_um2,2.4236e+06
+echo_part,die_area_um2,2.47416e+06
 echo_part,excepted_endpoints,8
 echo_part,exceptions,6
-echo_part,hold_slack_ns,0.075936
+echo_part,hold_slack_ns,0.068058
 echo_part,period_ns,8.6957
-echo_part,power_mw,39.8612
-echo_part,setup_slack_ns,0.914806
-echo_part,synth_cells,19400
-echo_part,timed_endpoints,31186
-echo_part,wire_length_um,1.853e+06
+echo_part,power_mw,40.1469
+echo_part,setup_slack_ns,0.998818
+echo_part,synth_cells,19585
+echo_part,timed_endpoints,32560
+echo_part,wire_length_um,1.97406e+06
 echo_part_135,bench_latency_cycles,21
+echo_part_135,bench_mbist_cycles,20502
 echo_part_135,bench_refresh_cycles,104
 echo_part_135,bench_span_cycles,104
 echo_part_135,bench_sustained_end_ns,60391.5
 echo_part_135,bench_sustained_start_ns,10387.5
-echo_part_135,cell_area_um2,607960
-echo_part_135,core_area_um2,2.38217e+06
-echo_part_135,die_area_um2,2.43216e+06
+echo_part_135,cell_area_um2,624409
+echo_part_135,core_area_um2,2.4236e+06
+echo_part_135,die_area_um2,2.47416e+06
 echo_part_135,excepted_endpoints,8
 echo_part_135,exceptions,6
-echo_part_135,hold_slack_ns,0.075936
+echo_part_135,hold_slack_ns,0.068058
 echo_part_135,period_ns,7.4074
-echo_part_135,power_mw,39.8325
-echo_part_135,setup_slack_ns,0.194203
-echo_part_135,synth_cells,19400
-echo_part_135,timed_endpoints,31186
-echo_part_135,wire_length_um,1.853e+06
+echo_part_135,power_mw,40.1355
+echo_part_135,setup_slack_ns,0.22529
+echo_part_135,synth_cells,19585
+echo_part_135,timed_endpoints,32560
+echo_part_135,wire_length_um,1.97406e+06
 echo_part_eco2,bench_latency_cycles,20
 echo_part_eco2,bench_refresh_cycles,96
 echo_part_eco2,bench_span_cycles,96
@@ -68,41 +70,43 @@ echo_part_eco2_135,synth_cells,19235
 echo_part_eco2_135,timed_endpoints,31190
 echo_part_eco2_135,wire_length_um,1.85855e+06
 echo_top,bench_latency_cycles,20
+echo_top,bench_mbist_cycles,20502
 echo_top,bench_refresh_cycles,96
 echo_top,bench_span_cycles,96
 echo_top,bench_sustained_end_ns,60369.1
 echo_top,bench_sustained_start_ns,10367.1
-echo_top,cell_area_um2,316134
-echo_top,core_area_um2,1.13774e+07
-echo_top,die_area_um2,1.14852e+07
-echo_top,excepted_endpoints,606
-echo_top,exceptions,17
-echo_top,hold_slack_ns,0.074612
+echo_top,cell_area_um2,320686
+echo_top,core_area_um2,1.15489e+07
+echo_top,die_area_um2,1.16572e+07
+echo_top,excepted_endpoints,612
+echo_top,exceptions,22
+echo_top,hold_slack_ns,0.073588
 echo_top,max_delays_ns,8
 echo_top,period_ns,8.6957
-echo_top,power_mw,171.952
-echo_top,setup_slack_ns,1.42125
-echo_top,synth_cells,5709
-echo_top,timed_endpoints,15566
-echo_top,wire_length_um,1.2668e+06
+echo_top,power_mw,174.219
+echo_top,setup_slack_ns,1.57561
+echo_top,synth_cells,5725
+echo_top,timed_endpoints,15595
+echo_top,wire_length_um,1.28794e+06
 echo_top_135,bench_latency_cycles,21
+echo_top_135,bench_mbist_cycles,20502
 echo_top_135,bench_refresh_cycles,104
 echo_top_135,bench_span_cycles,104
 echo_top_135,bench_sustained_end_ns,60391.5
 echo_top_135,bench_sustained_start_ns,10387.5
-echo_top_135,cell_area_um2,316134
-echo_top_135,core_area_um2,1.13774e+07
-echo_top_135,die_area_um2,1.14852e+07
-echo_top_135,excepted_endpoints,606
-echo_top_135,exceptions,17
-echo_top_135,hold_slack_ns,0.074612
+echo_top_135,cell_area_um2,320686
+echo_top_135,core_area_um2,1.15489e+07
+echo_top_135,die_area_um2,1.16572e+07
+echo_top_135,excepted_endpoints,612
+echo_top_135,exceptions,22
+echo_top_135,hold_slack_ns,0.073588
 echo_top_135,max_delays_ns,6.8
 echo_top_135,period_ns,7.4074
-echo_top_135,power_mw,172.664
-echo_top_135,setup_slack_ns,0.171753
-echo_top_135,synth_cells,5709
-echo_top_135,timed_endpoints,15566
-echo_top_135,wire_length_um,1.2668e+06
+echo_top_135,power_mw,175.173
+echo_top_135,setup_slack_ns,0.32611
+echo_top_135,synth_cells,5725
+echo_top_135,timed_endpoints,15595
+echo_top_135,wire_length_um,1.28794e+06
 echo_top_eco2,bench_latency_cycles,20
 echo_top_eco2,bench_refresh_cycles,96
 echo_top_eco2,bench_span_cycles,96

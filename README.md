@@ -75,7 +75,7 @@ command, and only SIGNOFF PASS counts as signed off.
 | Target | Specification | `echo_part` 115 MHz | `echo_part_135` | `echo_top` 115 MHz | `echo_top_135` | Source |
 | --- | --- | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS at every level | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | `make signoff` |
-| Release bars | nothing open | RELPART | RELPART135 | RELTOP | RELTOP135 | `signoff run --release` |
+| Release bars | nothing open | PASS, 30 checks | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | `signoff run --release` |
 | Outline | at most 2,600,000 and 12,180,000 um2 | 2,474,156 um2 | the same | 11,657,157 um2 | the same | sign-off `goals` |
 | Power goal with the BIST idle, sustained workload at typical | 44.0, 45.0, 192.0, 198.0 mW (release 3.0's own) | 40.15 mW (3.1: 39.86) | 40.14 mW (3.1: 39.83) | 174.22 mW (3.1: 171.95) | 175.17 mW (3.1: 172.66) | sign-off `power`, `goals` over the 50 epochs of run `workload` |
 | Core clock, setup at slow with 5% OCV | 8.6957 ns or 7.4074 ns, slack >= 0 | +0.999 ns | +0.225 ns, the pattern read (3.1: +0.194) | +1.576 ns | +0.326 ns (3.1: +0.172) | sign-off `slack` |
@@ -86,7 +86,7 @@ command, and only SIGNOFF PASS counts as signed off.
 | Span of all 384 descriptors, four lanes | <= 96 or <= 112 cycles | 96 | 104 | 96 | 104 | bench run `workload`, 50 epochs |
 | Memory test time | exact count of the specification | 20,502 cycles, 178.3 us | 20,502 cycles, 151.9 us | the same | the same | bench runs `mbist`, `mbist_sequence` |
 | Static IR drop at the sustained power | 3% per rail: 2% partition, 1% top | 0.071% | 0.072% | 0.061% | 0.070% | sign-off `ir`, supplies ideal at the level's pins |
-| Size | partition 16,000, top 12,000 cells | 19,189 logic cells, and 1,071 spare cells | the same | 5,282 own, and the top's spares | the same | sign-off `size` (synthesis, no spares), `make spare-report` |
+| Size | partition 16,000, top 12,000 cells | 19,189 logic cells, and 1,071 spare cells in 63 groups | the same | 5,282 own, and 1,292 spare cells in 76 groups | the same | sign-off `size` (synthesis, no spares), `make spare-report` |
 | Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | sign-off `mutants` |
 | DRC, LVS | clean | 0, clean | 0, clean | 0, clean | 0, clean | sign-off `drc`, `lvs` |
@@ -99,7 +99,19 @@ power analysis, which credits only part of the reads, as in release 3.0
 
 ## Status
 
-STATUS
+Release 4.0 is signed off at both grades. The closure run on commit
+`4d45ca1` gave SIGNOFF PASS at all four configurations, with the outline
+ceilings and release 3.0's power goals, the release runs passed at all four,
+and every own check of `make signoff` passed at both grades: four-state runs
+with the memory test, scan shift through every chain, the fail bits' places
+in the chains and their unload after a failing test on the routed partition,
+flat timing and port clocks, floorplans, outline, shape, strict antennas,
+the PDK's extra DRC rules on both levels, the views read back, and the RTL
+comparison with release 3.1 with its ECO. `make signoff` then runs release
+3.0's equivalent mutants, which stay undecided on the new partition, as a
+miss listed in `signoff/pending` (below). `make -k own-checks-fails`
+refused every other bad input in a clean clone of commit `72c3589`, whose
+layouts and checks are those of the closure run.
 
 Closed in release 4.0:
 
@@ -139,8 +151,8 @@ Open:
 - March C- does not find data retention faults, neighbourhood pattern
   faults, or faults between physical neighbours that the column mux puts
   in different words (`doc/interface.rst`, Memory test).
-- The top's spares take about 5% of its other cells' area, because its
-  strips are narrow; the partition's take about 2%.
+- The top's spares take 6.2% of its other cells' area after placement,
+  because its strips are narrow, and the partition's 2.3%.
 - The SRAM power is an estimate of the power analysis, which credits only
   part of the reads (above).
 - Sign-off's RTL comparison leaves 80 of the partition's 6,248 registers
@@ -218,7 +230,7 @@ link to a folder elsewhere.
 | `make eq-rev`, `make eq-rev-fails`, `make eq-rev-idle-fails` | the RTL compared with release 3.1's with its ECO, register by register at both levels with the start level of the memory test tied low, each clock gate read as its enable, the proof that the memory test stays idle while `mbist_start` is low (`make eq-rev-idle`), and the planted faults that they must refuse |
 | `make gate-report` | each clock gate group's enable slack at its gates, after placement and after the clock tree, at both grades |
 | `make ci` | the landing checks (the test command): model self-test, cases, shape check, sign-off's function checks of both levels at both grades, its early checks of both levels and of the partition at 135 MHz, the partition's flow through placement with its checks, equivalence of the placed partition and the synthesized top, every bench run, the released runs held to release 3.1's descriptors, the `A_BIST_EN` rule's bad input, and the proof that the memory test stays idle (about 15 minutes) |
-| `make signoff` | both levels from RTL to GDS with their views, sign-off of the four configurations with `--record`, two at a time, and every own check at both grades (SIGNOFFTIME) |
+| `make signoff` | both levels from RTL to GDS with their views, sign-off of the four configurations with `--record`, two at a time, and every own check at both grades (5,718 s in the closure run) |
 | `make scan-report`, `make mbist-scan` | the chain and position of each fail bit in the routed layouts, and a failing memory test on the routed partition whose fail bits the scan unload must find there |
 | `make check-release-cases`, `make bist-enable-fails` | the released runs' expected descriptors against release 3.1's with its ECO, and a late `A_BIST_EN` that the bench must stop on |
 | `make spare-report`, `make spare-list` | the spare figures of both levels after placement and routing, and the lists of groups in `doc/` |
