@@ -69,7 +69,8 @@ Every figure below comes from the closure run on commit `4d45ca1`: one
 `make signoff` from a clean clone with an empty build folder and an empty
 home folder, then `signoff run --release` of all four configurations
 (`runs/28-memory-test.rst`). Later commits change only this README,
-`runs/`, `doc/` and `tools/README.rst`. Sign-off is the installed `signoff`
+`runs/`, `doc/`, `tools/README.rst` and `signoff/pending`, which gained the
+row of `eq-mutants-fails`. Sign-off is the installed `signoff`
 command, and only SIGNOFF PASS counts as signed off.
 
 | Target | Specification | `echo_part` 115 MHz | `echo_part_135` | `echo_top` 115 MHz | `echo_top_135` | Source |
