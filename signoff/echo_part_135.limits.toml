@@ -23,5 +23,5 @@ period_ns = 40.0                   # 25 MHz scan shift
 uncertainty_ns = [0.05, 1.2]
 
 [[goal]]
-figure = "die_area_um2"            # outline with the memory BIST at 52% utilization, about 2:1: at most 2,347 x 1,107.54 um
-max = 2600000
+figure = "die_area_um2"            # frozen outline with the memory BIST, 52% utilization: 2,233.92 x 1,107.54 um
+max = 2474200

@@ -85,5 +85,5 @@ figure = "bench_max_latency_cycles"  # FIFO output to first descriptor at the ea
 max = 21
 
 [[goal]]
-figure = "die_area_um2"            # four partitions with the memory BIST in one column: at most 2,685 x 4,536 um
-max = 12180000
+figure = "die_area_um2"            # frozen outline, four partitions with the memory BIST in one column: 2,569.92 x 4,536.00 um
+max = 11657200
