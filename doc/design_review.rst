@@ -546,8 +546,8 @@ rows below are the faults shown.
    * - B4
      - The partition is at 53.7% on release 1.0's outline against 52% +/- 2% in the floorplan check, and a BIST of 1,000 to 1,500 cells takes it to about 55%.
      - serious
-     - The BIST is sized from its synthesis, and the outline is derived again at 52% with the height, the strip column, the channels and the pin order kept and the width grown. The outline goals become ceilings of 2,600,000 um2 for the partition and 12,180,000 um2 for the top. The strips' compare sits in the east region, so the channels gain only the per-macro drivers.
-     - the floorplan check and sign-off ``die_area_um2`` at both levels, and the channels' cell count before and after in ``runs/27-memory-test-layout.rst``
+     - The BIST is sized from its synthesis, and the outline is derived again at 52% with the height, the strip column, the channels and the pin order kept and the width grown. The outline goals were ceilings of 2,600,000 um2 for the partition and 12,180,000 um2 for the top, and from release 4.1 they are release 4.0's outlines, 2,474,200 um2 and 11,657,200 um2. The strips' compare sits in the east region, so the channels gain only the per-macro drivers.
+     - the floorplan check and sign-off ``die_area_um2`` at both levels, and the channels' cell count before and after in ``runs/28-memory-test.rst`` (Channels, routing and the pattern read)
    * - B5
      - If the start register and the done register sat behind the BIST's own gate, ``mbist_done`` would never fall after a test, and a second start would find the start register still at 1 and run nothing. A start register that resets to 0 would restart the test after a core reset with ``mbist_start`` held high.
      - minor

@@ -35,40 +35,6 @@ echo_part_135,setup_slack_ns,0.22529
 echo_part_135,synth_cells,19585
 echo_part_135,timed_endpoints,32560
 echo_part_135,wire_length_um,1.97406e+06
-echo_part_eco2,bench_latency_cycles,20
-echo_part_eco2,bench_refresh_cycles,96
-echo_part_eco2,bench_span_cycles,96
-echo_part_eco2,bench_sustained_end_ns,60369.1
-echo_part_eco2,bench_sustained_start_ns,10367.1
-echo_part_eco2,cell_area_um2,607960
-echo_part_eco2,core_area_um2,2.38217e+06
-echo_part_eco2,die_area_um2,2.43216e+06
-echo_part_eco2,excepted_endpoints,8
-echo_part_eco2,exceptions,6
-echo_part_eco2,hold_slack_ns,0.077034
-echo_part_eco2,period_ns,8.6957
-echo_part_eco2,power_mw,39.9056
-echo_part_eco2,setup_slack_ns,0.911871
-echo_part_eco2,synth_cells,19235
-echo_part_eco2,timed_endpoints,31190
-echo_part_eco2,wire_length_um,1.85855e+06
-echo_part_eco2_135,bench_latency_cycles,21
-echo_part_eco2_135,bench_refresh_cycles,104
-echo_part_eco2_135,bench_span_cycles,104
-echo_part_eco2_135,bench_sustained_end_ns,60391.5
-echo_part_eco2_135,bench_sustained_start_ns,10387.5
-echo_part_eco2_135,cell_area_um2,607960
-echo_part_eco2_135,core_area_um2,2.38217e+06
-echo_part_eco2_135,die_area_um2,2.43216e+06
-echo_part_eco2_135,excepted_endpoints,8
-echo_part_eco2_135,exceptions,6
-echo_part_eco2_135,hold_slack_ns,0.077034
-echo_part_eco2_135,period_ns,7.4074
-echo_part_eco2_135,power_mw,39.8781
-echo_part_eco2_135,setup_slack_ns,0.194078
-echo_part_eco2_135,synth_cells,19235
-echo_part_eco2_135,timed_endpoints,31190
-echo_part_eco2_135,wire_length_um,1.85855e+06
 echo_top,bench_latency_cycles,20
 echo_top,bench_mbist_cycles,20502
 echo_top,bench_refresh_cycles,96
@@ -107,39 +73,3 @@ echo_top_135,setup_slack_ns,0.32611
 echo_top_135,synth_cells,5725
 echo_top_135,timed_endpoints,15595
 echo_top_135,wire_length_um,1.28794e+06
-echo_top_eco2,bench_latency_cycles,20
-echo_top_eco2,bench_refresh_cycles,96
-echo_top_eco2,bench_span_cycles,96
-echo_top_eco2,bench_sustained_end_ns,60369.1
-echo_top_eco2,bench_sustained_start_ns,10367.1
-echo_top_eco2,cell_area_um2,316134
-echo_top_eco2,core_area_um2,1.13774e+07
-echo_top_eco2,die_area_um2,1.14852e+07
-echo_top_eco2,excepted_endpoints,606
-echo_top_eco2,exceptions,17
-echo_top_eco2,hold_slack_ns,0.074612
-echo_top_eco2,max_delays_ns,8
-echo_top_eco2,period_ns,8.6957
-echo_top_eco2,power_mw,172.13
-echo_top_eco2,setup_slack_ns,1.4195
-echo_top_eco2,synth_cells,5709
-echo_top_eco2,timed_endpoints,15566
-echo_top_eco2,wire_length_um,1.2668e+06
-echo_top_eco2_135,bench_latency_cycles,21
-echo_top_eco2_135,bench_refresh_cycles,104
-echo_top_eco2_135,bench_span_cycles,104
-echo_top_eco2_135,bench_sustained_end_ns,60391.5
-echo_top_eco2_135,bench_sustained_start_ns,10387.5
-echo_top_eco2_135,cell_area_um2,316134
-echo_top_eco2_135,core_area_um2,1.13774e+07
-echo_top_eco2_135,die_area_um2,1.14852e+07
-echo_top_eco2_135,excepted_endpoints,606
-echo_top_eco2_135,exceptions,17
-echo_top_eco2_135,hold_slack_ns,0.074612
-echo_top_eco2_135,max_delays_ns,6.8
-echo_top_eco2_135,period_ns,7.4074
-echo_top_eco2_135,power_mw,172.847
-echo_top_eco2_135,setup_slack_ns,0.169998
-echo_top_eco2_135,synth_cells,5709
-echo_top_eco2_135,timed_endpoints,15566
-echo_top_eco2_135,wire_length_um,1.2668e+06
