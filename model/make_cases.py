@@ -106,6 +106,7 @@ STEP_MBIST_WAIT = 2
 STEP_MBIST_STOP = 3
 STEP_FAULT = 4
 STEP_FAIL_BITS = 5
+STEP_SHIFT = 6
 
 # Memory test: the specification's cycles from the first edge S that samples mbist_start high
 # to the edge after which mbist_done is high, and the partitions' start edge E = S + 2
@@ -120,6 +121,11 @@ MACROS = ("u_even0", "u_odd0", "u_even1", "u_odd1", "u_table")
 
 # simulated time of a run without a memory test, which the bench's watchdog allows by default
 BASE_RUN_US = 150
+
+# scan shift at 25 MHz: a fill longer than every chain, then a window that shifts another
+SHIFT_PERIOD_NS = 40.0
+SHIFT_FILL = 1600
+SHIFT_WINDOW = 1600
 
 FLAG_FIRST = 1
 FLAG_OPTIONAL = 2
@@ -333,6 +339,7 @@ class Program:
         self.model = EchoModel()
         self.stim = [((OP_HEADER << 28), PROGRAM_MAGIC)]
         self.tests = 0
+        self.shift_cycles = 0
         self.items = None
         self.deadline = None
         self.period = None
@@ -895,6 +902,13 @@ class Program:
         self.emit(OP_TEST_MODE, int(value))
         self.reset_barrier()
 
+    def scan_shift(self, fill, window, seed):
+        """A random fill shifted in test mode, then a core reset, since the flops hold scan data."""
+        self.close_segment()
+        self.emit(OP_TEST_MODE, STEP_SHIFT << 24, seed << 64 | window << 32 | fill)
+        self.shift_cycles += fill + window
+        self.reset_barrier()
+
     def reset_barrier(self):
         self.untimed = []
         self.open_lanes = set()
@@ -925,9 +939,11 @@ class Program:
 
     def write(self, root):
         folder = os.path.join(root, self.grade.folder(self.name))
-        if self.tests:
+        if self.tests or self.shift_cycles:
             test_us = math.ceil(MBIST_CYCLES * self.grade.period / 1000.0) + 25
-            self.stim[0] = (self.stim[0][0], (BASE_RUN_US + self.tests * test_us) << 32 | PROGRAM_MAGIC)
+            shift_us = math.ceil(self.shift_cycles * SHIFT_PERIOD_NS / 1000.0)
+            self.stim[0] = (self.stim[0][0],
+                            (BASE_RUN_US + self.tests * test_us + shift_us) << 32 | PROGRAM_MAGIC)
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "stim.hex"), "w") as out:
             out.write(HEADER + "\n")
@@ -2401,6 +2417,21 @@ def run_mbist_scan(grade):
     return program
 
 
+def run_scan_shift(grade):
+    """Scan entry, a random fill shifted through every chain and a second fill behind it,
+    whose shift is the window of the scan power, then the exit, the reload and traffic."""
+    rng = random.Random(2020)
+    program = Program("scan_shift", grade)
+    space = PatternSpace(rng)
+    program.strobe_periodic(grade.epoch)
+    program.test_mode(True)
+    program.scan_shift(SHIFT_FILL, SHIFT_WINDOW, 2121)
+    program.test_mode(False)
+    bist_restart(program, rng, space, 12)
+    program.end()
+    return program
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -2419,6 +2450,7 @@ RUNS = {
     "mbist_sequence": run_mbist_sequence,
     "mbist_faults": run_mbist_faults,
     "mbist_scan": run_mbist_scan,
+    "scan_shift": run_scan_shift,
 }
 
 

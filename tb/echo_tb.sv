@@ -5,6 +5,7 @@
 module echo_tb;
 
   localparam real TRAJ_PERIOD = 16.0;
+  localparam real SHIFT_PERIOD = 40.0;
   localparam real TRAJ_START = 3.0;
   localparam int STIM_DEPTH = 8192;
   localparam int LANE_DEPTH = 8192;
@@ -29,6 +30,7 @@ module echo_tb;
   localparam logic [3:0] STEP_MBIST_STOP = 4'd3;
   localparam logic [3:0] STEP_FAULT = 4'd4;
   localparam logic [3:0] STEP_FAIL_BITS = 4'd5;
+  localparam logic [3:0] STEP_SHIFT = 4'd6;
   localparam logic [3:0] OP_BURST = 4'd12;
   localparam logic [3:0] OP_FULL_RATE = 4'd13;
   localparam logic [3:0] OP_PHASE = 4'd14;
@@ -137,6 +139,7 @@ module echo_tb;
   // The phase sweep stretches the low half of one traj_clk cycle to move the later edges
   // against core_clk. No other run sets traj_stretch, so they keep the exact period.
   real traj_stretch = 0.0;
+  real traj_period = TRAJ_PERIOD;
   realtime traj_edge_time = 0.0;
 
   initial begin
@@ -144,9 +147,9 @@ module echo_tb;
     forever begin
       traj_edge_time = $realtime;
       traj_clk = 1'b1;
-      #(TRAJ_PERIOD / 2.0);
+      #(traj_period / 2.0);
       traj_clk = 1'b0;
-      #(TRAJ_PERIOD / 2.0 + traj_stretch);
+      #(traj_period / 2.0 + traj_stretch);
       traj_stretch = 0.0;
     end
   end
@@ -216,6 +219,7 @@ module echo_tb;
   bit mbist_low_seen = 1'b1;
   bit mbist_measured = 1'b0;
   bit mbist_figure = 1'b0;
+  realtime mbist_first_time = 0.0;
   bit ready_fell_in_hold = 1'b0;
 
   // macro fail bits that the next test and the running one must set, bit 5 * p + k for
@@ -246,6 +250,7 @@ module echo_tb;
             fail("mbist_start rose again while a test was running");
           end else begin
             mbist_first = core_cycle;
+            mbist_first_time = core_edge_time;
             mbist_drop = -1;
             mbist_measured = 1'b0;
             mbist_bits_due = mbist_bits_next;
@@ -308,7 +313,13 @@ module echo_tb;
         cycles = core_cycle - mbist_first;
         $display("memory test %0d: mbist_done after %0d cycles from edge %0d, mbist_fail %b", mbist_tests, cycles,
                  mbist_first, mbist_fail);
-        if (!mbist_figure) $display("FIGURE mbist_cycles %0d", cycles);
+        // The first test's window from its start edge to the edge that raises mbist_done
+        // gives the memory test's power.
+        if (!mbist_figure) begin
+          $display("FIGURE mbist_cycles %0d", cycles);
+          $display("FIGURE mbist_start_ns %0.3f", mbist_first_time);
+          $display("FIGURE mbist_done_ns %0.3f", core_edge_time);
+        end
         mbist_figure = 1'b1;
         if (cycles != MBIST_CYCLES) fail($sformatf("memory test took %0d cycles, not %0d", cycles, MBIST_CYCLES));
         if (probe_present) check_fail_bits(mbist_bits_due, "at mbist_done");
@@ -990,6 +1001,47 @@ module echo_tb;
     end
   endtask
 
+  // Scan shift of a random fill at 25 MHz on both clocks, with every clock gate open
+  // The lanes then carry scan data, so the monitors rest until the core reset that ends the
+  // shift. The window of the power figures starts once every chain holds the fill.
+  task automatic scan_shift(input int fill, input int window, input int seed);
+    real run_period;
+    if (test_mode !== 1'b1) begin
+      fail("a scan shift needs test_mode high");
+      return;
+    end
+    run_period = core_period;
+    monitors_on = 1'b0;
+    @(negedge core_clk);
+    core_period = SHIFT_PERIOD;
+    traj_period = SHIFT_PERIOD;
+    scan_en = 1'b1;
+    scan_in = 20'($urandom(seed));
+    for (int cycle = 1; cycle <= fill + window; cycle++) begin
+      @(negedge core_clk);
+      if (cycle == fill) $display("FIGURE shift_start_ns %0.3f", core_edge_time);
+      if (cycle == fill + window) $display("FIGURE shift_end_ns %0.3f", core_edge_time);
+      scan_in = 20'($urandom);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_period = run_period;
+    traj_period = TRAJ_PERIOD;
+    repeat (4) @(posedge traj_clk);
+
+    #5.0;
+    core_rst_n = 1'b0;
+    traj_rst_n = 1'b0;
+    repeat (5) @(posedge traj_clk);
+    #5.0;
+    clear_of_core_edges();
+    core_rst_n = 1'b1;
+    traj_rst_n = 1'b1;
+    resets++;
+    repeat (4) @(posedge traj_clk);
+    monitors_on = 1'b1;
+  endtask
+
   // Scan entry or exit: both resets are held low while test_mode changes
 
   task automatic switch_test_mode(input bit value);
@@ -1277,6 +1329,8 @@ module echo_tb;
                 end
               end
             end
+
+            STEP_SHIFT: scan_shift(int'(data[31:0]), int'(data[63:32]), int'(data[95:64]));
 
             STEP_FAIL_BITS: begin
               if (!probe_present) fail("the fail bits need tb/echo_faults.sv, which make bench compiles");
