@@ -128,6 +128,8 @@ def main():
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     options.select_cell(top.cell_index())
+    # dates written as zero, so that the same layout gives the same file
+    options.gds2_write_timestamps = False
     layout.write(args.out, options)
     print(f"{args.out}: {args.top}, {len(placed)} kinds of placed cells from {len(args.gds)} libraries")
 

@@ -486,3 +486,29 @@ mbist-scan-fails: scan-report scripts/mbist_scan_tb.sv
 	@grep -Eq '^FAIL +fail bit 3: 0 on scan_out' $(MBIST_SCAN_RESET)/check/sim.log || \
 		{ echo "mbist-scan-fails: the unload did not miss fail bit 3"; exit 1; }
 	@echo "mbist-scan-fails: fail bits cleared by the scan entry fail the unload"
+
+# check-release: the build's netlists, layouts and views against release 4.0's digests
+# A GDS may differ in its dates alone, since release 4.0 wrote the time of its run there.
+RELEASE_DIGEST := tests/release_4_0.sha256
+check-release: views $(RELEASE_DIGEST) scripts/release_digest.py
+	python3 scripts/release_digest.py check $(BUILD) $(RELEASE_DIGEST)
+
+# check-release-fails: one byte of the partition's GDS changed outside the dates must fail there
+# The copy of the build links every file but that GDS.
+RELEASE_PLANT := $(CHECKS)/release-plant
+check-release-fails: views $(RELEASE_DIGEST) scripts/release_digest.py
+	@rm -rf $(RELEASE_PLANT) && mkdir -p $(RELEASE_PLANT)
+	@cd $(BUILD) && for name in $$(awk '!/^#/ { print $$3 }' $(CURDIR)/$(RELEASE_DIGEST)); do \
+		mkdir -p $(abspath $(RELEASE_PLANT))/$$(dirname $$name) && ln -s $(abspath $(BUILD))/$$name $(abspath $(RELEASE_PLANT))/$$name; done
+	@rm $(RELEASE_PLANT)/echo_part/final.gds && cp $(PART_GDS) $(RELEASE_PLANT)/echo_part/final.gds
+	@size=$$(stat -c %s $(PART_GDS)); offset=$$((size / 2)); \
+		byte=$$(od -An -tu1 -j $$offset -N 1 $(PART_GDS) | tr -d ' '); \
+		printf "\\$$(printf %o $$(( (byte + 1) % 256 )))" | dd of=$(RELEASE_PLANT)/echo_part/final.gds bs=1 seek=$$offset conv=notrunc status=none
+	@! cmp -s $(PART_GDS) $(RELEASE_PLANT)/echo_part/final.gds
+	@if python3 scripts/release_digest.py check $(RELEASE_PLANT) $(RELEASE_DIGEST) > $(RELEASE_PLANT)/check.txt; then \
+		cat $(RELEASE_PLANT)/check.txt; echo "check-release-fails: the changed GDS passed"; exit 1; fi
+	@grep -v '^dates only' $(RELEASE_PLANT)/check.txt | grep '^FAIL' | grep -qx 'FAIL  echo_part/final.gds: differs' || \
+		{ cat $(RELEASE_PLANT)/check.txt; echo "check-release-fails: not refused at the changed GDS alone"; exit 1; }
+	@[ $$(grep -c '^FAIL' $(RELEASE_PLANT)/check.txt) -eq 1 ] || { cat $(RELEASE_PLANT)/check.txt; echo "check-release-fails: refused elsewhere too"; exit 1; }
+	@echo "check-release-fails: the partition's GDS with one byte changed was refused"
+.PHONY: check-release check-release-fails
