@@ -8,7 +8,8 @@ proc fail {status message} {
     exit $status
 }
 
-set option [dict create -blackboxes "" -threads 8 -registers paired -mode replace -drop "" -open ""]
+set started [clock seconds]
+set option [dict create -blackboxes "" -threads 8 -registers paired -mode replace -drop "" -open "" -wall 600]
 foreach {key value} $argv {
     dict set option $key $value
 }
@@ -27,7 +28,7 @@ set eqcheck [expr {[info exists env(EQCHECK)] ? $env(EQCHECK) : "eqcheck"}]
 file mkdir [dict get $option -folder]
 set folder [exec readlink -f [dict get $option -folder]]
 set inputs [file join $folder in]
-foreach name {in pass differs report.json eqcheck.log trace.vcd job.yaml} {
+foreach name {in pass differs suspects report.json eqcheck.log trace.vcd job.yaml} {
     file delete -force [file join $folder $name]
 }
 file mkdir $inputs
@@ -194,11 +195,17 @@ proc quoted {items} {
 set clocks [dict get $option -clocks]
 # With free registers only the outputs and the macro pins are compared. In mode
 # replace each power-up of the candidate must act as one of the golden's, and in
-# mode reset both start from the reset, held low for four ticks.
+# mode reset both start from the reset, held low for four ticks, and a register that no
+# reset sets powers up alike on both sides.
 set registers [dict get $option -registers]
 set mode [dict get $option -mode]
 if {$registers ni {paired free} || $mode ni {replace reset}} {
     fail 3 "-registers is paired or free, and -mode replace or reset"
+}
+# The prover gets what is left of the wall time, less half a minute for the report.
+set budget [expr {[dict get $option -wall] - ([clock seconds] - $started) - 30}]
+if {$budget < 60} {
+    fail 3 "only $budget s of the wall time are left for the prover"
 }
 set job [list \
     "input_paths:" \
@@ -213,7 +220,8 @@ set job [list \
     "fine_cells: both" \
     "clock: [quoted $clocks]" \
     "constants: {scan_en: 0}" \
-    "budget_wall_s: 600" \
+    "budget_wall_s: $budget" \
+    "max_reported_differences: 100000" \
     "threads: $threads" \
     "report_json: report.json" \
     "log_file: eqcheck.log" \
@@ -223,7 +231,7 @@ if {[llength $clocks] > 1} {
 }
 if {$registers eq "free" && $mode eq "reset"} {
     lappend job "reset: {[join [lmap reset [dict get $option -resets] {string cat $reset ": 0"}] {, }]}" "reset_cycles: 4" \
-        "unset_registers: chosen_after_reset"
+        "unset_registers: fixed"
 }
 set channel [open $folder/job.yaml w]
 puts $channel [join $job \n]
@@ -247,12 +255,17 @@ close $channel
 # differences
 # The prover can find register inputs that differ and still end without an answer when
 # its search for a trace from power-up runs out, as it did in every run on the planted
-# gate. Both count as a difference.
+# gate. Both count as a difference. The job asks for every such input, because the
+# report lists 16 by default, and the cells that the diagnosis suspects go to suspects.
 set failing {}
 if {[dict exists $report diagnosis failing]} {
     set failing [dict get $report diagnosis failing]
 }
 if {$code != 0 && $failing ne ""} {
+    set found [dict get $report diagnosis failing_found]
+    if {[llength $failing] != $found} {
+        fail 3 "the report lists [llength $failing] of the $found register inputs that differ"
+    }
     set names {}
     set channel [open differs w]
     foreach point $failing {
@@ -262,13 +275,21 @@ if {$code != 0 && $failing ne ""} {
         lappend names $name
     }
     close $channel
+
+    set channel [open suspects w]
+    if {[dict exists $report diagnosis suspects]} {
+        foreach suspect [dict get $report diagnosis suspects] {
+            puts $channel [dict get $suspect cell]
+        }
+    }
+    close $channel
     set trace "no trace from power-up was found"
     if {[dict exists $report comparison differences] && [dict get $report comparison differences] ne ""} {
         set difference [lindex [dict get $report comparison differences] 0]
         set trace "[dict get $difference candidate] differs [dict get $difference frames] cycles after power-up"
     }
-    fail 1 "$top differs from the golden at [dict get $report diagnosis failing_found] register inputs,\
-first [lindex $names 0], and $trace (see $folder/differs)"
+    fail 1 "$top differs from the golden at $found register inputs,\
+first [lindex $names 0], and $trace (see $folder/differs and $folder/suspects)"
 }
 switch -- $code {
     0 {}

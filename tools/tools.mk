@@ -46,9 +46,13 @@ EQ_TOP_PLACED = $(call EQUIV,echo_top,$(@D),$<,$(BUILD)/echo_top/synth/stages,$(
 # $(call EQUIV_REV,TOP,FOLDER,GOLDEN,CANDIDATE,LEVELS,CLOCKS,RESETS,BLACKBOXES[,free[,reset]])
 # GOLDEN and CANDIDATE are folders with lib/, part/ and top/. The script exits 1 on a
 # difference, 2 where the proof has no answer and 3 where the comparison could not run.
-EQUIV_REV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/equiv_rev.tcl \
+# A comparison is stopped after EQUIV_REV_WALL seconds (exit 124), and the prover's own
+# budget is what the script has left of that time.
+EQUIV_REV_WALL ?= 600
+EQUIV_REV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) timeout -k 30 $(EQUIV_REV_WALL) tclsh tools/equiv_rev.tcl \
 	-top $(1) -folder $(2) -golden $(3) -candidate $(4) -levels "$(5)" -clocks "$(6)" -resets "$(7)" -blackboxes "$(8)" \
-	-libs "$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)" -threads $(THREADS) -registers $(or $(9),paired) -mode $(or $(10),replace)
+	-libs "$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)" -threads $(THREADS) -registers $(or $(9),paired) -mode $(or $(10),replace) \
+	-wall $(EQUIV_REV_WALL)
 
 # $(call EQ_REV_PART,FOLDER,CANDIDATE), $(call EQ_REV_TOP,FOLDER,CANDIDATE): against REVISION_GOLDEN,
 # without the candidate's ports REVISION_PORTS, and at the partition with the macro pins REVISION_OPEN
