@@ -298,8 +298,10 @@ eq-rev-idle-fails: $(IDLE_PROOF) $(IDLE_RTL)
 # eq-mutants: prove sign-off's equivalent mutants equal to the RTL
 # Each mutant is rebuilt by its edit below in a copy of the RTL. The partition's three
 # change a gate's enable, and a gate whose enable differs on both sides does not pair,
-# so they are compared at the outputs and macro pins with registers free. Mutant 92
-# sits in u_part1 of the top and is proved on the partition, which covers every instance.
+# so they are compared at the outputs and macro pins with registers free. Both sides
+# start from the reset, because from an arbitrary state the memory test may already be
+# running. Mutant 92 sits in u_part1 of the top and is proved on the partition, which
+# covers every instance.
 MUTANTS := $(BUILD)/eq-mutants
 MUTANTS_PART := 92 93 105
 MUTANTS_TOP := 102
@@ -325,30 +327,39 @@ eq-mutants: $(foreach number,$(MUTANTS_PART) $(MUTANTS_TOP),$(MUTANTS)/$(number)
 
 $(MUTANTS_PART:%=$(MUTANTS)/%/pass): $(MUTANTS)/%/pass: $(RTL_LIB) $(RTL_PART) $(KIT_MK) tools/equiv_rev.tcl
 	$(call mutant_copy,$*)
-	@echo "equivalence: mutant $* against the partition's RTL, registers free"
-	@$(call EQUIV_REV,echo_part,$(@D),$(RTL_DIR),$(@D)/rtl,lib part,core_clk,rst_n,,free)
+	@echo "equivalence: mutant $* against the partition's RTL, registers free, from the reset"
+	@$(call EQUIV_REV,echo_part,$(@D),$(RTL_DIR),$(@D)/rtl,lib part,core_clk,rst_n,,free,reset)
 
 $(MUTANTS_TOP:%=$(MUTANTS)/%/pass): $(MUTANTS)/%/pass: $(RTL) $(KIT_MK) tools/equiv_rev.tcl
 	$(call mutant_copy,$*)
 	@echo "equivalence: mutant $* against the top's RTL, registers paired"
 	@$(call EQUIV_REV,echo_top,$(@D),$(RTL_DIR),$(@D)/rtl,lib part top,core_clk traj_clk,core_rst_n,echo_part)
 
-# eq-mutants-fails: the free mask's gate enable stuck at 0 must be refused at the gate or the free mask
+# eq-mutants-fails: the free mask's gate enable stuck at 0 must be refused at that gate alone
+# The comparison must suspect that gate and no other cell, and every register input that
+# differs must belong to a flip-flop that the gate clocks: the free mask, the waiting
+# slot and its valid bit.
 MUTANT_FILE_planted := $(MUTANT_FILE_92)
 MUTANT_EDIT_planted := s/\.enable      (grant || epoch_start),/.enable      (1'b0),/
 .PHONY: eq-mutants-fails
 eq-mutants-fails: $(RTL_LIB) $(RTL_PART) $(KIT_MK)
 	$(call mutant_copy,planted)
-	@status=0; $(call EQUIV_REV,echo_part,$(MUTANTS)/planted,$(RTL_DIR),$(MUTANTS)/planted/rtl,lib part,core_clk,rst_n,,free) || status=$$?; \
+	@status=0; $(call EQUIV_REV,echo_part,$(MUTANTS)/planted,$(RTL_DIR),$(MUTANTS)/planted/rtl,lib part,core_clk,rst_n,,free,reset) || status=$$?; \
 	case $$status in \
 		0) echo "eq-mutants-fails: the free mask's gate stuck at 0 passed"; exit 1 ;; \
 		1) ;; \
+		124) echo "eq-mutants-fails: the comparison ran out of its $(EQUIV_REV_WALL) s"; exit 1 ;; \
 		*) echo "eq-mutants-fails: the comparison found no difference in the planted copy (exit $$status)"; exit 1 ;; \
 	esac; \
-	if [ ! -s $(MUTANTS)/planted/differs ] || grep -v -E '^u_spawn\.(u_free_gate\.|free_mask\[)' $(MUTANTS)/planted/differs; then \
-		echo "eq-mutants-fails: the planted copy differs elsewhere than at the free mask and its gate"; exit 1; \
+	suspects=$$(cat $(MUTANTS)/planted/suspects); \
+	if [ "$$suspects" != "u_spawn.u_free_gate.u_cell" ]; then \
+		echo "eq-mutants-fails: the comparison suspects $${suspects:-no cell}, not the free mask's gate alone"; exit 1; \
 	fi; \
-	echo "eq-mutants-fails: the comparison refused the free mask's gate stuck at 0"
+	if [ ! -s $(MUTANTS)/planted/differs ] || grep -v -E '^u_spawn\.(free_mask\[[0-9]+\]|next_slot\[[0-9]+\]|next_slot_valid):data ' $(MUTANTS)/planted/differs; then \
+		echo "eq-mutants-fails: the planted copy differs elsewhere than at the flip-flops of the free mask's gate"; exit 1; \
+	fi; \
+	grep -q '^u_spawn\.free_mask\[' $(MUTANTS)/planted/differs || { echo "eq-mutants-fails: no bit of the free mask differs"; exit 1; }; \
+	echo "eq-mutants-fails: the comparison refused the free mask's gate stuck at 0 at that gate alone, $$(wc -l < $(MUTANTS)/planted/differs) register inputs of its flip-flops"
 
 # check-sdc: read every SDC on the synthesized netlists, with no unmatched name or unconstrained endpoint
 SDC_PART := $(addprefix constraints/,echo_part.sdc echo_part_func.sdc echo_part_shift.sdc)
