@@ -69,9 +69,10 @@ Every figure below comes from the closure run on commit `4d45ca1`: one
 `make signoff` from a clean clone with an empty build folder and an empty
 home folder, then `signoff run --release` of all four configurations
 (`runs/28-memory-test.rst`). Later commits change only this README,
-`runs/`, `doc/`, `tools/README.rst` and `signoff/pending`, which gained the
-row of `eq-mutants-fails`. Sign-off is the installed `signoff`
-command, and only SIGNOFF PASS counts as signed off.
+`runs/`, `doc/`, `signoff/pending`, which is now empty and removed, and the
+comparison of the equivalent mutants (the Makefile's `eq-mutants` targets
+and `tools/`). Sign-off is the installed `signoff` command, and only
+SIGNOFF PASS counts as signed off.
 
 | Target | Specification | `echo_part` 115 MHz | `echo_part_135` | `echo_top` 115 MHz | `echo_top_135` | Source |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -109,8 +110,9 @@ in the chains and their unload after a failing test on the routed partition,
 flat timing and port clocks, floorplans, outline, shape, strict antennas,
 the PDK's extra DRC rules on both levels, the views read back, and the RTL
 comparison with release 3.1 with its ECO. `make signoff` then runs release
-3.0's equivalent mutants, which stay undecided on the new partition, as a
-miss listed in `signoff/pending` (below). `make -k own-checks-fails`
+3.0's equivalent mutants, which that run left undecided on the new
+partition. They are now compared from the reset and proved (below).
+`make -k own-checks-fails`
 refused every other bad input in a clean clone of commit `72c3589`, whose
 layouts and checks are those of the closure run.
 
@@ -130,14 +132,13 @@ Closed in release 4.0:
 - the RTL compared with release 3.1's with its ECO (`make eq-rev`), and the
   proof that the memory test stays idle while `mbist_start` is low
 - review rows B1 to B5 (`doc/design_review.rst`)
+- release 3.0's equivalent mutants 92, 93 and 105, proved equal to the
+  partition's RTL with both sides started from the reset (`make
+  eq-mutants`), and their planted gate refused at that gate and its
+  flip-flops alone (`make eq-mutants-fails`)
 
 Open:
 
-- Release 3.0's equivalent mutants 92, 93 and 105 are undecided on
-  release 4.0's partition (`make eq-mutants`), and `make eq-mutants-fails`
-  finds differences beyond the planted one at the profile table's BIST pins,
-  because with registers free the BIST may start in any state. Both stand
-  in `signoff/pending`. These mutants are not in release 4.0's draw.
 - Sign-off's mutants leave one survivor at each level that only a memory
   fault shows (the table compare's odd half in the partition, a BIST write
   enable of the profile table at the top). Sign-off's bench may not reach
