@@ -417,7 +417,7 @@ signoff: flow-part part-views flow-top views
 	rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	$(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_RUNS)
 	$(MAKE) -k own-checks CHECK_GRADES="$(GRADES)" || echo own-checks >> $(SIGNOFF_FAILED)
-	$(MAKE) -k eq-mutants || { grep -Eq '^eq-mutants[[:space:]]' signoff/pending && echo "eq-mutants: failed, a miss listed in signoff/pending"; } || echo eq-mutants >> $(SIGNOFF_FAILED)
+	$(MAKE) -k eq-mutants || { grep -Eq '^eq-mutants[[:space:]]' signoff/pending 2>/dev/null && echo "eq-mutants: failed, a miss listed in signoff/pending"; } || echo eq-mutants >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	echo "signoff: four sign-off runs and the own checks at $(GRADES) MHz ran; the verdicts are above"
 
