@@ -399,7 +399,7 @@ ci:
 	scripts/ci.sh
 
 # signoff: both levels from the sources to GDS with their views, the sign-off command at both
-# grades, and the project's own checks
+# grades, the project's own checks, and the power and IR drop of the test modes
 # Every step runs, and the target fails at the end if any of them failed.
 # Each partition run comes before its top, whose levels check reads it, and
 # two runs go side by side. Each run renews only its own configuration's rows
@@ -417,9 +417,10 @@ signoff: flow-part part-views flow-top views
 	rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	$(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_RUNS)
 	$(MAKE) -k own-checks CHECK_GRADES="$(GRADES)" || echo own-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) test-power || echo test-power >> $(SIGNOFF_FAILED)
 	$(MAKE) -k eq-mutants || { grep -Eq '^eq-mutants[[:space:]]' signoff/pending 2>/dev/null && echo "eq-mutants: failed, a miss listed in signoff/pending"; } || echo eq-mutants >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	echo "signoff: four sign-off runs and the own checks at $(GRADES) MHz ran; the verdicts are above"
+	echo "signoff: four sign-off runs, the own checks at $(GRADES) MHz and the test-mode power ran; the verdicts are above"
 
 $(SIGNOFF_RUNS): signoff-run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* || echo $* >> $(SIGNOFF_FAILED)
@@ -427,14 +428,35 @@ $(SIGNOFF_RUNS): signoff-run-%:
 signoff-run-echo_top: signoff-run-echo_part
 signoff-run-echo_top_135: signoff-run-echo_part_135
 
+# test-power: power and static IR drop of both levels at both grades in the memory test and in
+# scan shift, by the sign-off command's own checks in the configurations *_mbist.toml and
+# *_shift.toml, which sign nothing off
+# A top configuration holds its partitions' power from the partition's run in the same test
+# mode, so the partitions run first, and scripts/test_power.py compares the two.
+TEST_POWER := $(BUILD)/test-power
+TEST_POWER_JOBS ?= 4
+TEST_PART_CONFIGS := $(foreach activity,mbist shift,echo_part_$(activity) echo_part_135_$(activity))
+TEST_TOP_CONFIGS := $(foreach activity,mbist shift,echo_top_$(activity) echo_top_135_$(activity))
+
+.PHONY: test-power $(TEST_PART_CONFIGS:%=test-power-%) $(TEST_TOP_CONFIGS:%=test-power-%)
+test-power:
+	rm -rf $(TEST_POWER) && mkdir -p $(TEST_POWER)
+	$(MAKE) -k -j 4 $(TEST_PART_CONFIGS:%=test-power-%)
+	$(MAKE) -k -j 4 $(TEST_TOP_CONFIGS:%=test-power-%)
+	python3 scripts/test_power.py $(TEST_POWER) | tee $(TEST_POWER)/summary.txt
+
+$(TEST_PART_CONFIGS:%=test-power-%) $(TEST_TOP_CONFIGS:%=test-power-%): test-power-%:
+	@status=0; signoff run signoff/$*.toml --only power,ir -j $(TEST_POWER_JOBS) --out $(TEST_POWER)/$* \
+		> $(TEST_POWER)/$*.log 2>&1 || status=$$?; tail -n 1 $(TEST_POWER)/$*.log; exit $$status
+
 # own-checks: the project's checks of what the sign-off command does not measure, at each grade
 own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift scan-report mbist-scan flat-timing port-clocks check-outline \
-		check-shape antenna-strict check-views drc-extra-part drc-extra-top eq-rev
+		check-shape antenna-strict check-views drc-extra-part drc-extra-top eq-rev check-release
 	@echo "own-checks: PASS at $(CHECK_GRADES) MHz"
-	@echo "own-checks: scan shift, the fail bits' places in the chains and their unload after a failing memory test, floorplans, outline, shape, antennas, the extra DRC rules, the views' netlists and GDS, and the RTL comparison with release 3.1 ran once, as one layout of each level serves both grades"
+	@echo "own-checks: scan shift, the fail bits' places in the chains and their unload after a failing memory test, floorplans, outline, shape, antennas, the extra DRC rules, the views' netlists and GDS, the RTL comparison with release 3.1 and the build against release 4.0's digests ran once, as one layout of each level serves both grades"
 
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
 own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails scan-report-fails mbist-scan-fails flat-timing-fails port-clocks-fails parasitics-fails \
 		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails \
-		eq-rev-idle-fails eq-mutants-fails
+		eq-rev-idle-fails eq-mutants-fails check-release-fails

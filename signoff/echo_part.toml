@@ -1,5 +1,5 @@
 # echo_part: the hardened partition, four copies in echo_top, at 115 MHz
-include = ["signoff/echo_part.limits.toml", "signoff/echo_part_shared.toml"]
+include = ["signoff/echo_part.limits.toml", "signoff/echo_part_shared.toml", "signoff/echo_workload_power.toml"]
 design = "designs/echo_part.json"
 
 # port budgets: the top's route and merge registers sit across the die, so each side keeps 4.0 ns

@@ -1,5 +1,5 @@
 # echo_part_135: the same partition layout at the 135 MHz speed grade
-include = ["signoff/echo_part_135.limits.toml", "signoff/echo_part_shared.toml"]
+include = ["signoff/echo_part_135.limits.toml", "signoff/echo_part_shared.toml", "signoff/echo_workload_power.toml"]
 design = "designs/echo_part_135.json"
 
 # port budgets: the top's route and merge registers sit across the die, so each side keeps 3.4 ns

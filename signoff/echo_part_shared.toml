@@ -41,10 +41,3 @@ reason = "in_kind carries the packet's kind bits; test_mode stays on the port li
 # and run on the same layout with make drc-extra-part.
 [decks]
 extra_rules = false
-
-# Power is averaged over the 50 sustained epochs of the workload run, from its
-# first periodic strobe to the strobe after the last epoch, so that the pattern,
-# profile and enable writes before them are left out.
-[power]
-from_ns = "sustained_start_ns"
-to_ns = "sustained_end_ns"

@@ -1,5 +1,5 @@
 # echo_top: the echo generator with its four partitions, at 115 MHz
-include = ["signoff/echo_top.limits.toml", "signoff/echo_top_shared.toml"]
+include = ["signoff/echo_top.limits.toml", "signoff/echo_top_shared.toml", "signoff/echo_workload_power.toml"]
 design = "designs/echo_top.json"
 patience = 3
 

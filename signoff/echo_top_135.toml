@@ -1,5 +1,5 @@
 # echo_top_135: the same top layout at the 135 MHz speed grade
-include = ["signoff/echo_top_135.limits.toml", "signoff/echo_top_shared.toml"]
+include = ["signoff/echo_top_135.limits.toml", "signoff/echo_top_shared.toml", "signoff/echo_workload_power.toml"]
 design = "designs/echo_top_135.json"
 patience = 3
 

@@ -84,10 +84,3 @@ reason = "scan flops and chains are inserted by the layout flow; the RTL has the
 # and run on the same layout with make drc-extra-top.
 [decks]
 extra_rules = false
-
-# Power is averaged over the 50 sustained epochs of the workload run, from its
-# first periodic strobe to the strobe after the last epoch, so that the pattern,
-# profile and enable writes before them are left out.
-[power]
-from_ns = "sustained_start_ns"
-to_ns = "sustained_end_ns"
