@@ -449,6 +449,26 @@ $(TEST_PART_CONFIGS:%=test-power-%) $(TEST_TOP_CONFIGS:%=test-power-%): test-pow
 	@status=0; signoff run signoff/$*.toml --only power,ir -j $(TEST_POWER_JOBS) --out $(TEST_POWER)/$* \
 		> $(TEST_POWER)/$*.log 2>&1 || status=$$?; tail -n 1 $(TEST_POWER)/$*.log; exit $$status
 
+# test-power-fails: a partition result 2% above the figure that its top holds, and a partition
+# drop over its 2%, must each be refused by the table's checks
+TEST_POWER_PLANT := $(BUILD)/checks/test-power-plant
+.PHONY: test-power-fails
+test-power-fails:
+	@[ -f $(TEST_POWER)/echo_part_mbist/report.json ] || { echo "test-power-fails: run make test-power first"; exit 1; }
+	@rm -rf $(TEST_POWER_PLANT) && mkdir -p $(TEST_POWER_PLANT) && cp -r $(TEST_POWER)/. $(TEST_POWER_PLANT)/
+	@python3 -c 'import json, sys; path = sys.argv[1]; report = json.load(open(path)); report["figures"]["power_mw"] *= 1.02; json.dump(report, open(path, "w"))' \
+		$(TEST_POWER_PLANT)/echo_part_mbist/report.json
+	@python3 -c 'import json, sys; path = sys.argv[1]; report = json.load(open(path)); report["figures"]["ir_drop_pct"] = 2.5; json.dump(report, open(path, "w"))' \
+		$(TEST_POWER_PLANT)/echo_part_135_shift/report.json
+	@if python3 scripts/test_power.py $(TEST_POWER_PLANT) > $(TEST_POWER_PLANT)/summary.txt; then \
+		cat $(TEST_POWER_PLANT)/summary.txt; echo "test-power-fails: the planted results passed"; exit 1; fi
+	@grep -q '^FAIL  echo_top_mbist: power.macro_mw gives echo_part' $(TEST_POWER_PLANT)/summary.txt || \
+		{ cat $(TEST_POWER_PLANT)/summary.txt; echo "test-power-fails: the partition's changed power was not refused"; exit 1; }
+	@grep -q '^FAIL  echo_part_135_shift: IR drop 2.5000% over 2.0%' $(TEST_POWER_PLANT)/summary.txt || \
+		{ cat $(TEST_POWER_PLANT)/summary.txt; echo "test-power-fails: the drop over its limit was not refused"; exit 1; }
+	@[ $$(grep -c '^FAIL' $(TEST_POWER_PLANT)/summary.txt) -eq 2 ] || { cat $(TEST_POWER_PLANT)/summary.txt; echo "test-power-fails: refused elsewhere too"; exit 1; }
+	@echo "test-power-fails: the partition's changed power and the drop over its limit were refused"
+
 # own-checks: the project's checks of what the sign-off command does not measure, at each grade
 own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift scan-report mbist-scan flat-timing port-clocks check-outline \
 		check-shape antenna-strict check-views drc-extra-part drc-extra-top eq-rev check-release
@@ -459,4 +479,4 @@ own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift scan-r
 .PHONY: own-checks-fails
 own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails scan-report-fails mbist-scan-fails flat-timing-fails port-clocks-fails parasitics-fails \
 		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails \
-		eq-rev-idle-fails eq-mutants-fails check-release-fails
+		eq-rev-idle-fails eq-mutants-fails check-release-fails test-power-fails
