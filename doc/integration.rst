@@ -90,6 +90,37 @@ A core reset during the test aborts it, with ``mbist_done`` and
 ``mbist_fail`` low. A ``mbist_start`` held high through that reset starts
 nothing: it must be low for at least three cycles before a new test.
 
+Power during the memory test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one ``mbist_start`` starts all four partitions in the same cycle, so
+the block always tests its 20 SRAMs at once. The chip can only place the
+block's test apart from other blocks' tests. The figures below are
+sign-off's power and static IR drop over the test's window, from the edge
+that first samples ``mbist_start`` to the edge that raises ``mbist_done``
+(20,502 cycles), in the bench run ``mbist`` on the routed netlists at the
+typical corner (``make test-power``, ``runs/29-release-4.1.rst``):
+
+===============================  ==============  ==============  =========================
+Memory test                      115 MHz         135 MHz         Functional workload (4.0)
+===============================  ==============  ==============  =========================
+one partition                    49.06 mW        57.57 mW        40.15 mW, 40.14 mW
+the top's own cells              5.84 mW         6.79 mW         13.6 mW, 14.6 mW
+``echo_top``, the block          202.07 mW       237.08 mW       174.22 mW, 175.17 mW
+IR drop, partition (limit 2%)    0.045%          0.052%          0.071%, 0.072%
+IR drop, top (limit 1%)          0.056%          0.066%          0.061%, 0.070%
+===============================  ==============  ==============  =========================
+
+The block draws 16% more than in functional use at 115 MHz and 35% more at
+135 MHz, because each strip is accessed in every other cycle and the table
+in every fourth. Of each partition's figure, 18.35 mW at 115 MHz and
+21.53 mW at 135 MHz are the SRAMs' BIST accesses, which the power analysis does not credit (it counts an
+access only on the functional enables). They are added at the Liberty's
+typical energies for 5,120 reads and 5,120 writes of each strip and half as
+many of the table per test. The drops stay far within their limits, because
+the SRAMs take their current from the Metal5 stripes across them and the
+worst node lies in the clock tree elsewhere.
+
 Views and figures
 ~~~~~~~~~~~~~~~~~
 
@@ -627,6 +658,32 @@ cycles, 62.5 us at 25 MHz. In ``shift`` every scan port has a budget of
 16 ns in and out, against its chain's clock, and ``mbist_start`` is held
 low.
 
+Power in scan shift
+~~~~~~~~~~~~~~~~~~~
+
+In shift ``scan_en`` opens every clock gate, so every flop toggles at the
+rate of the fill. The figures are sign-off's over 1,600 shift cycles at
+25 MHz on both clocks (64 us), after a first fill of 1,600 cycles, in the
+bench run ``scan_shift``. Its fill is random, one fresh bit for each
+``scan_in`` in each cycle, and the scan flops' outputs toggle in 48.3% of
+the cycles in the partition and 48.5% in the top:
+
+===============================  ===============
+Scan shift, 25 MHz               Both grades
+===============================  ===============
+one partition                    26.69 mW
+the top's own cells              10.33 mW
+``echo_top``, the block          117.11 mW
+IR drop, partition (limit 2%)    0.035%
+IR drop, top (limit 1%)          0.022%
+===============================  ===============
+
+The SRAMs take 7.2 mW of each partition's figure. In shift their port
+select ``A_BIST_EN`` is itself a scan flop, so a macro sees accesses on
+either port, about 0.42 per cycle. The analysis credits those of the
+functional port only, which leaves out an estimated 2 mW per partition.
+Capture cycles were not measured.
+
 The memory test's fail bits of partition ``u_part<p>`` sit in chains
 ``4+4p`` and ``7+4p``, at the same places in every partition (``make
 scan-report``, ``build/checks/scan-report/echo_top.txt``). A bit reaches
@@ -659,18 +716,23 @@ drops of the levels add, the limits give 2% to the partition
 (``signoff/echo_part.limits.toml``) and 1% to the top
 (``signoff/echo_top.limits.toml``), so the block's 3% runs from the top's
 TopMetal2 pins down to every cell. The drop of the chip's grid above those
-pins is not part of it and must be budgeted by the chip. Sign-off measured
-0.063% in the partition and 0.049% at the top at 115 MHz, and 0.073% and
-0.056% at 135 MHz, in the closure run of release 1.1, each with ideal
-supplies at the level's own pins, so the block uses under 0.15% of its 3%. If the chip needs some of the unused share, the chip team and the block
-owner must agree it before the chip's drop is signed off.
+pins is not part of it and must be budgeted by the chip. In release 4.0's
+closure run sign-off measured 0.071% in the partition and 0.061% at the top
+at 115 MHz, and 0.072% and 0.070% at 135 MHz, in the functional workload,
+each with ideal supplies at the level's own pins. The memory test and scan
+shift stay below these (Memory test and Scan test above), so the block uses
+under 0.15% of its 3%. If the chip needs some of the unused share, the chip
+team and the block owner must agree it before the chip's drop is signed off.
 
 Not run
 -------
 
-* Release 2.0's top has not been built yet. Its latency, span, cells and
-  scan chain lengths in this document are planned or estimated, and every
-  measured figure of the top is release 1.1's or release 1.2's, as named.
+* The sections of earlier releases keep the figures of their own runs, as
+  named there. Release 4.0's figures are those of its closure run
+  (``runs/28-memory-test.rst``), and the test modes' those of
+  ``runs/29-release-4.1.rst``.
+* Power in the test modes was measured at the typical corner alone, without
+  glitches, and for scan shift only, not for the capture cycles.
 * Sign-off was not run on the hand-off files themselves. Both levels
   passed sign-off on the layout that the flow builds (``README.md``,
   Targets and results), and the views are written from that layout, but
