@@ -1283,6 +1283,7 @@ Run                 What it shows                                               
 ``mbist``           a passing test with its count, the start low, a core reset with a record in the first cycle after it, reload and traffic                                                                                                          no
 ``mbist_faults``    a stuck-at-0 cell, a stuck-at-1 cell and two addresses sharing a word in each macro kind, one test each, every one caught by its own macro's fail bit alone                                                                       no
 ``mbist_scan``      a failing test, then scan entry, exit and a core reset, through which the fail bit holds, and a test that clears it                                                                                                               no
+``scan_shift``      a random fill shifted through every chain at 25 MHz, then a second one as the power window, the exit and traffic                                                                                                                  no
 ==================  ================================================================================================================================================================================================================================  ========
 
 The model keeps epochs apart, so every case but ``edges`` sends an epoch's
@@ -1296,8 +1297,9 @@ runs, so these placements extend ``edges`` and do not get a run of their own.
 
 Sign-off takes the twelve runs marked in the table, the same at both levels and
 both grades, with ``workload`` first because power uses its activity. ``make
-bench`` plays all seventeen at both grades, the twelve first, and prints each
-verdict. The runs left out are covered by the twelve as far as sign-off's
+bench`` plays all eighteen at both grades, the twelve first, and prints each
+verdict. ``mbist`` and ``scan_shift`` also give the activity of the test
+modes' power (``make test-power``). The runs left out are covered by the twelve as far as sign-off's
 coverage and mutants go. ``mbist_faults`` and ``mbist_scan`` must stay out,
 because their probes (``tb/echo_faults.sv``, which only ``make bench``
 compiles) reach inside the design to make faults in the SRAM models' arrays and
