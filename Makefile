@@ -335,6 +335,12 @@ $(MUTANTS_TOP:%=$(MUTANTS)/%/pass): $(MUTANTS)/%/pass: $(RTL) $(KIT_MK) tools/eq
 	@echo "equivalence: mutant $* against the top's RTL, registers paired"
 	@$(call EQUIV_REV,echo_top,$(@D),$(RTL_DIR),$(@D)/rtl,lib part top,core_clk traj_clk,core_rst_n,echo_part)
 
+# The comparisons run on four threads. On eight the diagnosis of the planted gate also
+# names 251 BIST pins of the five macros, with the same trace from the reset, and release
+# 4.0's closure ran the mutants there without an answer, so the count is pinned.
+MUTANT_THREADS := 4
+$(MUTANTS_PART:%=$(MUTANTS)/%/pass) $(MUTANTS_TOP:%=$(MUTANTS)/%/pass) eq-mutants-fails: THREADS = $(MUTANT_THREADS)
+
 # eq-mutants-fails: the free mask's gate enable stuck at 0 must be refused at that gate alone
 # The comparison must suspect that gate and no other cell, and every register input that
 # differs must belong to a flip-flop that the gate clocks: the free mask, the waiting
