@@ -118,6 +118,17 @@ cells and macros. A dash means the run did not reach that figure.
 107 part 4.0, closure, 135 MHz    sign-off     +0.225   0       +0.068     0         0           53.5%                     ``28-memory-test.rst``
 108 top 4.0, closure, 115 MHz     sign-off     +1.576   0       +0.074     0         0           88.5%                     ``28-memory-test.rst``
 109 top 4.0, closure, 135 MHz     sign-off     +0.326   0       +0.074     0         0           88.5%                     ``28-memory-test.rst``
+110 both 4.1, first closure       own checks   +0.225   0       +0.068     0         0           53.5%                     ``29-release-4.1.rst``
+111 part 4.1, closure, 115 MHz    sign-off     +0.999   0       +0.068     0         0           53.5%                     ``29-release-4.1.rst``
+112 part 4.1, closure, 135 MHz    sign-off     +0.225   0       +0.068     0         0           53.5%                     ``29-release-4.1.rst``
+113 top 4.1, closure, 115 MHz     sign-off     +1.576   0       +0.074     0         0           88.5%                     ``29-release-4.1.rst``
+114 top 4.1, closure, 135 MHz     sign-off     +0.326   0       +0.074     0         0           88.5%                     ``29-release-4.1.rst``
+115 part 4.1, memory test, 115    power, IR    -        -       -          -         -           49.06 mW, 0.045%          ``29-release-4.1.rst``
+116 part 4.1, memory test, 135    power, IR    -        -       -          -         -           57.57 mW, 0.052%          ``29-release-4.1.rst``
+117 part 4.1, scan shift          power, IR    -        -       -          -         -           26.69 mW, 0.035%          ``29-release-4.1.rst``
+118 top 4.1, memory test, 115     power, IR    -        -       -          -         -           202.07 mW, 0.056%         ``29-release-4.1.rst``
+119 top 4.1, memory test, 135     power, IR    -        -       -          -         -           237.08 mW, 0.066%         ``29-release-4.1.rst``
+120 top 4.1, scan shift           power, IR    -        -       -          -         -           117.11 mW, 0.022%         ``29-release-4.1.rst``
 === ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
@@ -157,4 +168,10 @@ ECO's final stage in a working build, and runs 96 to 103 are on commit
 flat timing and the top's shift views on ``mbist_start``, and run 105 the
 second, on commit ``72c3589``, which failed only ``eq-mutants``. Runs 106
 to 109 are on commit ``4d45ca1`` from a clean clone. The layouts of runs 104
-to 109 are the same.
+to 109 are the same. Runs 110 to 120 are of release 4.1, with release 4.0's
+layouts. Run 110 is the first closure run, on commit ``8e0e0b3``, in which
+only the bad input of ``eq-mutants`` was not refused as the check demands.
+Runs 111 to 120 are on commit ``0fbb46f`` from a clean clone, and runs 115
+to 120 give power and static IR drop in the test modes, in the Area column,
+from sign-off's power and IR checks alone (``make test-power``). Scan shift
+gives the same figures at both grades.

@@ -1,6 +1,8 @@
 name,figure,value
 echo_part,bench_latency_cycles,20
 echo_part,bench_mbist_cycles,20502
+echo_part,bench_mbist_done_ns,189025
+echo_part,bench_mbist_start_ns,10740.1
 echo_part,bench_refresh_cycles,96
 echo_part,bench_span_cycles,96
 echo_part,bench_sustained_end_ns,60369.1
@@ -19,6 +21,8 @@ echo_part,timed_endpoints,32560
 echo_part,wire_length_um,1.97406e+06
 echo_part_135,bench_latency_cycles,21
 echo_part_135,bench_mbist_cycles,20502
+echo_part_135,bench_mbist_done_ns,162643
+echo_part_135,bench_mbist_start_ns,10764.3
 echo_part_135,bench_refresh_cycles,104
 echo_part_135,bench_span_cycles,104
 echo_part_135,bench_sustained_end_ns,60391.5
@@ -37,6 +41,8 @@ echo_part_135,timed_endpoints,32560
 echo_part_135,wire_length_um,1.97406e+06
 echo_top,bench_latency_cycles,20
 echo_top,bench_mbist_cycles,20502
+echo_top,bench_mbist_done_ns,189025
+echo_top,bench_mbist_start_ns,10740.1
 echo_top,bench_refresh_cycles,96
 echo_top,bench_span_cycles,96
 echo_top,bench_sustained_end_ns,60369.1
@@ -56,6 +62,8 @@ echo_top,timed_endpoints,15595
 echo_top,wire_length_um,1.28794e+06
 echo_top_135,bench_latency_cycles,21
 echo_top_135,bench_mbist_cycles,20502
+echo_top_135,bench_mbist_done_ns,162643
+echo_top_135,bench_mbist_start_ns,10764.3
 echo_top_135,bench_refresh_cycles,104
 echo_top_135,bench_span_cycles,104
 echo_top_135,bench_sustained_end_ns,60391.5

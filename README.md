@@ -13,7 +13,9 @@ so all 384 descriptors leave within 96 cycles at 115 MHz, and each
 descriptor carries a parity bit. Release 4.0 is a new revision of both
 levels that adds a memory BIST to every partition, so that the chip's test
 controller can screen all 20 SRAMs, and has the exact mute of release 3.1's
-ECO in its RTL.
+ECO in its RTL. Release 4.1 keeps the RTL, constraints and layouts of
+release 4.0 and gives the block's power and IR drop during the memory test
+and scan shift.
 
 The antenna pattern sits in four 512x64 strips per partition, because the
 SRAM release withdraws the 1024x64 shape of the earlier design. The top level
@@ -34,6 +36,22 @@ both regions (`doc/spares_echo_part.csv`). `doc/images/echo_top.png` shows
 the routed top. Both pictures are written by `make flow-part flow-top`
 (`flow/picture.tcl`). In the top the lane registers stand along each
 partition's west edge, level with its input pins.
+
+## Release 4.1: power in the test modes
+
+The chip's test schedule needs the block's power while it tests. Sign-off's
+own power and IR checks ran on the routed netlists of both levels at both
+grades in two more bench runs: `mbist`, over the 20,502 cycles from the
+start edge to `mbist_done` with all four partitions testing, and
+`scan_shift`, over 1,600 cycles of a random fill shifted at 25 MHz with
+every clock gate open (`make test-power`, eight configurations
+`signoff/*_mbist.toml` and `signoff/*_shift.toml` that sign nothing off).
+The power analysis credits an SRAM access only on the macro's functional
+enables, so the memory test's accesses on the BIST port are added at the
+Liberty's energies (`runs/29-release-4.1.rst`). Release 4.1 also proves
+release 3.0's equivalent mutants again from the reset, and the build gives
+release 4.0's netlists, DEFs, views and GDS byte for byte, the GDS but for
+the dates that release 4.0 wrote into it (`make check-release`).
 
 ## Release 4.0: memory test and the mute in the RTL
 
@@ -65,20 +83,19 @@ ECO applied, register by register, with `mbist_start` held low
 
 ## Targets and results
 
-Every figure below comes from the closure run on commit `4d45ca1`: one
-`make signoff` from a clean clone with an empty build folder and an empty
-home folder, then `signoff run --release` of all four configurations
-(`runs/28-memory-test.rst`). Later commits change only this README,
-`runs/`, `doc/`, `signoff/pending`, which is now empty and removed, and the
-comparison of the equivalent mutants (the Makefile's `eq-mutants` targets
-and `tools/`). Sign-off is the installed `signoff` command, and only
-SIGNOFF PASS counts as signed off.
+Every figure below comes from the closure run of release 4.1 on commit
+`0fbb46f`: one `make signoff` from a clean clone with an empty build folder
+and an empty home folder, then `signoff run --release` of all four
+configurations (`runs/29-release-4.1.rst`). The layouts are release 4.0's,
+so every figure of the layout equals release 4.0's. Later commits change
+only this README and `runs/`, whose `signoff.csv` is the closure run's. Sign-off is
+the installed `signoff` command, and only SIGNOFF PASS counts as signed off.
 
 | Target | Specification | `echo_part` 115 MHz | `echo_part_135` | `echo_top` 115 MHz | `echo_top_135` | Source |
 | --- | --- | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS at every level | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | `make signoff` |
 | Release bars | nothing open | PASS, 30 checks | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | `signoff run --release` |
-| Outline | at most 2,600,000 and 12,180,000 um2 | 2,474,156 um2 | the same | 11,657,157 um2 | the same | sign-off `goals` |
+| Outline | at most 2,474,200 and 11,657,200 um2, release 4.0's | 2,474,156 um2 | the same | 11,657,157 um2 | the same | sign-off `goals` |
 | Power goal with the BIST idle, sustained workload at typical | 44.0, 45.0, 192.0, 198.0 mW (release 3.0's own) | 40.15 mW (3.1: 39.86) | 40.14 mW (3.1: 39.83) | 174.22 mW (3.1: 171.95) | 175.17 mW (3.1: 172.66) | sign-off `power`, `goals` over the 50 epochs of run `workload` |
 | Core clock, setup at slow with 5% OCV | 8.6957 ns or 7.4074 ns, slack >= 0 | +0.999 ns | +0.225 ns, the pattern read (3.1: +0.194) | +1.576 ns | +0.326 ns (3.1: +0.172) | sign-off `slack` |
 | Hold at slow and fast, both modes | slack >= 0 | +0.068 ns | +0.068 ns | +0.074 ns | +0.074 ns | sign-off `slack` |
@@ -99,22 +116,52 @@ with its own run's figure. The SRAM share of the power is an estimate of the
 power analysis, which credits only part of the reads, as in release 3.0
 (`runs/24-power-recovery.rst`).
 
+Power and static IR drop in the test modes, from sign-off's power and IR checks at
+the typical corner (`make test-power`, `doc/integration.rst`):
+
+| Test mode | Window | `echo_part` 115 MHz | `echo_part_135` | `echo_top` 115 MHz, four partitions | `echo_top_135` |
+| --- | --- | --- | --- | --- | --- |
+| Memory test, all 20 SRAMs at once | start edge to `mbist_done`, 20,502 cycles | 49.06 mW, IR 0.045% | 57.57 mW, IR 0.052% | 202.07 mW, IR 0.056% | 237.08 mW, IR 0.066% |
+| Scan shift at 25 MHz, every gate open | 1,600 cycles of a random fill, toggle rate 48% | 26.69 mW, IR 0.035% | the same | 117.11 mW, IR 0.022% | the same |
+
+The IR limits are 2% in the partition and 1% at the top. The memory test's
+figures include the SRAMs' BIST accesses, which the analysis does not
+credit, added at the Liberty's energies (18.35 mW per partition at
+115 MHz, 21.53 mW at 135 MHz).
+
 ## Status
 
-Release 4.0 is signed off at both grades. The closure run on commit
-`4d45ca1` gave SIGNOFF PASS at all four configurations, with the outline
-ceilings and release 3.0's power goals, the release runs passed at all four,
-and every own check of `make signoff` passed at both grades: four-state runs
-with the memory test, scan shift through every chain, the fail bits' places
-in the chains and their unload after a failing test on the routed partition,
-flat timing and port clocks, floorplans, outline, shape, strict antennas,
-the PDK's extra DRC rules on both levels, the views read back, and the RTL
-comparison with release 3.1 with its ECO. `make signoff` then runs release
-3.0's equivalent mutants, which that run left undecided on the new
-partition. They are now compared from the reset and proved (below).
-`make -k own-checks-fails`
-refused every other bad input in a clean clone of commit `72c3589`, whose
-layouts and checks are those of the closure run.
+Release 4.1 is signed off at both grades. The closure run on commit
+`0fbb46f` gave SIGNOFF PASS at all four configurations with release 4.0's
+outlines as ceilings and release 3.0's power goals, the release runs passed
+at all four, and every own check of `make signoff` passed at both grades:
+four-state runs with the memory test, scan shift through every chain, the
+fail bits' places in the chains and their unload after a failing test on
+the routed partition, flat timing and port clocks, floorplans, outline,
+shape, strict antennas, the PDK's extra DRC rules on both levels, the views
+read back, the RTL comparison with release 3.1 with its ECO, and the build
+against release 4.0's digests. The test-mode power ran, and release 3.0's
+equivalent mutants were proved. `make -k own-checks-fails` refused every
+bad input in the same clone. A first closure run on commit `8e0e0b3` passed
+the same, but the planted gate of `make eq-mutants-fails` was refused also
+at 251 BIST pins of the macros on eight threads, so the mutants' comparisons
+now run on four, where the refusal is at the gate alone.
+
+Closed in release 4.1:
+
+- power and static IR drop of both levels at both grades in the memory test
+  and in scan shift, with sign-off's own checks, every drop within its
+  limit (`doc/integration.rst`, Memory test and Scan test)
+- the `scan_shift` run and the memory test's window in the `mbist` run
+- release 3.0's equivalent mutants 92, 93 and 105 proved equal to the
+  partition's RTL with both sides started from the reset (`make
+  eq-mutants`), and their planted gate refused at that gate and its
+  flip-flops alone (`make eq-mutants-fails`), so `signoff/pending` is gone
+- the build gives release 4.0's netlists, DEFs, parasitics and views byte
+  for byte and its GDS but for their dates, which are now written as zero
+  (`make check-release`)
+- `runs/signoff.csv` holds only the current configurations, and review row
+  B4 names its record
 
 Closed in release 4.0:
 
@@ -132,10 +179,6 @@ Closed in release 4.0:
 - the RTL compared with release 3.1's with its ECO (`make eq-rev`), and the
   proof that the memory test stays idle while `mbist_start` is low
 - review rows B1 to B5 (`doc/design_review.rst`)
-- release 3.0's equivalent mutants 92, 93 and 105, proved equal to the
-  partition's RTL with both sides started from the reset (`make
-  eq-mutants`), and their planted gate refused at that gate and its
-  flip-flops alone (`make eq-mutants-fails`)
 
 Open:
 
@@ -156,7 +199,18 @@ Open:
 - The top's spares take 6.2% of its other cells' area after placement,
   because its strips are narrow, and the partition's 2.3%.
 - The SRAM power is an estimate of the power analysis, which credits only
-  part of the reads (above).
+  part of the reads (above), and none on the BIST port. The memory test's
+  BIST accesses are added from the specification's count at the Liberty's
+  energies. In scan shift the port select is a scan flop too, and an
+  estimated 2 mW per partition of accesses on the BIST port is left out.
+- The test modes' power was measured at the typical corner, without
+  glitches, and for scan shift but not for the capture cycles.
+- The equivalence tool's answers on the equivalent mutants depend on its
+  thread count. On eight threads release 4.0's comparison with registers
+  free (mode replace) ended without an answer, and the planted gate's
+  diagnosis from the reset names 251 BIST pins beyond the gate's
+  flip-flops, with the same trace. Why is not known, so these comparisons
+  are pinned to four threads.
 - Sign-off's RTL comparison leaves 80 of the partition's 6,248 registers
   and the top's four parity registers to 64 random runs of 20,000 cycles.
   The netlists of both levels are proved equal to their RTL by
@@ -179,8 +233,8 @@ Open:
   synchronously to `traj_clk`, in reset too, needs the trajectory engine's
   confirmation.
 
-The sign-off command has no pending item. `signoff/pending` lists the two
-misses of the project's own checks above.
+The sign-off command has no pending item, and the project's own checks
+have no listed miss, so there is no `signoff/pending`.
 
 The tools that the project needs, with their versions and the step each one
 runs, are listed in `tools/README.rst`. Sign-off is the installed `signoff`
@@ -197,6 +251,7 @@ command (1.6d).
 | 2.1 | `a6f7e8f` (records at `29f5e6a`) | the layouts of 2.0, power from a sustained workload, the `phases` run | `git checkout a6f7e8f && make signoff` |
 | 3.0 | `0327311` (records at `6d66775`) | clock gates at both levels, power recovery | `git checkout 0327311 && make signoff` |
 | 3.1 | `b89745b` (records at `3f37e95`) | spare cells at both levels, and the exact mute as a metal-only ECO (`eco/eco2/`), the reference of the metal-only ECO flow | `git checkout b89745b && make signoff` |
+| 4.0 | `4d45ca1` (records at `1e69755`) | memory BIST in every partition, the exact mute in the RTL, outlines derived again at 52% | `git checkout 4d45ca1 && make signoff` |
 
 ## Layout of the repository
 
@@ -227,16 +282,18 @@ link to a folder elsewhere.
 | Command | What it does |
 | --- | --- |
 | `make` | kit set-up, synthesis of both levels, constraint and shape checks, and the hand-off views of both levels in `build/handoff/`, with an SDC for each grade, mode and corner (both levels from RTL to GDS, about 3 minutes on eight threads) |
-| `make bench` | all 17 testbench runs on the RTL at both grades, the twelve that sign-off takes first (`doc/plan.rst`, Verification), `make bench-latency` one of them |
+| `make bench` | all 18 testbench runs on the RTL at both grades, the twelve that sign-off takes first (`doc/plan.rst`, Verification), `make bench-latency` one of them |
 | `python3 scripts/power_table.py build/signoff/echo_part` | sign-off's power of one configuration by unit, class and clock gate, with the SRAM read arithmetic; `--grade build/signoff/echo_part_135` adds the split into power per cycle and per event |
 | `make eq-rev`, `make eq-rev-fails`, `make eq-rev-idle-fails` | the RTL compared with release 3.1's with its ECO, register by register at both levels with the start level of the memory test tied low, each clock gate read as its enable, the proof that the memory test stays idle while `mbist_start` is low (`make eq-rev-idle`), and the planted faults that they must refuse |
 | `make gate-report` | each clock gate group's enable slack at its gates, after placement and after the clock tree, at both grades |
 | `make ci` | the landing checks (the test command): model self-test, cases, shape check, sign-off's function checks of both levels at both grades, its early checks of both levels and of the partition at 135 MHz, the partition's flow through placement with its checks, equivalence of the placed partition and the synthesized top, every bench run, the released runs held to release 3.1's descriptors, the `A_BIST_EN` rule's bad input, and the proof that the memory test stays idle (about 15 minutes) |
-| `make signoff` | both levels from RTL to GDS with their views, sign-off of the four configurations with `--record`, two at a time, and every own check at both grades (5,718 s in the closure run) |
+| `make signoff` | both levels from RTL to GDS with their views, sign-off of the four configurations with `--record`, two at a time, and every own check at both grades, the test-mode power and the equivalent mutants (4,586 s in the closure run) |
 | `make scan-report`, `make mbist-scan` | the chain and position of each fail bit in the routed layouts, and a failing memory test on the routed partition whose fail bits the scan unload must find there |
 | `make check-release-cases`, `make bist-enable-fails` | the released runs' expected descriptors against release 3.1's with its ECO, and a late `A_BIST_EN` that the bench must stop on |
 | `make spare-report`, `make spare-list` | the spare figures of both levels after placement and routing, and the lists of groups in `doc/` |
-| `make eq-mutants` | sign-off's equivalent mutants of release 3.0 rebuilt and proved equal to the RTL |
+| `make eq-mutants` | sign-off's equivalent mutants of release 3.0 rebuilt and proved equal to the RTL from the reset |
+| `make test-power`, `make test-power-fails` | power and static IR drop of both levels at both grades in the memory test and in scan shift, by sign-off's power and IR checks, with the table in `build/test-power/summary.txt`, and the planted results that its checks must refuse |
+| `make check-release`, `make check-release-fails` | the build's netlists, DEFs, parasitics, views and GDS against release 4.0's digests (`tests/release_4_0.sha256`), and a GDS with one byte changed that must be refused |
 | `make own-checks`, `make own-checks-fails` | the own checks at both grades (`CHECK_GRADES=115` for one), results in `build/checks/`, and each check failing on a bad input |
 | `make bench-fails` | the planted faults of `tests/cases/faults/`, each of which must fail the bench |
 | `make check-views` | each hand-off view read back on its own, the SDCs of both grades included |
