@@ -607,8 +607,8 @@ Ports                               Clock       Setup, 115      Setup, 135      
 Resets
 ------
 
-``core_rst_n`` and ``traj_rst_n`` are asserted asynchronously and may come
-at any time, each held low for at least four cycles of both clocks.
+``core_rst_n`` and ``traj_rst_n`` may come at any time, each held low for
+at least four cycles of both clocks, and both clocks must run meanwhile.
 ``doc/interface.rst`` (Resets) gives what each one alone does. In short:
 
 ==============  ====================================================  ================================================
@@ -616,9 +616,10 @@ Reset alone     West port meanwhile                                   East port 
 ==============  ====================================================  ================================================
 ``traj_rst_n``  ``rec_ready`` low within three ``traj_clk`` cycles,   descriptors of records already taken go on,
                 records taken before are delivered once               held records leave 3 cycles after the last packet
-``core_rst_n``  ``rec_ready`` low within three ``traj_clk`` cycles,   ``desc_valid`` low, ``desc_data`` reads zero
-                records taken before it falls are lost, and so are    but for the lane number and the parity
-                the records held in the lane registers
+``core_rst_n``  the core and ``rec_ready`` are reset together just    descriptors can leave until the core reset,
+                after the second ``traj_clk`` edge that samples it    then ``desc_valid`` is low and ``desc_data``
+                low, and everything queued then is lost. The port     reads zero but for the lane number and the
+                opens again only after the core has left reset        parity
 ==============  ====================================================  ================================================
 
 After a core reset every echo is disabled and every slot is free, and the

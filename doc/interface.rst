@@ -743,17 +743,39 @@ held low for at least four cycles of both clocks.
     after the release if the FIFO has room.
 
 ``core_rst_n`` alone
-    All core-domain state is cleared at once, the four partitions included,
-    and the FIFO is emptied. The write side takes the core reset through a
-    two-flop synchronizer on ``traj_clk``, for assertion and release alike,
-    so ``rec_ready`` falls synchronously within three ``traj_clk`` cycles and
-    stays low until the write side has left reset. Records accepted between
-    the assertion and the fall of ``rec_ready`` are lost, and so are the
-    records held in the lane registers. ``desc_valid`` is low throughout. A running memory test is aborted. After a core reset every echo is disabled, every slot is
+    The write side samples ``core_rst_n`` through a two-flop synchronizer on
+    ``traj_clk``, and the core takes its reset from that synchronizer. Just
+    after the second ``traj_clk`` edge at which ``core_rst_n`` is low,
+    ``rec_ready`` falls and the whole core domain is reset at once: both
+    sides of the FIFO, the router with its lane registers, the timebase and
+    the four partitions. Until then the core runs on. Packets accepted at
+    those two edges are queued in the FIFO when the reset strikes and are
+    lost with every other packet queued in the block, and descriptors of
+    earlier records can still leave with ``desc_valid`` high. From the reset
+    on, ``desc_valid`` is low until the first descriptor after the release.
+    ``traj_clk`` must run while ``core_rst_n`` is low, because the core reset
+    passes through the write side's synchronizer. A running memory test is
+    aborted. After a core reset every echo is disabled, every slot is
     free, every accumulator is 0, every pending flag is clear, the epoch
     length and its pending value are 115, and the pattern and profile tables
     are undefined: a write in flight can hit a wrong word. The NCO bank must
     take the same core reset.
+
+Leaving a core reset
+    The write side leaves reset just after the second ``traj_clk`` edge at
+    which ``core_rst_n`` is high, and the core leaves it through a reset
+    synchronizer on ``core_clk``. Counting the first ``core_clk`` edge after
+    the write side's release as edge 1, the core is still in reset at edges 1
+    and 2 and works from edge 3. The epoch count is 0 in reset and advances
+    from edge 3, so at length 115 with no strobe the first ``epoch_start`` is
+    high from edge 117. The core's release comes back to the write side
+    through a two-flop synchronizer on ``traj_clk``, and ``rec_ready`` rises
+    just after the third ``traj_clk`` edge that follows edge 2, if the FIFO
+    has room and no trajectory reset holds the port. The first packet is
+    therefore taken at the sixth ``traj_clk`` edge after ``core_rst_n``
+    rises, or at the seventh at 115 MHz when edge 2 falls after the third.
+    ``rec_ready`` is low at every ``traj_clk`` edge at which the core is in
+    reset.
 
 After power-on or any core reset
     The host writes the epoch length first, then reloads the pattern and
@@ -771,8 +793,11 @@ After power-on or any core reset
     value already fits and the length write may be left out.
 
 Scan entry and exit
-    Both reset ports are held low while ``test_mode`` changes, because the
-    reset synchronizers hold scan data. With ``test_mode`` high the
+    Both reset ports are held low while ``test_mode`` changes, with
+    ``scan_en`` low and both clocks running for at least four cycles before
+    and after the change, because the reset synchronizers hold scan data.
+    When ``test_mode`` falls, the core takes its reset from the write side's
+    synchronizer again, which by then holds the low reset. With ``test_mode`` high the
     synchronizers are bypassed and the reset ports act directly:
     ``core_rst_n`` low clears the core and the write side at once, so
     ``desc_valid`` and ``rec_ready`` fall without a clock edge, and

@@ -196,21 +196,23 @@ mode ``shift`` holds them at 1.
 Resets
 ~~~~~~
 
-``core_rst_n`` is asserted asynchronously in the core domain and released
-through a two-flop reset synchronizer. The partitions take the synchronized
-reset on ``rst_n``, timed with recovery and removal, so the partitions have
-no crossing of their own.
-
 The FIFO write side takes ``core_rst_n`` through a plain two-flop
 synchronizer on ``traj_clk``, for assertion as well as release. An earlier
-plan asserted it asynchronously there, which dropped ``rec_ready`` inside the
-setup window of the trajectory engine's flops. ``traj_rst_n`` reaches the
-write side through another plain two-flop synchronizer and clears
-``rec_ready`` synchronously. It resets no flop asynchronously, because an
-asynchronous clear would move the write enable inside the setup window of
-the pointer flops. ``test_mode`` bypasses every reset synchronizer, so scan
-controls every flop. ``doc/interface.rst`` gives what each reset alone does
-at the ports.
+plan asserted it asynchronously there, which dropped ``rec_ready`` inside
+the setup window of the trajectory engine's flops. The core takes its reset
+from that synchronizer's output, asserted asynchronously and released
+through a two-flop reset synchronizer on ``core_clk``, so ``rec_ready`` and
+the core are reset together and the port never takes a packet while the core
+is held. On release the core's synchronized reset returns to the write side
+through a two-flop synchronizer on ``traj_clk``, and ``rec_ready`` rises
+only after it. The partitions take the synchronized reset on ``rst_n``,
+timed with recovery and removal, so the partitions have no crossing of their
+own. ``traj_rst_n`` reaches the write side through another plain two-flop
+synchronizer and clears ``rec_ready`` synchronously. It resets no flop
+asynchronously, because an asynchronous clear would move the write enable
+inside the setup window of the pointer flops. ``test_mode`` bypasses every
+reset synchronizer, so scan controls every flop. ``doc/interface.rst`` gives
+what each reset alone does at the ports.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -52,9 +52,23 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage", "u_write_reset_sync.meta"]
+to = ["u_write_reset_sync.meta"]
 modes = ["func"]
-reason = "the core reset is released through a reset synchronizer on core_clk and reaches the FIFO write side through a plain two-flop synchronizer on traj_clk"
+reason = "the core reset reaches the FIFO write side through a plain two-flop synchronizer on traj_clk, whose output resets the write side and the core together"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_write_reset_sync.q"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "the write side's synchronized core reset asserts the core reset at once and is released through a reset synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage"]
+to = ["u_core_release_sync.meta"]
+modes = ["func"]
+reason = "the core's synchronized reset returns to the write side through a two-flop synchronizer on traj_clk, so rec_ready rises only after the core has left reset"
 
 [[crossing]]
 scheme = "reset"

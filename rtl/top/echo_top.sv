@@ -30,6 +30,7 @@ module echo_top (
   logic         core_rst_write_sync_n;
   logic         write_rst_n;
   logic         traj_rst_sync_n;
+  logic         core_released;
   logic         write_open;
 
   logic         head_valid;
@@ -49,14 +50,6 @@ module echo_top (
   logic [3:0]   part_mbist_done;
   logic [3:0]   part_mbist_fail;
 
-  // core reset
-  echo_reset_sync u_core_reset_sync (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_sync_n)
-  );
-
   // FIFO write side resets
   // Both resets reach the write side through plain synchronizers, so that rec_ready and
   // the write enable never change inside the pointer flops' setup window.
@@ -73,7 +66,25 @@ module echo_top (
   );
 
   assign write_rst_n = test_mode ? core_rst_n : core_rst_write_sync_n;
-  assign write_open = test_mode ? traj_rst_n : traj_rst_sync_n;
+
+  // core reset
+  // The core takes its reset from the write side's, which clears rec_ready at the same
+  // moment, so the port never takes a packet while the core is held. On release the port
+  // opens only once the core's own release has come back through a synchronizer.
+  echo_reset_sync u_core_reset_sync (
+    .clk        (core_clk),
+    .rst_n      (write_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_rst_sync_n)
+  );
+
+  echo_sync2 u_core_release_sync (
+    .clk (traj_clk),
+    .d   (core_rst_sync_n),
+    .q   (core_released)
+  );
+
+  assign write_open = test_mode ? traj_rst_n : traj_rst_sync_n & core_released;
 
   // west path
   echo_fifo u_fifo (
