@@ -342,7 +342,7 @@ tests ran in the closure run of release 2.0 (``runs/22-lane-alignment.rst``).
    * - A1
      - A group split by the cap of 6 cycles or by a configuration packet formed again only with the next four records. At 135 MHz the cap releases lanes 0 to 2 one cycle before channel 3 arrives, channel 3 then waits about 6 cycles for channels 4 to 6, and about half of all groups split this way. At 115 MHz one profile write between channels 2 and 3 starts lane 3 8 cycles late, a span of 104, where release 1.2 gives 103 for the same packets.
      - serious
-     - A release that leaves lanes empty opens them. A record for an open lane goes straight through, and holding starts again with the first record for a released lane. The same profile write then gives 99.
+     - A release that leaves lanes empty opens them. A record for an open lane goes straight through, and holding starts again with the first record for a released lane. The same profile write then gives 98.
      - bench run ``latency`` with profile, enable, pattern and timebase writes inside groups and a group split by the cap at both grades, the ``workload`` run at 135 MHz, whose later groups the cap splits, and ``FIGURE span_cycles`` at both grades (``runs/22-lane-alignment.rst``)
    * - A2
      - The alignment uses up the latency reserve, because lane 0's first record takes 21 cycles in every epoch at 135 MHz. The 135 MHz plan's fallback, a stage paid from the reserve, would then break the bound, and a cap of 5 that wins back a cycle gives a span of 97 at 115 MHz. Each partition's ``in_ready`` now runs through the release logic the length of the column, about 3.4 mm.

@@ -71,7 +71,12 @@ The sequence is:
 3. Wait for ``mbist_done``, 20,502 ``core_clk`` cycles after the first edge
    that samples ``mbist_start`` high: 178.3 us at 115 MHz and 151.9 us at
    135 MHz. A controller without a cycle count can poll ``mbist_done``.
-4. Read ``mbist_fail``. Low means that every macro passed.
+   Both outputs are levels with no clock, so the controller synchronizes
+   each of them.
+4. Read ``mbist_fail`` at least one cycle after the synchronized
+   ``mbist_done`` is first seen high, because the two come from separate
+   nets and their synchronizers can resolve them a cycle apart. Low means
+   that every macro passed.
 5. Lower ``mbist_start``. ``mbist_done`` and ``mbist_fail`` fall at the
    second ``core_clk`` edge after the one that samples it low.
 6. Apply a core reset, then load the epoch length, the pattern and the
@@ -272,7 +277,7 @@ The trajectory engine should therefore send configuration writes between
 the record streams of consecutive epochs. A write among the records
 releases the waiting records early, and the lanes left out start a few
 cycles late. For example, one profile write between channels 2 and 3 at
-115 MHz gives a span of 99.
+115 MHz gives a span of 98.
 
 The figures of release 2.0 above are planned. None of them has been
 measured yet.

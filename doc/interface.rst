@@ -31,8 +31,8 @@ Port               Dir    Width      Clock       Function
 ``scan_in``        in     20                     scan chain inputs
 ``scan_out``       out    20                     scan chain outputs
 ``mbist_start``    in     1          async       memory test start, a level
-``mbist_done``     out    1          core_clk    memory test finished in all four partitions
-``mbist_fail``     out    1          core_clk    ``mbist_done`` and a macro failed
+``mbist_done``     out    1          none        memory test finished in all four partitions, a level
+``mbist_fail``     out    1          none        ``mbist_done`` and a macro failed, a level
 =================  =====  =========  ==========  ==============================================
 
 Scan chains 0 and 1 are the top's ``core_clk`` chains, 2 and 3 its
@@ -68,20 +68,25 @@ The router sends a packet only while ``in_ready`` is high. The partition
 holds packets in an input register and a four-entry queue, and ``in_ready``
 is high in a cycle when these held three packets or fewer at the end of the
 cycle before, counting a packet that arrived in that cycle and leaving out
-one that the spawner finished in it. Because ``in_ready`` is registered and
-falls only when two entries are left, a packet that is sent in the cycle in
-which ``in_ready`` falls still has room.
+one that the spawner finished in it. The spawner finishes a packet in the
+cycle that ends with the edge at which its last replica, or the write, is
+issued, and a record with nothing to issue finishes in its only cycle.
+Because ``in_ready`` is registered and falls only when two entries are left,
+a packet that is sent in the cycle in which ``in_ready`` falls still has
+room.
 
 West interface rules
 --------------------
 
 A packet is transferred on a rising edge of ``traj_clk`` at which
-``rec_valid`` and ``rec_ready`` are both high. ``rec_valid`` and ``rec_data``
-must change only just after rising edges of ``traj_clk``, and this also holds
-while the trajectory engine is being reset. The engine must keep them
-synchronous until it has seen ``rec_ready`` low. An asynchronous change of
-``rec_valid`` would move the FIFO write enable inside the setup window of the
-write pointer flops, which no reset short of a core reset repairs.
+``rec_valid`` and ``rec_ready`` are both high. The engine may lower
+``rec_valid`` at an edge without a transfer, which withdraws the offer.
+``rec_valid`` and ``rec_data`` must change only just after rising edges of
+``traj_clk``, and this also holds while the trajectory engine is being
+reset. The engine must keep them synchronous until it has seen ``rec_ready``
+low. An asynchronous change of ``rec_valid`` would move the FIFO write
+enable inside the setup window of the write pointer flops, which no reset
+short of a core reset repairs.
 
 The engine should send the records of an epoch in ascending channel order,
 with no other packet among them. Other orders are served correctly, but the
@@ -450,10 +455,11 @@ of Section 3, the weight 5.25 of Section 3.2.1 applied to the probability
 ``n_x / 16`` of a one in the multiplicand. Note that ``tb(X, 0) = C`` is not
 zero for a nonzero ``X``, but ``tb(0, Y) = 0``.
 
-The result is kept in 16 bits with no saturation, because no operand pair
-of this design can leave that range. ``att16`` is at most 32736, so
-``amp_att`` lies within -32736 and 32741, and the gain within -32747 and
-32747 (both found by trying every operand). A full-scale pair such as
+The result is kept in 16 bits with no saturation, because no operand pair of
+this design can leave that range. ``att16`` is at most 32736, so ``amp_att``
+lies within -32736 and 32739 (every amplitude at every attenuation from 1 to
+1023), and the gain within -32736 and 32741 (every reachable ``amp_att`` and
+0 against every 16-bit pattern gain). A full-scale pair such as
 ``tb(0x7FFF, 0x7FFF) = 32770`` would wrap, but it never occurs.
 
 The replica's gain is::
@@ -554,8 +560,10 @@ Enable        Slot held   Action
 0             no          nothing
 ============  ==========  =====================================================
 
-A record with no descriptor to issue takes one cycle. A slot released by a
-retire descriptor is free again from the cycle after the next
+An echo that issues nothing takes no cycle, whether it is disabled and holds
+no slot or is skipped because the pool is empty. A record therefore takes
+one cycle per descriptor, and one cycle if it issues none. A slot released
+by a retire descriptor is free again from the cycle after the next
 ``epoch_start``, so the pool is empty only while returned slots wait. A slot
 is granted in the order of the visits, and the lowest free slot is always
 the one granted.
@@ -634,9 +642,11 @@ was idle when its record was released.
 At the ports: when the FIFO is empty, the record accepted at a ``traj_clk``
 edge reaches the FIFO output register at the third ``core_clk`` rising edge
 after that edge (two synchronizer stages, then the output register),
-provided no ``core_clk`` edge lies within 1 ns of the accepting edge. For a
-record alone, ``desc_valid`` rises after the 18th ``core_clk`` edge that
-follows.
+provided no ``core_clk`` edge lies within 1 ns of the accepting edge. A
+packet that waits in the FIFO behind another enters the output register at
+the edge at which the packet before it leaves, and never before the third
+``core_clk`` edge after its acceptance. For a record alone, ``desc_valid``
+rises after the 18th ``core_clk`` edge that follows.
 
 Each partition issues one descriptor per cycle, so a lane issues its 96
 descriptors in 96 cycles when its records arrive in time. The refresh figure
@@ -708,8 +718,9 @@ write against an epoch start.
   issued at ``F`` is read by the replicas issued at ``F+1`` and later. The
   replicas issued at ``F-1`` and earlier read the old word, although their
   reads are still in the pipeline at ``F``.
-* An echo that needs a slot while the pool is empty is skipped for that
-  record. The pool can only be empty while returned slots wait, so this
+* An echo that needs a slot is skipped for that record when the pool is
+  empty after the edge before the one at which it would be issued. The
+  pool can only be empty while returned slots wait, so this
   happens to a record that straddles an epoch start, as in this example: all
   96 echoes of a partition hold slots, one echo is disabled and re-enabled
   in the next epoch, and its record in that epoch is issued before the
@@ -724,7 +735,7 @@ epoch. Each configuration write among the records also releases the group
 that it meets (condition 4), and the lanes left open by it start a few
 cycles after the others, so the span of that epoch exceeds 96. For
 example, one profile write between channels 2 and 3 at 115 MHz gives a span
-of 99.
+of 98.
 
 Resets
 ------
@@ -950,8 +961,9 @@ until the next core reset:
   held record, so the FIFO fills, ``rec_ready`` falls, and further records
   wait at the trajectory engine
 - no lane is valid, and ``desc_data`` holds the lane's last descriptor
-- the epoch timebase runs on, and ``epoch_start`` still reaches the
-  partitions, which change nothing on it
+- the epoch timebase runs on, and at every ``epoch_start`` the partitions
+  still flip their pending profiles and enables and return their waiting
+  slots, which no port shows before the core reset that must follow
 
 This holds after the test has ended too. A core reset ends it, empties the
 FIFO and the queues, and clears the echo state, as section Resets says.

@@ -716,7 +716,7 @@ goes straight through. Without this rule a split group re-forms only with
 the next four records, and the lane left out starts 6 to 8 cycles late. For
 example, one profile write between channels 2 and 3 at 115 MHz would give a
 span of 104, more than the 103 that release 1.2 gives for the same packets.
-With the rule, channel 3 goes straight through and the span is 99.
+With the rule, channel 3 goes straight through and the span is 98.
 
 Within an ascending stream, records leave the FIFO 1 or 2 cycles apart at
 115 MHz (16 ns is 1.84 core cycles) and 2 or 3 cycles apart at 135 MHz

@@ -189,8 +189,6 @@ Open:
   `make bench` only.
 - The `A_BIST_EN` assertion judges the rule from the first core reset on.
   Before it, from a random start, the BIST's registers hold any value.
-- The epoch start still changes the spawner's state while a test holds the
-  traffic. No port shows it, and the core reset that must follow clears it.
 - The idle proof (`make eq-rev-idle`) assumes the core reset low from
   power-up until the first `core_clk` edge.
 - March C- does not find data retention faults, neighbourhood pattern
@@ -216,7 +214,7 @@ Open:
   The netlists of both levels are proved equal to their RTL by
   `make eq-part-placed`, `make eq-top` and `make check-views`.
 - The span of 96 needs an ascending stream with no gap and no
-  configuration packet inside it; a write inside a stream gives about 99
+  configuration packet inside it; a write inside a stream gives 98
   (`doc/interface.rst`, Timing of one replica).
 - The workload keeps its profiles and enables constant, so a record counted
   in the wrong epoch would give the same descriptors there; the epoch rules
