@@ -479,7 +479,7 @@ test-power-fails:
 own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift scan-report mbist-scan flat-timing port-clocks check-outline \
 		check-shape antenna-strict check-views drc-extra-part drc-extra-top eq-rev check-release
 	@echo "own-checks: PASS at $(CHECK_GRADES) MHz"
-	@echo "own-checks: scan shift, the fail bits' places in the chains and their unload after a failing memory test, floorplans, outline, shape, antennas, the extra DRC rules, the views' netlists and GDS, the RTL comparison with release 3.1 and the build against release 4.0's digests ran once, as one layout of each level serves both grades"
+	@echo "own-checks: scan shift, the fail bits' places in the chains and their unload after a failing memory test, floorplans, outline, shape, antennas, the extra DRC rules, the views' netlists and GDS, the RTL comparison with release 3.1 and the partition against release 4.0's digests ran once, as one layout of each level serves both grades"
 
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails

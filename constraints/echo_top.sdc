@@ -12,8 +12,9 @@ set_clock_uncertainty -setup 0.48 [get_clocks traj_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks traj_clk]
 
 # crossings
-# The clocks are asynchronous, and every crossing goes through the input FIFO. Its Gray pointer
-# bits must reach their synchronizers within one core_clk period, so crossings are bounded, not cut.
+# The clocks are asynchronous, and every crossing goes through the input FIFO or a reset
+# synchronizer. The FIFO's Gray pointer bits must reach their synchronizers within one core_clk
+# period, so crossings are bounded, not cut.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks traj_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks traj_clk] -to [get_clocks core_clk]
 # Hold between asynchronous clocks has no meaning, since their phase drifts.
@@ -29,8 +30,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # resets
-# Both resets assert asynchronously and are released by synchronizers, so their ports are
-# bounded like a crossing and have no hold check.
+# Both reset ports enter synchronizers on traj_clk, and in test mode they reach the reset pins
+# directly, so their ports are bounded like a crossing and have no hold check.
 set resets [get_ports {core_rst_n traj_rst_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 # Hold from an asynchronous reset port has no meaning.

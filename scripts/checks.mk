@@ -487,11 +487,13 @@ mbist-scan-fails: scan-report scripts/mbist_scan_tb.sv
 		{ echo "mbist-scan-fails: the unload did not miss fail bit 3"; exit 1; }
 	@echo "mbist-scan-fails: fail bits cleared by the scan entry fail the unload"
 
-# check-release: the build's netlists, layouts and views against release 4.0's digests
-# A GDS may differ in its dates alone, since release 4.0 wrote the time of its run there.
+# check-release: the partition's netlists, layout and views against release 4.0's digests
+# The partition is release 4.0's, and the top is new since its core reset changed. A GDS may
+# differ in its dates alone, since release 4.0 wrote the time of its run there.
 RELEASE_DIGEST := tests/release_4_0.sha256
+RELEASE_LEVELS := echo_part
 check-release: views $(RELEASE_DIGEST) scripts/release_digest.py
-	python3 scripts/release_digest.py check $(BUILD) $(RELEASE_DIGEST)
+	python3 scripts/release_digest.py check $(BUILD) $(RELEASE_DIGEST) $(RELEASE_LEVELS)
 
 # check-release-fails: one byte of the partition's GDS changed outside the dates must fail there
 # The copy of the build links every file but that GDS.
@@ -505,7 +507,7 @@ check-release-fails: views $(RELEASE_DIGEST) scripts/release_digest.py
 		byte=$$(od -An -tu1 -j $$offset -N 1 $(PART_GDS) | tr -d ' '); \
 		printf "\\$$(printf %o $$(( (byte + 1) % 256 )))" | dd of=$(RELEASE_PLANT)/echo_part/final.gds bs=1 seek=$$offset conv=notrunc status=none
 	@! cmp -s $(PART_GDS) $(RELEASE_PLANT)/echo_part/final.gds
-	@if python3 scripts/release_digest.py check $(RELEASE_PLANT) $(RELEASE_DIGEST) > $(RELEASE_PLANT)/check.txt; then \
+	@if python3 scripts/release_digest.py check $(RELEASE_PLANT) $(RELEASE_DIGEST) $(RELEASE_LEVELS) > $(RELEASE_PLANT)/check.txt; then \
 		cat $(RELEASE_PLANT)/check.txt; echo "check-release-fails: the changed GDS passed"; exit 1; fi
 	@grep -v '^dates only' $(RELEASE_PLANT)/check.txt | grep '^FAIL' | grep -qx 'FAIL  echo_part/final.gds: differs' || \
 		{ cat $(RELEASE_PLANT)/check.txt; echo "check-release-fails: not refused at the changed GDS alone"; exit 1; }

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Digests of a release's layouts, netlists and views, and their comparison with a build.
 
-    release_digest.py write BUILD OUT     the digests of BUILD's files into OUT
-    release_digest.py check BUILD FILE    BUILD's files against the digests in FILE
+    release_digest.py write BUILD OUT                the digests of BUILD's files into OUT
+    release_digest.py check BUILD FILE [LEVEL...]    BUILD's files against the digests in FILE,
+                                                     only those of the levels named, if any
 
 A GDS carries the dates of its library and of each structure, which the writer sets at
 every run unless told otherwise. It is digested twice: as written, and with the date fields
@@ -72,14 +73,22 @@ def write(build, out):
     print(f"release_digest: {len(lines) - 1} files of {build} into {out}")
 
 
-def check(build, listed):
+def of_levels(name, levels):
+    parts = name.split("/")
+    return not levels or parts[0] in levels or (parts[0] == "handoff" and parts[1] in levels)
+
+
+def check(build, listed, levels):
     expected = {}
     for line in Path(listed).read_text().splitlines():
         if line.startswith("#") or not line.strip():
             continue
         raw, masked, name = line.split()
-        expected[name] = (raw, masked)
-    built = files(build)
+        if of_levels(name, levels):
+            expected[name] = (raw, masked)
+    if not expected:
+        raise SystemExit(f"release_digest: no file of {' '.join(levels)} in {listed}")
+    built = [name for name in files(build) if of_levels(name, levels)]
     failures = [f"{name}: listed, not built" for name in expected if name not in built]
     failures += [f"{name}: built, not listed" for name in built if name not in expected]
     same = dates = 0
@@ -102,6 +111,9 @@ def check(build, listed):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4 or sys.argv[1] not in ("write", "check"):
+    if sys.argv[1:2] == ["write"] and len(sys.argv) == 4:
+        write(Path(sys.argv[2]), sys.argv[3])
+    elif sys.argv[1:2] == ["check"] and len(sys.argv) >= 4:
+        check(Path(sys.argv[2]), sys.argv[3], sys.argv[4:])
+    else:
         raise SystemExit(__doc__)
-    (write if sys.argv[1] == "write" else check)(Path(sys.argv[2]), sys.argv[3])
