@@ -9,7 +9,7 @@ proc fail {status message} {
 }
 
 set started [clock seconds]
-set option [dict create -blackboxes "" -threads 8 -registers paired -mode replace -drop "" -open "" -wall 600]
+set option [dict create -blackboxes "" -threads 8 -registers paired -mode replace -power_up keep -drop "" -open "" -wall 600]
 foreach {key value} $argv {
     dict set option $key $value
 }
@@ -69,8 +69,15 @@ set resets {}
 foreach reset [dict get $option -resets] {
     lappend resets --reset $reset
 }
+# With -power_up choose, synthesis may give a register a power-up value, which takes away
+# a flag that only the core reset clears once that reset comes through a synchronizer.
+set power_up [dict get $option -power_up]
+if {$power_up ni {keep choose}} {
+    fail 3 "-power_up is keep or choose"
+}
 set gates $inputs/$top.gates.v
 set command [list $gatesyn --top $top {*}$libs {*}$boxes {*}$resets --registers keep --same-polarity \
+    {*}[expr {$power_up eq "choose" ? "--choose-power-up" : ""}] \
     --threads $threads --dump blast=$gates --stop-after blast \
     {*}[sources [dict get $option -candidate] [dict get $option -levels]]]
 if {[catch {exec {*}$command > $folder/candidate.log 2>@1}] || ![file exists $gates]} {

@@ -59,8 +59,10 @@ EQUIV_REV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) timeout -k 30 $(EQUIV_REV_WALL
 # open on both sides
 EQ_REV_PART = $(call EQUIV_REV,echo_part,$(1),$(REVISION_GOLDEN),$(2),lib part,core_clk,rst_n,) \
 	-drop "$(REVISION_PORTS)" -open "$(REVISION_OPEN)"
+# The top's core reset reaches its registers through the write side's synchronizer, so the
+# router's hold flag, constant while the start is tied low, goes by a chosen power-up.
 EQ_REV_TOP = $(call EQUIV_REV,echo_top,$(1),$(REVISION_GOLDEN),$(2),lib part top,core_clk traj_clk,core_rst_n,echo_part) \
-	-drop "$(REVISION_PORTS)"
+	-drop "$(REVISION_PORTS)" -power_up choose
 
 # constraint check on a synthesized netlist: $(call CHECK_SDC,SDC,LOG,TOP,NETLISTS,ASYNCHRONOUS_INPUTS)
 # The run fails on any warning while the SDC is read and on any unconstrained endpoint.
