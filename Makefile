@@ -192,7 +192,13 @@ $(TOP)/eq-$(EQ_STAGE)/pass: $(TOP)/$(EQ_STAGE).v tools/equiv.tcl
 # eq-rev-idle shows that the tie stands for a chip whose mbist_start is merely held low:
 # it proves by induction that neither the router nor a partition then leaves idle,
 # although the synchronizer has no reset.
+#
+# The core reset of the top changed after release 4.0: the core takes its reset from the
+# write side's synchronizer, and the port opens after a release only once the core's release
+# has come back. That change, as its commit made it, is applied to release 3.1's top as
+# well, so that the comparison still holds every other register to release 3.1.
 REVISION_BASE ?= b89745b
+RESET_REPAIR := be26815 6feffc3
 REVISION := $(BUILD)/eq-rev
 REVISION_GOLDEN := $(REVISION)/$(REVISION_BASE)/rtl
 REVISION_IDLE := $(REVISION)/idle/rtl
@@ -204,6 +210,8 @@ $(REVISION)/$(REVISION_BASE)/extracted:
 	git archive $(REVISION_BASE) rtl | tar -x -C $(@D)
 	git show $(REVISION_BASE):eco/eco2/rtl.patch | patch -p1 -d $(@D)
 	grep -q 's9_muted <= ' $(REVISION_GOLDEN)/part/echo_interp.sv
+	git diff $(RESET_REPAIR) -- rtl/top/echo_top.sv | patch -p1 -d $(@D)
+	grep -q 'u_core_release_sync' $(REVISION_GOLDEN)/top/echo_top.sv
 	touch $@
 
 # $(call idle_copy,SOURCE,COPY): the RTL of SOURCE in COPY with the start level tied low
@@ -259,6 +267,26 @@ $(REVISION)/start/pass: $(IDLE_PROOF) $(IDLE_RTL)
 
 # eq-rev: both levels against release 3.1, and the idle proof
 eq-rev: eq-rev-part eq-rev-top eq-rev-idle
+
+# eq-rev-top-fails: a top whose west port opens without waiting for the core's release must be
+# refused at u_fifo.rec_ready alone
+REVISION_OPENING := $(REVISION)/opening
+.PHONY: eq-rev-top-fails
+eq-rev-top-fails: $(REVISION)/$(REVISION_BASE)/extracted $(KIT_MK)
+	$(call idle_copy,$(RTL_DIR),$(REVISION_OPENING)/rtl)
+	sed -i "s/traj_rst_sync_n & core_released;/traj_rst_sync_n;/" $(REVISION_OPENING)/rtl/top/echo_top.sv
+	! cmp -s $(REVISION_IDLE)/top/echo_top.sv $(REVISION_OPENING)/rtl/top/echo_top.sv
+	@status=0; $(call EQ_REV_TOP,$(REVISION_OPENING)/echo_top,$(REVISION_OPENING)/rtl) || status=$$?; \
+	differs=$(REVISION_OPENING)/echo_top/differs; \
+	case $$status in \
+		0) echo "eq-rev-top-fails: the early port passed"; exit 1 ;; \
+		1) ;; \
+		*) echo "eq-rev-top-fails: the comparison found no difference in the early port (exit $$status)"; exit 1 ;; \
+	esac; \
+	if [ ! -s $$differs ] || grep -v '^u_fifo\.rec_ready:' $$differs; then \
+		echo "eq-rev-top-fails: the early port differs elsewhere than in u_fifo.rec_ready"; exit 1; \
+	fi; \
+	echo "eq-rev-top-fails: the early port was refused at u_fifo.rec_ready alone"
 
 # eq-rev-fails: an in_ready one packet early, which shows only while no test holds it, must be refused at u_inq.in_ready
 REVISION_MISSED := $(REVISION)/missed
@@ -484,5 +512,5 @@ own-checks: fourstate check-floorplan-part check-floorplan-top scan-shift scan-r
 # own-checks-fails: each own check refuses its bad input
 .PHONY: own-checks-fails
 own-checks-fails: check-shape-fails check-floorplan-fails fourstate-fails scan-shift-fails scan-report-fails mbist-scan-fails flat-timing-fails port-clocks-fails parasitics-fails \
-		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails \
+		check-outline-fails antenna-strict-fails check-views-fails drc-extra-fails eq-rev-fails eq-rev-top-fails \
 		eq-rev-idle-fails eq-mutants-fails check-release-fails test-power-fails
