@@ -647,7 +647,10 @@ Every flop is on one of 20 chains, each within one clock domain. Chain
 shift on every chain, and shift runs at 25 MHz (40 ns) on both clock ports.
 ``test_mode`` high bypasses the reset synchronizers, so the reset ports then
 act directly on the flops. Both reset ports must be held low while
-``test_mode`` changes, because the synchronizers hold scan data.
+``test_mode`` changes, with ``scan_en`` low and both clocks running for at
+least four cycles before and after the change, because the synchronizers
+hold scan data and the core takes its reset from the write side's
+synchronizer once ``test_mode`` is low.
 
 =========  ==========  ====================  ============================================
 Chains     Domain      Flops in each         Scan cells of
