@@ -64,7 +64,8 @@ Port               Dir    Use
 The sequence is:
 
 1. Keep ``scan_en`` and ``test_mode`` low and run ``core_clk`` at the
-   grade's frequency. The test may start during traffic, but the block
+   grade's frequency and ``traj_clk`` at 62.5 MHz, which a core reset
+   needs. The test may start during traffic, but the block
    takes no record from then until the next core reset.
 2. Raise ``mbist_start``. It is synchronized to ``core_clk`` in the block,
    so it may change at any time.
@@ -84,8 +85,9 @@ The sequence is:
    SRAM, and the block reads no record until the core reset.
 
 To find which macro failed, the tester enters scan after the test as
-usual (both resets low while ``test_mode`` rises, then high again) and
-unloads the chains, with ``mbist_start`` low. The shift mode's constraints
+usual (both resets low, ``scan_en`` low and both clocks running for four
+cycles before and after ``test_mode`` rises, then the resets high again)
+and unloads the chains, with ``mbist_start`` low. The shift mode's constraints
 hold ``mbist_start`` low, and only the functional mode times it.
 Each partition holds one fail bit per macro, which a core reset does not
 clear, so the unload shows them at the places that the chain report gives
@@ -93,7 +95,8 @@ clear, so the unload shows them at the places that the chain report gives
 
 A core reset during the test aborts it, with ``mbist_done`` and
 ``mbist_fail`` low. A ``mbist_start`` held high through that reset starts
-nothing: it must be low for at least three cycles before a new test.
+nothing: it must be low until at least eight ``traj_clk`` cycles (128 ns)
+after ``core_rst_n`` rises before it is raised for a new test.
 
 Power during the memory test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,7 +633,8 @@ Reset alone     West port meanwhile                                   East port 
 After a core reset every echo is disabled and every slot is free, and the
 pattern and profile tables are undefined. The host must reload both tables
 before it enables an echo, and the NCO bank must take the same core reset,
-because the block forgets every slot that it has granted.
+asserted without waiting for a clock, because the block forgets every slot
+that it has granted.
 
 The trajectory engine must change ``rec_valid`` and ``rec_data`` only just
 after rising edges of ``traj_clk``, also while it is itself in reset, until

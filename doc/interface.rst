@@ -347,7 +347,9 @@ hold an even number of ones in every ``core_clk`` cycle of mode ``func``
 (``scan_en`` and ``test_mode`` low). This holds whether ``desc_valid[l]`` is
 high or low, while the core is held in reset, and between the release of a
 core reset and the lane's first descriptor, when the other bits have no
-meaning. ``desc_valid`` and bits 33:0 are not covered. Because bits 115:114
+meaning, but not at the one ``core_clk`` edge that meets a core reset as
+it strikes between edges (see Resets). ``desc_valid`` and bits 33:0 are not
+covered. Because bits 115:114
 carry the lane number, bit 34 reads 0, 1, 1 and 0 in lanes 0 to 3 during a
 core reset. For example, a retire descriptor of channel 5 (lane 1), echo 0,
 in slot 3 has ones in bits 127, 121, 120, 116 and 114, so its bit 34 is 1.
@@ -762,15 +764,21 @@ held low for at least four cycles of both clocks.
     the four partitions. Until then the core runs on. Packets accepted at
     those two edges are queued in the FIFO when the reset strikes and are
     lost with every other packet queued in the block, and descriptors of
-    earlier records can still leave with ``desc_valid`` high. From the reset
-    on, ``desc_valid`` is low until the first descriptor after the release.
-    ``traj_clk`` must run while ``core_rst_n`` is low, because the core reset
-    passes through the write side's synchronizer. A running memory test is
-    aborted. After a core reset every echo is disabled, every slot is
-    free, every accumulator is 0, every pending flag is clear, the epoch
-    length and its pending value are 115, and the pattern and profile tables
-    are undefined: a write in flight can hit a wrong word. The NCO bank must
-    take the same core reset.
+    earlier records can still leave with ``desc_valid`` high. The reset
+    strikes between ``core_clk`` edges, so ``desc_valid`` and ``desc_data``
+    change there, and the one ``core_clk`` edge that meets the change can
+    see them in transition. From the reset on, ``desc_valid`` is low until
+    the first descriptor after the release. ``traj_clk`` must run while
+    ``core_rst_n`` is low, because the core reset passes through the write
+    side's synchronizer. At power-on ``rec_ready``, ``desc_valid`` and
+    ``desc_data`` are unknown until the second ``traj_clk`` edge with
+    ``core_rst_n`` low. A running memory test is aborted. After a core
+    reset every echo is disabled, every slot is free, every accumulator is
+    0, every pending flag is clear, the epoch length and its pending value
+    are 115, and the pattern and profile tables are undefined: a write in
+    flight can hit a wrong word. The NCO bank must take the same core reset
+    and assert it without waiting for a clock, so that it is held before
+    the block's reset strikes.
 
 Leaving a core reset
     The write side leaves reset just after the second ``traj_clk`` edge at
@@ -779,14 +787,21 @@ Leaving a core reset
     the write side's release as edge 1, the core is still in reset at edges 1
     and 2 and works from edge 3. The epoch count is 0 in reset and advances
     from edge 3, so at length 115 with no strobe the first ``epoch_start`` is
-    high from edge 117. The core's release comes back to the write side
-    through a two-flop synchronizer on ``traj_clk``, and ``rec_ready`` rises
-    just after the third ``traj_clk`` edge that follows edge 2, if the FIFO
-    has room and no trajectory reset holds the port. The first packet is
-    therefore taken at the sixth ``traj_clk`` edge after ``core_rst_n``
-    rises, or at the seventh at 115 MHz when edge 2 falls after the third.
-    ``rec_ready`` is low at every ``traj_clk`` edge at which the core is in
-    reset.
+    high from edge 117. The strobe registers are 0 in reset, so a strobe
+    that is high at edge 3 raises ``epoch_start`` from edge 4. Each
+    partition holds ``in_ready`` low in reset and raises it at edge 3. The
+    core's release comes back to the write side through a two-flop
+    synchronizer on ``traj_clk``, and ``rec_ready`` rises just after the
+    third ``traj_clk`` edge that follows edge 2, if the FIFO has room and no
+    trajectory reset holds the port. The first packet is therefore taken at
+    the sixth ``traj_clk`` edge after ``core_rst_n`` rises, or at the seventh
+    at 115 MHz when edge 2 falls after the third. ``rec_ready`` is low at
+    every ``traj_clk`` edge at which the core is in reset. These counts
+    hold when ``core_rst_n`` rises at least 1.5 ns from a ``traj_clk`` edge
+    and no edge of one clock lies within 1.5 ns of the edge of the other
+    clock that a count passes through (the write side's release and edge 2).
+    Otherwise a synchronizer can resolve one edge later, or the two clocks'
+    insertion delays can make one edge earlier.
 
 After power-on or any core reset
     The host writes the epoch length first, then reloads the pattern and
@@ -971,8 +986,11 @@ Records that the trajectory engine still offers are then taken as soon as
 ``rec_ready`` rises, and they need the tables loaded again. A core reset
 during a test aborts it: ``A_BIST_EN`` falls at once, and ``mbist_done``
 and ``mbist_fail`` are low. The fail bits keep what the aborted test had
-found. To start again, the controller holds ``mbist_start`` low for at
-least three ``core_clk`` cycles and raises it.
+found. To start again, the controller holds ``mbist_start`` low until at
+least eight ``traj_clk`` cycles (128 ns) after ``core_rst_n`` rises and then
+raises it, because the start register sees an edge only once the core
+works (see Leaving a core reset). A core reset needs ``traj_clk`` running,
+also during a memory test.
 
 What March C- finds
 ~~~~~~~~~~~~~~~~~~~

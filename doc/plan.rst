@@ -211,8 +211,11 @@ own. ``traj_rst_n`` reaches the write side through another plain two-flop
 synchronizer and clears ``rec_ready`` synchronously. It resets no flop
 asynchronously, because an asynchronous clear would move the write enable
 inside the setup window of the pointer flops. ``test_mode`` bypasses every
-reset synchronizer, so scan controls every flop. ``doc/interface.rst`` gives
-what each reset alone does at the ports.
+reset synchronizer, so scan controls every flop. With ``test_mode`` high the
+flops of the core's reset synchronizer are also cleared from the
+``core_rst_n`` port, not from the write side's synchronizer, which then
+shifts scan data. ``doc/interface.rst`` gives what each reset alone does at
+the ports.
 
 Port budgets
 ~~~~~~~~~~~~
