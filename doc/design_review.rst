@@ -553,3 +553,74 @@ rows below are the faults shown.
      - minor
      - The start register and the done register run on the ungated clock, and the start register resets to 1, so a level held through a reset starts nothing.
      - bench run ``mbist_sequence`` (a core reset in mid-test with ``mbist_start`` held high, then two passing tests in a row)
+
+Core reset and the west port (release 4.2)
+------------------------------------------
+
+The core reset was changed after release 4.1, because the west port took
+packets into a FIFO whose reader was already held in reset (row C1). The
+change (``doc/plan.rst``, Resets, and ``doc/interface.rst``, Resets) was
+reviewed by one reviewer with no part in it, who had the requirements and
+the plan. Cases were worked through resets at many phases of both clocks
+at both grades, short pulses, both resets together, a reset during a memory
+test, power-on, scan entry and exit, the east port and the partitions'
+port. The edges that the specification gives for the strike, the release,
+the first packet and the first epoch start, the minimum pulse, the
+behaviour under ``traj_rst_n`` and the latency bound were recomputed and
+found to hold. Rows C2 to C7 are the faults shown, and C8 and C9 were
+found while the change was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``core_rst_n`` falls between ``traj_clk`` edges T0 and T1 while the trajectory engine offers a packet at every edge. The core and the FIFO's read side are reset at once, but the write side takes the reset through a two-flop synchronizer, so ``rec_ready`` stays high and packets are taken at T1 and T2 into a FIFO whose reader is held. The write side's reset then clears them, and the engine cannot tell them from delivered ones. No port may take a transfer while the logic behind it is in reset.
+     - serious
+     - The core takes its reset from the write side's synchronizer, so ``rec_ready`` and the core are reset together just after T2, and packets taken at T1 and T2 are queued when the reset strikes. After a release the core's synchronized reset comes back through a two-flop synchronizer on ``traj_clk``, and ``rec_ready`` rises only after it.
+     - bench run ``reset_stream`` (sixteen core resets at both grades with a packet offered at every edge, a probe of the core's reset at every packet taken, and every packet taken after a release required to take effect), which fails on the old top, and ``make eq-rev-top-fails``
+   * - C2
+     - A memory test aborted by a core reset is started again with ``mbist_start`` low for three ``core_clk`` cycles after ``core_rst_n`` rises. The core now works only from about 2 ``traj_clk`` and 3 ``core_clk`` cycles after the rise, so the start register, held at 1 in reset, first samples the raised level and sees no edge in most phases, and no test runs.
+     - serious
+     - ``mbist_start`` stays low until at least eight ``traj_clk`` cycles (128 ns) after ``core_rst_n`` rises (``doc/interface.rst``, Memory test, and the integration notes).
+     - bench run ``mbist_sequence`` (a core reset in mid-test with ``mbist_start`` held high, then a second test)
+   * - C3
+     - The memory test sequence ran ``core_clk`` alone, and the scan entry after a failing test held only the resets. A core reset without ``traj_clk`` resets nothing, and a scan exit with stopped clocks leaves the write side's synchronizer holding scan data, so the core leaves reset while ``core_rst_n`` is low.
+     - minor
+     - The sequence runs both clocks, and scan entry and exit keep both resets and ``scan_en`` low with both clocks running for four cycles before and after ``test_mode`` changes.
+     - the bench's test mode changes, which keep this order; the failing order itself is not simulated
+   * - C4
+     - If the core's reset synchronizer were cleared from the write side's synchronizer in test mode too, every 0 shifted through that flop would clear it, and its chain could not be loaded.
+     - minor
+     - With ``test_mode`` high the synchronizer is cleared from the ``core_rst_n`` port (``doc/plan.rst``, Resets).
+     - ``make scan-shift`` (every chain of the routed top shifts a stream)
+   * - C5
+     - The exact edge counts after a release had no phase proviso. A release inside a synchronizer's setup window, or a ``core_clk`` edge within the two clocks' difference of insertion delay (1.38 ns at slow) of the write side's release, moves a count by one edge.
+     - minor
+     - The counts hold with 1.5 ns between the edges that they pass through, and can be one edge off otherwise.
+     - bench runs ``core_reset`` and ``reset_stream`` at the ports, with releases clear of those windows
+   * - C6
+     - The reset strikes between ``core_clk`` edges. An NCO bank that synchronizes its own reset is still running then, and an edge that meets the strike can see ``desc_valid`` or the parity in transition.
+     - minor
+     - The NCO bank asserts the core reset without waiting for a clock, so it is held first, and the parity rule leaves out that one edge. The outputs are unknown at power-on until the second ``traj_clk`` edge with ``core_rst_n`` low.
+     - the bench's reset checks (``desc_valid`` low and the idle words from the strike on) in every run
+   * - C7
+     - ``epoch_strobe`` across a release and ``in_ready`` in reset were not specified, so a first-cycle check could not be written.
+     - minor
+     - The strobe registers are 0 in reset, so a strobe high at edge 3 raises ``epoch_start`` from edge 4, and ``in_ready`` is low in reset and rises at edge 3.
+     - not tested at those edges
+   * - C8
+     - Without the return synchronizer ``rec_ready`` would rise one ``traj_clk`` edge after the write side's release. At the grades' clocks the core is out of reset by then, but only because ``core_clk`` is faster, and with ``core_clk`` slow or stopped the port would take packets into a held core.
+     - minor
+     - The return synchronizer on ``traj_clk`` gates ``rec_ready``.
+     - bench run ``reset_stream`` (``rec_ready`` low at every edge until the third after the core's release), ``make eq-rev-top-fails``
+   * - C9
+     - ``test_mode`` now reaches every core reset pin by two ways, the bypass of the core's reset synchronizer and the clear of its flops, and synthesis warns that a change of ``test_mode`` could pulse the reset.
+     - minor
+     - None in the RTL, because scan needs the port on both ways. Under the scan entry and exit order of row C3 both ways hold the reset level while ``test_mode`` changes.
+     - not simulated
