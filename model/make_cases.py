@@ -1638,10 +1638,15 @@ def run_core_reset(grade):
     burst = [pattern_packet(a, 3, rng.randrange(1 << 64)) for a in range(40)]
     for packet in burst[:6]:
         program.packet(packet)
+    # The reset strikes at the third edge from here, and the writes taken up to it are
+    # queued when it strikes and may be lost. The rest wait for the release and land.
     program.core_reset(5300, 6, 2100)
-    for packet in burst[6:]:
+    for index, packet in enumerate(burst[6:]):
         program.emit(OP_PKT, 0, packet)
-        program.model.forget_pattern(packet)
+        if index < 3:
+            program.model.forget_pattern(packet)
+        else:
+            program.model.packet(packet)
     program.wait(20)
 
     # tables reloaded without a control write: two epoch starts must enable nothing
@@ -1681,8 +1686,10 @@ def run_core_reset(grade):
             wanted = 1 - field(idle_word(channel % LANES), PARITY_BIT, PARITY_BIT)
             program.packet(with_parity_of(program, random_record(rng, channel, rows=(3,)), wanted))
         program.core_reset(assert_ps, hold, release_ps)
-        for packet in burst[:8]:
+        for index, packet in enumerate(burst[:8]):
             program.emit(OP_PKT, 0, packet)
+            if index >= 3:
+                program.model.packet(packet)
 
     # quiet reset; a record in the first cycle after release finds every echo disabled
     program.close_segment()
@@ -1711,18 +1718,35 @@ def run_core_reset(grade):
     reload()
     program.timed_group([record(10)])
 
-    # A group held in the lane registers at a core reset is lost with them. Channel 0 is held
-    # from edge R+1 and would be released with channel 10 at edge R+5, and the reset comes
-    # 24 ns after the edge that accepts channel 10. A record of channel 0 in the first cycle
-    # after the release finds every echo disabled, and after the reload a record of lane 0
-    # must be held as a record alone.
+    # A record held in its lane register when a core reset strikes is lost with it. The
+    # record alone above left lanes 0, 1 and 3 open, so channel 0 goes straight through and
+    # channel 10 is held in lane 2 from edge R+3 until condition 3 releases it at edge R+5.
+    # The reset strikes 48 ns after the edge that accepts channel 10 at 115 MHz, and at 135
+    # MHz, where that is too late, its pulse starts at that edge and it strikes 32 ns after
+    # it. Either way it must strike while the record is held, at every phase of the window.
+    # A record of channel 0 offered from the release finds every echo disabled, and after
+    # the reload a record of lane 3, which was open, must be held as a record alone.
     program.sync()
     program.settle()
     low, high = program.window([0, 1])
+    held = [record(0), record(10)]
+    early = grade.epoch != RESET_LENGTH
+    costs = program.costs(held, range(2))
+    for step in range(9):
+        phase = low + (high - low) * step / 8
+        placement = Placement(held, arrivals(phase, [0, 1], grade.period), costs, program.open_lanes)
+        strike = (phase + (3 if early else 4) * TRAJ_PERIOD) / grade.period - 3
+        if not placement.taken[1] + 1 < strike - 0.1 < strike + 0.1 < min(placement.valid[1].values()):
+            raise ScheduleError("core_reset: channel 10 is not held in its lane register when the reset strikes")
     program.phase(low, high)
-    program.emit(OP_PKT, 0, record(0))
-    program.emit(OP_PKT, 0, record(10))
-    program.core_reset(8000, 5, 5200, quiet=True)
+    program.emit(OP_PKT, 0, held[0])
+    if early:
+        program.core_reset(8000, 5, 5200)
+        program.emit(OP_PKT, 0, held[1])
+        program.wait(3)
+    else:
+        program.emit(OP_PKT, 0, held[1])
+        program.core_reset(8000, 5, 5200, quiet=True)
     program.packet(record(0))
     reload()
     program.timed_group([record(15)])

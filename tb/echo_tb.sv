@@ -191,12 +191,169 @@ module echo_tb;
     end
   end
 
+  // Core reset at the ports
+  // Outside test mode the core takes its reset from the write side's synchronizer, so the
+  // bench counts edges: the core and the write side are reset just after the second
+  // traj_clk edge that samples core_rst_n low, the write side leaves reset after the second
+  // edge that samples it high, and the core after the second core_clk edge that follows.
+  // rec_ready then rises after the third traj_clk edge past that core edge. In test mode the
+  // port acts at once, and rec_ready rises after the first traj_clk edge of the release.
+  bit core_held = 1'b0;
+  bit write_held = 1'b0;
+  int low_edges = 0;
+  int high_edges = 0;
+  int free_edges = -1;
+  int open_edges = -1;
+  int open_due = 0;
+  int rise_edges = -1;
+  bit late_release = 1'b0;
+  realtime write_free_time = 0.0;
+  realtime open_from = 0.0;
+  realtime rise_third_time = -1.0;
+  logic [1:0] traj_samples = '0;
+  bit ready_low_due = 1'b0;
+  bit ready_high_due = 1'b0;
+  event core_struck;
+  event core_freed;
+
+  // figures of the run: packets taken at the two edges before a reset struck, and the edge
+  // after the rise of core_rst_n at which a release opens the port and takes a packet
+  int taken_before_strike = 0;
+  int strikes = 0;
+  int opened_at [8];
+  int first_taken_at [8];
+  int first_edge = 0;
+  bit first_due = 1'b0;
+
+  initial begin
+    for (int i = 0; i < 8; i++) begin
+      opened_at[i] = 0;
+      first_taken_at[i] = 0;
+    end
+  end
+
+  always @(posedge traj_clk) begin
+    // a transfer at this edge, on the levels just before it
+    if (monitors_on && rec_valid === 1'b1 && rec_ready === 1'b1) begin
+      if (core_held || write_held) fail("packet taken at a traj_clk edge at which the core is in reset");
+      if (core_rst_n === 1'b0) taken_before_strike++;
+      if (first_due) first_taken_at[first_edge]++;
+    end
+    first_due = 1'b0;
+
+    if (rise_edges >= 0) begin
+      rise_edges++;
+      if (rise_edges == 3) rise_third_time = $realtime;
+    end
+
+    if (core_rst_n === 1'b0) begin
+      high_edges = 0;
+      low_edges++;
+      if (!test_mode && !write_held && low_edges == 2) begin
+        core_held = 1'b1;
+        write_held = 1'b1;
+        free_edges = -1;
+        open_edges = -1;
+        if (monitors_on) strikes++;
+        -> core_struck;
+      end
+    end else begin
+      low_edges = 0;
+      high_edges++;
+      if (!test_mode && write_held && high_edges == 2) begin
+        write_held = 1'b0;
+        free_edges = 0;
+        write_free_time = $realtime;
+      end
+    end
+
+    ready_high_due = 1'b0;
+    if (open_edges >= 0 && $realtime > open_from) begin
+      open_edges++;
+      if (open_edges == open_due) begin
+        open_edges = -1;
+        ready_high_due = test_mode ? traj_rst_n === 1'b1 : traj_samples[1] === 1'b1;
+        if (open_due == 3 && rise_edges >= 0) begin
+          if (rise_edges + 1 != (late_release ? 7 : 6)) begin
+            fail($sformatf("first packet after a core reset due at traj_clk edge %0d after the release, not %0d",
+                           rise_edges + 1, late_release ? 7 : 6));
+          end
+          first_edge = rise_edges + 1 < 8 ? rise_edges + 1 : 0;
+          first_due = 1'b1;
+          if (monitors_on) opened_at[first_edge]++;
+          rise_edges = -1;
+        end
+      end
+    end
+    ready_low_due = core_held || write_held || open_edges >= 0;
+    traj_samples = {traj_samples[0], traj_rst_n};
+  end
+
+  // The core leaves reset just after its second edge, so the change waits for the other
+  // processes of that edge, which still see the core in reset.
+  always @(posedge core_clk) begin
+    if (free_edges >= 0 && $realtime > write_free_time) begin
+      free_edges++;
+      if (free_edges == 2) begin
+        #0.001;
+        free_edges = -1;
+        core_held = 1'b0;
+        late_release = rise_third_time >= 0.0 && $realtime > rise_third_time;
+        open_edges = 0;
+        open_due = 3;
+        open_from = $realtime;
+        -> core_freed;
+      end
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    if (test_mode && !write_held) begin
+      core_held = 1'b1;
+      write_held = 1'b1;
+      free_edges = -1;
+      open_edges = -1;
+      if (monitors_on) strikes++;
+      -> core_struck;
+    end
+    rise_edges = -1;
+  end
+
+  always @(posedge core_rst_n) begin
+    if (test_mode) begin
+      write_held = 1'b0;
+      core_held = 1'b0;
+      open_edges = 0;
+      open_due = 1;
+      open_from = $realtime;
+      -> core_freed;
+    end else begin
+      rise_edges = 0;
+      rise_third_time = -1.0;
+    end
+  end
+
+  always @(negedge traj_clk) begin
+    if (monitors_on) begin
+      if (ready_low_due && rec_ready !== 1'b0) begin
+        fail(core_held || write_held ? "rec_ready high during a core reset"
+                                     : "rec_ready high before the edge at which a core reset release opens the port");
+      end
+      if (ready_high_due && rec_ready !== 1'b1) fail("rec_ready low after the edge at which a core reset release opens the port");
+    end
+  end
+
+  always @(core_struck) begin
+    #0.1;
+    if (monitors_on && desc_valid !== 4'b0000) fail("desc_valid not cleared by the core reset");
+  end
+
   // East port monitors
 
   always @(negedge core_clk) begin
     if (monitors_on) begin
       if ($isunknown(desc_valid)) fail($sformatf("desc_valid unknown: %b", desc_valid));
-      if (!core_rst_n && desc_valid !== 4'b0000) fail("desc_valid high during core reset");
+      if (core_held && desc_valid !== 4'b0000) fail("desc_valid high during core reset");
     end
   end
 
@@ -243,7 +400,7 @@ module echo_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (core_rst_n === 1'b1) begin
+    if (!core_held) begin
       if (mbist_start === 1'b1) begin
         if (mbist_low_seen) begin
           if (mbist_first >= 0 && core_cycle + 2 <= mbist_first + MBIST_CYCLES) begin
@@ -266,7 +423,7 @@ module echo_tb;
     end
   end
 
-  always @(negedge core_rst_n) begin
+  always @(core_struck) begin
     if (mbist_first >= 0 && !mbist_measured) $display("memory test from edge %0d aborted by a core reset", mbist_first);
     mbist_first = -1;
     mbist_drop = -1;
@@ -278,7 +435,7 @@ module echo_tb;
     end
   end
 
-  always @(posedge core_rst_n) begin
+  always @(core_freed) begin
     mbist_low_seen = mbist_start !== 1'b1;
     mbist_release_edge = core_cycle;
   end
@@ -297,7 +454,7 @@ module echo_tb;
     bit due;
     int cycles;
     if (monitors_on) begin
-      due = core_rst_n === 1'b1 && mbist_done_due(core_cycle);
+      due = !core_held && mbist_done_due(core_cycle);
       if ($isunknown({mbist_done, mbist_fail})) begin
         fail($sformatf("mbist_done %b or mbist_fail %b unknown", mbist_done, mbist_fail));
       end else if (mbist_done !== due || mbist_fail !== (due && mbist_bits_due != 0)) begin
@@ -415,8 +572,8 @@ module echo_tb;
   endfunction
 
   initial mute_forget();
-  always @(negedge core_rst_n) mute_forget();
-  always @(posedge core_rst_n) mute_forget();
+  always @(core_struck) mute_forget();
+  always @(core_freed) mute_forget();
 
   // a packet accepted now; a write that queues behind a burst counts from delay cycles later
   function automatic void mute_note(input logic [127:0] packet, input int delay);
@@ -642,12 +799,12 @@ module echo_tb;
     logic [127:0] held = '0;
     bit held_known = 1'b0;
 
-    always @(negedge core_rst_n) begin
+    always @(core_struck) begin
       held = IDLE_WORD;
       held_known = 1'b1;
     end
 
-    always @(posedge core_rst_n) held_known = 1'b0;
+    always @(core_freed) held_known = 1'b0;
 
     always @(negedge core_clk) begin
       if (monitors_on) begin
@@ -676,7 +833,7 @@ module echo_tb;
       word = desc_data[128*l+:128];
       if (!monitors_on || test_mode !== 1'b0) return;
       if ($isunknown(word)) begin
-        if (!started && core_rst_n === 1'b1 && desc_valid[l] === 1'b0) parity_unknown++;
+        if (!started && !core_held && desc_valid[l] === 1'b0) parity_unknown++;
         else fail($sformatf("lane %0d parity unknown%s: desc_data %h", l, moment, word));
       end else if (^word[127:34] !== 1'b0) begin
         fail($sformatf("lane %0d parity odd%s: desc_data %h", l, moment, word));
@@ -693,7 +850,7 @@ module echo_tb;
       end
 
       // the first idle cycle after a release that shows an old descriptor instead of the idle word
-      if (after_release && core_rst_n === 1'b1 && !$isunknown(desc_data[128*l+:128])
+      if (after_release && !core_held && !$isunknown(desc_data[128*l+:128])
           && desc_data[128*l+:128] !== IDLE_WORD) begin
         stale_words++;
         if (desc_data[128*l+34] !== IDLE_WORD[34]) stale_flipped++;
@@ -701,16 +858,19 @@ module echo_tb;
       end
     end
 
-    always @(negedge core_rst_n) begin
+    always @(core_struck) begin
       #0.1;
-      check_parity(" at a core reset assertion");
+      check_parity(" as a core reset strikes");
     end
 
     always @(posedge core_rst_n) begin
-      if (monitors_on) releases++;
-      after_release = 1'b1;
       #0.1;
       check_parity(" at a core reset release");
+    end
+
+    always @(core_freed) begin
+      if (monitors_on) releases++;
+      after_release = 1'b1;
     end
 
     always @(negedge core_clk) begin
@@ -788,7 +948,7 @@ module echo_tb;
     end
 
     // a core reset drops the descriptors still in flight and passes the boundary
-    always @(negedge core_rst_n) begin
+    always @(core_struck) begin
       if (running && total >= 0) begin
         while (index < total && expected[index][129]) begin
           index++;
@@ -947,7 +1107,8 @@ module echo_tb;
     end
   endtask
 
-  // Reset pulses; rec_ready must fall within three traj_clk cycles and stay low
+  // Reset pulses; rec_ready must be low from the second traj_clk edge of a core reset and
+  // from the third of a trajectory reset, and stay low
 
   task automatic reset_pulse(input bit core, input bit quiet, input int assert_ps, input int hold,
                              input int release_ps);
@@ -956,14 +1117,13 @@ module echo_tb;
     if (core) begin
       core_rst_n = 1'b0;
       #0.1;
-      if (desc_valid !== 4'b0000) fail("desc_valid not cleared by the core reset");
       if (test_mode && rec_ready !== 1'b0) fail("rec_ready not cleared at once by the core reset in test mode");
     end else begin
       traj_rst_n = 1'b0;
     end
     for (int edge_count = 1; edge_count <= hold; edge_count++) begin
       @(posedge traj_clk);
-      if (edge_count >= (test_mode ? 1 : 3) && edge_count < hold) begin
+      if (edge_count >= (test_mode ? 1 : core ? 2 : 3) && edge_count < hold) begin
         @(negedge traj_clk);
         if (rec_ready !== 1'b0) begin
           fail($sformatf("rec_ready high %0d traj_clk cycles into a %s reset", edge_count,
@@ -1049,8 +1209,6 @@ module echo_tb;
     #5.0;
     core_rst_n = 1'b0;
     traj_rst_n = 1'b0;
-    #0.1;
-    if (desc_valid !== 4'b0000) fail("desc_valid not cleared by the core reset");
     repeat (5) @(posedge traj_clk);
     #4.0;
     test_mode = value;
@@ -1060,9 +1218,11 @@ module echo_tb;
     core_rst_n = 1'b1;
     traj_rst_n = 1'b1;
     resets++;
-    repeat (4) @(posedge traj_clk);
+
+    // the port monitor holds rec_ready to the edge that the release gives
+    wait (!write_held && !core_held && open_edges < 0);
     @(negedge traj_clk);
-    if (rec_ready !== 1'b1) fail("rec_ready still low four traj_clk cycles after a test mode change");
+    if (rec_ready !== 1'b1) fail("rec_ready low once a test mode change has released both resets");
     @(posedge traj_clk);
   endtask
 
@@ -1486,6 +1646,10 @@ module echo_tb;
     lane[1].report_parity();
     lane[2].report_parity();
     lane[3].report_parity();
+    if (strikes > 0) begin
+      $display("core resets: %0d struck, %0d packets taken at the two edges before, port open from traj_clk edge 6 after %0d releases and from 7 after %0d, first packet taken there %0d and %0d times",
+               strikes, taken_before_strike, opened_at[6], opened_at[7], first_taken_at[6], first_taken_at[7]);
+    end
     $display("run %s: %0d packets accepted, %0d resets, descriptors %0d %0d %0d %0d, %0d dropped by resets, %0d errors",
              run_name, accepted, resets, lane[0].seen, lane[1].seen, lane[2].seen, lane[3].seen,
              lane[0].dropped + lane[1].dropped + lane[2].dropped + lane[3].dropped, errors);
