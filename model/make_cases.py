@@ -107,6 +107,7 @@ STEP_MBIST_STOP = 3
 STEP_FAULT = 4
 STEP_FAIL_BITS = 5
 STEP_SHIFT = 6
+STEP_PROBES = 7
 
 # Memory test: the specification's cycles from the first edge S that samples mbist_start high
 # to the edge after which mbist_done is high, and the partitions' start edge E = S + 2
@@ -808,6 +809,68 @@ class Program:
         self.emit(OP_CORE_RESET, int(quiet) | int(after_test) << 1, (release_ps << 64) | (hold << 32) | assert_ps)
         self.reset_barrier()
 
+    def reset_in_stream(self, words, lost, assert_ps, hold, release_ps, part=(0, 1)):
+        """Packets at consecutive traj_clk edges into an idle block, the first from a phase
+        window, and a core reset whose pulse starts at the edge after the last of them while
+        the three packets of lost follow at every edge. The reset strikes just after the edge
+        that takes the last of lost, so lost is queued in the FIFO and dropped, and the core
+        runs on until then. A descriptor of words must be seen where it leaves before the
+        strike at every phase of the window and every arrival that the specification allows,
+        and the others may be cut."""
+        self.settle()
+        if self.open_lanes is None:
+            raise ScheduleError("%s: a reset in a stream after traffic that leaves the open lanes unknown" % self.name)
+        if len(lost) != 3:
+            raise ScheduleError("%s: a reset in a stream takes three packets at the edges up to the strike" % self.name)
+        stream = list(words) + list(lost)
+        if self.junk is not None:
+            for index, word in enumerate(stream):
+                stream[index] = word | (self.junk.getrandbits(128) & IGNORED_BITS[packet_form(word)])
+        words = stream[:len(words)]
+        lost = stream[len(words):]
+        edges = list(range(len(stream)))
+        low, high = self.window(edges[:5], part=part)
+        costs = self.costs(stream, range(len(stream)))
+        period = self.grade.period
+        strike_edge = len(words) + 2
+
+        # Edges within 1 ns of a core edge may reach the FIFO output register a cycle early
+        # or late, so every choice is placed. The bench samples desc_valid half a period
+        # after each edge, and a margin keeps the strike clear of that sample.
+        must = None
+        for step in range(9):
+            phase = low + (high - low) * step / 8
+            strike = (phase + TRAJ_PERIOD * strike_edge) / period - 3
+            choices = [sorted({math.floor((phase + TRAJ_PERIOD * edge + side) / period) for side in (-CLEAR, CLEAR)})
+                       for edge in edges]
+            for choice in itertools.product(*choices):
+                placement = Placement(stream, list(choice), costs, self.open_lanes)
+                seen = set()
+                for index in range(len(stream)):
+                    for lane, issue in placement.issue[index].items():
+                        for replica in range(costs[index]):
+                            if issue + replica + DESCRIPTOR_DELAY + 0.5 < strike - 0.1 / period:
+                                if index >= len(words):
+                                    raise ScheduleError("%s: a packet of lost can leave before the strike" % self.name)
+                                seen.add((index, replica))
+                must = seen if must is None else must & seen
+
+        self.phase(low, high)
+        for word in words:
+            self.emit(OP_PKT, 0, word)
+        for index, word in enumerate(words):
+            counts = [len(lane) for lane in self.model.lanes]
+            result = self.model.packet(word)
+            if result is None:
+                continue
+            lane, out = result
+            for replica in range(len(out)):
+                if (index, replica) not in must:
+                    self.optional[lane].add(counts[lane] + replica)
+        self.core_reset(assert_ps, hold, release_ps)
+        for word in lost:
+            self.emit(OP_PKT, 0, word)
+
     def mbist_start(self, fails=0, offset=None):
         """A memory test started now, or with offset, first sampled at edge R + offset of the
         next packet. fails holds the fail bits that it must set, bit 5 * p + k for macro k of
@@ -832,6 +895,11 @@ class Program:
         one of that partition: a stuck bit, or two addresses that share one word."""
         self.emit(OP_TEST_MODE, STEP_FAULT << 24,
                   (bit << 64) | (other << 48) | (address << 32) | (kind << 16) | (macro << 8) | part)
+
+    def needs_probes(self):
+        """The run fails without the probes of tb/echo_faults.sv. The command goes ahead of
+        the length write, which would otherwise stay offered through it."""
+        self.stim.insert(1, ((OP_TEST_MODE << 28) | (STEP_PROBES << 24), 0))
 
     def clear_faults(self):
         self.emit(OP_TEST_MODE, STEP_FAULT << 24, 255)
@@ -1754,6 +1822,56 @@ def run_core_reset(grade):
     return program
 
 
+def run_reset_stream(grade):
+    """Core resets struck at many phases of both clocks while the engine offers a packet at
+    every traj_clk edge. Each stream of records is cut by a reset whose pulse starts at the
+    edge after its last record, while three more records follow up to the strike, and the
+    host's reload follows them from the release. Every reload writes fresh pattern words,
+    profiles and enables, and a pass of the records that read them all shows that each packet
+    taken after a release takes effect."""
+    rng = random.Random(2323)
+    program = Program("reset_stream", grade, junk_seed=23)
+    program.needs_probes()
+    program.strobe_periodic(grade.epoch)
+    row = 9
+    echoes = range(2)
+
+    def reload(count):
+        space = PatternSpace(rng)
+        channels = range(count + 3)
+        profiles = {(channel, echo): random_profile(rng) for channel in channels for echo in echoes}
+        records = [random_record(rng, channel, rows=(row,)) for channel in channels]
+        cells = set()
+        for channel, record in zip(channels, records):
+            for echo in echoes:
+                cells |= cells_of(record, profiles[(channel, echo)])
+        space.load(program, cells)
+        for (channel, echo), profile in sorted(profiles.items()):
+            program.packet(profile_packet(channel, echo, profile))
+        for channel in channels:
+            program.packet(control_packet(channel, (1 << len(echoes)) - 1))
+        program.sync(strict=False)
+        for record in records:
+            program.packet(record)
+        program.sync()
+        return records
+
+    # The assertion moves across traj_clk in even steps, and the stream length moves it
+    # against core_clk. The release moves in steps of its own.
+    resets = 16
+    for index in range(resets):
+        count = 11 + index * 6 % 10
+        records = reload(count)
+        assert_ps = 300 + round(index * 15400 / (resets - 1))
+        hold = 4 + index % 4
+        release_ps = 400 + index * 9 % 16 * 1000
+        program.reset_in_stream(records[:count], records[count:], assert_ps, hold, release_ps)
+        program.set_length()
+    reload(10)
+    program.end()
+    return program
+
+
 def with_parity_of(program, word, wanted):
     """The record, or the record with bit 0 of its code delay inverted, whichever gives every
     descriptor of it the parity wanted. A channel with one active echo always has one."""
@@ -2464,6 +2582,7 @@ RUNS = {
     "epoch": run_epoch,
     "traj_reset": run_traj_reset,
     "core_reset": run_core_reset,
+    "reset_stream": run_reset_stream,
     "pattern": run_pattern,
     "mixed": run_mixed,
     "doppler": run_doppler,

@@ -1,4 +1,4 @@
-// Probes of make bench that reach inside dut: SRAM faults, fail bits and in_ready
+// Probes of make bench that reach inside dut: SRAM faults, fail bits, in_ready and the west port
 
 // Which macro of which partition an instance path names, -1 where it names none
 function automatic int path_index(input string path, input string names [$]);
@@ -105,4 +105,35 @@ bind echo_part echo_part_probe u_probe (
   .rst_n    (rst_n),
   .in_ready (in_ready),
   .fail     (u_mbist.fail)
+);
+
+// Every packet that the west port takes must find the core and the FIFO's read side out of
+// reset. The levels are read at the traj_clk edge itself, before the edge's own updates.
+module echo_port_probe (
+  input logic traj_clk,
+  input logic write,
+  input logic core_rst_n,
+  input logic read_rst_n
+);
+
+  initial echo_tb.port_probe_present = 1'b1;
+
+  always @(posedge traj_clk) begin
+    if (echo_tb.monitors_on && write === 1'b1) begin
+      echo_tb.port_probe_transfers++;
+      if (core_rst_n !== 1'b1 || read_rst_n !== 1'b1) begin
+        echo_tb.port_probe_failures++;
+        echo_tb.fail($sformatf("probe: packet taken with core_rst_sync_n %b and u_fifo.rst_n %b", core_rst_n,
+                               read_rst_n));
+      end
+    end
+  end
+
+endmodule
+
+bind echo_top echo_port_probe u_port_probe (
+  .traj_clk   (traj_clk),
+  .write      (u_fifo.write),
+  .core_rst_n (core_rst_sync_n),
+  .read_rst_n (u_fifo.rst_n)
 );

@@ -31,6 +31,7 @@ module echo_tb;
   localparam logic [3:0] STEP_FAULT = 4'd4;
   localparam logic [3:0] STEP_FAIL_BITS = 4'd5;
   localparam logic [3:0] STEP_SHIFT = 4'd6;
+  localparam logic [3:0] STEP_PROBES = 4'd7;
   localparam logic [3:0] OP_BURST = 4'd12;
   localparam logic [3:0] OP_FULL_RATE = 4'd13;
   localparam logic [3:0] OP_PHASE = 4'd14;
@@ -386,6 +387,10 @@ module echo_tb;
 
   // Set by tb/echo_faults.sv, which only make bench compiles, because it reaches inside dut.
   bit probe_present = 1'b0;
+  bit port_probe_present = 1'b0;
+  int port_probe_transfers = 0;
+  int port_probe_failures = 0;
+  bit probes_needed = 1'b0;
   logic [4:0] fail_bits [4];
   // one fault for each partition at most, macro -1 for none
   int fault_macro [4] = '{-1, -1, -1, -1};
@@ -1492,6 +1497,11 @@ module echo_tb;
 
             STEP_SHIFT: scan_shift(int'(data[31:0]), int'(data[63:32]), int'(data[95:64]));
 
+            STEP_PROBES: begin
+              probes_needed = 1'b1;
+              if (!probe_present || !port_probe_present) fail("this run needs tb/echo_faults.sv, which make bench compiles");
+            end
+
             STEP_FAIL_BITS: begin
               if (!probe_present) fail("the fail bits need tb/echo_faults.sv, which make bench compiles");
               else check_fail_bits(data[19:0], "checked");
@@ -1650,6 +1660,11 @@ module echo_tb;
       $display("core resets: %0d struck, %0d packets taken at the two edges before, port open from traj_clk edge 6 after %0d releases and from 7 after %0d, first packet taken there %0d and %0d times",
                strikes, taken_before_strike, opened_at[6], opened_at[7], first_taken_at[6], first_taken_at[7]);
     end
+    if (port_probe_present) begin
+      $display("port probe: %0d packets taken, %0d of them while the core or the FIFO read side was in reset",
+               port_probe_transfers, port_probe_failures);
+    end
+    if (probes_needed && port_probe_transfers == 0) fail("the port probe saw no packet");
     $display("run %s: %0d packets accepted, %0d resets, descriptors %0d %0d %0d %0d, %0d dropped by resets, %0d errors",
              run_name, accepted, resets, lane[0].seen, lane[1].seen, lane[2].seen, lane[3].seen,
              lane[0].dropped + lane[1].dropped + lane[2].dropped + lane[3].dropped, errors);
