@@ -809,7 +809,7 @@ class Program:
         self.emit(OP_CORE_RESET, int(quiet) | int(after_test) << 1, (release_ps << 64) | (hold << 32) | assert_ps)
         self.reset_barrier()
 
-    def reset_in_stream(self, words, lost, assert_ps, hold, release_ps, part=(0, 1)):
+    def reset_in_stream(self, words, lost, assert_ps, hold, release_ps):
         """Packets at consecutive traj_clk edges into an idle block, the first from a phase
         window, and a core reset whose pulse starts at the edge after the last of them while
         the three packets of lost follow at every edge. The reset strikes just after the edge
@@ -829,7 +829,7 @@ class Program:
         words = stream[:len(words)]
         lost = stream[len(words):]
         edges = list(range(len(stream)))
-        low, high = self.window(edges[:5], part=part)
+        low, high = self.window(edges[:5])
         costs = self.costs(stream, range(len(stream)))
         period = self.grade.period
         strike_edge = len(words) + 2
