@@ -107,6 +107,7 @@ STEP_MBIST_STOP = 3
 STEP_FAULT = 4
 STEP_FAIL_BITS = 5
 STEP_SHIFT = 6
+STEP_PROBES = 7
 
 # Memory test: the specification's cycles from the first edge S that samples mbist_start high
 # to the edge after which mbist_done is high, and the partitions' start edge E = S + 2
@@ -808,6 +809,68 @@ class Program:
         self.emit(OP_CORE_RESET, int(quiet) | int(after_test) << 1, (release_ps << 64) | (hold << 32) | assert_ps)
         self.reset_barrier()
 
+    def reset_in_stream(self, words, lost, assert_ps, hold, release_ps):
+        """Packets at consecutive traj_clk edges into an idle block, the first from a phase
+        window, and a core reset whose pulse starts at the edge after the last of them while
+        the three packets of lost follow at every edge. The reset strikes just after the edge
+        that takes the last of lost, so lost is queued in the FIFO and dropped, and the core
+        runs on until then. A descriptor of words must be seen where it leaves before the
+        strike at every phase of the window and every arrival that the specification allows,
+        and the others may be cut."""
+        self.settle()
+        if self.open_lanes is None:
+            raise ScheduleError("%s: a reset in a stream after traffic that leaves the open lanes unknown" % self.name)
+        if len(lost) != 3:
+            raise ScheduleError("%s: a reset in a stream takes three packets at the edges up to the strike" % self.name)
+        stream = list(words) + list(lost)
+        if self.junk is not None:
+            for index, word in enumerate(stream):
+                stream[index] = word | (self.junk.getrandbits(128) & IGNORED_BITS[packet_form(word)])
+        words = stream[:len(words)]
+        lost = stream[len(words):]
+        edges = list(range(len(stream)))
+        low, high = self.window(edges[:5])
+        costs = self.costs(stream, range(len(stream)))
+        period = self.grade.period
+        strike_edge = len(words) + 2
+
+        # Edges within 1 ns of a core edge may reach the FIFO output register a cycle early
+        # or late, so every choice is placed. The bench samples desc_valid half a period
+        # after each edge, and a margin keeps the strike clear of that sample.
+        must = None
+        for step in range(9):
+            phase = low + (high - low) * step / 8
+            strike = (phase + TRAJ_PERIOD * strike_edge) / period - 3
+            choices = [sorted({math.floor((phase + TRAJ_PERIOD * edge + side) / period) for side in (-CLEAR, CLEAR)})
+                       for edge in edges]
+            for choice in itertools.product(*choices):
+                placement = Placement(stream, list(choice), costs, self.open_lanes)
+                seen = set()
+                for index in range(len(stream)):
+                    for lane, issue in placement.issue[index].items():
+                        for replica in range(costs[index]):
+                            if issue + replica + DESCRIPTOR_DELAY + 0.5 < strike - 0.1 / period:
+                                if index >= len(words):
+                                    raise ScheduleError("%s: a packet of lost can leave before the strike" % self.name)
+                                seen.add((index, replica))
+                must = seen if must is None else must & seen
+
+        self.phase(low, high)
+        for word in words:
+            self.emit(OP_PKT, 0, word)
+        for index, word in enumerate(words):
+            counts = [len(lane) for lane in self.model.lanes]
+            result = self.model.packet(word)
+            if result is None:
+                continue
+            lane, out = result
+            for replica in range(len(out)):
+                if (index, replica) not in must:
+                    self.optional[lane].add(counts[lane] + replica)
+        self.core_reset(assert_ps, hold, release_ps)
+        for word in lost:
+            self.emit(OP_PKT, 0, word)
+
     def mbist_start(self, fails=0, offset=None):
         """A memory test started now, or with offset, first sampled at edge R + offset of the
         next packet. fails holds the fail bits that it must set, bit 5 * p + k for macro k of
@@ -832,6 +895,11 @@ class Program:
         one of that partition: a stuck bit, or two addresses that share one word."""
         self.emit(OP_TEST_MODE, STEP_FAULT << 24,
                   (bit << 64) | (other << 48) | (address << 32) | (kind << 16) | (macro << 8) | part)
+
+    def needs_probes(self):
+        """The run fails without the probes of tb/echo_faults.sv. The command goes ahead of
+        the length write, which would otherwise stay offered through it."""
+        self.stim.insert(1, ((OP_TEST_MODE << 28) | (STEP_PROBES << 24), 0))
 
     def clear_faults(self):
         self.emit(OP_TEST_MODE, STEP_FAULT << 24, 255)
@@ -1638,10 +1706,15 @@ def run_core_reset(grade):
     burst = [pattern_packet(a, 3, rng.randrange(1 << 64)) for a in range(40)]
     for packet in burst[:6]:
         program.packet(packet)
+    # The reset strikes at the third edge from here, and the writes taken up to it are
+    # queued when it strikes and may be lost. The rest wait for the release and land.
     program.core_reset(5300, 6, 2100)
-    for packet in burst[6:]:
+    for index, packet in enumerate(burst[6:]):
         program.emit(OP_PKT, 0, packet)
-        program.model.forget_pattern(packet)
+        if index < 3:
+            program.model.forget_pattern(packet)
+        else:
+            program.model.packet(packet)
     program.wait(20)
 
     # tables reloaded without a control write: two epoch starts must enable nothing
@@ -1681,8 +1754,10 @@ def run_core_reset(grade):
             wanted = 1 - field(idle_word(channel % LANES), PARITY_BIT, PARITY_BIT)
             program.packet(with_parity_of(program, random_record(rng, channel, rows=(3,)), wanted))
         program.core_reset(assert_ps, hold, release_ps)
-        for packet in burst[:8]:
+        for index, packet in enumerate(burst[:8]):
             program.emit(OP_PKT, 0, packet)
+            if index >= 3:
+                program.model.packet(packet)
 
     # quiet reset; a record in the first cycle after release finds every echo disabled
     program.close_segment()
@@ -1711,21 +1786,88 @@ def run_core_reset(grade):
     reload()
     program.timed_group([record(10)])
 
-    # A group held in the lane registers at a core reset is lost with them. Channel 0 is held
-    # from edge R+1 and would be released with channel 10 at edge R+5, and the reset comes
-    # 24 ns after the edge that accepts channel 10. A record of channel 0 in the first cycle
-    # after the release finds every echo disabled, and after the reload a record of lane 0
-    # must be held as a record alone.
+    # A record held in its lane register when a core reset strikes is lost with it. The
+    # record alone above left lanes 0, 1 and 3 open, so channel 0 goes straight through and
+    # channel 10 is held in lane 2 from edge R+3 until condition 3 releases it at edge R+5.
+    # The reset strikes 48 ns after the edge that accepts channel 10 at 115 MHz, and at 135
+    # MHz, where that is too late, its pulse starts at that edge and it strikes 32 ns after
+    # it. Either way it must strike while the record is held, at every phase of the window.
+    # A record of channel 0 offered from the release finds every echo disabled, and after
+    # the reload a record of lane 3, which was open, must be held as a record alone.
     program.sync()
     program.settle()
     low, high = program.window([0, 1])
+    held = [record(0), record(10)]
+    early = grade.epoch != RESET_LENGTH
+    costs = program.costs(held, range(2))
+    for step in range(9):
+        phase = low + (high - low) * step / 8
+        placement = Placement(held, arrivals(phase, [0, 1], grade.period), costs, program.open_lanes)
+        strike = (phase + (3 if early else 4) * TRAJ_PERIOD) / grade.period - 3
+        if not placement.taken[1] + 1 < strike - 0.1 < strike + 0.1 < min(placement.valid[1].values()):
+            raise ScheduleError("core_reset: channel 10 is not held in its lane register when the reset strikes")
     program.phase(low, high)
-    program.emit(OP_PKT, 0, record(0))
-    program.emit(OP_PKT, 0, record(10))
-    program.core_reset(8000, 5, 5200, quiet=True)
+    program.emit(OP_PKT, 0, held[0])
+    if early:
+        program.core_reset(8000, 5, 5200)
+        program.emit(OP_PKT, 0, held[1])
+        program.wait(3)
+    else:
+        program.emit(OP_PKT, 0, held[1])
+        program.core_reset(8000, 5, 5200, quiet=True)
     program.packet(record(0))
     reload()
     program.timed_group([record(15)])
+    program.end()
+    return program
+
+
+def run_reset_stream(grade):
+    """Core resets struck at many phases of both clocks while the engine offers a packet at
+    every traj_clk edge. Each stream of records is cut by a reset whose pulse starts at the
+    edge after its last record, while three more records follow up to the strike, and the
+    host's reload follows them from the release. Every reload writes fresh pattern words,
+    profiles and enables, and a pass of the records that read them all shows that each packet
+    taken after a release takes effect."""
+    rng = random.Random(2323)
+    program = Program("reset_stream", grade, junk_seed=23)
+    program.needs_probes()
+    program.strobe_periodic(grade.epoch)
+    row = 9
+    echoes = range(2)
+
+    def reload(count):
+        space = PatternSpace(rng)
+        channels = range(count + 3)
+        profiles = {(channel, echo): random_profile(rng) for channel in channels for echo in echoes}
+        records = [random_record(rng, channel, rows=(row,)) for channel in channels]
+        cells = set()
+        for channel, record in zip(channels, records):
+            for echo in echoes:
+                cells |= cells_of(record, profiles[(channel, echo)])
+        space.load(program, cells)
+        for (channel, echo), profile in sorted(profiles.items()):
+            program.packet(profile_packet(channel, echo, profile))
+        for channel in channels:
+            program.packet(control_packet(channel, (1 << len(echoes)) - 1))
+        program.sync(strict=False)
+        for record in records:
+            program.packet(record)
+        program.sync()
+        return records
+
+    # The assertion moves across traj_clk in even steps, and the stream length moves it
+    # against core_clk. The release moves in steps of its own.
+    resets = 16
+    for index in range(resets):
+        count = 11 + index * 6 % 10
+        records = reload(count)
+        assert_ps = 300 + round(index * 15400 / (resets - 1))
+        hold = 4 + index % 4
+        release_ps = 400 + index * 9 % 16 * 1000
+        program.reset_in_stream(records[:count], records[count:], assert_ps, hold, release_ps)
+        program.set_length()
+    reload(10)
     program.end()
     return program
 
@@ -2440,6 +2582,7 @@ RUNS = {
     "epoch": run_epoch,
     "traj_reset": run_traj_reset,
     "core_reset": run_core_reset,
+    "reset_stream": run_reset_stream,
     "pattern": run_pattern,
     "mixed": run_mixed,
     "doppler": run_doppler,
