@@ -764,7 +764,8 @@ held low for at least four cycles of both clocks.
     the four partitions. Until then the core runs on. Packets accepted at
     those two edges are queued in the FIFO when the reset strikes and are
     lost with every other packet queued in the block, and descriptors of
-    earlier records can still leave with ``desc_valid`` high. The reset
+    earlier records that are due before the strike leave with
+    ``desc_valid`` high. The reset
     strikes between ``core_clk`` edges, so ``desc_valid`` and ``desc_data``
     change there, and the one ``core_clk`` edge that meets the change can
     see them in transition. From the reset on, ``desc_valid`` is low until
