@@ -52,9 +52,20 @@ module echo_sram_256x48 (
   // A_BIST_EN rule
   // The kit's timing views give A_BIST_EN no arc, so it changes only after a cycle in
   // which neither A_MEN nor A_BIST_MEN is high. The rule holds from the first core reset
-  // on, and a four-state simulation knows these signals only after it.
+  // on, and a four-state simulation knows these signals only after it. At power-on that
+  // reset comes only after two traj_clk edges, while the registers run from their power-up
+  // values, so the check waits until it has seen the reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    assert (!rst_n
+    assert (!reset_seen
+            || !rst_n
             || $isunknown({bist_enable, pin_enable, enable, pin_access})
             || bist_enable == pin_enable
             || (!enable && !pin_access))
