@@ -108,11 +108,31 @@ STEP_FAULT = 4
 STEP_FAIL_BITS = 5
 STEP_SHIFT = 6
 STEP_PROBES = 7
+STEP_MBIST_RESTART = 8
+STEP_RELEASES = 9
+
+# reset command bits: the engine stops meanwhile, the pulse waits for the memory test's end,
+# a packet is offered from the release, and the pulse waits for a release clear of the
+# proviso's windows; bits 5:4 keep the strobe away from the release to edge 120 and place one
+# first sampled at edge 3 or at edge 2
+RESET_QUIET = 1
+RESET_AFTER_TEST = 2
+RESET_OFFER = 4
+RESET_PLACE = 8
+STROBE_NONE = 1
+STROBE_AT_3 = 2
+STROBE_AT_2 = 3
+
+# traj_clk cycles of the shortest reset pulse, four cycles of the slower clock
+RESET_MIN_CYCLES = 4
 
 # Memory test: the specification's cycles from the first edge S that samples mbist_start high
 # to the edge after which mbist_done is high, and the partitions' start edge E = S + 2
 MBIST_CYCLES = 20502
 MBIST_START_DELAY = 2
+
+# traj_clk cycles from the rise of core_rst_n to the earliest start of a test after it
+MBIST_SETTLE = 8
 
 # faults in a macro's simulation model, and the macros in the order of their fail bits
 STUCK_AT_0 = 0
@@ -793,8 +813,12 @@ class Program:
         self.emit(OP_SYNC, 2)
         self.open_segment(deadline)
 
-    def traj_reset(self, assert_ps, hold, release_ps, quiet=False):
-        self.emit(OP_TRAJ_RESET, int(quiet), (release_ps << 64) | (hold << 32) | assert_ps)
+    def traj_reset(self, assert_ps, hold, release_ps, quiet=False, offer=False):
+        """offer: a packet is offered at the first traj_clk edge after the release, and the
+        FIFO has room, so it must be taken by the fourth. A quiet reset offers the next
+        packet of the program from the last edge of its pulse."""
+        self.emit(OP_TRAJ_RESET, int(quiet) * RESET_QUIET | int(offer) * RESET_OFFER,
+                  (release_ps << 64) | (hold << 32) | assert_ps)
         if self.items is not None:
             self.items.append(("stall", hold + 7))
 
@@ -802,11 +826,20 @@ class Program:
         """Descriptors from here to the next core reset may be cut by it."""
         self.optional_from = [len(lane) for lane in self.model.lanes]
 
-    def core_reset(self, assert_ps, hold, release_ps, quiet=False, after_test=False):
+    def core_reset(self, assert_ps, hold, release_ps, quiet=False, after_test=False, offer=False, place=False,
+                   strobe=0, rise_window=(0, 0)):
         """after_test: the pulse waits for mbist_done and the fall of mbist_start, while the
-        program goes on offering packets."""
+        program goes on offering packets. offer: a quiet reset offers the next packet from the
+        last edge of its pulse. place: the pulse starts at the first traj_clk edge that leaves
+        its release clear of the proviso's windows. strobe: one of STROBE_NONE, STROBE_AT_3
+        and STROBE_AT_2. rise_window: the pulse starts at the first edge that lets core_rst_n
+        rise between these phases after a core_clk edge, in ps, and wraps across the edge
+        where the first is the larger."""
         self.close_segment()
-        self.emit(OP_CORE_RESET, int(quiet) | int(after_test) << 1, (release_ps << 64) | (hold << 32) | assert_ps)
+        arg = (int(quiet) * RESET_QUIET | int(after_test) * RESET_AFTER_TEST | int(offer) * RESET_OFFER
+               | int(place) * RESET_PLACE | strobe << 4)
+        low, high = rise_window
+        self.emit(OP_CORE_RESET, arg, (high << 112) | (low << 96) | (release_ps << 64) | (hold << 32) | assert_ps)
         self.reset_barrier()
 
     def reset_in_stream(self, words, lost, assert_ps, hold, release_ps):
@@ -882,6 +915,19 @@ class Program:
         self.tests += 1
         if offset is None:
             self.model.memory_test()
+
+    def mbist_restart(self, fails=0):
+        """A memory test started at the earliest time after the core reset just released,
+        eight traj_clk cycles after core_rst_n rose."""
+        self.emit(OP_TEST_MODE, STEP_MBIST_RESTART << 24, fails)
+        self.tests += 1
+        self.model.memory_test()
+
+    def release_checks(self, timebase, strobe_at_3, strobe_at_2):
+        """Releases that the probes must check at their edges: with no strobe up to edge 117,
+        with a strobe first high at edge 3, and with one high from edge 2."""
+        self.stim.insert(1, ((OP_TEST_MODE << 28) | (STEP_RELEASES << 24),
+                             strobe_at_2 << 32 | strobe_at_3 << 16 | timebase))
 
     def mbist_wait(self):
         """Waits for mbist_done, which the bench measures from the start."""
@@ -1632,7 +1678,9 @@ def run_traj_reset(grade):
         program.packet(control_packet(channel, 0x0F))
     program.sync(strict=False)
 
-    # busy resets at five phases of traj_clk, then one with the engine quiet
+    # Busy resets at five phases of traj_clk, then one with the engine quiet. Every release
+    # finds a packet offered at its first edge, and at most ten packets of the stream are
+    # taken before it, so the FIFO has room.
     phases = ((200, 15800), (4000, 200), (8000, 8000), (12000, 3000), (15800, 12000))
     for index, (assert_ps, release_ps) in enumerate(phases + ((5000, 9000),)):
         if index:
@@ -1640,7 +1688,7 @@ def run_traj_reset(grade):
         order = sorted(channels)
         for position, channel in enumerate(order):
             if position == 6:
-                program.traj_reset(assert_ps, 5, release_ps, quiet=index == len(phases))
+                program.traj_reset(assert_ps, 5, release_ps, quiet=index == len(phases), offer=True)
             program.packet(random_record(rng, channel, rows=(7,)))
 
     # test mode with scan_en low: both reset ports act directly
@@ -1654,7 +1702,7 @@ def run_traj_reset(grade):
     program.sync(strict=False)
     for position, channel in enumerate(sorted(channels)):
         if position == 4:
-            program.traj_reset(9000, 5, 8000)
+            program.traj_reset(9000, 5, 8000, offer=True)
         program.packet(random_record(rng, channel, rows=(7,)))
     program.sync()
     program.in_flight()
@@ -1866,6 +1914,25 @@ def run_reset_stream(grade):
         hold = 4 + index % 4
         release_ps = 400 + index * 9 % 16 * 1000
         program.reset_in_stream(records[:count], records[count:], assert_ps, hold, release_ps)
+        program.set_length()
+
+    # Core resets held for the shortest pulse, four traj_clk cycles, while a pass of records
+    # is in flight. Each pulse waits for an edge that leaves its release clear of the
+    # proviso's windows, so that the probes can check in_ready and the first epoch_start at
+    # the release's edges. The periodic strobe keeps away up to edge 120 of each release,
+    # and some of them get a strobe of their own from edge 3 or edge 2. The next packet is
+    # offered from the release.
+    shortest = ((2000, STROBE_NONE), (5600, STROBE_AT_3), (9200, STROBE_NONE), (12800, STROBE_AT_2),
+                (14400, STROBE_AT_3))
+    program.release_checks(sum(strobe == STROBE_NONE for _, strobe in shortest),
+                           sum(strobe == STROBE_AT_3 for _, strobe in shortest),
+                           sum(strobe == STROBE_AT_2 for _, strobe in shortest))
+    for phase_ps, strobe in shortest:
+        records = reload(12)
+        program.in_flight()
+        for record in records[:12]:
+            program.packet(record)
+        program.core_reset(phase_ps, RESET_MIN_CYCLES, phase_ps, quiet=True, offer=True, place=True, strobe=strobe)
         program.set_length()
     reload(10)
     program.end()
@@ -2426,7 +2493,8 @@ def run_mbist_sequence(grade):
     end. The second test is cut by a core reset 6,000 cycles in with the start held high,
     which starts nothing again, so the reload and traffic run with the start high. Then the
     start falls and rises for a passing test, and a second one follows with no core reset
-    between."""
+    between. Last, three tests are aborted by a core reset with the start low, and each is
+    started again at the earliest time after the release and must run to its end."""
     rng = random.Random(1616)
     program = Program("mbist_sequence", grade)
     space = PatternSpace(rng)
@@ -2472,6 +2540,26 @@ def run_mbist_sequence(grade):
         program.mbist_wait()
     program.mbist_stop()
     program.wait(8)
+
+    # A test aborted by a core reset with the start low through it, and the start raised
+    # again at the earliest time that the controller may. The rise of core_rst_n takes three
+    # phases of traj_clk, and the raise falls in each third of the core period, 0.6 ns or
+    # more from its ends, so that edge S is known.
+    period = grade.period
+    settle = MBIST_SETTLE * TRAJ_PERIOD % period
+    for third, release_ps in enumerate((2300, 7700, 13100)):
+        raise_low = third * period / 3 + 0.6
+        raise_high = (third + 1) * period / 3 - 0.6
+        rise_window = tuple(round(1000 * ((phase - settle) % period)) for phase in (raise_low, raise_high))
+        program.mbist_start()
+        program.wait(core_cycles(grade, 400))
+        program.mbist_stop()
+        program.wait(4)
+        program.core_reset(6100, 5, release_ps, quiet=True, rise_window=rise_window)
+        program.mbist_restart()
+        program.mbist_wait()
+        program.mbist_stop()
+        program.wait(8)
     bist_restart(program, rng, space, 26, first=1)
     program.end()
     return program

@@ -1,4 +1,4 @@
-// Probes of make bench that reach inside dut: SRAM faults, fail bits, in_ready and the west port
+// Probes of make bench that reach inside dut: SRAM faults, fail bits, the release edges and the west port
 
 // Which macro of which partition an instance path names, -1 where it names none
 function automatic int path_index(input string path, input string names [$]);
@@ -68,12 +68,13 @@ bind RM_IHPSG13_1P_256x48_c2_bm_bist echo_table_fault u_fault (
   .clk (A_CLK)
 );
 
-// The partition's fail bits for the bench, and in_ready low from edge E+1 of a test to the
-// next core reset
+// The partition's fail bits for the bench, in_ready low from edge E+1 of a test to the next
+// core reset, and in_ready and epoch_start at the edges of a core reset's release
 module echo_part_probe (
   input logic       core_clk,
   input logic       rst_n,
   input logic       in_ready,
+  input logic       epoch_start,
   input logic [4:0] fail
 );
 
@@ -98,13 +99,61 @@ module echo_part_probe (
     end
   end
 
+  // Release edges as the bench counts them from the ports, edge 1 being the first core_clk
+  // edge after the write side's release. in_ready is low in reset and rises at edge 3. The
+  // first epoch_start rises one edge after the first edge from 3 on that samples the strobe
+  // high, or at edge 117 from the count, and lasts one cycle. A strobe first sampled at edge
+  // 117 itself would start a second epoch at 118, so that fall is not judged.
+  int start_due;
+  bit start_done = 1'b1;
+
+  always @(negedge core_clk) begin
+    int edge_number;
+    int strobe;
+    int kind;
+    edge_number = echo_tb.release_edges;
+    strobe = echo_tb.release_strobe;
+    if (echo_tb.monitors_on && echo_tb.core_held && in_ready !== 1'b0) begin
+      echo_tb.fail($sformatf("u_part%0d: in_ready %b while the core is in reset", part, in_ready));
+    end
+    if (edge_number == 1) start_done = !echo_tb.release_clear;
+    if (echo_tb.monitors_on && edge_number >= 1 && echo_tb.release_clear) begin
+      if (edge_number <= 3 && in_ready !== (edge_number == 3)) begin
+        echo_tb.fail($sformatf("u_part%0d: in_ready %b after edge %0d of a core reset's release", part, in_ready,
+                               edge_number));
+      end
+      if (edge_number == 3 && part == 0) echo_tb.release_ready_checked++;
+      if (!start_done) begin
+        start_due = strobe > 0 && strobe < 116 ? strobe + 1 : 117;
+        if (edge_number <= start_due && epoch_start !== (edge_number == start_due)) begin
+          echo_tb.fail($sformatf("u_part%0d: epoch_start %b after edge %0d of a core reset's release, first due at edge %0d",
+                                 part, epoch_start, edge_number, start_due));
+        end
+        if (edge_number == start_due + 1) begin
+          if (strobe != start_due && epoch_start !== 1'b0) begin
+            echo_tb.fail($sformatf("u_part%0d: epoch_start %b after edge %0d of a core reset's release, one cycle after the first",
+                                   part, epoch_start, edge_number));
+          end
+          start_done = 1'b1;
+          if (part == 0) begin
+            if (strobe == 0 || strobe >= 117) kind = 0;
+            else if (strobe == 3) kind = echo_tb.release_strobe_two ? 2 : 1;
+            else kind = 3;
+            echo_tb.release_checked[kind]++;
+          end
+        end
+      end
+    end
+  end
+
 endmodule
 
 bind echo_part echo_part_probe u_probe (
-  .core_clk (core_clk),
-  .rst_n    (rst_n),
-  .in_ready (in_ready),
-  .fail     (u_mbist.fail)
+  .core_clk    (core_clk),
+  .rst_n       (rst_n),
+  .in_ready    (in_ready),
+  .epoch_start (epoch_start),
+  .fail        (u_mbist.fail)
 );
 
 // Every packet that the west port takes must find the core and the FIFO's read side out of

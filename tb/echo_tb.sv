@@ -32,6 +32,8 @@ module echo_tb;
   localparam logic [3:0] STEP_FAIL_BITS = 4'd5;
   localparam logic [3:0] STEP_SHIFT = 4'd6;
   localparam logic [3:0] STEP_PROBES = 4'd7;
+  localparam logic [3:0] STEP_MBIST_RESTART = 4'd8;
+  localparam logic [3:0] STEP_RELEASES = 4'd9;
   localparam logic [3:0] OP_BURST = 4'd12;
   localparam logic [3:0] OP_FULL_RATE = 4'd13;
   localparam logic [3:0] OP_PHASE = 4'd14;
@@ -192,6 +194,45 @@ module echo_tb;
     end
   end
 
+  // Core edges of a release
+  // Edge 1 is the first core_clk edge after the write side's release. The counts from it
+  // hold only when core_rst_n rises 1.5 ns or more from a traj_clk edge, no core_clk edge
+  // lies within 1.5 ns of the write side's release and no traj_clk edge within 1.5 ns of
+  // edge 2, so a release is marked clear only then. The probes of tb/echo_faults.sv check
+  // in_ready and epoch_start against these counts.
+  localparam real PROVISO_NS = 1.5;
+  localparam int RELEASE_EDGES = 128;
+
+  int release_edges = -1;
+  bit release_clear = 1'b0;
+  bit rise_clear = 1'b0;
+  int release_strobe = 0;
+  bit release_strobe_two = 1'b0;
+  realtime core_rise_time = -1.0e9;
+  real rise_traj_phase = 0.0;
+  real rise_core_phase = 0.0;
+
+  // A core reset can keep the periodic strobe away from its release up to edge 120, and
+  // place a strobe of its own that is first sampled at a given edge.
+  bit strobe_muted = 1'b0;
+  int strobe_place = 0;
+
+  // releases whose edges the probes checked: first epoch_start from the count at edge 117,
+  // from a strobe first high at edge 3, from a strobe high at edges 2 and 3, and any other
+  int release_checked [4] = '{0, 0, 0, 0};
+  int release_needed [3] = '{0, 0, 0};
+  int release_ready_checked = 0;
+  int releases_counted = 0;
+  int releases_unclear = 0;
+
+  // distance from a time to the nearest edge of a clock of the given period
+  function automatic real edge_distance(input realtime now, input realtime edge_time, input real period);
+    real offset;
+    offset = now - edge_time;
+    offset = offset - period * $floor(offset / period);
+    return offset < period - offset ? offset : period - offset;
+  endfunction
+
   // Core reset at the ports
   // Outside test mode the core takes its reset from the write side's synchronizer, so the
   // bench counts edges: the core and the write side are reset just after the second
@@ -226,6 +267,11 @@ module echo_tb;
   int first_edge = 0;
   bit first_due = 1'b0;
 
+  // A packet offered at the first traj_clk edge after a trajectory reset's release must be
+  // taken by the fourth, since rec_ready rises within three cycles of the release.
+  int traj_release_edges = -1;
+  int traj_taken_at [5] = '{0, 0, 0, 0, 0};
+
   initial begin
     for (int i = 0; i < 8; i++) begin
       opened_at[i] = 0;
@@ -241,6 +287,20 @@ module echo_tb;
       if (first_due) first_taken_at[first_edge]++;
     end
     first_due = 1'b0;
+
+    if (traj_release_edges >= 0) begin
+      traj_release_edges++;
+      if (traj_release_edges == 1 && rec_valid !== 1'b1) begin
+        fail("no packet offered at the first traj_clk edge after a trajectory reset");
+        traj_release_edges = -1;
+      end else if (rec_valid === 1'b1 && rec_ready === 1'b1) begin
+        traj_taken_at[traj_release_edges]++;
+        traj_release_edges = -1;
+      end else if (traj_release_edges == 4) begin
+        fail("packet offered from a trajectory reset's release not taken by the fourth traj_clk edge");
+        traj_release_edges = -1;
+      end
+    end
 
     if (rise_edges >= 0) begin
       rise_edges++;
@@ -265,6 +325,10 @@ module echo_tb;
         write_held = 1'b0;
         free_edges = 0;
         write_free_time = $realtime;
+        release_edges = 0;
+        release_strobe = 0;
+        release_strobe_two = 1'b0;
+        release_clear = rise_clear && edge_distance($realtime, core_edge_time, core_period) >= PROVISO_NS;
       end
     end
 
@@ -349,6 +413,32 @@ module echo_tb;
     if (monitors_on && desc_valid !== 4'b0000) fail("desc_valid not cleared by the core reset");
   end
 
+  always @(posedge core_rst_n) begin
+    core_rise_time = $realtime;
+    rise_traj_phase = since_traj_edge($realtime);
+    rise_core_phase = core_phase($realtime);
+    rise_clear = edge_distance($realtime, traj_edge_time, traj_period) >= PROVISO_NS;
+  end
+
+  always @(posedge core_clk) begin
+    if (release_edges >= 0 && $realtime > write_free_time) begin
+      release_edges++;
+      if (release_edges == 2) begin
+        if (edge_distance($realtime, traj_edge_time, traj_period) < PROVISO_NS) release_clear = 1'b0;
+        if (monitors_on) begin
+          if (release_clear) releases_counted++;
+          else releases_unclear++;
+        end
+        release_strobe_two = epoch_strobe === 1'b1;
+      end
+      if (release_edges >= 3 && release_strobe == 0 && epoch_strobe === 1'b1) release_strobe = release_edges;
+      if (release_edges == 120) strobe_muted = 1'b0;
+      if (release_edges >= RELEASE_EDGES) release_edges = -1;
+    end
+  end
+
+  always @(core_struck) release_edges = -1;
+
   // East port monitors
 
   always @(negedge core_clk) begin
@@ -364,14 +454,14 @@ module echo_tb;
   // a settled level. A test first sampled at edge S must raise mbist_done after edge
   // S + MBIST_CYCLES, and done and fail must be low from two edges after the first edge that
   // samples the start low again. A core reset aborts the test, and a start still high at
-  // the release starts nothing.
+  // the release starts nothing. After a core reset the start may rise only MBIST_SETTLE
+  // traj_clk cycles after core_rst_n rises.
   localparam int MBIST_CYCLES = 20502;
   localparam int MBIST_SETTLE = 8;
 
   int mbist_first = -1;
   int mbist_drop = -1;
   int mbist_hold_from = -1;
-  int mbist_release_edge = -1000;
   int mbist_tests = 0;
   int mbist_mismatches = 0;
   bit mbist_low_seen = 1'b1;
@@ -440,9 +530,16 @@ module echo_tb;
     end
   end
 
-  always @(core_freed) begin
-    mbist_low_seen = mbist_start !== 1'b1;
-    mbist_release_edge = core_cycle;
+  always @(core_freed) mbist_low_seen = mbist_start !== 1'b1;
+
+  // the controller's rule, counted from the last rise of core_rst_n
+  always @(posedge mbist_start) begin
+    if (core_rst_n !== 1'b1) begin
+      fail("mbist_start raised while core_rst_n is low");
+    end else if ($realtime - core_rise_time < MBIST_SETTLE * TRAJ_PERIOD) begin
+      fail($sformatf("mbist_start raised %0.3f ns after core_rst_n rose, %0d traj_clk cycles (%0.0f ns) required",
+                     $realtime - core_rise_time, MBIST_SETTLE, MBIST_SETTLE * TRAJ_PERIOD));
+    end
   end
 
   task automatic check_fail_bits(input logic [19:0] expected, input string moment);
@@ -506,8 +603,31 @@ module echo_tb;
   task automatic mbist_set(input bit value);
     @(posedge core_clk);
     #(core_period / 2.0);
-    if (value && core_cycle - mbist_release_edge < MBIST_SETTLE) fail("mbist_start raised too close to a core reset release");
     mbist_start = value;
+  endtask
+
+  // A test started at the earliest time after a core reset, MBIST_SETTLE traj_clk cycles after
+  // core_rst_n rose, at whatever phase of core_clk that gives. The raise must still keep
+  // 0.5 ns from a core_clk edge, so that edge S is the same for the bench and the design.
+  int restarts = 0;
+
+  task automatic mbist_restart();
+    realtime due;
+    real phase;
+    due = core_rise_time + MBIST_SETTLE * TRAJ_PERIOD;
+    if (core_rst_n !== 1'b1 || mbist_start !== 1'b0 || $realtime > due) begin
+      fail("a restart must follow the release of a core reset with mbist_start low");
+      return;
+    end
+    #(due - $realtime);
+    phase = core_phase($realtime);
+    if (phase < 0.5 || phase > core_period - 0.5) begin
+      fail($sformatf("restart %0.3f ns after a core_clk edge, too close to tell edge S", phase));
+    end
+    mbist_start = 1'b1;
+    restarts++;
+    $display("memory test restart %0d: core_rst_n rose %0.3f ns after a traj_clk edge and %0.3f ns after a core_clk edge, mbist_start %0.3f ns later, %0.3f ns after a core_clk edge",
+             restarts, rise_traj_phase, rise_core_phase, $realtime - core_rise_time, phase);
   endtask
 
   task automatic mbist_wait();
@@ -684,7 +804,7 @@ module echo_tb;
         periodic_count++;
         if (periodic_count >= strobe_period) begin
           periodic_count = 0;
-          raise(strobe_width, 1'b1);
+          if (!strobe_muted) raise(strobe_width, 1'b1);
         end
       end
       if (oneshot_head != oneshot_tail && oneshot_count >= oneshot_gap[oneshot_head % 64]) begin
@@ -699,6 +819,12 @@ module echo_tb;
         periodic_count = 0;
       end
       #1.0;
+
+      // the edge count of a release moves at the edge itself, so it is read here
+      if (strobe_place > 0 && release_edges == strobe_place - 1) begin
+        raise(4, 1'b1);
+        strobe_place = 0;
+      end
       epoch_strobe = high_left > 0;
       if (high_left > 0) high_left--;
     end
@@ -1116,9 +1242,25 @@ module echo_tb;
   // from the third of a trajectory reset, and stay low
 
   task automatic reset_pulse(input bit core, input bit quiet, input int assert_ps, input int hold,
-                             input int release_ps);
+                             input int release_ps, input bit offer, input logic [127:0] packet,
+                             input bit place, input int strobe, input int window_low, input int window_high);
+    realtime low_from;
+    real low_traj_phase;
+    real low_core_phase;
     @(posedge traj_clk);
+    for (int waited = 0; (place && !release_will_clear(hold, release_ps))
+                         || (window_high > 0 && !rise_in_window(hold, release_ps, window_low, window_high)); waited++) begin
+      if (waited == 64) begin
+        fail("no traj_clk edge in 64 gives the core reset the release asked for");
+        break;
+      end
+      @(posedge traj_clk);
+    end
+    if (strobe != 0) strobe_muted = 1'b1;
     #(assert_ps / 1000.0);
+    low_from = $realtime;
+    low_traj_phase = since_traj_edge($realtime);
+    low_core_phase = core_phase($realtime);
     if (core) begin
       core_rst_n = 1'b0;
       #0.1;
@@ -1136,11 +1278,24 @@ module echo_tb;
         end
       end
     end
+
+    // a quiet engine offers its next packet from the last edge of the pulse
+    if (offer && quiet) begin
+      fork
+        drive(1'b1, packet);
+      join_none
+    end
+    if (strobe >= 2) strobe_place = strobe == 2 ? 3 : 2;
     #(release_ps / 1000.0);
     if (test_mode) clear_of_core_edges();
     if (core) core_rst_n = 1'b1;
     else traj_rst_n = 1'b1;
     resets++;
+    if (offer && !core) traj_release_edges = 0;
+    if (place || window_high > 0) begin
+      $display("core reset low for %0.3f ns from %0.3f ns after a traj_clk edge, %0.3f ns after a core_clk edge",
+               $realtime - low_from, low_traj_phase, low_core_phase);
+    end
 
     // with the engine quiet the FIFO has room, so rec_ready must be back within three cycles
     if (quiet && !core) begin
@@ -1153,6 +1308,35 @@ module echo_tb;
       join_none
     end
   endtask
+
+  // Whether a core reset asserted at the traj_clk edge just passed leaves a release that the
+  // proviso's windows keep clear of, with the margin on top. The clocks must keep their periods.
+  localparam real PLACE_MARGIN_NS = 0.1;
+
+  function automatic bit release_will_clear(input int hold, input int release_ps);
+    realtime rise;
+    realtime write_release;
+    realtime second;
+    real offset;
+    rise = traj_edge_time + hold * traj_period + release_ps / 1000.0;
+    write_release = traj_edge_time + (hold + 2) * traj_period;
+    offset = write_release - core_edge_time;
+    offset = offset - core_period * $floor(offset / core_period);
+    second = write_release + (core_period - offset) + core_period;
+    return edge_distance(rise, traj_edge_time, traj_period) >= PROVISO_NS + PLACE_MARGIN_NS
+        && edge_distance(write_release, core_edge_time, core_period) >= PROVISO_NS + PLACE_MARGIN_NS
+        && edge_distance(second, traj_edge_time, traj_period) >= PROVISO_NS + PLACE_MARGIN_NS;
+  endfunction
+
+  // Whether core_rst_n, asserted at the traj_clk edge just passed, rises in a window of phases
+  // after a core_clk edge, in ps. A window with low above high wraps across the edge.
+  function automatic bit rise_in_window(input int hold, input int release_ps, input int low, input int high);
+    realtime rise;
+    int phase;
+    rise = traj_edge_time + hold * traj_period + release_ps / 1000.0;
+    phase = int'(1000.0 * core_phase(rise));
+    return low <= high ? phase >= low && phase <= high : phase >= low || phase <= high;
+  endfunction
 
   // In test mode a reset port releases flops directly, so it must not move next to a clock edge.
 
@@ -1435,10 +1619,15 @@ module echo_tb;
 
         OP_TRAJ_RESET, OP_CORE_RESET: begin
           if (command[0]) begin
+            // with command bit 2 the next packet is offered from the pulse's last edge
+            if (command[2] && (stim[pc][159:156] !== OP_PKT || stim[pc][143:128] != 0)) begin
+              fail($sformatf("a reset at line %0d offers a packet, but no packet without idle cycles follows", pc));
+            end
             drive(1'b0, rec_data);
             reset_pulse(command[31:28] == OP_CORE_RESET, 1'b1, int'(data[31:0]), int'(data[63:32]),
-                        int'(data[95:64]));
-            @(posedge traj_clk);
+                        int'(data[95:64]), command[2], stim[pc][127:0], command[3], int'(command[5:4]),
+                        int'(data[111:96]), int'(data[127:112]));
+            if (!command[2]) @(posedge traj_clk);
           end else begin
             // Copies are taken at the fork, since the program moves on before the pulse starts.
             // With command bit 1 the pulse waits for the end of the memory test and the fall
@@ -1449,13 +1638,18 @@ module echo_tb;
               automatic int assert_ps = int'(data[31:0]);
               automatic int hold = int'(data[63:32]);
               automatic int release_ps = int'(data[95:64]);
+              automatic bit offer = command[2];
+              automatic bit place = command[3];
+              automatic int strobe = int'(command[5:4]);
+              automatic int window_low = int'(data[111:96]);
+              automatic int window_high = int'(data[127:112]);
               begin
                 if (after_test) begin
                   mbist_wait();
                   mbist_set(1'b0);
                   repeat (8) @(posedge traj_clk);
                 end
-                reset_pulse(core, 1'b0, assert_ps, hold, release_ps);
+                reset_pulse(core, 1'b0, assert_ps, hold, release_ps, offer, '0, place, strobe, window_low, window_high);
               end
             join_none
           end
@@ -1496,6 +1690,17 @@ module echo_tb;
             end
 
             STEP_SHIFT: scan_shift(int'(data[31:0]), int'(data[63:32]), int'(data[95:64]));
+
+            STEP_MBIST_RESTART: begin
+              mbist_bits_next = data[19:0];
+              mbist_restart();
+            end
+
+            // releases whose edges the probes must check, by the first epoch_start
+            STEP_RELEASES: begin
+              for (int kind = 0; kind < 3; kind++) release_needed[kind] = int'(data[16*kind+:16]);
+              if (!probe_present) fail("the release checks need tb/echo_faults.sv, which make bench compiles");
+            end
 
             STEP_PROBES: begin
               probes_needed = 1'b1;
@@ -1665,6 +1870,21 @@ module echo_tb;
                port_probe_transfers, port_probe_failures);
     end
     if (probes_needed && port_probe_transfers == 0) fail("the port probe saw no packet");
+    if (traj_taken_at[1] + traj_taken_at[2] + traj_taken_at[3] + traj_taken_at[4] > 0) begin
+      $display("trajectory resets: packet offered from the release taken at edge 1 %0d, 2 %0d, 3 %0d and 4 %0d times",
+               traj_taken_at[1], traj_taken_at[2], traj_taken_at[3], traj_taken_at[4]);
+    end
+    if (probe_present) begin
+      $display("release edges: %0d releases clear of the windows, %0d not, in_ready checked at %0d, first epoch_start at edge 117 after %0d, at edge 4 after a strobe from edge 3 %0d and from edge 2 %0d, after another strobe %0d",
+               releases_counted, releases_unclear, release_ready_checked, release_checked[0], release_checked[1],
+               release_checked[2], release_checked[3]);
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      if (release_checked[kind] < release_needed[kind]) begin
+        fail($sformatf("%0d releases of kind %0d checked at their edges, %0d required", release_checked[kind], kind,
+                       release_needed[kind]));
+      end
+    end
     $display("run %s: %0d packets accepted, %0d resets, descriptors %0d %0d %0d %0d, %0d dropped by resets, %0d errors",
              run_name, accepted, resets, lane[0].seen, lane[1].seen, lane[2].seen, lane[3].seen,
              lane[0].dropped + lane[1].dropped + lane[2].dropped + lane[3].dropped, errors);
