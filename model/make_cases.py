@@ -1935,6 +1935,12 @@ def run_reset_stream(grade):
         program.core_reset(phase_ps, RESET_MIN_CYCLES, phase_ps, quiet=True, offer=True, place=True, strobe=strobe)
         program.set_length()
     reload(10)
+
+    # Two more phases of the memory test's restart than mbist_sequence takes, kept out of
+    # sign-off's runs for their length, and a core reset that ends the last test.
+    program.wait(20)
+    restarted_tests(program, grade, ((1, 7700), (2, 13100)))
+    program.core_reset(6100, 5, 4300, quiet=True)
     program.end()
     return program
 
@@ -2460,6 +2466,28 @@ def bist_restart(program, rng, space, row, first=0):
     bist_records(program, rng, row)
 
 
+def restarted_tests(program, grade, cases):
+    """Tests aborted by a core reset with the start low through it, each started again at the
+    earliest time that the controller may. A case gives the third of the core period in
+    which the raise falls, 0.6 ns or more from its ends, so that edge S is known, and the
+    phase of traj_clk at which core_rst_n rises. The tests leave the tables undefined."""
+    period = grade.period
+    settle = MBIST_SETTLE * TRAJ_PERIOD % period
+    for third, release_ps in cases:
+        raise_low = third * period / 3 + 0.6
+        raise_high = (third + 1) * period / 3 - 0.6
+        rise_window = tuple(round(1000 * ((phase - settle) % period)) for phase in (raise_low, raise_high))
+        program.mbist_start()
+        program.wait(core_cycles(grade, 400))
+        program.mbist_stop()
+        program.wait(4)
+        program.core_reset(6100, 5, release_ps, quiet=True, rise_window=rise_window)
+        program.mbist_restart()
+        program.mbist_wait()
+        program.mbist_stop()
+        program.wait(8)
+
+
 def core_cycles(grade, cycles):
     """traj_clk cycles that span at least the given core cycles."""
     return math.ceil(cycles / grade.traj)
@@ -2493,8 +2521,8 @@ def run_mbist_sequence(grade):
     end. The second test is cut by a core reset 6,000 cycles in with the start held high,
     which starts nothing again, so the reload and traffic run with the start high. Then the
     start falls and rises for a passing test, and a second one follows with no core reset
-    between. Last, three tests are aborted by a core reset with the start low, and each is
-    started again at the earliest time after the release and must run to its end."""
+    between. Last, a test is aborted by a core reset with the start low, and it is started
+    again at the earliest time after the release and must run to its end."""
     rng = random.Random(1616)
     program = Program("mbist_sequence", grade)
     space = PatternSpace(rng)
@@ -2541,25 +2569,7 @@ def run_mbist_sequence(grade):
     program.mbist_stop()
     program.wait(8)
 
-    # A test aborted by a core reset with the start low through it, and the start raised
-    # again at the earliest time that the controller may. The rise of core_rst_n takes three
-    # phases of traj_clk, and the raise falls in each third of the core period, 0.6 ns or
-    # more from its ends, so that edge S is known.
-    period = grade.period
-    settle = MBIST_SETTLE * TRAJ_PERIOD % period
-    for third, release_ps in enumerate((2300, 7700, 13100)):
-        raise_low = third * period / 3 + 0.6
-        raise_high = (third + 1) * period / 3 - 0.6
-        rise_window = tuple(round(1000 * ((phase - settle) % period)) for phase in (raise_low, raise_high))
-        program.mbist_start()
-        program.wait(core_cycles(grade, 400))
-        program.mbist_stop()
-        program.wait(4)
-        program.core_reset(6100, 5, release_ps, quiet=True, rise_window=rise_window)
-        program.mbist_restart()
-        program.mbist_wait()
-        program.mbist_stop()
-        program.wait(8)
+    restarted_tests(program, grade, ((0, 2300),))
     bist_restart(program, rng, space, 26, first=1)
     program.end()
     return program
