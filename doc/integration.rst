@@ -660,11 +660,11 @@ synchronizer once ``test_mode`` is low.
 Chains     Domain      Flops in each         Scan cells of
 =========  ==========  ====================  ============================================
 0, 1       core_clk    543, 544              the top
-2, 3       traj_clk    1,036                 the top's FIFO write side
+2, 3       traj_clk    1,037                 the top's FIFO write side and reset synchronizers
 4 to 19    core_clk    1,562                 partition ``u_part<p>``, chains ``4+4p`` to ``7+4p``
 =========  ==========  ====================  ============================================
 
-The lengths are those of ``make scan-shift`` on release 4.0's layouts
+The lengths are those of ``make scan-shift`` on release 4.2's layouts
 (``build/checks/scan/echo_top/chains.txt``), which also shifts a stream
 through every chain of the routed netlists. A load takes 1,562 shift
 cycles, 62.5 us at 25 MHz. In ``shift`` every scan port has a budget of
