@@ -588,7 +588,7 @@ found while the change was written.
      - A memory test aborted by a core reset is started again with ``mbist_start`` low for three ``core_clk`` cycles after ``core_rst_n`` rises. The core now works only from about 2 ``traj_clk`` and 3 ``core_clk`` cycles after the rise, so the start register, held at 1 in reset, first samples the raised level and sees no edge in most phases, and no test runs.
      - serious
      - ``mbist_start`` stays low until at least eight ``traj_clk`` cycles (128 ns) after ``core_rst_n`` rises (``doc/interface.rst``, Memory test, and the integration notes).
-     - bench run ``mbist_sequence`` (a core reset in mid-test with ``mbist_start`` held high, then a second test)
+     - bench runs ``mbist_sequence`` and ``reset_stream`` (a test cut by a core reset and started again exactly 128 ns after the rise, with the start in each third of the core period), and the bench's check of every rise of ``mbist_start`` against the rule in every run
    * - C3
      - The memory test sequence ran ``core_clk`` alone, and the scan entry after a failing test held only the resets. A core reset without ``traj_clk`` resets nothing, and a scan exit with stopped clocks leaves the write side's synchronizer holding scan data, so the core leaves reset while ``core_rst_n`` is low.
      - minor
@@ -603,7 +603,7 @@ found while the change was written.
      - The exact edge counts after a release had no phase proviso. A release inside a synchronizer's setup window, or a ``core_clk`` edge within the two clocks' difference of insertion delay (1.38 ns at slow) of the write side's release, moves a count by one edge.
      - minor
      - The counts hold with 1.5 ns between the edges that they pass through, and can be one edge off otherwise.
-     - bench runs ``core_reset`` and ``reset_stream`` at the ports, with releases clear of those windows
+     - the bench's edge counts at the ports in every run, and the probe of ``tb/echo_faults.sv``, which checks the counts only at releases clear of those windows (``make bench``)
    * - C6
      - The reset strikes between ``core_clk`` edges. An NCO bank that synchronizes its own reset is still running then, and an edge that meets the strike can see ``desc_valid`` or the parity in transition.
      - minor
@@ -613,7 +613,7 @@ found while the change was written.
      - ``epoch_strobe`` across a release and ``in_ready`` in reset were not specified, so a first-cycle check could not be written.
      - minor
      - The strobe registers are 0 in reset, so a strobe high at edge 3 raises ``epoch_start`` from edge 4, and ``in_ready`` is low in reset and rises at edge 3.
-     - not tested at those edges
+     - the probe of ``tb/echo_faults.sv`` at every clear release (``make bench``), with five releases of ``reset_stream`` kept free of strobes to edge 120 or given a strobe from edge 3 or edge 2
    * - C8
      - Without the return synchronizer ``rec_ready`` would rise one ``traj_clk`` edge after the write side's release. At the grades' clocks the core is out of reset by then, but only because ``core_clk`` is faster, and with ``core_clk`` slow or stopped the port would take packets into a held core.
      - minor
