@@ -59,7 +59,7 @@ module echo_sram_256x48 (
 
   initial reset_seen = 1'b0;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) reset_seen <= 1'b1;
   end
 
