@@ -13,6 +13,11 @@ The block comes in two speed grades, ``core_clk`` at 115 MHz and at
 135 MHz, from one layout and one set of views. Only the constraints differ
 between them, and the host programs the epoch length of the grade (below).
 
+Release 4.2 resets the core from the west port's own reset synchronizer, so
+that the port never takes a packet while the core is held. The partition is
+release 4.0's, and the top is laid out again with the same outline, pins and
+floorplan (Release 4.2, below).
+
 Release 4.0 adds a memory test of all 20 SRAMs for the chip's test
 controller and has the exact mute in its RTL (Release 4.0, below). Both
 outlines are 37.92 um wider than in release 3.1, and the pins keep their
@@ -36,6 +41,49 @@ Release 2.0 made the four partitions start an ascending stream of records
 in the same cycle, so that all 384 descriptors of an epoch leave within 96
 cycles at 115 MHz, and carries the descriptor parity of release 1.2 in the
 top's RTL (Release 2.0, below).
+
+Release 4.2
+-----------
+
+``core_rst_n`` now reaches the core through a two-flop synchronizer on
+``traj_clk``, the one that already closed the west port. The core and
+``rec_ready`` are reset together just after the second ``traj_clk`` edge
+that samples ``core_rst_n`` low, and after the rise the port opens at the
+sixth ``traj_clk`` edge, or at the seventh at 115 MHz in some phases, once
+the core has left reset (``doc/interface.rst``, Resets). For the chip this
+means:
+
+* ``traj_clk`` must run while ``core_rst_n`` is low, at power-on too, and
+  the memory test sequence runs both clocks.
+* The NCO bank asserts its own copy of the core reset without waiting for a
+  clock, so that it is held before the block's reset strikes. Descriptors
+  due before the strike still leave.
+* At power-on ``rec_ready`` and the east outputs are unknown until the
+  second ``traj_clk`` edge with ``core_rst_n`` low.
+* A memory test aborted by a core reset is started again only 128 ns or
+  more after ``core_rst_n`` rises.
+* Scan entry and exit keep both resets and ``scan_en`` low, with both clocks
+  running, for four cycles before and after ``test_mode`` changes.
+
+The partition's views are release 4.0's byte for byte, and its GDS differs
+only in the dates that release 4.0 wrote into it. The top's netlist,
+Liberty, parasitics, SDCs and GDS are new. Its LEF differs from release
+4.0's only in the antenna figures of its pins, and the outline, pins,
+macro placement and power grid are unchanged. The top's figures of the
+closure run (``runs/30-core-reset.rst``) against release 4.1's:
+
+=============================================  ===================  ===================
+``echo_top``                                   4.1                  4.2
+=============================================  ===================  ===================
+power, sustained workload, 115 and 135 MHz     174.22, 175.17 mW    173.64, 174.52 mW
+setup at 135 MHz, the core reset into u_part3  +0.326 ns            +0.484 ns
+hold, fast                                     +0.074 ns            +0.058 ns
+east output hold, fast                         +0.315 ns            +0.438 ns
+IR drop, 115 and 135 MHz (limit 1%)            0.061%, 0.070%       0.048%, 0.055%
+memory test, 115 and 135 MHz                   202.07, 237.08 mW    201.53, 236.46 mW
+IR drop in the memory test, 115 and 135 MHz    0.056%, 0.066%       0.042%, 0.050%
+scan shift                                     117.11 mW            116.98 mW
+=============================================  ===================  ===================
 
 Release 4.0
 -----------
@@ -742,8 +790,9 @@ Not run
 
 * The sections of earlier releases keep the figures of their own runs, as
   named there. Release 4.0's figures are those of its closure run
-  (``runs/28-memory-test.rst``), and the test modes' those of
-  ``runs/29-release-4.1.rst``.
+  (``runs/28-memory-test.rst``), the test modes' those of
+  ``runs/29-release-4.1.rst``, and the new top's in Release 4.2 those of
+  ``runs/30-core-reset.rst``.
 * Power in the test modes was measured at the typical corner alone, without
   glitches, and for scan shift only, not for the capture cycles.
 * Sign-off was not run on the hand-off files themselves. Both levels

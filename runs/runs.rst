@@ -129,6 +129,19 @@ cells and macros. A dash means the run did not reach that figure.
 118 top 4.1, memory test, 115     power, IR    -        -       -          -         -           202.07 mW, 0.056%         ``29-release-4.1.rst``
 119 top 4.1, memory test, 135     power, IR    -        -       -          -         -           237.08 mW, 0.066%         ``29-release-4.1.rst``
 120 top 4.1, scan shift           power, IR    -        -       -          -         -           117.11 mW, 0.022%         ``29-release-4.1.rst``
+121 both 4.2, first closure       own checks   +0.225   0       +0.058     0         0           53.5%, 88.1%              ``30-core-reset.rst``
+122 top 4.2, netlist runs, 135    gatesim      -        -       -          -         -           -                         ``30-core-reset.rst``
+123 both 4.2, second closure      sign-off     +0.225   0       +0.068     0         0           53.5%                     ``30-core-reset.rst``
+124 part 4.2, closure, 115 MHz    sign-off     +0.999   0       +0.068     0         0           53.5%                     ``30-core-reset.rst``
+125 part 4.2, closure, 135 MHz    sign-off     +0.225   0       +0.068     0         0           53.5%                     ``30-core-reset.rst``
+126 top 4.2, closure, 115 MHz     sign-off     +1.734   0       +0.058     0         0           88.1%                     ``30-core-reset.rst``
+127 top 4.2, closure, 135 MHz     sign-off     +0.484   0       +0.058     0         0           88.1%                     ``30-core-reset.rst``
+128 part 4.2, memory test, 115    power, IR    -        -       -          -         -           49.06 mW, 0.045%          ``30-core-reset.rst``
+129 part 4.2, memory test, 135    power, IR    -        -       -          -         -           57.57 mW, 0.052%          ``30-core-reset.rst``
+130 part 4.2, scan shift          power, IR    -        -       -          -         -           26.69 mW, 0.035%          ``30-core-reset.rst``
+131 top 4.2, memory test, 115     power, IR    -        -       -          -         -           201.53 mW, 0.042%         ``30-core-reset.rst``
+132 top 4.2, memory test, 135     power, IR    -        -       -          -         -           236.46 mW, 0.050%         ``30-core-reset.rst``
+133 top 4.2, scan shift           power, IR    -        -       -          -         -           116.98 mW, 0.022%         ``30-core-reset.rst``
 === ============================  ===========  =======  ======  =========  ========  ==========  ========================  ============================
 
 Runs 2 to 9 were made on the RTL with ``W = 8`` (commit ``d820f7c``), run 2
@@ -174,4 +187,14 @@ only the bad input of ``eq-mutants`` was not refused as the check demands.
 Runs 111 to 120 are on commit ``0fbb46f`` from a clean clone, and runs 115
 to 120 give power and static IR drop in the test modes, in the Area column,
 from sign-off's power and IR checks alone (``make test-power``). Scan shift
-gives the same figures at both grades.
+gives the same figures at both grades. Runs 121 to 133 are of release 4.2,
+with release 4.0's partition and a new top. Run 121 is the first closure
+run, on commit ``95eb560`` with release 4.1's bench, whose bench, netlist,
+coverage and mutant checks failed on the new reset edges while every other
+check passed. Run 122 is sign-off's netlist runs of the top on the new
+bench, which failed on the SRAM wrappers' assertion before the first core
+reset. Run 123 is the second closure run, on commit ``3cfa85a``, in which
+sign-off's RTL reader refused the wrappers' flag at the partition, stopped
+during the top's sign-off. Runs 124 to 133 are on commit ``c61848f`` from a
+clean clone, and runs 128 to 133 give the test modes' power and drop as
+runs 115 to 120 do.

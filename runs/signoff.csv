@@ -47,19 +47,19 @@ echo_top,bench_refresh_cycles,96
 echo_top,bench_span_cycles,96
 echo_top,bench_sustained_end_ns,60369.1
 echo_top,bench_sustained_start_ns,10367.1
-echo_top,cell_area_um2,320686
+echo_top,cell_area_um2,314091
 echo_top,core_area_um2,1.15489e+07
 echo_top,die_area_um2,1.16572e+07
-echo_top,excepted_endpoints,612
+echo_top,excepted_endpoints,614
 echo_top,exceptions,22
-echo_top,hold_slack_ns,0.073588
+echo_top,hold_slack_ns,0.058182
 echo_top,max_delays_ns,8
 echo_top,period_ns,8.6957
-echo_top,power_mw,174.219
-echo_top,setup_slack_ns,1.57561
-echo_top,synth_cells,5725
-echo_top,timed_endpoints,15595
-echo_top,wire_length_um,1.28794e+06
+echo_top,power_mw,173.645
+echo_top,setup_slack_ns,1.7338
+echo_top,synth_cells,5733
+echo_top,timed_endpoints,15602
+echo_top,wire_length_um,1.288e+06
 echo_top_135,bench_latency_cycles,21
 echo_top_135,bench_mbist_cycles,20502
 echo_top_135,bench_mbist_done_ns,162643
@@ -68,16 +68,16 @@ echo_top_135,bench_refresh_cycles,104
 echo_top_135,bench_span_cycles,104
 echo_top_135,bench_sustained_end_ns,60391.5
 echo_top_135,bench_sustained_start_ns,10387.5
-echo_top_135,cell_area_um2,320686
+echo_top_135,cell_area_um2,314091
 echo_top_135,core_area_um2,1.15489e+07
 echo_top_135,die_area_um2,1.16572e+07
-echo_top_135,excepted_endpoints,612
+echo_top_135,excepted_endpoints,614
 echo_top_135,exceptions,22
-echo_top_135,hold_slack_ns,0.073588
+echo_top_135,hold_slack_ns,0.058182
 echo_top_135,max_delays_ns,6.8
 echo_top_135,period_ns,7.4074
-echo_top_135,power_mw,175.173
-echo_top_135,setup_slack_ns,0.32611
-echo_top_135,synth_cells,5725
-echo_top_135,timed_endpoints,15595
-echo_top_135,wire_length_um,1.28794e+06
+echo_top_135,power_mw,174.515
+echo_top_135,setup_slack_ns,0.484303
+echo_top_135,synth_cells,5733
+echo_top_135,timed_endpoints,15602
+echo_top_135,wire_length_um,1.288e+06
