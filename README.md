@@ -15,7 +15,9 @@ levels that adds a memory BIST to every partition, so that the chip's test
 controller can screen all 20 SRAMs, and has the exact mute of release 3.1's
 ECO in its RTL. Release 4.1 keeps the RTL, constraints and layouts of
 release 4.0 and gives the block's power and IR drop during the memory test
-and scan shift.
+and scan shift. Release 4.2 resets the core from the west port's own reset
+synchronizer, so that the port never takes a packet while the logic behind
+it is held, with the partition of release 4.0 and a new layout of the top.
 
 The antenna pattern sits in four 512x64 strips per partition, because the
 SRAM release withdraws the 1024x64 shape of the earlier design. The top level
@@ -36,6 +38,29 @@ both regions (`doc/spares_echo_part.csv`). `doc/images/echo_top.png` shows
 the routed top. Both pictures are written by `make flow-part flow-top`
 (`flow/picture.tcl`). In the top the lane registers stand along each
 partition's west edge, level with its input pins.
+
+## Release 4.2: the core reset at the west port
+
+Up to release 4.1 the core, the partitions and the FIFO's read side were
+reset straight from `core_rst_n`, while the FIFO's write side took the
+reset through a two-flop synchronizer on `traj_clk`, so that `rec_ready`
+changes only just after its edges. For two `traj_clk` edges after the
+assertion the port still took packets into a FIFO whose reader was held,
+and lost them. The core now takes its reset from the write side's
+synchronizer, so `rec_ready` and the core are reset together just after
+the second `traj_clk` edge that samples `core_rst_n` low, and after a
+release the port opens only once the core's release has come back through
+a synchronizer, at the sixth `traj_clk` edge after the rise
+(`doc/interface.rst`, Resets). The repair adds two flops to the top. The
+new bench run `reset_stream` offers a packet at every edge through sixteen
+core resets at each grade and fails on release 4.1's top. The review of the
+change (`doc/design_review.rst`, rows C1 to C9) also moved the restart of
+an aborted memory test to 128 ns after `core_rst_n` rises. The partition's
+netlists, layout and views are release 4.0's byte for byte, and the top was
+laid out again by the same flow (`runs/30-core-reset.rst`). The
+specification's statements that were false or silent elsewhere are
+corrected too, among them the clock of `mbist_done` and `mbist_fail`,
+which have none.
 
 ## Release 4.1: power in the test modes
 
@@ -83,31 +108,33 @@ ECO applied, register by register, with `mbist_start` held low
 
 ## Targets and results
 
-Every figure below comes from the closure run of release 4.1 on commit
-`0fbb46f`: one `make signoff` from a clean clone with an empty build folder
+Every figure below comes from the closure run of release 4.2 on commit
+`c61848f`: one `make signoff` from a clean clone with an empty build folder
 and an empty home folder, then `signoff run --release` of all four
-configurations (`runs/29-release-4.1.rst`). The layouts are release 4.0's,
-so every figure of the layout equals release 4.0's. Later commits change
-only this README and `runs/`, whose `signoff.csv` is the closure run's. Sign-off is
-the installed `signoff` command, and only SIGNOFF PASS counts as signed off.
+configurations (`runs/30-core-reset.rst`). The partition's layout is release
+4.0's, so its figures equal release 4.0's, and the top's are those of its
+new layout. Later commits change only this README, the documents, the
+spare lists and pictures written from the closure run, `signoff/pending`
+and `runs/`, whose `signoff.csv` is the closure run's. Sign-off is the installed
+`signoff` command, and only SIGNOFF PASS counts as signed off.
 
 | Target | Specification | `echo_part` 115 MHz | `echo_part_135` | `echo_top` 115 MHz | `echo_top_135` | Source |
 | --- | --- | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS at every level | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | `make signoff` |
 | Release bars | nothing open | PASS, 30 checks | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | `signoff run --release` |
 | Outline | at most 2,474,200 and 11,657,200 um2, release 4.0's | 2,474,156 um2 | the same | 11,657,157 um2 | the same | sign-off `goals` |
-| Power goal with the BIST idle, sustained workload at typical | 44.0, 45.0, 192.0, 198.0 mW (release 3.0's own) | 40.15 mW (3.1: 39.86) | 40.14 mW (3.1: 39.83) | 174.22 mW (3.1: 171.95) | 175.17 mW (3.1: 172.66) | sign-off `power`, `goals` over the 50 epochs of run `workload` |
-| Core clock, setup at slow with 5% OCV | 8.6957 ns or 7.4074 ns, slack >= 0 | +0.999 ns | +0.225 ns, the pattern read (3.1: +0.194) | +1.576 ns | +0.326 ns (3.1: +0.172) | sign-off `slack` |
-| Hold at slow and fast, both modes | slack >= 0 | +0.068 ns | +0.068 ns | +0.074 ns | +0.074 ns | sign-off `slack` |
-| Output hold at the east edge, fast | slack >= 0 | | | +0.315 ns | +0.315 ns | sign-off `slack` |
+| Power goal with the BIST idle, sustained workload at typical | 44.0, 45.0, 192.0, 198.0 mW (release 3.0's own) | 40.15 mW (3.1: 39.86) | 40.14 mW (3.1: 39.83) | 173.64 mW (4.1: 174.22) | 174.52 mW (4.1: 175.17) | sign-off `power`, `goals` over the 50 epochs of run `workload` |
+| Core clock, setup at slow with 5% OCV | 8.6957 ns or 7.4074 ns, slack >= 0 | +0.999 ns | +0.225 ns, the pattern read (3.1: +0.194) | +1.734 ns (4.1: +1.576) | +0.484 ns (4.1: +0.326) | sign-off `slack` |
+| Hold at slow and fast, both modes | slack >= 0 | +0.068 ns | +0.068 ns | +0.058 ns | +0.058 ns | sign-off `slack` |
+| Output hold at the east edge, fast | slack >= 0 | | | +0.438 ns | +0.438 ns | sign-off `slack` |
 | Latency, FIFO output to first descriptor | <= 21 cycles | 20 in `workload`, 21 worst (18 alone) | 21 (18 alone) | 20 in `workload`, 21 worst (18 alone) | 21 (18 alone) | bench runs `workload`, `latency`, `phases` |
 | Refresh, 96 descriptors of one lane | <= 96 or <= 112 cycles | 96 | 104 | 96 | 104 | bench run `workload`, 50 epochs |
 | Span of all 384 descriptors, four lanes | <= 96 or <= 112 cycles | 96 | 104 | 96 | 104 | bench run `workload`, 50 epochs |
 | Memory test time | exact count of the specification | 20,502 cycles, 178.3 us | 20,502 cycles, 151.9 us | the same | the same | bench runs `mbist`, `mbist_sequence` |
-| Static IR drop at the sustained power | 3% per rail: 2% partition, 1% top | 0.071% | 0.072% | 0.061% | 0.070% | sign-off `ir`, supplies ideal at the level's pins |
-| Size | partition 16,000, top 12,000 cells | 19,189 logic cells, and 1,071 spare cells in 63 groups | the same | 5,282 own, and 1,292 spare cells in 76 groups | the same | sign-off `size` (synthesis, no spares), `make spare-report` |
+| Static IR drop at the sustained power | 3% per rail: 2% partition, 1% top | 0.071% | 0.072% | 0.048% | 0.055% | sign-off `ir`, supplies ideal at the level's pins |
+| Size | partition 16,000, top 12,000 cells | 19,189 logic cells, and 1,071 spare cells in 63 groups | the same | 5,283 own, and 1,292 spare cells in 76 groups | the same | sign-off `size` (synthesis, no spares), `make spare-report` |
 | Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | sign-off `mutants` |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 96.7%, 100% | 96.7%, 95% | 96.7%, 95% | sign-off `mutants` |
 | DRC, LVS | clean | 0, clean | 0, clean | 0, clean | 0, clean | sign-off `drc`, `lvs` |
 
 One layout of each level serves both grades, so the columns of a level
@@ -121,8 +148,8 @@ the typical corner (`make test-power`, `doc/integration.rst`):
 
 | Test mode | Window | `echo_part` 115 MHz | `echo_part_135` | `echo_top` 115 MHz, four partitions | `echo_top_135` |
 | --- | --- | --- | --- | --- | --- |
-| Memory test, all 20 SRAMs at once | start edge to `mbist_done`, 20,502 cycles | 49.06 mW, IR 0.045% | 57.57 mW, IR 0.052% | 202.07 mW, IR 0.056% | 237.08 mW, IR 0.066% |
-| Scan shift at 25 MHz, every gate open | 1,600 cycles of a random fill, toggle rate 48% | 26.69 mW, IR 0.035% | the same | 117.11 mW, IR 0.022% | the same |
+| Memory test, all 20 SRAMs at once | start edge to `mbist_done`, 20,502 cycles | 49.06 mW, IR 0.045% | 57.57 mW, IR 0.052% | 201.53 mW, IR 0.042% | 236.46 mW, IR 0.050% |
+| Scan shift at 25 MHz, every gate open | 1,600 cycles of a random fill, toggle rate 48% | 26.69 mW, IR 0.035% | the same | 116.98 mW, IR 0.022% | the same |
 
 The IR limits are 2% in the partition and 1% at the top. The memory test's
 figures include the SRAMs' BIST accesses, which the analysis does not
@@ -131,21 +158,47 @@ credit, added at the Liberty's energies (18.35 mW per partition at
 
 ## Status
 
-Release 4.1 is signed off at both grades. The closure run on commit
-`0fbb46f` gave SIGNOFF PASS at all four configurations with release 4.0's
-outlines as ceilings and release 3.0's power goals, the release runs passed
-at all four, and every own check of `make signoff` passed at both grades:
-four-state runs with the memory test, scan shift through every chain, the
-fail bits' places in the chains and their unload after a failing test on
-the routed partition, flat timing and port clocks, floorplans, outline,
-shape, strict antennas, the PDK's extra DRC rules on both levels, the views
-read back, the RTL comparison with release 3.1 with its ECO, and the build
-against release 4.0's digests. The test-mode power ran, and release 3.0's
-equivalent mutants were proved. `make -k own-checks-fails` refused every
-bad input in the same clone. A first closure run on commit `8e0e0b3` passed
-the same, but the planted gate of `make eq-mutants-fails` was refused also
-at 251 BIST pins of the macros on eight threads, so the mutants' comparisons
-now run on four, where the refusal is at the gate alone.
+Release 4.2 is signed off at both grades. The closure run on commit
+`c61848f` gave SIGNOFF PASS at all four configurations with release 4.0's
+outlines as ceilings and release 3.0's power goals, the release runs
+passed at all four, and every own check of `make signoff` passed at both
+grades, the RTL comparison with release 3.1 and the partition against
+release 4.0's digests among them. The test-mode power ran, and the
+equivalent mutants were proved. `make -k own-checks-fails` in the same
+clone refused every bad input but one, the listed miss of
+`make fourstate-fails` below. Two earlier closure runs failed on the bench
+and on the SRAM wrappers' assertion (`runs/30-core-reset.rst`). A dry run
+of the landing checks in a clean clone of commit `0dc37bb` gave 26 passed,
+0 failed.
+
+Closed in release 4.2:
+
+- no port takes a transfer while the logic behind it is in reset: the core
+  takes its reset from the west port's synchronizer, and the port opens
+  after a release only once the core has left reset, with the new edges
+  in the specification and the integration notes
+- the bench counts the new reset edges at the ports in every run, and the
+  run `reset_stream` offers a packet at every edge through sixteen core
+  resets and five of the shortest pulse at each grade, with a probe of the
+  core's reset at every packet taken and of `in_ready` and the first
+  `epoch_start` at every clear release (`make bench`); it fails on
+  release 4.1's top
+- review of the change, rows C1 to C9 (`doc/design_review.rst`), among them
+  the restart of a memory test 128 ns after a core reset, checked in
+  `mbist_sequence` and `reset_stream`, and a trajectory reset's first
+  packet, checked in `traj_reset`
+- the top's RTL still compared with release 3.1's, with the repair on both
+  sides (`make eq-rev-top`), and a port that opens early refused
+  (`make eq-rev-top-fails`)
+- `make bench-fails` runs again: one planted fault's patch had not applied
+  since release 4.0, and all six faults now fail the bench
+- the specification's false or missing statements: `mbist_done` and
+  `mbist_fail` have no clock and are read synchronized, one cycle apart;
+  the span with a profile write in a stream is 98; the gain products'
+  ranges; the epoch starts during a memory test; an echo that issues
+  nothing takes no cycle; when an echo is skipped; when a queued packet
+  enters the FIFO output register; when the spawner finishes a packet; a
+  withdrawn offer; and the edges of leaving a core reset
 
 Closed in release 4.1:
 
@@ -187,8 +240,23 @@ Open:
   enable of the profile table at the top). Sign-off's bench may not reach
   the SRAM models, so the `mbist_faults` run, which catches both, runs in
   `make bench` only.
-- The `A_BIST_EN` assertion judges the rule from the first core reset on.
-  Before it, from a random start, the BIST's registers hold any value.
+- The `A_BIST_EN` assertion judges the rule from the first core reset that
+  it sees. Before it, from a random start, the BIST's registers hold any
+  value, and at power-on the core runs from its power-up values until the
+  second `traj_clk` edge with `core_rst_n` low.
+- `test_mode` reaches every core reset pin by two ways, the bypass of the
+  core's reset synchronizer and the clear of its flops, and synthesis warns
+  of a pulse when `test_mode` changes. Under the scan entry and exit order
+  both ways hold the reset level; a change outside that order was not
+  simulated (review row C9).
+- The `core_reset` run holds one core reset for 50.2 ns and `reset_stream`
+  three for just under 64 ns, shorter than the specification's four cycles
+  of both clocks. The design passes them, but they lie outside the
+  specification.
+- Sign-off's twelve bench runs take about 42 s together, against the 40 s
+  that the sign-off command asks for, so two of the three restarts of a
+  memory test after a core reset are in `reset_stream`, which only
+  `make bench` runs.
 - The idle proof (`make eq-rev-idle`) assumes the core reset low from
   power-up until the first `core_clk` edge.
 - March C- does not find data retention faults, neighbourhood pattern
@@ -231,8 +299,13 @@ Open:
   synchronously to `traj_clk`, in reset too, needs the trajectory engine's
   confirmation.
 
-The sign-off command has no pending item, and the project's own checks
-have no listed miss, so there is no `signoff/pending`.
+The sign-off command has no pending item. `signoff/pending` lists one miss
+of the project's own checks: `make fourstate-fails` no longer refuses its
+fourth bad input, memory test outputs that take no reset. At power-on the
+core now runs for two `traj_clk` edges before the core reset strikes, and
+the planted registers load the known 0 of the synchronized `mbist_start` in
+that time, so the four-state run sees no unknown output after the reset.
+The other three bad inputs are refused, and the real registers are reset.
 
 The tools that the project needs, with their versions and the step each one
 runs, are listed in `tools/README.rst`. Sign-off is the installed `signoff`
@@ -250,6 +323,7 @@ command (1.6d).
 | 3.0 | `0327311` (records at `6d66775`) | clock gates at both levels, power recovery | `git checkout 0327311 && make signoff` |
 | 3.1 | `b89745b` (records at `3f37e95`) | spare cells at both levels, and the exact mute as a metal-only ECO (`eco/eco2/`), the reference of the metal-only ECO flow | `git checkout b89745b && make signoff` |
 | 4.0 | `4d45ca1` (records at `1e69755`) | memory BIST in every partition, the exact mute in the RTL, outlines derived again at 52% | `git checkout 4d45ca1 && make signoff` |
+| 4.1 | `0fbb46f` (records at `be26815`) | the layouts of 4.0, power and IR drop in the memory test and scan shift | `git checkout 0fbb46f && make signoff` |
 
 ## Layout of the repository
 
@@ -280,18 +354,18 @@ link to a folder elsewhere.
 | Command | What it does |
 | --- | --- |
 | `make` | kit set-up, synthesis of both levels, constraint and shape checks, and the hand-off views of both levels in `build/handoff/`, with an SDC for each grade, mode and corner (both levels from RTL to GDS, about 3 minutes on eight threads) |
-| `make bench` | all 18 testbench runs on the RTL at both grades, the twelve that sign-off takes first (`doc/plan.rst`, Verification), `make bench-latency` one of them |
+| `make bench` | all 19 testbench runs on the RTL at both grades, the twelve that sign-off takes first (`doc/plan.rst`, Verification), `make bench-latency` one of them |
 | `python3 scripts/power_table.py build/signoff/echo_part` | sign-off's power of one configuration by unit, class and clock gate, with the SRAM read arithmetic; `--grade build/signoff/echo_part_135` adds the split into power per cycle and per event |
-| `make eq-rev`, `make eq-rev-fails`, `make eq-rev-idle-fails` | the RTL compared with release 3.1's with its ECO, register by register at both levels with the start level of the memory test tied low, each clock gate read as its enable, the proof that the memory test stays idle while `mbist_start` is low (`make eq-rev-idle`), and the planted faults that they must refuse |
+| `make eq-rev`, `make eq-rev-fails`, `make eq-rev-top-fails`, `make eq-rev-idle-fails` | the RTL compared with release 3.1's with its ECO and, at the top, the core reset's repair, register by register at both levels with the start level of the memory test tied low, each clock gate read as its enable, the proof that the memory test stays idle while `mbist_start` is low (`make eq-rev-idle`), and the planted faults that they must refuse |
 | `make gate-report` | each clock gate group's enable slack at its gates, after placement and after the clock tree, at both grades |
 | `make ci` | the landing checks (the test command): model self-test, cases, shape check, sign-off's function checks of both levels at both grades, its early checks of both levels and of the partition at 135 MHz, the partition's flow through placement with its checks, equivalence of the placed partition and the synthesized top, every bench run, the released runs held to release 3.1's descriptors, the `A_BIST_EN` rule's bad input, and the proof that the memory test stays idle (about 15 minutes) |
-| `make signoff` | both levels from RTL to GDS with their views, sign-off of the four configurations with `--record`, two at a time, and every own check at both grades, the test-mode power and the equivalent mutants (4,586 s in the closure run) |
+| `make signoff` | both levels from RTL to GDS with their views, sign-off of the four configurations with `--record`, two at a time, and every own check at both grades, the test-mode power and the equivalent mutants (8,003 s in the closure run, with the release runs beside it) |
 | `make scan-report`, `make mbist-scan` | the chain and position of each fail bit in the routed layouts, and a failing memory test on the routed partition whose fail bits the scan unload must find there |
 | `make check-release-cases`, `make bist-enable-fails` | the released runs' expected descriptors against release 3.1's with its ECO, and a late `A_BIST_EN` that the bench must stop on |
 | `make spare-report`, `make spare-list` | the spare figures of both levels after placement and routing, and the lists of groups in `doc/` |
 | `make eq-mutants` | sign-off's equivalent mutants of release 3.0 rebuilt and proved equal to the RTL from the reset |
 | `make test-power`, `make test-power-fails` | power and static IR drop of both levels at both grades in the memory test and in scan shift, by sign-off's power and IR checks, with the table in `build/test-power/summary.txt`, and the planted results that its checks must refuse |
-| `make check-release`, `make check-release-fails` | the build's netlists, DEFs, parasitics, views and GDS against release 4.0's digests (`tests/release_4_0.sha256`), and a GDS with one byte changed that must be refused |
+| `make check-release`, `make check-release-fails` | the partition's netlists, DEFs, parasitics, views and GDS against release 4.0's digests (`tests/release_4_0.sha256`), and a GDS with one byte changed that must be refused |
 | `make own-checks`, `make own-checks-fails` | the own checks at both grades (`CHECK_GRADES=115` for one), results in `build/checks/`, and each check failing on a bad input |
 | `make bench-fails` | the planted faults of `tests/cases/faults/`, each of which must fail the bench |
 | `make check-views` | each hand-off view read back on its own, the SDCs of both grades included |
