@@ -1285,6 +1285,8 @@ Run                 What it shows                                               
 ``mbist_sequence``  a memory test started in mid-traffic, with exactly the replicas issued up to its start edge and records waiting across its end, a core reset in mid-test with the start held high, then two passing tests in a row, each counted  yes
 ``doppler``         one echo with a Doppler offset over many epochs                                                                                                                                                                                   no
 ``muted``           attenuations 0, 1 and 1023 against amplitudes with every count of ones, mutes set and lifted                                                                                                                                      no
+``reset_stream``    sixteen core resets while a packet is offered at every traj_clk edge, five of the shortest pulse, and two memory tests cut by a core reset and started again 128 ns after it                                                      no
+``router``          groups of three lanes without each lane in turn, alone and closed by the missing lane's record, every record timed                                                                                                                no
 ``mbist``           a passing test with its count, the start low, a core reset with a record in the first cycle after it, reload and traffic                                                                                                          no
 ``mbist_faults``    a stuck-at-0 cell, a stuck-at-1 cell and two addresses sharing a word in each macro kind, one test each, every one caught by its own macro's fail bit alone                                                                       no
 ``mbist_scan``      a failing test, then scan entry, exit and a core reset, through which the fail bit holds, and a test that clears it                                                                                                               no
@@ -1302,14 +1304,19 @@ runs, so these placements extend ``edges`` and do not get a run of their own.
 
 Sign-off takes the twelve runs marked in the table, the same at both levels and
 both grades, with ``workload`` first because power uses its activity. ``make
-bench`` plays all eighteen at both grades, the twelve first, and prints each
+bench`` plays all twenty at both grades, the twelve first, and prints each
 verdict. ``mbist`` and ``scan_shift`` also give the activity of the test
 modes' power (``make test-power``). The runs left out are covered by the twelve as far as sign-off's
 coverage and mutants go. ``mbist_faults`` and ``mbist_scan`` must stay out,
 because their probes (``tb/echo_faults.sv``, which only ``make bench``
 compiles) reach inside the design to make faults in the SRAM models' arrays and
-to read the fail bits. ``mbist_sequence`` is the longest of the twelve, at
-about 14 s of the 24 s that they take together at each grade.
+to read the fail bits. ``mbist_sequence`` is by far the longest of the twelve, which took 41.9 s
+together in the closure run of release 4.2, against the 40 s that the
+sign-off command asks for (``runs/30-core-reset.rst``). ``reset_stream`` and
+``router`` stay out for that reason, so a change of the router's release
+rule that only ``router`` shows, such as the planted fault
+``busy_three_lanes`` of ``tests/cases/faults/``, passes sign-off's bench and
+fails ``make bench``.
 
 Every run checks ``mbist_done`` and ``mbist_fail`` after each core edge, and
 the memory test runs measure each test from the first edge that samples

@@ -1296,6 +1296,43 @@ def run_latency(grade):
     return program
 
 
+def run_router(grade):
+    """Groups of three lanes without each lane in turn, alone and with the missing lane's
+    record last, so that condition 1 is seen to need all four lanes and a group of three
+    waits for condition 3 or for the fourth lane. Each case is timed like the router cases
+    of the latency run."""
+    rng = random.Random(2323)
+    program = Program("router", grade, junk_seed=23)
+    space = PatternSpace(rng)
+    program.strobe_periodic(grade.epoch)
+    space.load(program, all_cells((10,)))
+    setup_profiles(program, rng, range(48))
+    for channel in range(48):
+        program.packet(control_packet(channel, 0x03))
+    program.sync(strict=False)
+
+    def group(channels, **options):
+        program.sync()
+        return program.timed_group([random_record(rng, channel, rows=(10,)) for channel in channels], **options)
+
+    # Each group of three is released by condition 3 and leaves its missing lane open. The
+    # next case's first record is held and closes that lane again, so the missing lane's
+    # record comes last into a group of three and condition 1 releases all four. A release
+    # of four opens none, so the next group of three starts like the first.
+    for missing in range(LANES):
+        lanes = [lane for lane in range(LANES) if lane != missing]
+        group(lanes)
+        group(lanes + [LANES + missing])
+    # the same groups in descending order, each closed by its missing lane's record
+    for missing in range(LANES):
+        lanes = [lane for lane in reversed(range(LANES)) if lane != missing]
+        group(lanes)
+        group(lanes + [LANES + missing])
+    program.limits(grade.refresh, latency=LATENCY_BOUND)
+    program.end()
+    return program
+
+
 def run_phases(grade):
     rng = random.Random(1313)
     program = Program("phases", grade)
@@ -2675,6 +2712,7 @@ def run_scan_shift(grade):
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
+    "router": run_router,
     "config": run_config,
     "slots": run_slots,
     "epoch": run_epoch,
