@@ -114,8 +114,10 @@ and an empty home folder, then `signoff run --release` of all four
 configurations (`runs/30-core-reset.rst`). The partition's layout is release
 4.0's, so its figures equal release 4.0's, and the top's are those of its
 new layout. Later commits change only this README, the documents, the
-spare lists and pictures written from the closure run, `signoff/pending`
-and `runs/`, whose `signoff.csv` is the closure run's. Sign-off is the installed
+spare lists and pictures written from the closure run, `signoff/pending`,
+`runs/`, whose `signoff.csv` is the closure run's, and the bench runs that
+sign-off does not take, with their generator and planted faults (the run
+`router` of commit `fb8f259`). Sign-off is the installed
 `signoff` command, and only SIGNOFF PASS counts as signed off.
 
 | Target | Specification | `echo_part` 115 MHz | `echo_part_135` | `echo_top` 115 MHz | `echo_top_135` | Source |
@@ -167,9 +169,21 @@ release 4.0's digests among them. The test-mode power ran, and the
 equivalent mutants were proved. `make -k own-checks-fails` in the same
 clone refused every bad input but one, the listed miss of
 `make fourstate-fails` below. Two earlier closure runs failed on the bench
-and on the SRAM wrappers' assertion (`runs/30-core-reset.rst`). A dry run
-of the landing checks in a clean clone of commit `0dc37bb` gave 26 passed,
-0 failed.
+and on the SRAM wrappers' assertion (`runs/30-core-reset.rst`).
+
+After the release the bench gained the run `router` (commit `fb8f259`).
+A copy of the RTL whose router released a group of lanes 1 to 3 as if it
+held all four, while no packet headed the FIFO, passed every earlier run;
+`router` times groups of three lanes with each lane left out, alone and
+closed by the missing lane's record, and that copy fails it at both grades
+with lanes 1 to 3 one cycle early. It is now the seventh planted fault of
+`make bench-fails`. The RTL, constraints, layouts and sign-off's twelve
+bench runs are unchanged, so the figures above still hold.
+
+Closed after release 4.2:
+
+- a group of three lanes released as a group of four is caught by the bench
+  run `router` and kept as the planted fault `busy_three_lanes`
 
 Closed in release 4.2:
 
@@ -255,8 +269,9 @@ Open:
   specification.
 - Sign-off's twelve bench runs take about 42 s together, against the 40 s
   that the sign-off command asks for, so two of the three restarts of a
-  memory test after a core reset are in `reset_stream`, which only
-  `make bench` runs.
+  memory test after a core reset are in `reset_stream`, and the groups of
+  three lanes in `router`, which only `make bench` runs. Sign-off's bench
+  passes the planted fault `busy_three_lanes`, which only `router` shows.
 - The idle proof (`make eq-rev-idle`) assumes the core reset low from
   power-up until the first `core_clk` edge.
 - March C- does not find data retention faults, neighbourhood pattern
@@ -354,7 +369,7 @@ link to a folder elsewhere.
 | Command | What it does |
 | --- | --- |
 | `make` | kit set-up, synthesis of both levels, constraint and shape checks, and the hand-off views of both levels in `build/handoff/`, with an SDC for each grade, mode and corner (both levels from RTL to GDS, about 3 minutes on eight threads) |
-| `make bench` | all 19 testbench runs on the RTL at both grades, the twelve that sign-off takes first (`doc/plan.rst`, Verification), `make bench-latency` one of them |
+| `make bench` | all 20 testbench runs on the RTL at both grades, the twelve that sign-off takes first (`doc/plan.rst`, Verification), `make bench-latency` one of them |
 | `python3 scripts/power_table.py build/signoff/echo_part` | sign-off's power of one configuration by unit, class and clock gate, with the SRAM read arithmetic; `--grade build/signoff/echo_part_135` adds the split into power per cycle and per event |
 | `make eq-rev`, `make eq-rev-fails`, `make eq-rev-top-fails`, `make eq-rev-idle-fails` | the RTL compared with release 3.1's with its ECO and, at the top, the core reset's repair, register by register at both levels with the start level of the memory test tied low, each clock gate read as its enable, the proof that the memory test stays idle while `mbist_start` is low (`make eq-rev-idle`), and the planted faults that they must refuse |
 | `make gate-report` | each clock gate group's enable slack at its gates, after placement and after the clock tree, at both grades |
