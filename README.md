@@ -178,7 +178,9 @@ held all four, while no packet headed the FIFO, passed every earlier run;
 closed by the missing lane's record, and that copy fails it at both grades
 with lanes 1 to 3 one cycle early. It is now the seventh planted fault of
 `make bench-fails`. The RTL, constraints, layouts and sign-off's twelve
-bench runs are unchanged, so the figures above still hold.
+bench runs are unchanged, so the figures above still hold. A dry run of
+the landing checks in a clean clone of commit `fb8f259` with an empty home
+folder gave 26 passed, 0 failed.
 
 Closed after release 4.2:
 
